@@ -1,0 +1,925 @@
+=======================
+Raycaster specification
+=======================
+
+Design
+======
+
+The raycaster marches camera rays through a 256-cubed TSDF volume and returns, for
+each ray, the first crossing of the surface with its depth and its gradient. It is
+one flat ASAP7 hard macro, ``raycaster``, closed at 1.0 GHz at SS (0.63 V, 100 C).
+
+Rays are independent of each other, so we interleave up to ``RAYS`` of them through
+one pipelined march loop. A ray never has more than one sample in the loop, which
+means the loop carries no data hazard from one sample of a ray to the next, and it
+takes one sample per cycle whenever enough rays are ready. The pipelined systolic
+cell of the FPGA pairwise statistical significance estimator (section 4.1, Pipelined
+systolic cell) hides its own loop hazard the same way, by interleaving independent
+alignments.
+
+The data flow of one sample is a loop around the floorplan:
+
+1. A ray enters through the ray port in the west and is written into the context
+   file.
+2. The scheduler picks a ready ray. Its distance is multiplied by its direction and
+   added to its origin, which gives the sample position, the base voxel and the
+   fractions.
+3. The eight corners of the trilinear cell are looked up in a 16-slot brick tag
+   array. Each corner lives in a different cache bank, so every sample reads each
+   of the eight banks once. The occupancy pyramid is read in the same cycle.
+4. Three interpolation levels reduce the eight corners to one TSDF value, which is
+   scaled into a step. The step, the minimum step or the pyramid's skip distance
+   moves the ray forward.
+5. A ray that crosses the surface or leaves its exit distance goes east to the hit
+   unit, which refines the distance with a divider, computes the gradient and sends
+   a 96-bit record.
+
+Bricks that are not in the cache are fetched over a 128-bit AXI4 read port in the
+north. Software configures the block and starts frames through a 32-bit AHB-Lite
+port on a separate fabric clock.
+
+Names
+=====
+
+=============================  =======================================================
+Item                           Name
+=============================  =======================================================
+Top module and sign-off level  ``raycaster``, limits in
+                               ``signoff/raycaster.limits.toml``
+Clocks                         ``clk_core`` at 1.0 GHz and ``clk_fabric`` at 500 MHz,
+                               asynchronous to each other
+Resets                         ``rst_core_n`` and ``rst_fabric_n``, active low
+Modes                          ``func``, and ``shift`` with both clocks at 100 MHz and
+                               ``scan_en`` = ``scan_mode`` = 1
+Parameters                     ``RAYS`` (rays in flight, default 20, legal 18 to 24),
+                               ``OUT_DEPTH`` (output FIFO entries and credits, 8)
+Macro wrappers                 ``bank_sram`` (``fakeram_256x64``), ``pyramid_sram``
+                               (``fakeram7_256x256``), ``clock_gate``
+                               (``ICGx2_ASAP7_75t_L``)
+Crossing cells                 ``sync_bit`` (two-flop synchronizer), ``reset_sync``
+=============================  =======================================================
+
+The ports, the payload bit tables and the register map are given in the Raycaster
+interface document. AXI4 runs on the core clock, because its 550 ps budget sits
+beside the 400 ps of the neighbour ports on the same clock, so fills need no
+crossing. Only AHB-Lite is on the fabric clock.
+
+Payload formats
+===============
+
+Every signed field is two's complement. Distances and steps share one unit, the
+unsigned 9.7 format, in which 1 is 1/128 of a voxel and 0xFFFF is 511.99 voxels.
+
+=======================  =============================  ========================================
+Quantity                 Format                         Note
+=======================  =============================  ========================================
+Ray origin               signed 9.15, 24 bits per axis  May lie outside the volume
+Ray direction            signed 1.14, 15 bits per axis  Unit length. +1.0 does not fit, so it is
+                                                        sent as 0x3FFF
+Entry and exit distance  unsigned 9.7                   Clipped to the volume by the producer,
+                                                        so both lie in 0 to 511.99
+Pixel ID                 23 bits                        Returned unchanged in the record
+Voxel                    16 bits                        Bits 15:4 a signed 12-bit TSDF, bits 3:0
+                                                        the weight (0 is unobserved)
+Refined distance         unsigned 9.10, 19 bits
+Gradient                 signed 16 bits per axis        Sign-extended from 15 bits
+Record status            2 bits                         0 hit, 1 miss, 2 fill error. Code 3 is
+                                                        never sent
+=======================  =============================  ========================================
+
+A miss or fill-error record carries only the pixel ID and the status, and every
+other field is 0.
+
+Memory layout
+=============
+
+Volume
+------
+
+The volume is 32 x 32 x 32 bricks of 8 x 8 x 8 voxels. Brick ``b = {bz, by, bx}``
+(five bits each, ``bz`` in bits 14:10) is 1 KiB at ``volume_base + 1024 * b``, so the
+whole volume takes 32 MiB. Inside a brick, the voxel at local coordinates (x, y, z)
+is at byte ``2 * (8 * cell + parity)``, where
+
+* ``cell = 16 * (z >> 1) + 4 * (y >> 1) + (x >> 1)``
+* ``parity = 4 * (z & 1) + 2 * (y & 1) + (x & 1)``
+
+Each 16-byte AXI4 beat therefore holds one 2 x 2 x 2 cell. Beat n of a brick's burst
+is cell n, and its parity-p voxel is ``rdata[16p+15:16p]``.
+
+Cache banks
+-----------
+
+Bank p (0 to 7) holds the parity-p voxels of the 16 resident bricks. For a voxel at
+global coordinates (x, y, z) resident in tag slot s:
+
+* word address ``16 * s + 4 * ((z >> 1) & 3) + ((y >> 1) & 3)``
+* lane ``(x >> 1) & 3``, at bits ``[16l+15:16l]`` of the 64-bit word
+
+Beats ``4w`` to ``4w+3`` of a brick give word w (0 to 15) of every bank, beat
+``4w+l`` filling lane l. The eight corners of any trilinear cell have eight different
+parities, so they fall in eight different banks. Corner k of a sample whose base
+voxel has parity q is read from bank ``k XOR q``.
+
+Both macro types are single ported, with one address for read and write and no
+write mask. The project's behavioural models (``sim/fakeram_256x64.v`` and
+``sim/fakeram7_256x256.v``) return data the cycle after a read with ``ce_in`` = 1,
+return the old word on a read during a write, and return all ones after a cycle
+with ``ce_in`` = 0, so the design cannot depend on stale output.
+
+Pyramid
+-------
+
+The fine level holds one 4-bit code for each of the 32,768 bricks, 16 KiB at
+``pyramid_base``. The code of brick b is the nibble at byte ``b >> 1``, the low nibble
+for an even b. In the macros, ``b[14]`` picks the macro, ``b[13:6]`` the word and
+``b[5:0]`` the nibble i at bits ``[4i+3:4i]`` of the 256-bit word. One macro word is two
+beats (the first beat is bits 127:0). Burst k (k = 0 to 15, 64 beats, at
+``pyramid_base + 1024 * k``) fills macro ``k >> 3``, words ``32 * (k & 7)`` to
+``32 * (k & 7) + 31``.
+
+The coarse level holds 64 codes, one for each region of 8 x 8 x 8 bricks, 32 bytes at
+``pyramid_base + 16384``, read as one burst of two beats. Code j, with
+``j = {bz[4:3], by[4:3], bx[4:3]}``, is at bits ``[4j+3:4j]`` of the 256 bits. It is
+kept in 64 x 4 flops.
+
+Both base addresses are 1 KiB aligned, so no burst crosses a 4 KiB boundary.
+
+Arithmetic
+==========
+
+The results are bit-exact, and the reference model (``model/raycaster_model.py``) is
+the judge. Below, ``>>>`` is an arithmetic shift of a signed value, which floors.
+
+Sample position
+---------------
+
+For each axis a, with the ray's current distance t (9.7) and direction ``d_a`` (1.14):
+
+* ``prod_a = t * d_a``, exact, signed with 21 fraction bits
+* ``p_a = o_a + (prod_a >>> 6)``, signed with 15 fraction bits and 26 bits wide, which
+  cannot overflow
+* base voxel ``v_a = p_a >>> 15`` (signed 11 bits) and fraction ``w_a = p_a[14:0]``
+  (unsigned 0.15)
+
+Corner ``k = 4 dz + 2 dy + dx`` is the voxel ``(v_x + dx, v_y + dy, v_z + dz)``. A
+corner is in the volume when every coordinate lies in 0 to 255. A corner outside the
+volume makes no tag lookup and no fill, and counts as a zero weight. This keeps a
+sample at x = 255.4 from wrapping its +1 corner to brick column 0 on the far face.
+
+Pyramid codes
+-------------
+
+If the base voxel lies outside the volume on any axis, both codes are 0. Otherwise
+the coarse code is ``coarse[{v_z[7:6], v_y[7:6], v_x[7:6]}]`` and the fine code is the
+code of the base voxel's brick ``{v_z[7:3], v_y[7:3], v_x[7:3]}``.
+
+The outside rule is new in this specification. Without it, a sample at x = -0.0006
+has base voxel -1, whose bits 7:3 select brick column 31, and the ray would take the
+far face's skip distance. With both codes 0 the sample is invalid (one corner is
+outside), takes the minimum step and finds a surface just inside the face.
+
+Interpolation
+-------------
+
+Each corner value is ``c_k = 4 * TSDF_k``, a signed 14-bit value in units of 1/4 TSDF
+LSB. Each level uses
+
+``lerp(a, b, w) = a + (((b - a) * w + 16384) >>> 15)``
+
+on signed 14-bit a and b and an unsigned 0.15 w. This rounds half up (towards plus
+infinity) to 14 bits. The result always lies between a and b, so it fits 14 bits.
+For example, ``lerp(0, 1, 0x4000)`` is 1 and ``lerp(0, -1, 0x4000)`` is 0.
+
+* L1 (x): ``x[dz][dy] = lerp(c[dz][dy][0], c[dz][dy][1], w_x)``, four values
+* L2 (y): ``y[dz] = lerp(x[dz][0], x[dz][1], w_y)``, two values
+* L3 (z): ``f = lerp(y[0], y[1], w_z)``
+
+Step scale
+----------
+
+``scaled = trunc0(f * step_scale / 65536)``, truncated toward zero, with
+``step_scale`` an unsigned 16-bit register value. For f > 0, ``scaled`` fits 16 bits.
+Note that truncation toward zero differs from an arithmetic shift for negative f,
+and a negative f never becomes a step.
+
+Sample classes
+--------------
+
+Each sample belongs to the first class that applies:
+
+1. Skip. A non-zero coarse code gives ``step = COARSE_SKIP[coarse]``, otherwise a
+   non-zero fine code gives ``step = FINE_SKIP[fine]``. A skip sample needs no bank
+   data, never misses and is not a valid sample.
+2. Cache miss. The brick of some in-volume corner is not valid in the cache. The ray
+   is written back unchanged and retried (see Volume cache).
+3. Fill error. The brick of some in-volume corner is valid with its error flag set.
+   The ray ends with a fill-error record.
+4. Invalid. Some corner is outside the volume or has weight 0. The step is the
+   minimum step.
+5. Valid. If the previous sample was valid with ``f_prev`` > 0 (``prev_pos`` = 1)
+   and ``f`` <= 0, the ray has crossed the surface and ends with a hit record.
+   Otherwise, for ``f`` > 0 the step is ``max(scaled, min_step)`` and the ray stores
+   ``f_prev = f``, ``step_prev = step`` and ``prev_pos = 1``. For ``f`` <= 0 with no
+   positive sample before, the step is the minimum step and ``prev_pos = 0``.
+
+Classes 1 and 4 store ``step_prev = step`` and ``prev_pos = 0``. Any step of 0, from
+a zero minimum step or a zero skip entry, is raised to 1 (1/128 voxel), so a ray
+always advances.
+
+Distance and exit
+-----------------
+
+``t_new = t + step`` is kept to 17 bits. If ``t_new > t_exit`` in a 17-bit compare,
+the ray ends with a miss record. Otherwise ``t = t_new[15:0]`` is written back. The
+first sample of a ray is at ``t = t_entry`` whatever ``t_exit`` is, and ``prev_pos``
+starts at 0. Without the seventeenth bit, a skip of 80 from t = 440 would give 520,
+wrap to 8 and loop for ever.
+
+Refinement
+----------
+
+A hit has ``f_prev`` > 0 and ``f`` <= 0, so ``den = f_prev - f`` lies in 1 to 16383.
+
+* ``q = floor(f_prev * 1024 / den)``, 11 bits, 1 to 1024, from a restoring radix-2
+  divider with one quotient bit per stage
+* ``distance = ((t - step_prev) << 3) + ((step_prev * q) >> 7)``, unsigned 9.10
+
+Here t is the distance of the sample after the crossing, and ``step_prev`` the step
+that led to it.
+
+Gradient and weight
+-------------------
+
+The gradient is the analytic gradient of the trilinear field at the sample after
+the crossing. ``lerp15`` is the same formula on signed 15-bit values, and each result
+is sign-extended to 16 bits.
+
+* ``d[dz][dy] = c[dz][dy][1] - c[dz][dy][0]``,
+  ``gx = lerp15(lerp15(d[0][0], d[0][1], w_y), lerp15(d[1][0], d[1][1], w_y), w_z)``
+* ``e[dz][dx] = c[dz][1][dx] - c[dz][0][dx]``,
+  ``gy = lerp15(lerp15(e[0][0], e[0][1], w_x), lerp15(e[1][0], e[1][1], w_x), w_z)``
+* ``g[dy][dx] = c[1][dy][dx] - c[0][dy][dx]``,
+  ``gz = lerp15(lerp15(g[0][0], g[0][1], w_x), lerp15(g[1][0], g[1][1], w_x), w_y)``
+
+The first index of each difference is the axis of the outer lerp. The record's
+weight field is the smallest of the eight corner weights of that sample.
+
+Worked example
+--------------
+
+A ray has origin (10.25, 20.5, 30.0), direction (0x2AAA, 0x2E1B, -0x0C3B), which is
+(0.66663, 0.72040, -0.19110), and its distance is t = 12.5 (0x0640 = 1600). The
+configuration has its reset values (``MIN_STEP`` = 0x0040, ``STEP_SCALE`` = 0x1000),
+and both pyramid codes are 0.
+
+====  ========  ==========  ================  =================  =======  ================
+Axis  ``o_a``   ``prod_a``  ``prod_a >>> 6``  ``p_a``            ``v_a``  ``w_a``
+====  ========  ==========  ================  =================  =======  ================
+x     0x052000  17,475,200  273,050           608,922 (18.5828)  18       0x4A9A (0.58282)
+y     0x0A4000  18,884,800  295,075           966,819 (29.5050)  29       0x40A3 (0.50497)
+z     0x0F0000  -5,009,600  -78,275           904,765 (27.6112)  27       0x4E3D (0.61124)
+====  ========  ==========  ================  =================  =======  ================
+
+All eight corners, (18 or 19, 29 or 30, 27 or 28), lie in brick
+``{3, 3, 2}`` = 0x0C62. The base voxel has parity 6 (odd z and y, even x), so corner k
+is in bank ``k XOR 6``. Corner 0, voxel (18, 29, 27), is local (2, 5, 3) in its brick,
+so it sits in cell 25 (byte 412 of the brick) and, with the brick in slot s, at word
+``16 * s + 6``, lane 1 of bank 6. The fine code is read from macro 0, word 49,
+nibble 34.
+
+With the corner TSDF values below (every weight non-zero), the levels give:
+
+==================  ==========  ==========  =====  =========================  ===========  ======
+Level               a           b           w      ``(b - a) * w + 16384``    ``>>> 15``   Result
+==================  ==========  ==========  =====  =========================  ===========  ======
+L1, dz = 0, dy = 0  1200 (300)  1148 (287)  19098  -976,712                   -30          1170
+L1, dz = 0, dy = 1  1004 (251)  964 (241)   19098  -747,536                   -23          981
+L1, dz = 1, dy = 0  1240 (310)  1188 (297)  19098  -976,712                   -30          1210
+L1, dz = 1, dy = 1  1048 (262)  996 (249)   19098  -976,712                   -30          1018
+L2, dz = 0          1170        981         16547  -3,110,999                 -95          1075
+L2, dz = 1          1210        1018        16547  -3,160,640                 -97          1113
+L3                  1075        1113        20029  777,486                    23           1098
+==================  ==========  ==========  =====  =========================  ===========  ======
+
+The exact products are -30.31, -23.31, -95.44, -96.96 and 23.23, so every level
+rounds to the nearest value. The step scale gives ``1098 * 4096 / 65536`` = 68.625,
+truncated to 68, and the step is ``max(68, 64)`` = 68. The new distance is 1668
+(13.031). Had f been -1098, the scaled value would be -68, not the -69 that a shift
+would give.
+
+If the next sample has f = -300, the ray has crossed: ``den`` = 1398,
+``q = floor(1098 * 1024 / 1398)`` = 804, and the distance is
+``((1668 - 68) << 3) + ((68 * 804) >> 7)`` = 12800 + 427 = 13227, which is 12.917
+voxels in 9.10.
+
+March loop
+==========
+
+Stages
+------
+
+========  ======  ============================================================
+Stage     Cycle   Work
+========  ======  ============================================================
+I         0       Round-robin choice among ready rays or a fill bubble,
+                  context read on port A
+M1, M2    1, 2    Three 16 x 16 multiplies, distance times direction
+P         3       Add the origin, split voxel and fraction, corner bricks per
+                  axis, coarse code
+T         4       Tag compare for the eight corners, fill-count sample, bank
+                  and pyramid addresses into the macros, or a fill word into
+                  the banks
+R         5       Bank and pyramid reads, lane select, 64-way fine code select
+L1a, L1b  6, 7    Four x interpolations
+L2a, L2b  8, 9    Two y interpolations
+L3a, L3b  10, 11  One z interpolation
+S1, S2    12, 13  Step scale multiply, truncated toward zero
+S3        14      Sample class, step choice, 17-bit new distance, sign-change
+                  test
+W         15      Exit test, miss and allocation, output credit, context write
+                  on port A, hand-off to the hit unit
+========  ======  ============================================================
+
+The loop is 16 cycles from context read to context write. The requirements allow
+18, so two stages are held in reserve for timing.
+
+Stage budget
+------------
+
+Each stage has 1000 - 30 = 970 ps after the setup uncertainty. A scan flop
+(``SDFHx1``) at SS takes about 70 to 90 ps from clock to output and about 25 ps of
+setup at ordinary slews and loads (kit Liberty tables), which leaves about 850 ps for
+logic and wire, or about 810 ps of nominal delay under the 5% late derate. The R
+stage starts at a macro output, 218 ps plus the 10% derate on the typical-only SRAM
+model, or 240 ps, which leaves about 700 ps for the lane select and the 64-way code
+select. The T stage ends at a macro input with 50 ps of setup, 55 ps derated. The
+SRAM figures rest on the typical-only macro model and are estimates.
+
+Throughput
+----------
+
+The context written at W in cycle 15 is read again at I in cycle 16 at the earliest,
+so a ray can issue at most once every 16 cycles. The loop therefore issues every
+cycle when at least 16 rays are issued or ready. With ``RAYS`` = 20, the four rays
+beyond the loop depth cover the cycles that a slot spends finishing and being
+refilled through the intake. On cache hits this gives 1.0 G samples/s. A
+640 x 480 frame at 30 frames/s is 9.216 M rays/s, which at 100 samples per ray needs
+0.92 G samples/s. Fill bubbles (16 per brick), misses and credit retries take issue
+slots from this figure.
+
+Ray states
+----------
+
+Each ray slot has a state in flops beside the context file. The state cannot live
+in the file, because I marks a ray issued in the cycle it is chosen and the file has
+no write port free then. The scheduler chooses only ready rays, so a ray never has
+two samples in the loop.
+
+=========  =========  ========================================================
+From       To         When
+=========  =========  ========================================================
+free       ready      The intake accepts a ray and writes it on port B
+ready      issued     I chooses the ray
+issued     ready      At W: the sample stepped and the ray goes on. A miss
+                      whose brick the allocator finds valid, or whose fill
+                      count moved since T. A miss that could not allocate
+                      while no fill is outstanding. A ray that needs a credit
+                      and has none
+issued     waiting    At W: a miss whose brick is filling or was just
+                      allocated, with the fill count unchanged since T. A miss
+                      that could not allocate while a fill is outstanding
+issued     finishing  At W: a hit, an exit or a fill error, with a credit
+                      taken
+waiting    ready      Any fill completes
+finishing  free       The next cycle, after the pixel ID is read on port B and
+                      handed to the hit unit
+any        free       Core reset, with no record
+=========  =========  ========================================================
+
+The context of each ray holds the origin, direction, t, ``t_exit``, pixel ID,
+``f_prev`` (14 bits), ``step_prev`` (16 bits) and ``prev_pos``. Port A serves the loop
+(read at I, write at W), and port B the intake's write and the pixel read for the hit
+unit. The intake raises ``ray_ready`` only while a slot is free, the frame is valid,
+no command is pending, the root clock runs and the core is out of reset.
+
+Volume cache
+============
+
+Tags and misses
+---------------
+
+Each of the 16 tag slots holds a brick index (15 bits), a state (invalid, filling,
+valid), an error flag, a lock bit and a recency order for replacement. The slots that
+a sample hits at T become the most recently used. A 4-bit fill count counts
+completed fills and is sampled by every sample at T.
+
+A sample misses when the brick of some in-volume corner is not valid, unless it
+skips. At W the ray is written back unchanged, and the brick of the lowest missing
+corner k goes to the allocator, which compares it with all 16 tags again in that
+cycle:
+
+==========================================  ==================================================
+Allocator finds the brick                   Outcome
+==========================================  ==================================================
+valid                                       The ray is ready
+filling                                     The ray waits, or is ready if the fill count moved
+                                            since T
+absent, a slot can be taken                 The slot becomes filling with the new brick, a
+                                            fill request goes to the fill unit, and the ray
+                                            waits, or is ready if the fill count moved
+absent, no slot, or four fills outstanding  The ray waits if any fill is outstanding,
+                                            otherwise it is ready
+==========================================  ==================================================
+
+A slot can be taken if it is invalid (lowest index first), or else if it is the least
+recently used valid slot that is not locked. A filling slot is never taken. Rays that
+miss the same brick in nearby cycles share one fill, because the allocator checks
+the tags again at W.
+
+Wake-up by fill count
+---------------------
+
+When a brick's last word is written, its slot becomes valid with the fill's error
+flag, the fill count goes up by one, and every waiting ray becomes ready. A sample
+that read the tags at T while the brick was still filling can reach W after that
+completion. It would then go to sleep with no later fill to wake it. The count
+sampled at T shows that a completion happened in between, so the ray goes back ready
+instead. A completion in the same cycle as W counts as a moved count. Between T and
+W lie 11 cycles, and every completion needs its own bank-write bubble, so fewer than
+16 completions can happen in that window and the 4-bit count cannot return to the
+value sampled.
+
+Token and locks
+---------------
+
+Each ray has a ``missed`` flag, set at W on a miss and cleared at W on any other
+outcome. One token guarantees forward progress. If no ray holds it, a ray that
+misses at W takes it. While a ray holds the token, the slots its samples hit at T
+and the slot of the brick it requests at W are locked against replacement. When the
+holder completes a sample with any outcome other than a miss, ending included, every
+lock clears and the token passes to the next ray with ``missed`` set, in round-robin
+order after the holder. With no such ray the token is free.
+
+The holder needs at most eight slots, one for each corner's brick, so eight slots
+remain unlocked. With at most four of them filling, at least four can be replaced,
+and each fill that the holder requests stays resident until it is used. The holder
+therefore completes within eight fills, and every ray that misses gets the token
+within ``RAYS`` passes.
+
+The architecture plan passed the token in arrival order. We pass it in round-robin
+order after the holder instead, which needs no age queue and is still free of
+starvation, because the round-robin pointer reaches every ray with ``missed`` set
+before it returns to any ray twice.
+
+Fills and bank writes
+---------------------
+
+The fill unit keeps up to four brick fills outstanding, each one 64-beat burst
+(``axi_arlen`` = 63), and gathers four beats into one 64-bit word for each bank. Bank
+writes use issue slots that the scheduler leaves empty. When the fill unit has a word
+ready, I inserts one bubble instead of a ray, and when the bubble reaches T the eight
+banks take the word at ``16 * slot + word``. No second bubble is inserted for a word
+whose bubble is in flight. A brick therefore costs 16 issue slots, and a fill never
+takes a bank away from a sample, so a fill and a sample never meet on one bank.
+
+A slot's first bank write comes at least two cycles after it becomes filling, which
+holds because the first word needs four beats of a new burst. Any sample that matched
+the slot's old brick at T has read the banks by then.
+
+Errors
+------
+
+A brick fill that returns an error response on any beat still completes all 64
+beats. Its slot becomes valid with the error flag set, and every ray that samples it
+ends with a fill-error record. Any error beat sets the sticky fill-error bit
+(``STATUS`` bit 3), which frame start and the core reset clear. Invalidate and frame
+start clear the error flags with the tags.
+
+Protocol models
+---------------
+
+The fill and replay protocol is where ordering faults hide, so it is checked in
+Murphi before its RTL is trusted. ``model/murphi/fill_protocol.m`` models the
+messages between the loop, the tags, the allocator and the fill unit, and a message
+that a state does not expect is an error. ``model/murphi/loop_pipeline.m`` is a
+cycle-level model of the loop reading the tags at T and writing them at W, with the
+ray states, tags, locks, fill count, token and ``missed`` flags. Both check
+ownership (one fill for one brick in a slot, no replacement while locked or
+filling), data (a hit reads the brick it asked for), order, and deadlock.
+``make model`` runs them, outside CI.
+
+Pyramid and skips
+=================
+
+Each pyramid level maps a code to a skip distance through its own 16-entry table
+(``FINE_SKIP`` and ``COARSE_SKIP``, 9.7 each). Code 0 means the brick must be sampled,
+so entry 0 of each table is never used. The software that builds the pyramid must
+make the codes conservative. The skip distance of a code must never carry a ray, from
+any point whose base voxel lies in that brick or region, past a sample position
+whose corners include an observed voxel. The fine code is that of the base voxel's
+brick, so a corner in the next brick is covered only by this rule.
+
+At frame start the block reads the 16 fine bursts and then the coarse burst. A beat
+with an error response writes code 0 for every code it covers (32 fine codes or, in
+the coarse burst, 32 coarse codes) and sets the sticky fill-error bit. Code 0 is
+always safe, because it only makes rays sample bricks that they could have skipped.
+The pyramid macros are written only during frame start, when the loop is empty, so
+pyramid writes never meet a read.
+
+Hit unit and output credits
+===========================
+
+A ray that ends goes to finishing, its pixel ID is read on port B in the next cycle,
+and the hit unit takes it with the status, t, ``step_prev``, ``f_prev``, f, the eight
+12-bit corner TSDF values, the three fractions and the smallest weight. The unit is a
+pipeline with no back-pressure: the 11-stage restoring divider, the refinement, the
+gradient, and an output FIFO of ``OUT_DEPTH`` = 8 records in front of ``hit_valid``.
+
+The loop holds ``OUT_DEPTH`` credits. It takes one at W for every record (hit, miss
+or fill error) and gets one back for every record transferred at the hit port. A ray
+that ends with no credit left is written back unchanged and stays ready, so it
+repeats the same sample later. The records in the hit unit and the FIFO can never
+outnumber the credits taken, so a FIFO of ``OUT_DEPTH`` entries never overflows, even
+when ``hit_ready`` stays low for ever, and the hit pipeline never needs to stall.
+
+The architecture plan counted the hit unit's stages as credits too. A long stall then
+fills the FIFO while records are still in the divider, and they have nowhere to go.
+We count the FIFO alone because it is the only storage that can hold a record
+indefinitely.
+
+Records leave in any order. Every accepted ray gives exactly one record unless a core
+reset drops it.
+
+Control and commands
+====================
+
+Software writes the configuration over AHB-Lite and then issues a command by writing
+``CTRL``. The block has two commands, frame start and cache invalidate, and a counter
+snapshot, which is not a command.
+
+Command sequence
+----------------
+
+1. A ``CTRL`` write with no command pending copies every configuration register and
+   the command code into the shadow copy and raises ``req``. A ``CTRL`` write while a
+   command is pending is ignored.
+2. The core sees ``req`` through a two-flop synchronizer. From then on ``ray_ready``
+   is low.
+3. The rays in flight finish with the old configuration. When every ray slot is free,
+   the loop is empty and no fill is outstanding, the core captures the shadow copy
+   into its own configuration registers in one cycle.
+4. Cache invalidate makes every tag invalid and clears the locks and the token.
+   Frame start does the same, clears ``frame_valid`` and the sticky fill-error bit,
+   loads the fine pyramid (16 bursts) and then the coarse level (one burst), and sets
+   ``frame_valid``.
+5. The core raises ``ack``. The fabric clears ``req`` when it sees ``ack``, and the core
+   clears ``ack`` when it sees ``req`` low. The fabric issues no new command until both
+   are low. ``STATUS`` bit 0 (command pending) is ``req`` or the synchronized ``ack``.
+
+A command waits for the loop to drain, because invalidating with a fill outstanding
+would let the rest of an old fill land in a reused slot, and a pyramid load beside
+running rays would feed them old codes.
+
+A frame
+-------
+
+The frame sequence from software is:
+
+1. Program ``VOLUME_BASE``, ``PYRAMID_BASE``, ``MIN_STEP``, ``STEP_SCALE`` and both skip
+   tables.
+2. Write ``CTRL`` = 1 (frame start).
+3. Wait until ``STATUS`` shows no command pending and frame valid.
+4. Send rays. ``ray_ready`` is high while the frame is valid and a slot is free.
+5. Collect one record for each ray, or wait for ``STATUS`` bit 2 (rays in flight) to
+   clear.
+
+Software may issue the next frame start while rays are still in flight. It takes
+effect once they have drained.
+
+Frame valid
+-----------
+
+``frame_valid`` is cleared by the core reset and at the start of a frame start, and
+set only when a frame start completes. ``ray_ready`` is low while it is clear, and it
+shows in ``STATUS`` bit 1. The architecture plan did not say that intake stays closed
+after a core reset. A core reset during a pyramid load leaves the macros half old
+and half new, and nothing but a complete frame start can repair that, so rays must not
+enter before one.
+
+Counter snapshot
+----------------
+
+The six performance counters are 32 bits, wrap, and are cleared only by the core
+reset. A write to ``SNAPSHOT`` asks the core to copy them into a held register, which
+the fabric then copies into the readable ``PERF_*`` registers through a request and
+acknowledge handshake. ``STATUS`` bit 5 is high until the copy is done, and a
+``SNAPSHOT`` write while it is high is ignored.
+
+Crossings and resets
+====================
+
+Crossings
+---------
+
+Every crossing between the two clocks is either a ``sync_bit`` two-flop synchronizer
+or data held static and qualified by a synchronized handshake.
+
+=====================================================  ==============  ======================================
+Signal                                                 Direction       Scheme
+=====================================================  ==============  ======================================
+Command request ``req``                                fabric to core  ``sync_bit``
+Shadow copy (configuration and command code)           fabric to core  Static while ``req`` is high, captured
+                                                                       after the synchronized ``req``
+Command ``ack``                                        core to fabric  ``sync_bit``
+Status bits (frame valid, rays in flight, fill error)  core to fabric  ``sync_bit`` each
+Snapshot request and acknowledge                       both ways       ``sync_bit`` each
+Counter snapshot                                       core to fabric  Static while the acknowledge is high
+Core reset (``STATUS`` bit 4)                          core to fabric  ``sync_bit``
+=====================================================  ==============  ======================================
+
+Reset synchronizers
+-------------------
+
+Each reset pin feeds a ``reset_sync``. The pin, forced inactive while ``scan_mode`` is
+1, clears a two-flop synchronizer asynchronously and is released through it
+synchronously. Its output passes through two more flops without asynchronous reset,
+and only that last output, active high and synchronous, feeds logic and clock-gate
+enables. The logic enters reset on the second clock edge after the pin falls and
+leaves it on the fourth edge after the pin rises, or one edge later when the rise
+lands near an edge. A reset pulse must last at least 8 cycles of its own clock.
+Transfers in the cycles before the logic enters reset complete normally and are then
+dropped by the reset.
+
+The two extra flops are new in this specification. A reset asserted asynchronously
+into synchronous logic reaches some flops before a clock edge and others after it
+(a FIFO pointer can clear while ``hit_valid`` stays high), and a clock-gate enable
+that changes as its latch closes can cut a short pulse. Static timing has no launch
+edge for that assertion, so neither fault would show in sign-off. With both edges
+synchronous, the assertion is timed like any other path.
+
+Core reset alone
+----------------
+
+The core reset drops every ray without a record, invalidates the cache, clears the
+locks, the token, ``frame_valid``, the counters, the sticky fill-error bit and the fill
+unit, and holds ``ray_ready``, ``axi_arvalid``, ``axi_rready`` and ``hit_valid`` low.
+The captured configuration registers keep their values. If ``req`` is still high when
+the reset ends, the core runs the command again. Because the fill unit forgets its
+reads, the NoC port must be reset with the core or have no read outstanding.
+The fabric side keeps running, and sees the reset only as ``STATUS`` bit 4 and
+``frame_valid`` clear.
+
+Fabric reset alone
+------------------
+
+The fabric reset returns the software-visible registers to their defaults, clears
+``req``, and keeps ``ahb_hreadyout`` high. Transfers during the reset are not
+accepted: they have no effect and read 0. The shadow copy and the core are left
+alone, and a command that the core has captured runs to its end with the captured
+values, as does a running frame. The fabric's ``ack`` synchronizer is not cleared by
+the fabric reset, so the fabric never issues a command over an ``ack`` that is still
+high.
+
+A fabric reset in the middle of the handshake either drops the command before the
+core captures it or lets the core capture intact values, because the shadow copy's
+clock gate is enabled only by a command issue and is blocked during the fabric
+reset. Without that exemption the reset term would open the gate and load the default
+register values into the shadow copy while the core waits for the loop to drain.
+
+Clocking and clock gating
+=========================
+
+Every clock gate is an ``ICGx2_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with
+its test enable on ``scan_en``, so every gated flop shifts in scan mode.
+
+In the core domain one root gate stops every gated flop when the block is idle. Its
+enable is high while a ray is in flight, the loop is not idle, a fill is outstanding,
+a command is pending or running, a record is in the hit unit or the FIFO,
+``ray_valid`` is high, or the core is in reset. A few free-running flops sample
+``ray_valid`` and record that the root clock runs, and ``ray_ready`` stays low until it
+does.
+
+Below the root, second-level gates serve each context entry (enabled by its writes),
+each loop stage group (enabled while the group holds a valid sample), the hit unit
+and the fill unit. In the fabric domain, each register group is gated by its write
+enable or the reset, and the AHB-Lite address phase runs free. Every enable includes
+its domain's synchronous reset, so a synchronous reset reaches flops behind gates.
+The shadow copy's gate is the one exception.
+
+The root gate stands in the center channel and is fed from the south port up the
+spine. The tree below it has 350 ps of insertion delay and 80 ps of skew over every
+core-clock sink at every corner. The insertion budget is tight at SS, so each
+second-level gate stands within about 40 um of its flops, splitting a group by bank
+row where it must, and the flow estimates clock wires on M5. At least 90% of the
+flops must be behind gates, and we plan for 95%.
+
+Power
+=====
+
+Space skipping finishes most frames early, so the block idles for most of each frame
+time. At idle almost nothing but the clock tree up to the root gate runs. The idle
+standard-cell power must be at most 15% of the full-load power, compared at the
+typical corner, where sign-off computes power, with the slow corner's ratio reported
+beside it. The full-load activity comes from the bench run ``workload``.
+
+For IR analysis each ``fakeram_256x64`` counts 2.5 mW and each ``fakeram7_256x256``
+6 mW, 32 mW for the ten macros. Static IR drop must be at most 3% per rail. The
+standard-cell power has not been measured yet.
+
+Flops and clock buffers are LVT. SLVT is kept for paths that need it and stays at or
+below 25% of cells.
+
+Test
+====
+
+Scan flops (``SDFH*``) replace every flop except those of the reset synchronizers.
+They have no reset pin, so the RTL uses synchronous resets everywhere else. There are
+17 chains: chains 0 to 15 serve the core domain and chain 16 the fabric domain, and
+no chain mixes clocks. The RTL ties ``scan_out`` to 0, and the chains are stitched in
+the layout after placement, ordered by position.
+
+In shift mode both clock ports run at 100 MHz with ``scan_en`` = ``scan_mode`` = 1.
+``scan_mode`` holds both reset pins inactive, and ``scan_en`` opens every clock gate.
+
+Floorplan
+=========
+
+The floorplan follows the data flow. The context file and the multiplies sit in the
+west, the tags at the spine, the banks either side of the spine, the interpolation
+down the spine, the step unit at the center and the hit unit in the east.
+
+Macros
+------
+
+=============================  =============  ==============================  ======  ===============
+Macro                          x (um)         y (um)                          Orient  Pins face
+=============================  =============  ==============================  ======  ===============
+Banks 0, 2, 4, 6 (x parity 0)  52 to 68.72    see rows                        MY      east, the spine
+Banks 1, 3, 5, 7 (x parity 1)  97 to 113.72   see rows                        R0      west, the spine
+Pyramid 0 and 1                127.75 to 161  104.016 to 188.016 and 0 to 84  R0      west
+=============================  =============  ==============================  ======  ===============
+
+The bank rows from the north follow the (z, y) parity: banks 0 and 1 at y 146.016 to
+188.016, banks 2 and 3 at 104.016 to 146.016, banks 4 and 5 at 42 to 84, and banks 6
+and 7 at 0 to 42. The macros sit flush with the core's south edge, so no short row
+forms beneath them.
+
+Regions
+-------
+
+===================  =====================================  ================================================
+Region               Place (x from west, y from south, um)  Contents
+===================  =====================================  ================================================
+West region          x 0 to 52                              Intake and context file (upper and middle),
+                                                            multiplies and position beside the spine, AHB-
+                                                            Lite and the crossings in the south-west
+Spine                x 68.72 to 97                          Bank addresses, lane selects, voxel registers,
+                                                            L1 beside each bank row, L2 between rows, fill
+                                                            write data
+Center channel       y 84 to 104.016, full width            Tag array, L3 and the step unit at the spine,
+                                                            scheduler and context file towards the west, the
+                                                            root clock gate
+Code select channel  x 113.72 to 127.75                     Pyramid code selects
+North band           y 188.016 to the north edge            Fill unit below the AXI4 pins
+East strip           x 161 to the east edge                 Hit unit, output FIFO and the hit port
+===================  =====================================  ================================================
+
+The position, interpolation and step registers are placed by script as ordered bit
+slices beside the bank data pins before global placement and stay fixed, so that each
+ends within 2 um of its scripted site after routing.
+
+Pins
+----
+
+==========================================  ================
+Interface                                   Edge
+==========================================  ================
+Ray intake                                  west, upper half
+AHB-Lite, ``clk_fabric``, ``rst_fabric_n``  west, lower half
+Hit output                                  east, middle
+AXI4                                        north
+``clk_core``, ``rst_core_n``                south, middle
+Scan                                        south, west part
+==========================================  ================
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh, which reaches the macros'
+M4 pins through straps on M5 and M6.
+
+Sizes and margins
+-----------------
+
+The macro area is 8 x 16.72 x 42 = 5,617.92 um2 for the banks plus
+2 x 33.25 x 84 = 5,586 um2 for the pyramid, 11,204 um2 in total.
+
+The core height is set by the macro stack. Two bank rows of 42 um, the center
+channel and two more bank rows give 188.016 um, and the north band above holds the
+fill unit. We use 756 rows of 0.27 um, 204.12 um. At 54% starting utilization, with
+utilization counted as standard cells plus macros over the core area, the core area
+is (cell area + 11,204) / 0.54. For a scan-inserted cell area of 7,700 to 8,600 um2
+this gives 35,007 to 36,674 um2, and a width of 171.5 to 179.7 um. The aspect ratio is
+then at most 1.19:1, inside the 1.5:1 limit. The width is fixed from the first
+synthesis. ``RAYS`` moves the cell count by only about -2% to +4% over its range, so it
+is chosen for throughput first.
+
+Macro pins are on M4 at a 0.048 um track pitch, so every macro's y origin must be a
+multiple of 0.048 um. The bank height of 42 um (875 tracks) and the pyramid height of
+84 um (1,750 tracks) keep the rows aligned, but the channel between the lower and the
+upper stacks must also be a whole number of tracks. About 20 um is needed for the
+tag array, L3, the step unit and the scheduler, and the next multiple of 0.048 um is
+20.016 um (417 tracks). The upper macros therefore start at 104.016 um
+(2,167 tracks) and 146.016 um (3,042 tracks). The pyramid slot is the macro's full
+width, 33.25 um.
+
+The port budgets count from the mean clock arrival at the port registers. An input on
+the ray port with 400 ps outside leaves 1000 - 400 - 30 = 570 ps inside the block,
+an AXI4 input leaves 1000 - 550 - 30 = 420 ps, and an AHB-Lite input leaves
+2000 - 1000 - 60 = 940 ps. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
+output loaded with 4 fF.
+
+Settled since the architecture plan
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Rule here
+     - Reason
+   * - Pyramid codes outside the volume
+     - Both codes 0 when the base voxel is outside on any axis
+     - A sample just outside a low face read the far face's code and skipped a
+       surface
+   * - Output credits
+     - ``OUT_DEPTH`` credits, the FIFO depth alone
+     - Pipeline stages cannot hold a record through a long ``hit_ready`` stall
+   * - Token order
+     - Round robin after the holder among rays with ``missed`` set
+     - No age queue, and still free of starvation
+   * - Reset pipeline
+     - Two plain flops after each synchronizer, minimum pulse 8 cycles
+     - Asynchronous assertion into synchronous logic and gate enables is untimed
+   * - Frame valid
+     - Cleared by core reset, set only by a completed frame start
+     - A core reset during a pyramid load leaves the codes mixed
+   * - Shadow copy gate
+     - Enabled only by command issue, blocked during fabric reset
+     - The reset term loaded default values into the copy offered to the core
+   * - Fill-count wake-up
+     - A completion in the W cycle counts as moved
+     - Closes the last cycle of the lost wake-up window
+   * - Zero steps
+     - Raised to 1
+     - A zero register or table entry must not stop a ray
+
+Test plan
+=========
+
+The testbench ``tb/raycaster_tb.sv`` checks the block at its ports against the
+reference model's expected records, with the test cases in ``tests/cases/`` that
+``model/scenes.py`` generates. Every record must match the expected record for its
+pixel ID, and every accepted ray must give exactly one record.
+
+================  ==============================================================
+Bench run         Covers
+================  ==============================================================
+``workload``      Sustained cache hits, the throughput figure (samples per 1,000
+                  cycles from the ``PERF_SAMPLES`` snapshots, goal 1000) and
+                  busy and idle windows for power
+``misses``        Cache misses and replacement with well over 16 bricks in use,
+                  most rays waiting, exactly one record per ray
+``backpressure``  ``hit_ready`` low for long stretches while many rays finish,
+                  gaps on ``axi_arready``, ``axi_rvalid`` and ``ray_valid``
+``ahb``           Every register's reset value and read-back, non-word sizes,
+                  unmapped offsets, a ``CTRL`` write while pending, the snapshot
+``axi_errors``    Error responses on brick and pyramid reads, fill-error
+                  records, the sticky bit
+``frame_change``  A second frame with a new volume, pyramid and configuration
+``reset_core``    Core reset alone during rays, fills and a pyramid load,
+                  ``ray_ready`` low until a new frame start completes, a ray
+                  offered in the first cycle after the reset
+``reset_fabric``  Fabric reset alone at a sweep of phases through a pending
+                  command, intact configuration, an AHB-Lite access in the first
+                  cycle after the reset
+``lostwake``      Many rays sampling one or two bricks first, with no later fill
+``faces_skips``   Rays through every face and entering at 0, the outside-code
+                  case, long skips near the exit, t near 511, zero steps
+================  ==============================================================
+
+================================  ====================================================
+Model or script                   Covers
+================================  ====================================================
+``model/murphi/fill_protocol.m``  Message order between loop, tags, allocator and fill
+                                  unit, invalidate against outstanding fills, token
+                                  passing
+``model/murphi/loop_pipeline.m``  The loop's T-to-W window cycle by cycle: lost wake-
+                                  up, double issue, locks, deadlock
+``model/check_model.py``          Hand-computed results of the reference model
+                                  (rounding at exactly half, truncation of a negative
+                                  product, the exit test at 511.99, q = 1024)
+Four-state reset simulation       No control output unknown after reset (Icarus)
+Scan shift simulation             A pattern through every one of the 17 chains in
+                                  shift mode
+================================  ====================================================
+
