@@ -74,7 +74,7 @@ Bits     Field             Format
 116:102  direction z       signed 1.14
 132:117  entry distance    unsigned 9.7, 0 to 511.99
 148:133  exit distance     unsigned 9.7, 0 to 511.99
-171:149  pixel ID          23 bits, unique among the rays in flight
+171:149  pixel ID          23 bits, returned unchanged
 =======  ================  ==================================================
 
 The direction must have unit length, and the producer clips the entry and exit
