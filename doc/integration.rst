@@ -86,16 +86,16 @@ outside the block. The reset pins and ``scan_mode`` are not timed against a cloc
 Pins
 ====
 
-==========================================  ===================
-Signals                                     Edge
-==========================================  ===================
-``ray_*``                                   west, upper half
+===========================================  ================
+Signals                                      Edge
+===========================================  ================
+``ray_*``                                    west, upper half
 ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``  west, lower half
-``hit_*``                                   east, middle
-``axi_*``                                   north
-``clk_core``, ``rst_core_n``                south, middle
-``scan_*``                                  south, west part
-==========================================  ===================
+``hit_*``                                    east, middle
+``axi_*``                                    north
+``clk_core``, ``rst_core_n``                 south, middle
+``scan_*``                                   south, west part
+===========================================  ================
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh, which the
 SoC's grid connects to.
