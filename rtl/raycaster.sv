@@ -38,7 +38,9 @@ module raycaster #(
 
     input  logic         scan_en,
     input  logic         scan_mode,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [16:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [16:0]  scan_out
 );
 
