@@ -1,0 +1,175 @@
+=========================
+Raycaster design review
+=========================
+
+The architecture plan was reviewed before any design work by reviewers who had only
+the requirements and the plan. They worked concrete cases through it and reported
+only faults they could show. A second review of the corrected plan found five more
+cases. Every fix below is part of the Raycaster specification, and every serious
+finding has a bench run or a model that covers it.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A ray reads the tags at T while its brick is filling. The fill completes and
+       wakes the waiting rays before the ray reaches W, which then finds the brick
+       valid, starts no fill and puts the ray to sleep. With no later fill the frame
+       hangs.
+     - serious
+     - A fill count sampled at T. At W a ray whose count moved, or whose brick is
+       valid, goes back ready.
+     - ``model/murphi/loop_pipeline.m``, bench run ``lostwake``
+   * - 2
+     - With 3 rays ready and 17 waiting, round robin issues the same ray twice while
+       its first sample is still in the loop, giving two records for one ray.
+     - serious
+     - Ray states (free, ready, issued, waiting, finishing) in flops. Issued is set at
+       I and left at W.
+     - ``model/murphi/loop_pipeline.m``, bench run ``misses`` (one record per ray
+       with most rays waiting)
+   * - 3
+     - A sample at x = 255.4 has its +1 corner in brick column 32, which wraps to 0,
+       reads the far face and gives a false hit and a needless fill.
+     - serious
+     - Corners outside 0 to 255 count as zero weight, with no lookup and no fill.
+     - Bench run ``faces_skips``
+   * - 4
+     - Frame start lets rays in while the pyramid loads. They read last frame's codes
+       and skip new surfaces, the pyramid has no free port for the writes, and the
+       cache keeps old bricks.
+     - serious
+     - Commands wait for an empty loop and no fill outstanding. Frame start
+       invalidates, loads both levels and only then lets rays in.
+     - Bench run ``frame_change``
+   * - 5
+     - From t = 440 a skip of 80 gives 520, which wraps to 8 in 9.7. The exit test
+       passes and the ray never ends.
+     - serious
+     - A 17-bit new distance and exit compare.
+     - Bench run ``faces_skips``, ``model/check_model.py``
+   * - 6
+     - Synchronous resets of flops behind clock gates never act. A gated register
+       keeps its value through a fabric reset and powers up unknown, and ray states
+       survive a core reset.
+     - serious
+     - Every gate enable includes its domain's synchronized reset. A reset lasts at
+       least 8 cycles.
+     - Four-state reset simulation, bench runs ``reset_core`` and ``reset_fabric``
+   * - 7
+     - Invalidate with a fill outstanding. The slot is reused for another brick and
+       the rest of the old fill lands in it, so it is valid with the wrong voxels.
+     - serious
+     - Commands run only with no fill outstanding.
+     - ``model/murphi/fill_protocol.m``, bench run ``misses`` (invalidate during
+       fills)
+   * - 8
+     - A fabric reset between the frame-start request and the core's capture returns
+       the registers to their defaults, so the core captures a zero base address or
+       a mixture.
+     - serious
+     - The values offered to the core sit in a shadow copy that the fabric reset
+       does not clear.
+     - Bench run ``reset_fabric`` (reset phase swept through the handshake)
+   * - 9
+     - An error beat during the pyramid load gives undefined codes. Rays skip through
+       surfaces and no error shows.
+     - serious
+     - Codes from an error beat are written as 0, and a sticky error bit is set.
+     - Bench run ``axi_errors``
+   * - 10
+     - +1.0 does not fit in signed 1.14, and an origin outside the volume can need
+       distances past 511.99.
+     - minor
+     - +1.0 is sent as 0x3FFF, and the producer clips the distances to the volume.
+     - Specification, reference model
+   * - 11
+     - The pyramid slot (33.0 um) is narrower than the macro (33.25 um), and with a
+       14 um channel the upper macros' M4 pins fall off the 0.048 um track grid.
+     - minor
+     - A 33.25 um slot, macro y origins on multiples of 0.048 um, a 20.016 um
+       channel.
+     - Floorplan check in CI
+   * - 12
+     - The 14 um center channel holds about twice the cells planned for it, and the
+       hit unit has no room there.
+     - minor
+     - Channel of 20.016 um, hit unit in the east strip.
+     - Layout picture and density map of the first placement
+   * - 13
+     - The estimated insertion delay at SS leaves almost no margin under 350 ps, and
+       none with the platform's clock wire estimate.
+     - minor
+     - Second-level gates within about 40 um of their flops, clock wires estimated
+       on M5.
+     - Clock tree run and sign-off skew and insertion check
+   * - 14
+     - The cell area is at least 7,700 um2 and likely 8,600 um2, not 7,500 um2, and
+       ``RAYS`` moves it by only -2% to +4%.
+     - minor
+     - Core area derived from the first synthesis, ``RAYS`` chosen for throughput.
+     - Cell count and area of the first synthesis
+
+The reviewers also checked these and found them sound: the payload widths, the brick
+layout and bank mapping, the pyramid addressing, the stage order, the throughput with
+20 rays in a 16-cycle loop, the slot counts for forward progress, the divider's
+non-zero denominator, the macro area and pin counts, stage timing at SS with the
+derated SRAM, the wake-up path into the root gate, idle power, the SLVT share, IR drop
+and the scan chain lengths.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A ray from x = -10.0 with direction 0x3FFF samples first at x = -0.0006. Its
+       base voxel is -1, whose bits 7:3 select the far face's brick, so the ray takes
+       that empty region's skip of 64 and jumps past a surface at x = 20.
+     - serious
+     - Both codes are 0 when the base voxel is outside the volume on any axis.
+     - Bench run ``faces_skips``, ``model/check_model.py``
+   * - 2
+     - With an 8-entry FIFO and a 20-stage hit unit counted as 28 credits, a long
+       ``hit_ready`` stall leaves records in the divider with nowhere to go.
+     - serious
+     - Credits equal the FIFO depth, taken at W and returned at the hit port.
+     - Bench run ``backpressure``
+   * - 3
+     - A fabric reset during a pending command opens the shadow copy's clock gate
+       through the reset term and loads the default values into it.
+     - serious
+     - The shadow copy's gate is enabled only by a command issue and blocked during
+       the fabric reset.
+     - Bench run ``reset_fabric``
+   * - 4
+     - The asynchronous reset assertion reaches synchronous flops and gate enables
+       untimed. A FIFO pointer can clear while ``hit_valid`` stays high, and a gate can
+       cut a short clock pulse. Sign-off and zero-delay simulation both miss it.
+     - serious
+     - Two plain flops after each reset synchronizer, and an 8-cycle minimum pulse.
+     - Sign-off reset crossing check, bench run ``reset_core`` (reset while records
+       transfer)
+   * - 5
+     - A core reset during the pyramid load leaves the macros half old. Intake
+       reopens after the reset, and rays use old codes on the new volume.
+     - serious
+     - A frame-valid flag, cleared by the core reset and set only by a completed
+       frame start, holds ``ray_ready`` low and shows in ``STATUS``.
+     - Bench run ``reset_core`` (reset during a pyramid load)
