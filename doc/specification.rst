@@ -241,12 +241,13 @@ Refinement
 
 A hit has ``f_prev`` > 0 and ``f`` <= 0, so ``den = f_prev - f`` lies in 1 to 16383.
 
-* ``q = floor(f_prev * 1024 / den)``, 11 bits, 1 to 1024, from a restoring radix-2
+* ``q = floor(f_prev * 1024 / den)``, 11 bits, 0 to 1024, from a restoring radix-2
   divider with one quotient bit per stage
 * ``distance = ((t - step_prev) << 3) + ((step_prev * q) >> 7)``, unsigned 9.10
 
 Here t is the distance of the sample after the crossing, and ``step_prev`` the step
-that led to it.
+that led to it. Note that q can be 0 (for example ``f_prev`` = 1 and f = -8192 give
+``den`` = 8193), so the divider must not assume a leading one.
 
 Gradient and weight
 -------------------
@@ -311,7 +312,8 @@ would give.
 If the next sample has f = -300, the ray has crossed: ``den`` = 1398,
 ``q = floor(1098 * 1024 / 1398)`` = 804, and the distance is
 ``((1668 - 68) << 3) + ((68 * 804) >> 7)`` = 12800 + 427 = 13227, which is 12.917
-voxels in 9.10.
+voxels in 9.10. The reference model gives the same f, step, q and distance for this
+ray.
 
 March loop
 ==========
@@ -623,7 +625,10 @@ Crossings
 ---------
 
 Every crossing between the two clocks is either a ``sync_bit`` two-flop synchronizer
-or data held static and qualified by a synchronized handshake.
+or data held static and qualified by a synchronized handshake. The path delay of every
+crossing, and of each reset pin to its synchronizer, is bounded to one core period
+(1000 ps). Held data is captured at least two core cycles after its qualifier changes,
+so that bound keeps it settled at capture.
 
 =====================================================  ==============  ======================================
 Signal                                                 Direction       Scheme
@@ -742,12 +747,24 @@ the layout after placement, ordered by position.
 In shift mode both clock ports run at 100 MHz with ``scan_en`` = ``scan_mode`` = 1.
 ``scan_mode`` holds both reset pins inactive, and ``scan_en`` opens every clock gate.
 
+The scan ports get a fifth of their clock period outside the block, 2 ns in shift
+mode. Where the flow times the test pins at the functional clocks, that is 200 ps on
+``clk_core`` and 400 ps on ``clk_fabric``. ``scan_in[15:0]`` and ``scan_out[15:0]``
+count from ``clk_core``, ``scan_in[16]`` and ``scan_out[16]`` from ``clk_fabric``, and
+``scan_en`` from both. The tester is slow next to the shift clock, and a fifth of the
+period leaves the chains' first and last flops ample room to be placed anywhere in the
+south-west.
+
 Floorplan
 =========
 
 The floorplan follows the data flow. The context file and the multiplies sit in the
 west, the tags at the spine, the banks either side of the spine, the interpolation
 down the spine, the step unit at the center and the hit unit in the east.
+
+All coordinates are in um from the core's south-west corner. The core sits 2.16 um
+inside the die on every side, which is 8 rows of 0.27 um and 45 M4 tracks of 0.048 um,
+so a macro on the core's track grid is also on the die's.
 
 Macros
 ------
