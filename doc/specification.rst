@@ -751,9 +751,8 @@ The scan ports get a fifth of their clock period outside the block, 2 ns in shif
 mode. Where the flow times the test pins at the functional clocks, that is 200 ps on
 ``clk_core`` and 400 ps on ``clk_fabric``. ``scan_in[15:0]`` and ``scan_out[15:0]``
 count from ``clk_core``, ``scan_in[16]`` and ``scan_out[16]`` from ``clk_fabric``, and
-``scan_en`` from both. The tester is slow next to the shift clock, and a fifth of the
-period leaves the chains' first and last flops ample room to be placed anywhere in the
-south-west.
+``scan_en`` from both. The block keeps the other four fifths, 8 ns in shift mode, which the
+chains' first and last flops meet from anywhere in the south-west.
 
 Floorplan
 =========
