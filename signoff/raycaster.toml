@@ -30,6 +30,31 @@ model = ["sim/fakeram7_256x256.v"]
 [timing]
 max_delay_ns = 1.0
 
+# Shift mode keeps the functional port budgets, and the scan ports get a fifth of their
+# clock's period in every mode.
+[[timing.port]]
+name = ["ray_*", "hit_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
