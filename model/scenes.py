@@ -255,7 +255,8 @@ def run_rays(frame, rays):
     return records, counts
 
 
-def write_case(name, volume, config, rays, error_beats=(), pyramid=None, extra_beats=None):
+def write_case(name, volume, config, rays, error_beats=(), pyramid=None, extra_beats=None,
+               beat_data=None):
     directory = os.path.join(CASES, name)
     os.makedirs(directory, exist_ok=True)
     fine, coarse = pyramid if pyramid is not None else build_pyramid(volume)
@@ -267,6 +268,8 @@ def write_case(name, volume, config, rays, error_beats=(), pyramid=None, extra_b
     if extra_beats:
         for beat in extra_beats:
             beats.setdefault(beat, 0)
+    if beat_data:
+        beats.update(beat_data)
     write_memory(os.path.join(directory, "memory.hex"), beats)
 
     writes = []
@@ -563,11 +566,13 @@ def errors(volume, sphere_frame):
         for cell in [(5, 63), (0,), (31,), (17, 40)][number]:
             error_beats.add(64 * brick + cell)
 
-    # One fine pyramid beat that many rays skip through
+    # One fine pyramid beat that hitting rays skip through
     skipped = {}
     for ray in rays:
         samples = []
-        model.trace(sphere_frame, ray, samples)
+        record = model.trace(sphere_frame, ray, samples)
+        if model.unpack_record(record)["status"] != model.STATUS_HIT:
+            continue
         for sample in samples:
             if sample.kind != "skip":
                 continue
@@ -575,10 +580,23 @@ def errors(volume, sphere_frame):
             if sphere_frame.coarse[model.coarse_of(*base)] == 0:
                 beat = model.brick_of(*base) >> 5
                 skipped[beat] = skipped.get(beat, 0) + 1
-    pyramid_beat = max(skipped, key=skipped.get)
-    error_beats.add((0x0200_0000 >> 4) + pyramid_beat)
+    fine, coarse = build_pyramid(volume)
+    config = skip_config()
+    base = model.Frame(volume, fine, coarse, config, error_beats)
+    plain = [model.trace(base, ray) for ray in rays]
+    changed = {}
+    for beat in sorted(skipped, key=skipped.get, reverse=True)[:12]:
+        beat_address = (config.pyramid_base >> 4) + beat
+        frame = model.Frame(volume, fine, coarse, config, error_beats | {beat_address})
+        changed[beat_address] = sum(model.trace(frame, ray) != record for ray, record in zip(rays, plain))
+    pyramid_beat = max(changed, key=changed.get)
+    error_beats.add(pyramid_beat)
+    print(f"          pyramid error beat {pyramid_beat:06x} changes {changed[pyramid_beat]} records")
 
-    write_case("errors", volume, skip_config(), rays, error_beats=error_beats)
+    # Error beats carry all ones, so code 15 reaches the pyramid if the response is ignored
+    garbage = {beat: (1 << 128) - 1 for beat in error_beats}
+    write_case("errors", volume, config, rays, error_beats=error_beats, pyramid=(fine, coarse),
+               beat_data=garbage)
 
 
 def frame2(sphere_beats):
