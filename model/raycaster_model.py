@@ -1,5 +1,6 @@
 # Bit-exact reference model of the raycaster records
 
+import os
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -349,8 +350,6 @@ def read_list(path, width):
 
 def load_case(directory, error_beats=None):
     """Frame and rays of a case directory, decoded from its memory image."""
-    import os
-
     writes = read_list(os.path.join(directory, "config.hex"), 32)
     if len(writes) % 2:
         raise ValueError(f"{directory}/config.hex: odd number of words")
