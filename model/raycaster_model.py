@@ -392,3 +392,32 @@ def load_case(directory, error_beats=None):
 
     rays = [Ray.unpack(word) for word in read_list(os.path.join(directory, "rays.hex"), 172)]
     return Frame(volume, fine, coarse, config, error_beats), rays
+
+
+# Sample trace of one ray of a stored case
+
+def main(argv):
+    if len(argv) != 3:
+        print("usage: raycaster_model.py CASE_DIRECTORY PIXEL_ID_HEX")
+        return 2
+    frame, rays = load_case(argv[1])
+    pixel = int(argv[2], 16)
+    matches = [ray for ray in rays if ray.pixel == pixel]
+    if not matches:
+        print(f"no ray with pixel ID {pixel:06x}")
+        return 1
+    ray = matches[0]
+    print(ray)
+    samples = []
+    record = trace(frame, ray, samples)
+    for sample in samples:
+        position = [(ray.origin[a] + ((sample.t * ray.direction[a]) >> 6)) / 32768 for a in range(3)]
+        print(f"t {sample.t:5d}  {sample.kind:8s} step {sample.step:5d}  f {sample.f:6d}  "
+              f"at ({position[0]:.4f}, {position[1]:.4f}, {position[2]:.4f})")
+    print(f"record {record:024x} {unpack_record(record)}")
+    return 0
+
+
+if __name__ == "__main__":
+    import sys
+    sys.exit(main(sys.argv))
