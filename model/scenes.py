@@ -348,7 +348,8 @@ def workload():
         exit_distance = 9.0 if index % 10 == 3 else 20.0
         rays.add(origin, direction, t_entry=0, t_exit=int(exit_distance * 128))
 
-    frame, _, _, _ = write_case("workload", volume, config, rays.rays)
+    frame, _, counts, _ = write_case("workload", volume, config, rays.rays)
+    assert 40 <= min(counts) and max(counts) <= 80, "workload rays outside 40 to 80 samples"
     bricks = set().union(*touched_bricks(frame, rays.rays))
     resident = {brick_index(bx, by, bz) for bx in (8, 9, 10) for by in (8, 9) for bz in (8, 9)}
     assert bricks <= resident, "workload rays leave the resident bricks"
@@ -390,6 +391,7 @@ def thrash(volume):
     touched = touched_bricks(frame, rays.rays)
     window = [len(set().union(*touched[i:i + 20])) for i in range(0, len(touched) - 20, 20)]
     print(f"          bricks read by 20 consecutive rays: min {min(window)}, max {max(window)}")
+    assert min(window) > 16, "thrash rays share too few bricks"
 
 
 def faces():
