@@ -48,7 +48,9 @@ module hit_divider #(
 
         logic        clk_stage;
         logic [14:0] trial;
-        logic [13:0] difference;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [15:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
         logic        bit_set;
         logic [13:0] remainder_q;
         logic [13:0] divisor_q;
@@ -63,8 +65,9 @@ module hit_divider #(
             assign trial = {remainder[s], 1'b0};
         end
 
-        assign difference = 14'(trial - {1'b0, divisor[s]});
-        assign bit_set = (trial >= {1'b0, divisor[s]});
+        // The borrow of the trial subtraction is the quotient bit.
+        assign difference = {1'b0, trial} - {2'b00, divisor[s]};
+        assign bit_set = ~difference[15];
 
         clock_gate u_stage_gate (
             .clk        (clk),
@@ -74,7 +77,7 @@ module hit_divider #(
         );
 
         always_ff @(posedge clk_stage) begin
-            remainder_q <= bit_set ? difference : trial[13:0];
+            remainder_q <= bit_set ? difference[13:0] : trial[13:0];
             divisor_q <= divisor[s];
             step_q <= step[s];
             tag_q <= tag[s];
@@ -85,8 +88,16 @@ module hit_divider #(
                 product_q <= bit_set ? step[s] : '0;
             end
         end else begin : g_next_product
+            logic [WIDTH-1:0] shifted;
+            logic [WIDTH-1:0] added;
+
+            // Both sums are formed before the quotient bit picks one, to keep the adder
+            // off the end of the subtraction.
+            assign shifted = {product[s][WIDTH-2:0], 1'b0};
+            assign added = shifted + WIDTH'(step[s]);
+
             always_ff @(posedge clk_stage) begin
-                product_q <= {product[s][WIDTH-2:0], 1'b0} + (bit_set ? WIDTH'(step[s]) : '0);
+                product_q <= bit_set ? added : shifted;
             end
         end
 
