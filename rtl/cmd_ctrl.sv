@@ -68,7 +68,8 @@ module cmd_ctrl (
 
     assign idle_now = loop_idle & ~rays_in_flight & fill_idle;
 
-    // The loop may register intake_open, so the drain waits for two idle cycles in a row.
+    // The loop may register intake_open, so the drain waits for two idle cycles in a row
+    // after the intake has closed.
     assign capture = (state == DRAIN) & req_sync & idle_now & idle_before;
 
     // command sequence
@@ -80,7 +81,7 @@ module cmd_ctrl (
             req_dropped <= 1'b0;
             run_frame_start <= 1'b0;
         end else begin
-            idle_before <= idle_now;
+            idle_before <= (state == DRAIN) & idle_now;
 
             case (state)
                 IDLE: begin
