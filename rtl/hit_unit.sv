@@ -1,7 +1,8 @@
 // Turns the loop's record inputs into hit records and queues them for the hit port.
 // Every record passes the same fixed-latency pipeline: the divider refines the distance of
 // a hit while the gradient runs beside it, and misses and fill errors keep only their pixel
-// and status. The loop holds one credit per FIFO entry, so the FIFO never overflows.
+// and status. The loop holds one credit per FIFO entry, so a record owns its FIFO entry from
+// the cycle it arrives, and each field is written there as soon as it is known.
 module hit_unit #(
     parameter int OUT_DEPTH = 8
 ) (
@@ -28,7 +29,6 @@ module hit_unit #(
 );
 
     localparam int POINTER = $clog2(OUT_DEPTH);
-    localparam int GRADIENT_DELAY = 5;
 
     // corner differences
     // Corner k = 4dz + 2dy + dx, scaled by 4 to the 14-bit interpolation range.
@@ -43,7 +43,7 @@ module hit_unit #(
         return {high[13], high} - {low[13], low};
     endfunction
 
-    // x: d(dz,dy), y: e(dz,dx), z: g(dy,dx), each in the order 00, 01, 10, 11
+    // From bit 0 up: d(dz,dy) for x, e(dz,dx) for y, g(dy,dx) for z, each 00, 01, 10, 11
     assign difference = {
         minus(corner[7], corner[3]),
         minus(corner[6], corner[2]),
@@ -62,9 +62,6 @@ module hit_unit #(
     // input stage
     logic         valid_in;
     logic         clk_in;
-    logic [22:0]  pixel_in;
-    logic [1:0]   status_in;
-    logic [3:0]   weight_in;
     logic [15:0]  base_in;
     logic [15:0]  step_in;
     logic [13:0]  dividend_in;
@@ -89,9 +86,6 @@ module hit_unit #(
 
     // t - step_prev is the distance of the last positive sample, never negative.
     always_ff @(posedge clk_in) begin
-        pixel_in <= hit_out_pixel;
-        status_in <= hit_out_status;
-        weight_in <= hit_out_weight;
         base_in <= hit_out_t - hit_out_step;
         step_in <= hit_out_step;
         dividend_in <= hit_out_f_prev;
@@ -101,7 +95,7 @@ module hit_unit #(
     end
 
     // refinement and gradient
-    localparam int TAG_WIDTH = 23 + 2 + 4 + 16;
+    localparam int TAG_WIDTH = 16;
 
     logic                 divided_valid;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -123,7 +117,7 @@ module hit_unit #(
         .in_dividend(dividend_in),
         .in_divisor (divisor_in),
         .in_step    (step_in),
-        .in_tag     ({pixel_in, status_in, weight_in, base_in}),
+        .in_tag     (base_in),
         .out_valid  (divided_valid),
         .out_product(divided_product),
         .out_tag    (divided_tag),
@@ -142,105 +136,108 @@ module hit_unit #(
         .busy         (gradient_busy)
     );
 
-    // gradient delay to the divider output
-    logic [GRADIENT_DELAY:0]   delay_valid;
-    logic [GRADIENT_DELAY:0][47:0] delay_gradient;
-
-    assign delay_valid[0] = gradient_valid;
-    assign delay_gradient[0] = gradient;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            delay_valid[GRADIENT_DELAY:1] <= '0;
-        end else begin
-            delay_valid[GRADIENT_DELAY:1] <= delay_valid[GRADIENT_DELAY-1:0];
-        end
-    end
-
-    for (genvar d = 0; d < GRADIENT_DELAY; d++) begin : g_delay
-        logic        clk_delay;
-        logic [47:0] held;
-
-        clock_gate u_delay_gate (
-            .clk        (clk),
-            .enable     (delay_valid[d] | rst),
-            .test_enable(scan_en),
-            .gated_clk  (clk_delay)
-        );
-
-        always_ff @(posedge clk_delay) begin
-            held <= delay_gradient[d];
-        end
-
-        assign delay_gradient[d+1] = held;
-    end
-
-    // record assembly
-    logic [22:0] pixel_out;
-    logic [1:0]  status_out;
-    logic [3:0]  weight_out;
-    logic [15:0] base_out;
-    logic [18:0] distance;
-    logic        is_hit;
-    logic [95:0] record;
-
-    assign {pixel_out, status_out, weight_out, base_out} = divided_tag;
-    assign distance = {base_out, 3'b000} + divided_product[25:7];
-    assign is_hit = (status_out == 2'd0);
-    assign record = is_hit
-                  ? {weight_out, delay_gradient[GRADIENT_DELAY], distance, status_out, pixel_out}
-                  : {71'd0, status_out, pixel_out};
-
     // output FIFO
-    logic [POINTER-1:0]              write_entry;
-    logic [POINTER-1:0]              read_entry;
-    logic [POINTER:0]                count;
-    logic                            push;
-    logic                            pop;
-    logic [OUT_DEPTH-1:0][95:0]      entry;
+    // Entries are claimed in arrival order, and the gradient and the distance of a record
+    // come out of their pipelines in the same order, so each has its own write pointer.
+    logic [POINTER-1:0]         arrive_entry;
+    logic [POINTER-1:0]         gradient_entry;
+    logic [POINTER-1:0]         finish_entry;
+    logic [POINTER-1:0]         read_entry;
+    logic [POINTER:0]           count;
+    logic                       pop;
+    logic [18:0]                distance;
+    logic [OUT_DEPTH-1:0][28:0] entry_head;
+    logic [OUT_DEPTH-1:0][47:0] entry_gradient;
+    logic [OUT_DEPTH-1:0][18:0] entry_distance;
 
-    assign push = divided_valid;
+    assign distance = {divided_tag, 3'b000} + divided_product[25:7];
     assign pop = hit_valid & hit_ready;
 
     for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_entry
-        logic        clk_entry;
-        logic [95:0] held;
+        logic        clk_head;
+        logic        clk_gradient;
+        logic        clk_distance;
+        logic [28:0] head;
+        logic [47:0] gradient_held;
+        logic [18:0] distance_held;
 
-        clock_gate u_entry_gate (
+        clock_gate u_head_gate (
             .clk        (clk),
-            .enable     ((push & (write_entry == POINTER'(e))) | rst),
+            .enable     ((hit_out_valid & (arrive_entry == POINTER'(e))) | rst),
             .test_enable(scan_en),
-            .gated_clk  (clk_entry)
+            .gated_clk  (clk_head)
         );
 
-        always_ff @(posedge clk_entry) begin
-            held <= record;
+        clock_gate u_gradient_gate (
+            .clk        (clk),
+            .enable     ((gradient_valid & (gradient_entry == POINTER'(e))) | rst),
+            .test_enable(scan_en),
+            .gated_clk  (clk_gradient)
+        );
+
+        clock_gate u_distance_gate (
+            .clk        (clk),
+            .enable     ((divided_valid & (finish_entry == POINTER'(e))) | rst),
+            .test_enable(scan_en),
+            .gated_clk  (clk_distance)
+        );
+
+        always_ff @(posedge clk_head) begin
+            head <= {hit_out_weight, hit_out_status, hit_out_pixel};
         end
 
-        assign entry[e] = held;
+        always_ff @(posedge clk_gradient) begin
+            gradient_held <= gradient;
+        end
+
+        always_ff @(posedge clk_distance) begin
+            distance_held <= distance;
+        end
+
+        assign entry_head[e] = head;
+        assign entry_gradient[e] = gradient_held;
+        assign entry_distance[e] = distance_held;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            write_entry <= '0;
+            arrive_entry <= '0;
+            gradient_entry <= '0;
+            finish_entry <= '0;
             read_entry <= '0;
             count <= '0;
             credit_return <= 1'b0;
         end else begin
-            if (push) begin
-                write_entry <= write_entry + 1'b1;
+            if (hit_out_valid) begin
+                arrive_entry <= arrive_entry + 1'b1;
+            end
+            if (gradient_valid) begin
+                gradient_entry <= gradient_entry + 1'b1;
+            end
+            if (divided_valid) begin
+                finish_entry <= finish_entry + 1'b1;
             end
             if (pop) begin
                 read_entry <= read_entry + 1'b1;
             end
-            count <= count + {{POINTER{1'b0}}, push} - {{POINTER{1'b0}}, pop};
+            count <= count + {{POINTER{1'b0}}, divided_valid} - {{POINTER{1'b0}}, pop};
             credit_return <= pop;
         end
     end
 
-    assign hit_valid = (count != '0);
-    assign hit_data = entry[read_entry];
+    // read port
+    logic [3:0]  weight_out;
+    logic [1:0]  status_out;
+    logic [22:0] pixel_out;
 
-    assign busy = hit_valid | credit_return | valid_in | divider_busy | gradient_busy | (|delay_valid);
+    assign {weight_out, status_out, pixel_out} = entry_head[read_entry];
+    assign hit_valid = (count != '0);
+
+    // Misses and fill errors carry only the pixel and the status.
+    assign hit_data = (status_out == 2'd0)
+                    ? {weight_out, entry_gradient[read_entry], entry_distance[read_entry], status_out, pixel_out}
+                    : {71'd0, status_out, pixel_out};
+
+    assign busy = hit_valid | credit_return | valid_in | divider_busy | gradient_busy;
 
 endmodule
