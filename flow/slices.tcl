@@ -41,7 +41,7 @@ proc register_bits {pattern} {
 
 # Index number position (0 the last) of a flop name, used to split a register by lane or row
 proc name_index {name position} {
-  set indices [regexp -all -inline {\[([0-9]+)\]} $name]
+  set indices [regexp -all -inline {\[([0-9]+)\]} [string map {\\ {}} $name]]
   return [lindex $indices end-[expr {2 * $position}]]
 }
 
@@ -96,7 +96,10 @@ set channel_y [expr {$core_y + 84.0 + 1.0}]
 # Lane values, each bit level with the data pin that feeds it
 foreach bank $banks {
   set parity [lsearch -exact $banks $bank]
-  set bits [lsearch -all -inline -regexp [register_bits *lane_value_q*] "\\\[$parity\\\]\\\[\[0-9\]+\\\]\$"]
+  set bits {}
+  foreach name [register_bits *lane_value_q*] {
+    if {[name_index $name 1] == $parity} { lappend bits $name }
+  }
   if {$bits eq ""} { error "slices: no lane value bits for bank $parity" }
   set column_x [expr {($parity & 1) ? $spine_east : $spine_west}]
   set ratio [expr {64 / [llength $bits]}]

@@ -1,0 +1,113 @@
+# Raycaster hard macro build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 8
+CORE_WIDTH ?= 184
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD_DIR ?= $(CURDIR)/build/raycaster
+FLOW_DIR := $(CURDIR)/flow
+FLOW_SDC ?= $(FLOW_DIR)/constraints/raycaster.sdc
+NETLIST ?= $(BUILD_DIR)/1_synth.v
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+export NUM_THREADS CORE_WIDTH FLOW_HOME BUILD_DIR FLOW_DIR FLOW_SDC NETLIST
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+COMMON := $(FLOW_DIR)/common.tcl
+
+.PHONY: all synth floorplan place ci-flow check-floorplan model clean FORCE
+all: place
+
+# Content stamps
+# Each stage depends on a stamp that holds a hash of its inputs' contents and settings.
+# A stamp is rewritten only when that hash changes, so a fresh checkout with new file
+# dates rebuilds nothing whose inputs are unchanged.
+define stamp
+	@mkdir -p $(BUILD_DIR)
+	@{ echo "$(2)"; sha256sum $(1) | cut -d " " -f 1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one stage with a log and its wall time.
+define run_stage
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(BUILD_DIR)/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/$(1).time
+endef
+
+# Synthesis
+$(BUILD_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard $(CURDIR)/design.json) $(FLOW_DIR)/synth.tcl,$(NUM_THREADS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	$(call run_stage,1_synth,DESIGN_TOP=raycaster RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_NETLIST=$@ SYNTH_REPORT=$(BUILD_DIR)/1_synth.rpt yosys -c $(FLOW_DIR)/synth.tcl)
+
+synth: $(BUILD_DIR)/1_synth.v
+
+# Floorplan, macros, pins, taps and power grid
+FLOORPLAN_SCRIPTS := $(COMMON) $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
+
+$(BUILD_DIR)/2_floorplan.stamp: FORCE
+	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(CORE_WIDTH))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp $(NETLIST)
+	$(call run_stage,2_floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
+
+# Scan flops
+$(BUILD_DIR)/2_scan.stamp: FORCE
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/scan_swap.tcl,)
+
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/2_scan.stamp $(BUILD_DIR)/2_floorplan.odb
+	$(call run_stage,2_scan,INPUT_ODB=$(BUILD_DIR)/2_floorplan.odb OUTPUT_ODB=$@ \
+	  $(OPENROAD) $(FLOW_DIR)/scan_swap.tcl)
+
+floorplan: $(BUILD_DIR)/2_scan.odb
+
+# Slices
+$(BUILD_DIR)/3_slices.stamp: FORCE
+	$(call stamp,$(BUILD_DIR)/2_scan.odb $(COMMON) $(FLOW_DIR)/slices.tcl,)
+
+$(BUILD_DIR)/3_slices.odb: $(BUILD_DIR)/3_slices.stamp $(BUILD_DIR)/2_scan.odb
+	$(call run_stage,3_slices,$(OPENROAD) $(FLOW_DIR)/slices.tcl)
+
+# Global placement, with the stage checks that CI relies on
+$(BUILD_DIR)/3_global.stamp: FORCE
+	$(call stamp,$(BUILD_DIR)/3_slices.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/global_place.tcl,)
+
+$(BUILD_DIR)/3_global.odb: $(BUILD_DIR)/3_global.stamp $(BUILD_DIR)/3_slices.odb
+	$(call run_stage,3_global,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
+
+# Repair and detailed placement
+$(BUILD_DIR)/3_placed.stamp: FORCE
+	$(call stamp,$(BUILD_DIR)/3_global.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_place.tcl \
+	  $(FLOW_DIR)/layout_image.py,)
+
+$(BUILD_DIR)/3_placed.odb: $(BUILD_DIR)/3_placed.stamp $(BUILD_DIR)/3_global.odb
+	$(call run_stage,3_placed,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
+	$(OPENROAD) -python $(FLOW_DIR)/layout_image.py $@ $(BUILD_DIR)/3_placed.png \
+	  > $(BUILD_DIR)/3_placed_image.log 2>&1
+
+place: $(BUILD_DIR)/3_placed.odb check-floorplan
+
+# Floorplan and scan targets on a placed database
+CHECK_ODB ?= $(BUILD_DIR)/3_placed.odb
+
+check-floorplan: $(CHECK_ODB) $(BUILD_DIR)/2_scan.odb
+	CHECK_ODB=$(CHECK_ODB) FLOORPLAN_ODB=$(BUILD_DIR)/2_scan.odb \
+	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
+
+# CI: through global placement, then the floorplan check on that database
+ci-flow: $(BUILD_DIR)/3_global.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/3_global.odb
+
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf $(BUILD_DIR)

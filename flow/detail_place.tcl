@@ -1,0 +1,35 @@
+# Electrical repair and detailed placement
+source $::env(FLOW_DIR)/common.tcl
+read_stage $build_dir/3_global.odb
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design -verbose
+report_floating_nets
+
+# Legal placement
+# The slices and macros are FIRM, so neither the legaliser nor the optimiser moves them.
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+# Reports
+set block [ord::get_db_block]
+set report [open $build_dir/3_placed.rpt w]
+puts $report "worst slack (ns, SS): [format %.3f [expr {[sta::worst_slack -max] * 1e9}]]"
+puts $report "total negative slack (ns, SS): [format %.3f [expr {[sta::total_negative_slack -max] * 1e9}]]"
+puts $report "instances: [llength [$block getInsts]]"
+close $report
+report_worst_slack -max
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/3_placed.odb
