@@ -12,7 +12,7 @@ BUILD_DIR ?= $(CURDIR)/build/raycaster
 FLOW_DIR := $(CURDIR)/flow
 FLOW_SDC ?= $(FLOW_DIR)/constraints/raycaster.sdc
 NETLIST ?= $(BUILD_DIR)/1_synth.v
-RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
 export NUM_THREADS CORE_WIDTH FLOW_HOME BUILD_DIR FLOW_DIR FLOW_SDC NETLIST
 

@@ -24,25 +24,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Flops whose names match, ordered by their indices
-proc register_bits {pattern} {
-  set flops {}
+# Flops of one register, as a flat list of bit index and instance name.
+# Synthesis flattens each register into one vector, so a row or lane is a range of it.
+proc register_bits {register} {
+  set bits [dict create]
+  set pattern "^[string map {. \\.} $register]\\\[(\[0-9\]+)\\\]"
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
-      lappend flops $name
+    if {[regexp $pattern [string map {\\ {}} $name] -> index] && [[$inst getMaster] isSequential]} {
+      dict set bits $index $name
     }
   }
-  if {$flops eq ""} {
-    error "slices: no register matches $pattern"
+  if {[dict size $bits] == 0} {
+    error "slices: no flop of $register"
   }
-  return [lsort -dictionary $flops]
-}
-
-# Index number position (0 the last) of a flop name, used to split a register by lane or row
-proc name_index {name position} {
-  set indices [regexp -all -inline {\[([0-9]+)\]} [string map {\\ {}} $name]]
-  return [lindex $indices end-[expr {2 * $position}]]
+  return [lsort -stride 2 -integer -index 0 $bits]
 }
 
 # Place one flop on the first free site of the row at y, at or beside x (um), and fix it.
@@ -93,53 +89,53 @@ set spine_east [expr {$core_x + 97.0 - 2.5 - 1.5}]
 set spine_middle [expr {$core_x + (68.72 + 97.0) / 2}]
 set channel_y [expr {$core_y + 84.0 + 1.0}]
 
-# Lane values, each bit level with the data pin that feeds it
-foreach bank $banks {
-  set parity [lsearch -exact $banks $bank]
-  set bits {}
-  foreach name [register_bits *lane_value_q*] {
-    if {[name_index $name 1] == $parity} { lappend bits $name }
+# Lane values
+# Bank p keeps a 16-bit lane value, bits 16p to 16p + 15, chosen from four 16-bit lanes of
+# its read data. Each bit sits level with the middle of the four data pins that feed it.
+foreach {index name} [register_bits u_march_loop.lane_value] {
+  set parity [expr {$index / 16}]
+  set bank [lindex $banks $parity]
+  set bit [expr {$index % 16}]
+  set y 0
+  foreach lane {0 1 2 3} {
+    set y [expr {$y + [pin_y $bank "rd_out\[[expr {16 * $lane + $bit}]\]"] / 4}]
   }
-  if {$bits eq ""} { error "slices: no lane value bits for bank $parity" }
-  set column_x [expr {($parity & 1) ? $spine_east : $spine_west}]
-  set ratio [expr {64 / [llength $bits]}]
-  foreach name $bits {
-    set bit [name_index $name 0]
-    place_bit $name $column_x [pin_y $bank "rd_out\[[expr {$bit * $ratio}]\]"]
-  }
+  place_bit $name [expr {($parity & 1) ? $spine_east : $spine_west}] $y
 }
 
-# Level 1, one x interpolation per bank row, at the middle of the spine
-foreach name [register_bits *level1_q*] {
-  set row [name_index $name 1]
+# Level 1, one x interpolation for each bank row, in the middle of the spine
+foreach {index name} [register_bits u_march_loop.u_interpolator.level1_q] {
+  set row [expr {$index / 14}]
+  set bit [expr {$index % 14}]
   set bank [lindex $banks [expr {2 * $row}]]
-  set bit [name_index $name 0]
-  place_bit $name [expr {$spine_middle - 2}] [expr {[pin_y $bank "rd_out\[0\]"] + $bit * $row_height}]
+  place_bit $name [expr {$spine_middle - 2}] [expr {[pin_y $bank "rd_out\[24\]"] + $bit * $row_height}]
 }
 
-# Level 2, between the two rows of each half
+# Level 2, where the two rows of each half meet
 set half_y [list [expr {$core_y + 146.016}] [expr {$core_y + 42.0}]]
-foreach name [register_bits *level2_q*] {
-  set half [name_index $name 1]
-  set bit [name_index $name 0]
+foreach {index name} [register_bits u_march_loop.u_interpolator.level2_q] {
+  set half [expr {$index / 14}]
+  set bit [expr {$index % 14}]
   place_bit $name $spine_middle [expr {[lindex $half_y $half] + ($bit - 7) * $row_height}]
 }
 
 # Level 3 and the step in the centre channel
-foreach name [register_bits *level3_q*] {
-  set bit [name_index $name 0]
-  place_bit $name [expr {$spine_middle - 2}] [expr {$channel_y + $bit * $row_height}]
+foreach {index name} [register_bits u_march_loop.level3_q] {
+  place_bit $name [expr {$spine_middle - 2}] [expr {$channel_y + $index * $row_height}]
 }
-foreach name [register_bits *step_q*] {
-  set bit [name_index $name 0]
-  place_bit $name [expr {$spine_middle + 2}] [expr {$channel_y + $bit * $row_height}]
+foreach {index name} [register_bits u_march_loop.step_q] {
+  place_bit $name [expr {$spine_middle + 2}] [expr {$channel_y + $index * $row_height}]
 }
 
-# Position, one column per axis west of the spine
-foreach name [register_bits *position_q*] {
-  set axis [name_index $name 1]
-  set bit [name_index $name 0]
-  place_bit $name [expr {$core_x + 40.0 + 3.0 * $axis}] [expr {$channel_y + $bit * $row_height}]
+# Position
+# One column per axis west of the spine. Synthesis keeps only the bits that are read,
+# so the kept bits of each 34-bit axis are stacked in order without gaps.
+set stacked {0 0 0}
+foreach {index name} [register_bits u_march_loop.position_q] {
+  set axis [expr {$index / 34}]
+  set slot [lindex $stacked $axis]
+  lset stacked $axis [expr {$slot + 1}]
+  place_bit $name [expr {$core_x + 40.0 + 3.0 * $axis}] [expr {$channel_y + $slot * $row_height}]
 }
 
 set report [open $build_dir/3_slices.rpt w]
