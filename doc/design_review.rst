@@ -64,7 +64,8 @@ First review
      - serious
      - Every gate enable includes its domain's synchronized reset. A reset lasts at
        least 8 cycles.
-     - Four-state reset simulation, bench runs ``reset_core`` and ``reset_fabric``
+     - Bench runs ``reset_core`` and ``reset_fabric``, and the four-state reset
+       simulation, which is not written yet
    * - 7
      - Invalidate with a fill outstanding. The slot is reused for another brick and
        the rest of the old fill lands in it, so it is valid with the wrong voxels.
@@ -98,26 +99,28 @@ First review
      - minor
      - A 33.25 um slot, macro y origins on multiples of 0.048 um, a 20.016 um
        channel.
-     - Floorplan check in CI
+     - ``flow/check_floorplan.tcl`` in CI
    * - 12
      - The 14 um center channel holds about twice the cells planned for it, and the
        hit unit has no room there.
      - minor
      - Channel of 20.016 um, hit unit in the east strip.
-     - Layout picture and density map of the first placement
+     - Layout picture of the first placement (``flow/layout_image.py``) and its
+       density
    * - 13
      - The estimated insertion delay at SS leaves almost no margin under 350 ps, and
        none with the platform's clock wire estimate.
      - minor
      - Second-level gates within about 40 um of their flops, clock wires estimated
        on M5.
-     - Clock tree run and sign-off skew and insertion check
+     - Sign-off skew and insertion check after the clock tree stage, which is not
+       built yet
    * - 14
      - The cell area is at least 7,700 um2 and likely 8,600 um2, not 7,500 um2, and
        ``RAYS`` moves it by only -2% to +4%.
      - minor
      - Core area derived from the first synthesis, ``RAYS`` chosen for throughput.
-     - Cell count and area of the first synthesis
+     - Cell count and area reported by ``flow/synth.tcl``
 
 The reviewers also checked these and found them sound: the payload widths, the brick
 layout and bank mapping, the pyramid addressing, the stage order, the throughput with
@@ -125,6 +128,9 @@ layout and bank mapping, the pyramid addressing, the stage order, the throughput
 non-zero denominator, the macro area and pin counts, stage timing at SS with the
 derated SRAM, the wake-up path into the root gate, idle power, the SLVT share, IR drop
 and the scan chain lengths.
+
+The tables name what covers each case. Whether a run passes is recorded with the run
+itself.
 
 Second review
 =============

@@ -897,6 +897,10 @@ reference model's expected records, with the test cases in ``tests/cases/`` that
 ``model/scenes.py`` generates. Every record must match the expected record for its
 pixel ID, and every accepted ray must give exactly one record.
 
+The generated cases are ``workload``, ``sphere``, ``thrash``, ``faces``, ``skips``,
+``errors``, ``frame2``, ``lostwake`` and ``stall``, and each bench run draws on one or
+more of them.
+
 ================  ==============================================================
 Bench run         Covers
 ================  ==============================================================
@@ -904,7 +908,8 @@ Bench run         Covers
                   cycles from the ``PERF_SAMPLES`` snapshots, goal 1000) and
                   busy and idle windows for power
 ``misses``        Cache misses and replacement with well over 16 bricks in use,
-                  most rays waiting, exactly one record per ray
+                  most rays waiting, exactly one record per ray, an invalidate
+                  issued while fills are outstanding
 ``backpressure``  ``hit_ready`` low for long stretches while many rays finish,
                   gaps on ``axi_arready``, ``axi_rvalid`` and ``ray_valid``
 ``ahb``           Every register's reset value and read-back, non-word sizes,
@@ -929,8 +934,8 @@ Model or script                   Covers
 ``model/murphi/fill_protocol.m``  Message order between loop, tags, allocator and fill
                                   unit, invalidate against outstanding fills, token
                                   passing
-``model/murphi/loop_pipeline.m``  The loop's T-to-W window cycle by cycle: lost wake-
-                                  up, double issue, locks, deadlock
+``model/murphi/loop_pipeline.m``  The loop's T-to-W window cycle by cycle: lost
+                                  wake-up, double issue, locks, deadlock
 ``model/check_model.py``          Hand-computed results of the reference model
                                   (rounding at exactly half, truncation of a negative
                                   product, the exit test at 511.99, q = 1024)
@@ -938,4 +943,7 @@ Four-state reset simulation       No control output unknown after reset (Icarus)
 Scan shift simulation             A pattern through every one of the 17 chains in
                                   shift mode
 ================================  ====================================================
+
+The four-state reset simulation and the scan shift simulation are not written yet,
+so what they cover is unchecked until they are.
 
