@@ -5,7 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 NUM_THREADS ?= 8
-CORE_WIDTH ?= 184
+# The core is 204.12 um tall (756 rows). Its width gives 54% utilization for the first
+# scan netlist: (12,086 um2 of cells + 11,204 um2 of macros) / 0.54 / 204.12 um.
+CORE_WIDTH ?= 211.3
 FLOW_HOME ?= /opt/orfs/flow
 
 BUILD_DIR ?= $(CURDIR)/build/raycaster
@@ -53,14 +55,14 @@ synth: $(BUILD_DIR)/1_synth.v
 # Floorplan, macros, pins, taps and power grid
 FLOORPLAN_SCRIPTS := $(COMMON) $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
 
-$(BUILD_DIR)/2_floorplan.stamp: FORCE
+$(BUILD_DIR)/2_floorplan.stamp: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(CORE_WIDTH))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp $(NETLIST)
 	$(call run_stage,2_floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
 
 # Scan flops
-$(BUILD_DIR)/2_scan.stamp: FORCE
+$(BUILD_DIR)/2_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/scan_swap.tcl,)
 
 $(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/2_scan.stamp $(BUILD_DIR)/2_floorplan.odb
@@ -70,21 +72,21 @@ $(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/2_scan.stamp $(BUILD_DIR)/2_floorplan.odb
 floorplan: $(BUILD_DIR)/2_scan.odb
 
 # Slices
-$(BUILD_DIR)/3_slices.stamp: FORCE
+$(BUILD_DIR)/3_slices.stamp: $(BUILD_DIR)/2_scan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_scan.odb $(COMMON) $(FLOW_DIR)/slices.tcl,)
 
 $(BUILD_DIR)/3_slices.odb: $(BUILD_DIR)/3_slices.stamp $(BUILD_DIR)/2_scan.odb
 	$(call run_stage,3_slices,$(OPENROAD) $(FLOW_DIR)/slices.tcl)
 
 # Global placement, with the stage checks that CI relies on
-$(BUILD_DIR)/3_global.stamp: FORCE
+$(BUILD_DIR)/3_global.stamp: $(BUILD_DIR)/3_slices.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_slices.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/global_place.tcl,)
 
 $(BUILD_DIR)/3_global.odb: $(BUILD_DIR)/3_global.stamp $(BUILD_DIR)/3_slices.odb
 	$(call run_stage,3_global,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
 
 # Repair and detailed placement
-$(BUILD_DIR)/3_placed.stamp: FORCE
+$(BUILD_DIR)/3_placed.stamp: $(BUILD_DIR)/3_global.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_global.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_place.tcl \
 	  $(FLOW_DIR)/layout_image.py,)
 

@@ -205,9 +205,54 @@ verdict [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9
   "power mesh on [lsort [dict keys $supply_layers]]"
 
 # Scan
-# Only the reset synchronizers keep plain flops. Their asynchronous flops and the two
-# retiming flops behind them are recognized by their path (reset_sync instances).
+# Only the reset synchronizers keep plain flops: the asynchronous pair and the two
+# retiming flops behind it, which are found by following the pair's output two flops deep.
 puts "scan"
+proc passes_through {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc flops_fed_by {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[passes_through [$inst getMaster]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[flops_fed_by [$output getNet]]
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+set synchronizer {}
+set front {}
+foreach inst [$block getInsts] {
+  if {[string match DFFASR* [[$inst getMaster] getName]]} {
+    lappend synchronizer $inst
+    lappend front $inst
+  }
+}
+for {set depth 0} {$depth < 2} {incr depth} {
+  set next {}
+  foreach flop $front {
+    set output [$flop findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    foreach sink [flops_fed_by [$output getNet]] {
+      if {[lsearch -exact $synchronizer $sink] < 0 && ![string match SDF* [[$sink getMaster] getName]]} {
+        lappend synchronizer $sink
+        lappend next $sink
+      }
+    }
+  }
+  set front $next
+}
+
 set plain {}
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -215,19 +260,15 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { continue }
   if {[string match SDF* [$master getName]]} {
     incr scan_flops
-  } elseif {![string match *reset_sync* [$inst getName]]} {
+  } elseif {[lsearch -exact $synchronizer $inst] < 0} {
     lappend plain [$inst getName]
   }
 }
 verdict [expr {[llength $plain] == 0}] \
-  "$scan_flops scan flops, [llength $plain] plain flops outside the reset synchronizers[expr {[llength $plain] ? ", e.g. [lindex $plain 0]" : ""}]"
+  "$scan_flops scan flops, [llength $synchronizer] reset synchronizer flops, [llength $plain] other plain flops[expr {[llength $plain] ? ", e.g. [lindex $plain 0]" : ""}]"
 
 # A chain runs from a scan_in port through SI pins to a scan_out port, with buffers and
 # inverters allowed between flops. Before the stitch stage no SI pin is reached.
-proc passes_through {master} {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
-}
-
 proc scan_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
