@@ -32,7 +32,10 @@ foreach vt {LVT RVT SLVT} {
   foreach name [list AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 \
                      SIMPLE_${vt}_SS_nldm_211120] {
     set unpacked $work_dir/lib/asap7sc7p5t_$name.lib
-    if {![file exists $unpacked]} { exec gzip -dc $lib_dir/asap7sc7p5t_$name.lib.gz > $unpacked }
+    if {![file exists $unpacked]} {
+      exec gzip -dc $lib_dir/asap7sc7p5t_$name.lib.gz > $unpacked.part
+      file rename -force $unpacked.part $unpacked
+    }
     lappend cell_libs $unpacked
   }
   lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
@@ -57,7 +60,7 @@ set blackboxes {}
 foreach cell {ICGx2_ASAP7_75t_L fakeram_256x64 fakeram7_256x256} {
   lappend blackboxes --blackboxed-module $cell
 }
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$blackboxes {*}$rtl_files
+read_slang --ignore-assertions --top $top {*}$blackboxes {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
@@ -68,7 +71,7 @@ synth -top $top -run fine: -noabc
 opt -purge
 
 # Flops
-# Flops are renamed after the register they hold, so equivalence and the scan swap can find them.
+# Flops are renamed after the register they hold, so equivalence can match them.
 splitnets
 yosys rename -wire t:*DFF*
 dfflibmap -liberty $flop_lib {*}$dont_use
@@ -76,6 +79,9 @@ opt
 setundef -zero
 
 # Logic mapping
+# ABC maps against all three Vt flavours with the dch and map script at 1000 ps. On the
+# unplaced netlist it met the clock where the platform's speed script and the Yosys default
+# did not.
 set constraints $work_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx4_ASAP7_75t_L"
