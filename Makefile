@@ -92,8 +92,8 @@ $(BUILD_DIR)/3_placed.stamp: $(BUILD_DIR)/3_global.odb FORCE
 
 $(BUILD_DIR)/3_placed.odb: $(BUILD_DIR)/3_placed.stamp $(BUILD_DIR)/3_global.odb
 	$(call run_stage,3_placed,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
-	$(OPENROAD) -python $(FLOW_DIR)/layout_image.py $@ $(BUILD_DIR)/3_placed.png \
-	  > $(BUILD_DIR)/3_placed_image.log 2>&1
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/3_placed.def \
+	  -rd image_file=$(BUILD_DIR)/3_placed.png > $(BUILD_DIR)/3_placed_image.log 2>&1
 
 place: $(BUILD_DIR)/3_placed.odb check-floorplan
 

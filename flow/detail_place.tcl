@@ -33,3 +33,4 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $build_dir/3_placed.odb
+write_def $build_dir/3_placed.def

@@ -19,12 +19,14 @@ lefdef.lef_files = [os.path.join(lef_dir, name) for name in (
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+view.add_missing_layers()
 view.max_hier()
 
-# Cell outlines and the lower metals only, so the placement stays readable
+# Cell outlines, rails and the macro pins only, so the placement stays readable
 for layer in view.each_layer():
     name = layer.source_name or ""
-    layer.visible = not any(name.startswith(metal) for metal in ("M5", "M6", "M7", "M8", "M9", "V"))
+    layer.visible = name.startswith("OUTLINE") or name.startswith("M1") or name.startswith("M4")
+view.set_config("text-visible", "false")
 view.zoom_fit()
 view.save_image(image_file, 1000, 1100)
 print("layout image:", image_file)
