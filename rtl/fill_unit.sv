@@ -120,13 +120,11 @@ module fill_unit (
             end
             queue_count <= queue_count + {2'd0, push} - {2'd0, burst_done};
 
+            issue_valid <= push;
             if (push) begin
-                issue_valid <= 1'b1;
                 issue_pyramid <= accept_pyramid;
                 issue_coarse <= accept_pyramid & pyr_next[4];
                 issue_index <= accept_brick ? fill_req_brick : {10'd0, pyr_next};
-            end else if (~axi_arvalid) begin
-                issue_valid <= 1'b0;
             end
 
             if (pyr_load_start) begin
@@ -150,7 +148,7 @@ module fill_unit (
     always_ff @(posedge clk_unit) begin
         if (rst) begin
             axi_arvalid <= 1'b0;
-        end else if (issue_valid & ~axi_arvalid) begin
+        end else if (issue_valid) begin
             axi_arvalid <= 1'b1;
             axi_araddr <= {issue_base + {15'd0, issue_index}, 10'd0};
             axi_arlen <= issue_coarse ? 8'd1 : 8'd63;
