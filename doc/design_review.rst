@@ -64,8 +64,8 @@ First review
      - serious
      - Every gate enable includes its domain's synchronized reset. A reset lasts at
        least 8 cycles.
-     - Bench runs ``reset_core`` and ``reset_fabric``, and the four-state reset
-       simulation, which is not written yet
+     - Bench runs ``ahb``, ``reset_core`` and ``reset_fabric``, and the four-state
+       reset simulation, which is not written yet
    * - 7
      - Invalidate with a fill outstanding. The slot is reused for another brick and
        the rest of the old fill lands in it, so it is valid with the wrong voxels.
@@ -170,8 +170,9 @@ Second review
        cut a short clock pulse. Sign-off and zero-delay simulation both miss it.
      - serious
      - Two plain flops after each reset synchronizer, and an 8-cycle minimum pulse.
-     - Sign-off reset crossing check, bench run ``reset_core`` (reset while records
-       transfer)
+     - Sign-off reset crossing check of each synchronizer. Bench run ``reset_core``
+       resets the core while records leave, which checks the outcome but cannot show
+       the timing fault
    * - 5
      - A core reset during the pyramid load leaves the macros half old. Intake
        reopens after the reset, and rays use old codes on the new volume.

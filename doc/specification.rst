@@ -913,7 +913,8 @@ Bench run         Covers
 ``backpressure``  ``hit_ready`` low for long stretches while many rays finish,
                   gaps on ``axi_arready``, ``axi_rvalid`` and ``ray_valid``
 ``ahb``           Every register's reset value and read-back, non-word sizes,
-                  unmapped offsets, a ``CTRL`` write while pending, the snapshot
+                  unmapped offsets, a ``CTRL`` write while pending, the snapshot,
+                  invalidate and ``CTRL`` = 3
 ``axi_errors``    Error responses on brick and pyramid reads, fill-error
                   records, the sticky bit
 ``frame_change``  A second frame with a new volume, pyramid and configuration
