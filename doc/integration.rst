@@ -63,8 +63,9 @@ Port budgets
 
 Each budget is the delay allowed outside the block, counted from the mean clock
 arrival at the port registers. The block meets the rest of the period, less the setup
-uncertainty. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
-4 fF, and the SoC must stay within both.
+uncertainty. The block is timed with a ``BUFx4_ASAP7_75t_L`` driving every input and
+4 fF on every output, so the SoC must drive each input at least as strongly and load
+each output no more.
 
 ===============  ==========  =======  ==============  =============================
 Interface        Clock       Outside  Inside          Neighbour
@@ -75,13 +76,14 @@ Interface        Clock       Outside  Inside          Neighbour
 ``axi_*``        clk_core    550 ps   420 ps          NoC port, across the cluster,
                                                       north
 ``ahb_*``        clk_fabric  1.0 ns   940 ps          Fabric, west
-``scan_*``       both        2 ns     in shift mode   Tester, south
+``scan_*``       both        2 ns     about 8 ns      Tester, south (shift mode)
 ===============  ==========  =======  ==============  =============================
 
 The inside figure is the period less the outside budget and the setup uncertainty
 (30 ps on the core clock, 60 ps on the fabric clock), for example
 1000 - 550 - 30 = 420 ps for AXI4. The scan ports get a fifth of the shift period
-outside the block. The reset pins and ``scan_mode`` are not timed against a clock.
+outside the block. The reset pins are asynchronous and carry only a 1.0 ns bound from
+the pin to their synchronizer, and ``scan_mode`` is static.
 
 Pins
 ====
