@@ -447,7 +447,8 @@ flag, the fill count goes up by one, and every waiting ray becomes ready. A samp
 that read the tags at T while the brick was still filling can reach W after that
 completion. It would then go to sleep with no later fill to wake it. The count
 sampled at T shows that a completion happened in between, so the ray goes back ready
-instead. A completion in the same cycle as W counts as a moved count. Between T and
+instead. A completion in the same cycle as W also wakes the ray being written back,
+because that ray is not yet waiting when the completion wakes the others. Between T and
 W lie 11 cycles, and every completion needs its own bank-write bubble, so fewer than
 16 completions can happen in that window and the 4-bit count cannot return to the
 value sampled.
@@ -852,42 +853,6 @@ the ray port with 400 ps outside leaves 1000 - 400 - 30 = 570 ps inside the bloc
 an AXI4 input leaves 1000 - 550 - 30 = 420 ps, and an AHB-Lite input leaves
 2000 - 1000 - 60 = 940 ps. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
 output loaded with 4 fF.
-
-Settled since the architecture plan
-===================================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 35 40
-
-   * - Item
-     - Rule here
-     - Reason
-   * - Pyramid codes outside the volume
-     - Both codes 0 when the base voxel is outside on any axis
-     - A sample just outside a low face read the far face's code and skipped a
-       surface
-   * - Output credits
-     - ``OUT_DEPTH`` credits, the FIFO depth alone
-     - Pipeline stages cannot hold a record through a long ``hit_ready`` stall
-   * - Token order
-     - Round robin after the holder among rays with ``missed`` set
-     - No age queue, and still free of starvation
-   * - Reset pipeline
-     - Two plain flops after each synchronizer, minimum pulse 8 cycles
-     - Asynchronous assertion into synchronous logic and gate enables is untimed
-   * - Frame valid
-     - Cleared by core reset, set only by a completed frame start
-     - A core reset during a pyramid load leaves the codes mixed
-   * - Shadow copy gate
-     - Enabled only by command issue, blocked during fabric reset
-     - The reset term loaded default values into the copy offered to the core
-   * - Fill-count wake-up
-     - A completion in the W cycle counts as moved
-     - Closes the last cycle of the lost wake-up window
-   * - Zero steps
-     - Raised to 1
-     - A zero register or table entry must not stop a ray
 
 Test plan
 =========
