@@ -833,11 +833,15 @@ The core height is set by the macro stack. Two bank rows of 42 um, the center
 channel and two more bank rows give 188.016 um, and the north band above holds the
 fill unit. We use 756 rows of 0.27 um, 204.12 um. At 54% starting utilization, with
 utilization counted as standard cells plus macros over the core area, the core area
-is (cell area + 11,204) / 0.54. For a scan-inserted cell area of 7,700 to 8,600 um2
-this gives 35,007 to 36,674 um2, and a width of 171.5 to 179.7 um. The aspect ratio is
-then at most 1.19:1, inside the 1.5:1 limit. The width is fixed from the first
-synthesis. ``RAYS`` moves the cell count by only about -2% to +4% over its range, so it
-is chosen for throughput first.
+is (cell area + 11,204) / 0.54, and the width is that area over 204.12 um.
+
+The plan estimated 7,700 to 8,600 um2 of scan-inserted cells, which would have given
+171.5 to 179.7 um. The first synthesis (``flow/synth.tcl``, 10,876 um2, 16,517 flops)
+followed by the scan swap (``flow/scan_swap.tcl``, 12,086 um2 with 16,509 scan flops)
+gives (12,086 + 11,204) / 0.54 = 43,130 um2, so the first floorplan run
+(``make floorplan``) sets the core to 211.3 x 204.12 um. The aspect ratio is 1.035:1,
+inside the 1.5:1 limit, and the east strip is 50.3 um wide. ``RAYS`` moves the cell
+count by only about -2% to +4% over its range, so it is chosen for throughput first.
 
 Macro pins are on M4 at a 0.048 um track pitch, so every macro's y origin must be a
 multiple of 0.048 um. The bank height of 42 um (875 tracks) and the pyramid height of
