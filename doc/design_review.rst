@@ -120,7 +120,8 @@ First review
        ``RAYS`` moves it by only -2% to +4%.
      - minor
      - Core area derived from the first synthesis, ``RAYS`` chosen for throughput.
-     - Cell count and area reported by ``flow/synth.tcl``
+     - Cell count and area reported by ``flow/synth.tcl``. Its first run gave
+       10,876 um2, above both estimates, and the core width followed from it
 
 The reviewers also checked these and found them sound: the payload widths, the brick
 layout and bank mapping, the pyramid addressing, the stage order, the throughput with
