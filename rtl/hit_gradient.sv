@@ -15,7 +15,6 @@ module hit_gradient (
 );
 
     logic [6:0] valid;
-    logic [5:0] clk_stage;
 
     assign valid[0] = in_valid;
 
@@ -27,20 +26,67 @@ module hit_gradient (
         end
     end
 
-    for (genvar s = 0; s < 6; s++) begin : g_gate
-        clock_gate u_stage_gate (
-            .clk        (clk),
-            .enable     (valid[s] | rst),
-            .test_enable(scan_en),
-            .gated_clk  (clk_stage[s])
-        );
-    end
+    // stage clocks
+    logic clk_span_1;
+    logic clk_product_1;
+    logic clk_level_1;
+    logic clk_span_2;
+    logic clk_product_2;
+    logic clk_level_2;
+
+    clock_gate u_span_1_gate (
+        .clk        (clk),
+        .enable     (valid[0] | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_span_1)
+    );
+
+    clock_gate u_product_1_gate (
+        .clk        (clk),
+        .enable     (valid[1] | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_product_1)
+    );
+
+    clock_gate u_level_1_gate (
+        .clk        (clk),
+        .enable     (valid[2] | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_level_1)
+    );
+
+    clock_gate u_span_2_gate (
+        .clk        (clk),
+        .enable     (valid[3] | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_span_2)
+    );
+
+    clock_gate u_product_2_gate (
+        .clk        (clk),
+        .enable     (valid[4] | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_product_2)
+    );
+
+    clock_gate u_level_2_gate (
+        .clk        (clk),
+        .enable     (valid[5] | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_level_2)
+    );
 
     // lerp pieces
+    // The operands are widened in named variables and the weights are chosen outside the
+    // call, because Verilator 5.046 sign-extended a ternary weight argument here.
     /* verilator lint_off UNUSEDSIGNAL */
     function automatic logic [30:0] scale(input logic [15:0] span, input logic [14:0] weight);
+        logic signed [15:0] multiplicand;
+        logic signed [15:0] multiplier;
         logic signed [31:0] product;
-        product = $signed(span) * $signed({1'b0, weight});
+        multiplicand = span;
+        multiplier = {1'b0, weight};
+        product = multiplicand * multiplier;
         return product[30:0];
     endfunction
 
@@ -60,7 +106,7 @@ module hit_gradient (
     logic [5:0][14:0] base_1;
     logic [44:0]      frac_1;
 
-    always_ff @(posedge clk_stage[0]) begin
+    always_ff @(posedge clk_span_1) begin
         for (int j = 0; j < 6; j++) begin
             span_1[j] <= span_of(in_difference[30*j+:15], in_difference[30*j+15+:15]);
             base_1[j] <= in_difference[30*j+:15];
@@ -73,11 +119,19 @@ module hit_gradient (
     logic [5:0][30:0] product_1;
     logic [5:0][14:0] base_2;
     logic [29:0]      frac_2;
+    logic [14:0]      weight_x1;
+    logic [14:0]      weight_y1;
 
-    always_ff @(posedge clk_stage[1]) begin
-        for (int j = 0; j < 6; j++) begin
-            product_1[j] <= scale(span_1[j], (j < 2) ? frac_1[29:15] : frac_1[14:0]);
-        end
+    assign weight_x1 = frac_1[14:0];
+    assign weight_y1 = frac_1[29:15];
+
+    always_ff @(posedge clk_product_1) begin
+        product_1[0] <= scale(span_1[0], weight_y1);
+        product_1[1] <= scale(span_1[1], weight_y1);
+        product_1[2] <= scale(span_1[2], weight_x1);
+        product_1[3] <= scale(span_1[3], weight_x1);
+        product_1[4] <= scale(span_1[4], weight_x1);
+        product_1[5] <= scale(span_1[5], weight_x1);
         base_2 <= base_1;
         frac_2 <= frac_1[44:15];
     end
@@ -86,7 +140,7 @@ module hit_gradient (
     logic [5:0][14:0] level_1;
     logic [29:0]      frac_3;
 
-    always_ff @(posedge clk_stage[2]) begin
+    always_ff @(posedge clk_level_1) begin
         for (int j = 0; j < 6; j++) begin
             level_1[j] <= round_add(base_2[j], product_1[j]);
         end
@@ -98,7 +152,7 @@ module hit_gradient (
     logic [2:0][14:0] base_4;
     logic [29:0]      frac_4;
 
-    always_ff @(posedge clk_stage[3]) begin
+    always_ff @(posedge clk_span_2) begin
         for (int m = 0; m < 3; m++) begin
             span_2[m] <= span_of(level_1[2*m], level_1[2*m+1]);
             base_4[m] <= level_1[2*m];
@@ -110,18 +164,23 @@ module hit_gradient (
     // x and y gradients finish along z, the z gradient along y.
     logic [2:0][30:0] product_2;
     logic [2:0][14:0] base_5;
+    logic [14:0]      weight_y4;
+    logic [14:0]      weight_z4;
 
-    always_ff @(posedge clk_stage[4]) begin
-        for (int m = 0; m < 3; m++) begin
-            product_2[m] <= scale(span_2[m], (m < 2) ? frac_4[29:15] : frac_4[14:0]);
-        end
+    assign weight_y4 = frac_4[14:0];
+    assign weight_z4 = frac_4[29:15];
+
+    always_ff @(posedge clk_product_2) begin
+        product_2[0] <= scale(span_2[0], weight_z4);
+        product_2[1] <= scale(span_2[1], weight_z4);
+        product_2[2] <= scale(span_2[2], weight_y4);
         base_5 <= base_4;
     end
 
     // second level: rounded sum
     logic [2:0][14:0] level_2;
 
-    always_ff @(posedge clk_stage[5]) begin
+    always_ff @(posedge clk_level_2) begin
         for (int m = 0; m < 3; m++) begin
             level_2[m] <= round_add(base_5[m], product_2[m]);
         end
