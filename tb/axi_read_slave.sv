@@ -28,6 +28,7 @@ module axi_read_slave #(
     logic         error1 [BEATS];
     int           active_image;
     int           next_image;
+    bit           trace;
 
     // Knobs, set by the bench
     int          ar_gap_percent;
@@ -71,6 +72,7 @@ module axi_read_slave #(
         rlast = 1'b0;
         active_image = 0;
         next_image = -1;
+        trace = $test$plusargs("axi_trace");
         ar_gap_percent = 0;
         r_gap_percent = 0;
         latency_min = 4;
@@ -237,8 +239,11 @@ module axi_read_slave #(
             pending_ar = arvalid && !arready;
             pending_addr = araddr;
             pending_len = arlen;
-            if (arvalid && arready && judge)
+            if (arvalid && arready && judge) begin
+                if (trace)
+                    $display("AR %h len %0d at %0t", araddr, arlen, $time);
                 accept_request(araddr, arlen);
+            end
 
             // R handshake
             if (rvalid && rready) begin

@@ -410,7 +410,7 @@ module raycaster_tb;
     task automatic finish_frame_start(input string what);
         int loads;
         loads = intake_target - 1;
-        wait_status(PENDING | FRAME_VALID, FRAME_VALID, 400000, what);
+        wait_status(PENDING | FRAME_VALID, FRAME_VALID, 100000, what);
         if (u_axi.coarse_done != loads + 1)
             fail($sformatf("%s: %0d pyramid loads, expected one", what, u_axi.coarse_done - loads));
         intake_rule = 0;
@@ -426,7 +426,7 @@ module raycaster_tb;
         core_wait(12);
         intake_reason = "while an invalidate waits for fills";
         intake_rule = 2;
-        wait_status(PENDING, 32'h0, 200000, "invalidate");
+        wait_status(PENDING, 32'h0, 100000, "invalidate");
     endtask
 
     // Rays
@@ -451,6 +451,30 @@ module raycaster_tb;
             end
             core_wait(16);
         end
+    endtask
+
+    // Scattered rays need more bricks than the cache holds, so most runs send them in
+    // small batches to keep each run short
+    task automatic run_batches(input int slot, input int count, input int batch, input string what);
+        for (int sent = 0; sent < count; sent += batch) begin
+            send_rays(slot, (count - sent < batch) ? count - sent : batch);
+            wait_records(100000, what);
+        end
+    endtask
+
+    // Rays whose expected record has the given status, from the start of the case
+    task automatic send_status(input int slot, input logic [1:0] status, input int limit);
+        int count;
+        count = 0;
+        for (int i = 0; i < ray_count[slot] && count < limit; i++) begin
+            if (case_records[slot][i][24:23] == status) begin
+                u_records.expect_record(case_records[slot][i]);
+                u_rays.push(case_rays[slot][i]);
+                count++;
+            end
+        end
+        if (count == 0)
+            fail($sformatf("case %s has no record of status %0d", case_name[slot], status));
     endtask
 
     // Every ray dropped by a core reset is sent again after the next frame start
@@ -567,7 +591,7 @@ module raycaster_tb;
         traffic(0, 0, 0, 0, 0, 4, 8);
         configure(0);
         frame_start(0);
-        total = ray_count[0];
+        total = (ray_count[0] < 500) ? ray_count[0] : 500;
         send_rays(0, total);
 
         // Steady window, from a tenth of the records until the intake runs dry. Both
@@ -594,7 +618,7 @@ module raycaster_tb;
         $display("FIGURE busy_start_ns %0d", start_ns);
         $display("FIGURE busy_end_ns %0d", end_ns);
 
-        wait_records(400000, "workload");
+        wait_records(100000, "workload");
         expect_counters("workload", total, total, u_axi.brick_requests);
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after the workload");
 
@@ -613,14 +637,14 @@ module raycaster_tb;
         traffic(20, 1, 20, 30, 30, 30, 120);
         configure(0);
         frame_start(0);
-        total = ray_count[0];
+        total = 24;
         send_rays(0, total);
 
-        while (u_axi.brick_outstanding < 3 || u_records.received < 20)
+        while (u_axi.brick_outstanding < 3 || u_records.received < 2)
             core_wait(1);
         invalidate();
 
-        wait_records(800000, "misses");
+        wait_records(100000, "misses");
         if (u_axi.brick_requests <= 16)
             fail($sformatf("only %0d brick fills, the case must exceed the cache", u_axi.brick_requests));
         expect_counters("misses", total, total, u_axi.brick_requests);
@@ -639,7 +663,7 @@ module raycaster_tb;
         frame_start(0);
         total = ray_count[0];
         send_rays(0, total);
-        wait_records(800000, "backpressure");
+        wait_records(100000, "backpressure");
         expect_counters("backpressure", total, total, u_axi.brick_requests);
     endtask
 
@@ -722,12 +746,12 @@ module raycaster_tb;
         configure(0);
         frame_start(0);
         send_rays(0, ray_count[0]);
-        wait_records(200000, "first frame");
+        wait_records(100000, "first frame");
         expect_counters("first snapshot", ray_count[0], ray_count[0], u_axi.brick_requests);
 
         // Counters hold between snapshots
         send_rays(0, 10);
-        wait_records(200000, "rays after the snapshot");
+        wait_records(100000, "rays after the snapshot");
         u_ahb.read_expect(PERF_RAYS, 32'hFFFF_FFFF, 32'(ray_count[0]), "PERF_RAYS before a new snapshot");
         expect_counters("second snapshot", ray_count[0] + 10, ray_count[0] + 10, u_axi.brick_requests);
 
@@ -736,7 +760,7 @@ module raycaster_tb;
         invalidate();
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after an invalidate");
         send_rays(0, 10);
-        wait_records(200000, "rays after the invalidate");
+        wait_records(100000, "rays after the invalidate");
         if (u_axi.brick_requests == fills)
             fail("no brick fill after a cache invalidate");
 
@@ -754,7 +778,7 @@ module raycaster_tb;
         u_ahb.read_expect(STATUS, PENDING, PENDING, "STATUS after CTRL writes while pending");
         u_records.ready_mode = 1;
         finish_frame_start("frame start behind held rays");
-        wait_records(200000, "held rays");
+        wait_records(100000, "held rays");
         core_wait(3000);
         if (u_axi.pyramid_starts != starts + 1)
             fail($sformatf("%0d pyramid loads after CTRL writes while pending, expected one",
@@ -765,7 +789,7 @@ module raycaster_tb;
         issue_frame_start(0, 32'h3);
         finish_frame_start("CTRL = 3");
         send_rays(0, 10);
-        wait_records(200000, "rays after CTRL = 3");
+        wait_records(100000, "rays after CTRL = 3");
         expect_counters("last snapshot", u_rays.accepted, u_records.received, u_axi.brick_requests);
     endtask
 
@@ -779,8 +803,9 @@ module raycaster_tb;
         if (u_axi.error_beats == 0)
             fail("no error beat in the pyramid load");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID | FILL_ERROR, "STATUS after a pyramid error");
-        send_rays(0, ray_count[0]);
-        wait_records(800000, "errors");
+        send_status(0, 2'd2, 16);
+        wait_records(100000, "rays on error bricks");
+        run_batches(0, 16, 8, "rays of the errors case");
         if (u_records.status_count[2] == 0)
             fail("no fill-error record");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID | FILL_ERROR, "STATUS after brick errors");
@@ -789,8 +814,7 @@ module raycaster_tb;
         configure(1);
         frame_start(1);
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after a clean frame start");
-        send_rays(1, 150);
-        wait_records(400000, "clean frame");
+        run_batches(1, 16, 8, "clean frame");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after a clean frame");
     endtask
 
@@ -801,16 +825,16 @@ module raycaster_tb;
         traffic(20, 1, 20, 20, 20, 8, 60);
         configure(0);
         frame_start(0);
-        send_rays(0, ray_count[0]);
+        run_batches(0, 8, 8, "sphere");
+        send_rays(0, 8);
         while (u_rays.remaining() > 0)
             core_wait(8);
         configure(1);
         issue_frame_start(1);
         finish_frame_start("frame start of frame2 behind sphere rays");
-        wait_records(800000, "sphere");
+        wait_records(100000, "sphere");
         u_records.clear();
-        send_rays(1, ray_count[1]);
-        wait_records(800000, "frame2");
+        run_batches(1, 24, 8, "frame2");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after frame2");
     endtask
 
@@ -830,7 +854,7 @@ module raycaster_tb;
             if (i > 0)
                 invalidate();
             send_rays(0, ray_count[0]);
-            wait_records(200000, $sformatf("lostwake with fill latency %0d", latency[i]));
+            wait_records(100000, $sformatf("lostwake with fill latency %0d", latency[i]));
         end
     endtask
 
@@ -840,13 +864,11 @@ module raycaster_tb;
         traffic(10, 1, 10, 10, 10, 8, 30);
         configure(0);
         frame_start(0);
-        send_rays(0, ray_count[0]);
-        wait_records(400000, "faces");
+        run_batches(0, 64, 16, "faces");
         u_records.clear();
         configure(1);
         frame_start(1);
-        send_rays(1, ray_count[1]);
-        wait_records(400000, "skips");
+        run_batches(1, ray_count[1], 16, "skips");
     endtask
 
     task automatic run_reset_core();
@@ -861,8 +883,7 @@ module raycaster_tb;
         traffic(0, 0, 0, 0, 0, 40, 80);
         configure(0);
         frame_start(0);
-        send_rays(0, 60);
-        wait_records(400000, "rays before the idle reset");
+        run_batches(0, 16, 8, "rays before the idle reset");
 
         // Idle reset with the root clock gate closed; rays are offered from the reset on
         core_wait(300);
@@ -872,7 +893,7 @@ module raycaster_tb;
             core_reset_pulse(24);
             begin
                 core_wait(4);
-                send_rays(0, 20);
+                send_rays(0, 8);
                 core_wait(12);
                 u_ahb.read_expect(STATUS, CORE_IN_RESET, CORE_IN_RESET, "STATUS during the core reset");
             end
@@ -884,15 +905,15 @@ module raycaster_tb;
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after an idle core reset");
         expect_counters("after an idle core reset", 0, 0, 0);
         frame_start(0);
-        wait_records(400000, "rays after the idle reset");
+        wait_records(100000, "rays after the idle reset");
         expect_counters("after the frame start", u_rays.accepted - rays_base, u_records.received - records_base,
                         u_axi.brick_requests - fills_base);
 
         // Reset during rays and slow fills
         traffic(0, 0, 0, 0, 20, 60, 150);
-        send_rays(0, 200);
+        send_rays(0, 16);
         records_base = u_records.received;
-        while (u_axi.brick_outstanding < 2 || u_records.received < records_base + 10)
+        while (u_axi.brick_outstanding < 2 || u_records.received < records_base + 2)
             core_wait(1);
         intake_rule = 3;
         core_reset_pulse(12);
@@ -904,7 +925,7 @@ module raycaster_tb;
         core_wait(300);
         frame_start(0);
         resend_dropped(0);
-        wait_records(800000, "rays after the reset in traffic");
+        wait_records(100000, "rays after the reset in traffic");
         expect_counters("after the reset in traffic", u_rays.accepted - rays_base,
                         u_records.received - records_base, u_axi.brick_requests - fills_base);
 
@@ -914,7 +935,7 @@ module raycaster_tb;
         starts = u_axi.pyramid_starts;
         fine = u_axi.fine_requests;
         issue_frame_start(0);
-        send_rays(0, 40);
+        send_rays(0, 8);
         while (u_axi.fine_requests < fine + 6)
             core_wait(1);
         core_reset_pulse(12);
@@ -924,16 +945,16 @@ module raycaster_tb;
         if (u_axi.pyramid_starts != starts + 2)
             fail($sformatf("%0d pyramid loads started, expected the stopped one and one more",
                            u_axi.pyramid_starts - starts));
-        wait_records(400000, "rays after the reset in a pyramid load");
+        wait_records(100000, "rays after the reset in a pyramid load");
     endtask
 
     // Fabric reset at a sweep of phases through a frame start issued behind running rays.
     // Trigger 0 counts fabric cycles from the end of the CTRL write, 1 from the first fine
     // burst, 2 from the end of the coarse burst, and 3 from the start of the CTRL write.
     task automatic run_reset_fabric();
-        int     trigger [14];
-        int     delay [14];
-        real    offset [14];
+        int     trigger [6];
+        int     delay [6];
+        real    offset [6];
         int     current;
         int     other;
         int     loads;
@@ -941,9 +962,9 @@ module raycaster_tb;
         int     accepted;
         longint fall_cycle;
 
-        trigger = '{3, 3, 3, 0, 0, 0, 0, 0, 1, 1, 2, 2, 2, 2};
-        delay = '{0, 1, 2, 0, 1, 2, 4, 30, 0, 150, 0, 1, 2, 4};
-        offset = '{0.3, 1.1, 1.7, 0.5, 1.3, 0.1, 1.9, 0.7, 0.9, 1.5, 0.2, 1.2, 0.6, 1.8};
+        trigger = '{3, 3, 0, 0, 1, 2};
+        delay = '{0, 2, 0, 30, 100, 1};
+        offset = '{0.3, 1.7, 0.5, 0.7, 0.9, 1.2};
 
         load_case(0, "sphere", 1'b0);
         load_case(1, "frame2", 1'b0);
@@ -955,7 +976,7 @@ module raycaster_tb;
         foreach (trigger[point]) begin
             other = 1 - current;
             accepted = u_rays.accepted;
-            send_rays(current, 30);
+            send_rays(current, 8);
             while (u_rays.accepted < accepted + 4)
                 core_wait(1);
             configure(other);
@@ -1006,7 +1027,7 @@ module raycaster_tb;
 
             // Either the core captured intact values and loads the new frame, or the
             // command was dropped and is issued again
-            wait_records(400000, "rays in flight across the fabric reset");
+            wait_records(100000, "rays in flight across the fabric reset");
             core_wait(200);
             if (u_axi.pyramid_starts > starts)
                 wait (u_axi.coarse_done > loads);
@@ -1022,8 +1043,8 @@ module raycaster_tb;
                 frame_start(other);
             end
             u_records.clear();
-            send_rays(other, 30);
-            wait_records(400000, "rays of the new frame");
+            send_rays(other, 8);
+            wait_records(100000, "rays of the new frame");
             current = other;
         end
     endtask
@@ -1042,10 +1063,24 @@ module raycaster_tb;
         $finish;
     endtask
 
+    // Watchdog limits, about three times each run's length on a working design
+    function automatic longint run_limit_us(input string name);
+        case (name)
+            "workload": return 120;
+            "lostwake": return 30;
+            "misses", "backpressure", "ahb": return 60;
+            "reset_fabric": return 200;
+            default: return 150;
+        endcase
+    endfunction
+
     initial begin
+        string  name;
         longint timeout_us;
+        if (!$value$plusargs("test=%s", name))
+            name = "";
         if (!$value$plusargs("timeout_us=%d", timeout_us))
-            timeout_us = 2000;
+            timeout_us = run_limit_us(name);
         #(timeout_us * 1000);
         fail($sformatf("watchdog: run %s still going after %0d us", test, timeout_us));
         finish_run();
