@@ -503,14 +503,65 @@ Protocol models
 ---------------
 
 The fill and replay protocol is where ordering faults hide, so it is checked in
-Murphi before its RTL is trusted. ``model/murphi/fill_protocol.m`` models the
-messages between the loop, the tags, the allocator and the fill unit, and a message
-that a state does not expect is an error. ``model/murphi/loop_pipeline.m`` is a
-cycle-level model of the loop reading the tags at T and writing them at W, with the
-ray states, tags, locks, fill count, token and ``missed`` flags. Both check
-ownership (one fill for one brick in a slot, no replacement while locked or
-filling), data (a hit reads the brick it asked for), order, and deadlock.
-``make model`` runs them, outside CI.
+Murphi with rumur before its RTL is trusted. ``make model`` runs both models, outside
+CI. They are sized at the smallest point where requests collide: 2 rays, 3 slots, 4
+bricks, 2 fills outstanding and 2 words per brick.
+
+``model/murphi/fill_protocol.m`` models the messages between the loop, the tags with
+the allocator, and the fill unit over in-order channels: miss and completion reports,
+allocation, fill requests, fill words, completions, wake-ups, commands and the token.
+A message that a state does not expect is an error.
+
+``model/murphi/loop_pipeline.m`` is cycle-level, one rule for each clock cycle. It
+holds every table the loop keeps (ray states, the bricks each sample needs, the
+``missed`` flags, tags with state, brick, lock and recency, the bank words, the fill
+queue and fill word state, the fill count, the token and its holder, the round-robin
+pointer, the credits, the pending command and the registered ``loop_idle``), and only
+the stalls and bypasses stated above. AXI4 beats, credit returns, command arrival,
+``ray_valid`` and whether a completing sample ends its ray are free inputs in every
+cycle. It checks:
+
+* Data. A sample reads only words written by the fill of its own brick.
+* Ownership. Every fill word goes to a slot that is filling with that fill's brick,
+  no slot is replaced while locked or filling, a brick has at most one slot, and the
+  filling slots are exactly the outstanding fills.
+* Order. Locks exist only while the token is held, the holder has ``missed`` set, an
+  issued ray has exactly one sample in the loop, and a command runs only with every
+  ray free, the loop empty and no fill outstanding.
+* Deadlock. A waiting ray always has a fill outstanding, and the holder misses at most
+  six times before it completes.
+
+Liveness is checked in that safety form with a bounded-progress counter, because
+rumur's liveness pass did not finish within four minutes on this model. The run
+(``rumur --threads 4 loop_pipeline.m``, then the compiled verifier) explored
+4,826,472 states and fired 16,993,720 rules in 101 s with no error.
+
+The cycle model found two faults in the protocol as first decided.
+
+1. A fill that completes in the same cycle as a W that saw its brick filling. The
+   count as first stated (compared with the present count) has not moved yet, and the
+   completion wakes only the rays already waiting, so the ray at W sleeps with no fill
+   left to wake it (369 states). The model also shows that, with the allocator's
+   second tag compare at W, this same-cycle case is the only lost wake-up left, and
+   the count without the same-cycle term protects nothing. The rule in section Wake-up
+   by fill count closes it.
+2. A command captured in the cycle its request arrives, against a ``loop_idle`` taken
+   from the present state. A ray accepted at the intake in the cycle before is not
+   counted, and the command runs with that ray in flight (16 states). ``loop_idle``
+   is therefore registered from the next state, including the intake write, the issue
+   and a pending fill bubble.
+
+Copies of the model with a fix removed fail as expected: without the count check
+(3,557 states), with the count as first stated (369 states), without the issued
+state (22 states, one ray chosen at I in two successive cycles) and with the present
+state ``loop_idle`` (16 states).
+
+The models leave out the arithmetic, the pyramid and skips (a sample needs zero, one
+or two bricks), the AXI4 beats below the fill word, and the length of the loop. The
+cycle model keeps only the stages T, R and W after I, so the window between the tag
+compare and the write back is one cycle instead of eleven, and the fill count is kept
+modulo 2. Eight corners, 16 slots, four outstanding fills and 16 words per brick are
+not modelled. The bench runs carry those sizes.
 
 Pyramid and skips
 =================
