@@ -956,7 +956,8 @@ Model or script                   Covers
                                   unit, invalidate against outstanding fills, token
                                   passing
 ``model/murphi/loop_pipeline.m``  The loop's T-to-W window cycle by cycle: lost
-                                  wake-up, double issue, locks, deadlock
+                                  wake-up, double issue, locks, deadlock, a command
+                                  against a ray just accepted
 ``model/check_model.py``          Hand-computed results of the reference model
                                   (rounding at exactly half, truncation of a negative
                                   product, the exit test at 511.99, q = 1024)
