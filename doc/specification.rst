@@ -551,6 +551,10 @@ The cycle model found two faults in the protocol as first decided.
    is therefore registered from the next state, including the intake write, the issue
    and a pending fill bubble.
 
+Each of the two needs a bench test that sweeps its timing cycle by cycle: the fill
+latency around the W of a retrying ray, and the ``CTRL`` write against a stream of
+accepted rays. No bench run sweeps either case that finely yet.
+
 Copies of the model with a fix removed fail as expected: without the count check
 (3,557 states), with the count as first stated (369 states), without the issued
 state (22 states, one ray chosen at I in two successive cycles) and with the present
