@@ -208,8 +208,8 @@ Bit  STATUS field      Meaning
 Bits 1 to 4 come from the core through synchronizers and lag it by two or three fabric
 cycles.
 
-Meeting requests
-================
+Concurrent requests
+===================
 
 Two rays on one brick
    The brick is fetched once while it stays in the cache. Whichever ray reaches the
