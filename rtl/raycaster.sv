@@ -298,7 +298,11 @@ module raycaster #(
     logic [44:0]  hit_out_frac;
     logic [3:0]   hit_out_weight;
 
-    // The loop answers ray_valid only once its clock is known to run.
+    // The loop sees and answers ray_valid only once its clock is known to run, so that
+    // both sides agree on every intake transfer.
+    logic loop_ray_valid;
+
+    assign loop_ray_valid = ray_valid & clock_running;
     assign ray_ready = loop_ray_ready & clock_running;
 
     march_loop #(
@@ -308,7 +312,7 @@ module raycaster #(
         .clk             (clk_root),
         .rst             (rst_core),
         .scan_en         (scan_en),
-        .ray_valid       (ray_valid),
+        .ray_valid       (loop_ray_valid),
         .ray_ready       (loop_ray_ready),
         .ray_data        (ray_data),
         .intake_open     (intake_open),
