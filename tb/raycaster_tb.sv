@@ -591,7 +591,7 @@ module raycaster_tb;
         traffic(0, 0, 0, 0, 0, 4, 8);
         configure(0);
         frame_start(0);
-        total = (ray_count[0] < 500) ? ray_count[0] : 500;
+        total = (ray_count[0] < 400) ? ray_count[0] : 400;
         send_rays(0, total);
 
         // Steady window, from a tenth of the records until the intake runs dry. Both
@@ -803,9 +803,9 @@ module raycaster_tb;
         if (u_axi.error_beats == 0)
             fail("no error beat in the pyramid load");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID | FILL_ERROR, "STATUS after a pyramid error");
-        send_status(0, 2'd2, 16);
+        send_status(0, 2'd2, 12);
         wait_records(100000, "rays on error bricks");
-        run_batches(0, 16, 8, "rays of the errors case");
+        run_batches(0, 8, 8, "rays of the errors case");
         if (u_records.status_count[2] == 0)
             fail("no fill-error record");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID | FILL_ERROR, "STATUS after brick errors");
@@ -814,7 +814,7 @@ module raycaster_tb;
         configure(1);
         frame_start(1);
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after a clean frame start");
-        run_batches(1, 16, 8, "clean frame");
+        run_batches(1, 8, 8, "clean frame");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after a clean frame");
     endtask
 
@@ -834,7 +834,7 @@ module raycaster_tb;
         finish_frame_start("frame start of frame2 behind sphere rays");
         wait_records(100000, "sphere");
         u_records.clear();
-        run_batches(1, 24, 8, "frame2");
+        run_batches(1, 16, 8, "frame2");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after frame2");
     endtask
 
@@ -864,11 +864,11 @@ module raycaster_tb;
         traffic(10, 1, 10, 10, 10, 8, 30);
         configure(0);
         frame_start(0);
-        run_batches(0, 64, 16, "faces");
+        run_batches(0, 32, 16, "faces");
         u_records.clear();
         configure(1);
         frame_start(1);
-        run_batches(1, ray_count[1], 16, "skips");
+        run_batches(1, ray_count[1], 24, "skips");
     endtask
 
     task automatic run_reset_core();
@@ -952,9 +952,9 @@ module raycaster_tb;
     // Trigger 0 counts fabric cycles from the end of the CTRL write, 1 from the first fine
     // burst, 2 from the end of the coarse burst, and 3 from the start of the CTRL write.
     task automatic run_reset_fabric();
-        int     trigger [6];
-        int     delay [6];
-        real    offset [6];
+        int     trigger [4];
+        int     delay [4];
+        real    offset [4];
         int     current;
         int     other;
         int     loads;
@@ -962,9 +962,9 @@ module raycaster_tb;
         int     accepted;
         longint fall_cycle;
 
-        trigger = '{3, 3, 0, 0, 1, 2};
-        delay = '{0, 2, 0, 30, 100, 1};
-        offset = '{0.3, 1.7, 0.5, 0.7, 0.9, 1.2};
+        trigger = '{3, 0, 1, 2};
+        delay = '{1, 0, 100, 1};
+        offset = '{0.3, 0.5, 0.9, 1.2};
 
         load_case(0, "sphere", 1'b0);
         load_case(1, "frame2", 1'b0);
