@@ -134,7 +134,6 @@ module cmd_ctrl (
     assign cache_invalidate = (state == EXECUTE);
     assign pyr_load_start = (state == EXECUTE) & run_frame_start;
     assign intake_open = frame_valid & ~req_sync & (state == IDLE);
-    assign busy = (state != IDLE) | ack | snap_ack;
 
     // frame valid and sticky fill error
     always_ff @(posedge clk) begin
@@ -228,6 +227,9 @@ module cmd_ctrl (
 
         assign count[i] = counter;
     end
+
+    // Registered events keep the root clock open for the edge that counts them.
+    assign busy = (state != IDLE) | ack | snap_ack | (|event_seen);
 
     // The busy counter sits straight on the root clock, so it counts the open cycles.
     always_ff @(posedge clk) begin
