@@ -445,8 +445,9 @@ module raycaster_tb;
         start = core_cycle;
         while (u_rays.remaining() > 0 || u_records.outstanding > 0) begin
             if (core_cycle - start > timeout_cycles) begin
-                fail($sformatf("%s: %0d rays unsent and %0d records missing after %0d cycles", what,
-                               u_rays.remaining(), u_records.outstanding, timeout_cycles));
+                fail($sformatf("%s: %0d rays unsent and %0d records missing after %0d cycles (pixels%s)", what,
+                               u_rays.remaining(), u_records.outstanding, timeout_cycles,
+                               u_records.outstanding_pixels()));
                 finish_run();
             end
             core_wait(16);

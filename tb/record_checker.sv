@@ -104,6 +104,20 @@ module record_checker (
         outstanding = 0;
     endfunction
 
+    function automatic string outstanding_pixels();
+        string text;
+        int    count;
+        text = "";
+        count = 0;
+        foreach (state[pixel]) begin
+            if (state[pixel] == OUTSTANDING && count < 8) begin
+                text = {text, $sformatf(" %0d", pixel)};
+                count++;
+            end
+        end
+        return text;
+    endfunction
+
     function automatic bit is_dropped(input int pixel);
         return state.exists(pixel) && state[pixel] == DROPPED;
     endfunction
