@@ -8,6 +8,7 @@ estimate_parasitics -placement
 
 # Slew, capacitance and fanout
 repair_design -verbose
+global_connect
 report_floating_nets
 
 # Legal placement
@@ -23,8 +24,8 @@ estimate_parasitics -placement
 # Reports
 set block [ord::get_db_block]
 set report [open $build_dir/3_placed.rpt w]
-puts $report "worst slack (ns, SS): [format %.3f [expr {[sta::worst_slack -max] * 1e9}]]"
-puts $report "total negative slack (ns, SS): [format %.3f [expr {[sta::total_negative_slack -max] * 1e9}]]"
+puts $report "worst slack (ps, SS): [format %.1f [sta::worst_slack -max]]"
+puts $report "total negative slack (ps, SS): [format %.1f [sta::total_negative_slack -max]]"
 puts $report "instances: [llength [$block getInsts]]"
 close $report
 report_worst_slack -max

@@ -11,9 +11,14 @@ buffer_ports
 
 # Placement
 # The target density leaves room for the repair and hold buffers still to come.
+# The routability loop stops once the weighted congestion is under 1.10. The first run went
+# on for 28 rounds toward the default target, gaining under 0.03 in its last ten.
 global_placement -timing_driven -routability_driven -density 0.62 \
-  -pad_left 1 -pad_right 1
+  -pad_left 1 -pad_right 1 -routability_target_rc_metric 1.10
 estimate_parasitics -placement
+
+# Supplies of the port and repair buffers
+global_connect
 
 # Stage checks
 # Each of these stops the flow in CI, so an unconstrained endpoint, an illegal macro or
@@ -26,9 +31,6 @@ set setup_messages [string trim [utl::teeStringEnd]]
 if {$setup_messages ne ""} {
   lappend problems "check_setup reports: [lindex [split $setup_messages \n] 0]"
 }
-utl::teeStringBegin
-report_checks -unconstrained -format end -group_path_count 1
-set unconstrained_report [utl::teeStringEnd]
 
 set macro_overlaps 0
 set block [ord::get_db_block]
@@ -78,10 +80,9 @@ foreach net {VDD VSS} {
 
 # Reports
 set report [open $build_dir/3_global.rpt w]
-puts $report "worst slack (ns, SS): [format %.3f [expr {[sta::worst_slack -max] * 1e9}]]"
-puts $report "total negative slack (ns, SS): [format %.3f [expr {[sta::total_negative_slack -max] * 1e9}]]"
+puts $report "worst slack (ps, SS): [format %.1f [sta::worst_slack -max]]"
+puts $report "total negative slack (ps, SS): [format %.1f [sta::total_negative_slack -max]]"
 puts $report "instances: [llength [$block getInsts]]"
-puts $report "unconstrained endpoints report:\n[string trim $unconstrained_report]"
 puts $report "problems: [llength $problems]"
 foreach problem $problems {
   puts $report "  $problem"

@@ -40,3 +40,13 @@ foreach name $pyramids {
 foreach name [concat $banks $pyramids] {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# Keep-outs
+# A hard blockage over each macro and its 2 um halo keeps global placement, which does not
+# see the cut rows, from crowding cells against the macro pins.
+set halo [ord::microns_to_dbu 2.0]
+foreach name [concat $banks $pyramids] {
+  set box [[$block findInst $name] getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
