@@ -459,7 +459,7 @@ module raycaster_tb;
     task automatic run_batches(input int slot, input int count, input int batch, input string what);
         for (int sent = 0; sent < count; sent += batch) begin
             send_rays(slot, (count - sent < batch) ? count - sent : batch);
-            wait_records(100000, what);
+            wait_records(50000, what);
         end
     endtask
 
@@ -619,7 +619,7 @@ module raycaster_tb;
         $display("FIGURE busy_start_ns %0d", start_ns);
         $display("FIGURE busy_end_ns %0d", end_ns);
 
-        wait_records(100000, "workload");
+        wait_records(50000, "workload");
         expect_counters("workload", total, total, u_axi.brick_requests);
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after the workload");
 
@@ -645,7 +645,7 @@ module raycaster_tb;
             core_wait(1);
         invalidate();
 
-        wait_records(100000, "misses");
+        wait_records(50000, "misses");
         if (u_axi.brick_requests <= 16)
             fail($sformatf("only %0d brick fills, the case must exceed the cache", u_axi.brick_requests));
         expect_counters("misses", total, total, u_axi.brick_requests);
@@ -664,7 +664,7 @@ module raycaster_tb;
         frame_start(0);
         total = ray_count[0];
         send_rays(0, total);
-        wait_records(100000, "backpressure");
+        wait_records(50000, "backpressure");
         expect_counters("backpressure", total, total, u_axi.brick_requests);
     endtask
 
@@ -747,12 +747,12 @@ module raycaster_tb;
         configure(0);
         frame_start(0);
         send_rays(0, ray_count[0]);
-        wait_records(100000, "first frame");
+        wait_records(50000, "first frame");
         expect_counters("first snapshot", ray_count[0], ray_count[0], u_axi.brick_requests);
 
         // Counters hold between snapshots
         send_rays(0, 10);
-        wait_records(100000, "rays after the snapshot");
+        wait_records(50000, "rays after the snapshot");
         u_ahb.read_expect(PERF_RAYS, 32'hFFFF_FFFF, 32'(ray_count[0]), "PERF_RAYS before a new snapshot");
         expect_counters("second snapshot", ray_count[0] + 10, ray_count[0] + 10, u_axi.brick_requests);
 
@@ -761,7 +761,7 @@ module raycaster_tb;
         invalidate();
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after an invalidate");
         send_rays(0, 10);
-        wait_records(100000, "rays after the invalidate");
+        wait_records(50000, "rays after the invalidate");
         if (u_axi.brick_requests == fills)
             fail("no brick fill after a cache invalidate");
 
@@ -779,7 +779,7 @@ module raycaster_tb;
         u_ahb.read_expect(STATUS, PENDING, PENDING, "STATUS after CTRL writes while pending");
         u_records.ready_mode = 1;
         finish_frame_start("frame start behind held rays");
-        wait_records(100000, "held rays");
+        wait_records(50000, "held rays");
         core_wait(3000);
         if (u_axi.pyramid_starts != starts + 1)
             fail($sformatf("%0d pyramid loads after CTRL writes while pending, expected one",
@@ -790,7 +790,7 @@ module raycaster_tb;
         issue_frame_start(0, 32'h3);
         finish_frame_start("CTRL = 3");
         send_rays(0, 10);
-        wait_records(100000, "rays after CTRL = 3");
+        wait_records(50000, "rays after CTRL = 3");
         expect_counters("last snapshot", u_rays.accepted, u_records.received, u_axi.brick_requests);
     endtask
 
@@ -805,7 +805,7 @@ module raycaster_tb;
             fail("no error beat in the pyramid load");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID | FILL_ERROR, "STATUS after a pyramid error");
         send_status(0, 2'd2, 12);
-        wait_records(100000, "rays on error bricks");
+        wait_records(50000, "rays on error bricks");
         run_batches(0, 8, 8, "rays of the errors case");
         if (u_records.status_count[2] == 0)
             fail("no fill-error record");
@@ -833,7 +833,7 @@ module raycaster_tb;
         configure(1);
         issue_frame_start(1);
         finish_frame_start("frame start of frame2 behind sphere rays");
-        wait_records(100000, "sphere");
+        wait_records(50000, "sphere");
         u_records.clear();
         run_batches(1, 16, 8, "frame2");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after frame2");
@@ -855,7 +855,7 @@ module raycaster_tb;
             if (i > 0)
                 invalidate();
             send_rays(0, ray_count[0]);
-            wait_records(100000, $sformatf("lostwake with fill latency %0d", latency[i]));
+            wait_records(50000, $sformatf("lostwake with fill latency %0d", latency[i]));
         end
     endtask
 
@@ -906,7 +906,7 @@ module raycaster_tb;
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after an idle core reset");
         expect_counters("after an idle core reset", 0, 0, 0);
         frame_start(0);
-        wait_records(100000, "rays after the idle reset");
+        wait_records(50000, "rays after the idle reset");
         expect_counters("after the frame start", u_rays.accepted - rays_base, u_records.received - records_base,
                         u_axi.brick_requests - fills_base);
 
@@ -926,7 +926,7 @@ module raycaster_tb;
         core_wait(300);
         frame_start(0);
         resend_dropped(0);
-        wait_records(100000, "rays after the reset in traffic");
+        wait_records(50000, "rays after the reset in traffic");
         expect_counters("after the reset in traffic", u_rays.accepted - rays_base,
                         u_records.received - records_base, u_axi.brick_requests - fills_base);
 
@@ -946,7 +946,7 @@ module raycaster_tb;
         if (u_axi.pyramid_starts != starts + 2)
             fail($sformatf("%0d pyramid loads started, expected the stopped one and one more",
                            u_axi.pyramid_starts - starts));
-        wait_records(100000, "rays after the reset in a pyramid load");
+        wait_records(50000, "rays after the reset in a pyramid load");
     endtask
 
     // Fabric reset at a sweep of phases through a frame start issued behind running rays.
@@ -1028,7 +1028,7 @@ module raycaster_tb;
 
             // Either the core captured intact values and loads the new frame, or the
             // command was dropped and is issued again
-            wait_records(100000, "rays in flight across the fabric reset");
+            wait_records(50000, "rays in flight across the fabric reset");
             core_wait(200);
             if (u_axi.pyramid_starts > starts)
                 wait (u_axi.coarse_done > loads);
@@ -1045,7 +1045,7 @@ module raycaster_tb;
             end
             u_records.clear();
             send_rays(other, 8);
-            wait_records(100000, "rays of the new frame");
+            wait_records(50000, "rays of the new frame");
             current = other;
         end
     endtask
