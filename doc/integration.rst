@@ -168,7 +168,8 @@ Software must do the following.
   for the affected rays, and the next frame start clears it.
 
 The producer sends unit directions with +1.0 as 0x3FFF and clips the entry and exit
-distances to the volume. The consumer matches records by pixel ID, since they leave
+distances to the volume. It should send rays in small screen tiles, because the 16
+cached bricks serve only rays that are close together. The consumer matches records by pixel ID, since they leave
 in any order, so pixel IDs should be unique within a frame.
 
 To read the counters, software writes ``SNAPSHOT``, waits for ``STATUS`` bit 5 to clear

@@ -370,6 +370,12 @@ refilled through the intake. On cache hits this gives 1.0 G samples/s. A
 0.92 G samples/s. Fill bubbles (16 per brick), misses and credit retries take issue
 slots from this figure.
 
+The figure also assumes that the rays in flight share bricks. Rays scattered over
+the scene can need more than 16 bricks at once, and replacement then refetches a
+brick for nearly every sample, as bench runs of the ``sphere`` case with all its rays
+sent at once showed. The producer should therefore send rays in small screen tiles,
+so that neighbouring rays are in flight together.
+
 Ray states
 ----------
 
