@@ -17,6 +17,7 @@
     "rtl/fill_unit.sv",
     "rtl/hit_divider.sv",
     "rtl/hit_gradient.sv",
+    "rtl/hit_lerp.sv",
     "rtl/hit_unit.sv",
     "rtl/cmd_ctrl.sv",
     "rtl/ahb_regs.sv",

@@ -1,8 +1,8 @@
 // Turns the loop's record inputs into hit records and queues them for the hit port.
-// Every record passes the same fixed-latency pipeline: the divider refines the distance of
-// a hit while the gradient runs beside it, and misses and fill errors keep only their pixel
-// and status. The loop holds one credit per FIFO entry, so a record owns its FIFO entry from
-// the cycle it arrives, and each field is written there as soon as it is known.
+// A record owns an output FIFO entry from the cycle it arrives, because the loop holds one
+// credit per entry. The entry keeps the corners and fractions until the gradient engines
+// take them, and the gradient then overwrites the first half of the corners. The divider
+// writes the distance after a fixed latency, and a record leaves once both are in.
 module hit_unit #(
     parameter int OUT_DEPTH = 8
 ) (
@@ -30,44 +30,13 @@ module hit_unit #(
 
     localparam int POINTER = $clog2(OUT_DEPTH);
 
-    // corner differences
-    // Corner k = 4dz + 2dy + dx, scaled by 4 to the 14-bit interpolation range.
-    logic [7:0][13:0] corner;
-    logic [179:0]     difference;
-
-    for (genvar k = 0; k < 8; k++) begin : g_corner
-        assign corner[k] = {hit_out_corners[12*k+:12], 2'b00};
-    end
-
-    function automatic logic [14:0] minus(input logic [13:0] high, input logic [13:0] low);
-        return {high[13], high} - {low[13], low};
-    endfunction
-
-    // From bit 0 up: d(dz,dy) for x, e(dz,dx) for y, g(dy,dx) for z, each 00, 01, 10, 11
-    assign difference = {
-        minus(corner[7], corner[3]),
-        minus(corner[6], corner[2]),
-        minus(corner[5], corner[1]),
-        minus(corner[4], corner[0]),
-        minus(corner[7], corner[5]),
-        minus(corner[6], corner[4]),
-        minus(corner[3], corner[1]),
-        minus(corner[2], corner[0]),
-        minus(corner[7], corner[6]),
-        minus(corner[5], corner[4]),
-        minus(corner[3], corner[2]),
-        minus(corner[1], corner[0])
-    };
-
-    // input stage
-    logic         valid_in;
-    logic         clk_in;
-    logic [15:0]  base_in;
-    logic [15:0]  step_in;
-    logic [13:0]  dividend_in;
-    logic [13:0]  divisor_in;
-    logic [179:0] difference_in;
-    logic [44:0]  frac_in;
+    // divider input stage
+    logic        valid_in;
+    logic        clk_in;
+    logic [15:0] offset_in;
+    logic [15:0] step_in;
+    logic [13:0] dividend_in;
+    logic [13:0] divisor_in;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -84,135 +53,65 @@ module hit_unit #(
         .gated_clk  (clk_in)
     );
 
-    // t - step_prev is the distance of the last positive sample, never negative.
+    // t - step_prev is the distance of the last positive sample, never negative, and
+    // f_prev - f fits 14 bits because f_prev > 0 >= f.
     always_ff @(posedge clk_in) begin
-        base_in <= hit_out_t - hit_out_step;
+        offset_in <= hit_out_t - hit_out_step;
         step_in <= hit_out_step;
         dividend_in <= hit_out_f_prev;
-        divisor_in <= 14'(minus(hit_out_f_prev, hit_out_f_cur));
-        difference_in <= difference;
-        frac_in <= hit_out_frac;
+        divisor_in <= hit_out_f_prev - hit_out_f_cur;
     end
 
-    // refinement and gradient
-    localparam int TAG_WIDTH = 16;
+    // refinement
+    logic        divided_valid;
+    logic [18:0] distance;
+    logic        divider_busy;
 
-    logic                 divided_valid;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [26:0]          divided_product;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [TAG_WIDTH-1:0] divided_tag;
-    logic                 divider_busy;
-    logic                 gradient_valid;
-    logic                 gradient_busy;
-    logic [47:0]          gradient;
-
-    hit_divider #(
-        .TAG_WIDTH(TAG_WIDTH)
-    ) u_divider (
-        .clk        (clk),
-        .rst        (rst),
-        .scan_en    (scan_en),
-        .in_valid   (valid_in),
-        .in_dividend(dividend_in),
-        .in_divisor (divisor_in),
-        .in_step    (step_in),
-        .in_tag     (base_in),
-        .out_valid  (divided_valid),
-        .out_product(divided_product),
-        .out_tag    (divided_tag),
-        .busy       (divider_busy)
+    hit_divider u_divider (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .in_valid    (valid_in),
+        .in_dividend (dividend_in),
+        .in_divisor  (divisor_in),
+        .in_step     (step_in),
+        .in_offset   (offset_in),
+        .out_valid   (divided_valid),
+        .out_distance(distance),
+        .busy        (divider_busy)
     );
 
-    hit_gradient u_gradient (
-        .clk          (clk),
-        .rst          (rst),
-        .scan_en      (scan_en),
-        .in_valid     (valid_in),
-        .in_difference(difference_in),
-        .in_frac      (frac_in),
-        .out_valid    (gradient_valid),
-        .out_gradient (gradient),
-        .busy         (gradient_busy)
-    );
+    // FIFO pointers
+    // Every pointer carries a wrap bit. Entries are claimed, taken by the gradient engines,
+    // given their gradient, given their distance and read in the same order.
+    logic [POINTER:0] arrive_entry;
+    logic [POINTER:0] take_entry;
+    logic [POINTER:0] shade_entry;
+    logic [POINTER:0] finish_entry;
+    logic [POINTER:0] read_entry;
+    logic             take;
+    logic             shaded;
+    logic             pop;
 
-    // output FIFO
-    // Entries are claimed in arrival order, and the gradient and the distance of a record
-    // come out of their pipelines in the same order, so each has its own write pointer.
-    logic [POINTER-1:0]         arrive_entry;
-    logic [POINTER-1:0]         gradient_entry;
-    logic [POINTER-1:0]         finish_entry;
-    logic [POINTER-1:0]         read_entry;
-    logic [POINTER:0]           count;
-    logic                       pop;
-    logic [18:0]                distance;
-    logic [OUT_DEPTH-1:0][28:0] entry_head;
-    logic [OUT_DEPTH-1:0][47:0] entry_gradient;
-    logic [OUT_DEPTH-1:0][18:0] entry_distance;
-
-    assign distance = {divided_tag, 3'b000} + divided_product[25:7];
     assign pop = hit_valid & hit_ready;
-
-    for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_entry
-        logic        clk_head;
-        logic        clk_gradient;
-        logic        clk_distance;
-        logic [28:0] head;
-        logic [47:0] gradient_held;
-        logic [18:0] distance_held;
-
-        clock_gate u_head_gate (
-            .clk        (clk),
-            .enable     ((hit_out_valid & (arrive_entry == POINTER'(e))) | rst),
-            .test_enable(scan_en),
-            .gated_clk  (clk_head)
-        );
-
-        clock_gate u_gradient_gate (
-            .clk        (clk),
-            .enable     ((gradient_valid & (gradient_entry == POINTER'(e))) | rst),
-            .test_enable(scan_en),
-            .gated_clk  (clk_gradient)
-        );
-
-        clock_gate u_distance_gate (
-            .clk        (clk),
-            .enable     ((divided_valid & (finish_entry == POINTER'(e))) | rst),
-            .test_enable(scan_en),
-            .gated_clk  (clk_distance)
-        );
-
-        always_ff @(posedge clk_head) begin
-            head <= {hit_out_weight, hit_out_status, hit_out_pixel};
-        end
-
-        always_ff @(posedge clk_gradient) begin
-            gradient_held <= gradient;
-        end
-
-        always_ff @(posedge clk_distance) begin
-            distance_held <= distance;
-        end
-
-        assign entry_head[e] = head;
-        assign entry_gradient[e] = gradient_held;
-        assign entry_distance[e] = distance_held;
-    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             arrive_entry <= '0;
-            gradient_entry <= '0;
+            take_entry <= '0;
+            shade_entry <= '0;
             finish_entry <= '0;
             read_entry <= '0;
-            count <= '0;
             credit_return <= 1'b0;
         end else begin
             if (hit_out_valid) begin
                 arrive_entry <= arrive_entry + 1'b1;
             end
-            if (gradient_valid) begin
-                gradient_entry <= gradient_entry + 1'b1;
+            if (take) begin
+                take_entry <= take_entry + 1'b1;
+            end
+            if (shaded) begin
+                shade_entry <= shade_entry + 1'b1;
             end
             if (divided_valid) begin
                 finish_entry <= finish_entry + 1'b1;
@@ -220,24 +119,111 @@ module hit_unit #(
             if (pop) begin
                 read_entry <= read_entry + 1'b1;
             end
-            count <= count + {{POINTER{1'b0}}, divided_valid} - {{POINTER{1'b0}}, pop};
             credit_return <= pop;
         end
     end
+
+    // entries
+    logic [47:0]                gradient;
+    logic [OUT_DEPTH-1:0][28:0] entry_head;
+    logic [OUT_DEPTH-1:0][95:0] entry_corners;
+    logic [OUT_DEPTH-1:0][44:0] entry_frac;
+    logic [OUT_DEPTH-1:0][18:0] entry_distance;
+
+    for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_entry
+        logic        arrive_here;
+        logic        shade_here;
+        logic        clk_head;
+        logic        clk_shade;
+        logic        clk_distance;
+        logic [28:0] head;
+        logic [47:0] corners_high;
+        logic [47:0] corners_low;
+        logic [47:0] low_next;
+        logic [44:0] frac;
+        logic [18:0] distance_held;
+
+        assign arrive_here = hit_out_valid & (arrive_entry[POINTER-1:0] == POINTER'(e));
+        assign shade_here = shaded & (shade_entry[POINTER-1:0] == POINTER'(e));
+
+        clock_gate u_head_gate (
+            .clk        (clk),
+            .enable     (arrive_here | rst),
+            .test_enable(scan_en),
+            .gated_clk  (clk_head)
+        );
+
+        clock_gate u_shade_gate (
+            .clk        (clk),
+            .enable     (arrive_here | shade_here | rst),
+            .test_enable(scan_en),
+            .gated_clk  (clk_shade)
+        );
+
+        clock_gate u_distance_gate (
+            .clk        (clk),
+            .enable     ((divided_valid & (finish_entry[POINTER-1:0] == POINTER'(e))) | rst),
+            .test_enable(scan_en),
+            .gated_clk  (clk_distance)
+        );
+
+        always_ff @(posedge clk_head) begin
+            head <= {hit_out_weight, hit_out_status, hit_out_pixel};
+            corners_high <= hit_out_corners[95:48];
+            frac <= hit_out_frac;
+        end
+
+        // The gradient of the record goes where its first four corners were.
+        assign low_next = arrive_here ? hit_out_corners[47:0] : gradient;
+
+        always_ff @(posedge clk_shade) begin
+            corners_low <= low_next;
+        end
+
+        always_ff @(posedge clk_distance) begin
+            distance_held <= distance;
+        end
+
+        assign entry_head[e] = head;
+        assign entry_corners[e] = {corners_high, corners_low};
+        assign entry_frac[e] = frac;
+        assign entry_distance[e] = distance_held;
+    end
+
+    // gradient
+    logic pending;
+    logic gradient_busy;
+
+    assign pending = (take_entry != arrive_entry);
+
+    hit_gradient u_gradient (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .in_valid    (pending),
+        .in_corners  (entry_corners[take_entry[POINTER-1:0]]),
+        .in_frac     (entry_frac[take_entry[POINTER-1:0]]),
+        .in_take     (take),
+        .out_valid   (shaded),
+        .out_gradient(gradient),
+        .busy        (gradient_busy)
+    );
 
     // read port
     logic [3:0]  weight_out;
     logic [1:0]  status_out;
     logic [22:0] pixel_out;
+    logic [47:0] gradient_out;
 
-    assign {weight_out, status_out, pixel_out} = entry_head[read_entry];
-    assign hit_valid = (count != '0);
+    assign {weight_out, status_out, pixel_out} = entry_head[read_entry[POINTER-1:0]];
+    assign gradient_out = entry_corners[read_entry[POINTER-1:0]][47:0];
+    assign hit_valid = (read_entry != shade_entry) & (read_entry != finish_entry);
 
     // Misses and fill errors carry only the pixel and the status.
     assign hit_data = (status_out == 2'd0)
-                    ? {weight_out, entry_gradient[read_entry], entry_distance[read_entry], status_out, pixel_out}
+                    ? {weight_out, gradient_out, entry_distance[read_entry[POINTER-1:0]], status_out, pixel_out}
                     : {71'd0, status_out, pixel_out};
 
-    assign busy = hit_valid | credit_return | valid_in | divider_busy | gradient_busy;
+    assign busy = (arrive_entry != read_entry) | credit_return | valid_in | divider_busy | gradient_busy;
 
 endmodule
