@@ -3,9 +3,12 @@
 include = "signoff/raycaster.limits.toml"
 design = "design.json"
 
+[vars]
+odb = "build/raycaster/6_final.odb"
+
 [files]
 synth = "build/raycaster/1_synth.v"
-odb = "build/raycaster/6_final.odb"
+odb = "$odb"
 gds = "build/raycaster/6_final.gds"
 
 # Modes
@@ -67,14 +70,48 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "each reset pin asserts a two-flop reset_sync asynchronously and is released through it"
 
-# Clock-domain crossings, one entry each once the synthesized names are known:
-#   command request, fabric to core, sync_bit
-#   shadow copy, fabric to core, qualified by the synchronized request
-#   command acknowledge, core to fabric, sync_bit
-#   status bits (frame valid, rays in flight, fill error), core to fabric, sync_bit each
-#   snapshot request and acknowledge, both ways, sync_bit each
-#   counter snapshot, core to fabric, qualified by the synchronized acknowledge
-#   core reset for STATUS bit 4, core to fabric, sync_bit
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["req", "snap_req"]
+reason = "command and snapshot requests are levels of the four-phase handshakes, fabric to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack", "snap_ack", "status_frame_valid", "status_rays", "status_fill_error", "rst_core"]
+reason = "acknowledges and status bits are single core flops read by the fabric as levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["shadow_*"]
+reason = "the shadow copy is written only at command issue and holds while the request is high; the core loads it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot"]
+reason = "the counter snapshot holds while the snapshot acknowledge is high; the fabric loads it under the synchronized acknowledge"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_araddr[9]"]
+reason = "every burst starts on a 1 KiB boundary, because both base addresses are 1 KiB aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[0]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "the only burst lengths are 64 beats (ARLEN 63) for bricks and fine codes and 2 beats (ARLEN 1) for coarse codes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are word addressed, and SEQ and NONSEQ transfers are handled alike"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "beats are counted against ARLEN, and OKAY and EXOKAY are both good responses"
 
 # Scan
 [[inserted]]
