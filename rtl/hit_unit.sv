@@ -128,6 +128,7 @@ module hit_unit #(
     logic [OUT_DEPTH-1:0][28:0] entry_head;
     logic [OUT_DEPTH-1:0][95:0] entry_corners;
     logic [OUT_DEPTH-1:0][44:0] entry_frac;
+    logic [OUT_DEPTH-1:0][47:0] entry_gradient;
     logic [OUT_DEPTH-1:0][18:0] entry_distance;
 
     for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_entry
@@ -187,6 +188,7 @@ module hit_unit #(
         assign entry_head[e] = head;
         assign entry_corners[e] = {corners_high, corners_low};
         assign entry_frac[e] = frac;
+        assign entry_gradient[e] = corners_low;
         assign entry_distance[e] = distance_held;
     end
 
@@ -213,15 +215,13 @@ module hit_unit #(
     logic [3:0]  weight_out;
     logic [1:0]  status_out;
     logic [22:0] pixel_out;
-    logic [47:0] gradient_out;
 
     assign {weight_out, status_out, pixel_out} = entry_head[read_entry[POINTER-1:0]];
-    assign gradient_out = entry_corners[read_entry[POINTER-1:0]][47:0];
     assign hit_valid = (read_entry != shade_entry) & (read_entry != finish_entry);
 
     // Misses and fill errors carry only the pixel and the status.
     assign hit_data = (status_out == 2'd0)
-                    ? {weight_out, gradient_out, entry_distance[read_entry[POINTER-1:0]], status_out, pixel_out}
+                    ? {weight_out, entry_gradient[read_entry[POINTER-1:0]], entry_distance[read_entry[POINTER-1:0]], status_out, pixel_out}
                     : {71'd0, status_out, pixel_out};
 
     assign busy = (arrive_entry != read_entry) | credit_return | valid_in | divider_busy | gradient_busy;
