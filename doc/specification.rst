@@ -795,7 +795,8 @@ For IR analysis each ``fakeram_256x64`` counts 2.5 mW and each ``fakeram7_256x25
 standard-cell power has not been measured yet.
 
 Flops and clock buffers are LVT. SLVT is kept for paths that need it and stays at or
-below 25% of cells.
+below 25% of cells. The first synthesis (``flow/synth.tcl``) has 12,064 SLVT cells of
+77,052, or 15.7%, before any timing repair.
 
 Test
 ====
@@ -813,8 +814,8 @@ The scan ports get a fifth of their clock period outside the block, 2 ns in shif
 mode. Where the flow times the test pins at the functional clocks, that is 200 ps on
 ``clk_core`` and 400 ps on ``clk_fabric``. ``scan_in[15:0]`` and ``scan_out[15:0]``
 count from ``clk_core``, ``scan_in[16]`` and ``scan_out[16]`` from ``clk_fabric``, and
-``scan_en`` from both. The block keeps the other four fifths, 8 ns in shift mode, which the
-chains' first and last flops meet from anywhere in the south-west.
+``scan_en`` from both. The block keeps the other four fifths, about 8 ns in shift
+mode.
 
 Floorplan
 =========
