@@ -4,6 +4,12 @@ source $::env(FLOW_DIR)/common.tcl
 read_verilog $::env(NETLIST)
 link_design raycaster
 
+# One tie cell for every load
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
 # Core outline
 # The core sits 2.16 um inside the die on every side. That margin is a whole number of
 # rows (0.27 um) and of M4 tracks (0.048 um), so a macro at a core y that is a multiple of
