@@ -466,8 +466,8 @@ Each ray has a ``missed`` flag, set at W on a miss and cleared at W on any other
 outcome. One token guarantees forward progress. If no ray holds it, a ray that
 misses at W takes it. While a ray holds the token, the slots its samples hit at T
 and the slot of the brick it requests at W are locked against replacement. When the
-holder completes a sample with any outcome other than a miss, ending included, every
-lock clears and the token passes to the next ray with ``missed`` set, in round-robin
+holder completes a sample with any outcome other than a miss or a credit retry,
+ending included, every lock clears and the token passes to the next ray with ``missed`` set, in round-robin
 order after the holder. With no such ray the token is free.
 
 The holder needs at most eight slots, one for each corner's brick, so eight slots
@@ -510,39 +510,57 @@ Protocol models
 
 The fill and replay protocol is where ordering faults hide, so it is checked in
 Murphi with rumur before its RTL is trusted. ``make model`` runs both models, outside
-CI. They are sized at the smallest point where requests collide: 2 rays, 3 slots, 4
-bricks, 2 fills outstanding and 2 words per brick.
+CI, and fails on an error, a deadlock, a time-out or a missing result. They are sized
+at the smallest point where requests collide: 2 rays, 2 fills outstanding and 2 words
+per brick, with 2 slots and 3 bricks in the message model and 3 slots and 4 bricks in
+the cycle model.
 
 ``model/murphi/fill_protocol.m`` models the messages between the loop, the tags with
-the allocator, and the fill unit over in-order channels: miss and completion reports,
-allocation, fill requests, fill words, completions, wake-ups, commands and the token.
-A message that a state does not expect is an error.
+the allocator, and the fill unit. Each ray passes T and W as separate steps, so any
+number of fill words, completions and other samples can fall between them. The
+allocator answers a miss report at W, and the fill request, the fill words and the
+wake-up travel on one-place channels. A message that its receiver does not expect is
+an error. The replacement choice among unlocked valid slots is left free, which
+covers the recency order and every other policy.
 
 ``model/murphi/loop_pipeline.m`` is cycle-level, one rule for each clock cycle. It
 holds every table the loop keeps (ray states, the bricks each sample needs, the
 ``missed`` flags, tags with state, brick, lock and recency, the bank words, the fill
-queue and fill word state, the fill count, the token and its holder, the round-robin
-pointer, the credits, the pending command and the registered ``loop_idle``), and only
-the stalls and bypasses stated above. AXI4 beats, credit returns, command arrival,
+queue, the fill count, the token, the round-robin pointer, the credits and the
+registered ``loop_idle``), and only the stalls and bypasses stated above. Fill words
+enter as bubbles at I. An AXI4 beat, a credit return, the arrival of a command,
 ``ray_valid`` and whether a completing sample ends its ray are free inputs in every
-cycle. It checks:
+cycle.
 
-* Data. A sample reads only words written by the fill of its own brick.
-* Ownership. Every fill word goes to a slot that is filling with that fill's brick,
+Both models check the following.
+
+* Data. A sample that hits reads only bank words written by the fill of its own
+  brick.
+* Ownership. A fill word goes only to a slot that is filling with that fill's brick,
   no slot is replaced while locked or filling, a brick has at most one slot, and the
   filling slots are exactly the outstanding fills.
-* Order. Locks exist only while the token is held, the holder has ``missed`` set, an
-  issued ray has exactly one sample in the loop, and a command runs only with every
+* Order. Locks exist only while the token is held, and a command runs only with every
   ray free, the loop empty and no fill outstanding.
-* Deadlock. A waiting ray always has a fill outstanding, and the holder misses at most
-  six times before it completes.
+* Progress. The message model proves with rumur's liveness check that every ray can
+  always still complete a sample. That check is single-threaded and takes too long at
+  the cycle model's size, so the cycle model checks instead that a waiting ray always
+  has a fill outstanding to wake it and that the token holder misses at most six times
+  before it completes. It also checks that an issued ray has exactly one sample in
+  the loop.
 
-Liveness is checked in that safety form with a bounded-progress counter, because
-rumur's liveness pass did not finish within four minutes on this model. The run
-(``rumur --threads 4 loop_pipeline.m``, then the compiled verifier) explored
-4,826,472 states and fired 16,993,720 rules in 101 s with no error.
+The run of ``make model`` with rumur 2025.02.02 and 4 threads gives:
 
-The cycle model found two faults in the protocol as first decided.
+==================  ==========  ===========  =============  ========
+Model               States      Rules fired  Verifier time  Result
+==================  ==========  ===========  =============  ========
+``fill_protocol``   1,473,143   5,943,282    65 s           no error
+``loop_pipeline``   4,826,472   16,993,720   86 s           no error
+==================  ==========  ===========  =============  ========
+
+The time of ``fill_protocol`` includes its liveness pass.
+
+The cycle model found two faults in the protocol as first decided. Both are fixed in
+the rules above, and the results are for the fixed protocol.
 
 1. A fill that completes in the same cycle as a W that saw its brick filling. The
    count as first stated (compared with the present count) has not moved yet, and the
@@ -559,19 +577,34 @@ The cycle model found two faults in the protocol as first decided.
 
 Each of the two needs a bench test that sweeps its timing cycle by cycle: the fill
 latency around the W of a retrying ray, and the ``CTRL`` write against a stream of
-accepted rays. No bench run sweeps either case that finely yet.
+accepted rays. No bench run sweeps either case that finely yet. Copies of the cycle
+model with a fix removed fail as expected: without the count check (3,557 states),
+with the count as first stated (369 states), without the issued state (22 states, one
+ray chosen at I in two successive cycles) and with the present-state ``loop_idle``
+(16 states).
 
-Copies of the model with a fix removed fail as expected: without the count check
-(3,557 states), with the count as first stated (369 states), without the issued
-state (22 states, one ray chosen at I in two successive cycles) and with the present
-state ``loop_idle`` (16 states).
+The models settle these points, which are part of this specification:
 
-The models leave out the arithmetic, the pyramid and skips (a sample needs zero, one
-or two bricks), the AXI4 beats below the fill word, and the length of the loop. The
-cycle model keeps only the stages T, R and W after I, so the window between the tag
-compare and the write back is one cycle instead of eleven, and the fill count is kept
-modulo 2. Eight corners, 16 slots, four outstanding fills and 16 words per brick are
-not modelled. The bench runs carry those sizes.
+* A fill that completes in the same cycle as a miss at W counts as a moved count.
+* ``loop_idle`` is registered from the next state.
+* A ray that finds no output credit leaves the token, the locks and its ``missed``
+  flag as they are.
+* A ray that takes the token at W also locks the slot of the brick it requests in
+  that cycle.
+* A lock set at T and an allocation at W in the same cycle both see the tags as they
+  were at the start of the cycle.
+
+The models leave out the sample arithmetic, the pyramid codes, the hit unit, the AXI4
+channels themselves, error responses on the pyramid load, the clock crossing of
+commands and both resets. A sample needs zero, one or two bricks, not eight, and the
+fill count is kept modulo 2. In the cycle model at most one fill completes between T
+and W, so nothing is lost by that. In the message model two completions in that window
+look like none, which can only make a ray wait on a fill that is still outstanding.
+The message model has no loop timing, no output credits and no fill error flag. With
+two slots its token holder can lock every slot. The cycle model has three stages
+after I instead of fifteen, one output credit, and a fill unit that offers a word at
+most every third cycle and never in the cycle of the request. Both use two rays, so
+the token always passes to the other ray. The bench runs carry the full sizes.
 
 Pyramid and skips
 =================
