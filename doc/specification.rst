@@ -463,12 +463,13 @@ Token and locks
 ---------------
 
 Each ray has a ``missed`` flag, set at W on a miss and cleared at W on any other
-outcome. One token guarantees forward progress. If no ray holds it, a ray that
-misses at W takes it. While a ray holds the token, the slots its samples hit at T
-and the slot of the brick it requests at W are locked against replacement. When the
-holder completes a sample with any outcome other than a miss or a credit retry,
-ending included, every lock clears and the token passes to the next ray with ``missed`` set, in round-robin
-order after the holder. With no such ray the token is free.
+outcome except a credit retry. One token guarantees forward progress. If no ray holds
+it, a ray that misses at W takes it. While a ray holds the token, the slots its
+samples hit at T and the slot of the brick it requests at W are locked against
+replacement. When the holder completes a sample with any outcome other than a miss or
+a credit retry, ending included, every lock clears and the token passes to the next
+ray with ``missed`` set, in round-robin order after the holder. With no such ray the
+token is free.
 
 The holder needs at most eight slots, one for each corner's brick, so eight slots
 remain unlocked. With at most four of them filling, at least four can be replaced,
