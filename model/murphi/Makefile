@@ -5,7 +5,7 @@ THREADS ?= 4
 TIME_LIMIT ?= 300
 SOURCE ?= .
 BUILD ?= $(abspath ../../build/murphi)
-MODELS := fill_protocol loop_pipeline
+MODELS := fill_protocol loop_pipeline loop_pipeline_wide
 
 .PHONY: all clean
 .SECONDARY:
@@ -17,6 +17,15 @@ $(BUILD):
 
 $(BUILD)/%.c: $(SOURCE)/%.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --colour off --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(THREADS) --colour off --output $@ $<
+
+# The wide run of the loop model has one more slot and brick and no liveness pass.
+$(BUILD)/loop_pipeline_wide.m: $(SOURCE)/loop_pipeline.m | $(BUILD)
+	sed -e 's/^  SLOTS: 2;/  SLOTS: 3;/' -e 's/^  BRICKS: 3;/  BRICKS: 4;/' \
+	    -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/' $< > $@
+	grep -q '^  SLOTS: 3;' $@ && grep -q '^  BRICKS: 4;' $@ && grep -q '^  CHECK_LIVENESS: false;' $@
 
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
@@ -30,4 +39,4 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 	touch $@
 
 clean:
-	rm -f $(MODELS:%=$(BUILD)/%.c) $(MODELS:%=$(BUILD)/%.verifier) $(MODELS:%=$(BUILD)/%.log) $(MODELS:%=$(BUILD)/%.pass)
+	rm -f $(BUILD)/loop_pipeline_wide.m $(MODELS:%=$(BUILD)/%.c) $(MODELS:%=$(BUILD)/%.verifier) $(MODELS:%=$(BUILD)/%.log) $(MODELS:%=$(BUILD)/%.pass)

@@ -2,13 +2,16 @@
 
 const
   RAYS: 2;
-  SLOTS: 3;
-  BRICKS: 4;
+  SLOTS: 2;
+  BRICKS: 3;
   MAX_FILLS: 2;
   WORDS: 2;
   OUT_DEPTH: 1;
   COUNT_MODULUS: 2;
   HOLDER_MISS_LIMIT: 6;
+
+  -- rumur's liveness pass is single-threaded, so the wider run sets this false
+  CHECK_LIVENESS: true;
 
   -- stage registers after I; the sample chosen at I enters T on the next cycle
   STAGE_T: 1;
@@ -68,6 +71,7 @@ type
     fills_outstanding: 0..MAX_FILLS;
     word: WordState;
     fill_count: FillCount;
+    completed: array [Ray] of boolean;
     token_held: boolean;
     holder: Ray;
     holder_misses: 0..HOLDER_MISS_LIMIT;
@@ -98,8 +102,10 @@ begin
   t[k].age := 0;
 end;
 
--- invalid slot with the lowest index, else the least recently used unlocked valid slot
-function victim(t: array [Slot] of Tag): 0..SLOTS;
+-- Invalid slot with the lowest index, else the least recently used unlocked valid slot.
+-- Locks come from the next state, so a slot that the holder hits at T in this cycle is
+-- not replaced at W; otherwise its lock would land on the new brick.
+function victim(t: array [Slot] of Tag; locks: array [Slot] of Tag): 0..SLOTS;
 var best: 0..SLOTS;
 begin
   for k: Slot do
@@ -107,7 +113,7 @@ begin
   end;
   best := SLOTS;
   for k: Slot do
-    if t[k].state = VALID & !t[k].lock then
+    if t[k].state = VALID & !locks[k].lock then
       if best = SLOTS then best := k;
       elsif t[k].age > t[best].age then best := k;
       end;
@@ -197,6 +203,7 @@ var
   idle: boolean;
 begin
   n := s;
+  for x: Ray do n.completed[x] := false; end;
   completion := false;
 
   -- T: tag compare and bank read, or a fill word written in a bubble
@@ -276,9 +283,9 @@ begin
           n.rays[r].state := WAITING;
         end;
       else
-        if s.fills_outstanding < MAX_FILLS then k := victim(s.tags); end;
+        if s.fills_outstanding < MAX_FILLS then k := victim(s.tags, n.tags); end;
         if k < SLOTS then
-          assert !s.tags[k].lock & s.tags[k].state != FILLING "slot replaced while locked or filling";
+          assert !n.tags[k].lock & s.tags[k].state != FILLING "slot replaced while locked or filling";
           n.tags[k].state := FILLING;
           n.tags[k].brick := m;
           for w: Word do n.banks[k][w] := false; end;
@@ -306,6 +313,7 @@ begin
 
     else
       n.rays[r].missed := false;
+      n.completed[r] := true;
       if ray_ends then
         n.credits := s.credits - 1;
         n.rays[r].state := FINISHING;
@@ -439,6 +447,7 @@ begin
   s.fills_outstanding := 0;
   s.word := NO_WORD;
   s.fill_count := 0;
+  for x: Ray do s.completed[x] := false; end;
   s.token_held := false;
   undefine s.holder;
   undefine s.holder_misses;
@@ -492,3 +501,8 @@ invariant "token holder has missed"
 
 invariant "waiting only with a fill outstanding"
   (exists x: Ray do s.rays[x].state = WAITING end) -> s.fills_outstanding > 0;
+
+ruleset x: Ray do
+  liveness "every ray completes a sample"
+    !CHECK_LIVENESS | s.rays[x].state = FREE | s.completed[x];
+end;
