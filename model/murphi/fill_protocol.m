@@ -435,6 +435,15 @@ invariant "one slot per brick"
 invariant "locks only while a token is held"
   !token_held -> forall k: Slot do !tags[k].lock end;
 
+invariant "locks only on bricks the holder's sample needs"
+  forall k: Slot do
+    tags[k].lock ->
+      tags[k].state != INVALID
+      & exists c: Corner do
+          !isundefined(rays[holder].need[c]) & rays[holder].need[c] = tags[k].brick
+        end
+  end;
+
 ruleset x: Ray do
   liveness "every ray completes a sample" rays[x].state = FREE | rays[x].completed;
 end;

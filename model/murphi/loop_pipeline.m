@@ -496,6 +496,15 @@ invariant "filling slots are exactly the outstanding fills, one each"
 invariant "locks only while a token is held"
   !s.token_held -> forall k: Slot do !s.tags[k].lock end;
 
+invariant "locks only on bricks the holder's sample needs"
+  forall k: Slot do
+    s.tags[k].lock ->
+      s.tags[k].state != INVALID
+      & exists c: Corner do
+          !isundefined(s.rays[s.holder].need[c]) & s.rays[s.holder].need[c] = s.tags[k].brick
+        end
+  end;
+
 invariant "token holder has missed"
   s.token_held -> s.rays[s.holder].missed;
 
