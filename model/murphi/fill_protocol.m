@@ -24,7 +24,6 @@ type
   -- fields that a message kind does not use stay undefined
   Message: record
     kind: Kind;
-    ray: Ray;
     brick: Brick;
     slot: Slot;
     word: Word;
