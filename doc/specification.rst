@@ -441,7 +441,8 @@ absent, no slot, or four fills outstanding  The ray waits if any fill is outstan
 ==========================================  ==================================================
 
 A slot can be taken if it is invalid (lowest index first), or else if it is the least
-recently used valid slot that is not locked. A filling slot is never taken. Rays that
+recently used valid slot that is not locked and that the token holder's sample at T
+does not lock in the same cycle. A filling slot is never taken. Rays that
 miss the same brick in nearby cycles share one fill, because the allocator checks
 the tags again at W.
 
@@ -513,8 +514,8 @@ The fill and replay protocol is where ordering faults hide, so it is checked in
 Murphi with rumur before its RTL is trusted. ``make model`` runs both models, outside
 CI, and fails on an error, a deadlock, a time-out or a missing result. They are sized
 at the smallest point where requests collide: 2 rays, 2 fills outstanding and 2 words
-per brick, with 2 slots and 3 bricks in the message model and 3 slots and 4 bricks in
-the cycle model.
+per brick, with 2 slots and 3 bricks. The cycle model also runs a second time at 3
+slots and 4 bricks, without the liveness pass.
 
 ``model/murphi/fill_protocol.m`` models the messages between the loop, the tags with
 the allocator, and the fill unit. Each ray passes T and W as separate steps, so any
@@ -542,47 +543,55 @@ Both models check the following.
   filling slots are exactly the outstanding fills.
 * Order. Locks exist only while the token is held, and a command runs only with every
   ray free, the loop empty and no fill outstanding.
-* Progress. The message model proves with rumur's liveness check that every ray can
-  always still complete a sample. That check is single-threaded and takes too long at
-  the cycle model's size, so the cycle model checks instead that a waiting ray always
-  has a fill outstanding to wake it and that the token holder misses at most six times
-  before it completes. It also checks that an issued ray has exactly one sample in
-  the loop.
+* Progress. Both models use rumur's liveness check: from every reachable state, each
+  ray can still reach a completed sample. That pass runs on one thread and does not
+  finish at 3 slots, so the wider run of the cycle model checks instead that a waiting
+  ray always has a fill outstanding to wake it and that the token holder misses at
+  most six times before it completes. The cycle model also checks that an issued ray
+  has exactly one sample in the loop, and that every locked slot holds a brick that
+  the holder's present sample needs.
 
-The run of ``make model`` with rumur 2025.02.02 and 4 threads gives:
+The run of ``make -C model/murphi clean all`` with rumur 2025.02.02 and 4 threads
+(4 min 55 s in all) gives:
 
-==================  ==========  ===========  =============  ========
-Model               States      Rules fired  Verifier time  Result
-==================  ==========  ===========  =============  ========
-``fill_protocol``   1,473,143   5,943,282    65 s           no error
-``loop_pipeline``   4,826,472   16,993,720   86 s           no error
-==================  ==========  ===========  =============  ========
+=========================  =====  ==========  ===========  =============  ========
+Model                      Slots  States      Rules fired  Verifier time  Result
+=========================  =====  ==========  ===========  =============  ========
+``fill_protocol``          2      1,473,143   5,943,282    64 s           no error
+``loop_pipeline``          2      724,608     2,512,696    74 s           no error
+``loop_pipeline``, wide    3      5,805,272   20,821,344   136 s          no error
+=========================  =====  ==========  ===========  =============  ========
 
-The time of ``fill_protocol`` includes its liveness pass.
-
-The cycle model found two faults in the protocol as first decided. Both are fixed in
-the rules above, and the results are for the fixed protocol.
+The cycle model found three faults in the protocol as first decided. All three are
+fixed in the rules above, and the results are for the fixed protocol.
 
 1. A fill that completes in the same cycle as a W that saw its brick filling. The
    count as first stated (compared with the present count) has not moved yet, and the
    completion wakes only the rays already waiting, so the ray at W sleeps with no fill
-   left to wake it (369 states). The model also shows that, with the allocator's
-   second tag compare at W, this same-cycle case is the only lost wake-up left, and
-   the count without the same-cycle term protects nothing. The rule in section Wake-up
-   by fill count closes it.
+   left to wake it (5,126 states). With the allocator's second tag compare at W, this
+   same-cycle case is the only lost wake-up left, so the same-cycle term is what
+   matters. The rule in section Wake-up by fill count closes it.
 2. A command captured in the cycle its request arrives, against a ``loop_idle`` taken
    from the present state. A ray accepted at the intake in the cycle before is not
-   counted, and the command runs with that ray in flight (16 states). ``loop_idle``
+   counted, and the command runs with that ray in flight (22 states). ``loop_idle``
    is therefore registered from the next state, including the intake write, the issue
    and a pending fill bubble.
+3. A stale lock. The holder's sample hits slot S at T in the same cycle in which
+   another ray's miss at W picks S as its replacement victim. S takes the other
+   ray's brick and the lock from T lands on it, so the holder misses again, fills its
+   brick in another slot and locks that one too. Each repetition costs one more locked
+   slot, until the holder has no slot left for its last brick and the token never
+   passes (339,944 states at 2 slots). W's victim choice therefore excludes every slot
+   that the holder's sample hits at T in the same cycle.
 
-Each of the two needs a bench test that sweeps its timing cycle by cycle: the fill
-latency around the W of a retrying ray, and the ``CTRL`` write against a stream of
-accepted rays. No bench run sweeps either case that finely yet. Copies of the cycle
-model with a fix removed fail as expected: without the count check (3,557 states),
-with the count as first stated (369 states), without the issued state (22 states, one
-ray chosen at I in two successive cycles) and with the present-state ``loop_idle``
-(16 states).
+Each of the first two needs a bench test that sweeps its timing cycle by cycle: the
+fill latency around the W of a retrying ray, and the ``CTRL`` write against a stream of
+accepted rays. No bench run sweeps either case that finely yet. The third shows in the
+bench as a livelock of the ``axi_errors`` and ``reset_core`` runs. Copies of the cycle
+model with a fix removed fail as expected: without the count check or with the count
+as first stated (5,126 states), without the issued state (22 states, one ray chosen at
+I in two successive cycles), with the present-state ``loop_idle`` (22 states) and with
+the victim chosen from the locks at the start of the cycle (339,944 states).
 
 The models settle these points, which are part of this specification:
 
@@ -592,8 +601,8 @@ The models settle these points, which are part of this specification:
   flag as they are.
 * A ray that takes the token at W also locks the slot of the brick it requests in
   that cycle.
-* A lock set at T and an allocation at W in the same cycle both see the tags as they
-  were at the start of the cycle.
+* W never chooses as its victim a slot that the holder's sample locks at T in the same
+  cycle. The recency order that W compares is the one from the start of the cycle.
 
 The models leave out the sample arithmetic, the pyramid codes, the hit unit, the AXI4
 channels themselves, error responses on the pyramid load, the clock crossing of
