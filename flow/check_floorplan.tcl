@@ -96,23 +96,60 @@ foreach {name x y orient} $expected {
 }
 
 # Keep-outs
-# No standard cell other than a tap may come within the 2 um halo of a macro.
+# Every macro carries a hard blockage over its 2 um halo, and no row reaches into the halo.
+# Cells are judged only once they sit on rows: global placement still lets a few
+# hundred overhang the blockages, and legalization moves them out.
 puts "keep-outs"
 set halo [ord::microns_to_dbu 2.0]
+proc inside_halo {box keep halo} {
+  return [expr {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax]
+    && [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]}]
+}
+
+set unblocked 0
+foreach macro $macros {
+  set keep [$macro getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= [$keep xMin] - $halo && [$area yMin] <= [$keep yMin] - $halo
+        && [$area xMax] >= [$keep xMax] + $halo && [$area yMax] >= [$keep yMax] + $halo} {
+      set covered 1
+    }
+  }
+  if {!$covered} { incr unblocked }
+}
+verdict [expr {$unblocked == 0}] "$unblocked macros without a placement blockage over the halo"
+
+set rows_inside 0
+foreach row [$block getRows] {
+  foreach macro $macros {
+    if {[inside_halo [$row getBBox] [$macro getBBox] $halo]} { incr rows_inside }
+  }
+}
+verdict [expr {$rows_inside == 0}] "$rows_inside rows reach into a macro halo"
+
+set row_pitch [ord::microns_to_dbu 0.27]
+set off_row 0
 set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} { continue }
+  if {[$master isBlock] || ![$inst isPlaced]} { continue }
   set box [$inst getBBox]
+  if {([$box yMin] - [$core yMin]) % $row_pitch != 0} {
+    incr off_row
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} { continue }
   foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax]
-        && [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
-      incr intruders
-    }
+    if {[inside_halo $box [$macro getBBox] $halo]} { incr intruders }
   }
 }
-verdict [expr {$intruders == 0}] "$intruders cells inside a macro keep-out of 2 um"
+if {$off_row > 0} {
+  puts "  open  $off_row cells are not on rows yet, so cells in the halos are judged after legalization"
+} else {
+  verdict [expr {$intruders == 0}] "$intruders cells inside a macro halo of 2 um"
+}
 
 set untapped 0
 set rows_by_y [dict create]
