@@ -21,7 +21,7 @@ export NUM_THREADS CORE_WIDTH FLOW_HOME BUILD_DIR FLOW_DIR FLOW_SDC NETLIST
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 COMMON := $(FLOW_DIR)/common.tcl
 
-.PHONY: all synth floorplan place ci-flow check-floorplan model clean FORCE
+.PHONY: all synth floorplan place ci ci-function ci-early ci-flow check-floorplan model clean FORCE
 all: place
 
 # Content stamps
@@ -107,6 +107,21 @@ check-floorplan: $(CHECK_ODB) $(BUILD_DIR)/2_scan.odb
 # CI: through global placement, then the floorplan check on that database
 ci-flow: $(BUILD_DIR)/3_global.odb
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/3_global.odb
+
+# Continuous integration: the reference model's self-check, the function checks of
+# sign-off, the flow through global placement with its checks, sign-off's early checks
+# on that database and the floorplan check.
+CI_DIR ?= $(CURDIR)/build/ci
+CI_CHECKS ?= lock,design,bench
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	python3 model/check_model.py
+	signoff run signoff/raycaster.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+
+ci-early: $(BUILD_DIR)/3_global.odb
+	signoff run signoff/raycaster.toml --early $(BUILD_DIR)/3_global.odb --out $(CI_DIR)/early
 
 model:
 	$(MAKE) -C model/murphi
