@@ -123,6 +123,13 @@ set_input_delay {*}$core_arrival -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_arrival -max $fabric_scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
+if {!$test_pins_held} {
+  # Only the flow sees scan_en switch, since both sign-off modes hold it. Its arrival on one
+  # clock times only that clock's flops, because each chain shifts on its own clock.
+  set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
+  # The same holds for the core arrival against the fabric chain.
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
+}
 
 # Resets
 # rst_core_n and rst_fabric_n assert asynchronously and are released through their own
