@@ -1,6 +1,7 @@
 // Ray context register file with two read and two write ports.
 // Port B writes a whole ray at intake and reads the pixel ID for the hit record.
-// Port A reads a ray at issue and writes back its distance and previous sample at W.
+// Port A reads a ray at issue and writes back its distance and previous sample at W. The
+// origin is read one cycle later, in M1, from a registered select.
 // Each entry has two clock gates, one for the fields fixed at intake and one for the
 // fields that the loop updates, so an entry only clocks in the cycle it is written.
 module context_file #(
@@ -103,8 +104,32 @@ module context_file #(
     end
 
     // port A read, one-hot select
+    // The origin is not used before M2 and never changes while its ray is in the loop, so
+    // it is read behind a register to take 72 loads off the issue select.
+    logic            origin_select_clk;
+    logic [RAYS-1:0] origin_select_q;
+
+    clock_gate origin_select_gate (
+        .clk        (clk),
+        .enable     ((|read_a_select) | rst),
+        .test_enable(scan_en),
+        .gated_clk  (origin_select_clk)
+    );
+
+    always_ff @(posedge origin_select_clk) begin
+        if (rst)
+            origin_select_q <= '0;
+        else
+            origin_select_q <= read_a_select;
+    end
+
     always_comb begin
         read_a_origin = '0;
+        for (int entry = 0; entry < RAYS; entry++)
+            read_a_origin |= origin[entry] & {72{origin_select_q[entry]}};
+    end
+
+    always_comb begin
         read_a_direction = '0;
         read_a_t = '0;
         read_a_t_exit = '0;
@@ -112,7 +137,6 @@ module context_file #(
         read_a_step_prev = '0;
         read_a_prev_pos = 1'b0;
         for (int entry = 0; entry < RAYS; entry++) begin
-            read_a_origin |= origin[entry] & {72{read_a_select[entry]}};
             read_a_direction |= direction[entry] & {45{read_a_select[entry]}};
             read_a_t |= t[entry] & {16{read_a_select[entry]}};
             read_a_t_exit |= t_exit[entry] & {16{read_a_select[entry]}};

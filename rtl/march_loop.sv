@@ -547,12 +547,12 @@ module march_loop #(
         .valid_l3b     (valid_q[L3B]),
         .bank_read_data(bank_read_data),
         .bank_lane     (r_lane_q),
-        .fraction_x    (geometry_q[L1A].fraction[0]),
-        .parity_x      (geometry_q[L1A].parity[0]),
-        .fraction_y    (geometry_q[L2A].fraction[1]),
-        .parity_y      (geometry_q[L2A].parity[1]),
-        .fraction_z    (geometry_q[L3A].fraction[2]),
-        .parity_z      (geometry_q[L3A].parity[2]),
+        .fraction_x    (r_geometry_q.fraction[0]),
+        .parity_x      (r_geometry_q.parity[0]),
+        .fraction_y    (geometry_q[L1B].fraction[1]),
+        .parity_y      (geometry_q[L1B].parity[1]),
+        .fraction_z    (geometry_q[L2B].fraction[2]),
+        .parity_z      (geometry_q[L2B].parity[2]),
         .lane_value    (lane_value),
         .level3_q      (level3_q)
     );

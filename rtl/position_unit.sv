@@ -1,8 +1,8 @@
 // Sample position for stages M1, M2 and P, and the coarse pyramid level in flops.
 // Each axis multiplies the distance by the direction as two 16x8 partial products in M1,
-// sums them in M2, and in P adds the origin, splits voxel and fraction, and forms the even
-// and odd corner coordinates that the banks of each parity need. The coarse code of the
-// base voxel is looked up in P and forced to 0 outside the volume.
+// and M2 adds them to the origin. P splits voxel and fraction and forms the even and odd
+// corner coordinates that the banks of each parity need. The coarse code of the base
+// voxel is looked up in P and forced to 0 outside the volume.
 module position_unit (
     input  logic             clk,
     input  logic             rst,
@@ -14,6 +14,7 @@ module position_unit (
     input  logic             valid_p,
     input  logic [15:0]      issue_t,
     input  logic [44:0]      issue_direction,
+    // read one cycle after the issue, in M1
     input  logic [71:0]      issue_origin,
 
     input  logic             coarse_wr_valid,
@@ -28,7 +29,6 @@ module position_unit (
     logic             m1_clk;
     logic [15:0]      m1_t_q;
     logic [2:0][14:0] m1_direction_q;
-    logic [71:0]      m1_origin_q;
 
     clock_gate m1_gate (
         .clk        (clk),
@@ -40,7 +40,6 @@ module position_unit (
     always_ff @(posedge m1_clk) begin
         m1_t_q <= issue_t;
         m1_direction_q <= issue_direction;
-        m1_origin_q <= issue_origin;
     end
 
     // M2: partial products, t * d[7:0] unsigned and t * d[14:8] signed
@@ -61,13 +60,15 @@ module position_unit (
             product_low_q[axis] <= {8'd0, m1_t_q} * {16'd0, m1_direction_q[axis][7:0]};
             product_high_q[axis] <= $signed({8'd0, m1_t_q}) * $signed({{17{m1_direction_q[axis][14]}}, m1_direction_q[axis][14:8]});
         end
-        m2_origin_q <= m1_origin_q;
+        m2_origin_q <= issue_origin;
     end
 
-    // P: full products, signed with 21 fraction bits
+    // P: position, signed 11.15
+    // The origin goes in 6 bits up, so one carry-propagate add gives origin + (product >>> 6)
+    // with the same floor as adding the shifted product.
     logic             p_clk;
-    logic [2:0][30:0] product_q;
-    logic [71:0]      p_origin_q;
+    logic [2:0][31:0] position_sum;
+    logic [2:0][25:0] p_position_q;
 
     clock_gate p_gate (
         .clk        (clk),
@@ -76,17 +77,14 @@ module position_unit (
         .gated_clk  (p_clk)
     );
 
-    logic [2:0][31:0] product_d;
-
     always_comb begin
         for (int axis = 0; axis < 3; axis++)
-            product_d[axis] = {product_high_q[axis], 8'd0} + {8'd0, product_low_q[axis]};
+            position_sum[axis] = {{2{m2_origin_q[24 * axis + 23]}}, m2_origin_q[24 * axis +: 24], 6'd0} + {product_high_q[axis], 8'd0} + {8'd0, product_low_q[axis]};
     end
 
     always_ff @(posedge p_clk) begin
         for (int axis = 0; axis < 3; axis++)
-            product_q[axis] <= product_d[axis][30:0];
-        p_origin_q <= m2_origin_q;
+            p_position_q[axis] <= position_sum[axis][31:6];
     end
 
     // position, voxel split and corner coordinates
@@ -101,7 +99,7 @@ module position_unit (
 
     always_comb begin
         for (int axis = 0; axis < 3; axis++) begin
-            position[axis] = {{2{p_origin_q[24 * axis + 23]}}, p_origin_q[24 * axis +: 24]} + {product_q[axis][30], product_q[axis][30:6]};
+            position[axis] = p_position_q[axis];
             voxel[axis] = position[axis][25:15];
             voxel_next[axis] = voxel[axis] + 1'b1;
             voxel_inside[axis] = voxel[axis][10:8] == 3'd0;
