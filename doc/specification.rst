@@ -436,8 +436,11 @@ filling                                     The ray waits, or is ready if the fi
 absent, a slot can be taken                 The slot becomes filling with the new brick, a
                                             fill request goes to the fill unit, and the ray
                                             waits, or is ready if the fill count moved
-absent, no slot, or four fills outstanding  The ray waits if any fill is outstanding,
-                                            otherwise it is ready
+absent, no slot, or no fill place           The ray waits if any fill is outstanding,
+                                            otherwise it is ready. The holder has a fill
+                                            place while fewer than four fills are
+                                            outstanding, any other ray while fewer than
+                                            three are
 ==========================================  ==================================================
 
 A slot can be taken if it is invalid (lowest index first), or else if it is the least
@@ -471,6 +474,12 @@ replacement. When the holder completes a sample with any outcome other than a mi
 a credit retry, ending included, every lock clears and the token passes to the next
 ray with ``missed`` set, in round-robin order after the holder. With no such ray the
 token is free.
+
+A ray other than the holder allocates only while at most two fills are outstanding,
+so the fourth fill place is kept for the holder. Without that rule, every fill
+completion wakes all waiting rays, the others reach W first and take every free
+place, and the holder can miss for ever (the ``axi_errors`` and ``reset_core`` bench
+runs showed this with eight rays waiting and six slots locked).
 
 The holder needs at most eight slots, one for each corner's brick, so eight slots
 remain unlocked. With at most four of them filling, at least four can be replaced,
@@ -583,6 +592,13 @@ fixed in the rules above, and the results are for the fixed protocol.
    slot, until the holder has no slot left for its last brick and the token never
    passes (339,944 states at 2 slots). W's victim choice therefore excludes every slot
    that the holder's sample hits at T in the same cycle.
+
+The models missed one fault that the bench found: a token holder starved of fill
+places by the other rays (section Token and locks). rumur's liveness check asks only
+that a completion stays reachable from every state, and some order of the free inputs
+always lets the holder win the race for a fill place, so a schedule in which it always
+loses is not a counterexample there. The cycle model also lets the fill unit take any
+request while it has room, which the RTL's fixed order of W does not.
 
 Each of the first two needs a bench test that sweeps its timing cycle by cycle: the
 fill latency around the W of a retrying ray, and the ``CTRL`` write against a stream of

@@ -122,7 +122,20 @@ module tag_array (
 
     assign found_valid = |(alloc_match & valid_q);
     assign found_filling = |(alloc_match & filling_q);
-    assign alloc_fire = alloc_request & ~found_valid & ~found_filling & fill_req_ready & ~alloc_block & (|(invalid | candidate));
+    // The last of the four fill places is kept for the token holder. Without it the other
+    // rays, woken by the same completion, take every free place first and the holder can
+    // wait for ever.
+    logic [4:0] filling_count;
+    logic       fill_place_free;
+
+    always_comb begin
+        filling_count = '0;
+        for (int slot = 0; slot < 16; slot++)
+            filling_count += 5'(filling_q[slot]);
+    end
+
+    assign fill_place_free = alloc_lock | (filling_count < 5'd3);
+    assign alloc_fire = alloc_request & ~found_valid & ~found_filling & fill_req_ready & fill_place_free & ~alloc_block & (|(invalid | candidate));
     assign alloc_slot = encode(victim);
 
     // slot contents
