@@ -558,17 +558,24 @@ module march_loop #(
     );
 
     // L1a: sample class, smallest weight and corners in corner order
-    sample_t sample_d;
+    sample_t         sample_d;
+    logic [3:0][3:0] weight_pair;
+    logic [1:0][3:0] weight_quad;
+
+    // smallest weight as a tree of minimums
+    always_comb begin
+        for (int pair = 0; pair < 4; pair++)
+            weight_pair[pair] = (lane_value[2 * pair + 1][3:0] < lane_value[2 * pair][3:0]) ? lane_value[2 * pair + 1][3:0] : lane_value[2 * pair][3:0];
+        for (int quad = 0; quad < 2; quad++)
+            weight_quad[quad] = (weight_pair[2 * quad + 1] < weight_pair[2 * quad]) ? weight_pair[2 * quad + 1] : weight_pair[2 * quad];
+    end
 
     always_comb begin
         logic weight_zero;
         weight_zero = 1'b0;
-        sample_d.weight = 4'hf;
-        for (int bank = 0; bank < 8; bank++) begin
+        for (int bank = 0; bank < 8; bank++)
             weight_zero |= lane_value[bank][3:0] == 4'd0;
-            if (lane_value[bank][3:0] < sample_d.weight)
-                sample_d.weight = lane_value[bank][3:0];
-        end
+        sample_d.weight = (weight_quad[1] < weight_quad[0]) ? weight_quad[1] : weight_quad[0];
         for (int corner = 0; corner < 8; corner++)
             sample_d.corner[corner] = lane_value[3'(corner) ^ geometry_q[L1A].parity][15:4];
         sample_d.skip_coarse = l1a_coarse_q != 4'd0;
