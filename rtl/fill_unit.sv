@@ -96,6 +96,13 @@ module fill_unit (
     assign push_kind = accept_brick ? BRICK : (pyr_next[4] ? COARSE : FINE);
     assign push_id = accept_brick ? fill_req_slot : pyr_next[3:0];
 
+    // Both counts are formed ahead of the late burst end, which only picks one.
+    logic [2:0] count_pushed;
+    logic [2:0] count_retired;
+
+    assign count_pushed = queue_count + {2'd0, push};
+    assign count_retired = count_pushed - 3'd1;
+
     always_ff @(posedge clk_unit) begin
         if (push) begin
             queue_kind[queue_tail] <= push_kind;
@@ -118,7 +125,7 @@ module fill_unit (
             if (burst_done) begin
                 queue_head <= queue_head + 2'd1;
             end
-            queue_count <= queue_count + {2'd0, push} - {2'd0, burst_done};
+            queue_count <= burst_done ? count_retired : count_pushed;
 
             issue_valid <= push;
             if (push) begin
@@ -202,13 +209,16 @@ module fill_unit (
     logic [1:0]        read_entry;
     logic [2:0]        word_count;
     logic              pop;
-    logic [127:0]      beat_data;
+    logic              beat_zero;
     logic [3:0][511:0] entry_data;
+    logic [3:0][3:0]   entry_zero;
     logic [3:0][12:0]  entry_info;
     logic [12:0]       word_info;
 
-    // An error beat of a pyramid burst stores code 0 for everything it covers.
-    assign beat_data = (beat_error & (head_kind != BRICK)) ? '0 : axi_rdata;
+    // An error beat of a pyramid burst stands for code 0 everywhere it covers. The lane keeps
+    // the raw beat and a zero flag, and the buffer head clears the lane, because a mask on
+    // axi_rresp ahead of all 2,048 lane flops missed timing after placement.
+    assign beat_zero = beat_error & (head_kind != BRICK);
     assign word_info = {
         head_kind,
         head_id,
@@ -237,6 +247,7 @@ module fill_unit (
         for (genvar l = 0; l < 4; l++) begin : g_lane
             logic         clk_lane;
             logic [127:0] lane;
+            logic         lane_zero;
 
             clock_gate u_lane_gate (
                 .clk        (clk),
@@ -247,10 +258,31 @@ module fill_unit (
 
             // The gate is the load enable.
             always_ff @(posedge clk_lane) begin
-                lane <= beat_data;
+                lane <= axi_rdata;
+                lane_zero <= beat_zero;
             end
 
             assign entry_data[e][128*l+:128] = lane;
+            assign entry_zero[e][l] = lane_zero;
+        end
+    end
+
+    // word count
+    // The late beat and pop strobes only select among counts formed from the flops.
+    logic [2:0] word_count_next;
+    logic [2:0] word_count_up;
+    logic [2:0] word_count_down;
+
+    assign word_count_up = word_count + 3'd1;
+    assign word_count_down = word_count - 3'd1;
+
+    always_comb begin
+        word_count_next = word_count;
+        if (word_done & ~pop) begin
+            word_count_next = word_count_up;
+        end
+        if (pop & ~word_done) begin
+            word_count_next = word_count_down;
         end
     end
 
@@ -267,8 +299,8 @@ module fill_unit (
             if (pop) begin
                 read_entry <= read_entry + 2'd1;
             end
-            word_count <= word_count + {2'd0, word_done} - {2'd0, pop};
-            axi_rready <= (word_count + {2'd0, word_done} - {2'd0, pop}) != 3'd4;
+            word_count <= word_count_next;
+            axi_rready <= word_count_next != 3'd4;
         end
     end
 
@@ -281,7 +313,25 @@ module fill_unit (
 
     assign head_valid = (word_count != 3'd0);
     assign {out_kind, out_id, out_index, fill_wr_last, fill_wr_error} = entry_info[read_entry];
-    assign out_data = entry_data[read_entry];
+
+    // head select with the zero flags folded in
+    for (genvar l = 0; l < 4; l++) begin : g_head_lane
+        logic [3:0] lane_pick;
+
+        for (genvar e = 0; e < 4; e++) begin : g_pick
+            assign lane_pick[e] = (read_entry == 2'(e)) & ~entry_zero[e][l];
+        end
+
+        for (genvar b = 0; b < 128; b++) begin : g_bit
+            logic [3:0] column;
+
+            for (genvar e = 0; e < 4; e++) begin : g_column
+                assign column[e] = entry_data[e][128*l+b];
+            end
+
+            assign out_data[128*l+b] = |(column & lane_pick);
+        end
+    end
 
     assign fill_wr_valid = head_valid & (out_kind == BRICK);
     assign fill_wr_slot = out_id;

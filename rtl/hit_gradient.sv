@@ -29,17 +29,25 @@ module hit_gradient (
     logic   finish;
     logic   take;
     logic   issue;
-    logic   issue_high;
     logic   issue_outer;
     logic   keep_low;
     logic   form_outer;
 
     assign take = (phase == READ) & in_valid;
     assign issue_outer = (phase == READ);
-    assign issue_high = (phase == SECOND);
     assign issue = (phase != READ) | outer_ready;
     assign keep_low = (phase == SECOND);
     assign form_outer = (phase == READ) & loaded;
+
+    // next cycle's operand selects for the engines
+    logic issue_high_next;
+    logic issue_outer_next;
+
+    logic issue_next;
+
+    assign issue_high_next = (phase == FIRST);
+    assign issue_outer_next = ((phase == READ) & ~in_valid) | (phase == SECOND);
+    assign issue_next = take | (phase == FIRST) | ((phase == READ) ? loaded : outer_ready);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -103,13 +111,17 @@ module hit_gradient (
         outer_z <= weight_z;
     end
 
-    logic [14:0] weight_gx;
-    logic [14:0] weight_gy;
-    logic [14:0] weight_gz;
+    // The engines pick their next weights a cycle early, so a weight still being loaded
+    // is taken from its source.
+    logic [14:0] inner_x_next;
+    logic [14:0] inner_y_next;
+    logic [14:0] outer_y_next;
+    logic [14:0] outer_z_next;
 
-    assign weight_gx = issue_outer ? outer_z : weight_y;
-    assign weight_gy = issue_outer ? outer_z : weight_x;
-    assign weight_gz = issue_outer ? outer_y : weight_x;
+    assign inner_x_next = take ? in_frac[14:0] : weight_x;
+    assign inner_y_next = take ? in_frac[29:15] : weight_y;
+    assign outer_y_next = form_outer ? weight_y : outer_y;
+    assign outer_z_next = form_outer ? weight_z : outer_z;
 
     // corner differences
     // Corner k = 4dz + 2dy + dx, in TSDF units.
@@ -127,57 +139,63 @@ module hit_gradient (
     logic [2:0][14:0] result;
 
     hit_lerp u_lerp_x (
-        .clk        (clk),
-        .rst        (rst),
-        .scan_en    (scan_en),
-        .load       (take),
-        .in_low_0   (minus(tsdf[1], tsdf[0])),
-        .in_low_1   (minus(tsdf[3], tsdf[2])),
-        .in_high_0  (minus(tsdf[5], tsdf[4])),
-        .in_high_1  (minus(tsdf[7], tsdf[6])),
-        .issue      (issue),
-        .issue_high (issue_high),
-        .issue_outer(issue_outer),
-        .weight     (weight_gx),
-        .keep_low   (keep_low),
-        .form_outer (form_outer),
-        .result     (result[0])
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .load             (take),
+        .in_low_0         (minus(tsdf[1], tsdf[0])),
+        .in_low_1         (minus(tsdf[3], tsdf[2])),
+        .in_high_0        (minus(tsdf[5], tsdf[4])),
+        .in_high_1        (minus(tsdf[7], tsdf[6])),
+        .issue            (issue),
+        .issue_next       (issue_next),
+        .issue_high_next  (issue_high_next),
+        .issue_outer_next (issue_outer_next),
+        .inner_weight_next(inner_y_next),
+        .outer_weight_next(outer_z_next),
+        .keep_low         (keep_low),
+        .form_outer       (form_outer),
+        .result           (result[0])
     );
 
     hit_lerp u_lerp_y (
-        .clk        (clk),
-        .rst        (rst),
-        .scan_en    (scan_en),
-        .load       (take),
-        .in_low_0   (minus(tsdf[2], tsdf[0])),
-        .in_low_1   (minus(tsdf[3], tsdf[1])),
-        .in_high_0  (minus(tsdf[6], tsdf[4])),
-        .in_high_1  (minus(tsdf[7], tsdf[5])),
-        .issue      (issue),
-        .issue_high (issue_high),
-        .issue_outer(issue_outer),
-        .weight     (weight_gy),
-        .keep_low   (keep_low),
-        .form_outer (form_outer),
-        .result     (result[1])
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .load             (take),
+        .in_low_0         (minus(tsdf[2], tsdf[0])),
+        .in_low_1         (minus(tsdf[3], tsdf[1])),
+        .in_high_0        (minus(tsdf[6], tsdf[4])),
+        .in_high_1        (minus(tsdf[7], tsdf[5])),
+        .issue            (issue),
+        .issue_next       (issue_next),
+        .issue_high_next  (issue_high_next),
+        .issue_outer_next (issue_outer_next),
+        .inner_weight_next(inner_x_next),
+        .outer_weight_next(outer_z_next),
+        .keep_low         (keep_low),
+        .form_outer       (form_outer),
+        .result           (result[1])
     );
 
     hit_lerp u_lerp_z (
-        .clk        (clk),
-        .rst        (rst),
-        .scan_en    (scan_en),
-        .load       (take),
-        .in_low_0   (minus(tsdf[4], tsdf[0])),
-        .in_low_1   (minus(tsdf[5], tsdf[1])),
-        .in_high_0  (minus(tsdf[6], tsdf[2])),
-        .in_high_1  (minus(tsdf[7], tsdf[3])),
-        .issue      (issue),
-        .issue_high (issue_high),
-        .issue_outer(issue_outer),
-        .weight     (weight_gz),
-        .keep_low   (keep_low),
-        .form_outer (form_outer),
-        .result     (result[2])
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .load             (take),
+        .in_low_0         (minus(tsdf[4], tsdf[0])),
+        .in_low_1         (minus(tsdf[5], tsdf[1])),
+        .in_high_0        (minus(tsdf[6], tsdf[2])),
+        .in_high_1        (minus(tsdf[7], tsdf[3])),
+        .issue            (issue),
+        .issue_next       (issue_next),
+        .issue_high_next  (issue_high_next),
+        .issue_outer_next (issue_outer_next),
+        .inner_weight_next(inner_x_next),
+        .outer_weight_next(outer_y_next),
+        .keep_low         (keep_low),
+        .form_outer       (form_outer),
+        .result           (result[2])
     );
 
     assign in_take = take;

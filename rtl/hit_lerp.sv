@@ -1,8 +1,9 @@
 // One gradient component on a single multiplier: two lerps of corner differences along the
-// inner axis, then one lerp of their results along the outer axis. A lerp is issued into the
-// multiply stage and finished by the shared rounded add in the next cycle. The control issues
-// the inner lerps on consecutive cycles and the outer lerp on a later read cycle, so the
-// inner lerps of the next record can run before it.
+// inner axis, then one lerp of their results along the outer axis. A lerp's operands are
+// picked a cycle ahead into operand flops, multiplied in the issue cycle and finished by the
+// shared rounded add in the next cycle. The control issues the inner lerps on consecutive
+// cycles and the outer lerp on a later read cycle, so the inner lerps of the next record can
+// run before it.
 module hit_lerp (
     input  logic        clk,
     input  logic        rst,
@@ -15,9 +16,11 @@ module hit_lerp (
     input  logic [12:0] in_high_1,
 
     input  logic        issue,
-    input  logic        issue_high,
-    input  logic        issue_outer,
-    input  logic [14:0] weight,
+    input  logic        issue_next,
+    input  logic        issue_high_next,
+    input  logic        issue_outer_next,
+    input  logic [14:0] inner_weight_next,
+    input  logic [14:0] outer_weight_next,
     input  logic        keep_low,
     input  logic        form_outer,
     output logic [14:0] result
@@ -26,6 +29,7 @@ module hit_lerp (
     // clocks
     logic clk_load;
     logic clk_issue;
+    logic clk_operand;
     logic clk_low;
     logic clk_outer;
 
@@ -41,6 +45,13 @@ module hit_lerp (
         .enable     (issue | rst),
         .test_enable(scan_en),
         .gated_clk  (clk_issue)
+    );
+
+    clock_gate u_operand_gate (
+        .clk        (clk),
+        .enable     (issue_next | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_operand)
     );
 
     clock_gate u_low_gate (
@@ -61,39 +72,71 @@ module hit_lerp (
     // Differences are held in TSDF units. The factor of 4 to the interpolation range is
     // appended where they enter the multiplier.
     logic [12:0] low_base;
-    logic [13:0] low_span;
+    logic [13:0] low_span_next;
     logic [12:0] high_base;
     logic [13:0] high_span;
 
+    assign low_span_next = {in_low_1[12], in_low_1} - {in_low_0[12], in_low_0};
+
     always_ff @(posedge clk_load) begin
         low_base <= in_low_0;
-        low_span <= {in_low_1[12], in_low_1} - {in_low_0[12], in_low_0};
         high_base <= in_high_0;
         high_span <= {in_high_1[12], in_high_1} - {in_high_0[12], in_high_0};
     end
 
+    // base select
+    logic issue_high;
+    logic issue_outer;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            issue_high <= 1'b0;
+            issue_outer <= 1'b1;
+        end else begin
+            issue_high <= issue_high_next;
+            issue_outer <= issue_outer_next;
+        end
+    end
+
+    logic [14:0] outer_base;
+    logic [14:0] inner_base;
+    logic [14:0] base_now;
+
+    assign inner_base = issue_high ? {high_base, 2'b00} : {low_base, 2'b00};
+    assign base_now = issue_outer ? outer_base : inner_base;
+
+    // operand flops
+    // The next lerp's span and weight are picked a cycle early, so that the multiplier
+    // starts from flops. A low lerp always issues right after the load, so its span is never
+    // held, and an outer lerp can issue right after its span is formed.
+    logic [15:0] outer_span;
+    logic [15:0] outer_span_next;
+    logic [15:0] outer_span_now;
+    logic [15:0] inner_span_now;
+    logic [15:0] span_pick;
+    logic [14:0] weight_pick;
+    logic [15:0] span_held;
+    logic [14:0] weight_held;
+
+    assign outer_span_now = form_outer ? outer_span_next : outer_span;
+    assign inner_span_now = issue_high_next ? {high_span, 2'b00} : {low_span_next, 2'b00};
+    assign span_pick = issue_outer_next ? outer_span_now : inner_span_now;
+    assign weight_pick = issue_outer_next ? outer_weight_next : inner_weight_next;
+
+    always_ff @(posedge clk_operand) begin
+        span_held <= span_pick;
+        weight_held <= weight_pick;
+    end
+
     // multiply stage
-    // Operands are picked in named wires ahead of the multiply, because Verilator 5.046
-    // miscompiled a multiply whose operand was a ternary.
-    logic [15:0]        outer_span;
-    logic [14:0]        outer_base;
-    logic [15:0]        inner_span;
-    logic [14:0]        inner_base;
-    logic [15:0]        span_now;
-    logic [14:0]        base_now;
     logic signed [15:0] multiplicand;
     logic signed [15:0] multiplier;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [31:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign inner_span = issue_high ? {high_span, 2'b00} : {low_span, 2'b00};
-    assign inner_base = issue_high ? {high_base, 2'b00} : {low_base, 2'b00};
-    assign span_now = issue_outer ? outer_span : inner_span;
-    assign base_now = issue_outer ? outer_base : inner_base;
-
-    assign multiplicand = span_now;
-    assign multiplier = {1'b0, weight};
+    assign multiplicand = span_held;
+    assign multiplier = {1'b0, weight_held};
     assign product = multiplicand * multiplier;
 
     // Bits 13:0 of the product cannot reach the rounded result and are not kept.
@@ -120,8 +163,10 @@ module hit_lerp (
         low_value <= result;
     end
 
+    assign outer_span_next = {result[14], result} - {low_value[14], low_value};
+
     always_ff @(posedge clk_outer) begin
-        outer_span <= {result[14], result} - {low_value[14], low_value};
+        outer_span <= outer_span_next;
         outer_base <= low_value;
     end
 

@@ -192,6 +192,43 @@ module hit_unit #(
         assign entry_distance[e] = distance_held;
     end
 
+    // take select
+    // A one-hot copy of the take pointer picks the gradient's record, which keeps the wide
+    // entry mux off the binary pointer's decode.
+    logic [OUT_DEPTH-1:0] take_select;
+    logic [95:0]          take_corners;
+    logic [44:0]          take_frac;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            take_select <= OUT_DEPTH'(1);
+        end else if (take) begin
+            take_select <= {take_select[OUT_DEPTH-2:0], take_select[OUT_DEPTH-1]};
+        end
+    end
+
+    // Each bit is a reduction over the entries, which synthesis balances, where a running OR
+    // stayed a chain.
+    for (genvar b = 0; b < 96; b++) begin : g_take_corner
+        logic [OUT_DEPTH-1:0] column;
+
+        for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_column
+            assign column[e] = entry_corners[e][b];
+        end
+
+        assign take_corners[b] = |(column & take_select);
+    end
+
+    for (genvar b = 0; b < 45; b++) begin : g_take_frac
+        logic [OUT_DEPTH-1:0] column;
+
+        for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_column
+            assign column[e] = entry_frac[e][b];
+        end
+
+        assign take_frac[b] = |(column & take_select);
+    end
+
     // gradient
     logic pending;
     logic gradient_busy;
@@ -203,8 +240,8 @@ module hit_unit #(
         .rst         (rst),
         .scan_en     (scan_en),
         .in_valid    (pending),
-        .in_corners  (entry_corners[take_entry[POINTER-1:0]]),
-        .in_frac     (entry_frac[take_entry[POINTER-1:0]]),
+        .in_corners  (take_corners),
+        .in_frac     (take_frac),
         .in_take     (take),
         .out_valid   (shaded),
         .out_gradient(gradient),

@@ -299,11 +299,15 @@ module raycaster #(
     logic [3:0]   hit_out_weight;
 
     // The loop sees and answers ray_valid only once its clock is known to run, so that
-    // both sides agree on every intake transfer.
+    // both sides agree on every intake transfer. The running flag reaches ray_ready through
+    // the intake enable, which the loop takes straight into ray_ready, so that no gate sits
+    // between the loop's late ray_ready and the port.
     logic loop_ray_valid;
+    logic loop_intake_open;
 
     assign loop_ray_valid = ray_valid & clock_running;
-    assign ray_ready = loop_ray_ready & clock_running;
+    assign loop_intake_open = intake_open & clock_running;
+    assign ray_ready = loop_ray_ready;
 
     march_loop #(
         .RAYS     (RAYS),
@@ -315,7 +319,7 @@ module raycaster #(
         .ray_valid       (loop_ray_valid),
         .ray_ready       (loop_ray_ready),
         .ray_data        (ray_data),
-        .intake_open     (intake_open),
+        .intake_open     (loop_intake_open),
         .loop_idle       (loop_idle),
         .cfg_min_step    (cfg_min_step),
         .cfg_step_scale  (cfg_step_scale),
