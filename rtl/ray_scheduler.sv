@@ -135,7 +135,7 @@ module ray_scheduler #(
         end
         issued_next = (issued_q | issue_select) & ~wb_select;
         finishing_next = (finishing_q & ~release_select) | (wb_select & {RAYS{wb_finish}});
-        missed_next = (missed_q & ~(wb_select & {RAYS{wb_complete}})) | (wb_select & {RAYS{wb_miss}});
+        missed_next = (missed_q & ~wb_select) | (wb_select & {RAYS{wb_miss}});
         if (token_pass)
             holder_next = round_robin(missed_next, holder_q);
         else if (token_take)

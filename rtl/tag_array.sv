@@ -186,11 +186,13 @@ module tag_array (
     logic [15:0] use_all;
 
     assign lock_set = (lookup_valid & lookup_lock ? lookup_touch : '0) | (alloc_request & alloc_lock ? alloc_match | (victim & {16{alloc_fire}}) : '0);
-    assign use_all = used_q | (victim & {16{alloc_fire}});
+    // A completed slot is also made the most recent, so that it survives until the
+    // rays it wakes come back for it.
+    assign use_all = used_q | (victim & {16{alloc_fire}}) | ({16{fill_complete}} & (16'd1 << fill_slot));
 
     clock_gate track_gate (
         .clk        (clk),
-        .enable     (rst | cache_invalidate | lookup_valid | (|used_q) | alloc_request | lock_clear),
+        .enable     (rst | cache_invalidate | lookup_valid | (|used_q) | alloc_request | lock_clear | fill_complete),
         .test_enable(scan_en),
         .gated_clk  (track_clk)
     );
