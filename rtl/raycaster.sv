@@ -1,6 +1,6 @@
 // TSDF raycaster top level: clocks, resets, crossings and the units around the march loop
 module raycaster #(
-    parameter int RAYS = 20
+    parameter int RAYS = 18
 ) (
     input  logic         clk_core,
     input  logic         rst_core_n,
