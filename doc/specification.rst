@@ -51,7 +51,7 @@ Clocks                         ``clk_core`` at 1.0 GHz and ``clk_fabric`` at 500
 Resets                         ``rst_core_n`` and ``rst_fabric_n``, active low
 Modes                          ``func``, and ``shift`` with both clocks at 100 MHz and
                                ``scan_en`` = ``scan_mode`` = 1
-Parameters                     ``RAYS`` (rays in flight, default 20, legal 18 to 24),
+Parameters                     ``RAYS`` (rays in flight, default 18, legal 18 to 24),
                                ``OUT_DEPTH`` (output FIFO entries and credits, 8)
 Macro wrappers                 ``bank_sram`` (``fakeram_256x64``), ``pyramid_sram``
                                (``fakeram7_256x256``), ``clock_gate``
@@ -363,9 +363,11 @@ Throughput
 
 The context written at W in cycle 15 is read again at I in cycle 16 at the earliest,
 so a ray can issue at most once every 16 cycles. The loop therefore issues every
-cycle when at least 16 rays are issued or ready. With ``RAYS`` = 20, the four rays
+cycle when at least 16 rays are issued or ready. With ``RAYS`` = 18, the two rays
 beyond the loop depth cover the cycles that a slot spends finishing and being
-refilled through the intake. On cache hits this gives 1.0 G samples/s. A
+refilled through the intake. The plan chose 20; the first synthesis came out well
+above the planned cell count, so we set the smallest legal value, 18, once the
+``workload`` bench run still measured 1000 samples per 1,000 cycles with it. On cache hits this gives 1.0 G samples/s. A
 640 x 480 frame at 30 frames/s is 9.216 M rays/s, which at 100 samples per ray needs
 0.92 G samples/s. Fill bubbles (16 per brick), misses and credit retries take issue
 slots from this figure.
