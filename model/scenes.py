@@ -674,6 +674,84 @@ def stall():
     write_case("stall", volume, skip_config(), rays.rays)
 
 
+def codes():
+    rng = np.random.default_rng(1001)
+    volume = np.zeros((model.SIDE,) * 3, dtype=np.uint16)
+
+    # Codes at random, not conservative, with a sampled band in front of the wall
+    fine = rng.integers(0, 16, size=(32, 32, 32))
+    fine[rng.random(size=fine.shape) < 0.2] = 0
+    fine[:, :, 26:] = 0
+    coarse = rng.integers(0, 16, size=(4, 4, 4))
+    coarse[rng.random(size=coarse.shape) < 0.3] = 0
+    coarse[:, :, 3] = 0
+
+    # The second case inverts every code in front of the band, so that each code bit
+    # that a ray reads is seen at both values
+    inverse_fine = fine.copy()
+    inverse_fine[:, :, :24] ^= 15
+    inverse_coarse = coarse.copy()
+    inverse_coarse[:, :, :3] ^= 15
+
+    # Skip entries all different, so that any code read changes the step
+    fine_skip = [int(v) for v in rng.choice(np.arange(100, 700), size=16, replace=False)]
+    coarse_skip = [int(v) for v in rng.choice(np.arange(300, 1400), size=16, replace=False)]
+    config = skip_config(min_step=0x30, step_scale=0x0A00, fine_skip=fine_skip, coarse_skip=coarse_skip)
+
+    # One tube of bricks along x for every row of regions, ending on a noisy wall
+    rays = RayList(0x480000)
+    for region_z in range(4):
+        for region_y in range(4):
+            by = 8 * region_y + int(rng.integers(8))
+            bz = 8 * region_z + (region_y + region_z) % 2 + 2 * int(rng.integers(4))
+            low, high = (0, 8 * by, 8 * bz), (model.SIDE, 8 * by + 8, 8 * bz + 8)
+            mask = box_mask(low, high)
+            wall = plane_distance((-1.0, rng.uniform(-0.2, 0.2), rng.uniform(-0.2, 0.2)),
+                                  (rng.uniform(228, 240), 8 * by + 4, 8 * bz + 4))
+            words = tsdf_words(wall, 4, mask, rng)
+            noise = rng.integers(-48, 49, size=volume.shape, dtype=np.int32) << 4
+            noisy = np.clip(words.astype(np.int32) + np.where(words >> 4 < 2000, noise, 0), 0, 0xFFFF)
+            volume[mask] = noisy[mask].astype(np.uint16)
+            for index in range(2):
+                origin = (rng.uniform(0.2, 3.0), 8 * by + rng.uniform(1.5, 5.5), 8 * bz + rng.uniform(1.5, 5.5))
+                rays.add(origin, (1.0, rng.uniform(-0.004, 0.004), rng.uniform(-0.004, 0.004)))
+
+    # Keep voxel data only where either case samples
+    def sampled(fine_grid, coarse_grid):
+        return (fine_grid == 0) & (coarse_grid.repeat(8, 0).repeat(8, 1).repeat(8, 2) == 0)
+
+    bricks = sampled(fine, coarse) | sampled(inverse_fine, inverse_coarse)
+    volume[~dilate(bricks.repeat(8, 0).repeat(8, 1).repeat(8, 2))] = 0
+
+    for name, fine_grid, coarse_grid in (("codes", fine, coarse), ("codes_inverse", inverse_fine, inverse_coarse)):
+        pyramid = ([int(c) for c in fine_grid.ravel()], [int(c) for c in coarse_grid.ravel()])
+        _, records, _, _ = write_case(name, volume, config, rays.rays, pyramid=pyramid)
+        status = [model.unpack_record(r)["status"] for r in records]
+        assert status.count(model.STATUS_HIT) >= 0.8 * len(records), f"{name} rays must mostly hit the wall"
+
+
+def replace():
+    rng = np.random.default_rng(1101)
+    volume = np.zeros((model.SIDE,) * 3, dtype=np.uint16)
+    rays = RayList(0x580000)
+    bricks = []
+    for index in range(21):
+        bx, by, bz = 4 + index, 6 + (7 * index) % 20, 3 + (5 * index) % 25
+        bricks.append(brick_index(bx, by, bz))
+        low = (8 * bx, 8 * by, 8 * bz)
+        high = (8 * bx + 8, 8 * by + 8, 8 * bz + 8)
+        volume |= block_scene(1101 + index, low, high, 8 * bz + 4.3, (0.05, -0.03))
+        for ray in range(2):
+            origin = (rng.uniform(low[0] + 0.5, high[0] - 2.5), rng.uniform(low[1] + 0.5, high[1] - 2.5),
+                      rng.uniform(low[2] + 0.2, low[2] + 1.0))
+            direction = (rng.uniform(-0.1, 0.1), rng.uniform(-0.1, 0.1), 1.0)
+            rays.add(origin, direction, t_entry=0, t_exit=5 * 128)
+
+    frame, _, _, _ = write_case("replace", volume, skip_config(), rays.rays)
+    touched = touched_bricks(frame, rays.rays)
+    assert all(touched[i] == {bricks[i // 2]} for i in range(len(touched))), "replace rays leave their brick"
+
+
 def main():
     workload()
     volume, (sphere_frame, _, _, sphere_beats) = sphere()
@@ -684,6 +762,8 @@ def main():
     skips()
     lostwake()
     stall()
+    codes()
+    replace()
 
 
 if __name__ == "__main__":

@@ -42,6 +42,8 @@ module axi_read_slave #(
     int failures;
     int brick_requests;
     int brick_outstanding;
+    int brick_peak;
+    logic [39:0] brick_log [$];
     int pyramid_starts;
     int fine_requests;
     int coarse_done;
@@ -82,6 +84,7 @@ module axi_read_slave #(
         failures = 0;
         brick_requests = 0;
         brick_outstanding = 0;
+        brick_peak = 0;
         pyramid_starts = 0;
         fine_requests = 0;
         coarse_done = 0;
@@ -208,6 +211,9 @@ module axi_read_slave #(
             request.brick = 1'b1;
             brick_requests++;
             brick_outstanding++;
+            if (brick_outstanding > brick_peak)
+                brick_peak = brick_outstanding;
+            brick_log.push_back(addr);
             if (next_fine >= 0)
                 fail($sformatf("brick fill at %h during a pyramid load", addr));
         end else begin

@@ -440,6 +440,11 @@ module raycaster_tb;
         end
     endtask
 
+    task automatic send_ray_at(input int slot, input int index);
+        u_records.expect_record(case_records[slot][index]);
+        u_rays.push(case_rays[slot][index]);
+    endtask
+
     task automatic wait_records(input int timeout_cycles, input string what);
         longint start;
         start = core_cycle;
@@ -503,6 +508,17 @@ module raycaster_tb;
         u_axi.latency_max = latency_max;
     endtask
 
+    // A ray that misses sleeps until a fill completes, so misses stay within a fixed
+    // multiple of the fills (derived in the bench documentation)
+    localparam int MISSES_PER_FILL = 2 * 24 + 16 + 1;
+
+    function automatic void check_miss_bound(input string what, input logic [31:0] misses,
+                                             input logic [31:0] fills);
+        if (longint'(misses) > longint'(MISSES_PER_FILL) * longint'(fills))
+            fail($sformatf("%s: %0d misses for %0d fills, more than %0d per fill", what, misses, fills,
+                           MISSES_PER_FILL));
+    endfunction
+
     task automatic expect_counters(input string what, input int rays, input int records, input int fills);
         logic [31:0] samples;
         logic [31:0] misses;
@@ -517,6 +533,7 @@ module raycaster_tb;
         if (samples < 32'(records) || misses > samples)
             fail($sformatf("%s: PERF_SAMPLES %0d, PERF_MISSES %0d for %0d records", what, samples, misses,
                            records));
+        check_miss_bound(what, misses, 32'(fills));
         if (longint'(busy) > core_cycle)
             fail($sformatf("%s: PERF_BUSY %0d exceeds the %0d cycles run", what, busy, core_cycle));
     endtask
@@ -630,10 +647,96 @@ module raycaster_tb;
         $display("FIGURE idle_end_ns %0d", longint'($time));
     endtask
 
+    // One ray of the replace case reads one brick, two rays for each of its 21 bricks.
+    // Rays go one at a time, so the recency order and every fill are known.
+    logic [39:0] brick_address [21];
+
+    task automatic visit_brick(input int brick, input int fills, input string what);
+        int requests;
+        requests = u_axi.brick_requests;
+        send_ray_at(1, 2 * brick + (brick_address[brick] == '0 ? 0 : 1));
+        wait_records(20000, what);
+        if (u_axi.brick_requests != requests + fills)
+            fail($sformatf("%s: %0d fills for brick %0d, expected %0d", what, u_axi.brick_requests - requests,
+                           brick, fills));
+        else if (fills == 1 && brick_address[brick] == '0)
+            brick_address[brick] = u_axi.brick_log[$];
+        else if (fills == 1 && u_axi.brick_log[$] != brick_address[brick])
+            fail($sformatf("%s: fill at %h, brick %0d is at %h", what, u_axi.brick_log[$], brick,
+                           brick_address[brick]));
+    endtask
+
+    task automatic run_replacement();
+        logic [31:0] misses_before;
+        logic [31:0] fills_before;
+        logic [31:0] misses;
+        logic [31:0] fills;
+        int          received;
+        longint      start;
+
+        load_case(1, "replace", 1'b0);
+        traffic(0, 0, 0, 0, 0, 8, 8);
+        configure(1);
+        frame_start(1);
+        foreach (brick_address[i])
+            brick_address[i] = '0;
+
+        // Bricks 0 to 15 take the slots in order, bricks 16 to 19 replace the four oldest
+        // (slots 0 to 3), and brick 3 comes back into slot 4
+        for (int brick = 0; brick < 20; brick++)
+            visit_brick(brick, 1, "replacement order");
+        visit_brick(3, 1, "brick replaced from slot 3");
+        visit_brick(19, 0, "brick 19 resident");
+
+        // Brick 20 takes slot 5 and stays filling while every other slot is hit, so the
+        // filling slot is the oldest. Brick 5 must still get a victim at once.
+        traffic(0, 0, 0, 0, 0, 2000, 2000);
+        send_ray_at(1, 40);
+        while (u_axi.brick_outstanding == 0)
+            core_wait(1);
+        received = u_records.received;
+        for (int brick = 6; brick < 20; brick++)
+            send_ray_at(1, 2 * brick + 1);
+        send_ray_at(1, 7);
+        wait_received(received + 15);
+        if (u_axi.brick_outstanding != 1)
+            fail($sformatf("%0d brick fills outstanding after the hits, expected brick 20 alone",
+                           u_axi.brick_outstanding));
+        send_ray_at(1, 11);
+        start = core_cycle;
+        while (u_axi.brick_outstanding < 2 && core_cycle - start < 400)
+            core_wait(1);
+        if (u_axi.brick_outstanding < 2)
+            fail("no fill for brick 5 while the oldest slot is filling");
+        else if (u_axi.brick_log[$] != brick_address[5])
+            fail($sformatf("fill at %h, brick 5 is at %h", u_axi.brick_log[$], brick_address[5]));
+        wait_records(20000, "rays behind the filling slot");
+
+        // Twenty rays on twenty bricks at once with slow fills: four fills are outstanding
+        // and the other rays must sleep, not retry, until one completes
+        invalidate();
+        traffic(0, 0, 0, 0, 0, 600, 600);
+        snapshot();
+        u_ahb.read(PERF_MISSES, misses_before);
+        u_ahb.read(PERF_FILLS, fills_before);
+        for (int brick = 0; brick < 20; brick++)
+            send_ray_at(1, 2 * brick);
+        wait_records(50000, "twenty bricks at once");
+        snapshot();
+        u_ahb.read(PERF_MISSES, misses);
+        u_ahb.read(PERF_FILLS, fills);
+        $display("twenty bricks at once: %0d misses for %0d fills", misses - misses_before, fills - fills_before);
+        if (fills - fills_before < 20)
+            fail($sformatf("%0d fills for twenty bricks", fills - fills_before));
+        check_miss_bound("twenty bricks at once", misses - misses_before, fills - fills_before);
+        u_records.clear();
+    endtask
+
     // Cache replacement with slow fills, and an invalidate issued while fills are outstanding
     task automatic run_misses();
         int total;
 
+        run_replacement();
         load_case(0, "thrash", 1'b0);
         traffic(20, 1, 20, 30, 30, 30, 120);
         configure(0);
@@ -648,7 +751,7 @@ module raycaster_tb;
         wait_records(50000, "misses");
         if (u_axi.brick_requests <= 16)
             fail($sformatf("only %0d brick fills, the case must exceed the cache", u_axi.brick_requests));
-        expect_counters("misses", total, total, u_axi.brick_requests);
+        expect_counters("misses", u_rays.accepted, u_records.received, u_axi.brick_requests);
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after the misses");
     endtask
 
@@ -870,6 +973,18 @@ module raycaster_tb;
         configure(1);
         frame_start(1);
         run_batches(1, ray_count[1], 24, "skips");
+
+        // Random codes and then every one inverted, with all skip entries different
+        u_records.clear();
+        load_case(0, "codes", 1'b0);
+        configure(0);
+        frame_start(0);
+        run_batches(0, ray_count[0], 8, "codes");
+        u_records.clear();
+        load_case(1, "codes_inverse", 1'b0);
+        configure(1);
+        frame_start(1);
+        run_batches(1, ray_count[1], 8, "codes_inverse");
     endtask
 
     task automatic run_reset_core();
@@ -947,6 +1062,27 @@ module raycaster_tb;
             fail($sformatf("%0d pyramid loads started, expected the stopped one and one more",
                            u_axi.pyramid_starts - starts));
         wait_records(50000, "rays after the reset in a pyramid load");
+
+        // Idle reset with no ray offered, so that the reset alone must open the root gate
+        core_wait(300);
+        intake_reason = "after an idle core reset, before a frame start";
+        intake_rule = 3;
+        core_reset_pulse(12);
+        fabric_wait(8);
+        u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a core reset with the root gate closed");
+        expect_counters("after a core reset with the root gate closed", 0, 0, 0);
+        for (int i = 0; i < 200; i++) begin
+            if (ray_ready)
+                fail("ray_ready high after a core reset, before a frame start");
+            core_wait(1);
+        end
+        frame_start(0);
+        rays_base = u_rays.accepted;
+        records_base = u_records.received;
+        fills_base = u_axi.brick_requests;
+        run_batches(0, 8, 8, "rays after the reset with the root gate closed");
+        expect_counters("after the reset with the root gate closed", u_rays.accepted - rays_base,
+                        u_records.received - records_base, u_axi.brick_requests - fills_base);
     endtask
 
     // Fabric reset at a sweep of phases through a frame start issued behind running rays.
