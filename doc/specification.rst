@@ -469,7 +469,7 @@ Token and locks
 ---------------
 
 Each ray has a ``missed`` flag, set at W on a miss and cleared at W on any other
-outcome except a credit retry. One token guarantees forward progress. If no ray holds
+outcome, a credit retry included. One token guarantees forward progress. If no ray holds
 it, a ray that misses at W takes it. While a ray holds the token, the slots its
 samples hit at T and the slot of the brick it requests at W are locked against
 replacement. When the holder completes a sample with any outcome other than a miss or
@@ -615,8 +615,10 @@ The models settle these points, which are part of this specification:
 
 * A fill that completes in the same cycle as a miss at W counts as a moved count.
 * ``loop_idle`` is registered from the next state.
-* A ray that finds no output credit leaves the token, the locks and its ``missed``
-  flag as they are.
+* A ray that finds no output credit leaves the token and the locks as they are,
+  because it has not completed a sample. The models also leave its ``missed`` flag
+  set, while the RTL clears it as for any outcome other than a miss. That only
+  changes which ray the token passes to next, never whether it passes.
 * A ray that takes the token at W also locks the slot of the brick it requests in
   that cycle.
 * W never chooses as its victim a slot that the holder's sample locks at T in the same
