@@ -4,7 +4,7 @@
 // rows and for z. Every level interpolates from its even to its odd operand with a weight
 // that already holds the parity swap, (odd - even) * weight with weight = f or 2^15 - f,
 // which is bit-exact with interpolating from the base corner by f. Each level takes two
-// cycles: the difference and four 4-bit partial products of the weight, then their sum.
+// cycles: four 4-bit partial products of the difference and the weight, then their sum.
 module interpolator (
     input  logic             clk,
     input  logic             rst,
@@ -35,12 +35,18 @@ module interpolator (
         return parity ? 16'd32768 - {1'b0, fraction} : {1'b0, fraction};
     endfunction
 
-    function automatic logic [14:0] difference(input logic [13:0] low, input logic [13:0] high);
-        return {high[13], high} - {low[13], low};
-    endfunction
-
-    function automatic logic [18:0] partial(input logic [14:0] delta, input logic [3:0] nibble);
-        return $signed({{4{delta[14]}}, delta}) * $signed({15'd0, nibble});
+    // (high - low) * nibble, with -low taken as ~low + 1 so that the difference never needs
+    // a carry chain of its own ahead of the product
+    function automatic logic [18:0] partial(input logic [13:0] low, input logic [13:0] high, input logic [3:0] nibble);
+        logic [18:0] high_wide;
+        logic [18:0] low_inverted;
+        logic [18:0] sum;
+        high_wide = {{5{high[13]}}, high};
+        low_inverted = ~{{5{low[13]}}, low};
+        sum = {15'd0, nibble};
+        for (int position = 0; position < 4; position++)
+            sum = sum + ((high_wide << position) & {19{nibble[position]}}) + ((low_inverted << position) & {19{nibble[position]}});
+        return sum;
     endfunction
 
     // (base << 15) + 2^14 + sum of partial k << 4k, bits 28:15
@@ -71,7 +77,6 @@ module interpolator (
         logic             level1_clk;
         logic [13:0]      corner_even;
         logic [13:0]      corner_odd;
-        logic [14:0]      corner_difference;
 
         clock_gate lane_gate (
             .clk        (clk),
@@ -105,12 +110,11 @@ module interpolator (
 
         assign corner_even = {lane_value_q[0][15:4], 2'b00};
         assign corner_odd = {lane_value_q[1][15:4], 2'b00};
-        assign corner_difference = difference(corner_even, corner_odd);
 
         always_ff @(posedge level1_partial_clk) begin
             level1_base_q[row] <= corner_even;
             for (int k = 0; k < 4; k++)
-                level1_partial_q[row][k] <= partial(corner_difference, weight_q[4 * k +: 4]);
+                level1_partial_q[row][k] <= partial(corner_even, corner_odd, weight_q[4 * k +: 4]);
         end
 
         always_ff @(posedge level1_clk) begin
@@ -124,7 +128,6 @@ module interpolator (
         logic        level2_partial_clk;
         logic        level2_clk;
         logic [15:0] weight_q;
-        logic [14:0] row_difference;
 
         clock_gate weight_gate (
             .clk        (clk),
@@ -147,8 +150,6 @@ module interpolator (
             .gated_clk  (level2_clk)
         );
 
-        assign row_difference = difference(level1_q[2 * group], level1_q[2 * group + 1]);
-
         // the y weight is loaded with level 1, one stage ahead of its use
         always_ff @(posedge weight_clk) begin
             weight_q <= weight(fraction_y, parity_y);
@@ -157,7 +158,7 @@ module interpolator (
         always_ff @(posedge level2_partial_clk) begin
             level2_base_q[group] <= level1_q[2 * group];
             for (int k = 0; k < 4; k++)
-                level2_partial_q[group][k] <= partial(row_difference, weight_q[4 * k +: 4]);
+                level2_partial_q[group][k] <= partial(level1_q[2 * group], level1_q[2 * group + 1], weight_q[4 * k +: 4]);
         end
 
         always_ff @(posedge level2_clk) begin
@@ -170,7 +171,6 @@ module interpolator (
     logic        level3_partial_clk;
     logic        level3_clk;
     logic [15:0] level3_weight_q;
-    logic [14:0] group_difference;
 
     clock_gate level3_weight_gate (
         .clk        (clk),
@@ -193,8 +193,6 @@ module interpolator (
         .gated_clk  (level3_clk)
     );
 
-    assign group_difference = difference(level2_q[0], level2_q[1]);
-
     always_ff @(posedge level3_weight_clk) begin
         level3_weight_q <= weight(fraction_z, parity_z);
     end
@@ -202,7 +200,7 @@ module interpolator (
     always_ff @(posedge level3_partial_clk) begin
         level3_base_q <= level2_q[0];
         for (int k = 0; k < 4; k++)
-            level3_partial_q[k] <= partial(group_difference, level3_weight_q[4 * k +: 4]);
+            level3_partial_q[k] <= partial(level2_q[0], level2_q[1], level3_weight_q[4 * k +: 4]);
     end
 
     always_ff @(posedge level3_clk) begin
