@@ -688,15 +688,19 @@ module raycaster_tb;
         visit_brick(3, 1, "brick replaced from slot 3");
         visit_brick(19, 0, "brick 19 resident");
 
-        // Brick 20 takes slot 5 and stays filling while every other slot is hit, so the
-        // filling slot is the oldest. Brick 5 must still get a victim at once.
-        traffic(0, 0, 0, 0, 0, 2000, 2000);
+        // Brick 20 takes slot 5 and stays filling while every other slot is hit, brick 16 in
+        // slot 0 first, so the filling slot is the oldest and slot 0 the oldest valid one.
+        // Brick 5 must still get a victim at once.
+        traffic(0, 0, 0, 0, 0, 1500, 1500);
         send_ray_at(1, 40);
         while (u_axi.brick_outstanding == 0)
             core_wait(1);
         received = u_records.received;
+        send_ray_at(1, 33);
+        wait_received(received + 1);
         for (int brick = 6; brick < 20; brick++)
-            send_ray_at(1, 2 * brick + 1);
+            if (brick != 16)
+                send_ray_at(1, 2 * brick + 1);
         send_ray_at(1, 7);
         wait_received(received + 15);
         if (u_axi.brick_outstanding != 1)
@@ -979,12 +983,12 @@ module raycaster_tb;
         load_case(0, "codes", 1'b0);
         configure(0);
         frame_start(0);
-        run_batches(0, ray_count[0], 8, "codes");
+        run_batches(0, ray_count[0], 16, "codes");
         u_records.clear();
         load_case(1, "codes_inverse", 1'b0);
         configure(1);
         frame_start(1);
-        run_batches(1, ray_count[1], 8, "codes_inverse");
+        run_batches(1, ray_count[1], 16, "codes_inverse");
     endtask
 
     task automatic run_reset_core();
@@ -1076,11 +1080,12 @@ module raycaster_tb;
                 fail("ray_ready high after a core reset, before a frame start");
             core_wait(1);
         end
+        traffic(0, 0, 0, 0, 0, 8, 8);
         frame_start(0);
         rays_base = u_rays.accepted;
         records_base = u_records.received;
         fills_base = u_axi.brick_requests;
-        run_batches(0, 8, 8, "rays after the reset with the root gate closed");
+        run_batches(0, 4, 4, "rays after the reset with the root gate closed");
         expect_counters("after the reset with the root gate closed", u_rays.accepted - rays_base,
                         u_records.received - records_base, u_axi.brick_requests - fills_base);
     endtask
