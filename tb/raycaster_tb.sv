@@ -672,6 +672,7 @@ module raycaster_tb;
         logic [31:0] misses;
         logic [31:0] fills;
         int          received;
+        int          requests;
         longint      start;
 
         load_case(1, "replace", 1'b0);
@@ -692,6 +693,7 @@ module raycaster_tb;
         // slot 0 first, so the filling slot is the oldest and slot 0 the oldest valid one.
         // Brick 5 must still get a victim at once.
         traffic(0, 0, 0, 0, 0, 1500, 1500);
+        requests = u_axi.brick_requests;
         send_ray_at(1, 40);
         while (u_axi.brick_outstanding == 0)
             core_wait(1);
@@ -715,6 +717,11 @@ module raycaster_tb;
         else if (u_axi.brick_log[$] != brick_address[5])
             fail($sformatf("fill at %h, brick 5 is at %h", u_axi.brick_log[$], brick_address[5]));
         wait_records(20000, "rays behind the filling slot");
+        if (u_axi.brick_requests != requests + 2)
+            fail($sformatf("%0d fills behind the filling slot, expected bricks 20 and 5 once each",
+                           u_axi.brick_requests - requests));
+        traffic(0, 0, 0, 0, 0, 8, 8);
+        visit_brick(16, 1, "brick 16 replaced by brick 5");
 
         // Twenty rays on twenty bricks at once with slow fills: four fills are outstanding
         // and the other rays must sleep, not retry, until one completes
