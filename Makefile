@@ -112,7 +112,7 @@ ci-flow: $(BUILD_DIR)/3_global.odb
 # sign-off, the flow through global placement with its checks, sign-off's early checks
 # on that database and the floorplan check.
 CI_DIR ?= $(CURDIR)/build/ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci: ci-function ci-flow ci-early
 
