@@ -195,6 +195,11 @@ For example, ``lerp(0, 1, 0x4000)`` is 1 and ``lerp(0, -1, 0x4000)`` is 0.
 * L2 (y): ``y[dz] = lerp(x[dz][0], x[dz][1], w_y)``, two values
 * L3 (z): ``f = lerp(y[0], y[1], w_z)``
 
+The RTL forms each level as ``(a * (32768 - w) + b * w + 16384) >>> 15``. That is the
+same number, because ``a * 32768`` is a multiple of 32768, and it needs no subtraction
+ahead of the multiply. Which bank holds the low corner then only decides which value
+gets which weight, and both weights are ready a stage before the data.
+
 Step scale
 ----------
 
@@ -325,15 +330,18 @@ Stages
 Stage     Cycle   Work
 ========  ======  ============================================================
 I         0       Round-robin choice among ready rays or a fill bubble,
-                  context read on port A
-M1, M2    1, 2    Three 16 x 16 multiplies, distance times direction
-P         3       Add the origin, split voxel and fraction, corner bricks per
-                  axis, coarse code
+                  context read on port A (all but the origin)
+M1, M2    1, 2    Three 16 x 16 multiplies, distance times direction, as 16 x 8
+                  partial products in M1. The origin is read in M1 from a
+                  registered copy of the choice and added to both partial
+                  products in M2
+P         3       Split voxel and fraction, corner bricks per axis, coarse code
 T         4       Tag compare for the eight corners, fill-count sample, bank
                   and pyramid addresses into the macros, or a fill word into
                   the banks
 R         5       Bank and pyramid reads, lane select, 64-way fine code select
-L1a, L1b  6, 7    Four x interpolations
+L1a, L1b  6, 7    Four x interpolations (products of 4-bit weight pieces in L1a,
+                  their sum and rounding in L1b)
 L2a, L2b  8, 9    Two y interpolations
 L3a, L3b  10, 11  One z interpolation
 S1, S2    12, 13  Step scale multiply, truncated toward zero
