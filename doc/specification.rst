@@ -429,7 +429,9 @@ Tags and misses
 
 Each of the 16 tag slots holds a brick index (15 bits), a state (invalid, filling,
 valid), an error flag, a lock bit and a recency order for replacement. The slots that
-a sample hits at T, and a slot just allocated, become the most recently used. A 4-bit fill count counts
+a sample hits at T, a slot just allocated and a slot whose fill has just completed
+become the most recently used. The last rule keeps a fresh brick from being the
+victim before the rays it woke come back for it. A 4-bit fill count counts
 completed fills and is sampled by every sample at T.
 
 A sample misses when the brick of some in-volume corner is not valid, unless it
