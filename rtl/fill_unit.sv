@@ -1,8 +1,9 @@
 // AXI4 read master for brick fills and the per-frame pyramid load.
 // Requests go out in order with up to four bursts outstanding, and their kinds wait in a
-// small queue because reads return in order. Beats are written straight into the lanes of a
-// four-entry word buffer: four beats make one word for all eight banks, two beats one
-// pyramid word. R is back-pressured only when every buffer entry holds a finished word.
+// small queue because reads return in order. Beats are registered at the port and then
+// written into the lanes of a four-entry word buffer: four beats make one word for all eight
+// banks, two beats one pyramid word. R is back-pressured once three entries hold finished
+// words.
 module fill_unit (
     input  logic         clk,
     input  logic         rst,
@@ -164,6 +165,33 @@ module fill_unit (
         end
     end
 
+    // R channel register
+    // Every beat is registered at the port and written into the buffer a cycle later.
+    logic         clk_beat;
+    logic         beat_valid;
+    logic [127:0] beat_data;
+    logic         beat_resp_error;
+
+    clock_gate u_beat_gate (
+        .clk        (clk),
+        .enable     ((axi_rvalid & axi_rready) | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_beat)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= axi_rvalid & axi_rready;
+        end
+    end
+
+    always_ff @(posedge clk_beat) begin
+        beat_data <= axi_rdata;
+        beat_resp_error <= axi_rresp[1];
+    end
+
     // beat intake
     logic [1:0] head_kind;
     logic [3:0] head_id;
@@ -177,8 +205,8 @@ module fill_unit (
 
     assign head_kind = queue_kind[queue_head];
     assign head_id = queue_id[queue_head];
-    assign beat_take = axi_rvalid & axi_rready;
-    assign beat_error = axi_rresp[1];
+    assign beat_take = beat_valid;
+    assign beat_error = beat_resp_error;
     assign beat_last = (head_kind == COARSE) ? (beat[0] == 1'b1) : (beat == 6'd63);
     assign burst_done = beat_take & beat_last;
     assign word_done = beat_take & ((head_kind == BRICK) ? (beat[1:0] == 2'd3) : beat[0]);
@@ -217,7 +245,7 @@ module fill_unit (
 
     // An error beat of a pyramid burst stands for code 0 everywhere it covers. The lane keeps
     // the raw beat and a zero flag, and the buffer head clears the lane, because a mask on
-    // axi_rresp ahead of all 2,048 lane flops missed timing after placement.
+    // the response ahead of all 2,048 lane flops missed timing after placement.
     assign beat_zero = beat_error & (head_kind != BRICK);
     assign word_info = {
         head_kind,
@@ -258,7 +286,7 @@ module fill_unit (
 
             // The gate is the load enable.
             always_ff @(posedge clk_lane) begin
-                lane <= axi_rdata;
+                lane <= beat_data;
                 lane_zero <= beat_zero;
             end
 
@@ -269,6 +297,9 @@ module fill_unit (
 
     // word count
     // The late beat and pop strobes only select among counts formed from the flops.
+    // R is held off one word early. A beat accepted in the cycle before rready falls is
+    // still in the port register and may finish a word, and the beat after it then needs
+    // an entry of its own.
     logic [2:0] word_count_next;
     logic [2:0] word_count_up;
     logic [2:0] word_count_down;
@@ -300,7 +331,7 @@ module fill_unit (
                 read_entry <= read_entry + 2'd1;
             end
             word_count <= word_count_next;
-            axi_rready <= word_count_next != 3'd4;
+            axi_rready <= word_count_next < 3'd3;
         end
     end
 

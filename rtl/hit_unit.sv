@@ -2,7 +2,8 @@
 // A record owns an output FIFO entry from the cycle it arrives, because the loop holds one
 // credit per entry. The entry keeps the corners and fractions until the gradient engines
 // take them, and the gradient then overwrites the first half of the corners. The divider
-// writes the distance after a fixed latency, and a record leaves once both are in.
+// writes the distance after a fixed latency. Once both are in, the record moves into a port
+// register and its entry is free again.
 module hit_unit #(
     parameter int OUT_DEPTH = 8
 ) (
@@ -92,8 +93,10 @@ module hit_unit #(
     logic             take;
     logic             shaded;
     logic             pop;
+    logic             record_ready;
 
-    assign pop = hit_valid & hit_ready;
+    // pop moves the oldest finished record into the port register
+    assign pop = record_ready & (~hit_valid | hit_ready);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -252,15 +255,42 @@ module hit_unit #(
     logic [3:0]  weight_out;
     logic [1:0]  status_out;
     logic [22:0] pixel_out;
+    logic [95:0] record;
 
     assign {weight_out, status_out, pixel_out} = entry_head[read_entry[POINTER-1:0]];
-    assign hit_valid = (read_entry != shade_entry) & (read_entry != finish_entry);
+    assign record_ready = (read_entry != shade_entry) & (read_entry != finish_entry);
 
     // Misses and fill errors carry only the pixel and the status.
-    assign hit_data = (status_out == 2'd0)
-                    ? {weight_out, entry_gradient[read_entry[POINTER-1:0]], entry_distance[read_entry[POINTER-1:0]], status_out, pixel_out}
-                    : {71'd0, status_out, pixel_out};
+    assign record = (status_out == 2'd0)
+                  ? {weight_out, entry_gradient[read_entry[POINTER-1:0]], entry_distance[read_entry[POINTER-1:0]], status_out, pixel_out}
+                  : {71'd0, status_out, pixel_out};
 
-    assign busy = (arrive_entry != read_entry) | credit_return | valid_in | divider_busy | gradient_busy;
+    // port register
+    // The record leaves from flops. The entry and its credit are freed when the record
+    // moves into the register, which then holds it until the consumer takes it.
+    logic clk_port;
+
+    clock_gate u_port_gate (
+        .clk        (clk),
+        .enable     (pop | rst),
+        .test_enable(scan_en),
+        .gated_clk  (clk_port)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hit_valid <= 1'b0;
+        end else if (pop) begin
+            hit_valid <= 1'b1;
+        end else if (hit_ready) begin
+            hit_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk_port) begin
+        hit_data <= record;
+    end
+
+    assign busy = (arrive_entry != read_entry) | hit_valid | credit_return | valid_in | divider_busy | gradient_busy;
 
 endmodule
