@@ -105,7 +105,8 @@ Ray and record streams
 Both streams use valid and ready. A transfer happens in a cycle where both are high.
 The producer holds ``ray_data`` stable while ``ray_valid`` is high and ``ray_ready``
 low, and the block does the same for ``hit_data``. The block never withdraws
-``hit_valid`` before the transfer.
+``hit_valid`` before the transfer. ``hit_valid`` and ``hit_data`` come straight from
+flops, and a record reaches them one cycle after it is finished.
 
 ``ray_ready`` is high only while all of these hold: a ray slot is free, the frame is
 valid, no command is pending, the core clock runs behind its root gate and the core
@@ -136,8 +137,10 @@ At most four bursts are outstanding. The NoC port must return the bursts in the
 order they were issued, without interleaving, with exactly ``axi_arlen + 1`` beats
 each. The block counts beats and ignores ``axi_rlast``. ``axi_araddr`` and
 ``axi_arlen`` are stable while ``axi_arvalid`` is high, and ``axi_arvalid`` stays high
-until ``axi_arready``. ``axi_rready`` is high unless the block's word buffer is full,
-and it may fall in any cycle.
+until ``axi_arready``. ``axi_rready`` may fall in any cycle. It is high while at least
+two of the four word buffer entries are free of finished words, because every beat is
+registered at the port and reaches the buffer one cycle after its transfer. Beats are
+still accepted every cycle as long as the words are written on.
 
 ``axi_rresp`` OKAY (0) and EXOKAY (1) are good beats. SLVERR (2) and DECERR (3) are
 errors. A brick burst with an error beat still takes all 64 beats, and every ray that
