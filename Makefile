@@ -5,9 +5,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 NUM_THREADS ?= 8
-# The core is 204.12 um tall (756 rows). Its width gives 54% utilization for the first
-# scan netlist: (12,086 um2 of cells + 11,204 um2 of macros) / 0.54 / 204.12 um.
-CORE_WIDTH ?= 211.3
+# The core is 204.12 um tall (756 rows). Its width gives 54% utilization for the scan
+# netlist after the timing changes of the trial netlist: (12,730 um2 of cells + 11,204 um2
+# of macros) / 0.54 / 204.12 um. The first scan netlist (12,086 um2) gave 211.3 um.
+CORE_WIDTH ?= 217.2
 FLOW_HOME ?= /opt/orfs/flow
 
 BUILD_DIR ?= $(CURDIR)/build/raycaster
