@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each run that decided something. Slack and TNS are setup figures at SS
+(0.63 V, 100 C) after the named stage, with placement parasitics, ideal clocks and the
+uncertainty, derates and port budgets of the specification, read with the flow's SDC
+(``scan_en`` and ``scan_mode`` free). Hold, routing overflow and DRC are first
+measured after the clock tree and routing, which no run has reached yet, so those
+columns are empty. Cells are synthesized standard cells, instances are everything
+placed (taps and repair buffers included).
+
+=====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
+Run    Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow      Cells       Util.     RTL commit, record
+=====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
+r01    synthesis           +58       0         --        --            77,052      --        c2d2367, r01_first_synthesis
+r02    global placement    -152      -71.8     --        --            --          --        a029bea, r02_first_placement
+r03    detailed placement  -144.6    -26.5     --        --            88,135 i.   --        0c14a0c, r02_first_placement
+r04    detailed placement  -232.5    -60.6     --        1.04% tiles   87,392 i.   55.1%     429bc02, r04_shared_gradient
+r05    detailed placement  -90.9     -0.30     --        --            83,559      --        aad0b90, r05_interpolation
+r06    detailed placement  -9.8      -0.125    --        --            83,930      54.7%     2658ddc, r06_trial_netlist
+=====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
+
+"i." marks a count of placed instances where the synthesized count was not kept.
+Overflow at placement is the share of routing tiles over capacity in the placer's
+congestion estimate.
