@@ -11,6 +11,10 @@ fabric clock.
 
 ![Placed layout](doc/images/placed.png)
 
+The placed trial netlist (run r06, commit 2658ddc), drawn by `flow/layout_image.py` and
+reduced to 600 pixels wide: bank columns either side of the spine, the two pyramid
+macros east of them, the hit unit in the east strip.
+
 The design is described in `doc/`: the specification (`doc/specification.rst`), the
 port and register interface (`doc/interface.rst`), the integration notes
 (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
