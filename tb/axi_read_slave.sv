@@ -35,6 +35,7 @@ module axi_read_slave #(
     int          r_gap_percent;
     int          latency_min;
     int          latency_max;
+    int          last_delay;
     logic [39:0] volume_base;
     logic [39:0] pyramid_base;
 
@@ -48,6 +49,7 @@ module axi_read_slave #(
     int fine_requests;
     int coarse_done;
     int error_beats;
+    int last_beats;
     int next_fine;
     longint cycle;
 
@@ -61,6 +63,8 @@ module axi_read_slave #(
 
     request_t queue [$];
     int       beat;
+    bit       last_held;
+    longint   last_due;
 
     logic        pending_ar;
     logic [39:0] pending_addr;
@@ -79,6 +83,7 @@ module axi_read_slave #(
         r_gap_percent = 0;
         latency_min = 4;
         latency_max = 4;
+        last_delay = 0;
         volume_base = '0;
         pyramid_base = 40'h00_0200_0000;
         failures = 0;
@@ -89,9 +94,12 @@ module axi_read_slave #(
         fine_requests = 0;
         coarse_done = 0;
         error_beats = 0;
+        last_beats = 0;
         next_fine = -1;
         cycle = 0;
         beat = 0;
+        last_held = 1'b0;
+        last_due = 0;
         pending_ar = 1'b0;
         pending_addr = '0;
         pending_len = '0;
@@ -230,6 +238,7 @@ module axi_read_slave #(
         if (!rst_n) begin
             queue.delete();
             beat = 0;
+            last_held = 1'b0;
             brick_outstanding = 0;
             next_fine = -1;
             pending_ar = 1'b0;
@@ -261,14 +270,23 @@ module axi_read_slave #(
                         coarse_done++;
                     void'(queue.pop_front());
                     beat = 0;
+                    last_held = 1'b0;
                 end
             end
 
             arready <= #0.1 (queue.size() < 6) && ($urandom_range(99) >= ar_gap_percent);
 
-            // Next beat, held while the master stalls
+            // Next beat, held while the master stalls. The last beat of a brick fill waits
+            // another last_delay cycles once it is due.
             if (!(rvalid && !rready)) begin
-                if (queue.size() > 0 && queue[0].due <= cycle && $urandom_range(99) >= r_gap_percent) begin
+                if (queue.size() > 0 && queue[0].brick && beat == int'(queue[0].len) && !last_held &&
+                    queue[0].due <= cycle) begin
+                    last_held = 1'b1;
+                    last_due = cycle + longint'(last_delay);
+                    last_beats++;
+                end
+                if (queue.size() > 0 && queue[0].due <= cycle && !(last_held && cycle < last_due) &&
+                    $urandom_range(99) >= r_gap_percent) begin
                     int index;
                     index = int'(queue[0].addr >> 4) + beat;
                     rvalid <= #0.1 1'b1;

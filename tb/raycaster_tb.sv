@@ -906,6 +906,69 @@ module raycaster_tb;
         send_rays(0, 10);
         wait_records(50000, "rays after CTRL = 3");
         expect_counters("last snapshot", u_rays.accepted, u_records.received, u_axi.brick_requests);
+
+        // Frame start and invalidate against a held stream of rays, one core cycle apart
+        traffic(0, 0, 0, 0, 0, 8, 8);
+        for (int phase = 0; phase < 8; phase++) begin
+            stream_command(32'h1, phase);
+            stream_command(32'h2, phase);
+        end
+        expect_counters("command sweep", u_rays.accepted, u_records.received, u_axi.brick_requests);
+    endtask
+
+    // The stream starts phase core cycles after a fabric edge and the CTRL write six fabric
+    // cycles after it, so each phase moves the command's arrival by one accepted ray
+    task automatic stream_command(input logic [31:0] code, input int phase);
+        string  what;
+        int     first;
+        int     accepted;
+        longint written;
+        longint last;
+
+        what = $sformatf("%s at phase %0d", code == 32'h1 ? "frame start" : "invalidate", phase);
+        first = u_rays.accepted;
+        @(posedge clk_fabric);
+        fork
+            begin
+                core_wait(phase);
+                send_rays(0, 24);
+            end
+            begin
+                fabric_wait(6);
+                u_axi.next_image = 0;
+                u_ahb.write(CTRL, code);
+                written = core_cycle;
+                accepted = u_rays.accepted;
+                if (u_rays.remaining() == 0)
+                    fail({what, ": the ray stream ran dry before the CTRL write"});
+            end
+        join
+
+        // The request passes two flops and ray_ready may be registered, so the intake
+        // must be closed from the third core edge after the write
+        last = written;
+        while (core_cycle < written + 12) begin
+            core_wait(1);
+            if (u_rays.accepted != accepted) begin
+                accepted = u_rays.accepted;
+                last = core_cycle;
+            end
+        end
+        if (last > written + 3)
+            fail($sformatf("%s: ray taken %0d core cycles after the CTRL write", what, last - written));
+        if (code == 32'h1) begin
+            intake_target = u_axi.coarse_done + 1;
+            intake_reason = {"during a ", what};
+            intake_rule = 1;
+            finish_frame_start(what);
+        end else begin
+            intake_reason = {"while an ", what, " waits for fills"};
+            intake_rule = 2;
+            wait_status(PENDING, 32'h0, 100000, what);
+        end
+        wait_records(20000, what);
+        $display("%s: %0d rays taken before the intake closed, the last %0d cycles after the CTRL write",
+                 what, accepted - first, last - written);
     endtask
 
     // Error beats on the pyramid and on bricks, then a clean frame clears the sticky bit
@@ -971,6 +1034,33 @@ module raycaster_tb;
             send_rays(0, ray_count[0]);
             wait_records(50000, $sformatf("lostwake with fill latency %0d", latency[i]));
         end
+
+        // Fill completion swept across the T to W window of two later rays
+        traffic(0, 0, 0, 0, 0, 8, 8);
+        for (int delay = 0; delay < 32; delay++) begin
+            int     holds;
+            int     requests;
+            int     first;
+            longint start;
+
+            invalidate();
+            u_axi.last_delay = delay;
+            holds = u_axi.last_beats;
+            requests = u_axi.brick_requests;
+            first = (3 * delay) % 30;
+            send_ray_at(0, first);
+            while (u_axi.last_beats == holds)
+                core_wait(1);
+            start = core_cycle;
+            send_ray_at(0, first + 1);
+            send_ray_at(0, first + 2);
+            wait_records(3000, $sformatf("three rays with the last fill beat held %0d cycles", delay));
+            $display("last beat held %0d cycles: records in %0d cycles", delay, core_cycle - start);
+            if (u_axi.brick_requests != requests + 1)
+                fail($sformatf("%0d fills for three rays on one brick, last beat held %0d cycles",
+                               u_axi.brick_requests - requests, delay));
+        end
+        u_axi.last_delay = 0;
     endtask
 
     task automatic run_faces_skips();
@@ -1216,8 +1306,9 @@ module raycaster_tb;
     function automatic longint run_limit_us(input string name);
         case (name)
             "workload": return 120;
-            "lostwake": return 30;
-            "misses", "backpressure", "ahb": return 60;
+            "lostwake": return 50;
+            "misses", "backpressure": return 60;
+            "ahb": return 90;
             "reset_fabric": return 200;
             default: return 150;
         endcase
