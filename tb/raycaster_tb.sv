@@ -1035,7 +1035,8 @@ module raycaster_tb;
             wait_records(50000, $sformatf("lostwake with fill latency %0d", latency[i]));
         end
 
-        // Fill completion swept across the T to W window of two later rays
+        // Fill completion swept across the T to W window of two later rays. Rays 0 to 31
+        // of the case all read the same brick.
         traffic(0, 0, 0, 0, 0, 8, 8);
         for (int delay = 0; delay < 32; delay++) begin
             int     holds;
@@ -1055,7 +1056,7 @@ module raycaster_tb;
             send_ray_at(0, first + 1);
             send_ray_at(0, first + 2);
             wait_records(3000, $sformatf("three rays with the last fill beat held %0d cycles", delay));
-            $display("last beat held %0d cycles: records in %0d cycles", delay, core_cycle - start);
+            $display("last beat held %0d cycles: records within %0d cycles", delay, core_cycle - start);
             if (u_axi.brick_requests != requests + 1)
                 fail($sformatf("%0d fills for three rays on one brick, last beat held %0d cycles",
                                u_axi.brick_requests - requests, delay));
