@@ -612,9 +612,11 @@ always lets the holder win the race for a fill place, so a schedule in which it 
 loses is not a counterexample there. The cycle model also lets the fill unit take any
 request while it has room, which the RTL's fixed order of W does not.
 
-Each of the first two needs a bench test that sweeps its timing cycle by cycle: the
-fill latency around the W of a retrying ray, and the ``CTRL`` write against a stream of
-accepted rays. No bench run sweeps either case that finely yet. The third shows in the
+Each of the first two has a bench test that sweeps its timing cycle by cycle. The
+``lostwake`` run holds the last beat of a fill for 0 to 31 cycles while two more rays
+on the same brick are in the loop, and the ``ahb`` run writes frame start and
+invalidate at eight core-cycle phases against a held stream of rays. Neither sweep has
+been run against a design with the fault put back. The third shows in the
 bench as a livelock of the ``axi_errors`` and ``reset_core`` runs. Copies of the cycle
 model with a fix removed fail as expected: without the count check or with the count
 as first stated (5,126 states), without the issued state (22 states, one ray chosen at
