@@ -24,13 +24,14 @@ port and register interface (`doc/interface.rst`), the integration notes
 The trial netlist is complete: specification, review table, protocol models, reference
 model, the whole RTL at full size, the testbench, constraints for both modes and the
 flow through detailed placement at 1.0 GHz. Clock tree, routing, GDS and the whole
-sign-off run come next, so the block is **not signed off**. Figures below come from
-commit 2658ddc unless the row says otherwise; the run that made each is named.
+sign-off run come next, so the block is **not signed off**. The function figures come
+from commit 4a3d991 and the layout figures from commit 2658ddc, which has the same RTL;
+the run that made each is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Samples per 1,000 cycles on cache hits | 1000 | 1000 | `workload` bench run, `signoff run --only lock,design,bench,coverage,mutants` (build/integ/fn_final) |
-| Bench runs passing | all | 10 of 10 | same run |
+| Samples per 1,000 cycles on cache hits | 1000 | 1000 | `workload` bench run of `signoff run --only lock,design,bench,coverage,mutants` at 4a3d991 |
+| Bench runs passing | all | 10 of 10, 43 s of simulation in all | same run |
 | RTL line and branch coverage | 90% each | 99.6% and 99.0% | same run |
 | Mutants caught, all and control | 85% and 70% | 93.3% (28 of 30) and 75% (15 of 20) | same run |
 | Cells | about 52,000 placed (estimate) | 83,930 synthesized, 91,132 placed instances (77,052 at the first synthesis, r01) | r06 (`make place`), r01 |
@@ -61,7 +62,10 @@ Open:
 - The issue path from the round-robin choice into the context read keeps only about
   35 to 50 ps of placed slack, which the clock tree may take.
 - One mutant (the least-recently-used choice) survives: covering every slot pair needs
-  a model of the tags in the bench.
+  a model of the tags in the bench. The bench runs take 43 s together, a little over
+  the 40 s that keeps gate-level simulation and mutants quick.
+- The bench sweeps for the two timing faults of the cycle model (runs `lostwake` and
+  `ahb`) have not been run against a design with the fault put back.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Layout of the repository
