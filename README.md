@@ -57,7 +57,7 @@ Open:
   scan shift and the four-state reset simulation.
 - The cell count is well over the specification's estimate of about 52,000, and the
   locked limits plan twice that estimate (signoff/pending, row `locked-size`).
-- CI takes about 35 to 40 minutes, over its 20-minute aim: global placement with
+- CI takes about 30 to 40 minutes, over its 20-minute aim: global placement with
   timing-driven repair takes most of it.
 - The issue path from the round-robin choice into the context read keeps only about
   35 to 50 ps of placed slack, which the clock tree may take.
