@@ -1,0 +1,142 @@
+# Clock arrival at every sink of both clocks, one corner per session
+set corner $::env(CLOCK_CORNER)
+set suffix [dict get {slow SS fast FF typical TT} $corner]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set_thread_count $::env(NUM_THREADS)
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+
+# Timing views of the corner
+# The SRAM macros have only a typical view, which every corner reads.
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach group [list AO_${vt}_${suffix}_nldm_211120.lib.gz INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+                 OA_${vt}_${suffix}_nldm_211120.lib.gz SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+                 SEQ_${vt}_${suffix}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$group
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_256x256.lib
+
+# Database, functional mode and parasitics
+read_db $::env(CHECK_ODB)
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+if {$::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Sinks of one clock port
+# Buffers and inverters pass the clock on, and a clock gate is a sink that passes it on too.
+# Any other load would hide sinks behind it, so it is returned for the report.
+proc clock_sinks {port} {
+  set sinks {}
+  set others {}
+  set nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"} {
+        lappend sinks gate $pin
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name==GCLK"]]
+      } elseif {[string match fakeram* $master]} {
+        lappend sinks macro $pin
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend sinks flop $pin
+      } else {
+        lappend others $pin
+      }
+    }
+  }
+  return [list $sinks $others]
+}
+
+# Figures
+# A sink takes the rising edge, or the falling one on a negative-edge flop (DFFL).
+foreach clock {clk_core clk_fabric} {
+  lassign [clock_sinks $clock] sinks others
+  set counts {flop 0 gate 0 macro 0}
+  set untimed 0
+  set latest ""
+  set earliest ""
+  set late_early ""
+  foreach {kind pin} $sinks {
+    dict incr counts $kind
+    set edge [expr {[string match DFFL* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
+    set late [get_property $pin arrival_max_$edge]
+    set early [get_property $pin arrival_min_$edge]
+    if {$late eq "" || $early eq ""} {
+      incr untimed
+      continue
+    }
+    if {$latest eq "" || $late > [lindex $latest 0]} {
+      set latest [list $late [get_full_name $pin]]
+    }
+    if {$earliest eq "" || $early < [lindex $earliest 0]} {
+      set earliest [list $early [get_full_name $pin]]
+    }
+    if {$late_early eq "" || $late < $late_early} {
+      set late_early $late
+    }
+  }
+  puts "figure $clock sinks [expr {[llength $sinks] / 2}]"
+  dict for {kind count} $counts {
+    puts "figure $clock ${kind}_sinks $count"
+  }
+  puts "figure $clock untimed_sinks $untimed"
+  puts "figure $clock other_loads [llength $others]"
+  foreach pin [lrange $others 0 9] {
+    puts "figure $clock other_load [get_full_name $pin]"
+  }
+  if {$latest ne ""} {
+    puts [format "figure %s insertion_max %.2f %s" $clock {*}$latest]
+    puts [format "figure %s insertion_min %.2f %s" $clock {*}$earliest]
+    puts [format "figure %s late_min %.2f" $clock $late_early]
+  }
+}
+
+# Figures of OpenSTA for comparison
+# report_clock_skew -clocks stops on an unset variable in this build, so every clock is
+# reported and the text is split by clock.
+foreach check {setup hold} {
+  sta::redirect_string_begin
+  report_clock_skew -$check -digits 2
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    regexp {^Clock (\S+)} $line -> clock
+    if {[regexp "^\\s*(-?\[0-9.\]+) $check skew" $line -> skew]} {
+      puts "figure $clock sta_${check}_skew $skew"
+    }
+  }
+}
+
+sta::redirect_string_begin
+report_clock_latency -digits 2
+set text [sta::redirect_string_end]
+foreach line [split $text \n] {
+  regexp {^Clock (\S+)} $line -> clock
+  regexp {^(rise|fall) -> } $line -> edge
+  if {$edge eq "rise" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+    puts "figure $clock sta_latency_min $early"
+    puts "figure $clock sta_latency_max $late"
+  }
+}
+puts "figure session complete 1"
