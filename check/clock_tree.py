@@ -84,7 +84,7 @@ def main():
             for clock in ("clk_core", "clk_fabric"):
                 judged = clock == "clk_core"
                 found = figures.get(clock, {})
-                needed = ("sinks", "flop_sinks", "gate_sinks", "macro_sinks", "untimed_sinks", "other_loads",
+                needed = ("clock_nets", "unannotated_nets", "sinks", "flop_sinks", "gate_sinks", "macro_sinks", "untimed_sinks", "other_loads",
                           "insertion_max", "insertion_min", "late_min", "sta_setup_skew", "sta_hold_skew",
                           "sta_latency_min", "sta_latency_max")
                 absent = [name for name in needed if name not in found]
@@ -102,6 +102,8 @@ def main():
                 note = "" if judged else " (information)"
                 lines.append(f"{corner} {clock} sinks {sinks} (flops {int(value('flop_sinks'))}, "
                              f"clock gates {int(value('gate_sinks'))}, SRAM macros {int(value('macro_sinks'))}){note}")
+                lines.append(f"{corner} {clock} clock nets {int(value('clock_nets'))}, "
+                             f"{int(value('unannotated_nets'))} without parasitics{note}")
                 lines.append(f"{corner} {clock} insertion max {latest:.1f} ps at {latest_pin}{note}")
                 lines.append(f"{corner} {clock} insertion min {earliest:.1f} ps at {earliest_pin}{note}")
                 lines.append(f"{corner} {clock} skew global {skew:.1f} ps{note}")
@@ -110,6 +112,8 @@ def main():
                              f"hold {value('sta_hold_skew'):.1f} ps (worst related pair with uncertainty "
                              f"and CRPR, information)")
 
+                if value("unannotated_nets") > 0:
+                    misses.append(f"{corner} {clock}: {int(value('unannotated_nets'))} clock nets have no parasitics")
                 if sinks == 0:
                     misses.append(f"{corner} {clock}: no sink found")
                 if value("untimed_sinks") > 0:

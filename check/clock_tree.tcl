@@ -41,10 +41,12 @@ if {$::env(CHECK_SPEF) ne ""} {
 
 # Sinks of one clock port
 # Buffers and inverters pass the clock on, and a clock gate is a sink that passes it on too.
-# Any other load would hide sinks behind it, so it is returned for the report.
+# Any other load would hide sinks behind it, so it is returned for the report, as are the
+# drivers of the clock nets for the parasitics check.
 proc clock_sinks {port} {
   set sinks {}
   set others {}
+  set drivers [list $port]
   set nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
   while {[llength $nets] > 0} {
     set net [lindex $nets end]
@@ -53,26 +55,54 @@ proc clock_sinks {port} {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       if {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        set outputs [get_pins -of_objects $cell -filter "direction==output"]
       } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"} {
         lappend sinks gate $pin
-        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name==GCLK"]]
+        set outputs [get_pins -of_objects $cell -filter "lib_pin_name==GCLK"]
       } elseif {[string match fakeram* $master]} {
         lappend sinks macro $pin
+        continue
       } elseif {[get_property $pin is_register_clock]} {
         lappend sinks flop $pin
+        continue
       } else {
         lappend others $pin
+        continue
+      }
+      foreach output $outputs {
+        lappend drivers [get_full_name $output]
+        lappend nets {*}[get_nets -quiet -of_objects $output]
       }
     }
   }
-  return [list $sinks $others]
+  return [list $sinks $others $drivers]
+}
+
+# Drivers that the SPEF leaves without parasitics, in the spelling of get_full_name
+set unannotated {}
+if {$::env(CHECK_SPEF) ne ""} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)$} $line -> driver]} {
+      dict set unannotated [string map {\\ {}} $driver] 1
+    }
+  }
 }
 
 # Figures
 # A sink takes the rising edge, or the falling one on a negative-edge flop (DFFL).
 foreach clock {clk_core clk_fabric} {
-  lassign [clock_sinks $clock] sinks others
+  lassign [clock_sinks $clock] sinks others drivers
+  set bare 0
+  foreach driver $drivers {
+    if {[dict exists $unannotated $driver]} {
+      incr bare
+    }
+  }
+  puts "figure $clock clock_nets [llength $drivers]"
+  puts "figure $clock unannotated_nets $bare"
   set counts {flop 0 gate 0 macro 0}
   set untimed 0
   set latest ""
