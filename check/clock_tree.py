@@ -85,7 +85,7 @@ def main():
                 judged = clock == "clk_core"
                 found = figures.get(clock, {})
                 needed = ("clock_nets", "unannotated_nets", "sinks", "flop_sinks", "gate_sinks", "macro_sinks", "untimed_sinks", "other_loads",
-                          "insertion_max", "insertion_min", "late_min", "sta_setup_skew", "sta_hold_skew",
+                          "all_max", "all_min", "all_late_min", "leaf_max", "leaf_min", "sta_setup_skew", "sta_hold_skew",
                           "sta_latency_min", "sta_latency_max")
                 absent = [name for name in needed if name not in found]
                 if absent:
@@ -96,18 +96,22 @@ def main():
                     return float(found[name][0][0])
 
                 sinks = int(value("sinks"))
-                latest, latest_pin = value("insertion_max"), found["insertion_max"][0][1]
-                earliest, earliest_pin = value("insertion_min"), found["insertion_min"][0][1]
+                latest, latest_pin = value("all_max"), found["all_max"][0][1]
+                earliest, earliest_pin = value("all_min"), found["all_min"][0][1]
                 skew = latest - earliest
                 note = "" if judged else " (information)"
                 lines.append(f"{corner} {clock} sinks {sinks} (flops {int(value('flop_sinks'))}, "
                              f"clock gates {int(value('gate_sinks'))}, SRAM macros {int(value('macro_sinks'))}){note}")
                 lines.append(f"{corner} {clock} clock nets {int(value('clock_nets'))}, "
                              f"{int(value('unannotated_nets'))} without parasitics{note}")
-                lines.append(f"{corner} {clock} insertion max {latest:.1f} ps at {latest_pin}{note}")
+                insertion_limit = f", limit {args.insertion_limit:g} ps" if judged else note
+                skew_limit = f", limit {args.skew_limit:g} ps" if judged else note
+                lines.append(f"{corner} {clock} insertion max {latest:.1f} ps at {latest_pin}{insertion_limit}")
                 lines.append(f"{corner} {clock} insertion min {earliest:.1f} ps at {earliest_pin}{note}")
-                lines.append(f"{corner} {clock} skew global {skew:.1f} ps{note}")
-                lines.append(f"{corner} {clock} skew late arrivals only {latest - value('late_min'):.1f} ps (information)")
+                lines.append(f"{corner} {clock} skew global {skew:.1f} ps{skew_limit}")
+                lines.append(f"{corner} {clock} skew late arrivals only {latest - value('all_late_min'):.1f} ps (information)")
+                lines.append(f"{corner} {clock} skew flops and SRAM macros only {value('leaf_max') - value('leaf_min'):.1f} ps, "
+                             f"insertion {value('leaf_min'):.1f} to {value('leaf_max'):.1f} ps (information)")
                 lines.append(f"{corner} {clock} report_clock_skew setup {value('sta_setup_skew'):.1f} ps, "
                              f"hold {value('sta_hold_skew'):.1f} ps (worst related pair with uncertainty "
                              f"and CRPR, information)")

@@ -91,8 +91,29 @@ if {$::env(CHECK_SPEF) ne ""} {
   }
 }
 
+# Arrival range of a group of sinks: latest late arrival, earliest early arrival, their
+# pins, and the earliest late arrival.
+proc widen {range_name late early pin} {
+  upvar $range_name range
+  if {![info exists range]} {
+    set range [list $late $pin $early $pin $late]
+    return
+  }
+  lassign $range latest latest_pin earliest earliest_pin late_min
+  if {$late > $latest} {
+    set latest $late
+    set latest_pin $pin
+  }
+  if {$early < $earliest} {
+    set earliest $early
+    set earliest_pin $pin
+  }
+  set range [list $latest $latest_pin $earliest $earliest_pin [expr {min($late_min, $late)}]]
+}
+
 # Figures
 # A sink takes the rising edge, or the falling one on a negative-edge flop (DFFL).
+# The leaf range leaves out the clock gates, which sit part way down the tree.
 foreach clock {clk_core clk_fabric} {
   lassign [clock_sinks $clock] sinks others drivers
   set bare 0
@@ -103,11 +124,10 @@ foreach clock {clk_core clk_fabric} {
   }
   puts "figure $clock clock_nets [llength $drivers]"
   puts "figure $clock unannotated_nets $bare"
+
   set counts {flop 0 gate 0 macro 0}
   set untimed 0
-  set latest ""
-  set earliest ""
-  set late_early ""
+  unset -nocomplain all_range leaf_range
   foreach {kind pin} $sinks {
     dict incr counts $kind
     set edge [expr {[string match DFFL* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
@@ -117,16 +137,12 @@ foreach clock {clk_core clk_fabric} {
       incr untimed
       continue
     }
-    if {$latest eq "" || $late > [lindex $latest 0]} {
-      set latest [list $late [get_full_name $pin]]
-    }
-    if {$earliest eq "" || $early < [lindex $earliest 0]} {
-      set earliest [list $early [get_full_name $pin]]
-    }
-    if {$late_early eq "" || $late < $late_early} {
-      set late_early $late
+    widen all_range $late $early [get_full_name $pin]
+    if {$kind ne "gate"} {
+      widen leaf_range $late $early [get_full_name $pin]
     }
   }
+
   puts "figure $clock sinks [expr {[llength $sinks] / 2}]"
   dict for {kind count} $counts {
     puts "figure $clock ${kind}_sinks $count"
@@ -136,10 +152,13 @@ foreach clock {clk_core clk_fabric} {
   foreach pin [lrange $others 0 9] {
     puts "figure $clock other_load [get_full_name $pin]"
   }
-  if {$latest ne ""} {
-    puts [format "figure %s insertion_max %.2f %s" $clock {*}$latest]
-    puts [format "figure %s insertion_min %.2f %s" $clock {*}$earliest]
-    puts [format "figure %s late_min %.2f" $clock $late_early]
+  foreach group {all leaf} {
+    if {[info exists ${group}_range]} {
+      lassign [set ${group}_range] latest latest_pin earliest earliest_pin late_min
+      puts [format "figure %s %s_max %.2f %s" $clock $group $latest $latest_pin]
+      puts [format "figure %s %s_min %.2f %s" $clock $group $earliest $earliest_pin]
+      puts [format "figure %s %s_late_min %.2f" $clock $group $late_min]
+    }
   }
 }
 
