@@ -37,9 +37,9 @@ def cell_models(directory):
     more than half the simulation time in shift.
     """
     kit = FLOW_HOME / "platforms/asap7/verilog/stdcell"
-    sources = sorted(kit.glob("asap7sc7p5t_*_RVT_*.v"))
-    if len(sources) != 5:
-        raise CheckError(f"expected 5 RVT model files in {kit}, found {len(sources)}")
+    sources = sorted(kit.glob("asap7sc7p5t_*_RVT_*.v")) + [kit / "empty.v"]
+    if len(sources) != 6 or not sources[-1].is_file():
+        raise CheckError(f"expected 5 RVT model files and empty.v in {kit}")
     directory.mkdir(parents=True, exist_ok=True)
     models = []
     for source in sources:
@@ -50,7 +50,7 @@ def cell_models(directory):
             if count == 0:
                 raise CheckError(f"no flop output found in {source.name}")
         for flavour in ("R", "L", "SL"):
-            target = directory / source.name.replace("_RVT_", f"_{flavour}_")
+            target = directory / source.name.replace("_RVT_", f"_{flavour}_").replace("empty", f"empty_{flavour}")
             target.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             models.append(target)
     return models + [ROOT / "sim/fakeram_256x64.v", ROOT / "sim/fakeram7_256x256.v"]
@@ -67,6 +67,7 @@ class Netlist:
         self.name, _, body = modules[0]
         self.ports = []
         self.cells = {}
+        self.alias = {}
         for statement in body.split(";"):
             statement = statement.strip()
             if not statement:
@@ -79,8 +80,10 @@ class Netlist:
                         width = int(msb) - int(lsb) + 1 if msb else 0
                         self.ports.append((direction, name, width))
                 continue
-            if statement.startswith("assign"):
-                raise CheckError(f"{path}: assign statements are not supported: {statement[:80]}")
+            alias = re.fullmatch(r"assign\s+(.+?)\s*=\s*(.+)", statement, flags=re.S)
+            if alias:
+                self.alias[net_name(alias.group(1))] = net_name(alias.group(2))
+                continue
             instance = re.fullmatch(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", statement, flags=re.S)
             if not instance:
                 raise CheckError(f"{path}: unparsed statement: {statement[:80]}")
@@ -98,6 +101,7 @@ class Netlist:
         """Follows a net back through buffers and inverters to a cell that `stop` accepts or to a port."""
         inversions = 0
         for _ in range(256):
+            net = self.alias.get(net, net)
             if net not in self.driver:
                 return None, net, inversions
             name, cell, pin = self.driver[net]
@@ -177,11 +181,15 @@ def check_structure(netlist, chains):
         previous = None
         for flop in chain["flops"] + [None]:
             net = netlist.cells[flop][1].get("SI") if flop else chain["scan_out"]
-            source, end_net, count = netlist.trace_back(net, is_scan_flop) if net else (None, None, 0)
+            target = flop or chain["scan_out"]
+            try:
+                source, end_net, count = netlist.trace_back(net, is_scan_flop)
+            except CheckError as error:
+                problems.append(f"chain {index}: {target}: {error}")
+                source, end_net, count = None, None, 0
             if source != previous or (source is None and end_net != chain["scan_in"]):
                 found = source or end_net
                 wanted = previous or chain["scan_in"]
-                target = flop or chain["scan_out"]
                 problems.append(f"chain {index}: {target} shifts from {found}, expected {wanted}")
             inversions += count + (1 if flop else 0)
             previous = flop
@@ -192,6 +200,7 @@ def check_structure(netlist, chains):
         for flop in chain["flops"]:
             net = netlist.cells[flop][1]["CLK"]
             for _ in range(64):
+                net = netlist.alias.get(net, net)
                 if net not in netlist.driver:
                     break
                 name, cell, _ = netlist.driver[net]
@@ -204,6 +213,28 @@ def check_structure(netlist, chains):
         if roots != {chain["clock"]}:
             problems.append(f"chain {index}: flops clocked from {sorted(roots)}, chain file says {chain['clock']}")
     return problems
+
+
+def synchronizer_notes(netlist, chains):
+    """First synchronizer stages that are not followed on their chain by their own second stage.
+
+    Shift still works then, but the first stage drives a scan input besides its second stage.
+    """
+    following = {}
+    for chain in chains:
+        for flop, successor in zip(chain["flops"], chain["flops"][1:] + [chain["scan_out"]]):
+            following[flop] = successor
+    notes = []
+    for name, (cell, pins) in sorted(netlist.cells.items()):
+        if not is_scan_flop(cell):
+            continue
+        try:
+            source, _, _ = netlist.trace_back(pins.get("D"), is_scan_flop)
+        except CheckError:
+            continue
+        if source and re.fullmatch(r"u_\w+_sync\.stage\[0\]\S*", source) and following.get(source) != name:
+            notes.append(f"{source} is followed by {following.get(source)}, not by its second stage {name}")
+    return notes
 
 
 # Stimulus
@@ -298,6 +329,10 @@ def main():
     lines += [f"  {problem}" for problem in problems[:50]]
     if len(problems) > 50:
         lines.append(f"  ... {len(problems) - 50} more")
+    notes = synchronizer_notes(netlist, chains) if not problems else []
+    if notes:
+        lines.append(f"Synchronizer order (reported, not checked): {len(notes)} first stages not followed by their second stage")
+        lines += [f"  {note}" for note in notes]
     lines.append("")
     structure_time = time.time() - started
 
@@ -334,7 +369,7 @@ def main():
     lines.append(f"Shift: {cycles} cycles at {SHIFT_PERIOD_NS} ns, scan_en = 1, scan_mode = 1, resets released")
     lines.append("")
     lines.append("chain  clock        length  inversions  bits checked  mismatches  first mismatch  result")
-    failures = len(problems)
+    failing = 0
     for chain, pattern in zip(chains, patterns):
         index, length = chain["index"], chain["length"]
         invert = chain["inversions"] % 2
@@ -345,7 +380,7 @@ def main():
             if observed != expected:
                 mismatches.append((position, expected, observed))
         if mismatches:
-            failures += 1
+            failing += 1
             position, expected, observed = mismatches[0]
             first = f"bit {position}: {observed} not {expected}"
         else:
@@ -356,14 +391,14 @@ def main():
     lines.append("")
     lines.append(f"Runtime: structure {structure_time:.0f} s, compile {simulate_started - compile_started:.0f} s, "
                  f"simulation {finished - simulate_started:.0f} s")
-    return lines, failures
+    return lines, len(problems), failing
 
 
 if __name__ == "__main__":
     REPORT.parent.mkdir(parents=True, exist_ok=True)
     try:
-        lines, failures = main()
-        result = "pass" if failures == 0 else f"fail ({failures} chains or structural problems)"
+        lines, problems, failing = main()
+        result = "pass" if problems + failing == 0 else f"fail ({failing} of 17 chains, {problems} structural problems)"
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         lines, result = [f"# Scan shift simulation, written by check/scan_shift.py", f"error: {error}"], f"error: {error}"
     lines.append("")
