@@ -41,13 +41,14 @@ def run_corner(corner, args, log_path):
 
 
 def main():
-    build_dir = Path(os.environ.get("BUILD_DIR", "build/raycaster"))
+    build_dir = Path(os.environ.get("BUILD_DIR", CHECK_DIR.parent / "build" / "raycaster"))
+    sdc = Path(os.environ.get("FLOW_SDC", CHECK_DIR.parent / "flow" / "constraints" / "raycaster.sdc"))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", type=Path, default=build_dir / "6_final.odb")
     parser.add_argument("--spef", type=Path, default=build_dir / "6_final.spef")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from placement instead of reading a SPEF")
-    parser.add_argument("--sdc", type=Path, default=Path("flow/constraints/raycaster.sdc"))
+    parser.add_argument("--sdc", type=Path, default=sdc)
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--skew-limit", type=float, default=80.0, help="ps")
     parser.add_argument("--insertion-limit", type=float, default=350.0, help="ps")

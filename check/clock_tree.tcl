@@ -40,7 +40,7 @@ if {$::env(CHECK_SPEF) ne ""} {
 }
 
 # Sinks of one clock port
-# Buffers and inverters pass the clock on, and a clock gate is a sink that passes it on too.
+# Buffers and inverters (CKINVDC too) pass the clock on, and a clock gate is a sink that passes it on too.
 # Any other load would hide sinks behind it, so it is returned for the report, as are the
 # drivers of the clock nets for the parasitics check.
 proc clock_sinks {port} {
@@ -54,7 +54,7 @@ proc clock_sinks {port} {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set outputs [get_pins -of_objects $cell -filter "direction==output"]
       } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"} {
         lappend sinks gate $pin
@@ -69,9 +69,13 @@ proc clock_sinks {port} {
         lappend others $pin
         continue
       }
+      # Dummy loads that the tree builder adds leave their outputs open.
       foreach output $outputs {
-        lappend drivers [get_full_name $output]
-        lappend nets {*}[get_nets -quiet -of_objects $output]
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next] > 0} {
+          lappend drivers [get_full_name $output]
+          lappend nets {*}$next
+        }
       }
     }
   }

@@ -106,7 +106,7 @@ measure "clock gating" {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         set pin [[$iterm getMTerm] getName]
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend front [$output getNet] $depth
