@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Core clock insertion delay and skew at every corner, judged against the specification's limits."""
+"""Core clock insertion delay and skew at every corner, against the specification's limits."""
 
 import argparse
 import os
@@ -10,6 +10,9 @@ from pathlib import Path
 
 CHECK_DIR = Path(__file__).resolve().parent
 CORNERS = ("slow", "fast", "typical")
+FIGURES = ("clock_nets", "unannotated_nets", "sinks", "flop_sinks", "gate_sinks", "macro_sinks",
+           "untimed_sinks", "other_loads", "all_max", "all_min", "all_late_min", "leaf_max", "leaf_min",
+           "sta_setup_skew", "sta_hold_skew", "sta_latency_min", "sta_latency_max")
 
 
 def run_corner(corner, args, log_path):
@@ -22,14 +25,15 @@ def run_corner(corner, args, log_path):
         NUM_THREADS=str(args.threads),
     )
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads), str(CHECK_DIR / "clock_tree.tcl")]
+    command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads),
+               str(CHECK_DIR / "clock_tree.tcl")]
     start = time.monotonic()
     with open(log_path, "w") as log:
         try:
-            result = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-            status = result.returncode
+            status = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
-            status = "timeout"
+            status = "a time-out"
     seconds = time.monotonic() - start
 
     figures = {}
@@ -38,6 +42,60 @@ def run_corner(corner, args, log_path):
         if len(words) >= 4 and words[0] == "figure":
             figures.setdefault(words[1], {}).setdefault(words[2], []).append(words[3:])
     return status, seconds, figures
+
+
+def judge_clock(corner, clock, found, args):
+    """Report lines and misses of one clock at one corner. Only clk_core is held to the limits."""
+    absent = [name for name in FIGURES if name not in found]
+    if absent:
+        return [], [f"{corner} {clock}: no figure for {', '.join(absent)}"]
+
+    def value(name):
+        return float(found[name][0][0])
+
+    judged = clock == "clk_core"
+    note = "" if judged else " (information)"
+    insertion_note = f", limit {args.insertion_limit:g} ps" if judged else note
+    skew_note = f", limit {args.skew_limit:g} ps" if judged else note
+    sinks = int(value("sinks"))
+    latest, latest_pin = value("all_max"), found["all_max"][0][1]
+    earliest, earliest_pin = value("all_min"), found["all_min"][0][1]
+    skew = latest - earliest
+    prefix = f"{corner} {clock}"
+
+    lines = [
+        f"{prefix} sinks {sinks} (flops {value('flop_sinks'):.0f}, clock gates {value('gate_sinks'):.0f}, "
+        f"SRAM macros {value('macro_sinks'):.0f}){note}",
+        f"{prefix} clock nets {value('clock_nets'):.0f}, {value('unannotated_nets'):.0f} without parasitics{note}",
+        f"{prefix} insertion max {latest:.1f} ps at {latest_pin}{insertion_note}",
+        f"{prefix} insertion min {earliest:.1f} ps at {earliest_pin}{note}",
+        f"{prefix} skew global {skew:.1f} ps{skew_note}",
+        f"{prefix} skew of late arrivals alone {latest - value('all_late_min'):.1f} ps (information)",
+        f"{prefix} skew of flops and SRAM macros alone {value('leaf_max') - value('leaf_min'):.1f} ps, "
+        f"insertion {value('leaf_min'):.1f} to {value('leaf_max'):.1f} ps (information)",
+        f"{prefix} report_clock_skew setup {value('sta_setup_skew'):.1f} ps, hold {value('sta_hold_skew'):.1f} ps "
+        f"(worst related pair, with uncertainty and CRPR, information)",
+    ]
+
+    misses = []
+    if value("unannotated_nets") > 0:
+        misses.append(f"{prefix}: {value('unannotated_nets'):.0f} clock nets have no parasitics")
+    if sinks == 0:
+        misses.append(f"{prefix}: no sink found")
+    if value("untimed_sinks") > 0:
+        misses.append(f"{prefix}: {value('untimed_sinks'):.0f} sinks have no clock arrival")
+    if value("other_loads") > 0:
+        misses.append(f"{prefix}: {value('other_loads'):.0f} clock loads are neither sink, buffer, inverter "
+                      f"nor clock gate, e.g. {found['other_load'][0][0]}")
+    # OpenSTA's register latencies must lie inside the traced range, or the trace missed sinks.
+    if value("sta_latency_max") > latest + 0.01 or value("sta_latency_min") < earliest - 0.01:
+        misses.append(f"{prefix}: OpenSTA latency {value('sta_latency_min'):.2f} to "
+                      f"{value('sta_latency_max'):.2f} ps lies outside the traced sinks")
+    if judged and latest > args.insertion_limit:
+        misses.append(f"{prefix}: insertion {latest:.1f} ps over {args.insertion_limit:g} ps")
+    if judged and skew > args.skew_limit:
+        misses.append(f"{prefix}: skew {skew:.1f} ps over {args.skew_limit:g} ps")
+    return lines, misses
 
 
 def main():
@@ -63,13 +121,12 @@ def main():
         "# Clock tree of raycaster, written by check/clock_tree.py",
         f"database {args.odb}",
         f"parasitics {'estimated from placement' if args.estimate else args.spef}",
-        f"limits insertion {args.insertion_limit:g} ps, skew {args.skew_limit:g} ps on clk_core at every corner",
+        f"limits insertion {args.insertion_limit:g} ps and skew {args.skew_limit:g} ps on clk_core at every corner",
         "skew is judged as the latest late arrival minus the earliest early arrival over all sinks",
     ]
     misses = []
 
-    inputs = [args.odb, args.sdc] + ([] if args.estimate else [args.spef])
-    for path in inputs:
+    for path in [args.odb, args.sdc] + ([] if args.estimate else [args.spef]):
         if not path.is_file():
             misses.append(f"missing input {path}")
 
@@ -81,59 +138,10 @@ def main():
             if status != 0 or "session" not in figures:
                 misses.append(f"{corner}: openroad ended with {status}, see {log_path}")
                 continue
-
             for clock in ("clk_core", "clk_fabric"):
-                judged = clock == "clk_core"
-                found = figures.get(clock, {})
-                needed = ("clock_nets", "unannotated_nets", "sinks", "flop_sinks", "gate_sinks", "macro_sinks", "untimed_sinks", "other_loads",
-                          "all_max", "all_min", "all_late_min", "leaf_max", "leaf_min", "sta_setup_skew", "sta_hold_skew",
-                          "sta_latency_min", "sta_latency_max")
-                absent = [name for name in needed if name not in found]
-                if absent:
-                    misses.append(f"{corner} {clock}: no figure for {', '.join(absent)}")
-                    continue
-
-                def value(name):
-                    return float(found[name][0][0])
-
-                sinks = int(value("sinks"))
-                latest, latest_pin = value("all_max"), found["all_max"][0][1]
-                earliest, earliest_pin = value("all_min"), found["all_min"][0][1]
-                skew = latest - earliest
-                note = "" if judged else " (information)"
-                lines.append(f"{corner} {clock} sinks {sinks} (flops {int(value('flop_sinks'))}, "
-                             f"clock gates {int(value('gate_sinks'))}, SRAM macros {int(value('macro_sinks'))}){note}")
-                lines.append(f"{corner} {clock} clock nets {int(value('clock_nets'))}, "
-                             f"{int(value('unannotated_nets'))} without parasitics{note}")
-                insertion_limit = f", limit {args.insertion_limit:g} ps" if judged else note
-                skew_limit = f", limit {args.skew_limit:g} ps" if judged else note
-                lines.append(f"{corner} {clock} insertion max {latest:.1f} ps at {latest_pin}{insertion_limit}")
-                lines.append(f"{corner} {clock} insertion min {earliest:.1f} ps at {earliest_pin}{note}")
-                lines.append(f"{corner} {clock} skew global {skew:.1f} ps{skew_limit}")
-                lines.append(f"{corner} {clock} skew late arrivals only {latest - value('all_late_min'):.1f} ps (information)")
-                lines.append(f"{corner} {clock} skew flops and SRAM macros only {value('leaf_max') - value('leaf_min'):.1f} ps, "
-                             f"insertion {value('leaf_min'):.1f} to {value('leaf_max'):.1f} ps (information)")
-                lines.append(f"{corner} {clock} report_clock_skew setup {value('sta_setup_skew'):.1f} ps, "
-                             f"hold {value('sta_hold_skew'):.1f} ps (worst related pair with uncertainty "
-                             f"and CRPR, information)")
-
-                if value("unannotated_nets") > 0:
-                    misses.append(f"{corner} {clock}: {int(value('unannotated_nets'))} clock nets have no parasitics")
-                if sinks == 0:
-                    misses.append(f"{corner} {clock}: no sink found")
-                if value("untimed_sinks") > 0:
-                    misses.append(f"{corner} {clock}: {int(value('untimed_sinks'))} sinks have no clock arrival")
-                if value("other_loads") > 0:
-                    misses.append(f"{corner} {clock}: {int(value('other_loads'))} clock loads are neither sink, "
-                                  f"buffer, inverter nor clock gate, e.g. {found['other_load'][0][0]}")
-                # The register latencies of OpenSTA must lie inside the traced range, or sinks were missed.
-                if value("sta_latency_max") > latest + 0.01 or value("sta_latency_min") < earliest - 0.01:
-                    misses.append(f"{corner} {clock}: OpenSTA latency {value('sta_latency_min'):.2f} to "
-                                  f"{value('sta_latency_max'):.2f} ps lies outside the traced sinks")
-                if judged and latest > args.insertion_limit:
-                    misses.append(f"{corner} {clock}: insertion {latest:.1f} ps over {args.insertion_limit:g} ps")
-                if judged and skew > args.skew_limit:
-                    misses.append(f"{corner} {clock}: skew {skew:.1f} ps over {args.skew_limit:g} ps")
+                clock_lines, clock_misses = judge_clock(corner, clock, figures.get(clock, {}), args)
+                lines += clock_lines
+                misses += clock_misses
 
     lines += [f"miss {text}" for text in misses]
     verdict = "FAIL" if misses else "PASS"

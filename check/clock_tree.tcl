@@ -40,9 +40,9 @@ if {$::env(CHECK_SPEF) ne ""} {
 }
 
 # Sinks of one clock port
-# Buffers and inverters (CKINVDC too) pass the clock on, and a clock gate is a sink that passes it on too.
-# Any other load would hide sinks behind it, so it is returned for the report, as are the
-# drivers of the clock nets for the parasitics check.
+# Buffers and inverters (CKINVDC too) pass the clock on, and a clock gate is a sink that
+# passes it on as well. Any other load would hide sinks behind it, so it is returned for the
+# report, as are the drivers of the clock nets for the parasitics check.
 proc clock_sinks {port} {
   set sinks {}
   set others {}

@@ -1,6 +1,7 @@
 # Cell mix, clock gating, slice sites and utilization of the routed database
 set repo [file dirname [file dirname [file normalize [info script]]]]
-foreach {name value} [list FLOW_HOME /opt/orfs/flow FLOW_DIR $repo/flow BUILD_DIR $repo/build/raycaster NUM_THREADS 4] {
+set defaults [list FLOW_HOME /opt/orfs/flow FLOW_DIR $repo/flow BUILD_DIR $repo/build/raycaster NUM_THREADS 4]
+foreach {name value} $defaults {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -157,12 +158,14 @@ measure "clock gating" {
   set gated [expr {[dict get $counts "all 1"] + [dict get $counts "all 2"]}]
   set limit [setting GATED_LIMIT 90]
   set share [expr {100.0 * $gated / $flops}]
-  figure [format "gating %d of %d flops behind clock gates, %.2f%%, limit at least %s%%" $gated $flops $share $limit]
+  figure [format "gating %d of %d flops behind clock gates, %.2f%%, limit at least %s%%" \
+    $gated $flops $share $limit]
   if {[llength $unreached] > 0} {
     miss "[llength $unreached] flops not reached from a clock port, e.g. [lindex $unreached 0]"
   }
   if {[llength $other_loads] > 0} {
-    miss "[llength $other_loads] clock loads that are neither flop, gate, buffer nor macro, e.g. [lindex $other_loads 0]"
+    miss "[llength $other_loads] clock loads that are neither flop, gate, buffer nor macro,\
+      e.g. [lindex $other_loads 0]"
   }
   if {$share < $limit} {
     miss [format "gated share %.2f%% under %s%%" $share $limit]
@@ -250,7 +253,8 @@ measure "starting utilization" {
   figure [format "utilization at start %.2f%% (%.0f um2 in %s), target %s%% within %s points" \
     $start_utilization $area [file tail $start_odb] $target $tolerance]
   if {abs($start_utilization - $target) > $tolerance} {
-    miss [format "starting utilization %.2f%% is not %s%% within %s points" $start_utilization $target $tolerance]
+    miss [format "starting utilization %.2f%% is not %s%% within %s points" \
+      $start_utilization $target $tolerance]
   }
   odb::dbDatabase_destroy $start_db
 }
@@ -276,7 +280,8 @@ set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 set first [lsearch -inline -glob $lines "miss *"]
-puts "targets: $verdict[expr {$first ne "" ? ", [string range $first 5 end]" : ""}] ($misses misses, report $report_file)"
+set summary [expr {$first ne "" ? ", [string range $first 5 end]" : ""}]
+puts "targets: $verdict$summary ($misses misses, report $report_file)"
 if {$misses > 0} {
   exit 1
 }
