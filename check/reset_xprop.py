@@ -54,8 +54,8 @@ def testbench(netlist, response_file):
 module reset_xprop_tb;
   reg clk_core = 1'b0;
   reg clk_fabric = 1'b0;
-  reg rst_core_n = 1'b0;
-  reg rst_fabric_n = 1'b0;
+  reg rst_core_n;
+  reg rst_fabric_n;
   integer response;
 {chr(10).join(declarations)}
 
@@ -67,6 +67,8 @@ module reset_xprop_tb;
   always #{FABRIC_PERIOD / 2} clk_fabric = ~clk_fabric;
 
   initial begin
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
     #{RESET_RELEASE};
     rst_core_n = 1'b1;
     rst_fabric_n = 1'b1;

@@ -17,7 +17,6 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 SIM_TIMEOUT = int(os.environ.get("SIM_TIMEOUT", "1800"))
 
 SHIFT_PERIOD_NS = 10
-MARKER_BITS = 24
 
 
 class CheckError(Exception):
@@ -246,8 +245,8 @@ def shift_pattern(chain):
     shorter than listed cannot line the pattern up with itself.
     """
     fill = ("0011" * (chain["length"] // 4 + 1))[:chain["length"]]
-    marker = "11111" + "0" + format(chain["index"], "08b") + "0" + "1010011010"
-    return fill + marker[:MARKER_BITS]
+    marker = "111110" + format(chain["index"], "08b") + "0101001101"
+    return fill + marker
 
 
 def testbench(netlist, cycles, stimulus_file, response_file):
