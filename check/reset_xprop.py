@@ -7,25 +7,26 @@ import sys
 import time
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift import CheckError, Netlist, cell_models, run  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD_DIR = Path(os.environ.get("BUILD_DIR", ROOT / "build/raycaster"))
 NETLIST = Path(os.environ.get("NETLIST", BUILD_DIR / "6_final.v"))
-WORK_DIR = Path(os.environ.get("WORK_DIR", ROOT / "build/simchecks/reset_xprop"))
+WORK_DIR = Path(os.environ.get("WORK_DIR", ROOT / "build/simchecks/reset_xprop")).resolve()
 REPORT = Path(os.environ.get("REPORT", BUILD_DIR / "checks/reset_xprop.rpt"))
 SIM_TIMEOUT = int(os.environ.get("SIM_TIMEOUT", "600"))
 
 CONTROL_OUTPUTS = ["ray_ready", "hit_valid", "axi_arvalid", "axi_rready", "ahb_hreadyout", "ahb_hresp"]
 
 # Times in ns. The resets are held for 16 core and 8 fabric cycles and released off the
-# clock edges, the first check waits 16 fabric cycles for the synchronizers, the second
+# clock edges. The first sample waits 16 fabric cycles for the synchronizers, the second
 # another 100 idle core cycles.
 CORE_PERIOD = 1.0
 FABRIC_PERIOD = 2.0
 RESET_RELEASE = 16.3
-CHECKS = {"after reset": RESET_RELEASE + 16 * FABRIC_PERIOD, "idle": RESET_RELEASE + 16 * FABRIC_PERIOD + 100 * CORE_PERIOD}
+CHECKS = {"released": RESET_RELEASE + 16 * FABRIC_PERIOD, "idle": RESET_RELEASE + 16 * FABRIC_PERIOD + 100 * CORE_PERIOD}
 
 
 def testbench(netlist, response_file):
@@ -45,10 +46,12 @@ def testbench(netlist, response_file):
             outputs.append(name)
         connections.append(f"    .{name}({name})")
 
-    samples = "\n".join(
-        f"    #({CHECKS[point] - previous:.3f});\n" +
-        "\n".join(f'    $fwrite(response, "{point.replace(" ", "_")} {name} %b\\n", {name});' for name in outputs)
-        for point, previous in zip(CHECKS, [0.0] + list(CHECKS.values())[:-1]))
+    samples = []
+    previous = 0.0
+    for point, at in CHECKS.items():
+        samples.append(f"    #{at - previous:.3f};")
+        samples += [f'    $fwrite(response, "{point} {name} %b\\n", {name});' for name in outputs]
+        previous = at
 
     return f"""`timescale 1ns/1ps
 module reset_xprop_tb;
@@ -76,7 +79,7 @@ module reset_xprop_tb;
 
   initial begin
     response = $fopen("{response_file}", "w");
-{samples}
+{chr(10).join(samples)}
     $fclose(response);
     $display("reset_xprop done at %0t ps", $time);
     $finish;
@@ -119,9 +122,8 @@ def main():
             raise CheckError(f"{response_file}: unparsed line: {line[:80]}")
         point, name, bits = match.groups()
         values[(point, name)] = bits
-    points = [point.replace(" ", "_") for point in CHECKS]
     outputs = [name for name, (direction, _) in ports.items() if direction == "output"]
-    for point in points:
+    for point in CHECKS:
         for name in outputs:
             if (point, name) not in values:
                 raise CheckError(f"{response_file}: no value of {name} at {point}")
@@ -137,7 +139,7 @@ def main():
     unknown = 0
     for name in CONTROL_OUTPUTS:
         cells = []
-        for point in points:
+        for point in CHECKS:
             bits = values[(point, name)]
             if re.search(r"[xz]", bits):
                 unknown += 1
@@ -153,9 +155,9 @@ def main():
     for name in outputs:
         if name in CONTROL_OUTPUTS:
             continue
-        counts = [len(re.findall(r"[xz]", values[(point, name)])) for point in points]
+        counts = [len(re.findall(r"[xz]", values[(point, name)])) for point in CHECKS]
         if any(counts):
-            width = len(values[(points[0], name)])
+            width = len(values[('released', name)])
             lines.append(f"{name:<16}{width:>6}" + "".join(f"{count:>16}" for count in counts))
     lines.append("")
     lines.append(f"Runtime: netlist read {compile_started - started:.0f} s, compile {simulate_started - compile_started:.0f} s, "
