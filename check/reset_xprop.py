@@ -2,7 +2,6 @@
 
 import os
 import re
-import subprocess
 import sys
 import time
 from pathlib import Path
@@ -170,8 +169,9 @@ if __name__ == "__main__":
     try:
         lines, unknown = main()
         result = "pass" if unknown == 0 else f"fail ({unknown} unknown control output samples)"
-    except (CheckError, OSError, subprocess.TimeoutExpired) as error:
-        lines, result = ["# Four-state reset simulation, written by check/reset_xprop.py", f"error: {error}"], f"error: {error}"
+    except Exception as error:
+        message = str(error) if isinstance(error, CheckError) else f"{type(error).__name__}: {error}"
+        lines, result = ["# Four-state reset simulation, written by check/reset_xprop.py"], f"error: {message}"
     lines.append("")
     lines.append(f"Result: {result}")
     REPORT.write_text("\n".join(lines) + "\n")

@@ -309,7 +309,7 @@ def run(command, log, timeout):
 # Check
 
 def main():
-    lines = [f"# Scan shift simulation, written by check/scan_shift.py",
+    lines = ["# Scan shift simulation, written by check/scan_shift.py",
              f"netlist {NETLIST}", f"chains  {CHAINS}", ""]
     started = time.time()
 
@@ -398,8 +398,9 @@ if __name__ == "__main__":
     try:
         lines, problems, failing = main()
         result = "pass" if problems + failing == 0 else f"fail ({failing} of 17 chains, {problems} structural problems)"
-    except (CheckError, OSError, subprocess.TimeoutExpired) as error:
-        lines, result = [f"# Scan shift simulation, written by check/scan_shift.py", f"error: {error}"], f"error: {error}"
+    except Exception as error:
+        message = str(error) if isinstance(error, CheckError) else f"{type(error).__name__}: {error}"
+        lines, result = ["# Scan shift simulation, written by check/scan_shift.py"], f"error: {message}"
     lines.append("")
     lines.append(f"Result: {result}")
     REPORT.write_text("\n".join(lines) + "\n")
