@@ -13,7 +13,7 @@ from scan_shift import CheckError, Netlist, cell_models, run  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 BUILD_DIR = Path(os.environ.get("BUILD_DIR", ROOT / "build/raycaster"))
 NETLIST = Path(os.environ.get("NETLIST", BUILD_DIR / "6_final.v"))
-WORK_DIR = Path(os.environ.get("WORK_DIR", ROOT / "build/simchecks/reset_xprop")).resolve()
+WORK_DIR = Path(os.environ.get("WORK_DIR", ROOT / "build/simchecks/reset_xprop")).absolute()
 REPORT = Path(os.environ.get("REPORT", BUILD_DIR / "checks/reset_xprop.rpt"))
 SIM_TIMEOUT = int(os.environ.get("SIM_TIMEOUT", "600"))
 
