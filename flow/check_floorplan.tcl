@@ -344,9 +344,16 @@ proc clock_port {inst} {
   return unknown
 }
 
+# Object types come back as enum numbers, so a port is told apart by its handle's type.
+proc is_port {object} {
+  return [string match *_p_odb__dbBTerm $object]
+}
+
 set chains 0
 set broken 0
 set mixed 0
+set synchronizer_ends 0
+set lengths {}
 foreach term [$block getBTerms] {
   if {![string match scan_in* [$term getName]] || [$term getNet] eq "NULL"} { continue }
   set sinks [scan_sinks [$term getNet]]
@@ -354,16 +361,21 @@ foreach term [$block getBTerms] {
   incr chains
   set clocks {}
   set length 0
-  while {[llength $sinks] == 1 && [[lindex $sinks 0] getObjectType] ne "dbBTerm" && $length < 100000} {
+  set last ""
+  while {[llength $sinks] == 1 && ![is_port [lindex $sinks 0]] && $length < 100000} {
     set flop [[lindex $sinks 0] getInst]
     dict set clocks [clock_port $flop] 1
     incr length
+    set last [$flop getName]
     set output [$flop findITerm QN]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} { set sinks {}; break }
     set sinks [scan_sinks [$output getNet]]
   }
-  if {[llength $sinks] != 1 || [[lindex $sinks 0] getObjectType] ne "dbBTerm"} { incr broken }
+  if {[llength $sinks] != 1 || ![is_port [lindex $sinks 0]]} { incr broken }
   if {[dict size $clocks] > 1} { incr mixed }
+  # A synchronizer's first stage may feed nothing but its second stage.
+  if {[regexp {^u_[a-z_]+_sync\.stage\[0\]} $last]} { incr synchronizer_ends }
+  lappend lengths $length
 }
 if {$chains == 0} {
   puts "  open  no chain is stitched in this database, so chains are not judged yet"
@@ -371,6 +383,8 @@ if {$chains == 0} {
   verdict [expr {$chains == 17}] "$chains chains start at a scan_in port, 17 expected"
   verdict [expr {$broken == 0}] "$broken chains fail to reach a scan_out port"
   verdict [expr {$mixed == 0}] "$mixed chains mix clocks"
+  verdict [expr {$synchronizer_ends == 0}] "$synchronizer_ends chains end on a synchronizer's first stage"
+  puts "  info  chain lengths [join [lsort -integer $lengths] { }]"
 }
 
 puts "check: $failures failures"

@@ -15,17 +15,34 @@ foreach vt {L R SL} {
 read_lef $lef_dir/fakeram_256x64.lef
 read_lef $lef_dir/fakeram7_256x256.lef
 
-# Slow corner, where the core clock is closed
+# Timing views
+# Placement closes the core clock at the slow corner alone. From the clock tree on, a stage
+# sets flow_corners to slow and fast before sourcing this file, so that hold is repaired
+# at the fast corner. The SRAM macros have one view, which serves both corners.
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                 SEQ_${vt}_SS_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[subst $group]
+if {![info exists flow_corners]} {
+  set flow_corners slow
+}
+set corner_suffix {slow SS fast FF}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set suffix [dict get $corner_suffix $corner]
+  set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group [list AO_${vt}_${suffix}_nldm_211120.lib.gz INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+                   OA_${vt}_${suffix}_nldm_211120.lib.gz SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+                   SEQ_${vt}_${suffix}_nldm_220123.lib] {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$group
+    }
   }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_256x256.lib
+foreach corner $flow_corners {
+  set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$corner_option $lib_dir/fakeram_256x64.lib
+  read_liberty {*}$corner_option $lib_dir/fakeram7_256x256.lib
+}
 
 # Cells the flow must never pick
 # DFFHQx4 has no scan twin, and the platform bars the x1p and xp sizes to ease congestion.

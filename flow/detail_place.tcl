@@ -1,6 +1,6 @@
 # Electrical repair and detailed placement
 source $::env(FLOW_DIR)/common.tcl
-read_stage $build_dir/3_global.odb
+read_stage $build_dir/3_stitch.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
