@@ -22,7 +22,7 @@ export NUM_THREADS CORE_WIDTH FLOW_HOME BUILD_DIR FLOW_DIR FLOW_SDC NETLIST
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 COMMON := $(FLOW_DIR)/common.tcl
 
-.PHONY: all synth floorplan place ci ci-function ci-early ci-flow check-floorplan model clean FORCE
+.PHONY: all synth floorplan place cts route final signoff check-floorplan-final ci ci-function ci-early ci-flow check-floorplan model clean FORCE
 all: place
 
 # Content stamps
@@ -86,17 +86,79 @@ $(BUILD_DIR)/3_global.stamp: $(BUILD_DIR)/3_slices.odb FORCE
 $(BUILD_DIR)/3_global.odb: $(BUILD_DIR)/3_global.stamp $(BUILD_DIR)/3_slices.odb
 	$(call run_stage,3_global,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
 
+# Scan chains
+$(BUILD_DIR)/3_stitch.stamp: $(BUILD_DIR)/3_global.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_global.odb $(COMMON) $(FLOW_DIR)/scan_stitch.tcl,)
+
+$(BUILD_DIR)/3_stitch.odb: $(BUILD_DIR)/3_stitch.stamp $(BUILD_DIR)/3_global.odb
+	$(call run_stage,3_stitch,$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl)
+
 # Repair and detailed placement
-$(BUILD_DIR)/3_placed.stamp: $(BUILD_DIR)/3_global.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_global.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_place.tcl \
+$(BUILD_DIR)/3_placed.stamp: $(BUILD_DIR)/3_stitch.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_stitch.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_place.tcl \
 	  $(FLOW_DIR)/layout_image.py,)
 
-$(BUILD_DIR)/3_placed.odb: $(BUILD_DIR)/3_placed.stamp $(BUILD_DIR)/3_global.odb
+$(BUILD_DIR)/3_placed.odb: $(BUILD_DIR)/3_placed.stamp $(BUILD_DIR)/3_stitch.odb
 	$(call run_stage,3_placed,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/3_placed.def \
 	  -rd image_file=$(BUILD_DIR)/3_placed.png > $(BUILD_DIR)/3_placed_image.log 2>&1
 
 place: $(BUILD_DIR)/3_placed.odb check-floorplan
+
+# Clock tree and repair
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_placed.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_placed.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/clock_tree.tcl,)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp $(BUILD_DIR)/3_placed.odb
+	$(call run_stage,4_cts,$(OPENROAD) $(FLOW_DIR)/clock_tree.tcl)
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# Global route
+$(BUILD_DIR)/5_grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/global_route.tcl,)
+
+$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/4_cts.odb
+	$(call run_stage,5_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+
+# Detailed route
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_grt.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_grt.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_route.tcl,)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(BUILD_DIR)/5_grt.odb
+	$(call run_stage,5_route,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+
+route: $(BUILD_DIR)/5_route.odb
+
+# Fill, final database, netlist, parasitics and GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x256.lef)
+PLATFORM_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl \
+	  $(FLOW_DIR)/layout_image.py,)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb
+	$(call run_stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd image_file=$(BUILD_DIR)/6_final.png > $(BUILD_DIR)/6_final_image.log 2>&1
+
+# The fakeram macros have no layout, so they stay empty cells in the GDS and sign-off
+# treats them as black boxes.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(PLATFORM_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=raycaster \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(PLATFORM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/6_gds.log
+
+final: $(BUILD_DIR)/6_final.gds
 
 # Floorplan and scan targets on a placed database
 CHECK_ODB ?= $(BUILD_DIR)/3_placed.odb
@@ -105,9 +167,28 @@ check-floorplan: $(CHECK_ODB) $(BUILD_DIR)/2_scan.odb
 	CHECK_ODB=$(CHECK_ODB) FLOORPLAN_ODB=$(BUILD_DIR)/2_scan.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
 
+# Sign-off
+# The project's own checks run first and each leaves its report, then the whole sign-off
+# run. Every check runs even when an earlier one fails, and any failure fails the target.
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/raycaster
+CHECKS_DIR := $(BUILD_DIR)/checks
+OWN_CHECKS := check-floorplan-final
+
+check-floorplan-final: $(BUILD_DIR)/6_final.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/6_final.odb
+
+signoff: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/raycaster.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
 # CI: through global placement, then the floorplan check on that database
-ci-flow: $(BUILD_DIR)/3_global.odb
-	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/3_global.odb
+ci-flow: $(BUILD_DIR)/3_stitch.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/3_stitch.odb
 
 # Continuous integration: the reference model's self-check, the function checks of
 # sign-off, the flow through global placement with its checks, sign-off's early checks
@@ -121,8 +202,8 @@ ci-function:
 	python3 model/check_model.py
 	signoff run signoff/raycaster.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
 
-ci-early: $(BUILD_DIR)/3_global.odb
-	signoff run signoff/raycaster.toml --early $(BUILD_DIR)/3_global.odb --out $(CI_DIR)/early
+ci-early: $(BUILD_DIR)/3_stitch.odb
+	signoff run signoff/raycaster.toml --early $(BUILD_DIR)/3_stitch.odb --out $(CI_DIR)/early
 
 model:
 	$(MAKE) -C model/murphi

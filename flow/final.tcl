@@ -1,0 +1,55 @@
+# Fill, final database, netlist and parasitics
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+read_stage $build_dir/5_route.odb
+set block [ord::get_db_block]
+
+# Fill
+# Every row is filled, decaps first, so that the wells and rails run unbroken.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+set physical_only {}
+foreach master [[$block getDataBase] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} { lappend physical_only [$cell getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+
+# Parasitics
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# Reports
+set report [open $build_dir/6_final.rpt w]
+foreach corner $flow_corners {
+  puts $report [format "setup worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner max]]
+  puts $report [format "hold worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner min]]
+}
+puts $report [format "setup total negative slack (ps): %.1f" [sta::total_negative_slack -max]]
+puts $report [format "hold total negative slack (ps): %.1f" [sta::total_negative_slack -min]]
+puts $report "instances: [llength [$block getInsts]]"
+close $report
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/6_final_setup.txt
+report_checks -path_delay min -group_path_count 5 -format end > $build_dir/6_final_hold.txt

@@ -1,0 +1,65 @@
+# Global route, with repair against the routed wire estimates
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+read_stage $build_dir/4_cts.odb
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Routing resources
+# The platform's 25% reduction on every layer keeps room for the detailed router's pin
+# access on the lower layers.
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+pin_access
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build_dir/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair
+# Slew and capacitance first, then setup and hold. Each edit is rerouted incrementally.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# Overflow
+# allow_congestion only lets the reports and database be written. Any overflow left
+# stops the stage, since the detailed router would not converge.
+set overflow 0
+if {[file exists $build_dir/5_grt_congestion_repaired.rpt]} {
+  set handle [open $build_dir/5_grt_congestion_repaired.rpt]
+  set overflow [llength [regexp -all -inline {violation type: Horizontal congestion|violation type: Vertical congestion} [read $handle]]]
+  close $handle
+}
+
+# Reports
+set report [open $build_dir/5_grt.rpt w]
+foreach corner $flow_corners {
+  puts $report [format "setup worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner max]]
+  puts $report [format "hold worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner min]]
+}
+puts $report [format "setup total negative slack (ps): %.1f" [sta::total_negative_slack -max]]
+puts $report [format "hold total negative slack (ps): %.1f" [sta::total_negative_slack -min]]
+puts $report "congested edges after repair: $overflow"
+puts $report "instances: [llength [$block getInsts]]"
+close $report
+report_clock_skew
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/5_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -format end > $build_dir/5_grt_hold.txt
+
+write_db $build_dir/5_grt.odb
+if {$overflow > 0} {
+  error "global route: $overflow congested edges remain"
+}
