@@ -69,10 +69,11 @@ proc clock_sinks {port} {
         lappend others $pin
         continue
       }
-      # Dummy loads that the tree builder adds leave their outputs open.
+      # Dummy loads that the tree builder adds leave their outputs open, and OpenSTA gives
+      # NULL for the net of an open pin.
       foreach output $outputs {
         set next [get_nets -quiet -of_objects $output]
-        if {[llength $next] > 0} {
+        if {$next ni {{} NULL}} {
           lappend drivers [get_full_name $output]
           lappend nets {*}$next
         }
