@@ -47,10 +47,13 @@ def testbench(netlist, response_file):
 
     samples = []
     previous = 0.0
-    for point, at in CHECKS.items():
+    for number, (point, at) in enumerate(CHECKS.items()):
         samples.append(f"    #{at - previous:.3f};")
         samples += [f'    $fwrite(response, "{point} {name} %b\\n", {name});' for name in outputs]
+        if number == 0:
+            samples.append("    watching = 1'b1;")
         previous = at
+    controls = ", ".join(CONTROL_OUTPUTS)
 
     return f"""`timescale 1ns/1ps
 module reset_xprop_tb;
@@ -58,6 +61,7 @@ module reset_xprop_tb;
   reg clk_fabric = 1'b0;
   reg rst_core_n;
   reg rst_fabric_n;
+  reg watching = 1'b0;
   integer response;
 {chr(10).join(declarations)}
 
@@ -76,11 +80,18 @@ module reset_xprop_tb;
     rst_fabric_n = 1'b1;
   end
 
+  // Control outputs turning unknown between the samples
+  // The reduction XOR stands in for $isunknown, which Icarus 13 still reports true here
+  // in the time step where the last unknown bit returns to 0.
+  always @({controls.replace(", ", " or ")})
+    if (watching && (^{{{controls}}}) === 1'bx)
+      $fwrite(response, "between %0.3f %b\\n", $realtime, {{{controls}}});
+
   initial begin
     response = $fopen("{response_file}", "w");
 {chr(10).join(samples)}
     $fclose(response);
-    $display("reset_xprop done at %0t ps", $time);
+    $display("reset_xprop done at %0.3f ns", $realtime);
     $finish;
   end
 endmodule
@@ -115,7 +126,12 @@ def main():
     finished = time.time()
 
     values = {}
+    between = []
     for line in response_file.read_text().splitlines():
+        event = re.fullmatch(r"between ([\d.]+) ([01xz]+)", line)
+        if event:
+            between.append((float(event.group(1)), event.group(2)))
+            continue
         match = re.fullmatch(r"(\w+) (\w+) ([01xz]+)", line)
         if not match:
             raise CheckError(f"{response_file}: unparsed line: {line[:80]}")
@@ -146,6 +162,12 @@ def main():
             else:
                 cells.append(bits)
         lines.append(f"{name:<16}" + "".join(f"{cell:>24}" for cell in cells))
+    lines.append("")
+    first, last = CHECKS.values()
+    lines.append(f"Control outputs turning unknown between {first:g} and {last:g} ns: {len(between)}")
+    for at, bits in between[:20]:
+        lines.append(f"  {at:.3f} ns: {', '.join(f'{name} {bit}' for name, bit in zip(CONTROL_OUTPUTS, bits))}")
+    unknown += len(between)
     lines.append("")
 
     lines.append("Other outputs with unknown bits (reported, not checked)")
