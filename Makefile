@@ -107,7 +107,7 @@ place: $(BUILD_DIR)/3_placed.odb check-floorplan
 
 # Clock tree and repair
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_placed.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_placed.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/clock_tree.tcl,)
+	$(call stamp,$(BUILD_DIR)/3_placed.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/report.tcl,)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp $(BUILD_DIR)/3_placed.odb
 	$(call run_stage,4_cts,$(OPENROAD) $(FLOW_DIR)/clock_tree.tcl)
@@ -116,7 +116,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 
 # Global route
 $(BUILD_DIR)/5_grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/global_route.tcl,)
+	$(call stamp,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report.tcl,)
 
 $(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/4_cts.odb
 	$(call run_stage,5_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
@@ -139,7 +139,7 @@ PLATFORM_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds as
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl \
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
 	  $(FLOW_DIR)/layout_image.py,)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb

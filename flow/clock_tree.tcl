@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair against the propagated clocks
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
 read_stage $build_dir/3_placed.odb
 
 set_dont_use $dont_use_cells
@@ -127,12 +128,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+write_db $build_dir/4_cts_tree.odb
 
 # Setup, then hold
 # Hold is repaired at the fast corner with scan_en free, so shift paths are covered. Both
 # margins allow for the step from placement estimates to extracted wires.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 global_connect
 
 detailed_placement
@@ -141,22 +143,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Reports
-set report [open $build_dir/4_cts.rpt w]
-foreach corner $flow_corners {
-  puts $report [format "setup worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner max]]
-  puts $report [format "hold worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner min]]
-}
-puts $report [format "setup total negative slack (ps): %.1f" [sta::total_negative_slack -max]]
-puts $report [format "hold total negative slack (ps): %.1f" [sta::total_negative_slack -min]]
-puts $report "instances: [llength [$block getInsts]]"
-close $report
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -format end > $build_dir/4_cts_setup.txt
-report_checks -path_delay min -group_path_count 5 -format end > $build_dir/4_cts_hold.txt
+stage_report 4_cts
 
 write_db $build_dir/4_cts.odb

@@ -1,6 +1,7 @@
 # Fill, final database, netlist and parasitics
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
 read_stage $build_dir/5_route.odb
 set block [ord::get_db_block]
@@ -36,20 +37,5 @@ foreach corner $flow_corners {
 }
 
 # Reports
-set report [open $build_dir/6_final.rpt w]
-foreach corner $flow_corners {
-  puts $report [format "setup worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner max]]
-  puts $report [format "hold worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner min]]
-}
-puts $report [format "setup total negative slack (ps): %.1f" [sta::total_negative_slack -max]]
-puts $report [format "hold total negative slack (ps): %.1f" [sta::total_negative_slack -min]]
-puts $report "instances: [llength [$block getInsts]]"
-close $report
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -format end > $build_dir/6_final_setup.txt
-report_checks -path_delay min -group_path_count 5 -format end > $build_dir/6_final_hold.txt
+stage_report 6_final
+

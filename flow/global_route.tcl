@@ -1,6 +1,7 @@
 # Global route, with repair against the routed wire estimates
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
 read_stage $build_dir/4_cts.odb
 
@@ -42,22 +43,10 @@ if {[file exists $build_dir/5_grt_congestion_repaired.rpt]} {
 }
 
 # Reports
-set report [open $build_dir/5_grt.rpt w]
-foreach corner $flow_corners {
-  puts $report [format "setup worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner max]]
-  puts $report [format "hold worst slack (ps, %s): %.1f" $corner [sta::worst_slack_corner $corner min]]
-}
-puts $report [format "setup total negative slack (ps): %.1f" [sta::total_negative_slack -max]]
-puts $report [format "hold total negative slack (ps): %.1f" [sta::total_negative_slack -min]]
-puts $report "congested edges after repair: $overflow"
-puts $report "instances: [llength [$block getInsts]]"
-close $report
-report_clock_skew
-report_tns
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -format end > $build_dir/5_grt_setup.txt
-report_checks -path_delay min -group_path_count 5 -format end > $build_dir/5_grt_hold.txt
+stage_report 5_grt
+set handle [open $build_dir/5_grt.rpt a]
+puts $handle "congested edges after repair: $overflow"
+close $handle
 
 write_db $build_dir/5_grt.odb
 if {$overflow > 0} {

@@ -94,6 +94,38 @@ proc serpentine {insts band_height} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Order by clock branch
+# Neighbours on a chain should share a branch of the clock tree, or every link between
+# two branches needs hold buffers in shift mode. Flops are grouped by the net on their
+# clock pin (one group for each clock gate), the groups are ordered by their centroids,
+# and each group is ordered within itself.
+proc branch_order {insts band_height} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set band_dbu [ord::microns_to_dbu $band_height]
+  set keyed {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set band [expr {$sum_y / $count / $band_dbu}]
+    set key [expr {$band % 2 ? -$sum_x / $count : $sum_x / $count}]
+    lappend keyed [list $band $key $net]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[serpentine [dict get $groups [lindex $item 2]] $band_height]
+  }
+  return $order
+}
+
 proc with_second_stages {ordered second_stage} {
   set followers [dict values $second_stage]
   set result {}
@@ -108,8 +140,8 @@ proc with_second_stages {ordered second_stage} {
 }
 
 # Chain lists
-set core_order [with_second_stages [serpentine [dict get $flops clk_core] $band_height] $second_stage]
-set fabric_order [with_second_stages [serpentine [dict get $flops clk_fabric] $band_height] $second_stage]
+set core_order [with_second_stages [branch_order [dict get $flops clk_core] $band_height] $second_stage]
+set fabric_order [with_second_stages [branch_order [dict get $flops clk_fabric] $band_height] $second_stage]
 set chains {}
 set total [llength $core_order]
 set start 0
