@@ -144,9 +144,10 @@ def main():
             if (point, name) not in values:
                 raise CheckError(f"{response_file}: no value of {name} at {point}")
 
-    lines.append(f"Stimulus: clk_core {CORE_PERIOD:g} ns, clk_fabric {FABRIC_PERIOD:g} ns, every flop and SRAM word "
-                 f"unknown at start, resets asserted from 0 to {RESET_RELEASE} ns, scan_en = scan_mode = 0, "
-                 f"inputs idle (valid signals 0, ahb_hsel 0, ahb_hready 1)")
+    lines.append(f"Clocks at {CORE_PERIOD:g} ns (clk_core) and {FABRIC_PERIOD:g} ns (clk_fabric). Every flop and SRAM word "
+                 f"starts unknown, both resets are asserted from 0 to {RESET_RELEASE} ns.")
+    lines.append("Inputs are idle: ahb_hready is 1 and every other input is 0, including the valid signals, "
+                 "ahb_hsel, scan_en and scan_mode.")
     lines.append("")
     lines.append("Control outputs")
     lines.append("")
