@@ -59,7 +59,9 @@ options=(--cc --exe --build -j 4 --timing --trace-saif --trace-underscore --time
          --top-module raycaster_tb -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
          --output-split 20000 --output-split-cfuncs 1000 --output-groups 16
          -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1" -o idle_power_sim)
-printf '`verilator_config\ntracing_off -file "tb/*"\ntracing_off -file "sim/*"\n' > "$work/tracing.vlt"
+# Only the SRAM arrays stay out of the trace. Tracing off in the bench would also drop the
+# design, since an instance inherits it from the file that declares the instance.
+printf '`verilator_config\ntracing_off -file "sim/*"\n' > "$work/tracing.vlt"
 stamp=$( { echo "${options[*]}"; cat "$work/tracing.vlt" "${sources[@]}"; } | sha256sum | cut -d ' ' -f 1)
 simulator=$work/obj/idle_power_sim
 if [[ ! -x $simulator || $(cat "$work/obj/stamp" 2>/dev/null) != "$stamp" ]]; then
@@ -132,5 +134,5 @@ if ! grep -q '^\(PASS\|FAIL\) idle_power:' "$report" 2>/dev/null; then
 fi
 echo "runtime build $((built - started)) s, simulation $((simulated - built)) s, power $((finished - simulated)) s" \
     >> "$report"
-tail -n 2 "$report" | head -n 1
+grep '^\(PASS\|FAIL\) idle_power:' "$report"
 exit $status

@@ -51,7 +51,9 @@ if {$::env(IDLE_POWER_SPEF) ne ""} {
 
 # Pins with activity from the activity file, and all pins counted by the tool
 proc annotation_counts {file} {
-  set text [read [set channel [open $file]]][close $channel]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
   set pins 0
   set annotated 0
   foreach line [split [string trim $text] \n] {
@@ -68,7 +70,9 @@ proc annotation_counts {file} {
 
 # Groups of one power report, in watts
 proc power_groups {file} {
-  set text [read [set channel [open $file]]][close $channel]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
   set groups {}
   foreach group {Sequential Combinational Clock Macro Pad Total} {
     set pattern "\"$group\": \\{\\s*\"internal\": (\\S+),\\s*\"switching\": (\\S+),\\s*\"leakage\": (\\S+),\\s*\"total\": (\\S+)\\s*\\}"
