@@ -22,7 +22,7 @@ export NUM_THREADS CORE_WIDTH FLOW_HOME BUILD_DIR FLOW_DIR FLOW_SDC NETLIST
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 COMMON := $(FLOW_DIR)/common.tcl
 
-.PHONY: all synth floorplan place cts route final signoff check-floorplan-final ci ci-function ci-early ci-flow check-floorplan model clean FORCE
+.PHONY: all synth floorplan place cts route final signoff check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets check-idle-power ci ci-function ci-early ci-flow check-floorplan model clean FORCE
 all: place
 
 # Content stamps
@@ -172,10 +172,31 @@ check-floorplan: $(CHECK_ODB) $(BUILD_DIR)/2_scan.odb
 # run. Every check runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/raycaster
 CHECKS_DIR := $(BUILD_DIR)/checks
-OWN_CHECKS := check-floorplan-final
+OWN_CHECKS := check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets \
+  check-idle-power
 
 check-floorplan-final: $(BUILD_DIR)/6_final.odb
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/6_final.odb
+
+# Flush of every chain in shift mode, on the final netlist
+check-scan-shift: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/3_stitch.odb
+	NETLIST=$(BUILD_DIR)/6_final.v CHAINS=$(BUILD_DIR)/3_stitch.chains \
+	  WORK_DIR=$(CHECKS_DIR)/scan_shift python3 check/scan_shift.py
+
+# Four-state reset simulation of the final netlist
+check-reset-xprop: $(BUILD_DIR)/6_final.odb
+	NETLIST=$(BUILD_DIR)/6_final.v WORK_DIR=$(CHECKS_DIR)/reset_xprop python3 check/reset_xprop.py
+
+# Core clock insertion delay and skew at the slow, fast and typical corners
+check-clock-tree: $(BUILD_DIR)/6_final.odb
+	python3 check/clock_tree.py --odb $(BUILD_DIR)/6_final.odb --spef $(BUILD_DIR)/6_final.spef \
+	  --report $(CHECKS_DIR)/clock_tree.rpt --threads 4
+
+# SLVT share, gated flops, slice sites, utilization and outline
+check-targets: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/2_scan.odb
+	CHECK_ODB=$(BUILD_DIR)/6_final.odb START_ODB=$(BUILD_DIR)/2_scan.odb \
+	  SLICE_REPORT=$(BUILD_DIR)/3_slices.rpt CHECK_REPORT=$(CHECKS_DIR)/targets.rpt \
+	  openroad -exit -no_init -threads 4 check/targets.tcl
 
 signoff: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(CHECKS_DIR)

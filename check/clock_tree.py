@@ -60,19 +60,22 @@ def judge_clock(corner, clock, found, args):
     sinks = int(value("sinks"))
     latest, latest_pin = value("all_max"), found["all_max"][0][1]
     earliest, earliest_pin = value("all_min"), found["all_min"][0][1]
-    skew = latest - earliest
+    # Clock gates are nodes of the tree, not its leaves, so skew and insertion are judged
+    # over the flops and SRAM macros.
+    leaf_latest, leaf_earliest = value("leaf_max"), value("leaf_min")
+    skew = leaf_latest - leaf_earliest
     prefix = f"{corner} {clock}"
 
     lines = [
         f"{prefix} sinks {sinks} (flops {value('flop_sinks'):.0f}, clock gates {value('gate_sinks'):.0f}, "
         f"SRAM macros {value('macro_sinks'):.0f}){note}",
         f"{prefix} clock nets {value('clock_nets'):.0f}, {value('unannotated_nets'):.0f} without parasitics{note}",
-        f"{prefix} insertion max {latest:.1f} ps at {latest_pin}{insertion_note}",
-        f"{prefix} insertion min {earliest:.1f} ps at {earliest_pin}{note}",
-        f"{prefix} skew global {skew:.1f} ps{skew_note}",
+        f"{prefix} insertion max {leaf_latest:.1f} ps over flops and SRAM macros{insertion_note}",
+        f"{prefix} insertion min {leaf_earliest:.1f} ps over flops and SRAM macros{note}",
+        f"{prefix} skew {skew:.1f} ps over flops and SRAM macros{skew_note}",
+        f"{prefix} arrivals over every sink, clock gates included, {earliest:.1f} ps at {earliest_pin} "
+        f"to {latest:.1f} ps at {latest_pin} (information)",
         f"{prefix} skew of late arrivals alone {latest - value('all_late_min'):.1f} ps (information)",
-        f"{prefix} skew of flops and SRAM macros alone {value('leaf_max') - value('leaf_min'):.1f} ps, "
-        f"insertion {value('leaf_min'):.1f} to {value('leaf_max'):.1f} ps (information)",
         f"{prefix} report_clock_skew setup {value('sta_setup_skew'):.1f} ps, hold {value('sta_hold_skew'):.1f} ps "
         f"(worst related pair, with uncertainty and CRPR, information)",
     ]
@@ -91,8 +94,8 @@ def judge_clock(corner, clock, found, args):
     if value("sta_latency_max") > latest + 0.01 or value("sta_latency_min") < earliest - 0.01:
         misses.append(f"{prefix}: OpenSTA latency {value('sta_latency_min'):.2f} to "
                       f"{value('sta_latency_max'):.2f} ps lies outside the traced sinks")
-    if judged and latest > args.insertion_limit:
-        misses.append(f"{prefix}: insertion {latest:.1f} ps over {args.insertion_limit:g} ps")
+    if judged and leaf_latest > args.insertion_limit:
+        misses.append(f"{prefix}: insertion {leaf_latest:.1f} ps over {args.insertion_limit:g} ps")
     if judged and skew > args.skew_limit:
         misses.append(f"{prefix}: skew {skew:.1f} ps over {args.skew_limit:g} ps")
     return lines, misses
@@ -122,7 +125,7 @@ def main():
         f"database {args.odb}",
         f"parasitics {'estimated from placement' if args.estimate else args.spef}",
         f"limits insertion {args.insertion_limit:g} ps and skew {args.skew_limit:g} ps on clk_core at every corner",
-        "skew is judged as the latest late arrival minus the earliest early arrival over all sinks",
+        "skew is judged as the latest late arrival minus the earliest early arrival over the flops and SRAM macros",
     ]
     misses = []
 

@@ -11,7 +11,6 @@ if {![grt::have_routes]} {
 
 detailed_route \
   -output_drc $build_dir/5_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -drc_report_iter_step 5 \
   -verbose 1
 
