@@ -56,6 +56,13 @@ int main(int argc, char** argv) {
         top->trace(window.saif.get(), 99);
     }
 
+    // Two open files share the model's change flags, so the second would miss activity.
+    if (windows[0].wanted && windows[1].wanted && windows[0].end > windows[1].start
+        && windows[1].end > windows[0].start) {
+        std::fprintf(stderr, "idle_power: the windows overlap, record them in separate runs\n");
+        return 2;
+    }
+
     // Each file counts time from its own window start, so that its DURATION is the
     // window length and not the time since the start of the run.
     auto step_windows = [&](uint64_t now) {

@@ -110,12 +110,18 @@ done
 (( windows[0] < windows[1] && windows[2] < windows[3] )) || fail "empty window ${windows[*]}"
 
 # Activity of each window
-run_bench "$work/activity.log" +saif_dir="$work" \
-    +busy_start_ns="${windows[0]}" +busy_end_ns="${windows[1]}" \
-    +idle_start_ns="${windows[2]}" +idle_end_ns="${windows[3]}"
-mapfile -t activity_windows < <(read_windows "$work/activity.log")
-[[ "${activity_windows[*]}" == "${bench_windows[*]}" ]] \
-    || fail "the two runs disagree on the windows: ${bench_windows[*]} and ${activity_windows[*]}"
+# Each window is recorded by its own run, since the trace files of one run share change flags.
+run_bench "$work/busy.log" +saif_dir="$work" +busy_start_ns="${windows[0]}" +busy_end_ns="${windows[1]}" &
+busy_run=$!
+run_bench "$work/idle.log" +saif_dir="$work" +idle_start_ns="${windows[2]}" +idle_end_ns="${windows[3]}" &
+idle_run=$!
+wait $busy_run || fail "busy window run, see $work/busy.log"
+wait $idle_run || fail "idle window run, see $work/idle.log"
+for window in busy idle; do
+    mapfile -t run_windows < <(read_windows "$work/$window.log")
+    [[ "${run_windows[*]}" == "${bench_windows[*]}" ]] \
+        || fail "the $window run disagrees on the windows: ${bench_windows[*]} and ${run_windows[*]}"
+done
 for window in busy idle; do
     [[ -s $work/$window.saif ]] || fail "no activity file $work/$window.saif"
 done
