@@ -72,6 +72,55 @@ module cmd_ctrl (
     // after the intake has closed.
     assign capture = (state == DRAIN) & req_sync & idle_now & idle_before;
 
+    // next command state
+    state_t state_next;
+    logic   ack_next;
+
+    always_comb begin
+        state_next = state;
+        ack_next = ack;
+
+        case (state)
+            IDLE: begin
+                if (req_sync & ~ack) begin
+                    state_next = DRAIN;
+                end
+                if (~req_sync) begin
+                    ack_next = 1'b0;
+                end
+            end
+
+            DRAIN: begin
+                if (~req_sync) begin
+                    state_next = IDLE;
+                end else if (capture) begin
+                    state_next = EXECUTE;
+                end
+            end
+
+            EXECUTE: begin
+                state_next = run_frame_start ? LOAD : FINISH;
+            end
+
+            LOAD: begin
+                if (pyr_load_done) begin
+                    state_next = FINISH;
+                end
+            end
+
+            FINISH: begin
+                state_next = IDLE;
+                // A fabric reset that dropped req while we ran leaves nobody waiting
+                // for this acknowledge, and a new req may already be up.
+                ack_next = req_sync & ~req_dropped;
+            end
+
+            default: begin
+                state_next = IDLE;
+            end
+        endcase
+    end
+
     // command sequence
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -82,48 +131,13 @@ module cmd_ctrl (
             run_frame_start <= 1'b0;
         end else begin
             idle_before <= (state == DRAIN) & idle_now;
+            state <= state_next;
+            ack <= ack_next;
 
-            case (state)
-                IDLE: begin
-                    if (req_sync & ~ack) begin
-                        state <= DRAIN;
-                    end
-                    if (~req_sync) begin
-                        ack <= 1'b0;
-                    end
-                end
-
-                DRAIN: begin
-                    if (~req_sync) begin
-                        state <= IDLE;
-                    end else if (capture) begin
-                        state <= EXECUTE;
-                        run_frame_start <= shadow_frame_start;
-                        req_dropped <= 1'b0;
-                    end
-                end
-
-                EXECUTE: begin
-                    state <= run_frame_start ? LOAD : FINISH;
-                end
-
-                LOAD: begin
-                    if (pyr_load_done) begin
-                        state <= FINISH;
-                    end
-                end
-
-                FINISH: begin
-                    state <= IDLE;
-                    // A fabric reset that dropped req while we ran leaves nobody waiting
-                    // for this acknowledge, and a new req may already be up.
-                    ack <= req_sync & ~req_dropped;
-                end
-
-                default: begin
-                    state <= IDLE;
-                end
-            endcase
+            if (capture) begin
+                run_frame_start <= shadow_frame_start;
+                req_dropped <= 1'b0;
+            end
 
             if ((state == EXECUTE | state == LOAD | state == FINISH) & ~req_sync) begin
                 req_dropped <= 1'b1;
@@ -228,9 +242,6 @@ module cmd_ctrl (
         assign count[i] = counter;
     end
 
-    // Registered events keep the root clock open for the edge that counts them.
-    assign busy = (state != IDLE) | ack | snap_ack | (|event_seen);
-
     // The busy counter sits straight on the root clock, so it counts the open cycles.
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -242,17 +253,17 @@ module cmd_ctrl (
 
     // snapshot handshake
     logic snap_capture;
+    logic snap_ack_next;
     logic clk_snapshot;
 
     assign snap_capture = snap_req_sync & ~snap_ack & ~rst;
+    assign snap_ack_next = snap_capture | (snap_ack & snap_req_sync);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             snap_ack <= 1'b0;
-        end else if (snap_capture) begin
-            snap_ack <= 1'b1;
-        end else if (~snap_req_sync) begin
-            snap_ack <= 1'b0;
+        end else begin
+            snap_ack <= snap_ack_next;
         end
     end
 
@@ -270,5 +281,21 @@ module cmd_ctrl (
             snapshot <= {busy_counter, count};
         end
     end
+
+    // busy flop
+    // Busy covers the command state, both acknowledges and the registered events, which keep
+    // the root clock open for the edge that counts them. It loads their next state, so the
+    // root gate's enable starts at a flop and still sees the same value in every cycle.
+    logic busy_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            busy_q <= 1'b0;
+        end else begin
+            busy_q <= (state_next != IDLE) | ack_next | snap_ack_next | (|event_now);
+        end
+    end
+
+    assign busy = busy_q;
 
 endmodule

@@ -59,6 +59,8 @@ module fill_unit (
     // unit clock for the request path
     logic clk_unit;
     logic unit_enable;
+    logic requests_idle;
+    logic buffer_empty;
 
     assign unit_enable = rst | fill_req_valid | pyr_load_start | ~fill_idle;
 
@@ -100,9 +102,22 @@ module fill_unit (
     // Both counts are formed ahead of the late burst end, which only picks one.
     logic [2:0] count_pushed;
     logic [2:0] count_retired;
+    logic [2:0] queue_count_next;
 
     assign count_pushed = queue_count + {2'd0, push};
     assign count_retired = count_pushed - 3'd1;
+    assign queue_count_next = burst_done ? count_retired : count_pushed;
+
+    logic pyr_active_next;
+
+    always_comb begin
+        pyr_active_next = pyr_active;
+        if (pyr_load_start) begin
+            pyr_active_next = 1'b1;
+        end else if (pyr_load_done) begin
+            pyr_active_next = 1'b0;
+        end
+    end
 
     always_ff @(posedge clk_unit) begin
         if (push) begin
@@ -119,6 +134,7 @@ module fill_unit (
             issue_valid <= 1'b0;
             pyr_active <= 1'b0;
             pyr_next <= '0;
+            requests_idle <= 1'b1;
         end else begin
             if (push) begin
                 queue_tail <= queue_tail + 2'd1;
@@ -126,7 +142,9 @@ module fill_unit (
             if (burst_done) begin
                 queue_head <= queue_head + 2'd1;
             end
-            queue_count <= burst_done ? count_retired : count_pushed;
+            queue_count <= queue_count_next;
+            pyr_active <= pyr_active_next;
+            requests_idle <= (queue_count_next == 3'd0) & ~pyr_active_next;
 
             issue_valid <= push;
             if (push) begin
@@ -136,11 +154,8 @@ module fill_unit (
             end
 
             if (pyr_load_start) begin
-                pyr_active <= 1'b1;
                 pyr_next <= '0;
-            end else if (pyr_load_done) begin
-                pyr_active <= 1'b0;
-            end else if (accept_pyramid) begin
+            end else if (~pyr_load_done & accept_pyramid) begin
                 pyr_next <= pyr_next + 5'd1;
             end
         end
@@ -322,6 +337,7 @@ module fill_unit (
             write_entry <= '0;
             read_entry <= '0;
             word_count <= '0;
+            buffer_empty <= 1'b1;
             axi_rready <= 1'b0;
         end else begin
             if (word_done) begin
@@ -331,6 +347,7 @@ module fill_unit (
                 read_entry <= read_entry + 2'd1;
             end
             word_count <= word_count_next;
+            buffer_empty <= (word_count_next == 3'd0);
             axi_rready <= word_count_next < 3'd3;
         end
     end
@@ -385,7 +402,10 @@ module fill_unit (
     assign pop = (fill_wr_valid & fill_wr_ready) | pyr_wr_valid | coarse_wr_valid;
 
     // status
-    assign fill_idle = (queue_count == 3'd0) & (word_count == 3'd0) & ~pyr_active;
+    // Fill idle is the AND of two flops, one on each clock, that load the next state of the
+    // counts and the pyramid flag. It equals both counts at zero with no pyramid load in
+    // every cycle, and it reaches the root clock gate without the comparisons.
+    assign fill_idle = requests_idle & buffer_empty;
     assign pyr_load_done = pyr_active & (pyr_next == 5'd17) & (queue_count == 3'd0) & (word_count == 3'd0);
 
 endmodule

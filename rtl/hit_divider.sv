@@ -14,7 +14,7 @@ module hit_divider (
     input  logic [15:0]          in_offset,
     output logic                 out_valid,
     output logic [18:0]          out_distance,
-    output logic                 busy
+    output logic                 busy_next
 );
 
     localparam int STAGES = 11;
@@ -97,6 +97,7 @@ module hit_divider (
 
     assign out_valid = valid[STAGES];
     assign out_distance = sum[STAGES][25:7];
-    assign busy = |valid[STAGES:1];
+    // Some stage holds a sample after this edge.
+    assign busy_next = |valid[STAGES-1:0];
 
 endmodule

@@ -13,7 +13,7 @@ module hit_gradient (
     output logic        in_take,
     output logic        out_valid,
     output logic [47:0] out_gradient,
-    output logic        busy
+    output logic        busy_next
 );
 
     typedef enum logic [1:0] {
@@ -49,6 +49,14 @@ module hit_gradient (
     assign issue_outer_next = ((phase == READ) & ~in_valid) | (phase == SECOND);
     assign issue_next = take | (phase == FIRST) | ((phase == READ) ? loaded : outer_ready);
 
+    logic loaded_next;
+    logic outer_ready_next;
+    logic finish_next;
+
+    assign loaded_next = (phase == READ) ? take : loaded;
+    assign outer_ready_next = (phase == READ) ? loaded : outer_ready;
+    assign finish_next = issue_outer & outer_ready;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             phase <= READ;
@@ -61,8 +69,6 @@ module hit_gradient (
                     if (take) begin
                         phase <= FIRST;
                     end
-                    loaded <= take;
-                    outer_ready <= loaded;
                 end
                 FIRST: begin
                     phase <= SECOND;
@@ -71,7 +77,9 @@ module hit_gradient (
                     phase <= READ;
                 end
             endcase
-            finish <= issue_outer & outer_ready;
+            loaded <= loaded_next;
+            outer_ready <= outer_ready_next;
+            finish <= finish_next;
         end
     end
 
@@ -200,7 +208,8 @@ module hit_gradient (
 
     assign in_take = take;
     assign out_valid = finish;
-    assign busy = loaded | outer_ready | finish;
+    // A record is in the engines after this edge.
+    assign busy_next = loaded_next | outer_ready_next | finish_next;
 
     for (genvar m = 0; m < 3; m++) begin : g_out
         assign out_gradient[16*m+:16] = {result[m][14], result[m]};

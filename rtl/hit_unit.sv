@@ -66,7 +66,7 @@ module hit_unit #(
     // refinement
     logic        divided_valid;
     logic [18:0] distance;
-    logic        divider_busy;
+    logic        divider_busy_next;
 
     hit_divider u_divider (
         .clk         (clk),
@@ -79,7 +79,7 @@ module hit_unit #(
         .in_offset   (offset_in),
         .out_valid   (divided_valid),
         .out_distance(distance),
-        .busy        (divider_busy)
+        .busy_next   (divider_busy_next)
     );
 
     // FIFO pointers
@@ -90,6 +90,8 @@ module hit_unit #(
     logic [POINTER:0] shade_entry;
     logic [POINTER:0] finish_entry;
     logic [POINTER:0] read_entry;
+    logic [POINTER:0] arrive_entry_next;
+    logic [POINTER:0] read_entry_next;
     logic             take;
     logic             shaded;
     logic             pop;
@@ -97,6 +99,8 @@ module hit_unit #(
 
     // pop moves the oldest finished record into the port register
     assign pop = record_ready & (~hit_valid | hit_ready);
+    assign arrive_entry_next = hit_out_valid ? arrive_entry + 1'b1 : arrive_entry;
+    assign read_entry_next = pop ? read_entry + 1'b1 : read_entry;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -107,9 +111,7 @@ module hit_unit #(
             read_entry <= '0;
             credit_return <= 1'b0;
         end else begin
-            if (hit_out_valid) begin
-                arrive_entry <= arrive_entry + 1'b1;
-            end
+            arrive_entry <= arrive_entry_next;
             if (take) begin
                 take_entry <= take_entry + 1'b1;
             end
@@ -119,9 +121,7 @@ module hit_unit #(
             if (divided_valid) begin
                 finish_entry <= finish_entry + 1'b1;
             end
-            if (pop) begin
-                read_entry <= read_entry + 1'b1;
-            end
+            read_entry <= read_entry_next;
             credit_return <= pop;
         end
     end
@@ -234,7 +234,7 @@ module hit_unit #(
 
     // gradient
     logic pending;
-    logic gradient_busy;
+    logic gradient_busy_next;
 
     assign pending = (take_entry != arrive_entry);
 
@@ -248,7 +248,7 @@ module hit_unit #(
         .in_take     (take),
         .out_valid   (shaded),
         .out_gradient(gradient),
-        .busy        (gradient_busy)
+        .busy_next   (gradient_busy_next)
     );
 
     // read port
@@ -269,6 +269,9 @@ module hit_unit #(
     // The record leaves from flops. The entry and its credit are freed when the record
     // moves into the register, which then holds it until the consumer takes it.
     logic clk_port;
+    logic hit_valid_next;
+
+    assign hit_valid_next = pop | (hit_valid & ~hit_ready);
 
     clock_gate u_port_gate (
         .clk        (clk),
@@ -280,10 +283,8 @@ module hit_unit #(
     always_ff @(posedge clk) begin
         if (rst) begin
             hit_valid <= 1'b0;
-        end else if (pop) begin
-            hit_valid <= 1'b1;
-        end else if (hit_ready) begin
-            hit_valid <= 1'b0;
+        end else begin
+            hit_valid <= hit_valid_next;
         end
     end
 
@@ -291,6 +292,24 @@ module hit_unit #(
         hit_data <= record;
     end
 
-    assign busy = (arrive_entry != read_entry) | hit_valid | credit_return | valid_in | divider_busy | gradient_busy;
+    // busy flop
+    // The flop loads the next state of everything it covers, so it holds the same value as
+    // the comparison and flags it replaces, without their depth ahead of the root gate.
+    logic busy_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            busy_q <= 1'b0;
+        end else begin
+            busy_q <= (arrive_entry_next != read_entry_next)
+                    | hit_valid_next
+                    | pop
+                    | hit_out_valid
+                    | divider_busy_next
+                    | gradient_busy_next;
+        end
+    end
+
+    assign busy = busy_q;
 
 endmodule

@@ -50,6 +50,7 @@ module ray_scheduler #(
     logic [RAYS-1:0] missed_q;
     logic [RAYS-1:0] holder_q;
     logic [RAYS-1:0] last_issue_q;
+    logic            in_flight_q;
     logic            accepting_q;
 
     logic [RAYS-1:0] ready_next;
@@ -96,7 +97,6 @@ module ray_scheduler #(
     logic [RAYS-1:0] free;
 
     assign free = ~(ready_q | issued_q | waiting_q | finishing_q);
-    assign rays_in_flight = ~&free;
     assign intake_select = lowest_one(free);
     assign ray_ready = accepting_q & ~rst & intake_open & (|free);
     assign intake_fire = ray_valid & ray_ready;
@@ -147,6 +147,10 @@ module ray_scheduler #(
     assign all_free_next = ~|(ready_next | issued_next | waiting_next | finishing_next);
     assign token_holder = holder_q;
 
+    // Rays in flight comes from a flop that loads the slots' own next state, so it always
+    // equals ~&free. The reduction over every slot was too deep for the root clock gate.
+    assign rays_in_flight = in_flight_q;
+
     // state flops
     logic state_clk;
 
@@ -166,6 +170,7 @@ module ray_scheduler #(
             missed_q <= '0;
             holder_q <= '0;
             last_issue_q <= '0;
+            in_flight_q <= 1'b0;
         end else begin
             ready_q <= ready_next;
             issued_q <= issued_next;
@@ -178,6 +183,7 @@ module ray_scheduler #(
                 holder_q <= holder_next;
             if (issue_valid)
                 last_issue_q <= issue_select;
+            in_flight_q <= ~all_free_next;
         end
     end
 

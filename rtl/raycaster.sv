@@ -145,7 +145,9 @@ module raycaster #(
     logic rays_in_flight;
 
     // Ray_valid opens the gate directly so that every edge that can complete an intake
-    // transfer reaches the loop.
+    // transfer reaches the loop. Every other term comes straight from a flop (fill idle from
+    // two), because the gate sits at the root and sees its clock about one insertion delay
+    // before the flops that launch the enable.
     assign root_enable = rst_core
                        | ray_valid
                        | req_sync
