@@ -856,6 +856,92 @@ second-level gate stands within about 40 um of its flops, splitting a group by b
 row where it must, and the flow estimates clock wires on M5. At least 90% of the
 flops must be behind gates, and we plan for 95%.
 
+Root gate enable
+----------------
+
+The root gate's clock pin sits at the top of the tree, so it sees each clock edge
+about one insertion delay before the flops that launch its enable. In the first
+clock tree (``4_cts`` at commit 9336632, slow corner) the flops sat at 426 to 580 ps
+of latency and the gate's clock pin at about 113 ps, and an enable built from
+comparisons and wide reductions failed the gating check at ``u_root_gate`` by 80 ps
+after repair. We therefore build the enable as a plain OR of flop outputs and the
+``ray_valid`` port:
+
+* ``rst_core``, ``req_sync`` and ``snap_req_sync``, which sit on the ungated core clock
+* the busy flag of ``cmd_ctrl`` and the busy flag of ``hit_unit``
+* ``rays_in_flight`` and ``loop_idle`` (inverted) from the march loop
+* ``fill_idle`` (inverted), the AND of two flops in the fill unit
+* ``ray_valid``
+
+In the synthesized netlist (``1_synth`` at commit 326d9d4) the enable is 11 cells
+over those nine flops and the port. Its longest path is five cells, three logic gates
+(AND2, AND5, NAND2) and two buffers of the reset net. At commit 9336632 it was 84 cells
+over 119 flops, with a longest path of 10 cells.
+
+Each flag stands where a combinational term over many flops would normally be, and
+is a flop that holds exactly the term's value. The rule is the same for all of
+them. The new flop sits on the same clock as the flops it covers, loads
+the term evaluated on their next-state signals (the very signals those flops load),
+and resets to the term's value in the reset state. After the reset edge both sides
+agree. At every later edge of that clock the covered flops take their next state and
+the new flop takes the term of that next state, so they still agree, and between
+edges neither changes. The flags therefore match the terms they stand for in every
+cycle after the first core reset, and no other behaviour changes.
+
+==================  ==============  ==============  =====  ======================================================
+Flop                Module          Clock           Reset  Equals in every cycle
+==================  ==============  ==============  =====  ======================================================
+``busy_q``          cmd_ctrl        root clock      0      ``(state != IDLE) | ack | snap_ack | (|event_seen)``
+``busy_q``          hit_unit        root clock      0      ``(arrive_entry != read_entry) | hit_valid |
+                                                           credit_return | valid_in``, or a valid divider stage
+                                                           (1 to 11) or gradient flag
+``in_flight_q``     ray_scheduler   ``state_clk``   0      ``~&free`` (any slot ready, issued, waiting or
+                                                           finishing)
+``requests_idle``   fill_unit       ``clk_unit``    1      ``(queue_count == 0) & ~pyr_active``
+``buffer_empty``    fill_unit       root clock      1      ``word_count == 0``
+==================  ==============  ==============  =====  ======================================================
+
+The command busy flag covers the state register, both acknowledges and the five
+registered events. The command FSM computes ``state_next`` and ``ack_next`` in one
+block, the snapshot handshake computes ``snap_ack_next``, and the flops load these
+signals. The flag loads
+``(state_next != IDLE) | ack_next | snap_ack_next | (|event_now)``, where
+``event_now`` is what ``event_seen`` loads. In reset the state is ``IDLE`` and the
+acknowledges and events are 0, so the flag resets to 0. Note that the unused state
+codes are covered as well, because ``state_next`` is the value the state register
+really loads.
+
+The hit unit busy flag covers the FIFO's arrive and read pointers, ``hit_valid``,
+``credit_return``, ``valid_in``, the valid bits of divider stages 1 to 11 and the
+gradient's ``loaded``, ``outer_ready`` and ``finish``. It loads
+``arrive_entry_next != read_entry_next``, ``hit_valid_next``, ``pop`` (which
+``credit_return`` loads) and ``hit_out_valid`` (which ``valid_in`` loads). The divider
+reports ``busy_next = |valid[10:0]``, because stage s + 1 loads the valid bit of stage
+s and stage 0 is ``valid_in``. The gradient reports ``busy_next`` from
+``loaded_next``, ``outer_ready_next`` and ``finish_next``, which its flops load.
+Every covered flop is on the hit unit's clock and clears in reset, so the flag
+resets to 0.
+
+The scheduler's four state vectors and ``in_flight_q`` share ``state_clk``. The flag
+loads ``~all_free_next``, the NOR of the four next-state vectors that ``loop_idle``
+already uses, and it resets to 0 with the vectors. While ``state_gate`` is closed
+neither the vectors nor the flag are clocked. The flag also drives the enables of
+``state_gate`` and the loop's ``control_gate``, and ``cmd_ctrl`` sees it through
+``idle_now`` and ``status_rays``.
+
+The fill unit's covered flops are on two clocks, so it has one flag for each.
+``requests_idle`` is on ``clk_unit`` with the queue count and ``pyr_active`` and
+loads ``(queue_count_next == 0) & ~pyr_active_next``. ``buffer_empty`` is on the root
+clock with the word count and loads ``word_count_next == 0``. Both reset to 1, and
+``fill_idle`` is their AND. The unit's own gate opens whenever ``fill_idle`` is low,
+so ``clk_unit`` stops only while the queue is empty, no pyramid load runs and
+``requests_idle`` is already 1.
+
+``loop_idle`` is a flop of the march loop already. Note that the equality holds only
+from the first core reset on. Scan shifting loads arbitrary values into the new flops
+as into every other flop, so functional operation after a scan test starts with a
+core reset, as it must anyway.
+
 Power
 =====
 
