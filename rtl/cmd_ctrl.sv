@@ -57,6 +57,9 @@ module cmd_ctrl (
         FINISH
     } state_t;
 
+    // Yosys would recode the state one-hot once it only feeds internal logic. We keep the
+    // binary code so that the netlist keeps this register for the equivalence proofs.
+    (* fsm_encoding = "none" *)
     state_t state;
     logic   frame_valid;
     logic   fill_error;
