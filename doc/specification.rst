@@ -873,7 +873,7 @@ after repair. We therefore build the enable as a plain OR of flop outputs and th
 * ``fill_idle`` (inverted), the AND of two flops in the fill unit
 * ``ray_valid``
 
-In the synthesized netlist (``1_synth`` at commit 326d9d4) the enable is 11 cells
+In the synthesized netlist (``1_synth`` at commit 9fb984c) the enable is 11 cells
 over those nine flops and the port. Its longest path is five cells, three logic gates
 (AND2, AND5, NAND2) and two buffers of the reset net. At commit 9336632 it was 84 cells
 over 119 flops, with a longest path of 10 cells.
