@@ -318,9 +318,11 @@ module fill_unit (
     logic [2:0] word_count_next;
     logic [2:0] word_count_up;
     logic [2:0] word_count_down;
+    logic [1:0] read_entry_next;
 
     assign word_count_up = word_count + 3'd1;
     assign word_count_down = word_count - 3'd1;
+    assign read_entry_next = pop ? read_entry + 2'd1 : read_entry;
 
     always_comb begin
         word_count_next = word_count;
@@ -343,9 +345,7 @@ module fill_unit (
             if (word_done) begin
                 write_entry <= write_entry + 2'd1;
             end
-            if (pop) begin
-                read_entry <= read_entry + 2'd1;
-            end
+            read_entry <= read_entry_next;
             word_count <= word_count_next;
             buffer_empty <= (word_count_next == 3'd0);
             axi_rready <= word_count_next < 3'd3;
@@ -381,7 +381,26 @@ module fill_unit (
         end
     end
 
-    assign fill_wr_valid = head_valid & (out_kind == BRICK);
+    // brick word at the head
+    // The loop's issue and several of its clock gates wait on fill_wr_valid, so it comes from
+    // a flop that loads the next head's count and kind, with the word being written in this
+    // cycle standing in for its entry. It always equals head_valid & (out_kind == BRICK).
+    logic       head_brick;
+    logic [1:0] next_head_kind;
+
+    assign next_head_kind = (word_done & (write_entry == read_entry_next))
+                          ? head_kind
+                          : entry_info[read_entry_next][12:11];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_brick <= 1'b0;
+        end else begin
+            head_brick <= (word_count_next != 3'd0) & (next_head_kind == BRICK);
+        end
+    end
+
+    assign fill_wr_valid = head_brick;
     assign fill_wr_slot = out_id;
     assign fill_wr_word = out_index[3:0];
 
