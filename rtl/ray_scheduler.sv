@@ -51,7 +51,6 @@ module ray_scheduler #(
     logic [RAYS-1:0] holder_q;
     logic [RAYS-1:0] last_issue_q;
     logic            in_flight_q;
-    logic            any_ready_q;
     logic            accepting_q;
 
     logic [RAYS-1:0] ready_next;
@@ -103,7 +102,7 @@ module ray_scheduler #(
     assign intake_fire = ray_valid & ray_ready;
 
     // issue
-    assign issue_valid = any_ready_q & ~issue_hold;
+    assign issue_valid = (|ready_q) & ~issue_hold;
     assign issue_select = round_robin(ready_q, last_issue_q) & {RAYS{issue_valid}};
     assign issue_id = encode(issue_select);
 
@@ -148,9 +147,8 @@ module ray_scheduler #(
     assign all_free_next = ~|(ready_next | issued_next | waiting_next | finishing_next);
     assign token_holder = holder_q;
 
-    // Rays in flight and any ready come from flops that load the slots' own next state, so
-    // they always equal ~&free and |ready_q. The reductions over every slot were too deep for
-    // the root clock gate and the stage gates that wait on an issue.
+    // Rays in flight comes from a flop that loads the slots' own next state, so it always
+    // equals ~&free. The reduction over every slot was too deep for the root clock gate.
     assign rays_in_flight = in_flight_q;
 
     // state flops
@@ -173,7 +171,6 @@ module ray_scheduler #(
             holder_q <= '0;
             last_issue_q <= '0;
             in_flight_q <= 1'b0;
-            any_ready_q <= 1'b0;
         end else begin
             ready_q <= ready_next;
             issued_q <= issued_next;
@@ -187,7 +184,6 @@ module ray_scheduler #(
             if (issue_valid)
                 last_issue_q <= issue_select;
             in_flight_q <= ~all_free_next;
-            any_ready_q <= |ready_next;
         end
     end
 
