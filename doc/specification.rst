@@ -873,7 +873,7 @@ after repair. We therefore build the enable as a plain OR of flop outputs and th
 * ``fill_idle`` (inverted), the AND of two flops in the fill unit
 * ``ray_valid``
 
-In the synthesized netlist (``1_synth`` at commit 9fb984c) the enable is 11 cells
+In the synthesized netlist (``1_synth`` at commit 19dd7df) the enable is 11 cells
 over those nine flops and the port. Its longest path is five cells, three logic gates
 (AND2, AND5, NAND2) and two buffers of the reset net. At commit 9336632 it was 84 cells
 over 119 flops, with a longest path of 10 cells.
@@ -899,6 +899,8 @@ Flop                Module          Clock           Reset  Equals in every cycle
                                                            finishing)
 ``requests_idle``   fill_unit       ``clk_unit``    1      ``(queue_count == 0) & ~pyr_active``
 ``buffer_empty``    fill_unit       root clock      1      ``word_count == 0``
+``head_brick``      fill_unit       root clock      0      ``(word_count != 0) & (out_kind == BRICK)``, which is
+                                                           ``fill_wr_valid``
 ==================  ==============  ==============  =====  ======================================================
 
 The command busy flag covers the state register, both acknowledges and the five
@@ -936,6 +938,44 @@ clock with the word count and loads ``word_count_next == 0``. Both reset to 1, a
 ``fill_idle`` is their AND. The unit's own gate opens whenever ``fill_idle`` is low,
 so ``clk_unit`` stops only while the queue is empty, no pyramid load runs and
 ``requests_idle`` is already 1.
+
+The last flop in the table is not a root gate term. Most second-level gate
+enables are an event of the current cycle ORed with the reset (an issue at I, a
+write-back at W, an allocation), and such an event cannot come from a flop without
+moving it by a cycle. Their gates sit lower in the tree than the root, so these
+enables have most of the cycle. One state term made several of them deeper than they
+need to be, and we gave it the same treatment. ``fill_wr_valid`` feeds the loop's
+bubble insertion and through it the issue, the stage-1 gates, ``control_gate`` and
+``state_gate``. Decoded from the fill unit's read pointer and the head entry's kind,
+it would put the whole buffer head ahead of those enables. It comes from
+``head_brick``, which loads ``word_count_next != 0`` and the kind of the entry at
+``read_entry_next``. When the word being finished in this cycle goes into that same
+entry, the kind is taken from the word itself, because the entry's own gate loads it
+at the same edge. In reset the word count clears, so 0 is right whatever the entry
+flops hold.
+
+The issue still waits on ``|ready_q`` over every ray slot. A flop for it cut the
+stage-1 gates to 7 levels in the synthesis of commit 100344c, but synthesis then no
+longer saw that an issue select is non-zero exactly when the issue is valid, and the
+``origin_select_gate`` enable (an OR over the issue select) grew to 25 levels through
+the round-robin logic. We therefore left the reduction in place.
+
+The enables changed as follows in synthesis (cells on the longest path from a flop or
+port to ``ENA``, buffers and inverters included).
+
+=================================================  ==============  ==============
+Gate                                               Commit 9336632  Commit 19dd7df
+=================================================  ==============  ==============
+``u_root_gate``                                    10              5
+``m1_gate``, ``origin_select_gate``, ``ray_gate``  16              13
+``control_gate``                                   8               5
+``state_gate``                                     8               9
+``u_config_gate``                                  9               8
+=================================================  ==============  ==============
+
+The remaining deep enables (``tag_gate``, the fill unit's ``u_unit_gate``,
+``track_gate``, the context entry gates, ``credit_gate`` and the F stage gates, 13 to
+19 levels) are all events of the current cycle.
 
 ``loop_idle`` is a flop of the march loop already. Note that the equality holds only
 from the first core reset on. Scan shifting loads arbitrary values into the new flops
