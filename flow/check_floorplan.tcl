@@ -344,6 +344,20 @@ proc clock_port {inst} {
   return unknown
 }
 
+# Whether an output reaches an input directly or through one buffer or inverter
+proc feeds_directly {output input} {
+  set net [$input getNet]
+  if {$net eq [$output getNet]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[passes_through [$driver getMaster]] && [[$driver findITerm A] getNet] eq [$output getNet]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Object types come back as enum numbers, so a port is told apart by its handle's type.
 proc is_port {object} {
   return [string match *_p_odb__dbBTerm $object]
@@ -353,6 +367,7 @@ set chains 0
 set broken 0
 set mixed 0
 set synchronizer_ends 0
+set synchronizer_splits 0
 set lengths {}
 foreach term [$block getBTerms] {
   if {![string match scan_in* [$term getName]] || [$term getNet] eq "NULL"} { continue }
@@ -362,10 +377,18 @@ foreach term [$block getBTerms] {
   set clocks {}
   set length 0
   set last ""
+  set last_flop ""
   while {[llength $sinks] == 1 && ![is_port [lindex $sinks 0]] && $length < 100000} {
     set flop [[lindex $sinks 0] getInst]
     dict set clocks [clock_port $flop] 1
     incr length
+    # The flop after a synchronizer's first stage must be its second stage, so that the
+    # first stage drives nothing else.
+    if {[regexp {^u_[a-z_]+_sync\.stage\[0\]} [string map {\\ {}} $last]]
+        && ![feeds_directly [$last_flop findITerm QN] [$flop findITerm D]]} {
+      incr synchronizer_splits
+    }
+    set last_flop $flop
     set last [$flop getName]
     set output [$flop findITerm QN]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} { set sinks {}; break }
@@ -374,7 +397,7 @@ foreach term [$block getBTerms] {
   if {[llength $sinks] != 1 || ![is_port [lindex $sinks 0]]} { incr broken }
   if {[dict size $clocks] > 1} { incr mixed }
   # A synchronizer's first stage may feed nothing but its second stage.
-  if {[regexp {^u_[a-z_]+_sync\.stage\[0\]} $last]} { incr synchronizer_ends }
+  if {[regexp {^u_[a-z_]+_sync\.stage\[0\]} [string map {\\ {}} $last]]} { incr synchronizer_ends }
   lappend lengths $length
 }
 if {$chains == 0} {
@@ -384,6 +407,7 @@ if {$chains == 0} {
   verdict [expr {$broken == 0}] "$broken chains fail to reach a scan_out port"
   verdict [expr {$mixed == 0}] "$mixed chains mix clocks"
   verdict [expr {$synchronizer_ends == 0}] "$synchronizer_ends chains end on a synchronizer's first stage"
+  verdict [expr {$synchronizer_splits == 0}] "$synchronizer_splits synchronizer first stages are followed on their chain by another flop than their second stage"
   puts "  info  chain lengths [join [lsort -integer $lengths] { }]"
 }
 

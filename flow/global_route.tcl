@@ -14,9 +14,12 @@ set block [ord::get_db_block]
 # access on the lower layers.
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+file delete -force $build_dir/5_grt_congestion.rpt $build_dir/5_grt_congestion_repaired.rpt
 pin_access
+utl::teeStringBegin
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $build_dir/5_grt_congestion.rpt -verbose
+set route_messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -34,21 +37,30 @@ estimate_parasitics -global_routing
 
 # Overflow
 # allow_congestion only lets the reports and database be written. Any overflow left
-# stops the stage, since the detailed router would not converge.
-set overflow 0
-if {[file exists $build_dir/5_grt_congestion_repaired.rpt]} {
-  set handle [open $build_dir/5_grt_congestion_repaired.rpt]
-  set overflow [llength [regexp -all -inline {violation type: Horizontal congestion|violation type: Vertical congestion} [read $handle]]]
-  close $handle
+# stops the stage, since the detailed router would not converge. The first route's
+# congestion table ends in a Total line with the overflow as its last figure. The
+# incremental route prints no table and writes its congestion report only when some
+# edge is over capacity.
+set total_lines [regexp -all -inline -line {^Total\s.*$} $route_messages]
+if {[llength $total_lines] == 0} {
+  error "global route: no congestion table in the router's messages"
+}
+set overflow [lindex [lindex $total_lines end] end]
+if {![string is integer -strict $overflow]} {
+  error "global route: unreadable congestion table line '[lindex $total_lines end]'"
+}
+if {[file exists $build_dir/5_grt_congestion_repaired.rpt]
+    && [file size $build_dir/5_grt_congestion_repaired.rpt] > 0} {
+  incr overflow
 }
 
 # Reports
 stage_report 5_grt
 set handle [open $build_dir/5_grt.rpt a]
-puts $handle "congested edges after repair: $overflow"
+puts $handle "global route overflow: $overflow"
 close $handle
 
 write_db $build_dir/5_grt.odb
 if {$overflow > 0} {
-  error "global route: $overflow congested edges remain"
+  error "global route: overflow $overflow"
 }

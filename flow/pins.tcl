@@ -19,7 +19,8 @@ proc port_names {patterns} {
   return $names
 }
 
-# Spread the ports evenly over the edge from low to high, each on a track.
+# Spread the ports evenly over the edge from low to high, each on a track. A pin's
+# location is its center, so it sits half its depth inside the die edge.
 proc spread_pins {edge patterns low high} {
   global die_width die_height track_pitch track_offset
   set names [port_names $patterns]
@@ -32,10 +33,10 @@ proc spread_pins {edge patterns low high} {
   set position $first
   foreach name $names {
     switch $edge {
-      west  { place_pin -pin_name $name -layer M4 -location [list 0 $position] -pin_size {0.2 0.024} }
-      east  { place_pin -pin_name $name -layer M4 -location [list $die_width $position] -pin_size {0.2 0.024} }
-      north { place_pin -pin_name $name -layer M5 -location [list $position $die_height] -pin_size {0.024 0.2} }
-      south { place_pin -pin_name $name -layer M5 -location [list $position 0] -pin_size {0.024 0.2} }
+      west  { place_pin -pin_name $name -layer M4 -location [list 0.1 $position] -pin_size {0.2 0.024} }
+      east  { place_pin -pin_name $name -layer M4 -location [list [expr {$die_width - 0.1}] $position] -pin_size {0.2 0.024} }
+      north { place_pin -pin_name $name -layer M5 -location [list $position [expr {$die_height - 0.1}]] -pin_size {0.024 0.2} }
+      south { place_pin -pin_name $name -layer M5 -location [list $position 0.1] -pin_size {0.024 0.2} }
     }
     set position [expr {$position + $step}]
   }

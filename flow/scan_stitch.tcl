@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 set second_stage [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^u_[a-z_]+_sync\.stage\[0\]} $name]} continue
+  if {![regexp {^u_[a-z_]+_sync\.stage\[0\]} [string map {\\ {}} $name]]} continue
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     error "synchronizer first stage $name is not a scan flop"
   }

@@ -129,6 +129,13 @@ if {!$test_pins_held} {
   set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
   # The same holds for the core arrival against the fabric chain.
   set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
+  # scan_en is tied low in function and moves only between shift and capture, which run at
+  # the 100 MHz test clock, so its setup check gets one test period (10 core or 5 fabric
+  # cycles). The hold checks stay at the launch edge, where the shift paths need them.
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk_core]
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk_core]
+  set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk_fabric]
+  set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk_fabric]
 }
 
 # Resets
