@@ -212,10 +212,11 @@ ci-flow: $(BUILD_DIR)/3_stitch.odb
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD_DIR)/3_stitch.odb
 
 # Continuous integration: the reference model's self-check, the function checks of
-# sign-off, the flow through global placement with its checks, sign-off's early checks
-# on that database and the floorplan check.
+# sign-off (coverage from RTL freeze on), the flow through global placement and the scan
+# stitch with their checks, sign-off's early checks on that database and the floorplan
+# and chain check.
 CI_DIR ?= $(CURDIR)/build/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-function ci-flow ci-early
 
