@@ -192,6 +192,10 @@ check-clock-tree: $(BUILD_DIR)/6_final.odb
 	python3 check/clock_tree.py --odb $(BUILD_DIR)/6_final.odb --spef $(BUILD_DIR)/6_final.spef \
 	  --report $(CHECKS_DIR)/clock_tree.rpt --threads 4
 
+# Idle standard-cell power against full load, from the workload run's busy and idle windows
+check-idle-power: $(BUILD_DIR)/6_final.odb
+	BUILD_DIR=$(BUILD_DIR) FLOW_SDC=$(FLOW_SDC) check/idle_power.sh
+
 # SLVT share, gated flops, slice sites, utilization and outline
 check-targets: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/2_scan.odb
 	CHECK_ODB=$(BUILD_DIR)/6_final.odb START_ODB=$(BUILD_DIR)/2_scan.odb \
