@@ -45,8 +45,8 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
   }
 }
 set start_utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
-verdict [expr {abs($start_utilization - 54.0) <= 2.0}] \
-  [format "starting utilization %.1f%%, 54%% within 2 points" $start_utilization]
+verdict [expr {abs($start_utilization - 54.0) <= 0.5}] \
+  [format "starting utilization %.2f%%, 54%% within 0.5 points" $start_utilization]
 
 set cell_area 0
 set macro_area 0
