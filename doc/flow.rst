@@ -1,0 +1,274 @@
+=======================
+Raycaster physical flow
+=======================
+
+The raycaster is built from its RTL to a GDS by ``make``, in stages that each run one
+Yosys or OpenROAD script from ``flow/`` and leave a database in ``build/raycaster/``.
+A stage reads the previous stage's database and its own scripts, and once its input
+exists it can be rerun alone. Each OpenROAD stage sources ``flow/common.tcl`` for the
+libraries, the cells the flow must never pick and the routing layers, and reads the
+constraints through one procedure that stops the stage on any warning raised while the
+SDC is read, because OpenSTA only warns about a constraint that matches nothing.
+
+Stages
+======
+
+=============  =============  ==========================  ==================================
+Stage          Target         Script                      Writes
+=============  =============  ==========================  ==================================
+1_synth        ``synth``      ``synth.tcl``               ``1_synth.v``
+2_floorplan    ``floorplan``  ``floorplan.tcl``,          ``2_floorplan.odb``
+                              ``macros.tcl``,
+                              ``pins.tcl``, ``pdn.tcl``
+2_scan         ``floorplan``  ``scan_swap.tcl``           ``2_scan.odb``
+3_slices       ``place``      ``slices.tcl``              ``3_slices.odb``, ``3_slices.rpt``
+3_global       ``place``      ``global_place.tcl``        ``3_global.odb``
+3_stitch       ``place``      ``scan_stitch.tcl``         ``3_stitch.odb``,
+                                                          ``3_stitch.chains``
+3_placed       ``place``      ``detail_place.tcl``        ``3_placed.odb``, ``.def``, ``.png``
+4_cts          ``cts``        ``clock_tree.tcl``,         ``4_cts_tree.odb``, ``4_cts.odb``
+                              ``sram_clock.tcl``
+5_grt          ``route``      ``global_route.tcl``        ``5_grt.odb``
+5_route        ``route``      ``detail_route.tcl``        ``5_route.odb``
+6_final        ``final``      ``final.tcl``               ``6_final.odb``, ``.def``, ``.v``,
+                                                          ``.spef``, ``.png``
+6_final.gds    ``final``      KLayout ``def2stream.py``   ``6_final.gds``
+=============  =============  ==========================  ==================================
+
+Each stage reads the output of the row above it, and synthesis reads the RTL files
+listed in ``design.json``. The stages from global placement on also read the
+constraints (``flow/constraints/raycaster.sdc``). Each stage writes a log and its wall
+time (``NAME.log``, ``NAME.time``) beside its database. From the clock tree on, the
+stage report (``NAME.rpt``) gives setup and hold slack at the slow and the fast corner,
+and the endpoint lists go to ``NAME_setup_CORNER.txt`` and ``NAME_hold_CORNER.txt``.
+
+Synthesis
+---------
+
+Yosys maps the RTL at the slow corner against all three threshold flavours. Flops are
+mapped from the LVT library and the tie cells are LVT, and the clock gates are the LVT
+cells that the RTL names. Scan flops are barred in synthesis, and all flops come out
+as plain ``DFFHQNx`` cells. Flops are renamed after the register they hold, so that the
+equivalence check can match them.
+
+Floorplan
+---------
+
+The core is 756 rows high (204.12 um) and ``CORE_WIDTH`` wide, 2.16 um inside the die.
+The derivation of both is in the Raycaster specification, section Sizes and margins.
+The macros are fixed at their planned places with a hard blockage over each 2 um halo,
+the pins are placed by interface, taps go in at 25 um spacing and the power grid is
+built from the M1 and M2 rails up to the M8 and M9 mesh.
+
+Scan swap
+---------
+
+Each ``DFFHQNx`` flop is replaced through OpenDB by the ``SDFHx`` flop of the same
+drive and threshold, because synthesis maps to plain flops only. The swap comes before
+placement so that the placer and the 54% starting utilization see the real cells. The
+two asynchronous flops of each reset synchronizer and the two retiming flops behind
+them stay plain. ``SE`` goes to ``scan_en``, and ``SI`` loops back from the flop's own
+``QN`` until the chains are stitched.
+
+Slices and global placement
+---------------------------
+
+The position, interpolation and step registers are fixed as ordered bit slices beside
+the bank data pins before anything else is placed. ``3_slices.rpt`` lists each flop
+with its site, and the targets check compares the final layout with it. Global
+placement then buffers the ports and runs timing- and routability-driven at a target
+density of 0.62. The stage fails on any of these:
+
+* an unconstrained endpoint, a register with no clock or several, a loop or a
+  generated clock (``check_setup``)
+* a macro off the manufacturing grid, off the M4 track grid, not fixed or overlapping
+  another
+* a supply pin on no net, or a power grid fault (``check_power_grid``)
+
+Scan stitch
+-----------
+
+The chains are stitched after global placement, when the flops have locations. The
+flops of each clock are ordered by clock branch (one group for each net on a clock
+pin, that is for each clock gate), then in serpentine order, and each synchronizer's
+second stage follows its first. The 16 core chains and the fabric chain are written to
+``3_stitch.chains`` with their lengths and inversion counts, which the scan shift check
+reads. The Raycaster specification, section Test, gives the rules and their reasons.
+
+Detailed placement
+------------------
+
+Slew, capacitance and fanout are repaired, and the cells are legalized. The slices and
+macros are FIRM, and neither the legalizer nor the repair moves them. ``make place``
+stops here and runs the floorplan check on ``3_placed.odb``.
+
+Clock tree
+----------
+
+From here on the stages time the slow and the fast corner. The SRAM clock pins are
+taken off the clock net, the tree is built with SLVT buffers, and the constraints are
+read again with propagated clocks, because the port budgets follow the mean register
+arrival, which exists only once the tree does. The SRAM clock pins are then tapped
+from the tree beside each macro, 60 ps ahead of the median register. The database is
+saved as ``4_cts_tree.odb`` before repair, for studying the tree without the repair
+buffers. Setup is repaired first with a 15 ps margin, then hold at the slow and fast
+corners with a 10 ps margin, which may cost setup. Both margins allow for the step
+from placement estimates to extracted wires. Hold repair covers the shift paths too,
+because the flow's constraints leave ``scan_en`` free.
+
+Global route
+------------
+
+The router works with a 25% reduction on each signal layer (M2 to M7), which leaves
+room for pin access on the lower layers. After the first route the design is repaired
+again against the routed wire estimates (setup margin 5 ps, hold margin 10 ps), and
+each change is rerouted incrementally. The overflow is read from the last ``Total``
+line of the router's congestion table, and a congestion report from the incremental
+route counts as overflow too. Any overflow stops the stage, since the detailed router
+would not converge.
+
+Detailed route
+--------------
+
+The detailed router writes its violations to ``5_route_drc.rpt`` and the stage stops
+if any net is left unrouted. It does not judge the violation count, which is left to
+sign-off's DRC. The antenna report is for information only, because the kit's
+technology LEF has no antenna rules.
+
+Final
+-----
+
+All rows are filled, decaps first, to keep the wells and rails unbroken. The stage
+writes the final database and DEF, a netlist without the physical-only cells and a
+SPEF extracted with the kit's rules, which serves both corners. The GDS is then merged
+by KLayout from the DEF and the kit's cell GDS. The fakeram macros have no layout in
+the kit. They stay empty cells, and sign-off treats them as black boxes.
+
+Rebuilds
+========
+
+Each stage depends on a stamp file that holds a hash of its inputs' contents and of
+its settings. The stamp is rewritten only when that hash changes. A stage therefore
+reruns when the content of an input changes, not its date. A fresh checkout rebuilds
+nothing whose inputs are unchanged. For example, a changed comment in
+``flow/clock_tree.tcl`` reruns the clock tree and then every later stage whose input
+database has changed, while a ``1_synth.v`` that comes out identical stops the rebuild
+at synthesis.
+
+The settings in the stamps are ``NUM_THREADS`` for synthesis and ``CORE_WIDTH`` for
+the floorplan, so ``make place CORE_WIDTH=220`` reruns from the floorplan on. Nothing
+else from the environment is hashed. After a change of ``FLOW_HOME`` or of the kit,
+run ``make clean`` first.
+
+A stage that fails keeps its log and reports, but ``make`` deletes its database
+(``.DELETE_ON_ERROR``), and the next ``make`` runs the stage again. To look at such a
+database, rerun the stage's OpenROAD command by hand.
+
+Threads
+=======
+
+``NUM_THREADS`` (8 unless set) goes to each OpenROAD stage. Placement and routing
+results can change with the thread count. A run is therefore repeated at the count it
+was made with, and each run record names it. A changed count does not rerun placement
+or routing by itself, and a run at another count starts from ``make clean``. CI runs
+with 8 threads. The own checks that run OpenROAD or Verilator use 4 threads whatever
+``NUM_THREADS`` is.
+
+Sign-off
+========
+
+``make signoff`` builds the GDS, then runs the project's own checks one after another,
+each leaving its report in ``build/raycaster/checks/``, and finally the whole
+``signoff run signoff/raycaster.toml`` into ``build/signoff/raycaster/``. Each check
+runs even when an earlier one fails, and the target fails if any of them failed,
+listing them. Note that ``signoff`` exits 0 with ``SIGNOFF OPEN``, when all that
+failed is on the pending list, and ``make signoff`` passes then. The block is signed
+off only with ``SIGNOFF PASS`` and all own checks passing.
+
+Sign-off reads ``1_synth.v``, ``6_final.odb`` and ``6_final.gds`` and writes its own
+final netlist and parasitics. The flow's ``6_final.v`` and ``6_final.spef`` serve the
+own checks.
+
+Own checks
+==========
+
+Each check fails when it cannot run, for example on a missing tool, file or report
+section, an unparsed line, a crash or a time-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 20 22
+
+   * - Check
+     - Target and script
+     - Measures
+     - Limit
+     - Also fails on
+   * - Floorplan and scan
+     - ``check-floorplan``, ``check-floorplan-final``, ``flow/check_floorplan.tcl``
+     - Core aspect, starting utilization on ``2_scan.odb``, macro places, grids and
+       halos, taps, pin edges and layers, routing layers, plain flops, chains
+     - Aspect 1.5, start 54% within 0.5 points, no cell or row in a 2 um halo, every
+       row point within 25 um of a tap, nothing above M7 but power, 17 chains
+     - A plain flop outside the reset synchronizers, a broken or mixed-clock chain, a
+       synchronizer first stage not followed by its second or ending a chain
+   * - Scan shift
+     - ``check-scan-shift``, ``check/scan_shift.py``
+     - Each chain of ``6_final.v`` against ``3_stitch.chains``, then a pattern shifted
+       through all 17 chains (Icarus, 10 ns period)
+     - Each scan output bit as expected from the chain's length and parity
+     - Any link, clock or inversion count that differs from the chain file
+   * - Reset simulation
+     - ``check-reset-xprop``, ``check/reset_xprop.py``
+     - Control outputs of ``6_final.v`` after a four-state reset with idle inputs
+       (Icarus, every flop and SRAM word unknown at the start)
+     - ``ray_ready``, ``hit_valid``, ``axi_arvalid``, ``axi_rready``,
+       ``ahb_hreadyout`` and ``ahb_hresp`` known from 16 fabric cycles after the
+       release until 100 core cycles later
+     - A missing value of any output at either sample time
+   * - Clock tree
+     - ``check-clock-tree``, ``check/clock_tree.py``
+     - Arrival at each clock sink in ``func`` mode with ``6_final.spef``, at the slow,
+       fast and typical corners
+     - Insertion 350 ps and skew 80 ps on ``clk_core`` at every corner
+     - A clock net without parasitics, a sink without an arrival, a clock load that is
+       neither sink, buffer nor gate
+   * - Targets
+     - ``check-targets``, ``check/targets.tcl``
+     - SLVT share, gated flops, slice sites, starting utilization, outline
+     - SLVT 25% of cells, 90% of flops gated, slice registers within 2 um of their
+       sites, start 54% within 0.5 points, aspect 1.5
+     - A flop not reached from a clock port
+   * - Idle power
+     - ``check-idle-power``, ``check/idle_power.sh``
+     - Standard-cell power of the busy and idle windows of the gate-level
+       ``workload`` run, at the typical and slow corners
+     - Idle 15% of busy at the typical corner
+     - Under 95% of pins annotated in a window, a bench run that does not pass
+
+Skew and insertion are judged over the flop and SRAM clock pins, with the clock gates
+reported beside them, as the Raycaster specification, section Clocking and clock
+gating, defines. ``clk_fabric`` is reported for information. The targets check counts
+standard cells without taps, fill and decap, and a flop counts as gated when at least
+one clock gate stands between its clock pin and the port. The idle power check builds
+the gate-level model with Verilator, records each window in its own run and computes
+power with OpenSTA on the final database and SPEF.
+
+The floorplan check also runs earlier on partial databases. On a database whose cells
+are not yet on rows it leaves the halo test open, and before the stitch it leaves the
+chains open, saying so in its output.
+
+Continuous integration
+======================
+
+``make ci``, which ``.ci/run`` calls with 8 threads, runs three parts:
+
+* the reference model's self-check (``model/check_model.py``) and
+  ``signoff run --only lock,design,bench,coverage,mutants``
+* the flow from synthesis through the scan stitch, with the global placement checks
+  above, and the floorplan check on ``3_stitch.odb``
+* sign-off's early checks (``signoff run --early``) on ``3_stitch.odb``, which judge the
+  constraints and the taps in every mode and corner with ideal clocks
+
+Sign-off's reports go to ``build/ci/function`` and ``build/ci/early``. The clock tree,
+routing and the checks of the final layout are left to ``make signoff``.
