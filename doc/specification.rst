@@ -838,23 +838,66 @@ its test enable on ``scan_en``, so every gated flop shifts in scan mode.
 In the core domain one root gate stops every gated flop when the block is idle. Its
 enable is high while a ray is in flight, the loop is not idle, a fill is outstanding,
 a command is pending or running, a record is in the hit unit or the FIFO,
-``ray_valid`` is high, or the core is in reset. A few free-running flops sample
-``ray_valid`` and record that the root clock runs, and ``ray_ready`` stays low until it
-does.
+``ray_valid`` is high, or the core is in reset. A free-running flop
+(``clock_running``) samples that enable and so records that the root clock runs, and
+``ray_ready`` stays low until it is set.
 
 Below the root, second-level gates serve each context entry (enabled by its writes),
 each loop stage group (enabled while the group holds a valid sample), the hit unit
-and the fill unit. In the fabric domain, each register group is gated by its write
-enable or the reset, and the AHB-Lite address phase runs free. Every enable includes
-its domain's synchronous reset, so a synchronous reset reaches flops behind gates.
-The shadow copy's gate is the one exception.
+and the fill unit. The interpolation levels have one gate for each bank row. In the
+fabric domain, each register group is gated by its write enable or the reset, and the
+AHB-Lite address phase runs free. Every enable includes its domain's synchronous
+reset, so a synchronous reset reaches flops behind gates. The shadow copy's gate is
+the one exception. At least 90% of the flops must be behind gates, and we plan for
+95%.
 
-The root gate stands in the center channel and is fed from the south port up the
-spine. The tree below it has 350 ps of insertion delay and 80 ps of skew over every
-core-clock sink at every corner. The insertion budget is tight at SS, so each
-second-level gate stands within about 40 um of its flops, splitting a group by bank
-row where it must, and the flow estimates clock wires on M5. At least 90% of the
-flops must be behind gates, and we plan for 95%.
+Clock tree
+----------
+
+The core clock enters at the south edge below the spine. The root gate and the
+second-level gates are placed by the placer like any other cell, near their loads, and
+no script fixes their sites. The tree is built after detailed placement by OpenROAD's
+tree builder, with ``BUFx16f_ASAP7_75t_SL`` at the root and SLVT buffers of x4 to x16
+below it. It clusters at most 20 sinks within 40 um. The first tree (run r07) was built
+from LVT buffers, and SLVT buffers are used from the second pass on to shorten the
+insertion delay at the slow corner. Clock nets route on M4 to M7, and until they are
+routed the flow estimates them on M5.
+
+The tree has two limits on ``clk_core``, at the slow, fast and typical corners:
+
+* insertion delay at most 350 ps, the latest arrival at any flop or SRAM clock pin
+* skew at most 80 ps, the latest late arrival less the earliest early arrival over
+  the same pins
+
+A clock gate's clock pin counts as a node of the tree, not as a leaf. A gate sits
+part way down the tree and sees the edge well before its flops do, so the gates'
+arrivals are reported beside the limits but not judged against them. In r07 the root
+gate's clock pin was at about 113 ps at the slow corner, while the registers sat at
+426 to 580 ps, which missed both limits. No run record has measured the tree as it is
+built now.
+
+Most core flops sit behind one or two gates, but a few run free on ``clk_core``: the
+synchronizers, the reset synchronizers and ``clock_running``. The tree builder
+balances these short branches against the gated ones with its own delay buffers.
+
+The ten SRAM clock pins are on the root clock, behind no second-level gate. Left on
+the net, they would get a subtree of their own from the tree builder, clocked well
+ahead of the registers around them. The flow therefore takes them off the net before
+the tree is built and connects them afterwards. Each macro gets a buffer of its own,
+placed 2.5 um off the macro edge level with its clock pin and fed from the nearest
+buffer of the root clock's tree that arrives at least 40 ps before the macro's target.
+Delay buffers (``BUFx4_ASAP7_75t_L``, about 20 ps each at SS) are then put in front of
+it until the macro's arrival is close to the target, which is the median core
+register arrival at the slow corner less 60 ps.
+
+The 60 ps lead is there for hold. The macros have a 50 ps hold time on every input.
+A register at the median arrival launches new address or write data 60 ps after the
+macro's edge plus its own clock-to-output delay, which covers the 50 ps and the 8 ps
+hold uncertainty without hold buffers. In r07 the macros hung from the end of the
+ungated branch and were the latest sinks (up to 580 ps at SS). Their write data then
+needed hold buffers, and those buffers caused the worst remaining setup failures. The
+lead costs 60 ps of setup on the paths into the macros, and the read paths out of
+them gain the same.
 
 Root gate enable
 ----------------
@@ -989,27 +1032,69 @@ Space skipping finishes most frames early, so the block idles for most of each f
 time. At idle almost nothing but the clock tree up to the root gate runs. The idle
 standard-cell power must be at most 15% of the full-load power, compared at the
 typical corner, where sign-off computes power, with the slow corner's ratio reported
-beside it. The full-load activity comes from the bench run ``workload``.
+beside it.
+
+Both figures come from the bench run ``workload`` on the final netlist, simulated at
+gate level, which records the switching activity of a busy window (steady intake
+between the run's two throughput snapshots) and of an idle window (5,000 core cycles
+once the frame's records are out). OpenSTA computes the standard-cell power of each
+window from that activity with the extracted parasitics, at the typical and the slow
+corner.
 
 For IR analysis each ``fakeram_256x64`` counts 2.5 mW and each ``fakeram7_256x256``
-6 mW, 32 mW for the ten macros. Static IR drop must be at most 3% per rail. The
-standard-cell power has not been measured yet.
+6 mW, 32 mW for the ten macros. Static IR drop must be at most 3% per rail. No run
+record has measured the standard-cell power yet.
 
-Flops and clock buffers are LVT. SLVT is kept for paths that need it and stays at or
-below 25% of cells. The first synthesis (``flow/synth.tcl``) has 12,064 SLVT cells of
-77,052, or 15.7%, before any timing repair.
+Flops and clock gates are LVT. The clock tree buffers are SLVT from the second pass
+on, and they count toward the SLVT share like any other cell. Otherwise SLVT is kept
+for paths that need it, and the share stays at or below 25% of cells. The first
+synthesis (``flow/synth.tcl``) has 12,064 SLVT cells of 77,052, or 15.7%, before any
+timing repair.
 
 Test
 ====
 
-Scan flops (``SDFH*``) replace every flop except those of the reset synchronizers.
-They have no reset pin, so the RTL uses synchronous resets everywhere else. There are
-17 chains: chains 0 to 15 serve the core domain and chain 16 the fabric domain, and
-no chain mixes clocks. The RTL ties ``scan_out`` to 0, and the chains are stitched in
-the layout after placement, ordered by position.
+Scan flops (``SDFH*``) replace every flop except the four of each reset
+synchronizer. They have no reset pin, so the RTL uses synchronous resets everywhere
+else. There are 17 chains. Chains 0 to 15 serve the core domain and chain 16 the
+fabric domain, and no chain mixes clocks. The RTL ties ``scan_out`` to 0, and the
+chains are built in the layout.
 
 In shift mode both clock ports run at 100 MHz with ``scan_en`` = ``scan_mode`` = 1.
 ``scan_mode`` holds both reset pins inactive, and ``scan_en`` opens every clock gate.
+
+Chains
+------
+
+Synthesis maps every flop to a plain ``DFFHQNx`` cell, and the flow swaps each one for
+the ``SDFHx`` cell of the same drive and threshold before placement. The chains are
+stitched after global placement, when the flops have locations. The core flops are cut
+into 16 chains of nearly equal length, and the fabric flops form chain 16. In run r07
+that gave 952 or 953 flops on each core chain and 1,429 on the fabric chain.
+
+Within each domain the flops are ordered by clock branch. They are grouped by the net
+on their clock pin (one group for each clock gate), the groups are ordered by their
+centroids, and the flops of each group follow one another. Both orders run in
+serpentine over bands 5.4 um high, left to right and then right to left. Neighbours on
+a chain then share a branch of the tree, and few shift paths cross between branches,
+where they would need hold buffers. In r07, ordering by branch cut the shift-mode hold
+endpoints after the tree from 16,833 to 5,689.
+
+Each two-flop synchronizer (``sync_bit``) keeps its stages together. The second stage
+follows the first on the chain, and its scan input is connected to its own D net,
+which carries the first stage's output through one inverter. The first stage then
+drives nothing but its second stage, as a synchronizer's first stage must, and it never
+ends a chain. A chain that would end between the two stages takes the second stage as
+well.
+
+``SDFH`` has only an inverting output (``QN``), so every flop inverts the data it
+passes on, and so does the inverter of each synchronizer link. A chain whose count of
+inversions is odd delivers its data inverted at ``scan_out``. The flow writes each
+chain's length and inversion count, with its flops in shift order, to
+``3_stitch.chains``, and test patterns must take each chain's parity from there.
+
+Scan timing
+-----------
 
 The scan ports get a fifth of their clock period outside the block, 2 ns in shift
 mode. Where the flow times the test pins at the functional clocks, that is 200 ps on
@@ -1017,6 +1102,24 @@ mode. Where the flow times the test pins at the functional clocks, that is 200 p
 count from ``clk_core``, ``scan_in[16]`` and ``scan_out[16]`` from ``clk_fabric``, and
 ``scan_en`` from both. The block keeps the other four fifths, about 8 ns in shift
 mode.
+
+The flow reads the constraints with no mode and leaves both test pins free, so that
+the shift paths get hold repair along with the functional ones. ``scan_en`` would then
+be timed as a one-cycle path to every scan-enable pin, which no mode has. The flow's
+constraints therefore give it a multicycle exception: its setup check gets one test
+clock period (10 core or 5 fabric cycles), and its hold check stays at the launch
+edge. This is safe because the pin is held at 0 in function and moves only between
+shift and capture, which both run at the 100 MHz test clock. Its arrival on one clock
+times only that clock's flops, because each chain shifts on its own clock. Sign-off's
+two modes hold ``scan_en`` by case analysis (0 in ``func`` and 1 in ``shift``), so
+they never see the exception.
+
+Two checks of the project's own cover the scan and the reset on the final netlist. The
+scan shift simulation traces every chain against ``3_stitch.chains`` and shifts a
+pattern through all 17 chains in shift mode, comparing each scan output with the
+chain's length and parity. The four-state reset simulation starts with every flop and
+SRAM word unknown, releases both resets with idle inputs, and requires every control
+output to be known from shortly after the release on.
 
 Floorplan
 =========
