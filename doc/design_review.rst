@@ -65,7 +65,7 @@ First review
      - Every gate enable includes its domain's synchronized reset. A reset lasts at
        least 8 cycles.
      - Bench runs ``ahb``, ``reset_core`` and ``reset_fabric``, and the four-state
-       reset simulation, which is not written yet
+       reset simulation of the netlist (``check/reset_xprop.py``)
    * - 7
      - Invalidate with a fill outstanding. The slot is reused for another brick and
        the rest of the old fill lands in it, so it is valid with the wrong voxels.
@@ -111,10 +111,11 @@ First review
      - The estimated insertion delay at SS leaves almost no margin under 350 ps, and
        none with the platform's clock wire estimate.
      - minor
-     - Second-level gates within about 40 um of their flops, clock wires estimated
-       on M5.
-     - Sign-off skew and insertion check after the clock tree stage, which is not
-       built yet
+     - Clock wires estimated on M5 and, from the second pass on, SLVT clock
+       buffers. The tree builder places the gates' subtrees; no distance rule is
+       scripted.
+     - The clock tree check (``check/clock_tree.py``) after routing. The first tree
+       (run r07) misses both limits at SS, which stays open
    * - 14
      - The cell area is at least 7,700 um2 and likely 8,600 um2, not 7,500 um2, and
        ``RAYS`` moves it by only -2% to +4%.

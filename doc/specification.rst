@@ -904,7 +904,7 @@ Root gate enable
 
 The root gate's clock pin sits at the top of the tree, so it sees each clock edge
 about one insertion delay before the flops that launch its enable. In the first
-clock tree (``4_cts`` at commit 9336632, slow corner) the flops sat at 426 to 580 ps
+clock tree (run r07, slow corner) the flops sat at 426 to 580 ps
 of latency and the gate's clock pin at about 113 ps, and an enable built from
 comparisons and wide reductions failed the gating check at ``u_root_gate`` by 80 ps
 after repair. We therefore build the enable as a plain OR of flop outputs and the
@@ -1281,6 +1281,6 @@ Scan shift simulation             A pattern through every one of the 17 chains i
                                   shift mode
 ================================  ====================================================
 
-The four-state reset simulation and the scan shift simulation are not written yet,
-so what they cover is unchecked until they are.
+Both simulations run on the final netlist in ``make signoff``
+(``check/reset_xprop.py`` and ``check/scan_shift.py``).
 

@@ -2,12 +2,12 @@ Runs
 ====
 
 One row for each run that decided something. Slack and TNS are setup figures at SS
-(0.63 V, 100 C) after the named stage, with placement parasitics, ideal clocks and the
-uncertainty, derates and port budgets of the specification, read with the flow's SDC
-(``scan_en`` and ``scan_mode`` free). Hold, routing overflow and DRC are first
-measured after the clock tree and routing, which no run has reached yet, so those
-columns are empty. Cells are synthesized standard cells, instances are everything
-placed (taps and repair buffers included).
+(0.63 V, 100 C) after the named stage, with the uncertainty, derates and port budgets
+of the specification, read with the flow's SDC (``scan_en`` and ``scan_mode`` free).
+Up to placement the clocks are ideal and the parasitics estimated from placement;
+from the clock tree on the clocks are propagated, and after routing the parasitics are
+extracted. Hold is the worst hold slack at FF. Cells are synthesized standard cells,
+instances are everything placed (taps and repair buffers included).
 
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 Run    Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow      Cells       Util.     RTL commit, record
@@ -18,6 +18,7 @@ r03    detailed placement  -144.6    -26.5     --        --            88,135 i.
 r04    detailed placement  -232.5    -60.6     --        1.04% tiles   87,392 i.   55.1%     429bc02, r04_shared_gradient
 r05    detailed placement  -90.9     -0.30     --        --            83,559      --        aad0b90, r05_interpolation
 r06    detailed placement  -9.8      -0.125    --        --            83,930      54.7%     2658ddc, r06_trial_netlist
+r07    clock tree          -125.8    -3.29     +4.9      --            104,248 i.  58%       5fa2230, r07_clock_tree
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept.
