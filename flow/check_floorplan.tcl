@@ -344,16 +344,17 @@ proc clock_port {inst} {
   return unknown
 }
 
-# Whether an output reaches an input directly or through one buffer or inverter
+# Whether an output reaches an input directly or through buffers and inverters only
 proc feeds_directly {output input} {
   set net [$input getNet]
-  if {$net eq [$output getNet]} { return 1 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[passes_through [$driver getMaster]] && [[$driver findITerm A] getNet] eq [$output getNet]} {
-      return 1
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq [$output getNet]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq "" || ![passes_through [$driver getMaster]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }
