@@ -27,7 +27,9 @@ proc ungated_buffers {root_net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
+      # The tree builder's dummy loads are buffers with an open output.
       set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
       lappend found $inst
       lappend nets $output
     }
