@@ -122,11 +122,16 @@ $(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/4_cts.odb
 	$(call run_stage,5_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
 # Detailed route
+# The router's result depends on its thread count, which is part of the stamp. It
+# takes most of the run, so it may have more threads than the other stages.
+ROUTE_THREADS ?= $(NUM_THREADS)
+
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_grt.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_grt.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_route.tcl,)
+	$(call stamp,$(BUILD_DIR)/5_grt.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_route.tcl,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(BUILD_DIR)/5_grt.odb
-	$(call run_stage,5_route,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+	$(call run_stage,5_route,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  $(FLOW_DIR)/detail_route.tcl)
 
 route: $(BUILD_DIR)/5_route.odb
 
