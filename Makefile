@@ -124,10 +124,14 @@ $(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/4_cts.odb
 # Detailed route
 # The router's result depends on its thread count, which is part of the stamp. It
 # takes most of the run, so it may have more threads than the other stages.
+# ROUTE_END_ITERATION cuts the router's search short, for a first look at a
+# database; left empty, the router runs to its own end.
 ROUTE_THREADS ?= $(NUM_THREADS)
+ROUTE_END_ITERATION ?=
+export ROUTE_END_ITERATION
 
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_grt.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_grt.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_route.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(BUILD_DIR)/5_grt.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/detail_route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITERATION))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(BUILD_DIR)/5_grt.odb
 	$(call run_stage,5_route,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \

@@ -9,9 +9,14 @@ if {![grt::have_routes]} {
   error "5_grt.odb holds no global route"
 }
 
+set end_iteration {}
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+  set end_iteration [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
 detailed_route \
   -output_drc $build_dir/5_route_drc.rpt \
   -drc_report_iter_step 5 \
+  {*}$end_iteration \
   -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this reports only.
