@@ -45,7 +45,7 @@ endef
 
 # Synthesis
 $(BUILD_DIR)/1_synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard $(CURDIR)/design.json) $(FLOW_DIR)/synth.tcl,$(NUM_THREADS))
+	$(call stamp,$(RTL_FILES) $(wildcard $(CURDIR)/design.json) $(FLOW_DIR)/synth.tcl,)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	$(call run_stage,1_synth,DESIGN_TOP=raycaster RTL_FILES="$(RTL_FILES)" \
