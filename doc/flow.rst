@@ -155,9 +155,10 @@ nothing whose inputs are unchanged. For example, a changed comment in
 database has changed, while a ``1_synth.v`` that comes out identical stops the rebuild
 at synthesis.
 
-The settings in the stamps are ``NUM_THREADS`` for synthesis and ``CORE_WIDTH`` for
-the floorplan, so ``make place CORE_WIDTH=220`` reruns from the floorplan on. Nothing
-else from the environment is hashed. After a change of ``FLOW_HOME`` or of the kit,
+The settings in the stamps are ``CORE_WIDTH`` for the floorplan, so ``make place
+CORE_WIDTH=220`` reruns from the floorplan on, and ``ROUTE_THREADS`` and
+``ROUTE_END_ITERATION`` for the detailed route. Nothing else from the environment is
+hashed. After a change of ``FLOW_HOME`` or of the kit,
 run ``make clean`` first.
 
 A stage that fails keeps its log and reports, but ``make`` deletes its database
@@ -167,11 +168,14 @@ database, rerun the stage's OpenROAD command by hand.
 Threads
 =======
 
-``NUM_THREADS`` (8 unless set) goes to each OpenROAD stage. Placement and routing
-results can change with the thread count. A run is therefore repeated at the count it
-was made with, and each run record names it. A changed count does not rerun placement
-or routing by itself, and a run at another count starts from ``make clean``. CI runs
-with 8 threads. The own checks that run OpenROAD or Verilator use 4 threads whatever
+``NUM_THREADS`` (8 unless set) goes to each OpenROAD stage, and ``ROUTE_THREADS``
+(``NUM_THREADS`` unless set) to the detailed route, which needs the most time and about
+33 GB at 8 threads. Placement and routing results can change with the thread count. A
+run is therefore repeated at the count it was made with, and each run record names it.
+A changed ``NUM_THREADS`` does not rerun placement by itself, so a run at another count
+starts from ``make clean``; a changed ``ROUTE_THREADS`` reruns the detailed route. CI
+runs with 8 threads. ``ROUTE_END_ITERATION`` stops the router after that many
+iterations, which gives a first database with violations left in it. The own checks that run OpenROAD or Verilator use 4 threads whatever
 ``NUM_THREADS`` is.
 
 Sign-off
