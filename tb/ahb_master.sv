@@ -120,6 +120,11 @@ module ahb_master (
             end
             if (error && waits != 1 && judge)
                 fail($sformatf("ERROR response on %h took %0d cycles, not two", addr, waits + 1));
+
+            // HWDATA is inverted once the data phase is over, while HWRITE and HADDR hold.
+            // A register that also loads in the idle cycles after a write then reads back wrong.
+            #0.1;
+            hwdata = ~hwdata;
             result_data = rdata;
             result_error = error;
             transfers++;
