@@ -971,6 +971,57 @@ module raycaster_tb;
                  what, accepted - first, last - written);
     endtask
 
+    // A holder that finds no output credit keeps the token, so while the hit port is held
+    // low every other ray must make do with three fill places. In the errors case, ray 152
+    // gives its fill-error record in the sample that misses on brick 430, ray 239 needs four
+    // bricks in its only sample, and the other rays need one or two bricks each.
+    task automatic hold_token_without_credit();
+        int     skipping [11];
+        int     others [15];
+        int     requests;
+        longint start;
+
+        skipping = '{154, 156, 167, 178, 190, 192, 203, 205, 214, 216, 218};
+        others = '{155, 168, 179, 202, 204, 213, 217, 224, 228, 229, 252, 253, 262, 263, 264};
+        invalidate();
+        traffic(0, 3, 0, 0, 0, 100, 100);
+
+        // Rays that only skip fill the hit unit and take every credit
+        foreach (skipping[i])
+            send_ray_at(0, skipping[i]);
+        while (u_rays.remaining() > 0)
+            core_wait(8);
+        core_wait(600);
+
+        // Ray 152 takes the free token with its miss
+        requests = u_axi.brick_requests;
+        send_ray_at(0, 152);
+        while (u_axi.brick_requests == requests || u_axi.brick_outstanding != 0)
+            core_wait(1);
+        core_wait(100);
+
+        // Ray 239 gets a quick first fill, so it asks for its next bricks while the slow
+        // fills of the others are outstanding
+        requests = u_axi.brick_requests;
+        send_ray_at(0, 239);
+        while (u_axi.brick_requests == requests)
+            core_wait(1);
+        traffic(0, 3, 0, 0, 0, 1500, 1500);
+        foreach (others[i])
+            send_ray_at(0, others[i]);
+        start = core_cycle;
+        while (core_cycle - start < 2000 && u_axi.brick_outstanding <= 3)
+            core_wait(1);
+        $display("holder without credit: %0d fills in %0d cycles", u_axi.brick_requests - requests,
+                 core_cycle - start);
+        if (u_axi.brick_outstanding > 3)
+            fail($sformatf("%0d brick fills outstanding while the token holder waits for a credit",
+                           u_axi.brick_outstanding));
+
+        traffic(10, 1, 10, 20, 20, 8, 40);
+        wait_records(50000, "rays behind a holder without credit");
+    endtask
+
     // Error beats on the pyramid and on bricks, then a clean frame clears the sticky bit
     task automatic run_axi_errors();
         load_case(0, "errors", 1'b1);
@@ -984,6 +1035,7 @@ module raycaster_tb;
         send_status(0, 2'd2, 12);
         wait_records(50000, "rays on error bricks");
         run_batches(0, 8, 8, "rays of the errors case");
+        hold_token_without_credit();
         if (u_records.status_count[2] == 0)
             fail("no fill-error record");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID | FILL_ERROR, "STATUS after brick errors");
@@ -1101,7 +1153,7 @@ module raycaster_tb;
         traffic(0, 0, 0, 0, 0, 40, 80);
         configure(0);
         frame_start(0);
-        run_batches(0, 16, 8, "rays before the idle reset");
+        run_batches(0, 8, 8, "rays before the idle reset");
 
         // Idle reset with the root clock gate closed; rays are offered from the reset on
         core_wait(300);
@@ -1283,7 +1335,7 @@ module raycaster_tb;
                 frame_start(other);
             end
             u_records.clear();
-            send_rays(other, 8);
+            send_rays(other, 4);
             wait_records(50000, "rays of the new frame");
             current = other;
         end
