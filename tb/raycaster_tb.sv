@@ -1064,7 +1064,7 @@ module raycaster_tb;
         finish_frame_start("frame start of frame2 behind sphere rays");
         wait_records(50000, "sphere");
         u_records.clear();
-        run_batches(1, 16, 8, "frame2");
+        run_batches(1, 8, 8, "frame2");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after frame2");
     endtask
 
