@@ -124,8 +124,9 @@ $(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/4_cts.odb
 # Detailed route
 # The router's result depends on its thread count, which is part of the stamp. It
 # takes most of the run, so it may have more threads than the other stages.
-# ROUTE_END_ITERATION cuts the router's search short, for a first look at a
-# database; left empty, the router runs to its own end.
+# ROUTE_END_ITERATION is the last of the router's iterations to run, counted from 0,
+# for a first look at a database; left empty, the router runs to its own end. With 1
+# it went on into its second iteration, so 0 stops after the first.
 ROUTE_THREADS ?= $(NUM_THREADS)
 ROUTE_END_ITERATION ?=
 export ROUTE_END_ITERATION

@@ -174,8 +174,9 @@ Threads
 run is therefore repeated at the count it was made with, and each run record names it.
 A changed ``NUM_THREADS`` does not rerun placement by itself, so a run at another count
 starts from ``make clean``; a changed ``ROUTE_THREADS`` reruns the detailed route. CI
-runs with 8 threads. ``ROUTE_END_ITERATION`` stops the router after that many
-iterations, which gives a first database with violations left in it. The own checks that run OpenROAD or Verilator use 4 threads whatever
+runs with 8 threads. ``ROUTE_END_ITERATION`` is the last router iteration to run,
+counted from 0, which gives a first database with violations left in it (0 stops after
+the first iteration). The own checks that run OpenROAD or Verilator use 4 threads whatever
 ``NUM_THREADS`` is.
 
 Sign-off
