@@ -19,8 +19,17 @@ r04    detailed placement  -232.5    -60.6     --        1.04% tiles   87,392 i.
 r05    detailed placement  -90.9     -0.30     --        --            83,559      --        aad0b90, r05_interpolation
 r06    detailed placement  -9.8      -0.125    --        --            83,930      54.7%     2658ddc, r06_trial_netlist
 r07    clock tree          -125.8    -3.29     +4.9      --            104,248 i.  58%       5fa2230, r07_clock_tree
+r08    global route        -148.7    -0.96     -31.0     0             104,931 i.  --        9f4bbf2, r08_first_route
+r08    detailed route      --        --        --        --            --          --        stopped, 26,622 violations
+                                                                                             after the first iteration
+r09    clock tree          -21.5     -0.04     +7.9      --            99,600 i.   --        c04b066, r09_second_pass
+r09    global route        -53.5     -0.12     -17.6     0             100,176 i.  57.2%     c04b066, r09_second_pass
+r09    detailed route      --        --        --        --            --          --        stopped, 24,642 violations
+                                                                                             after the first iteration
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
-"i." marks a count of placed instances where the synthesized count was not kept.
+"i." marks a count of placed instances where the synthesized count was not kept. The
+detailed route rows give the router's own violation count; neither route wrote a
+database.
 Overflow at placement is the share of routing tiles over capacity in the placer's
 congestion estimate.

@@ -11,9 +11,10 @@ fabric clock.
 
 ![Placed layout](doc/images/placed.png)
 
-The placed trial netlist (run r06, commit 2658ddc), drawn by `flow/layout_image.py` and
-reduced to 600 pixels wide: bank columns either side of the spine, the two pyramid
-macros east of them, the hit unit in the east strip.
+The placed second pass on the frozen RTL (run r09, before the clock tree), drawn by
+`flow/layout_image.py` and reduced to 600 pixels wide with ImageMagick: bank columns
+either side of the spine, the two pyramid macros east of them, the hit unit in the east
+strip. No routed picture exists yet.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`), the
 port and register interface (`doc/interface.rst`), the integration notes
@@ -21,51 +22,70 @@ port and register interface (`doc/interface.rst`), the integration notes
 
 ## Status
 
-The trial netlist is complete: specification, review table, protocol models, reference
-model, the whole RTL at full size, the testbench, constraints for both modes and the
-flow through detailed placement at 1.0 GHz. Clock tree, routing, GDS and the whole
-sign-off run come next, so the block is **not signed off**. The function figures come
-from commit 4a3d991 and the layout figures from commit 2658ddc, which has the same RTL;
-the run that made each is named.
+The RTL is frozen at commit 8ee22b7 (the RTL has not changed since). The block is
+**not signed off**, and no run has routed it yet. The second pass through the flow, on
+the frozen RTL (run r09), has reached global route with no overflow; its detailed route
+was stopped after the router's first iteration, with 24,642 violations left, so there
+is no GDS and no whole sign-off run yet. Function figures come from commit ba25799,
+merged in b20523f, and layout figures from the run named in each row; `runs/` has the
+records.
+
+### RTL freeze
+
+| Figure | Frozen RTL (synthesis of 8ee22b7, second pass) |
+|---|---|
+| Synthesized standard cells | 84,292 (16,688 flops, 244 clock gates) |
+| Synthesized standard-cell area | 11,554.9 um2 before scan, 12,772.4 um2 with scan flops and tie cells |
+| Macro area | 11,203.9 um2 (eight `fakeram_256x64`, two `fakeram7_256x256`) |
+| Core outline at 54% starting utilization | 217.242 x 204.120 um, aspect ratio 1.064:1 (54.07%) |
+| Die outline | 221.562 x 208.440 um, the core 2.16 um inside on every side |
+
+Later RTL changes need a reason from a report, a review or a failing test.
+
+### Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Samples per 1,000 cycles on cache hits | 1000 | 1000 | `workload` bench run of `signoff run --only lock,design,bench,coverage,mutants` at 4a3d991 |
-| Bench runs passing | all | 10 of 10, 43 s of simulation in all | same run |
-| RTL line and branch coverage | 90% each | 99.6% and 99.0% | same run |
-| Mutants caught, all and control | 85% and 70% | 93.3% (28 of 30) and 75% (15 of 20) | same run |
-| Cells | about 52,000 placed (estimate) | 83,930 synthesized, 91,132 placed instances (77,052 at the first synthesis, r01) | r06 (`make place`), r01 |
-| Standard-cell area, synthesized | | 11,546 um2 before scan, 16,682 flops, 244 clock gates | r06 |
-| SLVT share of cells | at most 25% | 21.1% synthesized | r06 |
-| Core outline | rectangle, at most 1.5:1, 54% start | 217.2 x 204.12 um core, 1.06:1, 54.0% at the start, 54.7% placed | r06 |
-| Placed setup slack at SS, 1.0 GHz | trial netlist: no worse than -50 ps | -9.8 ps, TNS -0.125 ns, all on `scan_en` to scan-enable pins; +37.5 ps with `scan_en` held 0 as in `func` | r06 (`runs/r06_trial_netlist.rst`) |
-| Clock skew and insertion | 80 ps and 350 ps | not measured (no clock tree yet) | |
-| Idle power against full load, gated flops | at most 15%, at least 90% | not measured | |
-| Slice registers within 2 um of their sites after routing | 2 um | not measured (fixed at their sites before placement) | |
+| Samples per 1,000 cycles on cache hits | 1000 | 1000 | `workload` bench run of `signoff run --only lock,design,bench,coverage,mutants` at ba25799 (merged in b20523f) |
+| Bench runs passing | all | 10 of 10, 403,299 core cycles; 49.1 s of simulation on a machine loaded to 20 to 38 (39.4 s for 407,523 cycles at normal load) | same run |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | same run |
+| Mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 90% (18 of 20); the five survivors are argued unobservable in `tb/README.rst` | same run |
+| Gate-level bench on the synthesized and the tree netlist | all runs pass | 20 of 20 | `signoff run --only gatesim` on r09's `4_cts.odb` |
+| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 100,176 instances after global route | r09 |
+| SLVT share of cells | at most 25% | 18.76% (17,514 of 93,352 cells) | `check/targets.tcl` on r09's `5_grt.odb` |
+| Clock-gated flops | at least 90% | 99.75% (16,647 of 16,688) | same |
+| Slice registers within 2 um of their sites | 2 um after routing | 0.000 um after global route (not routed) | same |
+| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 57.21% after global route | same |
+| Setup and hold after global route, estimated wires | no negative slack | setup -53.5 ps (TNS -0.12 ns) at SS, hold -17.6 ps (TNS -0.25 ns) at FF, flow mode | r09 (`5_grt.rpt`) |
+| Core clock insertion delay | 350 ps at every corner | 478 ps at SS, 371 ps at TT, 322 ps at FF (placement parasitics) | `check/clock_tree.py --estimate` on r09's `4_cts.odb` |
+| Core clock skew | 80 ps at every corner | 186 ps at SS, 143 ps at TT, 126 ps at FF | same |
+| Idle power against full load | at most 15% at TT | 2.17% at TT, 9.22% at SS, on r07's tree with placement parasitics | `check/idle_power.sh` on r07's `4_cts.odb` |
+| Scan chains flushed, no unknown control output after reset | all chains, none | 17 of 17 on r07's tree netlist; reset simulation passes on r09's `5_grt` netlist | `check/scan_shift.py`, `check/reset_xprop.py` |
 | Static IR drop | at most 3% per rail | not measured | |
-| `signoff run` (whole) | SIGNOFF PASS | not run yet | |
+| `signoff run` (whole) | SIGNOFF PASS | not run: no routed database | |
 
-Closed: the specification and its review table (all 14 design review findings and the
-5 second-review cases), both Murphi models (`make model`, no error; they found three
-protocol faults that the specification now fixes), the bit-exact reference model and
-its 12 generated cases, the RTL, the bench with mutants in CI, the constraints (the
-early sign-off check passes in both modes at all corners), the placed trial netlist.
+Closed: the specification and its review table, both Murphi models, the reference
+model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
+constraints for both modes, scan flops and chains, placement, and the project's own
+checks (`check/`), each seen to fail once on a bad input.
 
 Open:
-- Clock tree, routing, GDS, extraction and the whole sign-off run, with the project's
-  own scripts for skew, insertion, SLVT share, gated flops, idle power, slice sites,
-  scan shift and the four-state reset simulation.
+- Detailed routing: both passes leave about 25,000 violations after the router's first
+  iteration, most of them on M2 at pin access, and an iteration takes over an hour.
+  The GDS, extraction, the hand-off views and the whole sign-off run follow it.
+- Clock skew and insertion delay are over the specification's 80 ps and 350 ps at SS
+  and TT, and skew at FF too.
+- Setup and hold are not yet met after global route (about -54 ps and -18 ps).
 - The cell count is well over the specification's estimate of about 52,000, and the
   locked limits plan twice that estimate (signoff/pending, row `locked-size`).
-- CI takes about 30 to 40 minutes, over its 20-minute aim: global placement with
+- CI takes about 30 minutes, over its 20-minute aim: global placement with
   timing-driven repair takes most of it.
-- The issue path from the round-robin choice into the context read keeps only about
-  35 to 50 ps of placed slack, which the clock tree may take.
-- One mutant (the least-recently-used choice) survives: covering every slot pair needs
-  a model of the tags in the bench. The bench runs take 43 s together, a little over
-  the 40 s that keeps gate-level simulation and mutants quick.
-- The bench sweeps for the two timing faults of the cycle model (runs `lostwake` and
-  `ahb`) have not been run against a design with the fault put back.
+- Five mutants survive. `tb/README.rst` argues for each that the ports cannot show it
+  (a gate enable held open, a redundant busy term, a test that is always true, reset
+  terms that only a reset shorter than the specification's could expose); none of
+  those arguments is a proof.
+- The bench runs take about 40 s together at normal load, at the edge of the 40 s that
+  keeps gate-level simulation and mutants quick.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Layout of the repository
@@ -94,17 +114,24 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the reference model's self-check, `signoff run signoff/raycaster.toml --only
-lock,design,bench`, the flow through global placement with its checks (unconstrained
-endpoints, unmatched constraints, illegal macros, unconnected supplies), sign-off's
-early checks on the placed database and the floorplan check. Other targets:
+lock,design,bench,coverage,mutants`, the flow through global placement and the scan
+stitch with their checks (unconstrained endpoints, unmatched constraints, illegal
+macros, unconnected supplies), sign-off's early checks on the stitched database and the
+floorplan and chain check. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at SS into `build/raycaster/1_synth.v` |
 | `make floorplan` | floorplan, macros, pins, taps, power grid and the scan flop swap |
-| `make place` | slice placement, global and detailed placement, layout picture, floorplan check |
+| `make place` | slice placement, global placement, scan stitch, detailed placement, layout picture, floorplan check |
+| `make cts` | clock tree, SRAM clock taps, setup and hold repair |
+| `make route` | global route with repair, detailed route |
+| `make final` | fill, final database, netlist, SPEF, layout picture and GDS |
+| `make signoff` | everything above, the project's own checks (`check/`) and the whole `signoff run` |
 | `make model` | both Murphi protocol models (outside CI, about 5 minutes) |
 | `make clean` | removes `build/raycaster` |
+
+`doc/flow.rst` describes the stages, the own checks and their limits.
 
 Each stage is rebuilt when the content of its inputs changes, so `build/` can be kept
 between checkouts. `build/` is not part of the repository.
