@@ -57,10 +57,11 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Slice registers within 2 um of their sites | 2 um after routing | 0.000 um after global route (not routed) | same |
 | Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 57.21% after global route | same |
 | Setup and hold after global route, estimated wires | no negative slack | setup -53.5 ps (TNS -0.12 ns) at SS, hold -17.6 ps (TNS -0.25 ns) at FF, flow mode | r09 (`5_grt.rpt`) |
-| Core clock insertion delay | 350 ps at every corner | 478 ps at SS, 371 ps at TT, 322 ps at FF (placement parasitics) | `check/clock_tree.py --estimate` on r09's `4_cts.odb` |
-| Core clock skew | 80 ps at every corner | 186 ps at SS, 143 ps at TT, 126 ps at FF | same |
+| Core clock insertion delay | 350 ps at every corner | 481 ps at SS, 373 ps at TT, 324 ps at FF (placement parasitics) | `check/clock_tree.py --estimate` on r09's `5_grt.odb` |
+| Core clock skew | 80 ps at every corner | 188 ps at SS, 144 ps at TT, 128 ps at FF | same |
 | Idle power against full load | at most 15% at TT | 2.17% at TT, 9.22% at SS, on r07's tree with placement parasitics | `check/idle_power.sh` on r07's `4_cts.odb` |
 | Scan chains flushed, no unknown control output after reset | all chains, none | 17 of 17 on r07's tree netlist; reset simulation passes on r09's `5_grt` netlist | `check/scan_shift.py`, `check/reset_xprop.py` |
+| Sign-off checks that need no routing | pass | size, structure, equiv, crossings, placement, macros and grid pass; `frozen` N/A | `signoff run --only logic,placement,macros,grid -D odb=build/raycaster/5_grt.odb` on r09 |
 | Static IR drop | at most 3% per rail | not measured | |
 | `signoff run` (whole) | SIGNOFF PASS | not run: no routed database | |
 
@@ -78,8 +79,9 @@ Open:
 - Setup and hold are not yet met after global route (about -54 ps and -18 ps).
 - The cell count is well over the specification's estimate of about 52,000, and the
   locked limits plan twice that estimate (signoff/pending, row `locked-size`).
-- CI takes about 30 minutes, over its 20-minute aim: global placement with
-  timing-driven repair takes most of it.
+- CI is over its 20-minute aim: a dry run of `.ci/run` in a fresh clone of c04b066
+  passed in 2,899 s at low priority beside a detailed route (the previous landing's CI
+  took 1,540 s). Global placement with timing-driven repair takes most of it.
 - Five mutants survive. `tb/README.rst` argues for each that the ports cannot show it
   (a gate enable held open, a redundant busy term, a test that is always true, reset
   terms that only a reset shorter than the specification's could expose); none of
