@@ -60,7 +60,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Core clock insertion delay | 350 ps at every corner | 481 ps at SS, 373 ps at TT, 324 ps at FF (placement parasitics) | `check/clock_tree.py --estimate` on r09's `5_grt.odb` |
 | Core clock skew | 80 ps at every corner | 188 ps at SS, 144 ps at TT, 128 ps at FF | same |
 | Idle power against full load | at most 15% at TT | 2.17% at TT, 9.22% at SS, on r07's tree with placement parasitics | `check/idle_power.sh` on r07's `4_cts.odb` |
-| Scan chains flushed, no unknown control output after reset | all chains, none | 17 of 17 on r07's tree netlist; reset simulation passes on r09's `5_grt` netlist | `check/scan_shift.py`, `check/reset_xprop.py` |
+| Scan chains flushed, no unknown control output after reset | all chains, none | 17 of 17 chains (953 or 954 flops on `clk_core`, 1,429 on `clk_fabric`); no unknown control output | `check/scan_shift.py` and `check/reset_xprop.py` on a netlist written from r09's `5_grt.odb` |
 | Sign-off checks that need no routing | pass | size, structure, equiv, crossings, placement, macros and grid pass; `frozen` N/A | `signoff run --only logic,placement,macros,grid -D odb=build/raycaster/5_grt.odb` on r09 |
 | Static IR drop | at most 3% per rail | not measured | |
 | `signoff run` (whole) | SIGNOFF PASS | not run: no routed database | |
@@ -100,9 +100,10 @@ Open:
 | `model/` | bit-exact reference model, scene generator, model self-check, Murphi protocol models |
 | `tests/cases/` | generated test cases (volumes, pyramids, rays, expected records) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the constraints in `flow/constraints/` |
+| `check/` | the project's own sign-off scripts: scan shift, four-state reset, clock tree, physical targets, idle power |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of flow runs and a record of each run that decided something |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, physical flow |
 
 ## Building and testing
 
