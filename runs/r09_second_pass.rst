@@ -68,3 +68,24 @@ What was checked on ``5_grt.odb`` instead is in the README. The M2 crowding at p
 access, which both passes show, must be understood before the next route: the router
 ran with the platform's defaults, and M2 carries 22% of the wire length and most of the
 violations.
+
+Sign-off checks without routing
+-------------------------------
+
+``signoff run signoff/raycaster.toml --only logic,placement,macros,grid -D
+odb=build/raycaster/5_grt.odb`` on this database::
+
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 97 s
+    PASS  macros       11 of 11 items passed, 111 s
+    PASS  equiv        6 of 6 items passed, 123 s
+    PASS  crossings    7 of 7 items passed, 145 s
+    PASS  rtl          7 of 7 items passed, 866 s
+            note: not a full proof: 596 of 51423 compare points rest on 20000 random
+            cycles (u_hit_unit.u_gradient.u_lerp_x.high_span[5], ...)
+    figures: synth_cells=84292 die_area_um2=46182 core_area_um2=44343 cell_area_um2=14164
+
+``frozen`` was N/A. The timing group needs routed nets for its extraction and stopped
+with "extraction found no routed net", so no sign-off slack exists for this pass.

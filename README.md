@@ -61,7 +61,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Core clock skew | 80 ps at every corner | 188 ps at SS, 144 ps at TT, 128 ps at FF | same |
 | Idle power against full load | at most 15% at TT | 2.17% at TT, 9.22% at SS, on r07's tree with placement parasitics | `check/idle_power.sh` on r07's `4_cts.odb` |
 | Scan chains flushed, no unknown control output after reset | all chains, none | 17 of 17 chains (953 or 954 flops on `clk_core`, 1,429 on `clk_fabric`); no unknown control output | `check/scan_shift.py` and `check/reset_xprop.py` on a netlist written from r09's `5_grt.odb` |
-| Sign-off checks that need no routing | pass | size, structure, equiv, crossings, placement, macros and grid pass; `frozen` N/A | `signoff run --only logic,placement,macros,grid -D odb=build/raycaster/5_grt.odb` on r09 |
+| Sign-off checks that need no routing | pass | size, structure, equiv, rtl, crossings, placement, macros and grid pass; `frozen` N/A. `rtl` is not a full proof: 596 of 51,423 compare points rest on 20,000 random cycles | `signoff run --only logic,placement,macros,grid -D odb=build/raycaster/5_grt.odb` on r09 |
 | Static IR drop | at most 3% per rail | not measured | |
 | `signoff run` (whole) | SIGNOFF PASS | not run: no routed database | |
 
