@@ -59,7 +59,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Setup and hold after global route, estimated wires | no negative slack | setup -53.5 ps (TNS -0.12 ns) at SS, hold -17.6 ps (TNS -0.25 ns) at FF, flow mode | r09 (`5_grt.rpt`) |
 | Core clock insertion delay | 350 ps at every corner | 481 ps at SS, 373 ps at TT, 324 ps at FF (placement parasitics) | `check/clock_tree.py --estimate` on r09's `5_grt.odb` |
 | Core clock skew | 80 ps at every corner | 188 ps at SS, 144 ps at TT, 128 ps at FF | same |
-| Idle power against full load | at most 15% at TT | 2.17% at TT, 9.22% at SS, on r07's tree with placement parasitics | `check/idle_power.sh` on r07's `4_cts.odb` |
+| Idle power against full load | at most 15% at TT | 3.08% at TT (1.146 of 37.252 mW), 12.69% at SS, placement parasitics | `check/idle_power.sh` on r09's `5_grt.odb` |
 | Scan chains flushed, no unknown control output after reset | all chains, none | 17 of 17 chains (953 or 954 flops on `clk_core`, 1,429 on `clk_fabric`); no unknown control output | `check/scan_shift.py` and `check/reset_xprop.py` on a netlist written from r09's `5_grt.odb` |
 | Sign-off checks that need no routing | pass | size, structure, equiv, rtl, crossings, placement, macros and grid pass; `frozen` N/A. `rtl` is not a full proof: 596 of 51,423 compare points rest on 20,000 random cycles | `signoff run --only logic,placement,macros,grid -D odb=build/raycaster/5_grt.odb` on r09 |
 | Static IR drop | at most 3% per rail | not measured | |
@@ -88,6 +88,9 @@ Open:
   those arguments is a proof.
 - The bench runs take about 40 s together at normal load, at the edge of the 40 s that
   keeps gate-level simulation and mutants quick.
+- The idle power report of r09 gives the same 13.717 mW for the clock network and for
+  combinational logic in the typical busy window; whether that is a coincidence or a
+  fault of the script's split is not yet known (the total is the sum of the columns).
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Layout of the repository
