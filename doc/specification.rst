@@ -1042,8 +1042,10 @@ window from that activity with the extracted parasitics, at the typical and the 
 corner.
 
 For IR analysis each ``fakeram_256x64`` counts 2.5 mW and each ``fakeram7_256x256``
-6 mW, 32 mW for the ten macros. Static IR drop must be at most 3% per rail. No run
-record has measured the standard-cell power yet.
+6 mW, 32 mW for the ten macros. Static IR drop must be at most 3% per rail. On the
+global-route database of run r09, with placement parasitics, the standard cells take
+37.3 mW busy and 1.1 mW idle at the typical corner (3.1%), and 34.4 and 4.4 mW at the
+slow corner (12.7%), where leakage is most of the idle figure.
 
 Flops and clock gates are LVT. The clock tree buffers are SLVT from the second pass
 on, and they count toward the SLVT share like any other cell. Otherwise SLVT is kept
