@@ -47,7 +47,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | `workload` bench run of `signoff run --only lock,design,bench,coverage,mutants` at ba25799 (merged in b20523f) |
-| Bench runs passing | all | 10 of 10, 403,299 core cycles; 49.1 s of simulation on a machine loaded to 20 to 38 (39.4 s for 407,523 cycles at normal load) | same run |
+| Bench runs passing | all | 10 of 10, 403,299 core cycles; 49.1 s of simulation in that run, 56.7 s in `make ci-function` on a clean clone of 3ea3fd2 (39.4 s for 407,523 cycles in an earlier run) | same run |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | same run |
 | Mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 90% (18 of 20); the five survivors are argued unobservable in `tb/README.rst` | same run |
 | Gate-level bench on the synthesized and the tree netlist | all runs pass | 20 of 20 | `signoff run --only gatesim` on r09's `4_cts.odb` |
@@ -86,8 +86,9 @@ Open:
   (a gate enable held open, a redundant busy term, a test that is always true, reset
   terms that only a reset shorter than the specification's could expose); none of
   those arguments is a proof.
-- The bench runs take about 40 s together at normal load, at the edge of the 40 s that
-  keeps gate-level simulation and mutants quick.
+- The bench runs took 49 to 57 s together in the last runs (39.4 s once), over the 40 s
+  that keeps gate-level simulation and mutants quick; the spread with machine load is
+  not understood.
 - The idle power report of r09 gives the same 13.717 mW for the clock network and for
   combinational logic in the typical busy window; whether that is a coincidence or a
   fault of the script's split is not yet known (the total is the sum of the columns).
