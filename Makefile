@@ -22,7 +22,7 @@ export NUM_THREADS CORE_WIDTH FLOW_HOME BUILD_DIR FLOW_DIR FLOW_SDC NETLIST
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 COMMON := $(FLOW_DIR)/common.tcl
 
-.PHONY: all synth floorplan place cts route final signoff check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets check-idle-power ci ci-function ci-early ci-flow check-floorplan model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets check-idle-power ci ci-function ci-early ci-flow check-floorplan model clean FORCE
 all: place
 
 # Content stamps
@@ -140,6 +140,22 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(BUILD_DIR)/5_grt.odb
 
 route: $(BUILD_DIR)/5_route.odb
 
+# ECO on the routed database
+# Timing repair against the global route's estimates, reroute of every net that the
+# repair touched or that the router left under a violation marker, then the timing
+# from extracted parasitics in a session of its own. The reroute uses the router's
+# threads.
+$(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_report.tcl \
+	  $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(BUILD_DIR)/5_route.odb
+	$(call run_stage,5_eco,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  $(FLOW_DIR)/eco.tcl)
+	$(OPENROAD) $(FLOW_DIR)/eco_report.tcl 2>&1 | tee $(BUILD_DIR)/5_eco_report.log
+
+eco: $(BUILD_DIR)/5_eco.odb
+
 # Fill, final database, netlist, parasitics and GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -148,11 +164,11 @@ PLATFORM_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds as
   asap7sc7p5t_28_SL_220121a.gds)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_eco.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
 	  $(FLOW_DIR)/layout_image.py,)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_eco.odb
 	$(call run_stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
 	  -rd image_file=$(BUILD_DIR)/6_final.png > $(BUILD_DIR)/6_final_image.log 2>&1
