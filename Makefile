@@ -164,11 +164,15 @@ PLATFORM_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds as
   asap7sc7p5t_28_SL_220121a.gds)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_eco.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
+# FINAL_FROM=5_route takes the routed database without the ECO, for a first look.
+FINAL_FROM ?= 5_eco
+export FINAL_FROM
+
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
+	$(call stamp,$(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
 	  $(FLOW_DIR)/layout_image.py,)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_eco.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/$(FINAL_FROM).odb
 	$(call run_stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
 	  -rd image_file=$(BUILD_DIR)/6_final.png > $(BUILD_DIR)/6_final_image.log 2>&1

@@ -3,7 +3,7 @@ set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
-read_stage $build_dir/5_eco.odb
+read_stage $build_dir/$::env(FINAL_FROM).odb
 set block [ord::get_db_block]
 
 # Fill
