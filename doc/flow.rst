@@ -30,6 +30,8 @@ Stage          Target         Script                      Writes
                               ``sram_clock.tcl``
 5_grt          ``route``      ``global_route.tcl``        ``5_grt.odb``
 5_route        ``route``      ``detail_route.tcl``        ``5_route.odb``
+5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``
+                              ``eco_report.tcl``
 6_final        ``final``      ``final.tcl``               ``6_final.odb``, ``.def``, ``.v``,
                                                           ``.spef``, ``.png``
 6_final.gds    ``final``      KLayout ``def2stream.py``   ``6_final.gds``
@@ -134,6 +136,24 @@ The detailed router writes its violations to ``5_route_drc.rpt`` and the stage s
 if any net is left unrouted. It does not judge the violation count, which is left to
 sign-off's DRC. The antenna report is for information only, because the kit's
 technology LEF has no antenna rules.
+
+ECO
+---
+
+The ECO stage repairs the routed database and routes only what the repair changed.
+It first extracts the routed wires and reports their timing (``5_eco_before.rpt``).
+The repair itself reads the global route's estimates, as the global-route stage does,
+because the resizer has no estimate of an edited net from extracted wires: slew and
+capacitance, then setup with no margin, then hold at the fast corner with a 5 ps
+margin, without giving up setup. New and resized cells are legalized with every other
+cell locked in place. The stage then removes the wires of each net whose pins changed
+or moved, and of each net that the detailed router's last report names under a
+violation marker, and routes them again, with the router's thread count. The timing
+of the result is read from extracted parasitics in a session of its own
+(``5_eco.rpt``), so that the estimates cannot mix with them.
+
+``make final FINAL_FROM=5_route`` takes the routed database past the ECO, for a first
+look at a route.
 
 Final
 -----
