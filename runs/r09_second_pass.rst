@@ -89,3 +89,14 @@ odb=build/raycaster/5_grt.odb`` on this database::
 
 ``frozen`` was N/A. The timing group needs routed nets for its extraction and stopped
 with "extraction found no routed net", so no sign-off slack exists for this pass.
+
+Idle power split
+----------------
+
+The idle power report of this pass gives 13.717 mW for both the clock network and the
+combinational logic in the typical busy window. That is a coincidence of the two sums,
+not a fault of the split: OpenSTA's text report of the same window
+(``build/idlepower/run/busy_typical.power``, read again on 2026-12-21) gives internal
+and switching power of 8.7391 and 4.9783 mW for the clock group and 6.1522 and 7.5652
+mW for the combinational group, each adding up to 13.7174 mW, and the script adds
+internal and switching power of each group.

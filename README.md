@@ -89,9 +89,6 @@ Open:
 - The bench runs took 49 to 57 s together in the last runs (39.4 s once), over the 40 s
   that keeps gate-level simulation and mutants quick; the spread with machine load is
   not understood.
-- The idle power report of r09 gives the same 13.717 mW for the clock network and for
-  combinational logic in the typical busy window; whether that is a coincidence or a
-  fault of the script's split is not yet known (the total is the sum of the columns).
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Layout of the repository
