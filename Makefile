@@ -176,6 +176,9 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/$(FINAL_FROM).
 	$(call run_stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
 	  -rd image_file=$(BUILD_DIR)/6_final.png > $(BUILD_DIR)/6_final_image.log 2>&1
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd layers="M5 M6 M7" -rd image_file=$(BUILD_DIR)/6_final_routes.png \
+	  >> $(BUILD_DIR)/6_final_image.log 2>&1
 
 # The fakeram macros have no layout, so they stay empty cells in the GDS and sign-off
 # treats them as black boxes.

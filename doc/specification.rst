@@ -873,8 +873,9 @@ A clock gate's clock pin counts as a node of the tree, not as a leaf. A gate sit
 part way down the tree and sees the edge well before its flops do, so the gates'
 arrivals are reported beside the limits but not judged against them. In r07 the root
 gate's clock pin was at about 113 ps at the slow corner, while the registers sat at
-426 to 580 ps, which missed both limits. No run record has measured the tree as it is
-built now.
+426 to 580 ps, which missed both limits. The routed second pass (run r10) measured
+455.7, 355.1 and 311.7 ps of insertion and 188.5, 142.3 and 128.7 ps of skew at SS, TT
+and FF from extracted wires, which misses both limits; the tree is not final.
 
 Most core flops sit behind one or two gates, but a few run free on ``clk_core``: the
 synchronizers, the reset synchronizers and ``clock_running``. The tree builder

@@ -223,7 +223,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} { continue }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set op [$decoder next]] != 8} {
+  # The decoder returns END_DECODE (12) at the end; 8 is a RECT shape, not the end.
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} { incr high_wires }
   }

@@ -26,10 +26,15 @@ r09    clock tree          -21.5     -0.04     +7.9      --            99,600 i.
 r09    global route        -53.5     -0.12     -17.6     0             100,176 i.  57.2%     c04b066, r09_second_pass
 r09    detailed route      --        --        --        --            --          --        stopped, 24,642 violations
                                                                                              after the first iteration
+r10    detailed route      -37.0     -0.076    -20.0     --            252,939 i.  57.7%     c04b066, r10_final_route;
+                                                                                             4 router markers, sign-off
+                                                                                             FAIL (15 items), no ECO
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The
-detailed route rows give the router's own violation count; neither route wrote a
-database.
+detailed route rows give the router's own violation count; the routes of r08 and r09
+wrote no database. r10's instances include 152,763 fill and decap cells.
+r10's slack is sign-off's, from extracted parasitics (setup at SS, hold at FF), and its
+utilization is sign-off's count.
 Overflow at placement is the share of routing tiles over capacity in the placer's
 congestion estimate.

@@ -9,12 +9,13 @@ share one 16-stage march loop that takes one sample per cycle on cache hits, a
 a 128-bit AXI4 read master for fills and a 32-bit AHB-Lite register port on a separate
 fabric clock.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The placed second pass on the frozen RTL (run r09, before the clock tree), drawn by
-`flow/layout_image.py` and reduced to 600 pixels wide with ImageMagick: bank columns
-either side of the spine, the two pyramid macros east of them, the hit unit in the east
-strip. No routed picture exists yet.
+The routed second pass on the frozen RTL (run r10), M5 to M7 only, drawn by
+`flow/layout_image.py` from `6_final.def` and reduced to 600 pixels wide with
+ImageMagick: the power mesh, the horizontal M5 and vertical M6 signal wires, and the
+dense M6 bundle between the east bank column and the pyramids. The placed
+picture of the same pass is `doc/images/placed.png`.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`), the
 port and register interface (`doc/interface.rst`), the integration notes
@@ -23,12 +24,19 @@ port and register interface (`doc/interface.rst`), the integration notes
 ## Status
 
 The RTL is frozen at commit 8ee22b7 (the RTL has not changed since). The block is
-**not signed off**, and no run has routed it yet. The second pass through the flow, on
-the frozen RTL (run r09), has reached global route with no overflow; its detailed route
-was stopped after the router's first iteration, with 24,642 violations left, so there
-is no GDS and no whole sign-off run yet. Function figures come from commit ba25799,
-merged in b20523f, and layout figures from the run named in each row; `runs/` has the
-records.
+**not signed off**. The second pass through the flow, on the frozen RTL, is routed to
+the end (run r10): detailed routing left 4 spacing markers, the final stage wrote the
+database, netlist, SPEF and GDS, and the first whole `signoff run` on it gave
+**SIGNOFF FAIL: 24 checks passed, 4 failed** (routing, slack, clocks, electrical; 15
+failing items), with frozen, antenna, rebuilt, levels, faults and record not
+applicable. Every failing item now stands in `signoff/pending` with its figure and
+cause. The ECO stage (`flow/eco.tcl`), which repairs setup, hold and slew on the routed
+database and reroutes the nets under the router's markers, was written and tried on
+the global-route database, but has not run on r10: the final stage took the routed
+database straight (`FINAL_FROM=5_route`). Layout figures below come from r10, built
+from the flow at commit c04b066 with the RTL of 8ee22b7 (the flow's later commits add
+the ECO stage, which r10 skipped); function figures come from the same whole run.
+`runs/` has the records.
 
 ### RTL freeze
 
@@ -44,51 +52,69 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ### Targets
 
+"r10" is the second pass routed to the end (commit c04b066's flow, RTL of 8ee22b7,
+`FINAL_FROM=5_route`); "whole run" is `signoff run signoff/raycaster.toml --record` on
+r10's final database and GDS, run with the tree at commit 69645bd.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Samples per 1,000 cycles on cache hits | 1000 | 1000 | `workload` bench run of `signoff run --only lock,design,bench,coverage,mutants` at ba25799 (merged in b20523f) |
-| Bench runs passing | all | 10 of 10, 403,299 core cycles; 49.1 s of simulation in that run, 56.7 s in `make ci-function` on a clean clone of 3ea3fd2 (39.4 s for 407,523 cycles in an earlier run) | same run |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | same run |
-| Mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 90% (18 of 20); the five survivors are argued unobservable in `tb/README.rst` | same run |
-| Gate-level bench on the synthesized and the tree netlist | all runs pass | 20 of 20 | `signoff run --only gatesim` on r09's `4_cts.odb` |
-| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 100,176 instances after global route | r09 |
-| SLVT share of cells | at most 25% | 18.76% (17,514 of 93,352 cells) | `check/targets.tcl` on r09's `5_grt.odb` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass, 4 fail (routing 1 item, slack 7, clocks 2, electrical 5), 6 not applicable; every failing item is in `signoff/pending` | whole run |
+| Samples per 1,000 cycles on cache hits | 1000 | 1000 | whole run (`workload` bench) |
+| Bench runs passing | all | 14 of 14 items; 49.6 s of simulation, over the 40 s aim | whole run |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | whole run |
+| Mutants caught, all and control | 85% and 70% | 90% and 90%; five survivors argued unobservable in `tb/README.rst` | whole run |
+| Gate-level bench on the synthesized and the final netlist | all runs pass | 20 of 20 | whole run |
+| Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 596 of 51,423 compare points rest on 20,000 random cycles | whole run |
+| Setup WNS, flow mode `func` | 0 or better | -37.0 ps at SS (5 endpoints, -0.076 ns), +134.3 ps at TT, +187.8 ps at FF | whole run |
+| Setup WNS, shift mode | 0 or better | +430.6 / +603.7 / +695.6 ps at SS / TT / FF | whole run |
+| Hold WNS, both modes | 0 or better | -20.2 / -18.2 / -20.0 ps at SS / TT / FF (4, 3 and 14 endpoints) | whole run |
+| Clock pin slew at TT | 60 ps | 129.4 ps, 63 of 16,688 pins over | whole run |
+| Slew and port buffers | SDC's 320 ps, a buffer at each port | 5 pins over at SS (345.8 ps), 13 at FF (322.9 ps); 5 `scan_in` ports unbuffered | whole run |
+| Routing | no violation | 4 M4 spacing markers (the router's last four) | whole run |
+| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck ran on 97 of 483 windows; 54,306 markers in the 15 rules that stock blocks break); LVS pass, SRAMs as black boxes | whole run |
+| Static IR drop | at most 3% per rail | 1.03% (7.18 mV), supplies ideal at the M9 pins; SRAM power is the estimate in the limits | whole run |
+| Power at the workload | (recorded) | 82.3 mW, 54.7 mW of it the SRAMs' estimate | whole run |
+| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 93,352 placed standard cells, 252,939 instances with fill | r10 |
+| SLVT share of cells | at most 25% | 18.76% (17,514 of 93,352) | `check/targets.tcl` on r10's `6_final.odb` |
 | Clock-gated flops | at least 90% | 99.75% (16,647 of 16,688) | same |
-| Slice registers within 2 um of their sites | 2 um after routing | 0.000 um after global route (not routed) | same |
-| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 57.21% after global route | same |
-| Setup and hold after global route, estimated wires | no negative slack | setup -53.5 ps (TNS -0.12 ns) at SS, hold -17.6 ps (TNS -0.25 ns) at FF, flow mode | r09 (`5_grt.rpt`) |
-| Core clock insertion delay | 350 ps at every corner | 481 ps at SS, 373 ps at TT, 324 ps at FF (placement parasitics) | `check/clock_tree.py --estimate` on r09's `5_grt.odb` |
-| Core clock skew | 80 ps at every corner | 188 ps at SS, 144 ps at TT, 128 ps at FF | same |
-| Idle power against full load | at most 15% at TT | 3.08% at TT (1.146 of 37.252 mW), 12.69% at SS, placement parasitics | `check/idle_power.sh` on r09's `5_grt.odb` |
-| Scan chains flushed, no unknown control output after reset | all chains, none | 17 of 17 chains (953 or 954 flops on `clk_core`, 1,429 on `clk_fabric`); no unknown control output | `check/scan_shift.py` and `check/reset_xprop.py` on a netlist written from r09's `5_grt.odb` |
-| Sign-off checks that need no routing | pass | size, structure, equiv, rtl, crossings, placement, macros and grid pass; `frozen` N/A. `rtl` is not a full proof: 596 of 51,423 compare points rest on 20,000 random cycles | `signoff run --only logic,placement,macros,grid -D odb=build/raycaster/5_grt.odb` on r09 |
-| Static IR drop | at most 3% per rail | not measured | |
-| `signoff run` (whole) | SIGNOFF PASS | not run: no routed database | |
+| Slice registers within 2 um of their sites | 2 um after routing | 0.000 um | same |
+| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 57.21% final (sign-off counts 57.66%) | same |
+| Core clock insertion delay | 350 ps at every corner | 455.7 ps at SS, 355.1 ps at TT, 311.7 ps at FF (extracted) | `check/clock_tree.py` on r10's `6_final.odb` and SPEF |
+| Core clock skew | 80 ps at every corner | 188.5 ps at SS, 142.3 ps at TT, 128.7 ps at FF | same |
+| Idle power against full load | at most 15% at TT | 3.07% at TT (1.129 of 36.773 mW), 12.61% at SS | `check/idle_power.sh` on r10's final database, netlist and SPEF |
+| Scan chains flushed | all chains | 17 of 17 (953 or 954 flops on `clk_core`, 1,429 on `clk_fabric`) | `check/scan_shift.py` on `6_final.v` of r10 |
+| No unknown control output after reset | none | none | `check/reset_xprop.py` on `6_final.v` of r10 |
+| Floorplan and chain check on the final database | pass | pass, 0 failures (its wire count first hung on this routed database and was fixed; see r10) | `make check-floorplan-final` on r10 |
 
 Closed: the specification and its review table, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
-constraints for both modes, scan flops and chains, placement, and the project's own
-checks (`check/`), each seen to fail once on a bad input.
+constraints for both modes, scan flops and chains, placement, detailed routing to four
+markers, GDS, DRC, LVS, IR drop, and the project's own checks (`check/`), each seen to
+fail once on a bad input.
 
 Open:
-- Detailed routing: both passes leave about 25,000 violations after the router's first
-  iteration, most of them on M2 at pin access, and an iteration takes over an hour.
-  The GDS, extraction, the hand-off views and the whole sign-off run follow it.
-- Clock skew and insertion delay are over the specification's 80 ps and 350 ps at SS
-  and TT, and skew at FF too.
-- Setup and hold are not yet met after global route (about -54 ps and -18 ps).
+- The ECO stage has not run on the routed database. It is meant to repair the setup
+  (-37.0 ps), hold (about -20 ps), slew and unbuffered-port items and reroute the four
+  M4 markers; tried on the global-route database it reached +0.3 ps of setup and
+  +5.2 ps of hold under the estimates.
+- Clock skew and insertion delay are over the specification's 80 ps and 350 ps, and
+  63 clock pins are over the 60 ps slew limit at TT. A tree of cloned second-level
+  gates and an own trunk is being tried outside the main line: on the second pass's
+  placement, with estimated wires, it read 359.2 ps and 135.3 ps at SS, of which about
+  60 ps of skew is the SRAMs' planned lead; it is not part of the flow yet.
+- The detailed route takes 4 h 24 min at 8 threads (r10), most of it in the first
+  three iterations.
 - The cell count is well over the specification's estimate of about 52,000, and the
   locked limits plan twice that estimate (signoff/pending, row `locked-size`).
-- CI is over its 20-minute aim: a dry run of `.ci/run` in a fresh clone of c04b066
-  passed in 2,899 s at low priority beside a detailed route (the previous landing's CI
-  took 1,540 s). Global placement with timing-driven repair takes most of it.
+- CI is over its 20-minute aim (the last landing's CI passed in 1,661 s). Global
+  placement with timing-driven repair takes most of it.
 - Five mutants survive. `tb/README.rst` argues for each that the ports cannot show it
   (a gate enable held open, a redundant busy term, a test that is always true, reset
   terms that only a reset shorter than the specification's could expose); none of
   those arguments is a proof.
-- The bench runs took 49 to 57 s together in the last runs (39.4 s once), over the 40 s
-  that keeps gate-level simulation and mutants quick; the spread with machine load is
-  not understood.
+- The bench runs took 49.6 s in the whole run, over the 40 s that keeps gate-level
+  simulation and mutants quick.
+- DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Layout of the repository
@@ -130,7 +156,8 @@ floorplan and chain check. Other targets:
 | `make place` | slice placement, global placement, scan stitch, detailed placement, layout picture, floorplan check |
 | `make cts` | clock tree, SRAM clock taps, setup and hold repair |
 | `make route` | global route with repair, detailed route |
-| `make final` | fill, final database, netlist, SPEF, layout picture and GDS |
+| `make eco` | timing and slew repair on the routed database, reroute of what it touched and of the router's markers |
+| `make final` | fill, final database, netlist, SPEF, layout pictures and GDS (`FINAL_FROM=5_route` skips the ECO) |
 | `make signoff` | everything above, the project's own checks (`check/`) and the whole `signoff run` |
 | `make model` | both Murphi protocol models (outside CI, about 5 minutes) |
 | `make clean` | removes `build/raycaster` |
