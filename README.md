@@ -99,9 +99,11 @@ Open:
   +5.2 ps of hold under the estimates.
 - Clock skew and insertion delay are over the specification's 80 ps and 350 ps, and
   63 clock pins are over the 60 ps slew limit at TT. A tree of cloned second-level
-  gates and an own trunk is being tried outside the main line: on the second pass's
-  placement, with estimated wires, it read 359.2 ps and 135.3 ps at SS, of which about
-  60 ps of skew is the SRAMs' planned lead; it is not part of the flow yet.
+  gates and an own trunk is being tried outside the main line, on a branch that is not
+  part of this flow: `check/clock_tree.py --estimate` on the tree stage it built from the
+  second pass's placement (branch commit 9fbb238, estimated wires) read 359.2 ps of
+  insertion and 135.3 ps of skew at SS, about 60 ps of that skew being the SRAMs'
+  planned lead.
 - The detailed route takes 4 h 24 min at 8 threads (r10), most of it in the first
   three iterations.
 - The cell count is well over the specification's estimate of about 52,000, and the
