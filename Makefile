@@ -170,15 +170,14 @@ export FINAL_FROM
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
-	  $(FLOW_DIR)/layout_image.py,)
+	  $(FLOW_DIR)/layout_image.py $(FLOW_DIR)/routes_image.py,)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/$(FINAL_FROM).odb
 	$(call run_stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
 	  -rd image_file=$(BUILD_DIR)/6_final.png > $(BUILD_DIR)/6_final_image.log 2>&1
-	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
-	  -rd layers="M5 M6 M7" -rd image_file=$(BUILD_DIR)/6_final_routes.png \
-	  >> $(BUILD_DIR)/6_final_image.log 2>&1
+	klayout -zz -r $(FLOW_DIR)/routes_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd image_file=$(BUILD_DIR)/6_final_routes.png >> $(BUILD_DIR)/6_final_image.log 2>&1
 
 # The fakeram macros have no layout, so they stay empty cells in the GDS and sign-off
 # treats them as black boxes.

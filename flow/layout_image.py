@@ -22,15 +22,10 @@ view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.add_missing_layers()
 view.max_hier()
 
-# Cell outlines, rails and the macro pins only, so the placement stays readable. A
-# routed picture names its layers instead (-rd layers="M5 M6 M7").
-try:
-    shown = layers.split()
-except NameError:
-    shown = ["OUTLINE", "M1", "M4"]
+# Cell outlines, rails and the macro pins only, so the placement stays readable
 for layer in view.each_layer():
     name = layer.source_name or ""
-    layer.visible = any(name.startswith(prefix) for prefix in shown)
+    layer.visible = name.startswith("OUTLINE") or name.startswith("M1") or name.startswith("M4")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 view.save_image(image_file, 1000, 1100)
