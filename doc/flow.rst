@@ -32,8 +32,8 @@ Stage          Target         Script                      Writes
 5_route        ``route``      ``detail_route.tcl``        ``5_route.odb``
 5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``
                               ``eco_report.tcl``
-6_final        ``final``      ``final.tcl``               ``6_final.odb``, ``.def``, ``.v``,
-                                                          ``.spef``, ``.png``
+6_final        ``final``      ``final.tcl``,              ``6_final.odb``, ``.def``, ``.v``,
+                              ``routes_image.py``         ``.spef``, ``.png``, ``_routes.png``
 6_final.gds    ``final``      KLayout ``def2stream.py``   ``6_final.gds``
 =============  =============  ==========================  ==================================
 

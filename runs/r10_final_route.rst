@@ -149,4 +149,5 @@ unrouted databases before. With the end opcode it took 70 s, and on a copy of th
 final database with one M8 wire added it failed as it should (``FAIL 3 signal wire
 segments above M7``).
 
-The routed picture, ``doc/images/routed.png``, shows M5 to M7 of ``6_final.def``.
+The routed picture, ``doc/images/routed.png``, shows M5 to M7 of ``6_final.def``, drawn
+by ``flow/routes_image.py`` and reduced with ImageMagick to 600 pixels wide and 32 colours.

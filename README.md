@@ -12,7 +12,7 @@ fabric clock.
 ![Routed layout](doc/images/routed.png)
 
 The routed second pass on the frozen RTL (run r10), M5 to M7 only, drawn by
-`flow/layout_image.py` from `6_final.def` and reduced to 600 pixels wide with
+`flow/routes_image.py` from `6_final.def` and reduced to 600 pixels wide and 32 colours with
 ImageMagick: the power mesh, the horizontal M5 and vertical M6 signal wires, and the
 dense M6 bundle between the east bank column and the pyramids. The placed
 picture of the same pass is `doc/images/placed.png`.
