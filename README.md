@@ -33,9 +33,10 @@ applicable. Every failing item now stands in `signoff/pending` with its figure a
 cause. The ECO stage (`flow/eco.tcl`), which repairs setup, hold and slew on the routed
 database and reroutes the nets under the router's markers, was written and tried on
 the global-route database, but has not run on r10: the final stage took the routed
-database straight (`FINAL_FROM=5_route`). Layout figures below come from r10, built
-from the flow at commit c04b066 with the RTL of 8ee22b7 (the flow's later commits add
-the ECO stage, which r10 skipped); function figures come from the same whole run.
+database straight (`FINAL_FROM=5_route`). Layout figures below come from r10: its stages
+through global route are r09's (the flow at commit c04b066, RTL of 8ee22b7), and its
+detailed route and final stage ran with the flow at commit 69645bd, whose detailed
+route script is c04b066's; function figures come from the same whole run.
 `runs/` has the records.
 
 ### RTL freeze
@@ -52,8 +53,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ### Targets
 
-"r10" is the second pass routed to the end (commit c04b066's flow, RTL of 8ee22b7,
-`FINAL_FROM=5_route`); "whole run" is `signoff run signoff/raycaster.toml --record` on
+"r10" is the second pass routed to the end (stages through global route at c04b066,
+detailed route and final stage at 69645bd, RTL of 8ee22b7, `FINAL_FROM=5_route`); "whole run" is `signoff run signoff/raycaster.toml --record` on
 r10's final database and GDS, run with the tree at commit 69645bd.
 
 | Target | Specification | Measured | Run |
