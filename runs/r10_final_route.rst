@@ -89,7 +89,9 @@ corner), electrical 5 (slew at SS and FF in both modes, unbuffered ``scan_in`` p
 clocks 2 (clock pin slew at TT in both modes), routing 1 (M4 spacing). Their lines,
 the worst setup and hold paths and the router's markers are in ``r10_excerpts.txt``.
 Each item now has a row in ``signoff/pending``; the run itself came before those rows,
-so its verdict is FAIL, not OPEN. ``record`` wrote 19 figures to ``runs/signoff.csv``
+so its verdict is FAIL, not OPEN. With the rows in place, ``signoff run --only
+slack,electrical,clocks`` on the same database printed OPEN for all three checks
+(SIGNOFF PARTIAL); routing was not run again. ``record`` wrote 19 figures to ``runs/signoff.csv``
 for later runs to be held to.
 
 ==============================  =========  =========  =========
