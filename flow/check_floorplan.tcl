@@ -76,12 +76,12 @@ set expected {}
 foreach name $banks {
   set parity [lsearch -exact $banks $name]
   set x [expr {($parity & 1) ? 97.0 : 52.0}]
-  set y [lindex {146.016 104.016 42.0 0.0} [expr {$parity >> 1}]]
+  set y [lindex {147.936 104.976 42.96 0.0} [expr {$parity >> 1}]]
   set orient [expr {($parity & 1) ? "R0" : "MY"}]
   lappend expected $name $x $y $orient
 }
 foreach name $pyramids {
-  lappend expected $name 127.75 [lindex {104.016 0.0} [lsearch -exact $pyramids $name]] R0
+  lappend expected $name 127.75 [lindex {104.976 0.0} [lsearch -exact $pyramids $name]] R0
 }
 foreach {name x y orient} $expected {
   set inst [$block findInst $name]

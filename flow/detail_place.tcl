@@ -13,6 +13,9 @@ report_floating_nets
 
 # Legal placement
 # The slices and macros are FIRM, so neither the legaliser nor the optimiser moves them.
+# A free site either side of each cell, as global placement planned, gives the router
+# room for pin access on M2.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -10,9 +10,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Routing resources
-# The platform's 25% reduction on every layer keeps room for the detailed router's pin
-# access on the lower layers.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# With 25% off every layer, the global route of the second pass put 32% and 38% of the
+# M2 and M3 tracks to use and 4 to 14% of those above, and the detailed router's first
+# iteration left 24,642 markers, two thirds of them on M2 and M3 beside cell pins.
+# Larger reductions on M2 and M3 move long wires up and leave the lower tracks to pin
+# access.
+foreach {layer adjustment} {M2 0.6 M3 0.5 M4 0.3 M5 0.2 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 file delete -force $build_dir/5_grt_congestion.rpt $build_dir/5_grt_congestion_repaired.rpt
 pin_access

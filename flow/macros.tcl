@@ -12,7 +12,11 @@ if {[llength $banks] != 8 || [llength $pyramids] != 2} {
 
 # Bank p holds parity p = 4z + 2y + x. The x parity picks the column, and (z, y) the row
 # counted from the north. The west column is mirrored so both columns face the spine.
-set row_y {146.016 104.016 42.0 0.0}
+# The two banks of each stack stand 0.96 um (20 M4 tracks) apart: abutted, a bank's
+# lowest data pin on M4 had no room beside the macro below, and the router left spacing
+# violations there. The upper stack and pyramid 0 move up with it, so the centre
+# channel keeps its 20.016 um.
+set row_y {147.936 104.976 42.96 0.0}
 set column_x {52.0 97.0}
 set column_orient {MY R0}
 foreach name $banks {
@@ -28,7 +32,7 @@ foreach name $banks {
 }
 
 # Pyramid 0 north, pyramid 1 flush with the south edge, pins west toward the code selects
-set pyramid_y {104.016 0.0}
+set pyramid_y {104.976 0.0}
 foreach name $pyramids {
   set index [lsearch -exact $pyramids $name]
   set x [expr {$core_x + 127.75}]

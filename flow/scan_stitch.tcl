@@ -157,18 +157,40 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains $fabric_order
 
 # Port nets
-# Port buffers sit between the pins and the chain ends. An unread scan input has a buffer
-# with no load, and a scan output is driven by a buffer from a tie cell.
+# Port buffers sit between the pins and the chain ends. A scan output is driven by a
+# buffer from a tie cell. buffer_ports leaves a scan input that nothing reads yet
+# without a buffer, so the stitch adds one beside its pin.
 proc input_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   if {$net eq "NULL"} { error "port $port has no net" }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "[$inst getName]_out"]
+        [$inst findITerm Y] connect $output
+      }
+      return $output
     }
   }
-  return $net
+  if {[llength [$net getITerms]] > 0} { error "port $port drives logic without a buffer" }
+
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} { error "port $port has no pin shape" }
+  set name "input[string map {[ _ ] {}} $port]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min($x, [$core xMax] - [[$buffer getMaster] getWidth]))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  puts "scan stitch: buffer $name added after $port"
+  return $output
 }
 
 proc output_pin {port} {

@@ -3,9 +3,6 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $build_dir/2_scan.odb
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_x [ord::dbu_to_microns [$core xMin]]
-set core_y [ord::dbu_to_microns [$core yMin]]
 set site_width 0.054
 set row_height 0.27
 set banks [macros_of $block fakeram_256x64]
@@ -82,12 +79,22 @@ proc pin_y {macro pin} {
   return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Edges (um) of a macro
+proc macro_box {macro} {
+  set box [[[ord::get_db_block] findInst $macro] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
 # Spine geometry
-# The slices sit 2.5 um from the macro edges, just outside the 2 um row halo.
-set spine_west [expr {$core_x + 68.72 + 2.5}]
-set spine_east [expr {$core_x + 97.0 - 2.5 - 1.5}]
-set spine_middle [expr {$core_x + (68.72 + 97.0) / 2}]
-set channel_y [expr {$core_y + 84.0 + 1.0}]
+# The slices sit 2.5 um from the macro edges, just outside the 2 um row halo. Banks 0
+# and 1 head the west and east columns, and bank 4 tops the southern stack.
+set west_bank [macro_box [lindex $banks 0]]
+set east_bank [macro_box [lindex $banks 1]]
+set spine_west [expr {[lindex $west_bank 2] + 2.5}]
+set spine_east [expr {[lindex $east_bank 0] - 2.5 - 1.5}]
+set spine_middle [expr {([lindex $west_bank 2] + [lindex $east_bank 0]) / 2}]
+set channel_y [expr {[lindex [macro_box [lindex $banks 4]] 3] + 1.0}]
 
 # Lane values
 # Bank p keeps a 16-bit lane value, bits 16p to 16p + 15, chosen from four 16-bit lanes of
@@ -112,7 +119,12 @@ foreach {index name} [register_bits u_march_loop.u_interpolator.level1_q] {
 }
 
 # Level 2, where the two rows of each half meet
-set half_y [list [expr {$core_y + 146.016}] [expr {$core_y + 42.0}]]
+set half_y {}
+foreach {upper lower} {0 2 4 6} {
+  set upper_y [lindex [macro_box [lindex $banks $upper]] 1]
+  set lower_y [lindex [macro_box [lindex $banks $lower]] 3]
+  lappend half_y [expr {($upper_y + $lower_y) / 2}]
+}
 foreach {index name} [register_bits u_march_loop.u_interpolator.level2_q] {
   set half [expr {$index / 14}]
   set bit [expr {$index % 14}]
@@ -135,7 +147,7 @@ foreach {index name} [register_bits u_march_loop.position_q] {
   set axis [expr {$index / 34}]
   set slot [lindex $stacked $axis]
   lset stacked $axis [expr {$slot + 1}]
-  place_bit $name [expr {$core_x + 40.0 + 3.0 * $axis}] [expr {$channel_y + $slot * $row_height}]
+  place_bit $name [expr {[lindex $west_bank 0] - 12.0 + 3.0 * $axis}] [expr {$channel_y + $slot * $row_height}]
 }
 
 set report [open $build_dir/3_slices.rpt w]

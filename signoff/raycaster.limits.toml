@@ -63,3 +63,8 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+# Outline frozen with the RTL: 221.562 x 208.440 um die, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46182.4
