@@ -180,7 +180,7 @@ proc input_net {port} {
 
   lassign [$bterm getFirstPinLocation] found x y
   if {!$found} { error "port $port has no pin shape" }
-  set name "input[string map {[ _ ] {}} $port]_buffer"
+  set name "[string map {[ _ ] {}} $port]_buffer"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
   set output [odb::dbNet_create $block "${name}_out"]
   [$buffer findITerm A] connect $net
