@@ -2,135 +2,299 @@
 Raycaster integration notes
 =============================
 
-The raycaster is one flat hard macro with two asynchronous clocks. The ray producer
-sits to its west, the vertex-map writer to its east and the NoC port across the
-cluster to its north. These notes cover what the SoC must provide around it. The
-ports and registers themselves are given in the Raycaster interface document.
+The raycaster is one flat ASAP7 hard macro, ``raycaster``, with two asynchronous
+clocks. The die is 221.562 x 208.440 um and the core sits 2.16 um inside it on every
+side. The ray producer is its neighbour to the west, the vertex-map writer to the east,
+and the NoC port lies across the cluster to the north. The AHB-Lite fabric comes in on
+the lower west edge, and the clock, reset and test pins on the south edge. The ports
+and registers themselves are given in the Raycaster interface document.
+
+The block is not signed off. The figures below come from run r10, the frozen RTL routed
+to the end without the ECO stage, unless another run is named. The whole sign-off run
+on r10 ended with SIGNOFF FAIL, and the items that matter to an integrator are listed
+under Open items.
+
+Pins
+====
+
+Every signal pin is a 0.2 um deep, 0.024 um wide rectangle on the die edge, centred on
+a routing track of its layer. The west and east pins are on M4 and the north and south
+pins on M5. Positions are pin centres in um along the edge, from the die's south-west
+corner, as placed in r10's ``6_final.def``.
+
+================================  =====  =====  =====  ================  ==========  ============================
+Signals                           Edge   Layer  Pins   From, to (um)     Pitch (um)  Faces
+================================  =====  =====  =====  ================  ==========  ============================
+``clk_fabric``, ``rst_fabric_n``  west   M4     2      6.012, 7.068                  SoC clock and reset
+``ahb_*``                         west   M4     86     8.124, 97.884     1.056       AHB-Lite fabric
+``ray_*``                         west   M4     174    108.252, 199.596  0.528       Ray producer, adjacent
+``hit_*``                         east   M4     98     72.252, 132.780   0.624       Vertex-map writer, adjacent
+``axi_*``                         north  M5     183    6.012, 206.940    1.104       NoC port, across the cluster
+``scan_*``                        south  M5     36     6.012, 44.652     1.104       Tester
+``clk_core``, ``rst_core_n``      south  M5     2      84.540, 85.500                SoC clock tree and reset
+``VDD``, ``VSS``                  top    M9     20                                   SoC power grid
+================================  =====  =====  =====  ================  ==========  ============================
+
+Within each group the pins follow the port names in dictionary order, so for example
+``ray_data[0]`` is the lowest ray pin and ``ray_valid`` the highest. The core clock
+enters below the spine between the two bank columns, where the clock tree starts.
+``flow/pins.tcl`` places the pins by interface and fails if a group does not fit its
+span.
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh over the whole
+core. No SoC wiring over the block was planned or checked.
 
 Clocks
 ======
 
-================  =========  ================  =========================================
-Clock             Frequency  Pin               Serves
-================  =========  ================  =========================================
-``clk_core``      1.0 GHz    south, middle     Ray and hit streams, AXI4, the whole core
-``clk_fabric``    500 MHz    west, lower half  AHB-Lite and the registers
-================  =========  ================  =========================================
+================  =========  =====================================================
+Clock             Frequency  Serves
+================  =========  =====================================================
+``clk_core``      1.0 GHz    Ray and hit streams, AXI4, the march loop, fills, hit
+                             unit, command control
+``clk_fabric``    500 MHz    AHB-Lite and the software registers
+================  =========  =====================================================
 
-The two clocks are asynchronous, and every crossing inside the block is synchronized,
-so the SoC may derive them from any sources. Inside the block the core clock has up
-to 350 ps of insertion delay and 80 ps of skew. The port budgets below count from the
-mean clock arrival at the port registers, and the block's timing model carries that
-insertion delay, so the SoC must balance its own clock to the block's model rather
-than to the clock pin.
+The two clocks are asynchronous, so the SoC may take them from any sources. In scan
+shift mode both run at 100 MHz. The setup uncertainty is 30 ps on ``clk_core`` and
+60 ps on ``clk_fabric``, and the hold uncertainty is 8 ps on both.
 
-In scan shift mode both clock pins run at 100 MHz.
+Insertion delay
+---------------
+
+The port budgets count from the mean clock arrival at the block's registers, so the
+SoC must deliver ``clk_core`` to the block's pin earlier than to the neighbours'
+registers by that mean arrival. The mean arrival over the registers is sign-off's figure
+from the whole run on r10. The earliest and latest arrivals over the flop and SRAM clock
+pins, the skew and the root gate's arrival come from ``check/clock_tree.py`` on r10's
+final database and SPEF. Every arrival counts from the clock pin.
+
+========================================  =========  =========  =========
+``clk_core`` (r10, extracted)             SS         TT         FF
+========================================  =========  =========  =========
+Mean register arrival                     359.5 ps   281.9 ps   242.6 ps
+Earliest arrival                          267.2 ps   212.8 ps   182.9 ps
+Latest arrival (insertion delay)          455.7 ps   355.1 ps   311.7 ps
+Skew                                      188.5 ps   142.3 ps   128.7 ps
+Root gate clock pin (``u_root_gate``)     79.5 ps    62.6 ps    53.9 ps
+========================================  =========  =========  =========
+
+These figures miss the specification's limits of 350 ps of insertion delay and 80 ps of
+skew. The insertion delay is over at SS and TT, and the skew at every corner. The tree
+is being redesigned, so the figures will change, and the SoC tree should be balanced
+against the block's Liberty model from the final hand-off rather than against this
+table. Note that the mean arrival moves by 117 ps between SS and FF. A fixed delay in
+the SoC tree cannot follow that, whereas a tree of the same kit's buffers will follow
+most of it.
+
+=======================================  =========  =========  =========
+``clk_fabric`` (r10, extracted)          SS         TT         FF
+=======================================  =========  =========  =========
+Mean register arrival                    179.2 ps   138.3 ps   117.3 ps
+Earliest and latest arrival              158.9 ps,  122.2 ps,  103.2 ps,
+                                         208.0 ps   161.6 ps   138.2 ps
+Skew                                     49.1 ps    39.4 ps    35.0 ps
+=======================================  =========  =========  =========
+
+The fabric clock has no insertion or skew limit of its own, and the check reports it
+for information.
+
+Root gate
+---------
+
+``clk_core`` passes two ``BUFx16f_ASAP7_75t_SL`` buffers and then the root clock gate
+``u_root_gate`` (an ``ICGx2_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, placed at
+110.538, 103.680 um in the centre channel). Every core register except the
+synchronizers, the reset synchronizers and ``clock_running`` is behind it, and the ten
+SRAM clock pins are tapped from the tree below it. The gate's enable is a plain OR of
+flop outputs and the ``ray_valid`` port:
+
+* the core reset, the synchronized command and snapshot requests
+* the busy flags of the command control and the hit unit
+* rays in flight, the march loop not idle and the fill unit not idle
+* ``ray_valid``
+
+Because the gate's clock pin sees each edge about 280 ps (at SS) before the mean
+register arrival, the ``ray_valid`` path into the gate's enable has less of the cycle
+than the other ray inputs. It met the 400 ps budget in r10, where it was not among the
+five failing setup endpoints. The Raycaster specification, section Clocking and clock
+gating, gives the reasons for the enable's form.
+
+Crossings
+=========
+
+Every crossing between the clocks is a ``sync_bit`` two-flop synchronizer, or data held
+still under a synchronized handshake. Eight synchronizers and the two reset
+synchronizers make 24 flops. The constraints bound each crossing path, and each reset
+pin to its synchronizer, to one core period (1000 ps, clock latency ignored) and take
+no hold check across the clocks. Sign-off's crossing check passed on r10.
+
+=====================================================  ==============  ======================================
+Signal                                                 Direction       Scheme
+=====================================================  ==============  ======================================
+Command request                                        fabric to core  ``sync_bit``
+Shadow copy of the configuration and command code      fabric to core  Held while the request is high
+Command acknowledge                                    core to fabric  ``sync_bit``
+Status bits (frame valid, rays in flight, fill error)  core to fabric  ``sync_bit`` each
+Snapshot request and acknowledge                       both ways       ``sync_bit`` each
+Counter snapshot                                       core to fabric  Held while the acknowledge is high
+Core in reset (``STATUS`` bit 4)                       core to fabric  ``sync_bit``
+=====================================================  ==============  ======================================
 
 Resets
 ======
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at any time,
-asynchronously to their clocks. Each is released synchronously inside the block. A
-pulse must last at least 8 cycles of its own clock, which is 8 ns for the core and
-16 ns for the fabric, and the clock must run during it. The logic enters reset on the
-second edge after the pin falls and leaves it on the fourth edge after the pin rises.
+asynchronously to their clocks. Each is released inside the block through its own
+``reset_sync``. The logic enters reset on the second clock edge after the pin falls and
+leaves it on the fourth edge after the pin rises, one edge later when the rise lands
+near an edge. A pulse must last at least 8 cycles of its own clock (8 ns for the core,
+16 ns for the fabric), and the clock must run during it. No port accepts a transfer
+while the logic behind it is in reset.
 
 The two resets are independent and may be released in either order. At power-up we
 assert both, release both, and then let software program the registers and start a
 frame. The NoC port must be reset together with the core, or have no read outstanding
 when ``rst_core_n`` is asserted, because the core reset makes the block forget its
-outstanding reads, and a beat that arrives afterwards would be taken as part of a
-later burst.
+outstanding reads, and a beat that arrived afterwards would be taken as part of a later
+burst.
 
 =======================  ==========================================================
-Event                    What the other side sees
+Reset alone              What the other side sees
 =======================  ==========================================================
-Core reset alone         The fabric side keeps running. ``STATUS`` shows core in
-                         reset while it lasts and frame valid clear afterwards.
-                         Rays in flight are dropped without a record, and
-                         ``ray_ready`` stays low until software completes a new
-                         frame start
-Fabric reset alone       The core and its streams keep running, and a running
-                         frame finishes with its captured configuration. The
-                         registers return to their reset values, so software
-                         must program them again before the next command
+Core reset               ``ray_ready``, ``hit_valid``, ``axi_arvalid`` and
+                         ``axi_rready`` low. Rays in flight are dropped without a
+                         record. The fabric side keeps running, ``STATUS`` shows
+                         core in reset while it lasts and frame valid clear
+                         afterwards, and ``ray_ready`` stays low until software
+                         completes a new frame start
+Fabric reset             The registers return to their reset values,
+                         ``ahb_hreadyout`` stays high, and transfers during the
+                         reset have no effect and read 0. The core and its streams
+                         keep running, and a running frame finishes with its
+                         captured configuration. Software must program the
+                         registers again before the next command
 =======================  ==========================================================
 
-No port accepts a transfer while the logic behind it is in reset.
+``scan_mode`` = 1 holds both resets inactive, so the SoC must tie it to 0 outside test.
 
-Port budgets
-============
+Port timing
+===========
 
 Each budget is the delay allowed outside the block, counted from the mean clock
-arrival at the port registers. The block meets the rest of the period, less the setup
-uncertainty. The block is timed with a ``BUFx4_ASAP7_75t_L`` driving every input and
-4 fF on every output, so the SoC must drive each input at least as strongly and load
-each output no more.
+arrival at the block's registers. The block takes the rest of the period less the
+setup uncertainty. The minimum delay outside is 0 in both directions, so an input must
+hold until the mean arrival and an output changes no earlier than it. The block is
+timed with a ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF on every output, so the
+SoC must drive each input at least as strongly and load each output no more.
 
-===============  ==========  =======  ==============  =============================
-Interface        Clock       Outside  Inside          Neighbour
-===============  ==========  =======  ==============  =============================
-``ray_*``        clk_core    400 ps   570 ps          Ray producer, adjacent, west
-``hit_*``        clk_core    400 ps   570 ps          Vertex-map writer, adjacent,
-                                                      east
-``axi_*``        clk_core    550 ps   420 ps          NoC port, across the cluster,
-                                                      north
-``ahb_*``        clk_fabric  1.0 ns   940 ps          Fabric, west
-``scan_*``       both        2 ns     about 8 ns      Tester, south (shift mode)
-===============  ==========  =======  ==============  =============================
+===============  ==========  =======  ==========  ====================================
+Interface        Clock       Outside  Inside      Neighbour
+===============  ==========  =======  ==========  ====================================
+``ray_*``        clk_core    400 ps   570 ps      Ray producer, adjacent, west
+``hit_*``        clk_core    400 ps   570 ps      Vertex-map writer, adjacent, east
+``axi_*``        clk_core    550 ps   420 ps      NoC port, across the cluster, north
+``ahb_*``        clk_fabric  1.0 ns   940 ps      Fabric, west
+``scan_*``       both        2 ns     about 8 ns  Tester, south (shift mode)
+===============  ==========  =======  ==========  ====================================
 
-The inside figure is the period less the outside budget and the setup uncertainty
-(30 ps on the core clock, 60 ps on the fabric clock), for example
-1000 - 550 - 30 = 420 ps for AXI4. The scan ports get a fifth of the shift period
-outside the block. The reset pins are asynchronous and carry only a 1.0 ns bound from
-the pin to their synchronizer, and ``scan_mode`` is static.
+The inside figure is the period less the outside budget and the setup uncertainty, for
+example 1000 - 550 - 30 = 420 ps for AXI4. The scan ports get a fifth of the 10 ns
+shift period outside the block. The reset pins carry only the 1000 ps bound to their
+synchronizers, and ``scan_mode`` is static.
 
-Pins
-====
-
-===========================================  ================
-Signals                                      Edge
-===========================================  ================
-``ray_*``                                    west, upper half
-``ahb_*``, ``clk_fabric``, ``rst_fabric_n``  west, lower half
-``hit_*``                                    east, middle
-``axi_*``                                    north
-``clk_core``, ``rst_core_n``                 south, middle
-``scan_*``                                   south, west part
-===========================================  ================
-
-Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh, which the
-SoC's grid connects to.
+In r10 the ports met their setup budgets, and sign-off measured 48.3 ps of skew over the
+port registers. Hold missed on paths from ``ray_valid`` and ``scan_in[15]`` (see Open
+items).
 
 Power
 =====
 
-No power of the block has been measured yet. For IR analysis the specification
-counts the SRAM macros at fixed figures, which rest on the typical-only macro models
-and are estimates:
+The supply pins are ten ``VDD`` and ten ``VSS`` stripes on M9, each 1.6 um wide and
+running the core's height (y from 2.151 to 206.289 um). The stripes repeat every
+21.6 um, ``VDD`` centred at x = 8.76 um and every 21.6 um up to 203.16 um, and each
+``VSS`` stripe 2.6 um west of its ``VDD`` stripe. Below them the mesh runs on M8 at the
+same width and pitch, straps on M5 to M7 and follow-pin rails on M1 and M2. Every
+SRAM macro is fed through the M5 straps that land on its M4 supply rails.
 
-====================  =====  ========  ========
-Macro                 Count  Each      Total
-====================  =====  ========  ========
-``fakeram_256x64``    8      2.5 mW    20 mW
-``fakeram7_256x256``  2      6 mW      12 mW
-All macros                             32 mW
-====================  =====  ========  ========
+Sign-off's IR analysis held each M9 stripe at the ideal supply over its whole length,
+0.70 V on ``VDD`` and 0 V on ``VSS``, with 82.3 mW drawn at the ``workload`` bench
+run's activity (54.7 mW of it the SRAMs' estimate). The worst static drop in r10 was:
 
-The standard-cell power at full load and at idle will come from the bench run
-``workload`` once the routed design exists. The block's own limit is a static IR drop
-of at most 3% per rail inside the block. The SoC's grid adds its own drop to that, so
-the SoC must budget its share of the total drop above the block.
+=====  ===============  =====================
+Rail   Worst drop       Share of the 3% limit
+=====  ===============  =====================
+VDD    6.64 mV (0.95%)  32%
+VSS    7.18 mV (1.03%)  34%
+=====  ===============  =====================
 
-The block idles for most of each frame time, because space skipping ends most frames
-early. At idle the core's root clock gate is closed, and the block wakes by itself when
-``ray_valid`` rises or software writes a command.
+The specification limits the static drop to 3% per rail, and drops in a hierarchy add.
+The block's own grid takes about a third of that 3%. If the SoC budgets 3% for the
+whole path from its supply to the cells, 1.97% (13.8 mV at 0.70 V) is left for its
+grid down to the M9 stripes. Because the analysis fed each stripe along its whole
+length, the SoC grid should strap every M9 stripe along its length. Feeding them only
+at their ends would add a drop along the stripes that r10's figure does not contain.
 
-Scan
+The standard cells drew 36.8 mW busy and 1.13 mW idle at TT in r10's idle power check.
+The SRAM power rests on the estimate that the specification gives for IR analysis
+(2.5 mW for each ``fakeram_256x64``, 6 mW for each ``fakeram7_256x256``).
+
+Keep-outs and halos
+-------------------
+
+Inside the block each of the ten macros has a 2 um halo with a hard placement blockage
+(``flow/macros.tcl``), and the power grid's macro halo is 2 um as well
+(``flow/pdn.tcl``). Between the die edge and the core is a 2.16 um ring without rows or
+cells, in which the pins sit. The block asks for no halo outside its die.
+
+Idle behaviour and software
+===========================
+
+Space skipping ends most frames early, so the block idles for most of each frame time.
+Software does nothing special to idle the block. Once the last record has left, no
+fill, command or snapshot is pending and ``ray_valid`` is low, the root gate closes by
+itself, and the core's gated logic stops. The clock tree up to the root gate, the
+synchronizers and ``clock_running`` keep running, as does the fabric side on
+``clk_fabric``. The block wakes by itself when ``ray_valid`` rises or software writes
+``CTRL`` or ``SNAPSHOT``, and ``ray_ready`` follows a few cycles after ``ray_valid``.
+Reads of ``STATUS`` and of the other registers do not wake the core.
+
+In r10's idle power check the idle window (5,000 core cycles after a frame) drew 3.07%
+of the busy standard-cell power at TT (1.129 of 36.773 mW) and 12.61% at SS, against the
+specification's 15% at TT. ``PERF_BUSY`` counts the core cycles with the root gate
+open, so software can read how long the block was awake in a frame.
+
+A producer that holds ``ray_valid`` high while the block cannot take a ray (during a
+frame start, for example) keeps the root gate open. Stopping ``clk_core`` or
+``clk_fabric`` at the SoC was not part of any test.
+
+A frame runs as follows.
+
+1. Program ``VOLUME_BASE``, ``PYRAMID_BASE``, ``MIN_STEP``, ``STEP_SCALE`` and both
+   skip tables. The base addresses must be 1 KiB aligned.
+2. Write ``CTRL`` = 1 (frame start).
+3. Wait until ``STATUS`` shows no command pending and frame valid. Rays offered before
+   that are held at the port.
+4. Send rays, with unit directions (+1.0 as 0x3FFF) and entry and exit distances
+   clipped to the volume, in small screen tiles, because the 16 cached bricks serve
+   only rays that are close together.
+5. Collect one record for each ray, matched by pixel ID, since records leave in any
+   order. ``STATUS`` bit 2 clears when no ray is in flight.
+6. Check ``STATUS`` bit 3. A fill error gives records with status 2 for the affected
+   rays, and the next frame start clears it.
+
+The volume and the pyramid must stay unchanged in memory while a frame runs, and the
+pyramid codes must be conservative as the Raycaster specification, section Pyramid and
+skips, defines. A zero ``MIN_STEP`` is raised to 1/128 voxel, which is correct but
+slow. After a core reset, which drops every ray in flight, software issues a new frame
+start and sends the dropped rays again. To read the counters, software writes
+``SNAPSHOT``, waits for ``STATUS`` bit 5 to clear and reads the ``PERF_*`` registers.
+
+Test
 ====
 
-Every flop except those of the reset synchronizers is a scan flop. There are 17
-chains, stitched in the layout after placement.
+Every flop except the four of each reset synchronizer is a scan flop, and the chains
+are stitched in the layout after placement (``flow/scan_stitch.tcl``).
 
 ===============  =====  =============================================
 Port             Width  Use
@@ -138,39 +302,122 @@ Port             Width  Use
 ``scan_in``      17     Chain inputs. Chains 0 to 15 shift on
                         ``clk_core``, chain 16 on ``clk_fabric``
 ``scan_out``     17     Chain outputs, in the same order
-``scan_en``      1      1 to shift, 0 to capture and in functional use
+``scan_en``      1      1 to shift, 0 to capture and in functional use.
+                        It also opens every clock gate
 ``scan_mode``    1      1 throughout test, which holds both reset pins
                         inactive. 0 in functional use
 ===============  =====  =============================================
 
-In shift mode both clocks run at 100 MHz with ``scan_en`` = ``scan_mode`` = 1. No chain
-mixes clocks. In functional use the SoC ties ``scan_en`` and ``scan_mode`` to 0 and
-``scan_in`` to any constant.
+The 16 core chains hold 953 or 954 flops each and the fabric chain 1,429 in r10, and
+no chain mixes clocks. Each flop inverts the data it passes on, so a chain delivers its
+data inverted when its count of inversions is odd. The stitch writes each chain's
+flops in shift order, its length and its inversion count to
+``build/raycaster/3_stitch.chains``, and test patterns must take each chain's parity
+from there. ``check/scan_shift.py`` flushed all 17 chains of r10's final netlist.
 
-Software
-========
+Sign-off times two modes. In ``func`` the clocks run at speed with ``scan_en`` =
+``scan_mode`` = 0, and in ``shift`` both clocks run at 100 MHz with ``scan_en`` =
+``scan_mode`` = 1. No capture mode of its own is timed. In functional use the SoC ties
+``scan_en`` and ``scan_mode`` to 0 and ``scan_in`` to any constant.
 
-Software must do the following.
+Hand-off views
+==============
 
-* Program ``MIN_STEP`` with a non-zero step. A zero is raised to 1/128 voxel, which is
-  correct but slow.
-* Fill both skip tables and build the pyramid so that the codes are conservative, as
-  the Raycaster specification, section Pyramid and skips, defines. An aggressive code
-  makes rays jump over surfaces and return miss records.
-* Program the base addresses 1 KiB aligned, and keep the volume and the pyramid
-  unchanged in memory while a frame runs.
-* Issue a frame start and wait for ``STATUS`` to show no command pending and frame
-  valid before the producer sends rays. Rays offered before that are held at the
-  port.
-* After a core reset, which drops every ray in flight without a record, issue a new
-  frame start and send the dropped rays again.
-* Check ``STATUS`` bit 3 after each frame. A fill error gives records with status 2
-  for the affected rays, and the next frame start clears it.
+``make views`` builds the hand-off views from the final database into
+``build/raycaster/views``:
 
-The producer sends unit directions with +1.0 as 0x3FFF and clips the entry and exit
-distances to the volume. It should send rays in small screen tiles, because the 16
-cached bricks serve only rays that are close together. The consumer matches records by pixel ID, since they leave
-in any order, so pixel IDs should be unique within a frame.
+* the LEF abstract
+* Liberty models at SS and FF
+* the netlist with and without the physical-only cells
+* the SPEF
+* the SDC of each mode (``func`` and ``shift``)
+* the GDS
 
-To read the counters, software writes ``SNAPSHOT``, waits for ``STATUS`` bit 5 to clear
-and then reads the ``PERF_*`` registers, which hold one consistent copy.
+The SRAM macros have no layout in the kit and stay empty cells in the GDS. The figures
+of a build of the views are kept in its run record, not here.
+
+Slice placement script
+----------------------
+
+``flow/slices.tcl`` is part of the hand-off. It places the registers of the march loop
+that carry bank data as ordered bit slices beside the bank data pins, and fixes them
+before global placement, so that the placer builds the rest of the logic around them.
+In r10 it fixed 290 flops:
+
+=================================  =====  ===========================================
+Register                           Flops  Site
+=================================  =====  ===========================================
+Lane values (``lane_value``)       128    One column beside each bank on the spine
+                                          side, each bit level with the middle of the
+                                          four data pins that feed it
+Level 1 (``level1_q``)             56     In the spine, 2 um west of its middle, one
+                                          bit per row of sites upward from the
+                                          ``rd_out[24]`` pin of the row's even bank
+Level 2 (``level2_q``)             28     In the spine where the two bank rows of each
+                                          half meet, centred on the boundary
+Level 3 (``level3_q``)             14     Centre channel, west of the spine's middle
+Step (``step_q``)                  16     Centre channel, east of the spine's middle
+Position (``position_q``)          48     Three columns west of the spine, one per
+                                          axis, the bits kept by synthesis in order
+=================================  =====  ===========================================
+
+The script finds everything by query. It takes the banks from the database by master
+(``fakeram_256x64``), in bank order, reads each data pin's position from the macro's
+pin, finds each register's flops by name in the database, and puts each flop on the
+first free site at or east of its target in the row that contains the target, stepping
+past tap cells. Each flop is placed FIRM in its row's orientation, and the sites go to
+``3_slices.rpt``. The script stops with an error when a register has no flop, a row is
+missing or no free site lies within 40 sites.
+
+On a changed floorplan, ``make place`` reruns the script whenever ``2_scan.odb`` or the
+script changes. The bank pins are read from the database, so banks moved along the
+spine in ``flow/macros.tcl`` take the lane and level-1 slices with them. The spine's
+edges (68.72 and 97.0 um), the row boundaries of level 2 (42 and 146.016 um), the
+centre channel (84 um) and the position columns (40 um) are written in the script as
+core coordinates matching ``flow/macros.tcl``, and must be changed with it. The register names are those that synthesis gives the flops, so a
+renamed register in the RTL stops the script.
+
+After routing, ``make check-targets`` runs ``check/targets.tcl`` on the final database.
+It reads ``3_slices.rpt`` and fails if any listed flop is missing, unplaced or more than
+2 um from its scripted site. In r10 all 290 flops were at their sites (largest distance
+0.000 um).
+
+Estimates
+=========
+
+The SRAM macros have only a typical timing view. Sign-off times them at every corner
+from that view with a 10% derate each way instead of the 5% on standard cells, so
+every figure that involves an SRAM is an estimate:
+
+* the setup and hold slack of paths into and out of the macros, among them four of
+  r10's five failing setup endpoints (write data of pyramid 1)
+* the 60 ps lead of the SRAM clock taps over the median register, set for the macros'
+  50 ps hold time
+* the SRAM power in the IR analysis and in the 82.3 mW at the workload (54.7 mW)
+
+No port connects straight to a macro, so the port budgets do not rest on the SRAM
+view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
+
+Open items
+==========
+
+* Not signed off. The whole sign-off run on r10 failed routing, slack, clocks and
+  electrical, with 15 items, each listed in ``signoff/pending``.
+* The ECO stage has not run on r10. It is meant to repair the setup miss (-37.0 ps at
+  SS, inside the block), the hold misses (-20.2, -18.2 and -20.0 ps at SS, TT and FF),
+  the slew misses and the four M4 spacing markers beside the bank macros.
+* Hold misses from ports: ``ray_valid`` into ``clock_running`` at TT and FF, and
+  ``scan_in[15]`` into a context entry's scan input at SS, with more scan inputs and
+  the hit port registers at FF. Until the ECO repairs them, those inputs must hold
+  about 20 ps past the mean clock arrival.
+* Five ``scan_in`` ports (2, 11, 12, 13, 15) drive a chain's first flop with no
+  buffer.
+* The core clock tree misses the specification's 350 ps insertion delay at SS and TT
+  and its 80 ps skew at every corner, and 63 clock pins are over the 60 ps slew limit
+  at TT. The tree is being redesigned, and the clock figures above will change.
+* ``make views`` is being added, and no hand-off view of r10 has been built by it yet.
+* DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and
+  the kit has no antenna rules.
+* The block's cell count, 84,292 after synthesis, is well over the specification's
+  estimate of about 52,000. The Raycaster specification, section Sizes and margins,
+  shows where the cells go.
