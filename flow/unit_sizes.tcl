@@ -1,4 +1,4 @@
-# Generates the unit size table of the specification (yosys -c, see runs/unit_sizes.rst)
+# Generates the unit size table in the Raycaster specification, section Sizes and margins (yosys -c)
 
 yosys -import
 
@@ -169,11 +169,12 @@ proc tally {counts key names} {
   return $counts
 }
 
-flatten
+flatten -noscopeinfo
 set counts [dict create]
 set counts [tally $counts cells [selected $top/t:* $top/t:fakeram* %d]]
 set counts [tally $counts flops [selected $top/t:DFF*]]
 set counts [tally $counts gates [selected $top/t:ICG*]]
+set counts [tally $counts macros [selected $top/t:fakeram*]]
 
 # The flow's own flat netlist, for comparison
 design -reset
@@ -186,11 +187,13 @@ set flat_cells [llength [selected $top/t:* $top/t:fakeram* %d]]
 set flat_flops [llength [selected $top/t:DFF*]]
 
 # Table
-# Every unit has at least a buffer, so a unit without cells means an instance was renamed.
+# A unit with neither cells nor macros means that an instance was renamed.
 set order {}
 foreach unit [concat [dict values $units] [list "Top level"]] {
   if {[lsearch -exact $order $unit] < 0} { lappend order $unit }
-  if {![dict exists $counts [list $unit cells]]} { error "unit sizes: no cell in unit '$unit'" }
+  if {![dict exists $counts [list $unit cells]] && ![dict exists $counts [list $unit macros]]} {
+    error "unit sizes: nothing in unit '$unit'"
+  }
 }
 
 set rows {}
