@@ -1212,6 +1212,57 @@ gives (12,086 + 11,204) / 0.54 = 43,130 um2, so the first floorplan run
 inside the 1.5:1 limit, and the east strip is 50.3 um wide. ``RAYS`` moves the cell
 count by only about -2% to +4% over its range, so it is chosen for throughput first.
 
+The frozen RTL synthesizes to 84,292 standard cells with 16,688 flops and 244 clock
+gates (``make synth`` at commit 8ee22b7, the netlist of run r10), against the estimate
+of about 52,000 cells. The flow synthesizes flat, so its netlist cannot say which unit
+a cell serves. ``flow/unit_sizes.tcl`` repeats the synthesis of the same RTL with the
+same steps but keeps the hierarchy, and counts the cells under each instance (the unit
+size run, on the frozen RTL). Its total is 79,005 cells, 6.3% below the flat netlist,
+and 16,698 flops, 10 more. Mapped one module at a time, the adders come out with fewer
+carry-lookahead gates (AOI21, OAI21) and more full-adder gates (XOR2, MAJ) than in the
+flat netlist, so the arithmetic units are somewhat low in the table. The flop counts are
+close to exact.
+
+=================  =========================================================  ======  =====  ======
+Unit               Contents                                                    Cells  Share   Flops
+=================  =========================================================  ======  =====  ======
+Context file       18 ray contexts of 204 bits, two read and two write ports   9,890  12.5%   3,672
+Scheduler          Ray states, round-robin issue, intake slot, token           1,117   1.4%     127
+Position multiply  Three 16 x 16 multiplies and the origin add (M1, M2, P),    5,545   7.0%     699
+                   coarse pyramid level
+Tag array          16 tags, corner compares, allocator, recency, fill count    4,265   5.4%     444
+Macro wrappers     Eight bank and two pyramid wrappers, the macros only            0   0.0%       0
+Code select        64-way fine code select                                       499   0.6%       0
+Interpolation      Lane select, three levels as 4-bit partial products        17,551  22.2%     886
+Step               Step scale multiply, skip lookup, step choice (S1 to S3)    2,510   3.2%     166
+Loop stages        Ray fields carried from I to W, R-stage corner flags,       8,055  10.2%   2,996
+                   miss tracking, exit test and write-back, credits
+Hit divider        11-stage restoring divider with the refinement sum          3,395   4.3%     674
+Hit gradient       Three pipelined lerp engines                                5,311   6.7%     530
+Hit unit, rest     Record inputs, output FIFO of 8 records, port registers     5,187   6.6%   1,700
+Fill unit          Request queue, beat registers, four-entry word buffer of    7,184   9.1%   2,355
+                   512 bits, pyramid load
+Command control    Core copy of the configuration, six 32-bit counters,        4,536   5.7%   1,007
+                   snapshot, command sequence
+Registers          AHB-Lite slave, software registers, shadow copy, counter    3,882   4.9%   1,417
+                   copy
+Crossings          Eight ``sync_bit`` and two ``reset_sync``                      50   0.1%      24
+Top level          Root gate, its enable and ``clock_running``                    28   0.0%       1
+Total                                                                         79,005         16,698
+=================  =========================================================  ======  =====  ======
+
+Flops are a fifth of the cells, and storage sets much of the size. The context file,
+the fill unit, the loop stages, the hit unit's FIFO and port registers, the software
+registers and the command control hold 13,147 of the 16,698 flops. The configuration
+alone is kept three times (software registers, shadow copy and the core's copy), and
+its two skip tables take 512 flops in each copy. Most of the other cells are arithmetic.
+The interpolation is the largest unit, because each of its seven interpolations is
+formed as four partial products of 19 bits that are registered before they are summed,
+and with the position multiply, the step, the divider and the gradient it makes 43% of
+the cells. The estimate is a single total, so no unit can be set against it, but the
+flops and the interpolation's logic alone come to 33,363 cells, two thirds of the
+estimate.
+
 Macro pins are on M4 at a 0.048 um track pitch, so every macro's y origin must be a
 multiple of 0.048 um. The bank height of 42 um (875 tracks) and the pyramid height of
 84 um (1,750 tracks) keep the rows aligned, but the channel between the lower and the
