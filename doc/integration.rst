@@ -35,8 +35,10 @@ Signals                           Edge   Layer  Pins   From, to (um)     Pitch (
 ``VDD``, ``VSS``                  top    M9     20                                   SoC power grid
 ================================  =====  =====  =====  ================  ==========  ============================
 
-Within each group the pins follow the port names in dictionary order, so for example
-``ray_data[0]`` is the lowest ray pin and ``ray_valid`` the highest. The core clock
+Within each group the pins run from the low end of the span in the order of the
+patterns in ``flow/pins.tcl``, each pattern's ports in dictionary order. For example
+``ray_valid`` and ``ray_ready`` are the two lowest ray pins and ``ray_data[171]`` the
+highest. The core clock
 enters below the spine between the two bank columns, where the clock tree starts.
 ``flow/pins.tcl`` places the pins by interface and fails if a group does not fit its
 span.
@@ -83,9 +85,8 @@ These figures miss the specification's limits of 350 ps of insertion delay and 8
 skew. The insertion delay is over at SS and TT, and the skew at every corner. The tree
 is being redesigned, so the figures will change, and the SoC tree should be balanced
 against the block's Liberty model from the final hand-off rather than against this
-table. Note that the mean arrival moves by 117 ps between SS and FF. A fixed delay in
-the SoC tree cannot follow that, whereas a tree of the same kit's buffers will follow
-most of it.
+table. Note that the mean arrival moves by 117 ps between SS and FF, so the SoC tree
+must be balanced at each corner, not with one fixed delay.
 
 =======================================  =========  =========  =========
 ``clk_fabric`` (r10, extracted)          SS         TT         FF
@@ -236,8 +237,10 @@ length, the SoC grid should strap every M9 stripe along its length. Feeding them
 at their ends would add a drop along the stripes that r10's figure does not contain.
 
 The standard cells drew 36.8 mW busy and 1.13 mW idle at TT in r10's idle power check.
-The SRAM power rests on the estimate that the specification gives for IR analysis
-(2.5 mW for each ``fakeram_256x64``, 6 mW for each ``fakeram7_256x256``).
+The SRAM power is an estimate, because the macros' typical-only models carry no real
+power data. The specification counts 2.5 mW for each ``fakeram_256x64`` and 6 mW for
+each ``fakeram7_256x256`` (32 mW in all) for IR analysis, and the r10 analysis ran with
+sign-off's larger figure of 54.7 mW at the workload.
 
 Keep-outs and halos
 -------------------
@@ -374,8 +377,9 @@ script changes. The bank pins are read from the database, so banks moved along t
 spine in ``flow/macros.tcl`` take the lane and level-1 slices with them. The spine's
 edges (68.72 and 97.0 um), the row boundaries of level 2 (42 and 146.016 um), the
 centre channel (84 um) and the position columns (40 um) are written in the script as
-core coordinates matching ``flow/macros.tcl``, and must be changed with it. The register names are those that synthesis gives the flops, so a
-renamed register in the RTL stops the script.
+core coordinates matching ``flow/macros.tcl``, and must be changed with it. The
+register names are those that synthesis gives the flops, so a renamed register in the
+RTL stops the script.
 
 After routing, ``make check-targets`` runs ``check/targets.tcl`` on the final database.
 It reads ``3_slices.rpt`` and fails if any listed flop is missing, unplaced or more than
