@@ -237,8 +237,8 @@ length, the SoC grid should strap every M9 stripe along its length. Feeding them
 at their ends would add a drop along the stripes that r10's figure does not contain.
 
 The standard cells drew 36.8 mW busy and 1.13 mW idle at TT in r10's idle power check.
-The SRAM power is an estimate, because the macros' typical-only models carry no real
-power data. The specification counts 2.5 mW for each ``fakeram_256x64`` and 6 mW for
+The SRAM power is an estimate, because the macros are fakeram models with a typical
+view only. The specification counts 2.5 mW for each ``fakeram_256x64`` and 6 mW for
 each ``fakeram7_256x256`` (32 mW in all) for IR analysis, and the r10 analysis ran with
 sign-off's larger figure of 54.7 mW at the workload.
 
