@@ -107,7 +107,7 @@ place: $(BUILD_DIR)/3_placed.odb check-floorplan
 
 # Clock tree and repair
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_placed.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_placed.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/report.tcl,)
+	$(call stamp,$(BUILD_DIR)/3_placed.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_build.tcl $(FLOW_DIR)/report.tcl,)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp $(BUILD_DIR)/3_placed.odb
 	$(call run_stage,4_cts,$(OPENROAD) $(FLOW_DIR)/clock_tree.tcl)

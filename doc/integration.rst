@@ -357,7 +357,7 @@ Level 1 (``level1_q``)             56     In the spine, 2 um west of its middle,
                                           bit per row of sites upward from the
                                           ``rd_out[24]`` pin of the row's even bank
 Level 2 (``level2_q``)             28     In the spine where the two bank rows of each
-                                          half meet, centred on the boundary
+                                          half meet, centred on the gap between them
 Level 3 (``level3_q``)             14     Centre channel, west of the spine's middle
 Step (``step_q``)                  16     Centre channel, east of the spine's middle
 Position (``position_q``)          48     Three columns west of the spine, one per
@@ -373,13 +373,11 @@ past tap cells. Each flop is placed FIRM in its row's orientation, and the sites
 missing or no free site lies within 40 sites.
 
 On a changed floorplan, ``make place`` reruns the script whenever ``2_scan.odb`` or the
-script changes. The bank pins are read from the database, so banks moved along the
-spine in ``flow/macros.tcl`` take the lane and level-1 slices with them. The spine's
-edges (68.72 and 97.0 um), the row boundaries of level 2 (42 and 146.016 um), the
-centre channel (84 um) and the position columns (40 um) are written in the script as
-core coordinates matching ``flow/macros.tcl``, and must be changed with it. The
-register names are those that synthesis gives the flops, so a renamed register in the
-RTL stops the script.
+script changes. The bank pins and the macro edges are read from the database, so the
+spine's edges, the level-2 lines between the two banks of each stack, the centre channel
+above the southern stack and the position columns 12 um west of the west bank column
+all move with the banks in ``flow/macros.tcl``. The register names are those that
+synthesis gives the flops, so a renamed register in the RTL stops the script.
 
 After routing, ``make check-targets`` runs ``check/targets.tcl`` on the final database.
 It reads ``3_slices.rpt`` and fails if any listed flop is missing, unplaced or more than

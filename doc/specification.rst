@@ -854,14 +854,47 @@ the one exception. At least 90% of the flops must be behind gates, and we plan f
 Clock tree
 ----------
 
-The core clock enters at the south edge below the spine. The root gate and the
-second-level gates are placed by the placer like any other cell, near their loads, and
-no script fixes their sites. The tree is built after detailed placement by OpenROAD's
-tree builder, with ``BUFx16f_ASAP7_75t_SL`` at the root and SLVT buffers of x4 to x16
-below it. It clusters at most 20 sinks within 40 um. The first tree (run r07) was built
-from LVT buffers, and SLVT buffers are used from the second pass on to shorten the
-insertion delay at the slow corner. Clock nets route on M4 to M7, and until they are
-routed the flow estimates them on M5.
+The core clock's tree is built by the flow's own script (``flow/clock_tree.tcl`` with
+the procedures in ``flow/clock_build.tcl``) after detailed placement. It finds every
+sink by query and builds five parts, from the registers up.
+
+1. **Gate clones.** Each second-level gate is split by location into copies with the
+   same enables (``ICGx4_ASAP7_75t_SL``), each driving at most 16 registers within
+   20 um, half perimeter. The gate is then the last stage before its registers, so no
+   buffer sits between a gate and its flops and the idle tree stops right at the
+   registers. The 243 gates of the frozen netlist become about 2,400 copies.
+2. **Stand-in buffers.** The few registers on the root clock with no gate of their
+   own are clustered the same way and get one buffer per cluster, and each SRAM gets a
+   buffer beside its clock pin. These buffers stand in the place of a gate, so every
+   sink sits at the same depth.
+3. **Trunk.** From the root gate down, each buffer drives four buffers, each over a
+   quarter of its parent's sinks split at the median across the longer side, down to
+   leaf buffers of at most 32 gates. Every branch then holds the same number of sinks,
+   and each buffer sits at the centre of its children, so no wire runs back across its
+   parent's region. With about 2,400 gates the trunk has five levels (1, 4, 16, 64 and
+   256 buffers, ``BUFx24`` at the top to ``BUFx12f`` at the leaves, all SLVT). The
+   quarters follow the floorplan's density, so the two bank columns, the west region,
+   the east strip and the north band each get whole branches.
+4. **Root gate and port.** The root gate (``ICGx4_ASAP7_75t_SL``) sits beside the
+   trunk's top buffer, near the middle of the core, and drives only that buffer. The
+   ``clk_core`` pin is on the south edge at the spine, between the two bank columns. A
+   ``BUFx24_ASAP7_75t_SL`` beside the pin and a repeater about every 65 um carry the
+   edge up the spine to the gate.
+5. **Early branch.** The flops that take ``clk_core`` ahead of the root gate, found as
+   every load of the pin's net other than the gate (``clock_running``, ``req_sync``,
+   ``snap_req_sync`` and the core reset synchronizers, nine flops in the frozen
+   netlist), get a branch of their own from the pin, with ``BUFx4f_ASAP7_75t_L`` delay buffers added until their mean arrival
+   is within 10 ps of the tree's median. This is the one chain of delay buffers in the
+   tree. Without it these flops would be clocked about 220 ps before the rest at SS,
+   far outside the skew limit.
+
+The tree is then balanced by size alone, with no delay buffers. Level by level from the
+top, each buffer is sized so that the mean arrival of its registers meets that of its
+siblings, which share the parent's arrival, and then the stand-in buffers are sized
+toward the tree's median. The fabric gates are cloned the same way, and OpenROAD's tree
+builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
+clones' clock pins and the free-running fabric flops as its sinks. Clock
+nets route on M4 to M7, and until they are routed the flow estimates them on M5.
 
 The tree has two limits on ``clk_core``, at the slow, fast and typical corners:
 
@@ -869,36 +902,23 @@ The tree has two limits on ``clk_core``, at the slow, fast and typical corners:
 * skew at most 80 ps, the latest late arrival less the earliest early arrival over
   the same pins
 
-A clock gate's clock pin counts as a node of the tree, not as a leaf. A gate sits
-part way down the tree and sees the edge well before its flops do, so the gates'
-arrivals are reported beside the limits but not judged against them. In r07 the root
-gate's clock pin was at about 113 ps at the slow corner, while the registers sat at
-426 to 580 ps, which missed both limits. The routed second pass (run r10) measured
-455.7, 355.1 and 311.7 ps of insertion and 188.5, 142.3 and 128.7 ps of skew at SS, TT
-and FF from extracted wires, which misses both limits; the tree is not final.
+A clock gate's clock pin counts as a node of the tree, not as a leaf. The timing
+derates of 5% either way count in the skew, so a perfectly balanced tree with 300 ps of
+insertion still shows about 30 ps of skew at SS. The arrivals of the registers
+themselves must therefore stay within about 50 ps of each other.
 
-Most core flops sit behind one or two gates, but a few run free on ``clk_core``: the
-synchronizers, the reset synchronizers and ``clock_running``. The tree builder
-balances these short branches against the gated ones with its own delay buffers.
+The SRAM clock pins hang from the trunk like the gates, through their stand-in
+buffers, and are balanced with a lead that the script sets (``sram_lead``). A lead
+clocks the macros ahead of the registers that feed them, which covers the macros'
+50 ps hold time without hold buffers and gives the read paths out of the macros the
+same amount, at the cost of setup on the paths into them. Since the skew limit counts
+the SRAM pins, any lead comes out of the 80 ps. The present tree uses no lead, and the
+hold buffers on the macro inputs are left to timing repair.
 
-The ten SRAM clock pins are on the root clock, behind no second-level gate. Left on
-the net, they would get a subtree of their own from the tree builder, clocked well
-ahead of the registers around them. The flow therefore takes them off the net before
-the tree is built and connects them afterwards. Each macro gets a buffer of its own,
-placed 2.5 um off the macro edge level with its clock pin and fed from the nearest
-buffer of the root clock's tree that arrives at least 40 ps before the macro's target.
-Delay buffers (``BUFx4_ASAP7_75t_L``, about 20 ps each at SS) are then put in front of
-it until the macro's arrival is close to the target, which is the median core
-register arrival at the slow corner less 60 ps.
-
-The 60 ps lead is there for hold. The macros have a 50 ps hold time on every input.
-A register at the median arrival launches new address or write data 60 ps after the
-macro's edge plus its own clock-to-output delay, which covers the 50 ps and the 8 ps
-hold uncertainty without hold buffers. In r07 the macros hung from the end of the
-ungated branch and were the latest sinks (up to 580 ps at SS). Their write data then
-needed hold buffers, and those buffers caused the worst remaining setup failures. The
-lead costs 60 ps of setup on the paths into the macros, and the read paths out of
-them gain the same.
+The first tree (run r07) and the second pass (runs r09 and r10) came from OpenROAD's
+tree builder over the whole clock, with 10 to 17 stages from the port to a register.
+Run r10 measured 455.7, 355.1 and 311.7 ps of insertion and 188.5, 142.3 and 128.7 ps
+of skew at SS, TT and FF from extracted wires, which missed both limits.
 
 Root gate enable
 ----------------
@@ -1048,8 +1068,8 @@ global-route database of run r09, with placement parasitics, the standard cells 
 37.3 mW busy and 1.1 mW idle at the typical corner (3.1%), and 34.4 and 4.4 mW at the
 slow corner (12.7%), where leakage is most of the idle figure.
 
-Flops and clock gates are LVT. The clock tree buffers are SLVT from the second pass
-on, and they count toward the SLVT share like any other cell. Otherwise SLVT is kept
+Flops and the gates of the netlist are LVT. The clock tree's buffers and gate clones
+are SLVT, and they count toward the SLVT share like any other cell. Otherwise SLVT is kept
 for paths that need it, and the share stays at or below 25% of cells. The first
 synthesis (``flow/synth.tcl``) has 12,064 SLVT cells of 77,052, or 15.7%, before any
 timing repair.
@@ -1185,7 +1205,7 @@ Ray intake                                  west, upper half
 AHB-Lite, ``clk_fabric``, ``rst_fabric_n``  west, lower half
 Hit output                                  east, middle
 AXI4                                        north
-``clk_core``, ``rst_core_n``                south, middle
+``clk_core``, ``rst_core_n``                south, at the spine
 Scan                                        south, west part
 ==========================================  ================
 
@@ -1272,7 +1292,11 @@ tag array, L3, the step unit and the scheduler, and the next multiple of 0.048 u
 (2,167 tracks) and 146.016 um (3,042 tracks). The pyramid slot is the macro's full
 width, 33.25 um.
 
-The port budgets count from the mean clock arrival at the port registers. An input on
+The port budgets count from the mean clock arrival at the registers, and every port
+also has a minimum delay of 0 from that arrival, so hold is checked at every port
+register. A port register clocked later than the mean loses setup margin by the
+difference, and one clocked earlier loses hold margin, so the budgets below hold only
+as far as the skew limit keeps the port registers near the mean. An input on
 the ray port with 400 ps outside leaves 1000 - 400 - 30 = 570 ps inside the block,
 an AXI4 input leaves 1000 - 550 - 30 = 420 ps, and an AHB-Lite input leaves
 2000 - 1000 - 60 = 940 ps. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every

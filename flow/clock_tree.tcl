@@ -25,7 +25,7 @@ set root_net [[$root_gate findITerm GCLK] getNet]
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 
 # Gate clones
-# A gate drives at most 12 registers within 16 um (half perimeter), so the gate is the
+# A gate drives at most 16 registers within 20 um (half perimeter), so the gate is the
 # last stage before its registers and no tree is needed below it.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set gates {}
@@ -39,7 +39,7 @@ foreach net [list $root_net $fabric_net] {
 }
 set clones 0
 foreach gate $gates {
-  incr clones [clone_gate $gate $gate_master 12 [ord::microns_to_dbu 16]]
+  incr clones [clone_gate $gate $gate_master 16 [ord::microns_to_dbu 20]]
 }
 puts "clock: [llength $gates] gates cloned into [expr {[llength $gates] + $clones}]"
 
@@ -61,59 +61,49 @@ foreach iterm [$root_net getITerms] {
     lappend ungated $iterm
   }
 }
-set stand_in_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set stand_in_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set stand_in_pins {}
 foreach cluster [bisect [pin_items $ungated] 12 [ord::microns_to_dbu 16]] {
-  lappend leaf_pins [drive_cluster $cluster $stand_in_master "clkreg" $root_net]
+  lappend stand_in_pins [drive_cluster $cluster $stand_in_master "clkreg" $root_net]
 }
 foreach iterm $srams {
-  set buffer [drive_cluster [pin_items [list $iterm]] $stand_in_master "clksram" $root_net]
-  lappend leaf_pins $buffer
+  lappend stand_in_pins [drive_cluster [pin_items [list $iterm]] $stand_in_master "clksram" $root_net]
 }
-set leaf_drivers [lmap iterm $leaf_pins {$iterm getInst}]
+lappend leaf_pins {*}$stand_in_pins
+set stand_ins [lmap iterm $stand_in_pins {$iterm getInst}]
 set sram_lead 0
 
 # Trunk
-# Leaf buffers drive up to 16 leaf drivers, and each trunk buffer up to 16 leaf buffers, split by
-# location so that every branch holds about the same number of sinks. The root gate
-# moves to the top of the trunk and drives it through one buffer.
-set levels [build_trunk $leaf_pins $root_net {
-  {16 BUFx16f_ASAP7_75t_SL clkleaf}
-  {16 BUFx24_ASAP7_75t_SL clktrunk}
-  {4 BUFx24_ASAP7_75t_SL clkquad}
-}]
-set top [lindex $levels end]
-set root_x 0
-set root_y 0
-foreach buffer $top {
-  lassign [$buffer getLocation] x y
-  incr root_x [expr {$x / [llength $top]}]
-  incr root_y [expr {$y / [llength $top]}]
+# From the root gate down, each buffer drives four buffers, each over a quarter of its
+# parent's sinks split at the median, down to leaf buffers of at most 32 gates. Every
+# branch then holds about the same number of sinks, and no wire runs back across its
+# parent's region.
+set leaf_count 32
+set depth 0
+while {[llength $leaf_pins] > $leaf_count * 4 ** $depth} { incr depth }
+set masters [lrange {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} end-$depth end]
+set ::tree_levels [dict create]
+set top_input [build_tree [pin_items $leaf_pins] 0 $leaf_count $masters $root_net]
+for {set level $depth} {$level >= 0} {incr level -1} {
+  puts "clock: depth $level, [llength [dict get $::tree_levels $level]] x [lindex $masters $level]"
 }
+set root_buffer [$top_input getInst]
+lassign [$root_buffer getLocation] root_x root_y
 $root_gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
-$root_gate setLocation $root_x $root_y
-set root_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clkroot]
-set trunk_net [odb::dbNet_create $block clkroot_out]
-$trunk_net setSigType CLOCK
-foreach buffer $top {
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $trunk_net
-}
-[$root_buffer findITerm A] connect $root_net
-[$root_buffer findITerm Y] connect $trunk_net
-$root_buffer setLocation [expr {$root_x + [[$root_gate getMaster] getWidth]}] $root_y
-$root_buffer setPlacementStatus PLACED
+$root_gate setLocation [expr {$root_x - [[$root_gate getMaster] getWidth]}] $root_y
+$root_gate setPlacementStatus PLACED
 
 # Port to root gate
 # The clk_core pin is on the south edge, about 100 um from the root gate. A strong buffer
-# beside the pin and repeaters every 40 um or so carry the edge to the gate, and the
-# registers clocked ahead of the gate hang from the last repeater.
+# beside the pin and repeaters every 65 um or so carry the edge to the gate.
 set port_net [$block findNet clk_core]
 set loads [lmap iterm [$port_net getITerms] {set iterm}]
 lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
 set core [$block getCoreArea]
 set start_y [$core yMin]
 set length [expr {abs($root_x - $pin_x) + abs($root_y - $start_y)}]
-set segments [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 40]))))}]
+set segments [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 65]))))}]
 set repeater_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set source $port_net
 set port_buffer ""
@@ -137,13 +127,24 @@ for {set index 0} {$index < $segments} {incr index} {
   if {$port_buffer eq ""} { set port_buffer $repeater }
   set source $net
 }
+# The registers clocked ahead of the gate get a branch of their own from the pin, so that
+# their wires do not load the line to the root gate.
+set early_buffer [odb::dbInst_create $block $repeater_master clkearly]
+set early_net [clock_net clkearly_out]
+[$early_buffer findITerm A] connect $port_net
+[$early_buffer findITerm Y] connect $early_net
+$early_buffer setLocation $pin_x [expr {$start_y + [[$early_buffer getMaster] getHeight]}]
+$early_buffer setPlacementStatus PLACED
 foreach iterm $loads {
   $iterm disconnect
-  $iterm connect $source
+  if {$iterm eq [$root_gate findITerm CLK]} {
+    $iterm connect $source
+  } else {
+    $iterm connect $early_net
+  }
 }
-set early_net $source
 global_connect
-set core_sinks [subtree_sinks $port_buffer]
+set core_sinks [concat [subtree_sinks $port_buffer] [subtree_sinks $early_buffer]]
 
 # Fabric tree
 # The tree builder builds only the fabric clock's net. Its gates are cloned like the
@@ -176,15 +177,15 @@ if {[info exists ::env(CLOCK_STOP)]} {
 }
 
 # Balance
-# Each leaf buffer is sized so that its registers arrive near the median, then each
-# buffer one level up.
-foreach round {1 2 3} {
-  balance_level [lindex $levels 0] slow
-  balance_level $leaf_drivers slow
-  detailed_placement
-  estimate_parasitics -placement
-  tree_report "balance round $round"
+# Sizes are set level by level from the top, each buffer against its siblings, then the
+# stand-in buffers against the whole tree.
+for {set level 1} {$level <= $depth} {incr level} {
+  balance_siblings [dict get $::tree_levels [expr {$level - 1}]] slow
 }
+balance_stand_ins $stand_ins slow
+detailed_placement
+estimate_parasitics -placement
+tree_report "balanced"
 
 # Registers ahead of the root gate
 # The clock_running register and the reset synchronizers take clk_core before the gate,

@@ -1,0 +1,406 @@
+# Procedures of the core clock tree: clusters, gate clones, trunk levels and balance
+
+# Location of a pin, as {x y iterm}
+proc pin_items {iterms} {
+  set items {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  return $items
+}
+
+# Split items at the median of their longer side until each part holds at most
+# max_count items within max_span (half perimeter, dbu).
+proc bisect {items max_count max_span} {
+  if {[llength $items] == 0} { return {} }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $max_count && $width + $height <= $max_span)} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $max_count $max_span] \
+    [bisect [lrange $sorted $half end] $max_count $max_span]]
+}
+
+proc centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc place_at {inst items} {
+  lassign [centroid $items] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Move the pins of a cluster onto a new net driven by a new buffer from source_net, and
+# return the buffer's input pin.
+set ::clock_buffers 0
+proc drive_cluster {cluster master prefix source_net} {
+  set block [ord::get_db_block]
+  set name "${prefix}_[incr ::clock_buffers]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [clock_net "${name}_out"]
+  foreach item $cluster {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  place_at $buffer $cluster
+  return [$buffer findITerm A]
+}
+
+# Split the registers of a gate into clusters and give every cluster after the first a
+# copy of the gate, with the same enables. Returns the number of copies.
+proc clone_gate {gate master max_count max_span} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} { return 0 }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 0} { return 0 }
+  set clusters [bisect [pin_items $loads] $max_count $max_span]
+  $gate swapMaster $master
+  $output setSigType CLOCK
+  place_at $gate [lindex $clusters 0]
+  set copies 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr copies
+    set copy [odb::dbInst_create $block $master "[$gate getName]_$copies"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [clock_net "[$gate getName]_${copies}_gclk"]
+    [$copy findITerm GCLK] connect $net
+    foreach item $cluster {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at $copy $cluster
+  }
+  return $copies
+}
+
+# Build buffer levels from the bottom. Each entry of specs is {fanout master prefix}.
+# Returns the buffers of each level, the lowest first.
+proc build_trunk {pins source_net specs} {
+  set levels {}
+  foreach spec $specs {
+    lassign $spec fanout master_name prefix
+    set master [[ord::get_db] findMaster $master_name]
+    set buffers {}
+    foreach cluster [bisect [pin_items $pins] $fanout 1e12] {
+      lappend buffers [[drive_cluster $cluster $master $prefix $source_net] getInst]
+    }
+    puts "clock: level $prefix, [llength $buffers] x $master_name"
+    lappend levels $buffers
+    set pins [lmap buffer $buffers {$buffer findITerm A}]
+  }
+  return $levels
+}
+
+# Split items into four by two median cuts, each across the longer side.
+proc quarters {items} {
+  set parts {}
+  foreach half [halves $items] {
+    lappend parts {*}[halves $half]
+  }
+  return $parts
+}
+
+proc halves {items} {
+  if {[llength $items] < 2} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+# Tree from the top down: each node splits its pins into four parts by location and
+# drives one buffer per part, down to leaves of at most leaf_count pins. The node's
+# buffer sits at the centre of its parts, so no branch runs back across its parent's
+# region. masters names the buffer of each depth, the root first. Buffers are recorded
+# by depth in ::tree_levels. Returns the input pin of the node's buffer.
+proc build_tree {items depth leaf_count masters source_net} {
+  set master [[ord::get_db] findMaster [lindex $masters $depth]]
+  if {[llength $items] <= $leaf_count || $depth == [llength $masters] - 1} {
+    set input [drive_cluster $items $master "clktree$depth" $source_net]
+  } else {
+    set inputs {}
+    foreach part [quarters $items] {
+      if {[llength $part] == 0} { continue }
+      lappend inputs [build_tree $part [expr {$depth + 1}] $leaf_count $masters $source_net]
+    }
+    set input [drive_cluster [pin_items $inputs] $master "clktree$depth" $source_net]
+  }
+  dict lappend ::tree_levels $depth [$input getInst]
+  return $input
+}
+
+# One register or SRAM clock pin below an instance, following the first load down
+proc first_sink {inst} {
+  while {1} {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output in {"" NULL}} { return "" }
+    set next ""
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      if {![regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+        return "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+      if {$next eq ""} { set next $load }
+    }
+    if {$next eq ""} { return "" }
+    set inst $next
+  }
+}
+
+# Register and SRAM clock pins below an instance's output, through buffers and gates
+proc subtree_sinks {inst} {
+  set sinks {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set output ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output in {"" NULL}} { continue }
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        lappend pending $load
+      } else {
+        lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Late arrival (ps) of a pin at one corner, the clock's rise at a rising-edge register
+proc arrival_ps {pin_name corner} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk_core $corner]} { error "clock: no clk_core arrival at $pin_name" }
+  return [expr {[dict get $times clk_core $corner] * 1e12}]
+}
+
+proc sink_arrivals {sinks corner} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach sink $sinks {
+    dict set arrivals $sink [arrival_ps $sink $corner]
+  }
+  return $arrivals
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Sizes in the order of strength
+set ::clock_ladder {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+
+proc at_top {inst} {
+  return [string match "[lindex $::clock_ladder end]_*" [[$inst getMaster] getName]]
+}
+
+# Mean arrival of the sinks below an instance. SRAM clock pins count sram_lead ps late,
+# so that balancing leaves them that much ahead.
+proc subtree_mean {inst arrivals} {
+  global sram_lead
+  set values {}
+  foreach sink [subtree_sinks $inst] {
+    if {![dict exists $arrivals $sink]} { continue }
+    set value [dict get $arrivals $sink]
+    if {[string match */clk $sink]} { set value [expr {$value + $sram_lead}] }
+    lappend values $value
+  }
+  if {[llength $values] == 0} { return "" }
+  return [mean $values]
+}
+
+# Buffers driven by an instance's output
+proc child_buffers {inst} {
+  set children {}
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend children [$iterm getInst]
+    }
+  }
+  return $children
+}
+
+# Size an instance so that the arrival at one of its loads moves by shift ps, as near as
+# the sizes allow. Returns 1 if the size changed.
+proc shift_size {inst shift corner} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF\S+)_ASAP7_75t_SL$} $master]} { return 0 }
+  set probe [first_sink $inst]
+  if {$probe eq ""} { return 0 }
+  # The probe is a register below the instance, so the slew that a size change passes
+  # down the subtree counts too. The pin property brings arrivals up to date as far as
+  # the pin, which the path iterator behind arrival_ps does not. Its late arrival is the
+  # slow corner's.
+  set probe [get_pins $probe]
+  set base [get_property $probe arrival_max_rise]
+  set best $master
+  set best_error [expr {abs($shift)}]
+  foreach size $::clock_ladder {
+    set candidate "${size}_ASAP7_75t_SL"
+    $inst swapMaster [[ord::get_db] findMaster $candidate]
+    set error [expr {abs([get_property $probe arrival_max_rise] - $base - $shift)}]
+    if {$error < $best_error - 0.5} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  return [expr {$best ne $master}]
+}
+
+# Siblings under each parent are sized so that their subtrees' mean arrivals meet, at the
+# mean of the siblings or at the latest one if that is already at the largest size.
+# Siblings share their parent's arrival, so each comparison sees only the difference
+# below the parent.
+proc balance_siblings {parents corner {tolerance 3} {rounds 3}} {
+  global core_sinks
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [sink_arrivals $core_sinks $corner]
+    set moved 0
+    set worst 0
+    foreach parent $parents {
+      set children {}
+      set means {}
+      foreach child [child_buffers $parent] {
+        set value [subtree_mean $child $arrivals]
+        if {$value eq ""} { continue }
+        lappend children $child
+        lappend means $value
+      }
+      if {[llength $children] < 2} { continue }
+      set target [mean $means]
+      foreach child $children value $means {
+        if {[at_top $child] && $value > $target} { set target $value }
+      }
+      foreach child $children value $means {
+        set offset [expr {$value - $target}]
+        set worst [expr {max($worst, abs($offset))}]
+        if {abs($offset) > $tolerance} {
+          incr moved [shift_size $child [expr {-$offset}] $corner]
+        }
+      }
+    }
+    puts [format "clock: siblings under %d parents, largest offset %.1f ps, %d resized" \
+      [llength $parents] $worst $moved]
+    if {$moved == 0} { break }
+  }
+}
+
+# The buffers in place of gates, for registers without one and for the SRAMs, are sized
+# toward the median of the whole tree.
+proc balance_stand_ins {insts corner {tolerance 3} {rounds 2}} {
+  global core_sinks
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [sink_arrivals $core_sinks $corner]
+    set target [median [dict values $arrivals]]
+    set moved 0
+    foreach inst $insts {
+      set value [subtree_mean $inst $arrivals]
+      if {$value ne "" && abs($value - $target) > $tolerance} {
+        incr moved [shift_size $inst [expr {$target - $value}] $corner]
+      }
+    }
+    puts [format "clock: %d of %d stand-in buffers resized toward %.1f ps" $moved [llength $insts] $target]
+    if {$moved == 0} { break }
+  }
+}
+
+# Delay buffers ahead of the registers that a net feeds directly, until their mean
+# arrival is within 10 ps of the median of the tree. The first batch assumes 35 ps a
+# buffer, and each later one uses the delay measured in the batch before.
+proc delay_branch {net corner} {
+  global core_sinks
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { continue }
+    lappend registers $iterm
+  }
+  if {[llength $registers] == 0} { return }
+  set names [lmap iterm $registers {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  set target [median [dict values [sink_arrivals $core_sinks $corner]]]
+  set now [mean [dict values [sink_arrivals $names $corner]]]
+  puts [format "clock: early branch at %.1f ps, median %.1f ps" $now $target]
+  set step_delay 35.0
+  set added 0
+  while {$now < $target - 10 && $added < 30} {
+    set count [expr {max(1, int(($target - $now) / $step_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      # Each buffer goes in below the last one.
+      drive_cluster [pin_items $registers] $master clkdelay [[lindex $registers 0] getNet]
+    }
+    incr added $count
+    estimate_parasitics -placement
+    set before $now
+    set now [mean [dict values [sink_arrivals $names $corner]]]
+    set step_delay [expr {max(5.0, ($now - $before) / $count)}]
+  }
+  puts [format "clock: %d delay buffers ahead of %d registers, %.1f ps" $added [llength $names] $now]
+}
+
+# Insertion and spread of the core clock's registers and SRAMs at both corners
+proc tree_report {label} {
+  global core_sinks flow_corners
+  foreach corner $flow_corners {
+    set values [lsort -real [dict values [sink_arrivals $core_sinks $corner]]]
+    set count [llength $values]
+    set percentiles [lmap share {0.01 0.05 0.5 0.95 0.99} {
+      format %.1f [lindex $values [expr {int($share * ($count - 1))}]]
+    }]
+    puts [format "clock %s: %s insertion %.1f to %.1f ps, spread %.1f ps over %d sinks, percentiles 1/5/50/95/99 %s" \
+      $label $corner [lindex $values 0] [lindex $values end] \
+      [expr {[lindex $values end] - [lindex $values 0]}] $count [join $percentiles /]]
+  }
+}
