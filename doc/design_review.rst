@@ -182,3 +182,73 @@ Second review
      - A frame-valid flag, cleared by the core reset and set only by a completed
        frame start, holds ``ray_ready`` low and shows in ``STATUS``.
      - Bench run ``reset_core`` (reset during a pyramid load)
+
+Clock tree review
+=================
+
+The clock tree was redesigned after the second pass (see the specification's clock
+tree section), and the new plan was reviewed before its routed run, again from the
+requirements and the plan alone. The reviewer found no fault in the tree's structure
+or its insertion budget (about 250 ps before derates at SS over nine stages). The
+findings below were fixed in the plan or are covered as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The early branch named only ``clock_running`` and the reset synchronizers.
+       ``req_sync`` and ``snap_req_sync`` also sit on ``clk_core`` ahead of the root
+       gate, and left about 220 ps early they would give about 260 ps of skew.
+     - moderate
+     - The script already takes every load of the pin's net other than the root gate
+       (nine flops). The plan now says so and names them.
+     - Tree stage log (``clock: early branch``) and ``check/clock_tree.py`` on the
+       routed database
+   * - 2
+     - ``ray_valid`` reaches the root gate's enable without a register, and the gate
+       is clocked about 200 ps before the mean register arrival that the port budget
+       counts from, so the path has about 375 ps, not 570.
+     - moderate
+     - None in the plan. The setup check at the root gate's clock gating check times
+       this path in every run.
+     - Sign-off slack in both modes
+   * - 3
+     - With no SRAM clock lead, every SRAM input needs 50 ps of hold plus uncertainty,
+       and more where the launching register sits on another branch, which means hold
+       buffers on about 1,100 macro inputs, some on the tag-compare address paths.
+     - moderate
+     - Hold buffers are left to timing repair, and the count and the setup cost on the
+       address paths are read from the tree stage before the routed run.
+     - Tree and global-route stage reports
+   * - 4
+     - The plan put ``clk_core`` at the middle of the south edge, which would lie under
+       bank 7, so the port buffer and the route north could not sit where planned.
+     - moderate
+     - The pin is on the south edge at the spine, between the bank columns, as
+       ``flow/pins.tcl`` places it. The plan now says so.
+     - Floorplan check (pin sides)
+   * - 5
+     - The port budgets count from the mean register arrival, so a port register late
+       or early in the skew band loses that much setup or hold, and the plan gave no
+       minimum delays.
+     - minor
+     - Every port has a minimum delay of 0, and the plan now states both effects.
+     - Sign-off slack and port skew checks
+   * - 6
+     - The plan said the fabric tree was built below the fabric gates, which would put
+       buffers between a clone and its registers.
+     - minor
+     - The fabric tree is built on ``clk_fabric`` with the clones' clock pins and the
+       free-running flops as sinks. The plan now says so.
+     - Tree stage log
+
+Two questions could not be settled from the plan: whether sign-off's equivalence
+check matches one gate of the RTL to its clones in the netlist, and how far the LVT
+early branch and the SLVT trunk, balanced at SS, drift apart at FF. Both are read from
+the routed run.

@@ -27,7 +27,7 @@ Stage          Target         Script                      Writes
                                                           ``3_stitch.chains``
 3_placed       ``place``      ``detail_place.tcl``        ``3_placed.odb``, ``.def``, ``.png``
 4_cts          ``cts``        ``clock_tree.tcl``,         ``4_cts_tree.odb``, ``4_cts.odb``
-                              ``sram_clock.tcl``
+                              ``clock_build.tcl``
 5_grt          ``route``      ``global_route.tcl``        ``5_grt.odb``
 5_route        ``route``      ``detail_route.tcl``        ``5_route.odb``
 5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``
@@ -100,29 +100,37 @@ reads. The Raycaster specification, section Test, gives the rules and their reas
 Detailed placement
 ------------------
 
-Slew, capacitance and fanout are repaired, and the cells are legalized. The slices and
+Slew, capacitance and fanout are repaired, and the cells are legalized with one free
+site either side, as global placement planned, to give the router room on M2. The slices and
 macros are FIRM, and neither the legalizer nor the repair moves them. ``make place``
 stops here and runs the floorplan check on ``3_placed.odb``.
 
 Clock tree
 ----------
 
-From here on the stages time the slow and the fast corner. The SRAM clock pins are
-taken off the clock net, the tree is built with SLVT buffers, and the constraints are
-read again with propagated clocks, because the port budgets follow the mean register
-arrival, which exists only once the tree does. The SRAM clock pins are then tapped
-from the tree beside each macro, 60 ps ahead of the median register. The database is
-saved as ``4_cts_tree.odb`` before repair, for studying the tree without the repair
-buffers. Setup is repaired first with a 15 ps margin, then hold at the slow and fast
-corners with a 10 ps margin, which may cost setup. Both margins allow for the step
-from placement estimates to extracted wires. Hold repair covers the shift paths too,
-because the flow's constraints leave ``scan_en`` free.
+From here on the stages time the slow and the fast corner. The core clock's tree is
+the flow's own (the Raycaster specification, section Clock tree, gives its plan): the
+second-level gates are cloned per cluster of registers, a four-way trunk split at the
+median drives the clones and the stand-in buffers of the ungated registers and SRAMs,
+the root gate moves to the trunk's top, and a repeated line carries the clock from
+the pin. The fabric clock's tree comes from OpenROAD's tree builder on ``clk_fabric``
+alone. The constraints are then read again with propagated clocks, because the port
+budgets follow the mean register arrival, which exists only once the tree does. The
+trunk is balanced by size, each buffer against its siblings, and the flops ahead of the
+root gate get delay buffers up to the median. The log gives the insertion range and
+its percentiles at both corners after each step (``clock built``, ``clock balanced``,
+``clock tree``). The database is saved as ``4_cts_tree.odb`` before repair, for
+studying the tree without the repair buffers. Slew and capacitance are repaired, then
+setup with a 15 ps margin, then hold at the slow and fast corners with a 10 ps margin,
+which may cost setup. Both margins allow for the step from placement estimates to
+extracted wires. Hold repair covers the shift paths too, because the flow's
+constraints leave ``scan_en`` free.
 
 Global route
 ------------
 
-The router works with a 25% reduction on each signal layer (M2 to M7), which leaves
-room for pin access on the lower layers. After the first route the design is repaired
+The router works with reductions of 60% on M2, 50% on M3, 30% on M4, 20% on M5 and
+15% on M6 and M7, which moves long wires up and leaves the lower tracks for pin access. After the first route the design is repaired
 again against the routed wire estimates (setup margin 5 ps, hold margin 10 ps), and
 each change is rerouted incrementally. The overflow is read from the last ``Total``
 line of the router's congestion table, and a congestion report from the incremental

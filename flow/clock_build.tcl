@@ -276,13 +276,21 @@ proc child_buffers {inst} {
 proc shift_size {inst shift corner} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(BUF\S+)_ASAP7_75t_SL$} $master]} { return 0 }
-  set probe [first_sink $inst]
+  set probe ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set probe "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+  }
   if {$probe eq ""} { return 0 }
-  # The probe is a register below the instance, so the slew that a size change passes
-  # down the subtree counts too. The pin property brings arrivals up to date as far as
-  # the pin, which the path iterator behind arrival_ps does not. Its late arrival is the
-  # slow corner's.
+  # The probe is one of the instance's own loads, which keeps each timing update small.
+  # A size change also changes the slew passed down the subtree, which moves it further
+  # in the same direction, so only two thirds of the shift is aimed for. The pin property
+  # brings arrivals up to date as far as the pin, which the path iterator behind
+  # arrival_ps does not. Its late arrival is the slow corner's.
   set probe [get_pins $probe]
+  set shift [expr {$shift * 2.0 / 3.0}]
   set base [get_property $probe arrival_max_rise]
   set best $master
   set best_error [expr {abs($shift)}]

@@ -178,8 +178,9 @@ if {[info exists ::env(CLOCK_STOP)]} {
 
 # Balance
 # Sizes are set level by level from the top, each buffer against its siblings, then the
-# stand-in buffers against the whole tree.
-for {set level 1} {$level <= $depth} {incr level} {
+# stand-in buffers against the whole tree. The leaf buffers are left as built: their
+# branches are small and alike, and sizing 256 of them one try at a time takes too long.
+for {set level 1} {$level < $depth} {incr level} {
   balance_siblings [dict get $::tree_levels [expr {$level - 1}]] slow
 }
 balance_stand_ins $stand_ins slow
