@@ -219,7 +219,10 @@ proc arrival_ps {pin_name corner} {
   return [expr {[dict get $times clk_core $corner] * 1e12}]
 }
 
+# The size tries update arrivals only part of the way, so every delay is found again
+# before a measurement.
 proc sink_arrivals {sinks corner} {
+  sta::delays_invalid
   sta::worst_slack_cmd max
   set arrivals [dict create]
   foreach sink $sinks {
