@@ -22,7 +22,7 @@ export NUM_THREADS CORE_WIDTH FLOW_HOME BUILD_DIR FLOW_DIR FLOW_SDC NETLIST
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 COMMON := $(FLOW_DIR)/common.tcl
 
-.PHONY: all synth floorplan place cts route eco final signoff check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets check-idle-power ci ci-function ci-early ci-flow check-floorplan model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets check-idle-power views ci ci-function ci-early ci-flow check-floorplan model clean FORCE
 all: place
 
 # Content stamps
@@ -240,8 +240,51 @@ signoff: $(BUILD_DIR)/6_final.gds
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) views || failed="$$failed views"; \
 	signoff run signoff/raycaster.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Hand-off views
+# The views come from the final stage's database, SPEF, DEF and GDS in the build folder.
+# VIEWS_FROM names another folder that holds those files, and the views are then built
+# from it alone, without any stage of the flow.
+VIEWS_FROM ?=
+export VIEWS_FROM
+VIEWS_SOURCE := $(or $(VIEWS_FROM),$(BUILD_DIR))
+VIEWS_DIR := $(BUILD_DIR)/views
+
+# One view script, with its log and wall time in the views' check folder
+views_run = start=$$(date +%s); \
+  $(2) > $(VIEWS_DIR)/check/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/check/$(1).log; exit 1; }; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_DIR)/check/views.time
+
+views: $(if $(VIEWS_FROM),,$(BUILD_DIR)/6_final.gds)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/check
+	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_DIR)/raycaster.gds
+	cp $(VIEWS_SOURCE)/6_final.spef $(VIEWS_DIR)/raycaster.spef
+	@$(call views_run,lef,$(OPENROAD) $(FLOW_DIR)/views_lef.tcl)
+	@$(call views_run,netlist,$(OPENROAD) $(FLOW_DIR)/views_netlist.tcl)
+	@for corner in slow fast; do for mode in func shift; do \
+	  export VIEWS_CORNER=$$corner SIGNOFF_MODE=$$mode; \
+	  $(call views_run,sdc_block_$${mode}_$$corner,$(OPENROAD) $(FLOW_DIR)/views_sdc_block.tcl); \
+	  $(call views_run,sdc_$${mode}_$$corner,$(OPENROAD) $(FLOW_DIR)/views_sdc.tcl); \
+	done; done
+	@for corner in slow fast; do \
+	  export VIEWS_CORNER=$$corner; \
+	  $(call views_run,liberty_$$corner,$(OPENROAD) $(FLOW_DIR)/views_liberty.tcl); \
+	done
+
+# Read-back of each view
+	@$(call views_run,lef_check,$(OPENROAD) $(FLOW_DIR)/views_lef_check.tcl)
+	@for corner in slow fast; do \
+	  export VIEWS_CORNER=$$corner; \
+	  $(call views_run,model_check_$$corner,$(OPENROAD) $(FLOW_DIR)/views_model_check.tcl); \
+	  $(call views_run,netlist_check_$$corner,VIEWS_NETLIST=raycaster.v $(OPENROAD) $(FLOW_DIR)/views_netlist_check.tcl); \
+	done
+	@$(call views_run,netlist_physical_check,VIEWS_CORNER=slow VIEWS_NETLIST=raycaster_physical.v \
+	  $(OPENROAD) $(FLOW_DIR)/views_netlist_check.tcl)
+	@$(call views_run,gds_check,$(KLAYOUT_PYTHON) $(FLOW_DIR)/views_gds.py $(VIEWS_DIR) $(VIEWS_SOURCE)/6_final.def)
 
 # CI: through global placement, then the floorplan check on that database
 ci-flow: $(BUILD_DIR)/3_stitch.odb

@@ -164,6 +164,115 @@ SPEF extracted with the kit's rules, which serves both corners. The GDS is then 
 by KLayout from the DEF and the kit's cell GDS. The fakeram macros have no layout in
 the kit. They stay empty cells, and sign-off treats them as black boxes.
 
+Hand-off views
+==============
+
+``make views`` writes the views that chip integration takes into
+``build/raycaster/views/``, from the final stage's database, SPEF, DEF and GDS. With
+``VIEWS_FROM=DIR`` they are built from those four files in another folder, and no stage
+of the flow runs, for example ``make views VIEWS_FROM=/path/to/run BUILD_DIR=/tmp/out``.
+``make signoff`` builds them as well.
+
+=====================  ====================================  ============================
+View                   File in ``views/``                    Script
+=====================  ====================================  ============================
+Layout                 ``raycaster.gds``                     copy of ``6_final.gds``
+Abstract               ``raycaster.lef``                     ``views_lef.tcl``
+Timing models          ``raycaster_ss.lib``,                 ``views_liberty.tcl``
+                       ``raycaster_ff.lib``
+Netlists               ``raycaster.v``,                      ``views_netlist.tcl``
+                       ``raycaster_physical.v``
+Parasitics             ``raycaster.spef``                    copy of ``6_final.spef``
+Constraints            ``raycaster_MODE_CORNER.sdc``, for    ``views_sdc_block.tcl``,
+                       ``func`` and ``shift`` at ``ss`` and  ``views_sdc.tcl``
+                       ``ff``
+=====================  ====================================  ============================
+
+The kit has one set of extraction rules, so the one SPEF serves both corners.
+``raycaster_physical.v`` keeps the tap, fill and decap cells and the supply
+connections, and ``raycaster.v`` is the netlist without them, as the final stage writes
+it.
+
+Abstract
+--------
+
+``write_abstract_lef`` gives the outline, every signal pin with its shape and layer
+(M4 on the west and east edges, M5 on the north and south edges) and the ``VDD`` and
+``VSS`` pins on the M9 straps. For obstructions it offers two forms. With
+``-bloat_occupied_layers`` every layer in use is covered over the whole outline, M8, M9
+and the threshold implant layers included, which would keep the top's power mesh off
+the block. Without it every drawn shape is written (5.4 MB). The abstract takes the
+pins and the M1 to M7 cover from the first form and the M8 and M9 mesh shapes from the
+second, and leaves the implant layers out. It still lacks the following:
+
+* no pin on M8, since the mesh meets the top on M9 only
+* the signal pins lie inside the M4 and M5 cover and are reached from the edge only
+* no antenna figures, because the kit's technology LEF has no antenna rules
+
+Constraints
+-----------
+
+``views_sdc_block.tcl`` reads the block's constraints as sign-off does, one session for
+each mode and corner with the SPEF read first, and writes them out with ``write_sdc``.
+The port budgets come out as delays from one register near the mean clock arrival
+(``-reference_pin``). ``views_sdc.tcl`` takes the driving cell off the clock ports and
+replaces each reference with that register's clock arrival at the corner, measured
+without the driver: the budget plus the early (``-min``) or late (``-max``) arrival for
+an input, the budget less it for an output. That is how OpenSTA reads a reference pin,
+so the hand-off file times the flat block as the reference form does. Because the
+arrival differs between corners, there is one file for each mode and corner. Every
+exception and case analysis gets its reason as a comment, and a constraint without a
+written reason stops the script. The files source nothing, and the script stops if one
+still names a reference pin, ``at_mean_arrival`` or a file of the sign-off
+installation.
+
+Timing models
+-------------
+
+``write_timing_model`` runs in one session for each corner, on the flat block with the
+SPEF and the functional hand-off constraints of that corner. A session that loads
+several corners would give the fast model the slow delays. The clock ports have no
+driving cell there, because the tool would count it into every arc. The script then
+adds a header that marks the models as estimates wherever an SRAM is on the path
+(the macros have a typical view only) and turns ``VDD`` and ``VSS`` into ``pg_pin``
+groups. The models carry the insertion delay of both clocks, setup and hold at every
+timed input, setup alone at the reset pins and a clock-to-output delay at every timed
+output. The unread inputs and constant outputs that the sign-off configuration allows,
+and ``scan_en`` and ``scan_mode``, which the functional mode holds, have no arc.
+
+Note that the models are optimistic against the flat block, by the figures of the r10
+views run. Each output has one delay table, from its longest path, so an output's
+hold check at the top sees the long path. The reset pins' bound ignores clock latency
+in the block, which the model cannot express.
+
+Read-back
+---------
+
+Each view is read once in the tool that uses it, and each script stops ``make views``
+on a failure. The reports are in ``views/check/``.
+
+=============================  ==================================================
+Script                         Reads and compares
+=============================  ==================================================
+``views_lef_check.tcl``        the abstract in OpenROAD: outline, one pin for
+                               every port with its direction and edge, ``VDD``
+                               and ``VSS`` on M9, the M1 to M7 cover, the mesh
+                               shapes on M8 and M9
+``views_model_check.tcl``      each model with the abstract in OpenROAD, around
+                               a wrapper with the block's ports, under the
+                               functional constraints without the derates (the
+                               model carries them): arcs of every port, and the
+                               worst setup and hold slack of every port against
+                               the flat block's. The shift constraints are read
+                               too, to show that they name only ports
+``views_netlist_check.tcl``    ``raycaster.v`` with the SPEF at SS and FF, and
+                               ``raycaster_physical.v`` at SS: instance counts,
+                               and port slacks equal to the final database's
+``views_gds.py``               the GDS in KLayout: one top cell, its placed cells
+                               against the DEF's components, the extent against
+                               the die, no empty cell but the SRAMs
+=============================  ==================================================
+
 Rebuilds
 ========
 

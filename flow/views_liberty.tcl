@@ -1,0 +1,102 @@
+# Liberty timing model of the block at one corner, functional mode
+
+set flow_corners [list $::env(VIEWS_CORNER)]
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/views_ports.tcl
+set source_dir [expr {[info exists ::env(VIEWS_FROM)] && $::env(VIEWS_FROM) ne "" ? $::env(VIEWS_FROM) : $build_dir}]
+set views_dir $build_dir/views
+file mkdir $views_dir/check
+set corner_name [dict get {slow ss fast ff} $::env(VIEWS_CORNER)]
+set corner_title [dict get {ss "SS (0.63 V, 100 C)" ff "FF (0.77 V, 0 C)"} $corner_name]
+set handoff_sdc $views_dir/raycaster_func_$corner_name.sdc
+
+# Flat block under the hand-off constraints
+# The model is made from the hand-off SDC, which stands alone, so any warning while it is
+# read stops the script.
+read_db $source_dir/6_final.odb
+read_spef $source_dir/6_final.spef
+utl::teeStringBegin
+read_sdc $handoff_sdc
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
+  error "views_liberty: $message"
+}
+write_port_slacks $views_dir/check/ports_flat_func_$corner_name.txt
+
+# Timing model
+set model $views_dir/raycaster_$corner_name.lib
+write_timing_model -library_name raycaster_$corner_name -cell_name raycaster $model
+
+# Header and supply pins
+# write_timing_model writes VDD and VSS as plain input pins. They become pg_pins, so
+# that a top netlist does not see them as signals.
+set voltage [dict get {ss 0.63 ff 0.77} $corner_name]
+set file [open $model]
+set text [read $file]
+close $file
+set header "/* Raycaster timing model, corner $corner_title, functional mode.
+   Written by write_timing_model (flow/views_liberty.tcl) from $source_dir/6_final.odb
+   with its SPEF and raycaster_func_$corner_name.sdc.
+   The SRAM macros have only a typical view, which the flow uses at every corner, so
+   every arc that passes through an SRAM is an estimate. The clock pins carry the
+   insertion delay as min and max clock tree paths, and the arcs include the block's
+   derates (5% on cells and wires, 10% on the SRAMs) and no clock uncertainty.
+   Each output has one delay table, from its longest path, so the model gives no
+   shortest clock-to-output delay for a hold check at the top. */
+"
+set replaced 0
+incr replaced [regsub {comment\s*: "";} $text \
+  {comment : "Estimate where SRAM paths are involved: the SRAM macros have only a typical view";} text]
+incr replaced [regsub {(nom_voltage\s*:[^\n]*\n)} $text \
+  "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text]
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  incr replaced [regsub "pin\\(\"$supply\"\\) \{\[^\}\]*\}" $text \
+    "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}" text]
+}
+if {$replaced != 4} {
+  error "views_liberty: the model's header or supply pins are not in the expected form"
+}
+set file [open $model w]
+puts -nonewline $file "$header$text"
+close $file
+
+# Wrapper for the model check
+# A top module with the block's ports around one instance of the model, so that the
+# model can be timed under the same constraints as the flat block.
+set block [ord::get_db_block]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set direction [string tolower [$bterm getIoType]]
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
+    dict lappend ports $base [list $direction $index]
+  } else {
+    dict lappend ports $name [list $direction {}]
+  }
+}
+set declarations {}
+set connections {}
+dict for {name bits} $ports {
+  set direction [lindex $bits 0 0]
+  set indices [lmap bit $bits {lindex $bit 1}]
+  if {[lindex $indices 0] eq ""} {
+    lappend declarations "  $direction $name;"
+  } else {
+    set high [tcl::mathfunc::max {*}$indices]
+    if {[llength $indices] != $high + 1} {
+      error "views_liberty: bus $name has gaps"
+    }
+    lappend declarations "  $direction \[$high:0\] $name;"
+  }
+  lappend connections "    .$name\($name\)"
+}
+set wrapper [open $views_dir/check/raycaster_model.v w]
+puts $wrapper "module raycaster_model ([join [dict keys $ports] {, }]);"
+puts $wrapper [join $declarations "\n"]
+puts $wrapper "  raycaster block (\n[join $connections ",\n"]\n  );"
+puts $wrapper "endmodule"
+close $wrapper
+puts "views_liberty: wrote $model"

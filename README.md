@@ -161,7 +161,8 @@ floorplan and chain check. Other targets:
 | `make route` | global route with repair, detailed route |
 | `make eco` | timing and slew repair on the routed database, reroute of what it touched and of the router's markers |
 | `make final` | fill, final database, netlist, SPEF, layout pictures and GDS (`FINAL_FROM=5_route` skips the ECO) |
-| `make signoff` | everything above, the project's own checks (`check/`) and the whole `signoff run` |
+| `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
+| `make signoff` | everything above, the project's own checks (`check/`), the hand-off views and the whole `signoff run` |
 | `make model` | both Murphi protocol models (outside CI, about 5 minutes) |
 | `make clean` | removes `build/raycaster` |
 
