@@ -118,6 +118,10 @@ Open:
 - The bench runs took 49.6 s in the whole run, over the 40 s that keeps gate-level
   simulation and mutants quick.
 - DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size.
+- The hand-off Liberty models (the r10 views run) are optimistic against the flat block, by
+  up to 37 ps of setup and 53 ps of hold at the inputs and 40 ps at the outputs at SS, and
+  they give no shortest clock-to-output delay, so top-level hold at the outputs must come
+  from the netlist with SPEF.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Layout of the repository
