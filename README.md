@@ -118,6 +118,10 @@ Open:
 - The bench runs took 49.6 s in the whole run, over the 40 s that keeps gate-level
   simulation and mutants quick.
 - DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size.
+- The hand-off Liberty models (the r10 views run) are optimistic against the flat block, by
+  up to 37 ps of setup and 53 ps of hold at the inputs and 40 ps at the outputs at SS, and
+  they give no shortest clock-to-output delay, so top-level hold at the outputs must come
+  from the netlist with SPEF.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Layout of the repository
@@ -161,7 +165,8 @@ floorplan and chain check. Other targets:
 | `make route` | global route with repair, detailed route |
 | `make eco` | timing and slew repair on the routed database, reroute of what it touched and of the router's markers |
 | `make final` | fill, final database, netlist, SPEF, layout pictures and GDS (`FINAL_FROM=5_route` skips the ECO) |
-| `make signoff` | everything above, the project's own checks (`check/`) and the whole `signoff run` |
+| `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
+| `make signoff` | everything above, the project's own checks (`check/`), the hand-off views and the whole `signoff run` |
 | `make model` | both Murphi protocol models (outside CI, about 5 minutes) |
 | `make clean` | removes `build/raycaster` |
 
