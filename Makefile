@@ -141,15 +141,18 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(BUILD_DIR)/5_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 
 # ECO on the routed database
-# Timing repair against the global route's estimates, reroute of every net that the
-# repair touched or that the router left under a violation marker, then the timing
-# from extracted parasitics in a session of its own. The reroute uses the router's
-# threads.
+# The routed database's timing from extracted parasitics, then timing repair against
+# the global route's estimates with a reroute of every net that the repair touched or
+# that the router left under a violation marker, then the timing of the result from
+# extracted parasitics. Each extraction has a session of its own, because the extractor
+# rewrites the stored wires of every net, and a router that reads them afterwards
+# routes the whole design again. The reroute uses the router's threads.
 $(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_report.tcl \
-	  $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_before.tcl $(FLOW_DIR)/eco.tcl \
+	  $(FLOW_DIR)/eco_report.tcl $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(BUILD_DIR)/5_route.odb
+	$(OPENROAD) $(FLOW_DIR)/eco_before.tcl 2>&1 | tee $(BUILD_DIR)/5_eco_before.log
 	$(call run_stage,5_eco,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  $(FLOW_DIR)/eco.tcl)
 	$(OPENROAD) $(FLOW_DIR)/eco_report.tcl 2>&1 | tee $(BUILD_DIR)/5_eco_report.log

@@ -1,5 +1,5 @@
-# ECO on the routed database: timing repair against extracted parasitics, and reroute of
-# every net that the repair touched or that the router left with a violation.
+# ECO on the routed database: timing repair against the global route's estimates, and
+# reroute of every net that the repair touched or that the router left with a violation.
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -8,19 +8,6 @@ read_stage $build_dir/5_route.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Parasitics
-# Extracted from the routed wires, as in the final stage. The kit has one set of rules.
-proc extract_all {spef} {
-  global flow_corners
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $flow_corners {
-    read_spef -corner $corner $spef
-  }
-}
-extract_all $build_dir/5_eco_before.spef
-stage_report 5_eco_before
 
 # What each net connects, and where: a net whose signature changes is rerouted.
 proc net_signature {net} {
@@ -116,6 +103,14 @@ foreach name [dict keys $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+
+# A net whose stored wire was reordered by an extraction is rerouted whole by the
+# router, so none may be left.
+foreach net [$block getNets] {
+  if {[$net isWireOrdered]} {
+    error "eco: the wire of [$net getName] was reordered by an extraction"
   }
 }
 puts "eco: [dict size $reroute] nets to reroute ($repaired changed by the repair, $drc_nets under violation markers)"
