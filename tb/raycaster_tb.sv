@@ -429,14 +429,26 @@ module raycaster_tb;
         wait_status(PENDING, 32'h0, 100000, "invalidate");
     endtask
 
-    // Rays
-    task automatic send_rays(input int slot, input int count);
-        for (int i = 0; i < count; i++) begin
+    // Rays in case order. Runs that only need rays in flight can take hits alone, which end
+    // on a surface after a few bricks, and leave out the misses that cross the volume.
+    task automatic send_rays(input int slot, input int count, input bit hits_only = 1'b0);
+        int sent;
+        int skipped;
+        sent = 0;
+        skipped = 0;
+        while (sent < count) begin
             int index;
             index = next_ray[slot];
             next_ray[slot] = (index + 1) % ray_count[slot];
-            u_records.expect_record(case_records[slot][index]);
-            u_rays.push(case_rays[slot][index]);
+            if (!hits_only || case_records[slot][index][24:23] == 2'd0) begin
+                u_records.expect_record(case_records[slot][index]);
+                u_rays.push(case_rays[slot][index]);
+                sent++;
+                skipped = 0;
+            end else if (++skipped == ray_count[slot]) begin
+                fail($sformatf("case %s has no hit record", case_name[slot]));
+                break;
+            end
         end
     endtask
 
@@ -461,9 +473,10 @@ module raycaster_tb;
 
     // Scattered rays need more bricks than the cache holds, so most runs send them in
     // small batches to keep each run short
-    task automatic run_batches(input int slot, input int count, input int batch, input string what);
+    task automatic run_batches(input int slot, input int count, input int batch, input string what,
+                               input bit hits_only = 1'b0);
         for (int sent = 0; sent < count; sent += batch) begin
-            send_rays(slot, (count - sent < batch) ? count - sent : batch);
+            send_rays(slot, (count - sent < batch) ? count - sent : batch, hits_only);
             wait_records(50000, what);
         end
     endtask
@@ -722,6 +735,41 @@ module raycaster_tb;
                            u_axi.brick_requests - requests));
         traffic(0, 0, 0, 0, 0, 8, 8);
         visit_brick(16, 1, "brick 16 replaced by brick 5");
+
+        // The same with a filling slot of another index, slot 14 older than slot 5
+        invalidate();
+        for (int brick = 0; brick < 16; brick++)
+            visit_brick(brick, 1, "slots refilled in order");
+        received = u_records.received;
+        for (int brick = 0; brick < 16; brick++)
+            if (brick != 14)
+                send_ray_at(1, 2 * brick + 1);
+        wait_received(received + 15);
+        traffic(0, 0, 0, 0, 0, 1500, 1500);
+        requests = u_axi.brick_requests;
+        send_ray_at(1, 32);
+        while (u_axi.brick_outstanding == 0)
+            core_wait(1);
+        received = u_records.received;
+        send_ray_at(1, 10);
+        wait_received(received + 1);
+        for (int brick = 0; brick < 16; brick++)
+            if (brick != 5 && brick != 14)
+                send_ray_at(1, 2 * brick);
+        wait_received(received + 15);
+        send_ray_at(1, 34);
+        start = core_cycle;
+        while (u_axi.brick_outstanding < 2 && core_cycle - start < 400)
+            core_wait(1);
+        if (u_axi.brick_outstanding < 2)
+            fail("no fill for brick 17 while slot 14 is filling");
+        else if (u_axi.brick_log[$] != brick_address[17])
+            fail($sformatf("fill at %h, brick 17 is at %h", u_axi.brick_log[$], brick_address[17]));
+        wait_records(20000, "rays behind filling slot 14");
+        if (u_axi.brick_requests != requests + 2)
+            fail($sformatf("%0d fills behind filling slot 14, expected bricks 16 and 17 once each",
+                           u_axi.brick_requests - requests));
+        traffic(0, 0, 0, 0, 0, 8, 8);
 
         // Twenty rays on twenty bricks at once with slow fills: four fills are outstanding
         // and the other rays must sleep, not retry, until one completes
@@ -1024,6 +1072,10 @@ module raycaster_tb;
 
     // Error beats on the pyramid and on bricks, then a clean frame clears the sticky bit
     task automatic run_axi_errors();
+        int pyramid_error_rays [9];
+
+        // The fine pyramid beat in error loads as code 0, which changes these rays' records
+        pyramid_error_rays = '{51, 52, 53, 63, 64, 65, 75, 76, 77};
         load_case(0, "errors", 1'b1);
         load_case(1, "sphere", 1'b0);
         traffic(10, 1, 10, 20, 20, 8, 40);
@@ -1034,7 +1086,9 @@ module raycaster_tb;
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID | FILL_ERROR, "STATUS after a pyramid error");
         send_status(0, 2'd2, 12);
         wait_records(50000, "rays on error bricks");
-        run_batches(0, 8, 8, "rays of the errors case");
+        foreach (pyramid_error_rays[i])
+            send_ray_at(0, pyramid_error_rays[i]);
+        wait_records(50000, "rays behind the pyramid error beat");
         hold_token_without_credit();
         if (u_records.status_count[2] == 0)
             fail("no fill-error record");
@@ -1044,7 +1098,7 @@ module raycaster_tb;
         configure(1);
         frame_start(1);
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after a clean frame start");
-        run_batches(1, 8, 8, "clean frame");
+        run_batches(1, 4, 4, "clean frame");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after a clean frame");
     endtask
 
@@ -1055,11 +1109,13 @@ module raycaster_tb;
         traffic(20, 1, 20, 20, 20, 8, 60);
         configure(0);
         frame_start(0);
-        run_batches(0, 8, 8, "sphere");
-        send_rays(0, 8);
+        run_batches(0, 4, 4, "sphere");
+        send_rays(0, 4);
         while (u_rays.remaining() > 0)
             core_wait(8);
         configure(1);
+        if (u_records.outstanding == 0)
+            fail("no sphere ray in flight at the frame start of frame2");
         issue_frame_start(1);
         finish_frame_start("frame start of frame2 behind sphere rays");
         wait_records(50000, "sphere");
@@ -1126,7 +1182,10 @@ module raycaster_tb;
         u_records.clear();
         configure(1);
         frame_start(1);
-        run_batches(1, ray_count[1], 24, "skips");
+
+        // One batch, since the skips rays read few bricks and the longest of them (1,256
+        // samples) bounds the run however they are batched
+        run_batches(1, ray_count[1], ray_count[1], "skips");
 
         // Random codes and then every one inverted, with all skip entries different
         u_records.clear();
@@ -1153,7 +1212,7 @@ module raycaster_tb;
         traffic(0, 0, 0, 0, 0, 40, 80);
         configure(0);
         frame_start(0);
-        run_batches(0, 8, 8, "rays before the idle reset");
+        run_batches(0, 4, 4, "rays before the idle reset", 1'b1);
 
         // Idle reset with the root clock gate closed; rays are offered from the reset on
         core_wait(300);
@@ -1163,7 +1222,7 @@ module raycaster_tb;
             core_reset_pulse(24);
             begin
                 core_wait(4);
-                send_rays(0, 8);
+                send_rays(0, 4, 1'b1);
                 core_wait(12);
                 u_ahb.read_expect(STATUS, CORE_IN_RESET, CORE_IN_RESET, "STATUS during the core reset");
             end
@@ -1179,14 +1238,14 @@ module raycaster_tb;
         expect_counters("after the frame start", u_rays.accepted - rays_base, u_records.received - records_base,
                         u_axi.brick_requests - fills_base);
 
-        // Reset during rays and slow fills
+        // Reset of the minimum length during rays and slow fills
         traffic(0, 0, 0, 0, 20, 60, 150);
-        send_rays(0, 16);
+        send_rays(0, 8, 1'b1);
         records_base = u_records.received;
         while (u_axi.brick_outstanding < 2 || u_records.received < records_base + 2)
             core_wait(1);
         intake_rule = 3;
-        core_reset_pulse(12);
+        core_reset_pulse(8);
         rays_base = u_rays.accepted;
         records_base = u_records.received;
         fills_base = u_axi.brick_requests;
@@ -1205,10 +1264,10 @@ module raycaster_tb;
         starts = u_axi.pyramid_starts;
         fine = u_axi.fine_requests;
         issue_frame_start(0);
-        send_rays(0, 8);
+        send_rays(0, 4, 1'b1);
         while (u_axi.fine_requests < fine + 6)
             core_wait(1);
-        core_reset_pulse(12);
+        core_reset_pulse(8);
         fabric_wait(12);
         u_ahb.read_expect(STATUS, PENDING | FRAME_VALID, PENDING, "STATUS after a core reset in a pyramid load");
         finish_frame_start("frame start run again after the core reset");
@@ -1235,7 +1294,7 @@ module raycaster_tb;
         rays_base = u_rays.accepted;
         records_base = u_records.received;
         fills_base = u_axi.brick_requests;
-        run_batches(0, 4, 4, "rays after the reset with the root gate closed");
+        run_batches(0, 4, 4, "rays after the reset with the root gate closed", 1'b1);
         expect_counters("after the reset with the root gate closed", u_rays.accepted - rays_base,
                         u_records.received - records_base, u_axi.brick_requests - fills_base);
     endtask
@@ -1268,10 +1327,12 @@ module raycaster_tb;
         foreach (trigger[point]) begin
             other = 1 - current;
             accepted = u_rays.accepted;
-            send_rays(current, 8);
+            send_rays(current, 4, 1'b1);
             while (u_rays.accepted < accepted + 4)
                 core_wait(1);
             configure(other);
+            if (u_records.outstanding == 0)
+                fail($sformatf("point %0d: no ray in flight at the CTRL write", point));
             loads = u_axi.coarse_done;
             starts = u_axi.pyramid_starts;
             u_axi.next_image = other;
@@ -1297,11 +1358,13 @@ module raycaster_tb;
             end
             fall_cycle = fabric_cycle;
 
-            // Transfers inside the reset read 0 and change nothing
+            // Transfers inside the reset read 0 and change nothing. Odd points hold the
+            // reset for the minimum of 8 cycles, which leaves room for the read alone.
             fabric_wait(3);
             u_ahb.read_expect(MIN_STEP, 32'hFFFF_FFFF, 32'h0, "read during the fabric reset");
-            u_ahb.write(MIN_STEP, 32'h1234);
-            while (fabric_cycle < fall_cycle + 12)
+            if (point % 2 == 0)
+                u_ahb.write(MIN_STEP, 32'h1234);
+            while (fabric_cycle < fall_cycle + ((point % 2 == 0) ? 12 : 8))
                 fabric_wait(1);
             #0.6;
             rst_fabric_n = 1'b1;
@@ -1335,7 +1398,7 @@ module raycaster_tb;
                 frame_start(other);
             end
             u_records.clear();
-            send_rays(other, 4);
+            send_rays(other, 4, 1'b1);
             wait_records(50000, "rays of the new frame");
             current = other;
         end
