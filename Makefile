@@ -250,15 +250,18 @@ ci-flow: $(BUILD_DIR)/3_stitch.odb
 # Continuous integration: the reference model's self-check, the function checks of
 # sign-off (coverage from RTL freeze on), the flow through global placement and the scan
 # stitch with their checks, sign-off's early checks on that database and the floorplan
-# and chain check.
+# and chain check. The function checks need no part of the flow, so with make -j3 they
+# run beside it, and the early and floorplan checks run side by side after the stitch.
+# CI_JOBS limits the cores of the function checks' simulations.
 CI_DIR ?= $(CURDIR)/build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?=
 
 ci: ci-function ci-flow ci-early
 
 ci-function:
 	python3 model/check_model.py
-	signoff run signoff/raycaster.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	signoff run signoff/raycaster.toml --only $(CI_CHECKS) --out $(CI_DIR)/function $(if $(CI_JOBS),-j $(CI_JOBS))
 
 ci-early: $(BUILD_DIR)/3_stitch.odb
 	signoff run signoff/raycaster.toml --early $(BUILD_DIR)/3_stitch.odb --out $(CI_DIR)/early

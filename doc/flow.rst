@@ -286,7 +286,7 @@ chains open, saying so in its output.
 Continuous integration
 ======================
 
-``make ci``, which ``.ci/run`` calls with 8 threads, runs three parts:
+``make ci`` runs three parts:
 
 * the reference model's self-check (``model/check_model.py``) and
   ``signoff run --only lock,design,bench,coverage,mutants``
@@ -295,5 +295,16 @@ Continuous integration
 * sign-off's early checks (``signoff run --early``) on ``3_stitch.odb``, which judge the
   constraints and the taps in every mode and corner with ideal clocks
 
-Sign-off's reports go to ``build/ci/function`` and ``build/ci/early``. The clock tree,
-routing and the checks of the final layout are left to ``make signoff``.
+The function checks need nothing from the flow, so ``.ci/run`` calls ``make -j3 ci``
+and they run beside it, with 8 threads for the flow and 4 cores for sign-off's
+simulations (``CI_JOBS``). The floorplan check and the early checks then run side by
+side on the stitched database. Sign-off's reports go to ``build/ci/function`` and
+``build/ci/early``. The clock tree, routing and the checks of the final layout are left
+to ``make signoff``.
+
+In CI, ``build`` is a link to ``/var/cache/raycaster-ci`` (``CI_BUILD`` names another
+folder), which is kept from one run to the next. The content stamps then leave every
+stage whose inputs did not change, and a landing that changes neither the RTL nor the
+flow up to the stitch costs the function and early checks alone. A change there, or a
+new machine with an empty folder, reruns the flow from synthesis, and global placement
+takes most of that time. Removing the folder starts CI from scratch.
