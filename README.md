@@ -55,15 +55,17 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 "r10" is the second pass routed to the end (stages through global route at c04b066,
 detailed route and final stage at 69645bd, RTL of 8ee22b7, `FINAL_FROM=5_route`); "whole run" is `signoff run signoff/raycaster.toml --record` on
-r10's final database and GDS, run with the tree at commit 69645bd.
+r10's final database and GDS, run with the tree at commit 69645bd. "function run" is
+`signoff run signoff/raycaster.toml --only bench,mutants,coverage` with the bench of
+commit f979ca3 (the RTL is the same).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass, 4 fail (routing 1 item, slack 7, clocks 2, electrical 5), 6 not applicable; every failing item is in `signoff/pending` | whole run |
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | whole run (`workload` bench) |
-| Bench runs passing | all | 14 of 14 items; 49.6 s of simulation, over the 40 s aim | whole run |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | whole run |
-| Mutants caught, all and control | 85% and 70% | 90% and 90%; five survivors argued unobservable in `tb/README.rst` | whole run |
+| Bench runs passing | all | 14 of 14 items; 28.8 s of simulation over the ten runs (262,149 core cycles), under the 40 s aim | function run |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | function run (the same in the whole run) |
+| Mutants caught, all and control | 85% and 70% | 90% and 90%; five survivors argued unobservable in `tb/README.rst` | function run (the same in the whole run) |
 | Gate-level bench on the synthesized and the final netlist | all runs pass | 20 of 20 | whole run |
 | Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 596 of 51,423 compare points rest on 20,000 random cycles | whole run |
 | Setup WNS, flow mode `func` | 0 or better | -37.0 ps at SS (5 endpoints, -0.076 ns), +134.3 ps at TT, +187.8 ps at FF | whole run |
@@ -112,11 +114,10 @@ Open:
 - CI is over its 20-minute aim (the last landing's CI passed in 1,661 s). Global
   placement with timing-driven repair takes most of it.
 - Five mutants survive. `tb/README.rst` argues for each that the ports cannot show it
-  (a gate enable held open, a redundant busy term, a test that is always true, reset
-  terms that only a reset shorter than the specification's could expose); none of
-  those arguments is a proof.
-- The bench runs took 49.6 s in the whole run, over the 40 s that keeps gate-level
-  simulation and mutants quick.
+  (a gate enable held open, which the idle window cannot show because the root gate
+  stops the whole unit there, a redundant busy term, a test that is always true, and
+  reset terms that the bench's resets of the specification's minimum 8 cycles do not
+  expose); none of those arguments is a proof.
 - DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
