@@ -55,15 +55,17 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 "r10" is the second pass routed to the end (stages through global route at c04b066,
 detailed route and final stage at 69645bd, RTL of 8ee22b7, `FINAL_FROM=5_route`); "whole run" is `signoff run signoff/raycaster.toml --record` on
-r10's final database and GDS, run with the tree at commit 69645bd.
+r10's final database and GDS, run with the tree at commit 69645bd. "function run" is
+`signoff run signoff/raycaster.toml --only bench,mutants,coverage` with the bench of
+commit f979ca3 (the RTL is the same).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass, 4 fail (routing 1 item, slack 7, clocks 2, electrical 5), 6 not applicable; every failing item is in `signoff/pending` | whole run |
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | whole run (`workload` bench) |
-| Bench runs passing | all | 14 of 14 items; 49.6 s of simulation, over the 40 s aim | whole run |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | whole run |
-| Mutants caught, all and control | 85% and 70% | 90% and 90%; five survivors argued unobservable in `tb/README.rst` | whole run |
+| Bench runs passing | all | 14 of 14 items; 28.8 s of simulation over the ten runs (262,149 core cycles), under the 40 s aim | function run |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | function run (the same in the whole run) |
+| Mutants caught, all and control | 85% and 70% | 90% and 90%; five survivors argued unobservable in `tb/README.rst` | function run (the same in the whole run) |
 | Gate-level bench on the synthesized and the final netlist | all runs pass | 20 of 20 | whole run |
 | Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 596 of 51,423 compare points rest on 20,000 random cycles | whole run |
 | Setup WNS, flow mode `func` | 0 or better | -37.0 ps at SS (5 endpoints, -0.076 ns), +134.3 ps at TT, +187.8 ps at FF | whole run |
@@ -109,14 +111,22 @@ Open:
   three iterations.
 - The cell count is well over the specification's estimate of about 52,000, and the
   locked limits plan twice that estimate (signoff/pending, row `locked-size`).
-- CI is over its 20-minute aim (the last landing's CI passed in 1,661 s). Global
-  placement with timing-driven repair takes most of it.
+- CI meets its 20-minute aim only when the flow's stages are already in its build
+  folder. `.ci/run` keeps that folder under `/var/cache` and runs the function checks
+  beside the flow, so a landing that changes neither the RTL nor the flow up to the
+  scan stitch took 793 s in a fresh clone of commit 100f36c. With an empty folder (a
+  change to the RTL or to those flow scripts, or a new machine) the same commit took
+  1,660 s, the flow being the whole critical path: synthesis 149 s, global placement
+  1,238 s (1,003 s in r10), early checks 180 s, with the function checks done beside
+  them. Global placement averaged about 1.4 busy cores at 8 threads, so more threads
+  are unlikely to bring the empty-folder case under the aim (not tried). Both runs
+  shared the machine with other placement, clock-tree and view jobs (load average 4
+  to 19).
 - Five mutants survive. `tb/README.rst` argues for each that the ports cannot show it
-  (a gate enable held open, a redundant busy term, a test that is always true, reset
-  terms that only a reset shorter than the specification's could expose); none of
-  those arguments is a proof.
-- The bench runs took 49.6 s in the whole run, over the 40 s that keeps gate-level
-  simulation and mutants quick.
+  (a gate enable held open, which the idle window cannot show because the root gate
+  stops the whole unit there, a redundant busy term, a test that is always true, and
+  reset terms that the bench's resets of the specification's minimum 8 cycles do not
+  expose); none of those arguments is a proof.
 - DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size.
 - The hand-off Liberty models (the r10 views run) are optimistic against the flat block, by
   up to 37 ps of setup and 53 ps of hold at the inputs and 40 ps at the outputs at SS, and
@@ -154,7 +164,9 @@ It runs the reference model's self-check, `signoff run signoff/raycaster.toml --
 lock,design,bench,coverage,mutants`, the flow through global placement and the scan
 stitch with their checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), sign-off's early checks on the stitched database and the
-floorplan and chain check. Other targets:
+floorplan and chain check. `.ci/run` calls it as `make -j3 ci`, so that the function
+checks run beside the flow, with `build` linked to a folder under `/var/cache` that CI
+keeps between runs (`doc/flow.rst`, section Continuous integration). Other targets:
 
 | Target | What it does |
 |---|---|
