@@ -419,9 +419,5 @@ side on the stitched database. Sign-off's reports go to ``build/ci/function`` an
 ``build/ci/early``. The clock tree, routing and the checks of the final layout are left
 to ``make signoff``.
 
-In CI, ``build`` is a link to ``/var/cache/raycaster-ci`` (``CI_BUILD`` names another
-folder), which is kept from one run to the next. The content stamps then leave every
-stage whose inputs did not change, and a landing that changes neither the RTL nor the
-flow up to the stitch costs the function and early checks alone. A change there, or a
-new machine with an empty folder, reruns the flow from synthesis, and global placement
-takes most of that time. Removing the folder starts CI from scratch.
+CI starts from an empty ``build`` folder, so it always runs the flow from synthesis,
+and global placement takes most of its time.

@@ -111,17 +111,12 @@ Open:
   three iterations.
 - The cell count is well over the specification's estimate of about 52,000, and the
   locked limits plan twice that estimate (signoff/pending, row `locked-size`).
-- CI meets its 20-minute aim only when the flow's stages are already in its build
-  folder. `.ci/run` keeps that folder under `/var/cache` and runs the function checks
-  beside the flow, so a landing that changes neither the RTL nor the flow up to the
-  scan stitch took 793 s in a fresh clone of commit 100f36c. With an empty folder (a
-  change to the RTL or to those flow scripts, or a new machine) the same commit took
-  1,660 s, the flow being the whole critical path: synthesis 149 s, global placement
-  1,238 s (1,003 s in r10), early checks 180 s, with the function checks done beside
-  them. Global placement averaged about 1.4 busy cores at 8 threads, so more threads
-  are unlikely to bring the empty-folder case under the aim (not tried). Both runs
-  shared the machine with other placement, clock-tree and view jobs (load average 4
-  to 19).
+- CI misses its 20-minute aim. It starts from an empty build folder, and the flow
+  through the scan stitch is its critical path: a fresh clone of commit 100f36c took
+  1,660 s (synthesis 149 s, global placement 1,238 s, early checks 180 s), with the
+  function checks run beside the flow by `make -j3 ci`. Global placement averaged about
+  1.4 busy cores at 8 threads, so more threads are unlikely to help (not tried). The
+  run shared the machine with placement, clock-tree and view jobs (load average 4 to 19).
 - Five mutants survive. `tb/README.rst` argues for each that the ports cannot show it
   (a gate enable held open, which the idle window cannot show because the root gate
   stops the whole unit there, a redundant busy term, a test that is always true, and
@@ -165,8 +160,8 @@ lock,design,bench,coverage,mutants`, the flow through global placement and the s
 stitch with their checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), sign-off's early checks on the stitched database and the
 floorplan and chain check. `.ci/run` calls it as `make -j3 ci`, so that the function
-checks run beside the flow, with `build` linked to a folder under `/var/cache` that CI
-keeps between runs (`doc/flow.rst`, section Continuous integration). Other targets:
+checks run beside the flow (`doc/flow.rst`, section Continuous integration). Other
+targets:
 
 | Target | What it does |
 |---|---|
