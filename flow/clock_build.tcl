@@ -240,11 +240,25 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Sizes in the order of strength
+# A new master drops the wire parasitics of the instance's nets, so they are estimated
+# again, and every delay is found again before the next measurement.
+proc swap_size {inst master} {
+  $inst swapMaster $master
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+  sta::delays_invalid
+}
+
+# Sizes in the order of strength. Each is tried in SLVT and in LVT, which is slower and
+# gives the balance finer steps.
 set ::clock_ladder {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 
 proc at_top {inst} {
-  return [string match "[lindex $::clock_ladder end]_*" [[$inst getMaster] getName]]
+  return [expr {[[$inst getMaster] getName] eq "[lindex $::clock_ladder end]_ASAP7_75t_SL"}]
 }
 
 # Mean arrival of the sinks below an instance. SRAM clock pins count sram_lead ps late,
@@ -278,7 +292,7 @@ proc child_buffers {inst} {
 # the sizes allow. Returns 1 if the size changed.
 proc shift_size {inst shift corner} {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(BUF\S+)_ASAP7_75t_SL$} $master]} { return 0 }
+  if {![regexp {^BUF\S+_ASAP7_75t_(SL|L)$} $master]} { return 0 }
   set probe ""
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -297,16 +311,16 @@ proc shift_size {inst shift corner} {
   set base [get_property $probe arrival_max_rise]
   set best $master
   set best_error [expr {abs($shift)}]
-  foreach size $::clock_ladder {
-    set candidate "${size}_ASAP7_75t_SL"
-    $inst swapMaster [[ord::get_db] findMaster $candidate]
+  foreach candidate [concat [lmap size $::clock_ladder {string cat $size _ASAP7_75t_SL}] \
+                        [lmap size $::clock_ladder {string cat $size _ASAP7_75t_L}]] {
+    swap_size $inst [[ord::get_db] findMaster $candidate]
     set error [expr {abs([get_property $probe arrival_max_rise] - $base - $shift)}]
     if {$error < $best_error - 0.5} {
       set best $candidate
       set best_error $error
     }
   }
-  $inst swapMaster [[ord::get_db] findMaster $best]
+  swap_size $inst [[ord::get_db] findMaster $best]
   return [expr {$best ne $master}]
 }
 

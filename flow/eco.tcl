@@ -116,9 +116,25 @@ foreach net [$block getNets] {
 puts "eco: [dict size $reroute] nets to reroute ($repaired changed by the repair, $drc_nets under violation markers)"
 
 global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
-detailed_route \
-  -output_drc $build_dir/5_eco_drc.rpt \
-  -verbose 1
+# The router can stop on a pin of an untouched cell that lost its access point beside
+# a new cell (DRT-1231). That pin's net loses its wire too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} { break }
+  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "eco: detailed route failed: $message"
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $pin has no access point, rerouting [$net getName] as well"
+}
 check_antennas -report_file $build_dir/5_eco_antenna.rpt
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
