@@ -883,15 +883,18 @@ sink by query and builds five parts, from the registers up.
 5. **Early branch.** The flops that take ``clk_core`` ahead of the root gate, found as
    every load of the pin's net other than the gate (``clock_running``, ``req_sync``,
    ``snap_req_sync`` and the core reset synchronizers, nine flops in the frozen
-   netlist), get a branch of their own from the pin, with ``BUFx4f_ASAP7_75t_L`` delay buffers added until their mean arrival
-   is within 10 ps of the tree's median. This is the one chain of delay buffers in the
-   tree. Without it these flops would be clocked about 220 ps before the rest at SS,
-   far outside the skew limit.
+   netlist), get a branch of their own from the pin, with ``BUFx2_ASAP7_75t_SL`` delay
+   buffers added until their mean arrival is within 10 ps of the tree's median. This is
+   the one chain of delay buffers in the tree. Without it these flops would be clocked
+   about 220 ps before the rest at SS, far outside the skew limit. The chain is SLVT
+   like the trunk: in run r11 an LVT chain balanced at SS came out about 30 ps early at
+   FF, where LVT gains more speed than SLVT.
 
 The tree is then balanced by size alone, with no delay buffers. Level by level from the
-top, each buffer is sized so that the mean arrival of its registers meets that of its
-siblings, which share the parent's arrival, and then the stand-in buffers are sized
-toward the tree's median. The fabric gates are cloned the same way, and OpenROAD's tree
+top, each buffer is sized (x4 to x24, SLVT or LVT) so that the mean arrival of its
+registers meets that of its siblings, which share the parent's arrival, and then the
+stand-in buffers are sized toward the tree's median. The leaf buffers are left as
+built. The fabric gates are cloned the same way, and OpenROAD's tree
 builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
 clones' clock pins and the free-running fabric flops as its sinks. Clock
 nets route on M4 to M7, and until they are routed the flow estimates them on M5.

@@ -386,7 +386,8 @@ proc balance_stand_ins {insts corner {tolerance 3} {rounds 2}} {
 # buffer, and each later one uses the delay measured in the batch before.
 proc delay_branch {net corner} {
   global core_sinks
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  # SLVT, like the trunk, so that the branch keeps its place in the tree at every corner
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
   set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
