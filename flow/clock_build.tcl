@@ -240,8 +240,8 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# A new master drops the wire parasitics of the instance's nets, so they are estimated
-# again, and every delay is found again before the next measurement.
+# A new master drops the wire parasitics of the instance's nets. They are estimated
+# again at once, before any delay is found with the nets bare.
 proc swap_size {inst master} {
   $inst swapMaster $master
   foreach iterm [$inst getITerms] {
@@ -250,7 +250,6 @@ proc swap_size {inst master} {
       est::estimate_parasitic_net [get_nets [$net getName]]
     }
   }
-  sta::delays_invalid
 }
 
 # Sizes in the order of strength. Each is tried in SLVT and in LVT, which is slower and
