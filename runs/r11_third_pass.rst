@@ -79,9 +79,18 @@ trunk buffer::
     after estimate_parasitics: 268.8
 
 The balance that built r11's tree (commit 641cefd) has this fault. The script now
-estimates a resized buffer's nets at once (commit cf153b9), and a trial of that code
-on r10's placement took the largest offset between the four top branches from 29.2 ps
-to 6.2 ps in one round.
+estimates a resized buffer's nets at once and tries each size in SLVT and LVT (commit
+cf153b9). A trial of that code on r10's placement brought the largest offset between
+siblings from 29.2 to 6.2 ps at the top, 12.3 to 6.3 ps at the second level and 7.4 to
+4.9 ps at the third, and narrowed the spread of mid arrivals (ps)::
+
+    clock built:    slow 1/5/50/95/99 283.8/286.5/304.3/328.5/335.3, max 352.0
+                    fast 1/5/50/95/99 201.0/202.5/214.1/235.7/240.9
+    clock balanced: slow 1/5/50/95/99 303.9/306.9/315.5/326.1/332.2, max 349.3
+                    fast 1/5/50/95/99 202.0/203.7/213.1/232.3/236.5
+
+With the 5% derates, a latest mid arrival of 349 ps reads about 367 ps late, over the
+specification's 350 ps, so the tree also needs a shorter path, not only a narrower one.
 
 r11's tree
 ----------
@@ -122,3 +131,11 @@ the router's units, r10 then r11)::
 with no overflow and 831,228 um of wire (r10 800,861 um). After its repair (21
 buffers for slew, 8 for setup, 313 for hold) the stage report read setup -21.0 ps at
 SS (TNS -0.022 ns) and hold +7.6 ps at FF, with 99,585 instances, in 856 s.
+
+Equivalence with the gate clones
+--------------------------------
+
+``signoff run signoff/raycaster.toml --only equiv -D odb=.../5_grt.odb`` on r11's
+global-route database passed (1 of 1 items, compared with ``scan_en`` and
+``scan_mode`` at 0, scan outputs not compared), so sign-off's equivalence check
+matches each gate of the RTL to its 2,334 copies.
