@@ -429,3 +429,23 @@ proc tree_report {label} {
       [expr {[lindex $values end] - [lindex $values 0]}] $count [join $percentiles /]]
   }
 }
+
+# The earliest and latest sinks at one corner, with the buffer or gate that drives each
+proc tree_extremes {corner {count 5}} {
+  global core_sinks
+  set block [ord::get_db_block]
+  set sorted [lsort -real -stride 2 -index 1 [sink_arrivals $core_sinks $corner]]
+  set pairs [concat [lrange $sorted 0 [expr {2 * $count - 1}]] [lrange $sorted end-[expr {2 * $count - 1}] end]]
+  foreach {sink value} $pairs {
+    set split [string last / $sink]
+    set inst [$block findInst [string range $sink 0 [expr {$split - 1}]]]
+    set driver_name "-"
+    if {$inst ne "NULL"} {
+      set driver [[[$inst findITerm [string range $sink [expr {$split + 1}] end]] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        set driver_name "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"
+      }
+    }
+    puts [format "clock extreme: %s %.1f ps %s, driven by %s" $corner $value $sink $driver_name]
+  }
+}

@@ -171,6 +171,7 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 tree_report "built"
+tree_extremes slow
 if {[info exists ::env(CLOCK_STOP)]} {
   write_db $build_dir/4_cts_built.odb
   exit
@@ -184,6 +185,11 @@ for {set level 1} {$level < $depth} {incr level} {
   balance_siblings [dict get $::tree_levels [expr {$level - 1}]] slow
 }
 balance_stand_ins $stand_ins slow
+
+# Leaves far from the median
+# Only leaves more than 6 ps off are sized, once, which trims the ends of the spread
+# without trying every size on all of them.
+balance_stand_ins [dict get $::tree_levels $depth] slow 6 1
 detailed_placement
 estimate_parasitics -placement
 tree_report "balanced"
@@ -215,6 +221,8 @@ estimate_parasitics -placement
 
 # Reports
 tree_report "final"
+tree_extremes slow
+tree_extremes fast
 stage_report 4_cts
 
 write_db $build_dir/4_cts.odb
