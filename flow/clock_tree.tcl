@@ -25,8 +25,9 @@ set root_net [[$root_gate findITerm GCLK] getNet]
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 
 # Gate clones
-# A gate drives at most 16 registers within 20 um (half perimeter), so the gate is the
-# last stage before its registers and no tree is needed below it.
+# A gate drives at most 32 registers within 28 um (half perimeter), so the gate is the
+# last stage before its registers and no tree is needed below it. Clusters of 16 within
+# 20 um gave 2,334 copies, one trunk level more and a later tail.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set gates {}
 foreach net [list $root_net $fabric_net] {
@@ -39,7 +40,7 @@ foreach net [list $root_net $fabric_net] {
 }
 set clones 0
 foreach gate $gates {
-  incr clones [clone_gate $gate $gate_master 16 [ord::microns_to_dbu 20]]
+  incr clones [clone_gate $gate $gate_master 32 [ord::microns_to_dbu 28]]
 }
 puts "clock: [llength $gates] gates cloned into [expr {[llength $gates] + $clones}]"
 
