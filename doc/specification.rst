@@ -859,10 +859,12 @@ the procedures in ``flow/clock_build.tcl``) after detailed placement. It finds e
 sink by query and builds five parts, from the registers up.
 
 1. **Gate clones.** Each second-level gate is split by location into copies with the
-   same enables (``ICGx4_ASAP7_75t_SL``), each driving at most 16 registers within
-   20 um, half perimeter. The gate is then the last stage before its registers, so no
+   same enables (``ICGx4_ASAP7_75t_SL``), each driving at most 32 registers within
+   28 um, half perimeter. The gate is then the last stage before its registers, so no
    buffer sits between a gate and its flops and the idle tree stops right at the
-   registers. The 243 gates of the frozen netlist become about 2,400 copies.
+   registers. The 243 gates of the frozen netlist become about 1,500 copies. Clusters
+   of at most 16 registers within 20 um gave about 2,300 copies, which needed a fifth
+   trunk level, and the built tree's latest register came out 25 ps later at SS.
 2. **Stand-in buffers.** The few registers on the root clock with no gate of their
    own are clustered the same way and get one buffer per cluster, and each SRAM gets a
    buffer beside its clock pin. These buffers stand in the place of a gate, so every
@@ -871,8 +873,8 @@ sink by query and builds five parts, from the registers up.
    quarter of its parent's sinks split at the median across the longer side, down to
    leaf buffers of at most 32 gates. Every branch then holds the same number of sinks,
    and each buffer sits at the centre of its children, so no wire runs back across its
-   parent's region. With about 2,400 gates the trunk has five levels (1, 4, 16, 64 and
-   256 buffers, ``BUFx24`` at the top to ``BUFx12f`` at the leaves, all SLVT). The
+   parent's region. With about 1,500 gates the trunk has four levels (1, 4, 16 and 64
+   buffers, ``BUFx24`` at the top to ``BUFx12f`` at the leaves, all SLVT). The
    quarters follow the floorplan's density, so the two bank columns, the west region,
    the east strip and the north band each get whole branches.
 4. **Root gate and port.** The root gate (``ICGx4_ASAP7_75t_SL``) sits beside the
@@ -893,8 +895,9 @@ sink by query and builds five parts, from the registers up.
 The tree is then balanced by size alone, with no delay buffers. Level by level from the
 top, each buffer is sized (x4 to x24, SLVT or LVT) so that the mean arrival of its
 registers meets that of its siblings, which share the parent's arrival, and then the
-stand-in buffers are sized toward the tree's median. The leaf buffers are left as
-built. The fabric gates are cloned the same way, and OpenROAD's tree
+stand-in buffers are sized toward the tree's median. Of the leaf buffers, only those
+whose registers' mean arrival is more than 6 ps from the median are sized, once. The
+fabric gates are cloned the same way, and OpenROAD's tree
 builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
 clones' clock pins and the free-running fabric flops as its sinks. Clock
 nets route on M4 to M7, and until they are routed the flow estimates them on M5.
