@@ -51,6 +51,8 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move: every other cell is locked while they are legalized.
+# They keep a site from their neighbours, as in every earlier legalization, since a new
+# cell that abuts a pin can take its only access point (DRT-1231 in the first ECO try).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -61,6 +63,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

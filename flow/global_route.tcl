@@ -35,6 +35,7 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_repaired.rpt
