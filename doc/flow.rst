@@ -238,20 +238,27 @@ Timing models
 -------------
 
 ``write_timing_model`` runs in one session for each corner, on the flat block with the
-SPEF and the functional hand-off constraints of that corner. A session that loads
-several corners would give the fast model the slow delays. The clock ports have no
-driving cell there, because the tool would count it into every arc. The script then
-adds a header that marks the models as estimates wherever an SRAM is on the path
-(the macros have a typical view only) and turns ``VDD`` and ``VSS`` into ``pg_pin``
-groups. The models carry the insertion delay of both clocks, setup and hold at every
-timed input, setup alone at the reset pins and a clock-to-output delay at every timed
-output. The unread inputs and constant outputs that the sign-off configuration allows,
-and ``scan_en`` and ``scan_mode``, which the functional mode holds, have no arc.
+SPEF and the functional hand-off constraints of that corner, and the script stops if
+the session holds more than that corner's libraries. A session that loads several
+corners would give the fast model the slow delays. The tool counts a port's driving
+cell into every arc from that port, and the top then drives the model's pin again. The
+hand-off constraints already have no driver on the clock ports, and the model is
+written with the ``set_driving_cell`` lines of the data ports left out as well. They
+are read again afterwards, and the flat block's port slacks are taken with them. The
+tool also leaves the derates out of every arc, so the top must add its own margin for
+them. The script then adds a header that marks the models as estimates wherever an
+SRAM is on the path (the macros have a typical view only) and turns ``VDD`` and
+``VSS`` into ``pg_pin`` groups. The models carry the insertion delay of both clocks,
+setup and hold at every timed input, setup alone at the reset pins and a
+clock-to-output delay at every timed output. The unread inputs and constant outputs
+that the sign-off configuration allows, and ``scan_en`` and ``scan_mode``, which the
+functional mode holds, have no arc.
 
-Note that the models are optimistic against the flat block, by the figures of the r10
-views run. Each output has one delay table, from its longest path, so an output's
-hold check at the top sees the long path. The reset pins' bound ignores clock latency
-in the block, which the model cannot express.
+Note that the models are optimistic against the derated flat block by about 5% of the
+clock insertion delay and of the path inside, which is the derate they lack. Each
+output has one delay table, from its longest path, so an output's hold check at the
+top sees the long path. The reset pins' bound ignores clock latency in the block,
+which the model cannot express.
 
 Read-back
 ---------
@@ -268,10 +275,11 @@ Script                         Reads and compares
                                shapes on M8 and M9
 ``views_model_check.tcl``      each model with the abstract in OpenROAD, around
                                a wrapper with the block's ports, under the
-                               functional constraints without the derates (the
-                               model carries them): arcs of every port, and the
-                               worst setup and hold slack of every port against
-                               the flat block's. The shift constraints are read
+                               functional constraints without the derates: arcs
+                               of every port, and the worst setup and hold slack
+                               of every port against the flat block's, timed
+                               without the derates and, for the margin they
+                               take, with them. The shift constraints are read
                                too, to show that they name only ports
 ``views_netlist_check.tcl``    ``raycaster.v`` with the SPEF at SS and FF, and
                                ``raycaster_physical.v`` at SS: instance counts,

@@ -336,8 +336,12 @@ Hand-off views
 * the SDC of each mode (``func`` and ``shift``)
 * the GDS
 
-The SRAM macros have no layout in the kit and stay empty cells in the GDS. The figures
-of a build of the views are kept in its run record, not here.
+The SRAM macros have no layout in the kit and stay empty cells in the GDS. The
+Liberty models carry none of the block's derates (5% on cells and wires, 10% on the
+SRAMs), because ``write_timing_model`` leaves them out, and each output has only its
+longest clock-to-output delay. The models therefore suit a first look at the top, and
+timing across the boundary is signed off with the netlist and SPEF. The figures of a
+build of the views are kept in its run record, not here.
 
 Slice placement script
 ----------------------

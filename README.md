@@ -124,8 +124,10 @@ Open:
   expose); none of those arguments is a proof.
 - DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size.
 - The hand-off Liberty models (the r10 views run) are optimistic against the flat block, by
-  up to 37 ps of setup and 53 ps of hold at the inputs and 40 ps at the outputs at SS, and
-  they give no shortest clock-to-output delay, so top-level hold at the outputs must come
+  up to 37 ps of setup and 53 ps of hold at the inputs and 40 ps at the outputs at SS. Its own
+  figures at `ahb_hready` and a later trial on a placed database put most of it down to the
+  derates, which `write_timing_model` leaves out of the arcs. The models give
+  no shortest clock-to-output delay either, so top-level hold at the outputs must come
   from the netlist with SPEF.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
