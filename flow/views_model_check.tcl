@@ -91,13 +91,15 @@ foreach clock {clk_core clk_fabric} {
   }
 }
 set differences {}
-dict for {name row} $flat {
-  lassign $row direction flat_setup flat_hold
-  if {![dict exists $model $name] || ![dict exists $block $name] || ![dict exists $derated $name]
-      || ![dict exists $arcs $name]} {
+set names [lsort -unique [concat [dict keys $flat] [dict keys $derated] [dict keys $block] [dict keys $model]]]
+foreach name $names {
+  if {![dict exists $model $name] || ![dict exists $flat $name] || ![dict exists $block $name]
+      || ![dict exists $derated $name] || ![dict exists $arcs $name]} {
     lappend failures "$name: missing from the model or a table"
     continue
   }
+  lassign [dict get $model $name] direction model_setup model_hold
+  lassign [dict get $flat $name] -> flat_setup flat_hold
   set types [dict get $arcs $name]
   if {$name in $untimed} {
     if {[llength $types]} {
@@ -117,7 +119,6 @@ dict for {name row} $flat {
       lappend failures "$name: no $type arc"
     }
   }
-  lassign [dict get $model $name] -> model_setup model_hold
   lassign [dict get $block $name] -> block_setup block_hold
   lassign [dict get $derated $name] -> derated_setup derated_hold
   foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] model_slack [list $model_setup $model_hold] \
