@@ -110,10 +110,12 @@ Comparisons below zero          9 of 1,116,       2 of 1,116,
 The model is optimistic at nearly every port. At ``ahb_hready`` (SS) the flat setup
 path runs 271.9 ps from the port to ``u_ahb_regs.phase_addr[8]``, whose clock arrives
 at 159.0 ps and needs 21.3 ps of library setup time. The model's setup value there is
-112.9 ps, which is the data delay less the clock arrival, without the 21.3 ps. We have
-not found the cause of the input hold difference. Each output arc has one delay table,
-from the longest path, so the model's hold check at ``ahb_hrdata`` sees the 959 ps read
-path where the block has a much shorter one. The reset pins carry a
+112.9 ps, which is that path without the derates (271.9 / 1.05 - 159.0 / 0.95 + 21.3),
+because ``write_timing_model`` leaves the derates out of the model. The later record
+"Liberty models: driving cells and derates" shows this on a placed database, where the
+derates account for the input hold difference as well. Each output arc has one delay
+table, from the longest path, so the model's hold check at ``ahb_hrdata`` sees the
+959 ps read path where the block has a much shorter one. The reset pins carry a
 ``set_max_delay -ignore_clock_latency`` bound in the block, which becomes an ordinary
 setup arc in the model. The models are therefore fit for a first look at the top, not
 for sign-off across the boundary, and top-level hold at the outputs must be taken from
