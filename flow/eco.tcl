@@ -55,6 +55,8 @@ source $::env(FLOW_DIR)/clock_gates.tcl
 gate_spread before
 balance_gates 6
 gate_spread after
+# Each size try estimated its nets alone, which leaves the estimator's state mixed.
+estimate_parasitics -global_routing
 
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose

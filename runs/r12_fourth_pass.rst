@@ -1,0 +1,107 @@
+r12: fourth pass, with larger gate clones and the ECO on the routed database
+============================================================================
+
+r12 rebuilds the frozen RTL (8ee22b7) from synthesis on, in an empty build folder, with
+the balance fix of the clock tree (commit cf153b9), larger gate clones, padded
+legalization of the repair cells, and the ECO stage on the routed database for the
+first time. Commands, with ``build`` on a fresh cache folder and 8 threads throughout::
+
+    make place NUM_THREADS=8                                            # at 16ca190
+    make $PWD/build/raycaster/5_grt.odb NUM_THREADS=8                   # tree at 8c710c7
+    make $PWD/build/raycaster/5_route.odb NUM_THREADS=8 ROUTE_THREADS=8 # at fac75cc
+
+The tree stage read the scripts of 8c710c7 and the global route those of fac75cc,
+which are also the scripts of every later commit up to the detailed route.
+
+The placement stages of 16ca190 are those of r11, and they gave the same database:
+worst setup slack -15.8 ps at SS after detailed placement, 91,621 instances. Global
+placement took 954 s on an otherwise idle machine (r11: 1,337 s beside other jobs).
+
+Gate clones
+-----------
+
+Two trials of the tree stage ran on r12's placement beside the stage itself, each
+stopped once the tree was built (``CLOCK_STOP``), with placement estimates. Mid
+arrivals of the core clock's 15,265 register and SRAM clock pins at SS, in ps, the
+early branch left out of the percentiles:
+
+==========================================  ======  ===========================  =======
+Tree                                        Clones  1 / 50 / 99 %                Latest
+==========================================  ======  ===========================  =======
+Clones of at most 16 registers in 20 um     2,334   285.2 / 304.5 / 334.3        354.8
+(as r11), five trunk levels
+Leaves of 40 gates, ``BUFx24`` leaf         2,334   281.6 / 303.2 / 332.1        359.6
+buffers, four levels
+Clones of at most 32 registers in 28 um,    1,475   274.1 / 299.3 / 324.3        329.2
+four levels
+==========================================  ======  ===========================  =======
+
+The larger clones leave 1,475 gates, which fit under four trunk levels (1, 4, 16 and
+64 buffers) in place of five, and the latest register came 25 ps earlier. Their clock
+pin slews at SS (placement estimates) were no worse: 206 clock pins at 80 ps or more,
+against 414 with the smaller clones. The stage was restarted with them (commit
+8c710c7).
+
+The tree
+--------
+
+From ``4_cts.log``, mid arrivals at SS then FF, in ps::
+
+    clock built:    slow 67.7 to 329.2, 1/5/50/95/99 274.1/278.7/299.3/318.0/324.3
+    clock balanced: slow 67.7 to 322.4, 1/5/50/95/99 288.9/293.7/302.8/314.1/319.8
+    clock: 13 delay buffers ahead of 9 registers, 305.7 ps
+    clock final:    slow 281.5 to 322.4, 1/5/50/95/99 288.7/293.3/302.5/314.1/319.5
+                    fast 186.4 to 233.5, 1/5/50/95/99 196.9/199.8/208.3/219.9/226.5
+
+The balance converged this time: siblings under the top buffer came within 3.6 ps, and
+under the second level within 8.6 ps after three rounds. 25 of the 64 leaf buffers were
+more than 6 ps off the median and were sized once. ``check/clock_tree.py --estimate``
+on ``4_cts.odb`` (derates included) read:
+
+=======  ==============  ==============  ==========
+Corner   Insertion max   Insertion min   Skew
+=======  ==============  ==============  ==========
+SS       348.8           259.4           89.4
+TT       283.9           203.8           80.0
+FF       252.6           174.9           77.7
+=======  ==============  ==============  ==========
+
+The extremes are gate clones, not branches. Below one leaf buffer, a clone with one
+register adds about 22 ps and a clone with 32 adds about 54 ps at SS, and the earliest
+registers (``lane_value[49]`` under a one-register clone, 281.5 ps) and the latest
+(``coarse_q`` under a 32-register clone, 322.4 ps) are of those two kinds. Sizing each
+clone more than 6 ps off the median once, from ``ICGx1`` to ``ICGx5`` in SLVT and LVT,
+moved the earliest register below a clone from 303.5 to 312.8 ps and the 1% point from
+311.9 to 320.9 ps (late arrivals with derates, placement estimates), and the latest
+from 348.8 to 347.4 ps: 613 of 1,381 clones were resized. ``ICGx5`` gains little over
+``ICGx4`` for the heaviest clones, so the late end stays. That sizing now runs in the
+ECO stage (``flow/clock_gates.tcl``, commit 03b4a87).
+
+Repair after the tree inserted 254 buffers for slew, 14 for setup and 4,759 for hold,
+and the stage report read setup +17.8 ps at SS and hold +5.7 ps at FF, with 98,073
+instances (r11: 99,243). The stage took 1,771 s.
+
+Global route
+------------
+
+No overflow. Demand in the router's units::
+
+    M2 192,000   M3 362,170   M4 196,236   M5 213,782   M6 121,365   M7 43,757
+
+with 818,452 um of wire. Repair added 9 buffers for slew, 7 for setup and 425 for
+hold, and the stage report read setup -0.9 ps at SS (one endpoint,
+``m1_direction_q[37]``), hold +3.1 ps at FF, with 98,514 instances, in 533 s. The
+round-robin issue path (``fields_q[51]``) had +2.3 ps.
+
+Detailed route
+--------------
+
+Pin access and the first iteration took 21 min 48 s at 8 threads, with 18,099
+violations (r11: 26 min, 17,720; r10: 54 min, 24,642), peak 31.9 GB::
+
+    Viol/Layer      M2     M3     M4    M5
+    EOL            579     66     68     5
+    Metal Spacing  332    440     94    24
+    Recheck       4586   2959    751   114
+    Short         1037    299    157   145
+    eolKeepOut    4962    269    404    87
