@@ -251,4 +251,9 @@ findings below were fixed in the plan or are covered as stated.
 Two questions could not be settled from the plan: whether sign-off's equivalence
 check matches one gate of the RTL to its clones in the netlist, and how far the LVT
 early branch and the SLVT trunk, balanced at SS, drift apart at FF. Both are read from
-the routed run.
+the routed run. Run r11 settled both: the equivalence check passed with the clones, and
+the LVT branch came out about 30 ps early at FF, so the branch is SLVT now.
+
+Two changes came after the review and were not reviewed: clones of up to 32 registers
+within 28 um in place of 16 within 20 um, which removed a trunk level (run r12), and
+the sizing of gate clones toward the median in the ECO stage.
