@@ -149,7 +149,7 @@ route: $(BUILD_DIR)/5_route.odb
 # routes the whole design again. The reroute uses the router's threads.
 $(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_before.tcl $(FLOW_DIR)/eco.tcl \
-	  $(FLOW_DIR)/clock_build.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/eco_report.tcl $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
+	  $(FLOW_DIR)/eco_report.tcl $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(BUILD_DIR)/5_route.odb
 	$(OPENROAD) $(FLOW_DIR)/eco_before.tcl 2>&1 | tee $(BUILD_DIR)/5_eco_before.log

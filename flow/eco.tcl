@@ -46,18 +46,6 @@ set before_masters [masters $block]
 # setup, then hold at the fast corner, without giving up setup.
 estimate_parasitics -global_routing
 global_route -start_incremental
-
-# Clock gate sizes
-# A gate clone's own delay follows its load, so the clones far from the median are sized
-# toward it first, and the repair below sees the clock as it will be.
-source $::env(FLOW_DIR)/clock_build.tcl
-source $::env(FLOW_DIR)/clock_gates.tcl
-gate_spread before
-balance_gates 6
-gate_spread after
-# Each size try estimated its nets alone, which leaves the estimator's state mixed.
-estimate_parasitics -global_routing
-
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
