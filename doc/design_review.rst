@@ -254,6 +254,60 @@ early branch and the SLVT trunk, balanced at SS, drift apart at FF. Both are rea
 the routed run. Run r11 settled both: the equivalence check passed with the clones, and
 the LVT branch came out about 30 ps early at FF, so the branch is SLVT now.
 
-Two changes came after the review and were not reviewed: clones of up to 32 registers
-within 28 um in place of 16 within 20 um, which removed a trunk level (run r12), and
-the sizing of gate clones toward the median in the ECO stage.
+Two later changes had a second review of the same kind: clones of up to 32 registers
+within 28 um in place of 16 within 20 um, which removed a trunk level (run r12), and a
+step that sized each gate clone toward the median (``ICGx1`` to ``ICGx5``, SLVT and
+LVT) in the ECO stage. The step was taken out before its first routed run, so the
+findings against it stand for its return in the tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A clone of one to four registers adds about 22 ps against a median of about
+       40 ps, and a smaller gate moves it by only a few ps, so small clones stay 10 to
+       25 ps early and take up to half of the skew window. With clusters of 16 the same
+       clone was only about 10 ps early.
+     - moderate
+     - Open. Small clusters are to be merged into a neighbouring cluster of the same
+       gate before cloning.
+     - ``check/clock_tree.py`` (skew), run r12
+   * - 2
+     - Sizing clones after the detailed route changes the master on every net of each
+       resized clone, so hundreds of clock nets lose their wires, and the moved cells
+       can take a neighbour's pin access, which the ECO's four retries may not absorb.
+     - moderate
+     - The step was taken out of the ECO. It is to run in the tree stage.
+     - Run r12 record
+   * - 3
+     - An LVT gate chosen to add delay at SS adds almost none at FF, so early clones
+       stay early at FF and partly at TT.
+     - minor
+     - Open. SLVT sizes are to be tried first, and LVT only where it gains more than
+       about 2 ps.
+     - ``check/clock_tree.py`` at FF and TT
+   * - 4
+     - The spread after the sizing was printed before the parasitics were estimated
+       again.
+     - minor
+     - Open, with the step.
+     - Tree stage log
+   * - 5
+     - No stage measures clock pin slew at TT before sign-off, and the sizing has no
+       slew guard. The worst case is 32 registers on one ``ICGx4``, estimated at 45 to
+       55 ps at TT against 60 ps.
+     - minor
+     - None in the flow. Sign-off's clock slew check at TT covers it.
+     - Sign-off ``clocks`` check
+   * - 6
+     - A resized clone changes the load on its leaf net, which shifts its siblings
+       after their means were measured.
+     - minor
+     - Open. One more measurement and pass for the clones still off.
+     - Tree stage log

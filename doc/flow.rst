@@ -150,14 +150,8 @@ ECO
 
 The ECO stage repairs the routed database and routes only what the repair changed.
 It first extracts the routed wires and reports their timing (``5_eco_before.rpt``).
-Before the repair, each gate clone of the core tree whose registers' mean arrival is
-more than 6 ps from the median at SS is sized once toward it (``flow/clock_gates.tcl``,
-``ICGx1`` to ``ICGx5`` in SLVT and LVT). A clone's own delay follows its load, from
-about 22 ps for one register to about 54 ps for 32, and that was most of the tree's
-spread after the tree stage. The step belongs in the tree stage, and sits in the ECO
-for now because the tree stage of this pass had already run. The repair itself reads
-the global route's estimates, as the global-route stage does, because the resizer has
-no estimate of an edited net from extracted wires: slew and
+The repair itself reads the global route's estimates, as the global-route stage does,
+because the resizer has no estimate of an edited net from extracted wires: slew and
 capacitance, then setup with no margin, then hold at the fast corner with a 5 ps
 margin, without giving up setup. New and resized cells are legalized with every other
 cell locked in place. The stage then removes the wires of each net whose pins changed

@@ -897,9 +897,9 @@ top, each buffer is sized (x4 to x24, SLVT or LVT) so that the mean arrival of i
 registers meets that of its siblings, which share the parent's arrival, and then the
 stand-in buffers are sized toward the tree's median. Of the leaf buffers, only those
 whose registers' mean arrival is more than 6 ps from the median are sized, once.
-After the detailed route, the ECO sizes the gate clones the same way (``ICGx1`` to
-``ICGx5``), because a clone's own delay grows with its load, from about 22 ps for one
-register to about 54 ps for 32 at SS. The fabric gates are cloned the same way, and OpenROAD's tree
+The gate clones themselves are not sized. A clone's own delay grows with its load, from
+about 22 ps for one register to about 54 ps for 32 at SS, and in run r12 that was most
+of the tree's spread. The fabric gates are cloned the same way, and OpenROAD's tree
 builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
 clones' clock pins and the free-running fabric flops as its sinks. Clock
 nets route on M4 to M7, and until they are routed the flow estimates them on M5.
