@@ -105,3 +105,22 @@ violations (r11: 26 min, 17,720; r10: 54 min, 24,642), peak 31.9 GB::
     Recheck       4586   2959    751   114
     Short         1037    299    157   145
     eolKeepOut    4962    269    404    87
+
+Later iterations (elapsed at 8 threads, peak 34.0 GB)::
+
+    iteration   violations after   time
+    0                  18,099      21 min 48 s
+    1                   1,657      29 min 39 s
+    2                     849       9 min 12 s
+    3                      16       2 min 21 s
+    4 (guides tiles)        0
+
+The detailed route ended with no violation in 1 h 03 min, and the stage took 3,918 s
+(r10: 4 h 24 min, 4 markers left). The gap between stacked banks, the padding and the
+per-layer reductions are the changes since r10 that act on the router.
+
+Timing of the routed database, from extraction (``5_eco_before.rpt``), before the ECO:
+setup +7.3 ps at SS (``level1_partial_q[132]`` of the interpolator), hold -1.5 ps at
+FF on four ``direction`` registers of the context file (TNS -1.8 ps). The round-robin
+issue path is not among the ten worst setup endpoints at SS, so it keeps more than
+23.6 ps after extraction, over the 20 ps below which it was to be retimed in the RTL.
