@@ -74,8 +74,14 @@ clone more than 6 ps off the median once, from ``ICGx1`` to ``ICGx5`` in SLVT an
 moved the earliest register below a clone from 303.5 to 312.8 ps and the 1% point from
 311.9 to 320.9 ps (late arrivals with derates, placement estimates), and the latest
 from 348.8 to 347.4 ps: 613 of 1,381 clones were resized. ``ICGx5`` gains little over
-``ICGx4`` for the heaviest clones, so the late end stays. That sizing now runs in the
-ECO stage (``flow/clock_gates.tcl``, commit 03b4a87).
+``ICGx4`` for the heaviest clones, so the late end stays. The sizing was put into the
+ECO stage (commit 03b4a87) and taken out again before the ECO ran (commit 2f0d5ba): a
+trial of the stage on the global-route database stopped in ``repair_design`` with
+``EST-0104`` (inconsistent parasitics state) after 634 resizes, and each resize would
+have rerouted every net of its clone. Under the global route's estimates that trial
+had moved the registers below the clones from 303.1-358.0 to 313.0-345.3 ps. The step
+belongs in the tree stage, where the second review of the tree (design review) also
+asks that small clusters be merged first.
 
 Repair after the tree inserted 254 buffers for slew, 14 for setup and 4,759 for hold,
 and the stage report read setup +17.8 ps at SS and hold +5.7 ps at FF, with 98,073
