@@ -32,6 +32,7 @@ Stage          Target         Script                      Writes
 5_route        ``route``      ``detail_route.tcl``        ``5_route.odb``
 5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``
                               ``eco_report.tcl``
+5_hold         ``eco``        ``eco_hold.tcl``            ``5_hold.odb``
 6_final        ``final``      ``final.tcl``,              ``6_final.odb``, ``.def``, ``.v``,
                               ``routes_image.py``         ``.spef``, ``.png``, ``_routes.png``
 6_final.gds    ``final``      KLayout ``def2stream.py``   ``6_final.gds``
@@ -159,6 +160,12 @@ or moved, and of each net that the detailed router's last report names under a
 violation marker, and routes them again, with the router's thread count. The timing
 of the result is read from extracted parasitics in a session of its own
 (``5_eco.rpt``), so that the estimates cannot mix with them.
+
+A second round (``flow/eco_hold.tcl``, ``5_hold.odb``) reads that SPEF and repairs hold
+with a 3 ps margin. The estimates of the first round can pass an endpoint that
+extraction fails by a picosecond or two (four context registers at FF in run r12), and
+this round sees them as sign-off does. Its few new buffers are legalized and routed
+like the first round's, and the final stage takes its database.
 
 ``make final FINAL_FROM=5_route`` takes the routed database past the ECO, for a first
 look at a route.

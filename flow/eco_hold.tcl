@@ -1,0 +1,91 @@
+# Second ECO round: hold repair from the first round's extracted parasitics
+# The first round repairs against the global route's estimates, which can pass a hold
+# endpoint that extraction fails by a picosecond or two. This round reads the SPEF that
+# the first round's report wrote, so it sees those endpoints as sign-off does.
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+read_stage $build_dir/5_eco.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/5_eco.spef
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# New buffers get estimated wires until they are routed, which is close enough for a
+# few short nets beside their endpoints.
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -hold -hold_margin 3 -verbose
+
+# Legalize the new and resized cells with every other cell locked
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Reroute every net of a changed cell
+set reroute [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco hold: [llength $changed] cells changed, [dict size $reroute] nets to reroute"
+
+global_route -end_incremental -congestion_report_file $build_dir/5_hold_congestion.rpt
+if {[dict size $reroute] > 0} {
+  # A pin that lost its access point beside a new cell has its net rerouted too
+  # (DRT-1231), as in the first round.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/5_hold_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} { break }
+    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+      error "eco hold: detailed route failed: $message"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "eco hold: no instance for pin $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco hold: $pin has no access point, rerouting [$net getName] as well"
+  }
+}
+if {![design_is_routed]} {
+  error "eco hold: nets are left unrouted"
+}
+
+write_db $build_dir/5_hold.odb
