@@ -157,15 +157,15 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(BUILD_DIR)/5_route.odb
 	  $(FLOW_DIR)/eco.tcl)
 	$(OPENROAD) $(FLOW_DIR)/eco_report.tcl 2>&1 | tee $(BUILD_DIR)/5_eco_report.log
 
-# Second round: hold repair from the first round's extracted parasitics
-$(BUILD_DIR)/5_hold.stamp: $(BUILD_DIR)/5_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_hold.tcl,$(ROUTE_THREADS))
+# Second round: slew and hold repair from the first round's extracted parasitics
+$(BUILD_DIR)/5_eco2.stamp: $(BUILD_DIR)/5_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_second.tcl,$(ROUTE_THREADS))
 
-$(BUILD_DIR)/5_hold.odb: $(BUILD_DIR)/5_hold.stamp $(BUILD_DIR)/5_eco.odb
-	$(call run_stage,5_hold,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	  $(FLOW_DIR)/eco_hold.tcl)
+$(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco2.stamp $(BUILD_DIR)/5_eco.odb
+	$(call run_stage,5_eco2,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  $(FLOW_DIR)/eco_second.tcl)
 
-eco: $(BUILD_DIR)/5_hold.odb
+eco: $(BUILD_DIR)/5_eco2.odb
 
 # Fill, final database, netlist, parasitics and GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -176,7 +176,7 @@ PLATFORM_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds as
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # FINAL_FROM=5_route takes the routed database without the ECO, for a first look.
-FINAL_FROM ?= 5_hold
+FINAL_FROM ?= 5_eco2
 export FINAL_FROM
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE

@@ -32,7 +32,7 @@ Stage          Target         Script                      Writes
 5_route        ``route``      ``detail_route.tcl``        ``5_route.odb``
 5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``
                               ``eco_report.tcl``
-5_hold         ``eco``        ``eco_hold.tcl``            ``5_hold.odb``
+5_eco2         ``eco``        ``eco_second.tcl``          ``5_eco2.odb``
 6_final        ``final``      ``final.tcl``,              ``6_final.odb``, ``.def``, ``.v``,
                               ``routes_image.py``         ``.spef``, ``.png``, ``_routes.png``
 6_final.gds    ``final``      KLayout ``def2stream.py``   ``6_final.gds``
@@ -161,10 +161,11 @@ violation marker, and routes them again, with the router's thread count. The tim
 of the result is read from extracted parasitics in a session of its own
 (``5_eco.rpt``), so that the estimates cannot mix with them.
 
-A second round (``flow/eco_hold.tcl``, ``5_hold.odb``) reads that SPEF and repairs hold
-with a 3 ps margin. The estimates of the first round can pass an endpoint that
-extraction fails by a picosecond or two (four context registers at FF in run r12), and
-this round sees them as sign-off does. Its few new buffers are legalized and routed
+A second round (``flow/eco_second.tcl``, ``5_eco2.odb``) reads that SPEF and repairs
+slew and capacitance, then hold with a 3 ps margin. The estimates of the first round
+can pass pins that extraction fails: in run r12, 16 pins over the 320 ps slew limit at
+SS (scan inputs on long chain wires among them) and four context registers at -1.5 ps
+of hold at FF in the flow's own report. This round sees them as sign-off does. Its few new buffers are legalized and routed
 like the first round's, and the final stage takes its database.
 
 ``make final FINAL_FROM=5_route`` takes the routed database past the ECO, for a first

@@ -1,7 +1,7 @@
-# Second ECO round: hold repair from the first round's extracted parasitics
-# The first round repairs against the global route's estimates, which can pass a hold
-# endpoint that extraction fails by a picosecond or two. This round reads the SPEF that
-# the first round's report wrote, so it sees those endpoints as sign-off does.
+# Second ECO round: slew and hold repair from the first round's extracted parasitics
+# The first round repairs against the global route's estimates, which can pass a slew
+# or a hold endpoint that extraction fails. This round reads the SPEF that the first
+# round's report wrote, so it sees those pins as sign-off does.
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
@@ -22,7 +22,9 @@ foreach inst [$block getInsts] {
 # New buffers get estimated wires until they are routed, which is close enough for a
 # few short nets beside their endpoints.
 report_worst_slack -min
+report_check_types -max_slew -violators
 global_route -start_incremental
+repair_design -verbose
 repair_timing -hold -hold_margin 3 -verbose
 
 # Legalize the new and resized cells with every other cell locked
@@ -60,32 +62,32 @@ dict for {name net} $reroute {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco hold: [llength $changed] cells changed, [dict size $reroute] nets to reroute"
+puts "eco second round: [llength $changed] cells changed, [dict size $reroute] nets to reroute"
 
-global_route -end_incremental -congestion_report_file $build_dir/5_hold_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/5_eco2_congestion.rpt
 if {[dict size $reroute] > 0} {
   # A pin that lost its access point beside a new cell has its net rerouted too
   # (DRT-1231), as in the first round.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/5_hold_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $build_dir/5_eco2_drc.rpt -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} { break }
     if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-      error "eco hold: detailed route failed: $message"
+      error "eco second round: detailed route failed: $message"
     }
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} { error "eco hold: no instance for pin $pin" }
+    if {$inst eq "NULL"} { error "eco second round: no instance for pin $pin" }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "eco hold: $pin has no access point, rerouting [$net getName] as well"
+    puts "eco second round: $pin has no access point, rerouting [$net getName] as well"
   }
 }
 if {![design_is_routed]} {
-  error "eco hold: nets are left unrouted"
+  error "eco second round: nets are left unrouted"
 }
 
-write_db $build_dir/5_hold.odb
+write_db $build_dir/5_eco2.odb

@@ -172,7 +172,7 @@ targets:
 | `make place` | slice placement, global placement, scan stitch, detailed placement, layout picture, floorplan check |
 | `make cts` | clock tree, SRAM clock taps, setup and hold repair |
 | `make route` | global route with repair, detailed route |
-| `make eco` | timing and slew repair on the routed database, reroute of what it touched and of the router's markers, then a hold round from the extracted wires |
+| `make eco` | timing and slew repair on the routed database, reroute of what it touched and of the router's markers, then a slew and hold round from the extracted wires |
 | `make final` | fill, final database, netlist, SPEF, layout pictures and GDS (`FINAL_FROM=5_route` skips the ECO) |
 | `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
 | `make signoff` | everything above, the project's own checks (`check/`), the hand-off views and the whole `signoff run` |
