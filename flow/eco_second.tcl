@@ -24,6 +24,34 @@ foreach inst [$block getInsts] {
 report_worst_slack -min
 report_check_types -max_slew -violators
 global_route -start_incremental
+
+# Clock pin slew
+# The specification allows 60 ps at TT on a clock pin, about 80 ps at SS, which the
+# repair below does not see on clock nets. A buffer that drives a clock pin over that
+# is sized up (x2 or x4 to x8, larger ones to x24) in its own threshold voltage.
+set clock_drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 80} { continue }
+  set driver [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+  set driver [$driver getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set inst [$driver getInst]
+  dict set clock_drivers [$inst getName] $inst
+}
+dict for {name inst} $clock_drivers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx(\d+)\w*_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+    puts "eco second round: clock driver $name ($master) is not a buffer, left as it is"
+    continue
+  }
+  set target [expr {$size <= 4 ? "BUFx8" : "BUFx24"}]
+  if {"${target}_ASAP7_75t_$flavour" ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster ${target}_ASAP7_75t_$flavour]
+    puts "eco second round: clock driver $name from $master to ${target}_ASAP7_75t_$flavour"
+  }
+}
+
 repair_design -verbose
 repair_timing -hold -hold_margin 3 -verbose
 

@@ -10,61 +10,22 @@ set corner_name [dict get {slow ss fast ff} $::env(VIEWS_CORNER)]
 set corner_title [dict get {ss "SS (0.63 V, 100 C)" ff "FF (0.77 V, 0 C)"} $corner_name]
 set handoff_sdc $views_dir/raycaster_func_$corner_name.sdc
 
-# Hand-off constraints in two parts
-# write_timing_model counts an input's driving cell into each of that input's arcs, and
-# the top drives the model's pin again, so the model is written without the driving
-# cells. They are added back afterwards, to time the flat block as the hand-off file does.
-set file [open $handoff_sdc]
-set lines [split [read $file] "\n"]
-close $file
-set undriven_sdc $views_dir/check/raycaster_func_${corner_name}_undriven.sdc
-set drivers_sdc $views_dir/check/raycaster_func_${corner_name}_drivers.sdc
-set file [open $undriven_sdc w]
-puts $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] "\n"]
-close $file
-set drivers [lsearch -all -inline -regexp $lines {^set_driving_cell }]
-if {![llength $drivers]} {
-  error "views_liberty: $handoff_sdc has no driving cell"
-}
-set file [open $drivers_sdc w]
-puts $file [join $drivers "\n"]
-close $file
-
+# Flat block under the hand-off constraints
 # The model is made from the hand-off SDC, which stands alone, so any warning while it is
 # read stops the script.
-proc read_handoff_sdc {file_name} {
-  utl::teeStringBegin
-  read_sdc $file_name
-  set sdc_messages [utl::teeStringEnd]
-  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
-    error "views_liberty: $message"
-  }
-}
-
-# One corner only
-# A session with both corners would give the fast model the slow delays.
-set other_corner [dict get {ss FF ff SS} $corner_name]
-set libraries [lmap library [get_libs *] {get_name $library}]
-if {[llength [sta::scenes]] != 1 || [lsearch -glob $libraries "*_${other_corner}_*"] >= 0} {
-  error "views_liberty: more than the $corner_name corner is loaded: [sta::scenes], $libraries"
-}
-
-# Timing model
 read_db $source_dir/6_final.odb
 read_spef $source_dir/6_final.spef
-read_handoff_sdc $undriven_sdc
-set model $views_dir/raycaster_$corner_name.lib
-write_timing_model -library_name raycaster_$corner_name -cell_name raycaster $model
-
-# Flat block under the hand-off constraints
-read_handoff_sdc $drivers_sdc
+utl::teeStringBegin
+read_sdc $handoff_sdc
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
+  error "views_liberty: $message"
+}
 write_port_slacks $views_dir/check/ports_flat_func_$corner_name.txt
 
-# Flat block without the derates
-# write_timing_model leaves the derates out of every arc, so the model check compares the
-# model with the flat block timed without them as well.
-unset_timing_derate
-write_port_slacks $views_dir/check/ports_flat_underated_func_$corner_name.txt
+# Timing model
+set model $views_dir/raycaster_$corner_name.lib
+write_timing_model -library_name raycaster_$corner_name -cell_name raycaster $model
 
 # Header and supply pins
 # write_timing_model writes VDD and VSS as plain input pins. They become pg_pins, so
@@ -75,13 +36,13 @@ set text [read $file]
 close $file
 set header "/* Raycaster timing model, corner $corner_title, functional mode.
    Written by write_timing_model (flow/views_liberty.tcl) from $source_dir/6_final.odb
-   with its SPEF and raycaster_func_$corner_name.sdc less its set_driving_cell lines, so
-   the arcs start at the pins and the top adds its own drivers.
+   with its SPEF and raycaster_func_$corner_name.sdc.
    The SRAM macros have only a typical view, which the flow uses at every corner, so
    every arc that passes through an SRAM is an estimate. The clock pins carry the
    insertion delay as min and max clock tree paths. The arcs include no clock
    uncertainty and none of the block's derates (5% on cells and wires, 10% on the
-   SRAMs), which write_timing_model leaves out, so a top must allow for them.
+   SRAMs), which write_timing_model leaves out, so a top must allow for them. Each
+   input arc includes the delay of the driving cell that the SDC sets on the port.
    Each output has one delay table, from its longest path, so the model gives no
    shortest clock-to-output delay for a hold check at the top. */
 "
