@@ -5,16 +5,16 @@ raycaster,bench_cycles,29280
 raycaster,bench_idle_end_ns,29281
 raycaster,bench_idle_start_ns,24281
 raycaster,bench_samples_per_kcycle,1000
-raycaster,cell_area_um2,14163.9
+raycaster,cell_area_um2,13780.7
 raycaster,core_area_um2,44343.4
 raycaster,die_area_um2,46182.4
 raycaster,excepted_endpoints,3236
 raycaster,exceptions,10
-raycaster,hold_slack_ns,-0.020154
+raycaster,hold_slack_ns,0.000918
 raycaster,max_delays_ns,1
 raycaster,period_ns,1
-raycaster,power_mw,82.2691
-raycaster,setup_slack_ns,-0.036964
+raycaster,power_mw,77.8143
+raycaster,setup_slack_ns,0.007012
 raycaster,synth_cells,84292
-raycaster,timed_endpoints,69846
-raycaster,wire_length_um,653613
+raycaster,timed_endpoints,72310
+raycaster,wire_length_um,655533

@@ -121,3 +121,18 @@ Not run
   setup.
 - The shift constraints were read on the wrapper only, as before.
 - Nothing here restores the derates in the model or gives outputs a shortest delay.
+
+Reverted after the first routed build
+-------------------------------------
+
+The first ``make views`` on a routed database (run r12, after the first ECO round)
+failed its netlist read-back with this change: the flat port slacks, now taken after
+``write_timing_model``, differed from the netlist and SPEF's by up to 13.5 ps at the
+outputs (``hit_data[29]``). Reading the derates again before taking them left the
+difference as it was, and the script of 16ca190, which takes them before the model,
+gave 0.000 ps on the same database. ``write_timing_model`` therefore changes more of the
+session's timing than the derates. The model and the flat comparison went back to that
+script (commit c4eeb8d), with the corrected header. The models therefore again carry
+each data port's driving cell in its input arcs, and the model check again compares
+them with the derated flat block, so the differences it reports include the derates.
+
