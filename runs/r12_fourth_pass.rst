@@ -130,3 +130,57 @@ setup +7.3 ps at SS (``level1_partial_q[132]`` of the interpolator), hold -1.5 p
 FF on four ``direction`` registers of the context file (TNS -1.8 ps). The round-robin
 issue path is not among the ten worst setup endpoints at SS, so it keeps more than
 23.6 ps after extraction, over the 20 ps below which it was to be retimed in the RTL.
+
+First ECO round
+---------------
+
+``make .../6_final.gds`` at 2f0d5ba ran the ECO stage and the final stage. Against the
+global route's estimates the repair found 3 slew violations (6 buffers), one setup
+endpoint (one resize) and one hold endpoint (2 buffers), and 15 nets were rerouted.
+The router still went over the whole die: 187 violations after its first iteration,
+then 20, 14, 1 and 0, in 43 min at 8 threads (peak 35.0 GB). The stage took 2,880 s.
+Extraction then read setup +7.0 ps at SS and hold -1.5 ps at FF on the same four
+context registers as before, which the estimates had passed.
+
+Sign-off of the first round
+---------------------------
+
+``signoff run signoff/raycaster.toml --record`` on that final database (the views and the
+project's own checks beside it) ended with SIGNOFF FAIL. Setup and hold passed in both
+modes at every corner (sign-off's worst setup +7.0 ps, worst hold +0.9 ps), and so
+did DRC, LVS, IR drop (static), power (77.8 mW), equivalence, crossings, the bench,
+gate-level simulation, coverage and mutants. What failed:
+
+* ``electrical slew/func/SS`` and ``slew/shift/SS``: 16 pins over 320 ps, worst
+  ``level1_partial_q[132]/SI`` at 414.3 ps, which the estimates had not shown.
+* ``clocks slew/func/TT`` and ``slew/shift/TT`` (open): 86.6 ps at
+  ``clock_running/CLK`` against 60 ps, 16 pins over. The nine early-branch flops hang
+  from one ``BUFx2`` delay buffer spread over the core, 114 to 119 ps at SS.
+* Pending rows of r10 under which nothing failed any more (slack, port buffers, the M4
+  spacing markers, slew at FF).
+
+The project's checks on the same database: floorplan, scan shift (17 of 17 chains),
+four-state reset, targets (SLVT 17.45%, gated 99.75%, slices 0.000 um, utilization
+56.34%) and idle power (2.72% at TT, 10.57% at SS) passed. ``check/clock_tree.py``
+failed on skew:
+
+=======  ==============  ==============  ==========
+Corner   Insertion max   Insertion min   Skew
+=======  ==============  ==============  ==========
+SS       347.9           247.9           100.1
+TT       277.3           196.2           81.0
+FF       245.3           167.6           77.7
+=======  ==============  ==============  ==========
+
+``make views`` stopped in its netlist read-back (see the views record on the driving
+cell, which was reverted for it).
+
+Second ECO round
+----------------
+
+The second round (``flow/eco_second.tcl``, commit c4eeb8d) reads the first round's
+SPEF. It sizes up each buffer that drives a clock pin over 80 ps at SS (the early
+branch's last ``BUFx2`` to ``BUFx8`` and eleven leaf buffers to ``BUFx24``), then
+repairs slew and hold from the extracted wires. A trial up to legalization found 5 slew
+violations (7 buffers) and 35 hold endpoints with its 3 ps margin (16 buffers), and
+left 64 nets to reroute.
