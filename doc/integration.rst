@@ -9,10 +9,13 @@ and the NoC port lies across the cluster to the north. The AHB-Lite fabric comes
 the lower west edge, and the clock, reset and test pins on the south edge. The ports
 and registers themselves are given in the Raycaster interface document.
 
-The block is not signed off. The figures below come from run r10, the frozen RTL routed
-to the end without the ECO stage, unless another run is named. The whole sign-off run
-on r10 ended with SIGNOFF FAIL, and the items that matter to an integrator are listed
-under Open items.
+The block is not signed off yet. The figures below come from run r12, the frozen RTL
+rebuilt from synthesis with the new clock tree, routed and taken through the first ECO
+round, unless another run is named. The whole sign-off run on r12 after the first ECO
+round ended with SIGNOFF FAIL. It found 16 pins over the 320 ps slew limit at SS, a
+clock pin slew of 86.6 ps at TT on the flops of the early clock branch, and pending rows
+from r10 under which nothing fails any more. The second ECO round and its sign-off run
+are being made, and the items that matter to an integrator are listed under Open items.
 
 Pins
 ====
@@ -20,7 +23,8 @@ Pins
 Every signal pin is a 0.2 um deep, 0.024 um wide rectangle on the die edge, centred on
 a routing track of its layer. The west and east pins are on M4 and the north and south
 pins on M5. Positions are pin centres in um along the edge, from the die's south-west
-corner, as placed in r10's ``6_final.def``.
+corner, as placed in the final DEF of r12 after the first ECO round. They have not
+moved since r10.
 
 ================================  =====  =====  =====  ================  ==========  ============================
 Signals                           Edge   Layer  Pins   From, to (um)     Pitch (um)  Faces
@@ -38,10 +42,9 @@ Signals                           Edge   Layer  Pins   From, to (um)     Pitch (
 Within each group the pins run from the low end of the span in the order of the
 patterns in ``flow/pins.tcl``, each pattern's ports in dictionary order. For example
 ``ray_valid`` and ``ray_ready`` are the two lowest ray pins and ``ray_data[171]`` the
-highest. The core clock
-enters below the spine between the two bank columns, where the clock tree starts.
-``flow/pins.tcl`` places the pins by interface and fails if a group does not fit its
-span.
+highest. The core clock enters below the spine between the two bank columns, and the
+clock tree climbs the spine from there. ``flow/pins.tcl`` places the pins by interface
+and fails if a group does not fit its span.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh over the whole
 core. No SoC wiring over the block was planned or checked.
@@ -66,35 +69,37 @@ Insertion delay
 
 The port budgets count from the mean clock arrival at the block's registers, so the
 SoC must deliver ``clk_core`` to the block's pin earlier than to the neighbours'
-registers by that mean arrival. The mean arrival over the registers is sign-off's figure
-from the whole run on r10. The earliest and latest arrivals over the flop and SRAM clock
-pins, the skew and the root gate's arrival come from ``check/clock_tree.py`` on r10's
-final database and SPEF. Every arrival counts from the clock pin.
+registers by that mean arrival. The mean arrival is sign-off's figure from its whole
+run on r12 after the first ECO round, the mean over the flop clock pins of each clock
+(15,255 on ``clk_core``, 1,433 on ``clk_fabric``). The earliest and latest arrivals
+over the flop and SRAM clock pins, the skew and the root gate's early arrival come from
+``check/clock_tree.py`` on the same database and its SPEF. Every arrival counts from
+the clock pin.
 
 ========================================  =========  =========  =========
-``clk_core`` (r10, extracted)             SS         TT         FF
+``clk_core`` (r12, extracted)             SS         TT         FF
 ========================================  =========  =========  =========
-Mean register arrival                     359.5 ps   281.9 ps   242.6 ps
-Earliest arrival                          267.2 ps   212.8 ps   182.9 ps
-Latest arrival (insertion delay)          455.7 ps   355.1 ps   311.7 ps
-Skew                                      188.5 ps   142.3 ps   128.7 ps
-Root gate clock pin (``u_root_gate``)     79.5 ps    62.6 ps    53.9 ps
+Mean register arrival                     293.1 ps   233.0 ps   201.8 ps
+Earliest arrival                          247.9 ps   196.2 ps   167.6 ps
+Latest arrival (insertion delay)          347.9 ps   277.3 ps   245.3 ps
+Skew                                      100.1 ps   81.0 ps    77.7 ps
+Root gate clock pin (``u_root_gate``)     68.2 ps    56.1 ps    49.8 ps
 ========================================  =========  =========  =========
 
-These figures miss the specification's limits of 350 ps of insertion delay and 80 ps of
-skew. The insertion delay is over at SS and TT, and the skew at every corner. The tree
-is being redesigned, so the figures will change, and the SoC tree should be balanced
+The insertion delay is now within the specification's 350 ps at every corner. The skew
+is over its 80 ps limit at SS and TT and within it at FF. The second ECO round resizes
+clock buffers, so the figures will still move, and the SoC tree should be balanced
 against the block's Liberty model from the final hand-off rather than against this
-table. Note that the mean arrival moves by 117 ps between SS and FF, so the SoC tree
+table. Note that the mean arrival moves by 91 ps between SS and FF, so the SoC tree
 must be balanced at each corner, not with one fixed delay.
 
 =======================================  =========  =========  =========
-``clk_fabric`` (r10, extracted)          SS         TT         FF
+``clk_fabric`` (r12, extracted)          SS         TT         FF
 =======================================  =========  =========  =========
-Mean register arrival                    179.2 ps   138.3 ps   117.3 ps
-Earliest and latest arrival              158.9 ps,  122.2 ps,  103.2 ps,
-                                         208.0 ps   161.6 ps   138.2 ps
-Skew                                     49.1 ps    39.4 ps    35.0 ps
+Mean register arrival                    132.3 ps   101.2 ps   85.0 ps
+Earliest and latest arrival              110.5 ps,  85.0 ps,   71.5 ps,
+                                         153.1 ps   118.0 ps   99.6 ps
+Skew                                     42.7 ps    33.1 ps    28.0 ps
 =======================================  =========  =========  =========
 
 The fabric clock has no insertion or skew limit of its own, and the check reports it
@@ -103,23 +108,33 @@ for information.
 Root gate
 ---------
 
-``clk_core`` passes two ``BUFx16f_ASAP7_75t_SL`` buffers and then the root clock gate
-``u_root_gate`` (an ``ICGx2_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, placed at
-110.538, 103.680 um in the centre channel). Every core register except the
-synchronizers, the reset synchronizers and ``clock_running`` is behind it, and the ten
-SRAM clock pins are tapped from the tree below it. The gate's enable is a plain OR of
-flop outputs and the ``ray_valid`` port:
+From its pin, ``clk_core`` runs up the spine through a port line of two
+``BUFx24_ASAP7_75t_SL`` repeaters, one beside the pin and one at 84.564, 66.420 um.
+The line ends at the root clock gate ``u_root_gate``, an ``ICGx4_ASAP7_75t_SL`` behind
+the ``clock_gate`` wrapper. It is placed at 88.344, 125.280 um beside the trunk's top
+buffer, about 30 um north-west of the core's centre, and drives only that buffer. Below
+it a trunk of four buffer levels feeds the gate clones, copies of the second-level gates
+that each drive at most 32 registers, and the stand-in buffers of the ten SRAM clock
+pins. The final database of r12 has 1,382 clock gates on ``clk_core``, the root gate
+among them.
+
+Every core register is behind the root gate except nine flops (``clock_running``, the
+command and snapshot request synchronizers and the core reset synchronizer). These take
+``clk_core`` through an early branch of their own, a ``BUFx24_ASAP7_75t_SL`` beside the
+pin followed by 13 ``BUFx2_ASAP7_75t_SL`` delay buffers that bring them close to the
+tree's median. The gate's enable is a plain OR of flop outputs and the ``ray_valid``
+port:
 
 * the core reset, the synchronized command and snapshot requests
 * the busy flags of the command control and the hit unit
 * rays in flight, the march loop not idle and the fill unit not idle
 * ``ray_valid``
 
-Because the gate's clock pin sees each edge about 280 ps (at SS) before the mean
+Because the gate's clock pin sees each edge about 225 ps (at SS) before the mean
 register arrival, the ``ray_valid`` path into the gate's enable has less of the cycle
-than the other ray inputs. It met the 400 ps budget in r10, where it was not among the
-five failing setup endpoints. The Raycaster specification, section Clocking and clock
-gating, gives the reasons for the enable's form.
+than the other ray inputs. It met the 400 ps budget in r12 with 58.6 ps of setup slack
+at SS. The Raycaster specification, section Clocking and clock gating, gives the
+reasons for the enable's form.
 
 Crossings
 =========
@@ -128,7 +143,8 @@ Every crossing between the clocks is a ``sync_bit`` two-flop synchronizer, or da
 still under a synchronized handshake. Eight synchronizers and the two reset
 synchronizers make 24 flops. The constraints bound each crossing path, and each reset
 pin to its synchronizer, to one core period (1000 ps, clock latency ignored) and take
-no hold check across the clocks. Sign-off's crossing check passed on r10.
+no hold check across the clocks. Sign-off's crossing check passed on r12 after the
+first ECO round.
 
 =====================================================  ==============  ======================================
 Signal                                                 Direction       Scheme
@@ -204,9 +220,12 @@ example 1000 - 550 - 30 = 420 ps for AXI4. The scan ports get a fifth of the 10 
 shift period outside the block. The reset pins carry only the 1000 ps bound to their
 synchronizers, and ``scan_mode`` is static.
 
-In r10 the ports met their setup budgets, and sign-off measured 48.3 ps of skew over the
-port registers. Hold missed on paths from ``ray_valid`` and ``scan_in[15]`` (see Open
-items).
+In r12 after the first ECO round the ports met their setup and hold budgets at every
+corner. The tightest input paths were ``ray_valid`` into a clock gate enable of the
+context file, with 33.9 ps of setup slack at SS, and ``ray_data[116]``, with 2.3 ps of
+hold slack at FF. Sign-off found the clock arrival of each of the 4,027 core port
+registers within 14.9 ps of the mean at SS (12.0 ps at TT, 14.5 ps at FF), against its
+50 ps limit, and that of each of the 819 fabric port registers within 10.7 ps.
 
 Power
 =====
@@ -219,27 +238,28 @@ same width and pitch, straps on M5 to M7 and follow-pin rails on M1 and M2. Ever
 SRAM macro is fed through the M5 straps that land on its M4 supply rails.
 
 Sign-off's IR analysis held each M9 stripe at the ideal supply over its whole length,
-0.70 V on ``VDD`` and 0 V on ``VSS``, with 82.3 mW drawn at the ``workload`` bench
-run's activity (54.7 mW of it the SRAMs' estimate). The worst static drop in r10 was:
+0.70 V on ``VDD`` and 0 V on ``VSS``, with 77.8 mW drawn at the ``workload`` bench
+run's activity (54.7 mW of it the SRAMs' estimate). The worst static drop in r12 after
+the first ECO round was:
 
 =====  ===============  =====================
 Rail   Worst drop       Share of the 3% limit
 =====  ===============  =====================
-VDD    6.64 mV (0.95%)  32%
-VSS    7.18 mV (1.03%)  34%
+VDD    8.80 mV (1.26%)  42%
+VSS    7.88 mV (1.13%)  38%
 =====  ===============  =====================
 
 The specification limits the static drop to 3% per rail, and drops in a hierarchy add.
-The block's own grid takes about a third of that 3%. If the SoC budgets 3% for the
-whole path from its supply to the cells, 1.97% (13.8 mV at 0.70 V) is left for its
+The block's own grid takes about two fifths of that 3%. If the SoC budgets 3% for the
+whole path from its supply to the cells, 1.74% (12.2 mV at 0.70 V) is left for its
 grid down to the M9 stripes. Because the analysis fed each stripe along its whole
 length, the SoC grid should strap every M9 stripe along its length. Feeding them only
-at their ends would add a drop along the stripes that r10's figure does not contain.
+at their ends would add a drop along the stripes that r12's figure does not contain.
 
-The standard cells drew 36.8 mW busy and 1.13 mW idle at TT in r10's idle power check.
+The standard cells drew 30.6 mW busy and 0.834 mW idle at TT in r12's idle power check.
 The SRAM power is an estimate, because the macros are fakeram models with a typical
 view only. The specification counts 2.5 mW for each ``fakeram_256x64`` and 6 mW for
-each ``fakeram7_256x256`` (32 mW in all) for IR analysis, and the r10 analysis ran with
+each ``fakeram7_256x256`` (32 mW in all) for IR analysis, and the r12 analysis ran with
 sign-off's larger figure of 54.7 mW at the workload.
 
 Keep-outs and halos
@@ -262,8 +282,8 @@ synchronizers and ``clock_running`` keep running, as does the fabric side on
 ``CTRL`` or ``SNAPSHOT``, and ``ray_ready`` follows a few cycles after ``ray_valid``.
 Reads of ``STATUS`` and of the other registers do not wake the core.
 
-In r10's idle power check the idle window (5,000 core cycles after a frame) drew 3.07%
-of the busy standard-cell power at TT (1.129 of 36.773 mW) and 12.61% at SS, against the
+In r12's idle power check the idle window (5,000 core cycles after a frame) drew 2.72%
+of the busy standard-cell power at TT (0.834 of 30.603 mW) and 10.57% at SS, against the
 specification's 15% at TT. ``PERF_BUSY`` counts the core cycles with the root gate
 open, so software can read how long the block was awake in a frame.
 
@@ -311,12 +331,12 @@ Port             Width  Use
                         inactive. 0 in functional use
 ===============  =====  =============================================
 
-The 16 core chains hold 953 or 954 flops each and the fabric chain 1,429 in r10, and
+The 16 core chains hold 953 or 954 flops each and the fabric chain 1,429 in r12, and
 no chain mixes clocks. Each flop inverts the data it passes on, so a chain delivers its
 data inverted when its count of inversions is odd. The stitch writes each chain's
 flops in shift order, its length and its inversion count to
 ``build/raycaster/3_stitch.chains``, and test patterns must take each chain's parity
-from there. ``check/scan_shift.py`` flushed all 17 chains of r10's final netlist.
+from there. ``check/scan_shift.py`` flushed all 17 chains of r12's final netlist.
 
 Sign-off times two modes. In ``func`` the clocks run at speed with ``scan_en`` =
 ``scan_mode`` = 0, and in ``shift`` both clocks run at 100 MHz with ``scan_en`` =
@@ -349,7 +369,7 @@ Slice placement script
 ``flow/slices.tcl`` is part of the hand-off. It places the registers of the march loop
 that carry bank data as ordered bit slices beside the bank data pins, and fixes them
 before global placement, so that the placer builds the rest of the logic around them.
-In r10 it fixed 290 flops:
+In r12 it fixed 290 flops:
 
 =================================  =====  ===========================================
 Register                           Flops  Site
@@ -385,7 +405,7 @@ synthesis gives the flops, so a renamed register in the RTL stops the script.
 
 After routing, ``make check-targets`` runs ``check/targets.tcl`` on the final database.
 It reads ``3_slices.rpt`` and fails if any listed flop is missing, unplaced or more than
-2 um from its scripted site. In r10 all 290 flops were at their sites (largest distance
+2 um from its scripted site. In r12 all 290 flops were at their sites (largest distance
 0.000 um).
 
 Estimates
@@ -395,11 +415,12 @@ The SRAM macros have only a typical timing view. Sign-off times them at every co
 from that view with a 10% derate each way instead of the 5% on standard cells, so
 every figure that involves an SRAM is an estimate:
 
-* the setup and hold slack of paths into and out of the macros, among them four of
-  r10's five failing setup endpoints (write data of pyramid 1)
-* the 60 ps lead of the SRAM clock taps over the median register, set for the macros'
-  50 ps hold time
-* the SRAM power in the IR analysis and in the 82.3 mW at the workload (54.7 mW)
+* the setup and hold slack of paths into and out of the macros. In r12 the tightest
+  were 69.9 ps of setup slack at SS into a bank's chip enable and 3.8 ps of hold slack
+  at FF into a bank's write data
+* the macros' 50 ps hold time, which the hold buffers on the macro inputs cover because
+  the tree clocks the SRAMs with no lead over the registers
+* the SRAM power in the IR analysis and in the 77.8 mW at the workload (54.7 mW)
 
 No port connects straight to a macro, so the port budgets do not rest on the SRAM
 view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
@@ -407,23 +428,33 @@ view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
 Open items
 ==========
 
-* Not signed off. The whole sign-off run on r10 failed routing, slack, clocks and
-  electrical, with 15 items, each listed in ``signoff/pending``.
-* The ECO stage has not run on r10. It is meant to repair the setup miss (-37.0 ps at
-  SS, inside the block), the hold misses (-20.2, -18.2 and -20.0 ps at SS, TT and FF),
-  the slew misses and the four M4 spacing markers beside the bank macros.
-* Hold misses from ports: ``ray_valid`` into ``clock_running`` at TT and FF, and
-  ``scan_in[15]`` into a context entry's scan input at SS, with more scan inputs and
-  the hit port registers at FF. Until the ECO repairs them, those inputs must hold
-  about 20 ps past the mean clock arrival.
-* Five ``scan_in`` ports (2, 11, 12, 13, 15) drive a chain's first flop with no
-  buffer.
-* The core clock tree misses the specification's 350 ps insertion delay at SS and TT
-  and its 80 ps skew at every corner, and 63 clock pins are over the 60 ps slew limit
-  at TT. The tree is being redesigned, and the clock figures above will change.
-* ``make views`` is being added, and no hand-off view of r10 has been built by it yet.
+* Not signed off. The whole sign-off run on r12 after the first ECO round failed
+  electrical, slack and routing, and left clocks open. Setup and hold passed in both
+  modes at every corner (worst +7.0 ps setup at SS, +0.9 ps hold at FF), and what
+  failed is listed below. The second ECO round and its sign-off run are being made.
+* Slew at SS. 16 pins are over the 320 ps limit, worst 414.3 ps at the scan input of
+  ``level1_partial_q[132]`` in the interpolator. The first ECO round repaired slew
+  against global-route estimates, which did not show them. The second round repairs
+  slew from the extracted wires.
+* Clock pin slew at TT. The nine early-branch flops read up to 86.6 ps (at
+  ``clock_running``) against the 60 ps limit, 16 clock pins over in all. The nine
+  flops are spread over the core and hang from one ``BUFx2`` delay buffer. The second
+  round sizes that buffer to ``BUFx8`` and eleven leaf buffers to ``BUFx24``.
+* Stale pending rows. The rows of r10's misses (setup and hold slack, the port buffers,
+  the M4 spacing markers, slew at FF) no longer have anything failing under them and
+  must be removed.
+* Clock skew. ``check/clock_tree.py`` measured 100.1 ps at SS and 81.0 ps at TT
+  against the 80 ps limit (77.7 ps at FF). Most of the spread is the gate clones' own
+  delay, which grows with their load.
+* The Liberty models carry none of the block's derates and give each output only its
+  longest clock-to-output delay, so timing across the boundary must be signed off with
+  the netlist and SPEF. ``make views`` on r12 stopped in its netlist read-back, so no
+  hand-off view of r12 has been built yet.
 * DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and
   the kit has no antenna rules.
 * The block's cell count, 84,292 after synthesis, is well over the specification's
   estimate of about 52,000. The Raycaster specification, section Sizes and margins,
   shows where the cells go.
+* CI is over its 20-minute aim. It starts from an empty build folder, so it runs the
+  flow from synthesis through the scan stitch every time. Its time was not measured
+  in r12.
