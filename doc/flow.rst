@@ -161,8 +161,10 @@ violation marker, and routes them again, with the router's thread count. The tim
 of the result is read from extracted parasitics in a session of its own
 (``5_eco.rpt``), so that the estimates cannot mix with them.
 
-A second round (``flow/eco_second.tcl``, ``5_eco2.odb``) reads that SPEF and repairs
-slew and capacitance, then hold with a 3 ps margin. The estimates of the first round
+A second round (``flow/eco_second.tcl``, ``5_eco2.odb``) reads that SPEF. It first sizes
+up every buffer that drives a clock pin over 80 ps at SS (about the specification's
+60 ps at TT), because the repair does not touch clock nets, and then repairs slew and
+capacitance, then hold with a 3 ps margin. The estimates of the first round
 can pass pins that extraction fails: in run r12, 16 pins over the 320 ps slew limit at
 SS (scan inputs on long chain wires among them) and four context registers at -1.5 ps
 of hold at FF in the flow's own report. This round sees them as sign-off does. Its few new buffers are legalized and routed

@@ -899,7 +899,10 @@ stand-in buffers are sized toward the tree's median. Of the leaf buffers, only t
 whose registers' mean arrival is more than 6 ps from the median are sized, once.
 The gate clones themselves are not sized. A clone's own delay grows with its load, from
 about 22 ps for one register to about 54 ps for 32 at SS, and in run r12 that was most
-of the tree's spread. The fabric gates are cloned the same way, and OpenROAD's tree
+of the tree's spread. After the detailed route, the second ECO round sizes up any
+buffer that drives a clock pin over 80 ps at SS, which in run r12 took the early
+branch's last delay buffer from ``BUFx2`` to ``BUFx8`` and eleven leaf buffers to
+``BUFx24``. The fabric gates are cloned the same way, and OpenROAD's tree
 builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
 clones' clock pins and the free-running fabric flops as its sinks. Clock
 nets route on M4 to M7, and until they are routed the flow estimates them on M5.

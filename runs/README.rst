@@ -29,12 +29,26 @@ r09    detailed route      --        --        --        --            --       
 r10    detailed route      -37.0     -0.076    -20.0     --            252,939 i.  57.7%     c04b066, r10_final_route;
                                                                                              4 router markers, sign-off
                                                                                              FAIL (15 items), no ECO
+r10e   ECO                 --        --        --        --            --          --        8a9a348, r10_eco; stopped
+                                                                                             twice, no database
+r11    global route        -21.0     -0.022    +7.6      0             99,585 i.   --        db2c64c, r11_third_pass;
+                                                                                             detailed route cut off
+r12    global route        -0.9      -0.001    +3.1      0             98,514 i.   --        fac75cc, r12_fourth_pass
+r12    detailed route      +7.3      0         -1.5      --            98,514 i.   --        fac75cc, r12_fourth_pass;
+                                                                                             no router violation
+r12a   first ECO round     +7.0      0         +0.9      --            326,261 i.  56.3%     2f0d5ba, r12_fourth_pass;
+                                                                                             sign-off FAIL (slew at SS,
+                                                                                             clock slew at TT)
+@@R12B@@
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The
 detailed route rows give the router's own violation count; the routes of r08 and r09
 wrote no database. r10's instances include 152,763 fill and decap cells.
 r10's slack is sign-off's, from extracted parasitics (setup at SS, hold at FF), and its
-utilization is sign-off's count.
+utilization is sign-off's count. So are r12a's and r12b's slacks (the worst hold over
+the corners), while r12's detailed route row gives the flow's own report of the routed
+database (``5_eco_before.rpt``), whose hold at FF sign-off did not confirm. The
+utilization of r12a is ``check/targets.tcl``'s final figure.
 Overflow at placement is the share of routing tiles over capacity in the placer's
 congestion estimate.
