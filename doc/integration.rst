@@ -9,13 +9,12 @@ and the NoC port lies across the cluster to the north. The AHB-Lite fabric comes
 the lower west edge, and the clock, reset and test pins on the south edge. The ports
 and registers themselves are given in the Raycaster interface document.
 
-The block is not signed off yet. The figures below come from run r12, the frozen RTL
-rebuilt from synthesis with the new clock tree, routed and taken through the first ECO
-round, unless another run is named. The whole sign-off run on r12 after the first ECO
-round ended with SIGNOFF FAIL. It found 16 pins over the 320 ps slew limit at SS, a
-clock pin slew of 86.6 ps at TT on the flops of the early clock branch, and pending rows
-from r10 under which nothing fails any more. The second ECO round and its sign-off run
-are being made, and the items that matter to an integrator are listed under Open items.
+The block is not signed off. The figures below come from run r12, the frozen RTL
+rebuilt from synthesis with the new clock tree, routed and taken through two ECO
+rounds, unless they are named as from the first ECO round. The whole sign-off run on
+r12's final database ended with SIGNOFF FAIL on 13 hold endpoints at FF (-6.8 ps, fill
+unit registers into SRAM write data) and 7 register clock pins 0.7 ps over the clock
+slew limit at TT. The items that matter to an integrator are listed under Open items.
 
 Pins
 ====
@@ -70,30 +69,30 @@ Insertion delay
 The port budgets count from the mean clock arrival at the block's registers, so the
 SoC must deliver ``clk_core`` to the block's pin earlier than to the neighbours'
 registers by that mean arrival. The mean arrival is sign-off's figure from its whole
-run on r12 after the first ECO round, the mean over the flop clock pins of each clock
-(15,255 on ``clk_core``, 1,433 on ``clk_fabric``). The earliest and latest arrivals
-over the flop and SRAM clock pins, the skew and the root gate's early arrival come from
+run on r12's final database, the mean over the flop clock pins of each clock (15,255
+on ``clk_core``, 1,433 on ``clk_fabric``). The earliest and latest arrivals over the
+flop and SRAM clock pins, the skew and the root gate's early arrival come from
 ``check/clock_tree.py`` on the same database and its SPEF. Every arrival counts from
 the clock pin.
 
 ========================================  =========  =========  =========
 ``clk_core`` (r12, extracted)             SS         TT         FF
 ========================================  =========  =========  =========
-Mean register arrival                     293.1 ps   233.0 ps   201.8 ps
-Earliest arrival                          247.9 ps   196.2 ps   167.6 ps
-Latest arrival (insertion delay)          347.9 ps   277.3 ps   245.3 ps
-Skew                                      100.1 ps   81.0 ps    77.7 ps
+Mean register arrival                     292.7 ps   233.0 ps   201.9 ps
+Earliest arrival                          247.9 ps   194.4 ps   161.3 ps
+Latest arrival (insertion delay)          346.2 ps   282.2 ps   250.5 ps
+Skew                                      98.3 ps    87.8 ps    89.2 ps
 Root gate clock pin (``u_root_gate``)     68.2 ps    56.1 ps    49.8 ps
 ========================================  =========  =========  =========
 
-The insertion delay is now within the specification's 350 ps at every corner. The skew
-is over its 80 ps limit at SS and TT and within it at FF. The second ECO round resizes
-clock buffers, so the figures will still move, and the SoC tree should be balanced
-against the block's Liberty model from the final hand-off rather than against this
-table. Note that the mean arrival moves by 91 ps between SS and FF, so the SoC tree
-must be balanced at each corner, not with one fixed delay.
+The insertion delay is within the specification's 350 ps at every corner. The skew is
+over its 80 ps limit at every corner. After the first ECO round it was 100.1, 81.0 and
+77.7 ps; the second round's larger clock buffers moved the early branch and eleven
+leaves earlier. The tree will still change, so the SoC tree should be balanced against
+the block's Liberty model from the final hand-off rather than against this table. Note
+that the mean arrival moves by 91 ps between SS and FF, so the SoC tree must be
+balanced at each corner, not with one fixed delay.
 
-=======================================  =========  =========  =========
 ``clk_fabric`` (r12, extracted)          SS         TT         FF
 =======================================  =========  =========  =========
 Mean register arrival                    132.3 ps   101.2 ps   85.0 ps
@@ -428,33 +427,25 @@ view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
 Open items
 ==========
 
-* Not signed off. The whole sign-off run on r12 after the first ECO round failed
-  electrical, slack and routing, and left clocks open. Setup and hold passed in both
-  modes at every corner (worst +7.0 ps setup at SS, +0.9 ps hold at FF), and what
-  failed is listed below. The second ECO round and its sign-off run are being made.
-* Slew at SS. 16 pins are over the 320 ps limit, worst 414.3 ps at the scan input of
-  ``level1_partial_q[132]`` in the interpolator. The first ECO round repaired slew
-  against global-route estimates, which did not show them. The second round repairs
-  slew from the extracted wires.
-* Clock pin slew at TT. The nine early-branch flops read up to 86.6 ps (at
-  ``clock_running``) against the 60 ps limit, 16 clock pins over in all. The nine
-  flops are spread over the core and hang from one ``BUFx2`` delay buffer. The second
-  round sizes that buffer to ``BUFx8`` and eleven leaf buffers to ``BUFx24``.
-* Stale pending rows. The rows of r10's misses (setup and hold slack, the port buffers,
-  the M4 spacing markers, slew at FF) no longer have anything failing under them and
-  must be removed.
-* Clock skew. ``check/clock_tree.py`` measured 100.1 ps at SS and 81.0 ps at TT
-  against the 80 ps limit (77.7 ps at FF). Most of the spread is the gate clones' own
-  delay, which grows with their load.
+* Not signed off. The whole sign-off run on r12's final database failed slack (hold)
+  and left clocks open. Setup passed in both modes at every corner (worst +21.9 ps at
+  SS), and slew, routing, DRC, LVS and IR drop passed.
+* Hold at FF. 13 endpoints miss by up to 6.8 ps in both modes, from fill unit
+  registers into the write data of pyramid 0 and bank 0 and into ``beat_data``. Until
+  a further ECO round repairs them, those paths are inside the block and need nothing
+  from the SoC, but the block is not hold-clean at FF.
+* Clock pin slew at TT. 7 register clock pins under one 32-register gate clone of the
+  fill unit read 60.7 ps against the 60 ps limit.
+* Clock skew. ``check/clock_tree.py`` measured 98.3, 87.8 and 89.2 ps at SS, TT and FF
+  against the 80 ps limit. Most of the spread is the gate clones' own delay, which
+  grows with their load.
 * The Liberty models carry none of the block's derates and give each output only its
   longest clock-to-output delay, so timing across the boundary must be signed off with
-  the netlist and SPEF. ``make views`` on r12 stopped in its netlist read-back, so no
-  hand-off view of r12 has been built yet.
+  the netlist and SPEF. Their input arcs include the driving cells that the SDC sets.
+  Against the flat block at SS they differ by up to 33.3 ps at the inputs and 31.8 ps
+  at the outputs, and at FF by up to 23.0 ps (``make views`` on r12).
 * DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and
   the kit has no antenna rules.
 * The block's cell count, 84,292 after synthesis, is well over the specification's
   estimate of about 52,000. The Raycaster specification, section Sizes and margins,
   shows where the cells go.
-* CI is over its 20-minute aim. It starts from an empty build folder, so it runs the
-  flow from synthesis through the scan stitch every time. Its time was not measured
-  in r12.
