@@ -39,7 +39,9 @@ r12    detailed route      +7.3      0         -1.5      --            98,514 i.
 r12a   first ECO round     +7.0      0         +0.9      --            326,261 i.  56.3%     2f0d5ba, r12_fourth_pass;
                                                                                              sign-off FAIL (slew at SS,
                                                                                              clock slew at TT)
-@@R12B@@
+r12b   second ECO round    +21.9     0         -6.8      --            326,322 i.  56.4%     c4eeb8d, r12_fourth_pass;
+                                                                                             sign-off FAIL (hold at FF,
+                                                                                             clock slew at TT, open)
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

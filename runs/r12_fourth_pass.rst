@@ -184,3 +184,65 @@ branch's last ``BUFx2`` to ``BUFx8`` and eleven leaf buffers to ``BUFx24``), the
 repairs slew and hold from the extracted wires. A trial up to legalization found 5 slew
 violations (7 buffers) and 35 hold endpoints with its 3 ps margin (16 buffers), and
 left 64 nets to reroute.
+
+The stage itself (``make .../6_final.gds`` at c4eeb8d) made the same edits: twelve clock
+buffers sized up, 7 slew buffers and 16 hold buffers, 64 nets rerouted. The router went
+over the whole die again, with 263 violations after its first iteration, then 14, 12
+and 0, in 42 min 33 s (peak 35.3 GB). The stage took 2,897 s. The final stage's own
+report (``6_final.rpt``, extracted) read setup +21.9 ps at SS and hold -6.8 ps at FF.
+
+Sign-off of the second round
+----------------------------
+
+``signoff run signoff/raycaster.toml --record`` on the final database ended with SIGNOFF
+FAIL: 24 checks passed, routing, slack and electrical failed, clocks was open. Slew and
+capacitance now passed, and under routing and electrical only the stale r10 rows
+failed. What was left:
+
+* ``slack hold/func/FF`` and ``hold/shift/FF``: -6.8 ps, 13 of 35,958 endpoints,
+  -0.016 ns in all, from ``u_fill_unit.entry_data[1573]`` into
+  ``gen_pyramid[0].u_pyramid.macro/wd_in[37]``, and more fill unit paths into bank 0's
+  write data and ``beat_data``. The round sized the clock buffers and repaired hold in
+  one session: ``swapMaster`` drops the extracted parasitics of the resized buffers'
+  nets, so the repair timed those clock nets with wire-load models
+  (``EST-0027``), and once routed the fill unit's leaves came out earlier than it had
+  assumed. Hold at SS and TT passed (+17.4 and +9.6 ps).
+* ``clocks slew/func/TT`` and ``slew/shift/TT`` (open): 60.7 ps at
+  ``u_fill_unit.entry_data[1636]/CLK``, 7 of 16,688 pins over, all below one
+  32-register clone that read 78.3 ps at SS, just under the round's 80 ps bound.
+
+Setup per corner, ``func`` then ``shift``: +21.9 / +140.3 / +193.4 ps and +697.1 /
++796.1 / +850.4 ps at SS / TT / FF. Power 77.8 mW (54.7 mW of it the SRAMs' estimate),
+IR drop 1.20% on VDD and 1.13% on VSS.
+
+The project's checks on the same database: floorplan, scan shift, four-state reset,
+targets (SLVT 17.45%, gated 99.75%, slices 0.000 um, utilization 56.35%) and idle power
+(2.74% at TT, 10.58% at SS) passed. ``check/clock_tree.py`` failed on skew at every
+corner, the larger clock buffers having moved the early branch and eleven leaves
+earlier:
+
+=======  ==============  ==============  ==========
+Corner   Insertion max   Insertion min   Skew
+=======  ==============  ==============  ==========
+SS       346.2           247.9           98.3
+TT       282.2           194.4           87.8
+FF       250.5           161.3           89.2
+=======  ==============  ==============  ==========
+
+``make views`` built every view and read each back (netlist and SPEF against the
+database: 0.000 ps at SS and FF). The Liberty models against the flat block, largest
+differences in ps (model slack less flat slack)::
+
+    corner  input setup  input hold  output setup  output hold
+    SS      33.3         27.7        31.8          not modelled
+    FF      23.0         17.2        17.9          not modelled
+
+The differences include the derates, which the models leave out.
+
+What is next
+------------
+
+A further hold round from this database's extraction, with no clock change in the
+same session, for the 13 hold endpoints; the clone sizing in the tree stage, with small
+clusters merged first, for the skew; and the clone of the fill unit whose registers read
+60.7 ps, which an ICG size step would cover.
