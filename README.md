@@ -86,9 +86,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r12's `6_final.v` |
 | No unknown control output after reset | none | none | `check/reset_xprop.py` on r12's `6_final.v` |
 | Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r12 |
-| Detailed route | about 2 h at 8 threads | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB | r12 |
-| Hand-off views | built and read back | all built and read back; Liberty models against the flat block at most 33.3 ps (SS) and 23.0 ps (FF) apart at inputs and outputs, no output hold delay | `make views` on r12 |
-| CI | under 20 minutes | not measured on this commit; 1,732 s at the last landing | CI |
+| Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB | r12 |
+| Hand-off views | built and each read back | all built and read back; Liberty models against the flat block at most 33.3 ps (SS) and 23.0 ps (FF) apart at inputs and outputs, no output hold delay | `make views` on r12 |
+| CI | aim: under 20 minutes | not measured on this commit; 1,732 s at the last landing | CI |
 
 Closed: the specification and its review tables, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
