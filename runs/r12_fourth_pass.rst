@@ -245,4 +245,6 @@ What is next
 A further hold round from this database's extraction, with no clock change in the
 same session, for the 13 hold endpoints; the clone sizing in the tree stage, with small
 clusters merged first, for the skew; and the clone of the fill unit whose registers read
-60.7 ps, which an ICG size step would cover.
+60.7 ps, which an ICG size step would cover. The reroute with its DRT-1231 retries is copied between
+``flow/eco.tcl`` and ``flow/eco_second.tcl``, and is to move into one shared file at the
+next change to the first round, which would otherwise rebuild that round's stage.
