@@ -111,7 +111,9 @@ Open:
   clones toward the median raised the earliest register by 9 ps under estimates (r12
   record), and is to go into the tree stage with small clusters merged first (design
   review, second tree review).
-- The release run (`signoff run --release`) on this database: @@RELEASE_SHORT@@
+- The release run (`signoff run --release`) on this database: `signoff run signoff/raycaster.toml --release` gave SIGNOFF FAIL: 27 checks
+  passed, slack and clocks failed on the open hold and clock slew items above (the
+  release bars fail an open item), and the record check passed (21 of 21 figures).
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
 - CI missed its 20-minute aim at the last landing (1,732 s). Global placement is its
@@ -134,7 +136,9 @@ candidate is this commit's r12 database, built by the staged `make` commands in
 `runs/r12_fourth_pass.rst` in one build folder rather than by one `make signoff` from a
 clean checkout. `make views` built every view from it and read each back: GDS, LEF
 abstract, Liberty models at SS and FF, netlists with and without physical cells, SPEF,
-and the SDC of each mode at SS and FF. Its misses are the hold and skew items above.
+and the SDC of each mode at SS and FF. `signoff run signoff/raycaster.toml --release`
+on it gave SIGNOFF FAIL (27 checks passed, slack and clocks failed on the open hold and
+clock pin slew items). Its misses are those two items and the clock skew above.
 
 ## Layout of the repository
 
