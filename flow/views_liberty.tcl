@@ -10,20 +10,26 @@ set corner_name [dict get {slow ss fast ff} $::env(VIEWS_CORNER)]
 set corner_title [dict get {ss "SS (0.63 V, 100 C)" ff "FF (0.77 V, 0 C)"} $corner_name]
 set handoff_sdc $views_dir/raycaster_func_$corner_name.sdc
 
-# Flat block under the hand-off constraints
-# The model is made from the hand-off SDC, which stands alone, so any warning while it is
-# read stops the script.
-read_db $source_dir/6_final.odb
-read_spef $source_dir/6_final.spef
-utl::teeStringBegin
-read_sdc $handoff_sdc
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
-  error "views_liberty: $message"
+# Hand-off constraints without the driving cells
+# write_timing_model counts an input's driving cell into each of that input's arcs, and
+# the top drives the model's pin again, so the model is written without the driving
+# cells (the clock ports have none in the hand-off file already).
+require_one_corner $corner_name
+set file [open $handoff_sdc]
+set lines [split [read $file] "\n"]
+close $file
+if {![llength [lsearch -all -regexp $lines {^set_driving_cell }]]} {
+  error "views_liberty: $handoff_sdc has no driving cell"
 }
-write_port_slacks $views_dir/check/ports_flat_func_$corner_name.txt
+set undriven_sdc $views_dir/check/raycaster_func_${corner_name}_undriven.sdc
+set file [open $undriven_sdc w]
+puts $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] "\n"]
+close $file
 
 # Timing model
+read_db $source_dir/6_final.odb
+read_spef $source_dir/6_final.spef
+read_handoff_sdc $undriven_sdc
 set model $views_dir/raycaster_$corner_name.lib
 write_timing_model -library_name raycaster_$corner_name -cell_name raycaster $model
 
@@ -36,13 +42,13 @@ set text [read $file]
 close $file
 set header "/* Raycaster timing model, corner $corner_title, functional mode.
    Written by write_timing_model (flow/views_liberty.tcl) from $source_dir/6_final.odb
-   with its SPEF and raycaster_func_$corner_name.sdc.
+   with its SPEF and raycaster_func_$corner_name.sdc less its set_driving_cell lines, so
+   the arcs start at the pins and the top adds its own drivers.
    The SRAM macros have only a typical view, which the flow uses at every corner, so
    every arc that passes through an SRAM is an estimate. The clock pins carry the
    insertion delay as min and max clock tree paths. The arcs include no clock
    uncertainty and none of the block's derates (5% on cells and wires, 10% on the
-   SRAMs), which write_timing_model leaves out, so a top must allow for them. Each
-   input arc includes the delay of the driving cell that the SDC sets on the port.
+   SRAMs), which write_timing_model leaves out, so a top must allow for them.
    Each output has one delay table, from its longest path, so the model gives no
    shortest clock-to-output delay for a hold check at the top. */
 "

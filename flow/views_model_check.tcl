@@ -25,8 +25,8 @@ read_liberty $views_dir/raycaster_$corner_name.lib
 read_verilog $views_dir/check/raycaster_model.v
 link_design raycaster_model
 
-# The model carries the derates already, and the wrapper has no SRAM to derate, so the
-# derates are left out of the constraints here.
+# write_timing_model leaves the derates out of the model, and the flat block is compared
+# without them too, so they are left out here as well.
 proc read_model_sdc {mode} {
   global views_dir corner_name
   set file [open $views_dir/raycaster_${mode}_$corner_name.sdc]
@@ -77,7 +77,8 @@ proc read_table {file_name} {
   close $file
   return $table
 }
-set flat [read_table $views_dir/check/ports_flat_func_$corner_name.txt]
+set flat [read_table $views_dir/check/ports_flat_underated_func_$corner_name.txt]
+set derated [read_table $views_dir/check/ports_flat_func_$corner_name.txt]
 set block [read_table $views_dir/check/ports_block_func_$corner_name.txt]
 set model [read_table $views_dir/check/ports_model_func_$corner_name.txt]
 
@@ -90,12 +91,15 @@ foreach clock {clk_core clk_fabric} {
   }
 }
 set differences {}
-dict for {name row} $flat {
-  lassign $row direction flat_setup flat_hold
-  if {![dict exists $model $name] || ![dict exists $block $name] || ![dict exists $arcs $name]} {
+set names [lsort -unique [concat [dict keys $flat] [dict keys $derated] [dict keys $block] [dict keys $model]]]
+foreach name $names {
+  if {![dict exists $model $name] || ![dict exists $flat $name] || ![dict exists $block $name]
+      || ![dict exists $derated $name] || ![dict exists $arcs $name]} {
     lappend failures "$name: missing from the model or a table"
     continue
   }
+  lassign [dict get $model $name] direction model_setup model_hold
+  lassign [dict get $flat $name] -> flat_setup flat_hold
   set types [dict get $arcs $name]
   if {$name in $untimed} {
     if {[llength $types]} {
@@ -115,19 +119,20 @@ dict for {name row} $flat {
       lappend failures "$name: no $type arc"
     }
   }
-  lassign [dict get $model $name] -> model_setup model_hold
   lassign [dict get $block $name] -> block_setup block_hold
+  lassign [dict get $derated $name] -> derated_setup derated_hold
   foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] model_slack [list $model_setup $model_hold] \
-          block_slack [list $block_setup $block_hold] {
-    if {"INF" in [list $flat_slack $model_slack $block_slack]} {
-      if {$flat_slack ne $model_slack || $flat_slack ne $block_slack} {
-        lappend failures "$name: $check constrained on one side only ($flat_slack, $model_slack, $block_slack)"
+          block_slack [list $block_setup $block_hold] derated_slack [list $derated_setup $derated_hold] {
+    set slacks [list $flat_slack $model_slack $block_slack $derated_slack]
+    if {"INF" in $slacks} {
+      if {[llength [lsort -unique $slacks]] != 1} {
+        lappend failures "$name: $check constrained on one side only ([join $slacks {, }])"
       }
       continue
     }
     set group [expr {$name in $setup_only ? "reset" : $direction}]
     lappend differences [list $check $name $group $flat_slack $model_slack [expr {$model_slack - $flat_slack}] \
-      [expr {$block_slack - $flat_slack}]]
+      [expr {$model_slack - $derated_slack}] [expr {$block_slack - $derated_slack}]]
   }
 }
 
@@ -143,7 +148,9 @@ proc largest {rows column} {
 }
 set report [open $views_dir/check/liberty_$corner_name.rpt w]
 puts $report "Liberty model raycaster_$corner_name.lib against the flat block, functional mode"
-puts $report "difference = model slack - flat slack, block = slack under the block constraints - flat slack (ps)\n"
+puts $report "difference = model slack - flat slack, both without the derates"
+puts $report "derated = model slack - flat slack with the derates"
+puts $report "block = slack under the block constraints - flat slack with the derates (ps)\n"
 foreach direction {input output reset} {
   foreach check {setup hold} {
     set rows {}
@@ -159,12 +166,14 @@ foreach direction {input output reset} {
     puts $report [format "%-6s %-5s %3d ports, largest difference %8.2f at %-16s (flat %.2f, model %.2f)" \
       $direction $check [llength $rows] $difference $name $flat_slack $model_slack]
     lassign [largest $rows 6] -> name -> -> -> -> difference
+    puts $report [format "%-6s %-5s            largest derated difference %8.2f at %s" $direction $check $difference $name]
+    lassign [largest $rows 7] -> name -> -> -> -> -> difference
     puts $report [format "%-6s %-5s            largest block difference %6.2f at %s" $direction $check $difference $name]
   }
 }
-puts $report "\ncheck port group flat model difference block"
+puts $report "\ncheck port group flat model difference derated block"
 foreach row [lsort -index 1 -dictionary $differences] {
-  puts $report [format "%s %s %s %.2f %.2f %.2f %.2f" {*}$row]
+  puts $report [format "%s %s %s %.2f %.2f %.2f %.2f %.2f" {*}$row]
 }
 puts $report "\nfailures: [llength $failures]"
 foreach failure $failures {
