@@ -165,7 +165,29 @@ $(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco2.stamp $(BUILD_DIR)/5_eco.odb
 	$(call run_stage,5_eco2,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  $(FLOW_DIR)/eco_second.tcl)
 
-eco: $(BUILD_DIR)/5_eco2.odb
+# The final stage takes the last ECO round's database; FINAL_FROM=5_route takes the
+# routed database without the ECO, for a first look.
+FINAL_FROM ?= 5_eco3
+export FINAL_FROM
+
+# Third round: clock gate sizing and hold repair, each pass routed and extracted
+$(BUILD_DIR)/5_eco3.stamp: $(BUILD_DIR)/5_eco2.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_eco2.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_third.tcl $(FLOW_DIR)/eco_extract.tcl,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco3.stamp $(BUILD_DIR)/5_eco2.odb
+	$(call run_stage,5_eco3,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  $(FLOW_DIR)/eco_third.tcl)
+
+# Fourth round: core clock balance at the leaves, then hold repair
+$(BUILD_DIR)/5_eco4.stamp: $(BUILD_DIR)/5_eco3.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_eco3.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_balance.tcl \
+	  $(FLOW_DIR)/eco_balance_plan.tcl $(FLOW_DIR)/eco_passes.tcl $(FLOW_DIR)/eco_extract.tcl,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/5_eco4.odb: $(BUILD_DIR)/5_eco4.stamp $(BUILD_DIR)/5_eco3.odb
+	$(call run_stage,5_eco4,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  $(FLOW_DIR)/eco_balance.tcl)
+
+eco: $(BUILD_DIR)/$(FINAL_FROM).odb
 
 # Fill, final database, netlist, parasitics and GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -175,9 +197,6 @@ PLATFORM_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds as
   asap7sc7p5t_28_SL_220121a.gds)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# FINAL_FROM=5_route takes the routed database without the ECO, for a first look.
-FINAL_FROM ?= 5_eco2
-export FINAL_FROM
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \

@@ -33,6 +33,11 @@ Stage          Target         Script                      Writes
 5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``
                               ``eco_report.tcl``
 5_eco2         ``eco``        ``eco_second.tcl``          ``5_eco2.odb``
+5_eco3         ``eco``        ``eco_third.tcl``,          ``5_eco3.odb``,
+                              ``eco_extract.tcl``         ``5_eco3_pass*.spef``
+5_eco4         ``eco``        ``eco_balance.tcl``,        ``5_eco4.odb``,
+                              ``eco_balance_plan.tcl``,   ``5_eco4_plan.txt``,
+                              ``eco_passes.tcl``          ``5_eco4_pass*.spef``
 6_final        ``final``      ``final.tcl``,              ``6_final.odb``, ``.def``, ``.v``,
                               ``routes_image.py``         ``.spef``, ``.png``, ``_routes.png``
 6_final.gds    ``final``      KLayout ``def2stream.py``   ``6_final.gds``
@@ -168,7 +173,34 @@ capacitance, then hold with a 3 ps margin. The estimates of the first round
 can pass pins that extraction fails: in run r12, 16 pins over the 320 ps slew limit at
 SS (scan inputs on long chain wires among them) and four context registers at -1.5 ps
 of hold at FF in the flow's own report. This round sees them as sign-off does. Its few new buffers are legalized and routed
-like the first round's, and the final stage takes its database.
+like the first round's.
+
+The second round's repair timed the nets that it had touched with wire-load models
+(EST-0027), since the session had extracted parasitics and no estimate. One buffered
+slew miss there sped up a path into pyramid 0, and in run r12 13 endpoints at FF came
+out of the route up to 6.8 ps short of hold. The third round (``flow/eco_third.tcl``,
+``5_eco3.odb``) therefore checks its own result. It extracts its input, and then each
+pass sizes up the clock gates and buffers that drive a register clock pin over 74 ps at
+SS, reads the extracted wires back for those nets, repairs hold with a 5 ps margin
+and no other repair, legalizes and routes the changes, and extracts again. It repeats
+while an endpoint misses setup or hold at either corner or a clock pin stays over
+74 ps, at most three times. The 74 ps stands for the specification's 60 ps at TT,
+because on the gate clones' nets the slew at SS runs about 1.29 times that at TT (78.3
+against 60.7 ps at the worst pin of r12). Each pass's database is extracted in a child
+session (``eco_extract.tcl``): a detailed route that followed ``extract_parasitics``
+in the same session started from about 900,000 markers on M3.
+
+The fourth round (``flow/eco_balance.tcl``, ``5_eco4.odb``) balances the core clock at
+its leaves, where most of the skew comes from (specification, section Clock tree). A
+child session at SS (``eco_balance_plan.tcl``) times the registers of each leaf driver
+and, step by step, splits each gate clone of eight registers or more whose latest
+register arrives after 332 ps in two by position, and puts a ``BUFx2`` behind each
+leaf driver whose earliest register arrives before 258 ps. It writes the plan to
+``5_eco4_plan.txt``. The round applies the plan, gives the changed leaf nets a wire
+load from their half perimeter until they are routed, and then repairs hold, routes
+and extracts in passes, as the third round does. The final stage takes the third
+round's database by default (``FINAL_FROM=5_eco3``), and ``make final
+FINAL_FROM=5_eco4`` takes the fourth's.
 
 ``make final FINAL_FROM=5_route`` takes the routed database past the ECO, for a first
 look at a route.
@@ -253,9 +285,11 @@ the session holds more than that corner's libraries. A session that loads severa
 corners would give the fast model the slow delays. The tool counts a port's driving
 cell into every arc from that port, and the top then drives the model's pin again. The
 hand-off constraints already have no driver on the clock ports, and the model is
-written with the ``set_driving_cell`` lines of the data ports left out as well. They
-are read again afterwards, and the flat block's port slacks are taken with them. The
-tool also leaves the derates out of every arc, so the top must add its own margin for
+written with the ``set_driving_cell`` lines of the data ports left out as well. The
+flat block's port slacks, with and without the derates, come from a session of their
+own (``views_flat_ports.tcl``) under the whole hand-off file, because timing taken
+after ``write_timing_model`` in the same session differed from the netlist's by up to
+13.5 ps at the outputs. The tool also leaves the derates out of every arc, so the top must add its own margin for
 them. The script then adds a header that marks the models as estimates wherever an
 SRAM is on the path (the macros have a typical view only) and turns ``VDD`` and
 ``VSS`` into ``pg_pin`` groups. The models carry the insertion delay of both clocks,
