@@ -197,10 +197,15 @@ and, step by step, splits each gate clone of eight registers or more whose lates
 register arrives after 332 ps in two by position, and puts a ``BUFx2`` behind each
 leaf driver whose earliest register arrives before 258 ps. It writes the plan to
 ``5_eco4_plan.txt``. The round applies the plan, gives the changed leaf nets a wire
-load from their half perimeter until they are routed, and then repairs hold, routes
-and extracts in passes, as the third round does. The final stage takes the third
-round's database by default (``FINAL_FROM=5_eco3``), and ``make final
-FINAL_FROM=5_eco4`` takes the fourth's.
+load from their half perimeter until they are routed, and then repairs hold with an
+8 ps margin, routes and extracts in passes, as the third round does. Its first run
+(r13) planned 23 splits and 181 delays and inserted 350 hold buffers, and its detailed
+route was then stopped by the kernel for memory, at 20% of the first iteration,
+while a sign-off run shared the machine. The round has therefore not yet produced a
+database, and the final stage takes the third round's by default
+(``FINAL_FROM=5_eco3``). ``make final FINAL_FROM=5_eco4`` will take the fourth's. A
+routed ECO pass needs about 35 GB at 8 threads, so it must not share the machine with
+a sign-off run.
 
 ``make final FINAL_FROM=5_route`` takes the routed database past the ECO, for a first
 look at a route.

@@ -902,7 +902,11 @@ about 22 ps for one register to about 54 ps for 32 at SS, and in run r12 that wa
 of the tree's spread. After the detailed route, the second ECO round sizes up any
 buffer that drives a clock pin over 80 ps at SS, which in run r12 took the early
 branch's last delay buffer from ``BUFx2`` to ``BUFx8`` and eleven leaf buffers to
-``BUFx24``. The fabric gates are cloned the same way, and OpenROAD's tree
+``BUFx24``. The third round does the same for gate clones over 74 ps at SS, which took
+four clones of 32 registers from ``ICGx4`` to ``ICGx5`` in run r13. A fourth round
+splits the latest clones and delays the earliest leaves to bring the skew inside the
+limit (see the flow description). Its plan estimates 73.8 ps at SS for r13's database,
+but it has not yet been routed. The fabric gates are cloned the same way, and OpenROAD's tree
 builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
 clones' clock pins and the free-running fabric flops as its sinks. Clock
 nets route on M4 to M7, and until they are routed the flow estimates them on M5.
