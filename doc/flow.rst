@@ -351,8 +351,8 @@ at synthesis.
 
 The settings in the stamps are ``CORE_WIDTH`` for the floorplan, so ``make place
 CORE_WIDTH=220`` reruns from the floorplan on, and ``ROUTE_THREADS`` and
-``ROUTE_END_ITERATION`` for the detailed route. Nothing else from the environment is
-hashed. After a change of ``FLOW_HOME`` or of the kit,
+``ROUTE_END_ITERATION`` for the detailed route, and ``ROUTE_THREADS`` for each ECO
+round. Nothing else from the environment is hashed. After a change of ``FLOW_HOME`` or of the kit,
 run ``make clean`` first.
 
 A stage that fails keeps its log and reports, but ``make`` deletes its database
@@ -363,11 +363,15 @@ Threads
 =======
 
 ``NUM_THREADS`` (8 unless set) goes to each OpenROAD stage, and ``ROUTE_THREADS``
-(``NUM_THREADS`` unless set) to the detailed route, which needs the most time and about
-33 GB at 8 threads. Placement and routing results can change with the thread count. A
+(``NUM_THREADS`` unless set) to the detailed route and the ECO rounds, which need the
+most time and about 33 to 37.5 GB at 8 threads. ``ROUTE_THREADS`` defaults to
+``NUM_THREADS``, so a ``make`` of a later target in a build that was routed at 8
+threads must pass ``ROUTE_THREADS=8`` even when it sets ``NUM_THREADS`` lower, or the
+route reruns. Placement and routing results can change with the thread count. A
 run is therefore repeated at the count it was made with, and each run record names it.
 A changed ``NUM_THREADS`` does not rerun placement by itself, so a run at another count
-starts from ``make clean``; a changed ``ROUTE_THREADS`` reruns the detailed route. CI
+starts from ``make clean``; a changed ``ROUTE_THREADS`` reruns the detailed route and the
+ECO rounds. CI
 runs with 8 threads. ``ROUTE_END_ITERATION`` is the last router iteration to run,
 counted from 0, which gives a first database with violations left in it (0 stops after
 the first iteration). The own checks that run OpenROAD or Verilator use 4 threads whatever

@@ -9,12 +9,11 @@ and the NoC port lies across the cluster to the north. The AHB-Lite fabric comes
 the lower west edge, and the clock, reset and test pins on the south edge. The ports
 and registers themselves are given in the Raycaster interface document.
 
-The block is not signed off. The figures below come from run r12, the frozen RTL
-rebuilt from synthesis with the new clock tree, routed and taken through two ECO
-rounds, unless they are named as from the first ECO round. The whole sign-off run on
-r12's final database ended with SIGNOFF FAIL on 13 hold endpoints at FF (-6.8 ps, fill
-unit registers into SRAM write data) and 7 register clock pins 0.7 ps over the clock
-slew limit at TT. The items that matter to an integrator are listed under Open items.
+The block is not signed off. Every item of every check of the sign-off command passes
+on run r13, the frozen RTL rebuilt from synthesis with the new clock tree, routed and
+taken through three ECO rounds, but the core clock skew is over its limit (see Open
+items). The figures below come from r13 unless they are named as from r12, whose
+placement and route r13 keeps.
 
 Pins
 ====
@@ -23,7 +22,7 @@ Every signal pin is a 0.2 um deep, 0.024 um wide rectangle on the die edge, cent
 a routing track of its layer. The west and east pins are on M4 and the north and south
 pins on M5. Positions are pin centres in um along the edge, from the die's south-west
 corner, as placed in the final DEF of r12 after the first ECO round. They have not
-moved since r10.
+moved since r10, and the ECO rounds leave them in place.
 
 ================================  =====  =====  =====  ================  ==========  ============================
 Signals                           Edge   Layer  Pins   From, to (um)     Pitch (um)  Faces
@@ -69,14 +68,14 @@ Insertion delay
 The port budgets count from the mean clock arrival at the block's registers, so the
 SoC must deliver ``clk_core`` to the block's pin earlier than to the neighbours'
 registers by that mean arrival. The mean arrival is sign-off's figure from its whole
-run on r12's final database, the mean over the flop clock pins of each clock (15,255
+run on r13's final database, the mean over the flop clock pins of each clock (15,255
 on ``clk_core``, 1,433 on ``clk_fabric``). The earliest and latest arrivals over the
 flop and SRAM clock pins, the skew and the root gate's early arrival come from
 ``check/clock_tree.py`` on the same database and its SPEF. Every arrival counts from
 the clock pin.
 
 ========================================  =========  =========  =========
-``clk_core`` (r12, extracted)             SS         TT         FF
+``clk_core`` (r13, extracted)             SS         TT         FF
 ========================================  =========  =========  =========
 Mean register arrival                     292.7 ps   233.0 ps   201.9 ps
 Earliest arrival                          247.9 ps   194.4 ps   161.3 ps
@@ -86,14 +85,15 @@ Root gate clock pin (``u_root_gate``)     68.2 ps    56.1 ps    49.8 ps
 ========================================  =========  =========  =========
 
 The insertion delay is within the specification's 350 ps at every corner. The skew is
-over its 80 ps limit at every corner. After the first ECO round it was 100.1, 81.0 and
+over its 80 ps limit at every corner. After r12's first ECO round it was 100.1, 81.0 and
 77.7 ps; the second round's larger clock buffers moved the early branch and eleven
-leaves earlier. The tree will still change, so the SoC tree should be balanced against
+leaves earlier, and the third round's four larger gate clones changed no figure of
+the table by more than 0.1 ps. The tree will still change, so the SoC tree should be balanced against
 the block's Liberty model from the final hand-off rather than against this table. Note
 that the mean arrival moves by 91 ps between SS and FF, so the SoC tree must be
 balanced at each corner, not with one fixed delay.
 
-``clk_fabric`` (r12, extracted)          SS         TT         FF
+``clk_fabric`` (r13, extracted)          SS         TT         FF
 =======================================  =========  =========  =========
 Mean register arrival                    132.3 ps   101.2 ps   85.0 ps
 Earliest and latest arrival              110.5 ps,  85.0 ps,   71.5 ps,
@@ -335,7 +335,7 @@ no chain mixes clocks. Each flop inverts the data it passes on, so a chain deliv
 data inverted when its count of inversions is odd. The stitch writes each chain's
 flops in shift order, its length and its inversion count to
 ``build/raycaster/3_stitch.chains``, and test patterns must take each chain's parity
-from there. ``check/scan_shift.py`` flushed all 17 chains of r12's final netlist.
+from there. ``check/scan_shift.py`` flushed all 17 chains of r12's and of r13's final netlists.
 
 Sign-off times two modes. In ``func`` the clocks run at speed with ``scan_en`` =
 ``scan_mode`` = 0, and in ``shift`` both clocks run at 100 MHz with ``scan_en`` =
@@ -427,23 +427,22 @@ view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
 Open items
 ==========
 
-* Not signed off. The whole sign-off run on r12's final database failed slack (hold)
-  and left clocks open. Setup passed in both modes at every corner (worst +21.9 ps at
-  SS), and slew, routing, DRC, LVS and IR drop passed.
-* Hold at FF. 13 endpoints miss by up to 6.8 ps in both modes, from fill unit
-  registers into the write data of pyramid 0 and bank 0 and into ``beat_data``. Until
-  a further ECO round repairs them, those paths are inside the block and need nothing
-  from the SoC, but the block is not hold-clean at FF.
-* Clock pin slew at TT. 7 register clock pins under one 32-register gate clone of the
-  fill unit read 60.7 ps against the 60 ps limit.
+* Not signed off. Every item of the sign-off command passes on r13 (setup and hold in
+  both modes at every corner, worst +22.0 ps setup at SS and +4.4 ps hold at FF; slew,
+  clock pin slew, routing, DRC, LVS and IR drop), but the skew below is over its limit.
 * Clock skew. ``check/clock_tree.py`` measured 98.3, 87.8 and 89.2 ps at SS, TT and FF
   against the 80 ps limit. Most of the spread is the gate clones' own delay, which
-  grows with their load.
+  grows with their load. A further ECO round is planned to split the latest clones
+  and delay the earliest leaves. It would move those registers' arrivals by up to
+  about 15 ps. The mean arrival that the SoC tree balances against should move far
+  less, since they are about a tenth of the flops, but that has not been measured.
 * The Liberty models carry none of the block's derates and give each output only its
   longest clock-to-output delay, so timing across the boundary must be signed off with
-  the netlist and SPEF. Their input arcs include the driving cells that the SDC sets.
-  Against the flat block at SS they differ by up to 33.3 ps at the inputs and 31.8 ps
-  at the outputs, and at FF by up to 23.0 ps (``make views`` on r12).
+  the netlist and SPEF. They are written without the SDC's driving cells, so the top
+  adds its own. Against the flat block timed without the derates they differ by up to
+  6.4 ps at the inputs and 1.9 ps at output setup at SS, and 2.5 and 1.4 ps at FF;
+  against the derated block by up to 41.3 ps at SS and 26.2 ps at FF (``make views``
+  on r13).
 * DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and
   the kit has no antenna rules.
 * The block's cell count, 84,292 after synthesis, is well over the specification's

@@ -42,6 +42,12 @@ r12a   first ECO round     +7.0      0         +0.9      --            326,261 i
 r12b   second ECO round    +21.9     0         -6.8      --            326,322 i.  56.4%     c4eeb8d, r12_fourth_pass;
                                                                                              sign-off FAIL (hold at FF,
                                                                                              clock slew at TT, open)
+r13    third ECO round     +22.0     0         +4.4      --            326,535 i.  56.4%     45be75f, r13_eco_rounds;
+                                                                                             sign-off: every item passes,
+                                                                                             skew still over (own check)
+r13    fourth ECO round    --        --        --        --            --          --        45be75f, r13_eco_rounds;
+                                                                                             stopped for memory in the
+                                                                                             detailed route, no database
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The
@@ -49,7 +55,7 @@ detailed route rows give the router's own violation count; the routes of r08 and
 wrote no database. r10's instances include 152,763 fill and decap cells.
 r10's slack is sign-off's, from extracted parasitics (setup at SS, hold at FF), and its
 utilization is sign-off's count. So are r12a's and r12b's slacks (the worst hold over
-the corners), while r12's detailed route row gives the flow's own report of the routed
+the corners) and r13's, while r12's detailed route row gives the flow's own report of the routed
 database (``5_eco_before.rpt``), whose hold at FF sign-off did not confirm. The
 utilization of r12a is ``check/targets.tcl``'s final figure.
 Overflow at placement is the share of routing tiles over capacity in the placer's

@@ -11,10 +11,11 @@ fabric clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed fourth pass on the frozen RTL (run r12), M5 to M7 only, drawn by
-`flow/routes_image.py` from `6_final.def` and reduced to 600 pixels wide and 32 colours with
-ImageMagick: the power mesh and the horizontal M5 and vertical M6 signal wires. The placed
-picture of the same pass is `doc/images/placed.png`.
+The final database of run r13 (the frozen RTL, r12's route and three ECO rounds), M5 to
+M7 only, drawn by `flow/routes_image.py` from `6_final.def` and reduced to 600 pixels wide
+and 32 colours with ImageMagick: the power mesh and the horizontal M5 and vertical M6
+signal wires. The placed picture of r12, whose placement r13 keeps, is
+`doc/images/placed.png`.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`), the
 port and register interface (`doc/interface.rst`), the integration notes
@@ -22,26 +23,33 @@ port and register interface (`doc/interface.rst`), the integration notes
 
 ## Status
 
-The RTL is frozen at commit 8ee22b7 and has not changed since. The block is **not
-signed off**. The fourth pass through the flow (run r12) rebuilt the frozen RTL from
-synthesis to GDS in an empty build folder at 8 threads: the flow's own clock tree with
-gate clones of up to 32 registers under a four-level trunk, a detailed route that
-ended with no violation in 1 h 03 min, and two ECO rounds on the routed database. The
-whole `signoff run --record` on its final database gave **SIGNOFF FAIL**: every check
-passed except that 13 hold endpoints at FF miss by up to 6.8 ps in both modes and 7
-register clock pins are 0.7 ps over the 60 ps clock slew limit at TT, and the pending
-rows of the second pass (r10), under which nothing fails any more, were still listed
-when the run started (the list has since been rewritten). The project's own
-checks all passed except the clock tree check, which misses the 80 ps skew at every
-corner (98.3, 87.8 and 89.2 ps at SS, TT and FF); insertion delay is within 350 ps.
-The same pass after its first ECO round (r12a) passed hold and missed slew on 16 pins at
-SS and clock pin slew at TT instead; the second round fixed those and cost the hold and
-the FF skew (`runs/r12_fourth_pass.rst` has both runs).
+The RTL is frozen at commit 8ee22b7 and has not changed since. `signoff run
+signoff/raycaster.toml --release` on the final database of run r13 gives **SIGNOFF
+PASS**, but the block is **not signed off**: the project's own clock tree check misses
+the specification's 80 ps core clock skew at every corner (98.3, 87.8 and 89.2 ps at
+SS, TT and FF), and that row stays in `signoff/pending`.
 
-Figures below are from r12: stages through the detailed route with the flow of fac75cc,
-the ECO rounds and the final stage with the flow of c4eeb8d, the RTL of 8ee22b7; the
-flow has not changed since c4eeb8d except in documents. "sign-off" is the whole
-`signoff run signoff/raycaster.toml --record` on r12's final database and GDS.
+Run r13 took the routed database of r12 (the fourth pass through the flow, rebuilt from
+synthesis in an empty build folder at 8 threads) through a third ECO round, which sized
+four gate clones and repaired hold in two routed and extracted passes
+(`runs/r13_eco_rounds.rst`). The whole `signoff run --record` on its final database
+passed every item of every check. Its only failures were the four pending rows of r12,
+for hold at FF and clock pin slew at TT, under which nothing failed any more, and they
+were removed. The release run on the same database with the pending list rewritten
+(commit 3581634) gave SIGNOFF PASS: 29 checks passed, among them the record check with
+21 of 21 figures, and five had nothing to judge (frozen, antenna, rebuilt, levels,
+faults).
+
+A fourth ECO round, which splits the latest gate clones and delays the earliest leaves,
+estimated 73.8 ps of skew at SS and 75.1 ps at FF before routing. Its first run was
+stopped for memory in the detailed route, because a sign-off run shared the machine,
+and left no database.
+
+Figures below are from r13: stages through the detailed route with the flow of fac75cc
+(r12), the first two ECO rounds with that of c4eeb8d, the third round with that of
+45be75f, the final stage with the same script since c4eeb8d, and the RTL of 8ee22b7.
+"sign-off" is the whole `signoff run signoff/raycaster.toml --record` on r13's final
+database and GDS (commit 45be75f, pending list of r12).
 
 ### RTL freeze
 
@@ -59,86 +67,95 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: hold at FF -6.8 ps (13 endpoints, both modes) and clock pin slew at TT (7 pins, open); stale r10 rows listed; every other item passes | sign-off |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** in the release run (29 checks passed); the record run before it failed only on four pending rows of r12 under which nothing failed, since removed | release run, sign-off |
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | sign-off (`workload` bench) |
 | Bench runs passing | all | 14 of 14 items | sign-off |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | sign-off |
 | Mutants caught, all and control | 85% and 70% | 90% and 90%; five survivors argued in `tb/README.rst` | sign-off |
 | Gate-level bench on the synthesized and the final netlist | all runs pass | 20 of 20 | sign-off |
 | Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 599 of 51,423 compare points rest on 20,000 random cycles | sign-off |
-| Setup WNS, `func` | 0 or better | +21.9 ps at SS, +140.3 ps at TT, +193.4 ps at FF | sign-off |
+| Setup WNS, `func` | 0 or better | +22.0 ps at SS, +140.4 ps at TT, +193.2 ps at FF | sign-off |
 | Setup WNS, `shift` | 0 or better | +697.1 / +796.1 / +850.4 ps at SS / TT / FF | sign-off |
-| Hold WNS, both modes | 0 or better | +17.4 ps at SS, +9.6 ps at TT, **-6.8 ps at FF** (13 of 35,958 endpoints, -0.016 ns in all), the same in both modes | sign-off |
-| Clock pin slew at TT | 60 ps | **60.7 ps**, 7 of 16,688 pins over by under 1 ps (one fill unit gate clone of 32 registers) | sign-off |
+| Hold WNS, both modes | 0 or better | +17.4 ps at SS, +9.6 ps at TT, +4.4 ps at FF, the same in both modes | sign-off |
+| Clock pin slew at TT | 60 ps | 55.9 ps, no register or macro clock pin over | sign-off |
 | Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass | sign-off |
-| Routing | no violation | pass; the detailed router ended with 0 violations, and each ECO round's reroute too | sign-off |
+| Routing | no violation | pass; the detailed router ended with 0 violations, and each ECO pass's reroute too | sign-off |
 | DRC, LVS | no marker beyond stock blocks', clean | pass (the deck ran on 97 of 483 windows); LVS pass, SRAMs as black boxes | sign-off |
 | Static IR drop | at most 3% per rail | 1.20% on VDD (8.37 mV), 1.13% on VSS, supplies ideal at the M9 pins; SRAM power is the estimate in the limits | sign-off |
 | Power at the workload | (recorded) | 77.8 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
-| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 91,676 placed standard cells (taps, fill and decap excluded), 326,322 instances with fill | r12 |
-| SLVT share of cells | at most 25% | 17.45% (15,998 of 91,676) | `check/targets.tcl` on r12's `6_final.odb` |
+| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 91,775 placed standard cells (taps, fill and decap excluded), 326,535 instances with fill | r13 |
+| SLVT share of cells | at most 25% | 17.44% (16,002 of 91,775) | `check/targets.tcl` on r13's `6_final.odb` |
 | Clock-gated flops | at least 90% | 99.75% (16,647 of 16,688) | same |
 | Slice registers within 2 um of their sites | 2 um after routing | 0.000 um | same |
-| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 56.35% final | same |
-| Core clock insertion delay | 350 ps at every corner | 346.2 ps at SS, 282.2 ps at TT, 250.5 ps at FF | `check/clock_tree.py` on r12's `6_final.odb` and SPEF |
+| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 56.36% final | same |
+| Core clock insertion delay | 350 ps at every corner | 346.2 ps at SS, 282.2 ps at TT, 250.5 ps at FF | `check/clock_tree.py` on r13's `6_final.odb` and SPEF |
 | Core clock skew | 80 ps at every corner | **98.3 ps at SS, 87.8 ps at TT, 89.2 ps at FF** | same |
-| Idle power against full load | at most 15% at TT | 2.74% at TT, 10.58% at SS | `check/idle_power.sh` on r12's final database |
-| Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r12's `6_final.v` |
-| No unknown control output after reset | none | none | `check/reset_xprop.py` on r12's `6_final.v` |
-| Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r12 |
-| Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB | r12 |
-| Hand-off views | built and each read back | all built and read back; Liberty models against the flat block at most 33.3 ps (SS) and 23.0 ps (FF) apart at inputs and outputs, no output hold delay | `make views` on r12 |
-| CI | aim: under 20 minutes | not measured on this commit; 1,732 s at the last landing | CI |
+| Idle power against full load | at most 15% at TT | 2.74% at TT, 10.58% at SS | `check/idle_power.sh` on r13's final database |
+| Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r13's `6_final.v` |
+| No unknown control output after reset | none | none | `check/reset_xprop.py` on r13's `6_final.v` |
+| Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r13 |
+| Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB; each reroute of an ECO pass 30 to 60 min at up to 37.5 GB | r12, r13 |
+| Hand-off views | built and each read back | all built and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` on r13 |
+| CI | aim: under 20 minutes | not measured on this commit; 1,599 s at the last landing | CI |
 
 Closed: the specification and its review tables, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
 constraints for both modes, scan flops and chains with a buffer on every scan input,
-placement, the flow's own clock tree, detailed routing with no violation, two ECO
-rounds, GDS, DRC, LVS, IR drop, setup in both modes at every corner, slew and clock pin
-slew, the hand-off views, and the project's own checks (`check/`) except the clock
-tree's, each seen to fail once on a bad input.
+placement, the flow's own clock tree, detailed routing with no violation, three ECO
+rounds, GDS, DRC, LVS, IR drop, setup and hold in both modes at every corner, slew and
+clock pin slew, the hand-off views, and the project's own checks (`check/`) except the
+clock tree's, each seen to fail once on a bad input.
 
 Open:
-- Hold at FF: 13 endpoints miss by up to 6.8 ps (fill unit registers into the write
-  data of pyramid 0 and bank 0, and into `beat_data`). The second ECO round sized clock
-  buffers and repaired hold in one session, so the repair timed the resized clock nets
-  without their extracted wires. A further hold round from this database's extraction
-  is the next step.
-- Clock skew over 80 ps at every corner (98.3, 87.8 and 89.2 ps). Two routed trees have
-  missed it: the tree builder's (r10, 188.5 ps at SS) and this one (100.1 ps at SS
-  after the first ECO round). What limits it now is the gate clones' own delay,
-  from about 22 ps with one register to 54 ps with 32 at SS. A trial that sized the
-  clones toward the median raised the earliest register by 9 ps under estimates (r12
-  record), and is to go into the tree stage with small clusters merged first (design
-  review, second tree review).
-- The release run (`signoff run --release`) on this database: `signoff run signoff/raycaster.toml --release` gave SIGNOFF FAIL: 27 checks
-  passed, slack and clocks failed on the open hold and clock slew items above (the
-  release bars fail an open item), and the record check passed (21 of 21 figures).
+- Clock skew over 80 ps at every corner (98.3, 87.8 and 89.2 ps at SS, TT and FF;
+  insertion is within 350 ps). Three attempts have missed it: the tree builder's tree
+  (r10, 188.5 ps at SS), the flow's own tree with gate clones (r12, 100.1 ps after
+  the first ECO round), and clock driver sizing in the ECO rounds (r12 and r13), which
+  cleared the clock pin slew and left 98.3 ps at SS. The spread is the gate clones' own
+  delay, from about 22 ps with one register to 54 ps with 32 at SS. The fourth ECO round (`flow/eco_balance.tcl`) estimates
+  73.8 ps at SS and 75.1 ps at FF but has not yet been routed; it needs the machine to
+  itself (about 37 GB).
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
-- CI missed its 20-minute aim at the last landing (1,732 s). Global placement is its
-  critical path: 954 s on an idle machine in r12, 1,238 to 1,337 s beside other jobs.
+- CI ran 1,599 s at the last landing, over its 20-minute aim. Global placement is its
+  critical path: 954 s on an idle machine in r12.
 - Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
   caught three of them in a trial, but the bench must stay at the ports; assertions in
   the RTL are planned for the next RTL change.
 - DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size.
 - The Liberty models leave out the block's derates and give no shortest clock-to-output
-  delay, so top-level hold at the outputs must come from the netlist with SPEF. Their
-  input arcs include the SDC's driving cells (views record).
+  delay, so top-level hold at the outputs must come from the netlist with SPEF.
+- The ECO scripts repeat code: `flow/eco_third.tcl` keeps its own copy of the pass
+  procedures that `flow/eco_passes.tcl` now holds, and `flow/eco.tcl` and
+  `flow/eco_second.tcl` each keep the reroute loop. They are to be folded together when
+  the rounds are next rerun, since any change to a round's script reruns it.
 - Synthesis passes `-D 1000` to ABC, which has no effect with the script used, and its
   comment calls it a 1000 ps target. It is left until synthesis is next rerun.
+- Gate clones' own clock pins, which sign-off does not count as clock pins, see up to
+  92 ps of slew at SS on four trunk nets.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Release 1.0
 
-Release 1.0 is not made: the block is not signed off, so no `v1.0` tag is set. The
-candidate is this commit's r12 database, built by the staged `make` commands in
-`runs/r12_fourth_pass.rst` in one build folder rather than by one `make signoff` from a
-clean checkout. `make views` built every view from it and read each back: GDS, LEF
-abstract, Liberty models at SS and FF, netlists with and without physical cells, SPEF,
-and the SDC of each mode at SS and FF. `signoff run signoff/raycaster.toml --release`
-on it gave SIGNOFF FAIL (27 checks passed, slack and clocks failed on the open hold and
-clock pin slew items). Its misses are those two items and the clock skew above.
+Release 1.0 is the tagged commit `v1.0`. It hands off run r13's final database, which
+is not signed off: the core clock skew misses its limit at every corner, as listed
+above, after three attempts (the tree builder's tree, the flow's own tree with gate
+clones, and clock driver sizing in the ECO rounds). A target missed after three
+well-founded attempts stays listed with its best figure and cause, and the hand-off
+goes on from the best routed database.
+
+| Item | Release 1.0 |
+|---|---|
+| Design, flow and sign-off configuration | those of commit 3581634 (the tagged commit changes only documents and pictures) |
+| Database | r13: stages through the second ECO round from r12, the third round and the final stage as in `runs/r13_eco_rounds.rst`, by staged `make` commands in one build folder at 8 threads rather than one `make signoff` from a clean checkout |
+| Release run | `signoff run signoff/raycaster.toml --release` at commit 3581634: SIGNOFF PASS, 29 checks passed, record 21 of 21 |
+| Own checks | all pass except `check/clock_tree.py` (skew 98.3 / 87.8 / 89.2 ps against 80 ps; insertion 346.2 / 282.2 / 250.5 ps within 350 ps) |
+| Views | `make views` on r13: GDS, LEF abstract, Liberty models at SS and FF, netlists with and without physical cells, SPEF, and the SDC of each mode at SS and FF, each read back once (netlist with SPEF 0.000 ps from the database) |
+
+Known limitations of the release: the clock skew, the Liberty models' missing derates
+and output hold delays, the cell count over the estimate, the typical-only SRAM view
+behind every SRAM path figure (an estimate), DRC on a sample of 97 of 483 windows, and
+the other open items above.
 
 ## Layout of the repository
 
@@ -181,8 +198,8 @@ targets:
 | `make place` | slice placement, global placement, scan stitch, detailed placement, layout picture, floorplan check |
 | `make cts` | the core clock tree from the floorplan, the fabric clock tree, slew, setup and hold repair |
 | `make route` | global route with repair, detailed route |
-| `make eco` | timing and slew repair on the routed database, reroute of what it touched and of the router's markers, then a slew and hold round from the extracted wires |
-| `make final` | fill, final database, netlist, SPEF, layout pictures and GDS (`FINAL_FROM=5_route` skips the ECO) |
+| `make eco` | ECO rounds on the routed database up to `FINAL_FROM` (default `5_eco3`): timing and slew repair with a reroute of what it touched and of the router's markers, a slew and hold round from the extracted wires, and a clock gate and hold round checked by extraction after each routed pass; `FINAL_FROM=5_eco4` adds the clock balance round |
+| `make final` | fill, final database, netlist, SPEF, layout pictures and GDS from `FINAL_FROM` (`5_route` skips the ECO) |
 | `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
 | `make signoff` | everything above, the project's own checks (`check/`), the hand-off views and the whole `signoff run` |
 | `make model` | both Murphi protocol models (outside CI, about 5 minutes) |
