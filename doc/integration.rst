@@ -443,8 +443,8 @@ Open items
   6.4 ps at the inputs and 1.9 ps at output setup at SS, and 2.5 and 1.4 ps at FF;
   against the derated block by up to 41.3 ps at SS and 26.2 ps at FF (``make views``
   on r13).
-* DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and
-  the kit has no antenna rules.
+* DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and on
+  one more draw of 97 (``--seed 1``). The kit has no antenna rules.
 * The block's cell count, 84,292 after synthesis, is well over the specification's
   estimate of about 52,000. The Raycaster specification, section Sizes and margins,
   shows where the cells go.

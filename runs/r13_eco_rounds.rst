@@ -84,7 +84,9 @@ were then removed (commit 3581634). The release run on the same database then ga
     SIGNOFF PASS raycaster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's own clock tree check still misses the skew (below), so the block is not
-signed off.
+signed off. ``signoff run signoff/raycaster.toml --only drc --seed 1`` drew another 97
+of the die's 483 windows and passed (``PASS  drc  3 of 3 items passed, 1211 s``). Two
+more draws were started beside it and stopped, to leave the memory to the fourth round.
 
 Own checks on the final database: ``check/clock_tree.py`` 346.2 / 282.2 / 250.5 ps of
 insertion (pass) and 98.3 / 87.8 / 89.2 ps of skew at SS / TT / FF (miss, as in r12);

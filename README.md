@@ -80,7 +80,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Clock pin slew at TT | 60 ps | 55.9 ps, no register or macro clock pin over | sign-off |
 | Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass | sign-off |
 | Routing | no violation | pass; the detailed router ended with 0 violations, and each ECO pass's reroute too | sign-off |
-| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck ran on 97 of 483 windows); LVS pass, SRAMs as black boxes | sign-off |
+| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck ran on 97 of 483 windows, and on another draw of 97 with `--only drc --seed 1`, which passed too); LVS pass, SRAMs as black boxes | sign-off |
 | Static IR drop | at most 3% per rail | 1.20% on VDD (8.37 mV), 1.13% on VSS, supplies ideal at the M9 pins; SRAM power is the estimate in the limits | sign-off |
 | Power at the workload | (recorded) | 77.8 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
 | Cells | about 52,000 placed (estimate) | 84,292 synthesized, 91,775 placed standard cells (taps, fill and decap excluded), 326,535 instances with fill | r13 |
@@ -122,7 +122,8 @@ Open:
 - Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
   caught three of them in a trial, but the bench must stay at the ports; assertions in
   the RTL are planned for the next RTL change.
-- DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size.
+- DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and on
+  one more draw of 97 (`--seed 1`); most of the die has not been checked.
 - The Liberty models leave out the block's derates and give no shortest clock-to-output
   delay, so top-level hold at the outputs must come from the netlist with SPEF.
 - The ECO scripts repeat code: `flow/eco_third.tcl` keeps its own copy of the pass
@@ -154,7 +155,7 @@ goes on from the best routed database.
 
 Known limitations of the release: the clock skew, the Liberty models' missing derates
 and output hold delays, the cell count over the estimate, the typical-only SRAM view
-behind every SRAM path figure (an estimate), DRC on a sample of 97 of 483 windows, and
+behind every SRAM path figure (an estimate), DRC on two samples of 97 of 483 windows, and
 the other open items above.
 
 ## Layout of the repository
