@@ -198,12 +198,12 @@ register arrives after 332 ps in two by position, and puts a ``BUFx2`` behind ea
 leaf driver whose earliest register arrives before 258 ps. It writes the plan to
 ``5_eco4_plan.txt``. The round applies the plan, gives the changed leaf nets a wire
 load from their half perimeter until they are routed, and then repairs hold with an
-8 ps margin, routes and extracts in passes, as the third round does. Its first run
-(r13) planned 23 splits and 181 delays and inserted 350 hold buffers, and its detailed
-route was then stopped by the kernel for memory, at 20% of the first iteration,
-while a sign-off run shared the machine. The round has therefore not yet produced a
-database, and the final stage takes the third round's by default
-(``FINAL_FROM=5_eco3``). ``make final FINAL_FROM=5_eco4`` will take the fourth's. A
+8 ps margin, routes and extracts in passes, as the third round does. In r13 it planned
+23 splits and 181 delays and inserted 350 hold buffers. Its first pass routed with no
+marker and brought the skew to 95.3, 79.6 and 73.9 ps at SS, TT and FF, but the
+latest register at SS came out at 353.2 ps and hold at FF at -13.79 ps, and the second
+pass was stopped. The round has therefore not yet produced a database, and the final
+stage takes the third round's by default (``FINAL_FROM=5_eco3``). ``make final FINAL_FROM=5_eco4`` will take the fourth's. A
 routed ECO pass needs about 35 GB at 8 threads, so it must not share the machine with
 a sign-off run.
 

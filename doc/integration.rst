@@ -432,8 +432,9 @@ Open items
   clock pin slew, routing, DRC, LVS and IR drop), but the skew below is over its limit.
 * Clock skew. ``check/clock_tree.py`` measured 98.3, 87.8 and 89.2 ps at SS, TT and FF
   against the 80 ps limit. Most of the spread is the gate clones' own delay, which
-  grows with their load. A further ECO round is planned to split the latest clones
-  and delay the earliest leaves. It would move those registers' arrivals by up to
+  grows with their load. A further ECO round splits the latest clones and delays the
+  earliest leaves. Its first routed pass in r13 gave 95.3, 79.6 and 73.9 ps, but it is
+  not complete and the hand-off database does not contain it. It would move those registers' arrivals by up to
   about 15 ps. The mean arrival that the SoC tree balances against should move far
   less, since they are about a tenth of the flops, but that has not been measured.
 * The Liberty models carry none of the block's derates and give each output only its

@@ -905,8 +905,9 @@ branch's last delay buffer from ``BUFx2`` to ``BUFx8`` and eleven leaf buffers t
 ``BUFx24``. The third round does the same for gate clones over 74 ps at SS, which took
 four clones of 32 registers from ``ICGx4`` to ``ICGx5`` in run r13. A fourth round
 splits the latest clones and delays the earliest leaves to bring the skew inside the
-limit (see the flow description). Its plan estimates 73.8 ps at SS for r13's database,
-but it has not yet been routed. The fabric gates are cloned the same way, and OpenROAD's tree
+limit (see the flow description). Its plan estimated 73.8 ps at SS for r13's database.
+Its first routed pass gave 95.3, 79.6 and 73.9 ps at SS, TT and FF, with the latest
+register at SS on an already slow trunk net, and the round is not yet complete. The fabric gates are cloned the same way, and OpenROAD's tree
 builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
 clones' clock pins and the free-running fabric flops as its sinks. Clock
 nets route on M4 to M7, and until they are routed the flow estimates them on M5.

@@ -45,9 +45,9 @@ r12b   second ECO round    +21.9     0         -6.8      --            326,322 i
 r13    third ECO round     +22.0     0         +4.4      --            326,535 i.  56.4%     45be75f, r13_eco_rounds;
                                                                                              sign-off: every item passes,
                                                                                              skew still over (own check)
-r13    fourth ECO round    --        --        --        --            --          --        45be75f, r13_eco_rounds;
-                                                                                             stopped for memory in the
-                                                                                             detailed route, no database
+r13    fourth ECO round,   +17.7     0         -13.8     --            --          --        45be75f, r13_eco_rounds;
+       first pass                                                                            second pass stopped; skew
+                                                                                             95.3 / 79.6 / 73.9 ps
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

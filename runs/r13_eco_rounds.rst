@@ -146,13 +146,39 @@ The round's first run (``5_eco4``) applied the plan to r13's database, inserted 
 hold buffers at an 8 ps margin and rerouted 1,126 nets. At 20% of the router's first
 iteration the kernel stopped it for memory (``Out of memory: Killed process 21202
 (openroad.bin) ... anon-rss:31090384kB``), because the ``--record`` sign-off run had
-started beside it. It left no database, and the skew stays open.
+started beside it.
+
+The second run had the machine to itself. Its first pass routed the same changes with
+0 markers in 42 min (1,222 markers after the first iteration). Its second pass, a hold
+repair of 106 endpoints, was stopped after it started, to leave time to land this
+work, so the round has no ``5_eco4.odb``. ``check/clock_tree.py`` on the first pass's
+database and SPEF (``5_eco4_pass1``, outside ``make``):
+
+=========================  ===============  ===============  ===============
+r13, third round against   SS               TT               FF
+the fourth's first pass
+=========================  ===============  ===============  ===============
+Skew (limit 80 ps)         98.3 / 95.3 ps   87.8 / 79.6 ps   89.2 / 73.9 ps
+Insertion (limit 350 ps)   346.2 / 353.2    282.2 / 283.2    250.5 / 247.7
+Earliest register          247.9 / 257.9    194.4 / 203.7    161.3 / 173.8
+=========================  ===============  ===============  ===============
+
+The early edge moved as planned, and TT and FF came inside the limit. At SS the latest
+register is ``u_position.coarse_q[141]`` at 353.2 ps, 21 ps later than the plan's
+331.9 ps and over the insertion limit. Its clone hangs from ``clktree3_102``, the trunk
+net whose gate clock pins already saw up to 92 ps of slew, and the split added a gate
+to it. The same pass's extraction gave setup +17.66 ps at SS and hold -5.32 ps at SS and
+-13.79 ps at FF, so the wire estimates of the changed clock nets were off by up to
+about 22 ps, more than the 8 ps margin. Two register clock pins were over 74 ps at SS.
+The next run of the round needs a plan that keeps the load of a slow trunk net as it is
+(a clone on that net moves to a sibling trunk buffer, or the net is split first) and
+the second hold pass to the end.
 
 Not run
 -------
 
-- The fourth round to the end, and any timing, sign-off or skew figure from routed
-  balance changes.
+- The fourth round to the end (its second pass was stopped), and sign-off on any
+  database with the balance changes.
 - Hold at TT inside the flow, which repairs at SS and FF only; sign-off measured
   +9.6 ps there.
 - The clock pins of the gate clones themselves: sign-off counts register and macro

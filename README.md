@@ -41,9 +41,12 @@ were removed. The release run on the same database with the pending list rewritt
 faults).
 
 A fourth ECO round, which splits the latest gate clones and delays the earliest leaves,
-estimated 73.8 ps of skew at SS and 75.1 ps at FF before routing. Its first run was
-stopped for memory in the detailed route, because a sign-off run shared the machine,
-and left no database.
+estimated 73.8 ps of skew at SS and 75.1 ps at FF before routing. Its first routed
+pass gave 95.3, 79.6 and 73.9 ps at SS, TT and FF (`check/clock_tree.py` on that
+pass's database), so TT and FF came inside the limit and SS did not, and the latest
+register at SS reached 353.2 ps. Hold at FF was -13.79 ps after that pass, and its
+second pass was stopped, so the round has no final database and the release does not
+use it.
 
 Figures below are from r13: stages through the detailed route with the flow of fac75cc
 (r12), the first two ECO rounds with that of c4eeb8d, the third round with that of
@@ -112,9 +115,11 @@ Open:
   (r10, 188.5 ps at SS), the flow's own tree with gate clones (r12, 100.1 ps after
   the first ECO round), and clock driver sizing in the ECO rounds (r12 and r13), which
   cleared the clock pin slew and left 98.3 ps at SS. The spread is the gate clones' own
-  delay, from about 22 ps with one register to 54 ps with 32 at SS. The fourth ECO round (`flow/eco_balance.tcl`) estimates
-  73.8 ps at SS and 75.1 ps at FF but has not yet been routed; it needs the machine to
-  itself (about 37 GB).
+  delay, from about 22 ps with one register to 54 ps with 32 at SS. The fourth ECO round
+  (`flow/eco_balance.tcl`) reached 95.3, 79.6 and 73.9 ps after its first routed pass,
+  with 353.2 ps of insertion at SS from a clone on an already slow trunk net and hold
+  at FF at -13.79 ps. Its plan must leave that trunk's load alone, and its hold passes
+  must run to the end. It needs the machine to itself (about 37 GB).
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
 - CI ran 1,599 s at the last landing, over its 20-minute aim. Global placement is its
@@ -147,7 +152,7 @@ goes on from the best routed database.
 
 | Item | Release 1.0 |
 |---|---|
-| Design, flow and sign-off configuration | those of commit 3581634 (the tagged commit changes only documents and pictures) |
+| Design, flow and sign-off configuration | those of commit 3581634 (the tagged commit changes only documents, pictures and the wording of the pending row) |
 | Database | r13: stages through the second ECO round from r12, the third round and the final stage as in `runs/r13_eco_rounds.rst`, by staged `make` commands in one build folder at 8 threads rather than one `make signoff` from a clean checkout |
 | Release run | `signoff run signoff/raycaster.toml --release` at commit 3581634: SIGNOFF PASS, 29 checks passed, record 21 of 21 |
 | Own checks | all pass except `check/clock_tree.py` (skew 98.3 / 87.8 / 89.2 ps against 80 ps; insertion 346.2 / 282.2 / 250.5 ps within 350 ps) |
