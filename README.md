@@ -99,7 +99,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r13 |
 | Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB; each reroute of an ECO pass 30 to 60 min at up to 37.5 GB | r12, r13 |
 | Hand-off views | built and each read back | all built and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` on r13 |
-| CI | aim: under 20 minutes | not measured on this commit; 1,599 s at the last landing | CI |
+| CI | aim: under 20 minutes | 1,415 s for a dry run of `.ci/run` in a fresh clone of 432b19e (empty `HOME`, idle machine); 1,599 s at the last landing | dry run, CI |
 
 Closed: the specification and its review tables, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
@@ -122,8 +122,8 @@ Open:
   must run to the end. It needs the machine to itself (about 37 GB).
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
-- CI ran 1,599 s at the last landing, over its 20-minute aim. Global placement is its
-  critical path: 954 s on an idle machine in r12.
+- CI ran 1,599 s at the last landing and 1,415 s in a dry run of 432b19e, over its
+  20-minute aim. Global placement is its critical path: 954 s on an idle machine in r12.
 - Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
   caught three of them in a trial, but the bench must stay at the ports; assertions in
   the RTL are planned for the next RTL change.
