@@ -167,7 +167,7 @@ $(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco2.stamp $(BUILD_DIR)/5_eco.odb
 
 # The final stage takes the last ECO round's database; FINAL_FROM=5_route takes the
 # routed database without the ECO, for a first look.
-FINAL_FROM ?= 5_eco3
+FINAL_FROM ?= 5_eco5
 export FINAL_FROM
 
 # Third round: clock gate sizing and hold repair, each pass routed and extracted
@@ -178,7 +178,7 @@ $(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco3.stamp $(BUILD_DIR)/5_eco2.odb
 	$(call run_stage,5_eco3,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  $(FLOW_DIR)/eco_third.tcl)
 
-# Fourth round: core clock balance at the leaves, then hold repair
+# Fourth round: core clock balance at the leaves, then hold repair, in one routed pass
 $(BUILD_DIR)/5_eco4.stamp: $(BUILD_DIR)/5_eco3.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_eco3.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_balance.tcl \
 	  $(FLOW_DIR)/eco_balance_plan.tcl $(FLOW_DIR)/eco_passes.tcl $(FLOW_DIR)/eco_extract.tcl,$(ROUTE_THREADS))
@@ -186,6 +186,15 @@ $(BUILD_DIR)/5_eco4.stamp: $(BUILD_DIR)/5_eco3.odb FORCE
 $(BUILD_DIR)/5_eco4.odb: $(BUILD_DIR)/5_eco4.stamp $(BUILD_DIR)/5_eco3.odb
 	$(call run_stage,5_eco4,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  $(FLOW_DIR)/eco_balance.tcl)
+
+# Fifth round: clock trim from the fourth round's extraction, then hold repair
+$(BUILD_DIR)/5_eco5.stamp: $(BUILD_DIR)/5_eco4.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_eco4.odb $(BUILD_DIR)/5_eco4.spef $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_trim.tcl \
+	  $(FLOW_DIR)/eco_trim_plan.tcl $(FLOW_DIR)/eco_passes.tcl $(FLOW_DIR)/eco_extract.tcl,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/5_eco5.odb: $(BUILD_DIR)/5_eco5.stamp $(BUILD_DIR)/5_eco4.odb
+	$(call run_stage,5_eco5,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  $(FLOW_DIR)/eco_trim.tcl)
 
 eco: $(BUILD_DIR)/$(FINAL_FROM).odb
 

@@ -3,8 +3,7 @@
 #
 # The plan (flow/eco_balance_plan.tcl) runs in a child session at SS and names the gate
 # clones to split and the leaves to delay. This session applies it, gives the changed
-# leaf nets the plan's wire estimates, repairs hold and routes, and then repeats the
-# hold repair from each pass's extraction as the third round does.
+# leaf nets the plan's wire estimates, repairs hold, routes and extracts.
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_passes.tcl
@@ -17,7 +16,9 @@ set clock_slew_aim 74.0
 # The third round's first pass came out of the route 6.7 ps under its 5 ps hold margin,
 # because the repair times a net that it splits with the old net's extracted wires.
 set hold_margin 8
-set max_passes 3
+# One pass: the fifth round (flow/eco_trim.tcl) trims the clock from this pass's
+# extraction and repairs hold again.
+set max_passes 1
 
 extract_pass $build_dir/5_eco3.odb 5_eco4_pass0
 set ::env(PLAN_ODB) $build_dir/5_eco3.odb
@@ -73,3 +74,4 @@ if {[needs_pass $figures]} {
 }
 
 write_db $build_dir/5_eco4.odb
+file copy -force $build_dir/5_eco4_pass$max_passes.spef $build_dir/5_eco4.spef

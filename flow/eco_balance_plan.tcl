@@ -22,38 +22,6 @@ set late_edge 332.0
 set early_edge 258.0
 set split_minimum 8
 
-# Late and early arrival of the core clock's registers and macros, by leaf driver
-proc leaf_groups {} {
-  set groups [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} { continue }
-    if {[get_full_name [get_property $pin clocks]] ne "clk_core"} { continue }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} { continue }
-    set driver [[[[sta::sta_to_db_inst $cell] findITerm CLK] getNet] getFirstOutput]
-    set name [[$driver getInst] getName]
-    if {![dict exists $groups $name]} {
-      dict set groups $name [list 0.0 1e9 0]
-    }
-    lassign [dict get $groups $name] group_late group_early sinks
-    dict set groups $name [list [expr {max($group_late, $late)}] [expr {min($group_early, $early)}] \
-      [incr sinks]]
-  }
-  return $groups
-}
-
-proc skew_line {groups} {
-  set late 0.0
-  set early 1e9
-  dict for {name group} $groups {
-    set late [expr {max($late, [lindex $group 0])}]
-    set early [expr {min($early, [lindex $group 1])}]
-  }
-  return [format "latest %.1f ps, earliest %.1f ps, skew %.1f ps" $late $early [expr {$late - $early}]]
-}
-
 set plan {}
 set split {}
 set delayed {}

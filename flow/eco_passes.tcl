@@ -54,15 +54,21 @@ proc needs_pass {figures} {
   return [expr {[dict get $figures slow_clock_drivers] > 0}]
 }
 
-# What each net connects, and where: a net whose signature changes is rerouted.
-proc net_signatures {block} {
+# What each net connects, and where: a net whose signature changes is rerouted. With
+# layout set, a cell's master counts only by its layout, so that a swap to another
+# threshold voltage (the same cell but for its implant) leaves its nets' wires in place.
+proc net_signatures {block {layout 0}} {
   set result [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]\
+      set master [[$inst getMaster] getName]
+      if {$layout} {
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
+      }
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $master\
         [$inst getLocation] [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
@@ -82,12 +88,19 @@ proc instance_masters {block} {
 }
 
 # New and resized cells are legalized with every other cell locked.
-proc legalize_changed {block masters_before} {
+# With layout set, a cell swapped to another threshold voltage stays locked in place.
+proc legalize_changed {block masters_before {layout 0}} {
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    set before [expr {[dict exists $masters_before $name] ? [dict get $masters_before $name] : ""}]
+    set now [[$inst getMaster] getName]
+    if {$layout} {
+      regsub {_ASAP7_75t_(L|R|SL)$} $before {} before
+      regsub {_ASAP7_75t_(L|R|SL)$} $now {} now
+    }
+    if {$before ne $now} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -107,9 +120,9 @@ proc legalize_changed {block masters_before} {
 # Every net whose connections or pin positions changed loses its wires and is routed
 # again. A pin that loses its access point beside a new cell gets its net rerouted too
 # (DRT-1231).
-proc reroute_changed {block signatures_before label drc_report congestion_report} {
+proc reroute_changed {block signatures_before label drc_report congestion_report {layout 0}} {
   set reroute 0
-  dict for {name signature} [net_signatures $block] {
+  dict for {name signature} [net_signatures $block $layout] {
     if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $signature} {
       continue
     }
@@ -142,6 +155,45 @@ proc reroute_changed {block signatures_before label drc_report congestion_report
   if {![design_is_routed]} {
     error "$label: nets are left unrouted"
   }
+}
+
+# Late and early arrival at SS of the core clock's registers and macros, by leaf driver.
+# Read it from a session with one corner loaded.
+proc leaf_groups {} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} { continue }
+    if {[get_full_name [get_property $pin clocks]] ne "clk_core"} { continue }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} { continue }
+    set driver [[[[sta::sta_to_db_inst $cell] findITerm CLK] getNet] getFirstOutput]
+    set name [[$driver getInst] getName]
+    if {![dict exists $groups $name]} {
+      dict set groups $name [list 0.0 1e9 0]
+    }
+    lassign [dict get $groups $name] group_late group_early sinks
+    dict set groups $name [list [expr {max($group_late, $late)}] [expr {min($group_early, $early)}] \
+      [incr sinks]]
+  }
+  return $groups
+}
+
+# Latest and earliest arrival over every group
+proc skew_figures {groups} {
+  set late 0.0
+  set early 1e9
+  dict for {name group} $groups {
+    set late [expr {max($late, [lindex $group 0])}]
+    set early [expr {min($early, [lindex $group 1])}]
+  }
+  return [list $late $early]
+}
+
+proc skew_line {groups} {
+  lassign [skew_figures $groups] late early
+  return [format "latest %.1f ps, earliest %.1f ps, skew %.1f ps" $late $early [expr {$late - $early}]]
 }
 
 # Clock balance edits
@@ -205,4 +257,18 @@ proc balance_delay {block inst index} {
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   set_load 0.5 [get_nets balance_delay_net_$index]
+}
+
+# A balance buffer is taken out again: its driver drives the registers once more.
+proc remove_delay {block inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  set driver [$input_net getFirstOutput]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  $driver disconnect
+  $driver connect $net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $input_net
+  estimate_load $net
 }
