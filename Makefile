@@ -167,7 +167,7 @@ $(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco2.stamp $(BUILD_DIR)/5_eco.odb
 
 # The final stage takes the last ECO round's database; FINAL_FROM=5_route takes the
 # routed database without the ECO, for a first look.
-FINAL_FROM ?= 5_eco5
+FINAL_FROM ?= 5_eco6
 export FINAL_FROM
 
 # Third round: clock gate sizing and hold repair, each pass routed and extracted
@@ -195,6 +195,14 @@ $(BUILD_DIR)/5_eco5.stamp: $(BUILD_DIR)/5_eco4.odb FORCE
 $(BUILD_DIR)/5_eco5.odb: $(BUILD_DIR)/5_eco5.stamp $(BUILD_DIR)/5_eco4.odb
 	$(call run_stage,5_eco5,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  $(FLOW_DIR)/eco_trim.tcl)
+
+# Sixth round: slew misses mended by the drivers' threshold voltage, with no route
+$(BUILD_DIR)/5_eco6.stamp: $(BUILD_DIR)/5_eco5.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_eco5.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_slew.tcl \
+	  $(FLOW_DIR)/eco_passes.tcl $(FLOW_DIR)/eco_extract.tcl,)
+
+$(BUILD_DIR)/5_eco6.odb: $(BUILD_DIR)/5_eco6.stamp $(BUILD_DIR)/5_eco5.odb
+	$(call run_stage,5_eco6,$(OPENROAD) $(FLOW_DIR)/eco_slew.tcl)
 
 eco: $(BUILD_DIR)/$(FINAL_FROM).odb
 
