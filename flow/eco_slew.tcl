@@ -4,9 +4,12 @@
 # that they were split from, and sign-off of run r14 found two such nets over the SDC's
 # 320 ps slew limit at SS (14 pins, up to 340.1 ps). A driver swapped to SLVT keeps its
 # layout and its nets' wires, so this round needs no legalization and no route. It
-# swaps the driver of each pin over the limit to SLVT, a net at a time, and reports
-# setup and hold at SS and FF from the extracted wires afterwards. A miss that a swap
-# cannot mend is reported and left to sign-off.
+# swaps the driver of each pin within 10 ps of the limit to SLVT, a net at a time: the
+# release run after the first form of this round, which mended only the pins over the
+# limit, passed with a pin 0.05 ps under it. A swap that takes hold at SS or FF below
+# zero, or below where it stood, is taken back. Setup and hold at SS and FF from the
+# extracted wires are reported afterwards. A pin that a swap cannot mend is reported
+# and left to sign-off.
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_passes.tcl
@@ -42,8 +45,16 @@ proc pin_instance {block pin} {
 }
 
 set figures [pass_figures "eco slew round: before" 74.0]
+# The SDC's limit less the margin, for this session only
+set slew_limit 320.0
+set slew_margin 10.0
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
 set misses [slew_violators]
-puts "eco slew round: [llength $misses] pins over the slew limit: $misses"
+puts "eco slew round: [llength $misses] pins within $slew_margin ps of the slew limit: $misses"
+proc worst_hold {} {
+  return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+set hold_floor [expr {min(0.0, [worst_hold])}]
 set swapped {}
 set unmended {}
 foreach pin $misses {
@@ -57,11 +68,20 @@ foreach pin $misses {
     continue
   }
   $driver swapMaster [$db findMaster $target]
+  if {[worst_hold] < $hold_floor} {
+    $driver swapMaster [$db findMaster $master]
+    lappend unmended $pin
+    puts "eco slew round: $pin, driver [$driver getName] to $target would miss hold, kept $master"
+    continue
+  }
   lappend swapped "[$driver getName] $master $target"
   puts "eco slew round: $pin, driver [$driver getName] $master to $target"
 }
 set left [slew_violators]
-puts "eco slew round: [llength $swapped] drivers swapped, [llength $left] pins over the limit left: $left"
+puts "eco slew round: [llength $swapped] drivers swapped, [llength $left] pins within the margin left: $left"
+set_max_transition $slew_limit [current_design]
+set over [slew_violators]
+puts "eco slew round: [llength $over] pins over the limit itself: $over"
 set figures [pass_figures "eco slew round: after" 74.0]
 foreach corner {slow fast} {
   foreach {kind flag} {setup -max hold -min} {
