@@ -35,9 +35,13 @@ Stage          Target         Script                      Writes
 5_eco2         ``eco``        ``eco_second.tcl``          ``5_eco2.odb``
 5_eco3         ``eco``        ``eco_third.tcl``,          ``5_eco3.odb``,
                               ``eco_extract.tcl``         ``5_eco3_pass*.spef``
-5_eco4         ``eco``        ``eco_balance.tcl``,        ``5_eco4.odb``,
-                              ``eco_balance_plan.tcl``,   ``5_eco4_plan.txt``,
-                              ``eco_passes.tcl``          ``5_eco4_pass*.spef``
+5_eco4         ``eco``        ``eco_balance.tcl``,        ``5_eco4.odb``, ``5_eco4.spef``,
+                              ``eco_balance_plan.tcl``,   ``5_eco4_plan.txt``
+                              ``eco_passes.tcl``
+5_eco5         ``eco``        ``eco_trim.tcl``,           ``5_eco5.odb``,
+                              ``eco_trim_plan.tcl``,      ``5_eco5_plan*.txt``,
+                              ``eco_passes.tcl``          ``5_eco5_pass*.spef``
+5_eco6         ``eco``        ``eco_slew.tcl``            ``5_eco6.odb``
 6_final        ``final``      ``final.tcl``,              ``6_final.odb``, ``.def``, ``.v``,
                               ``routes_image.py``         ``.spef``, ``.png``, ``_routes.png``
 6_final.gds    ``final``      KLayout ``def2stream.py``   ``6_final.gds``
@@ -197,15 +201,51 @@ and, step by step, splits each gate clone of eight registers or more whose lates
 register arrives after 332 ps in two by position, and puts a ``BUFx2`` behind each
 leaf driver whose earliest register arrives before 258 ps. It writes the plan to
 ``5_eco4_plan.txt``. The round applies the plan, gives the changed leaf nets a wire
-load from their half perimeter until they are routed, and then repairs hold with an
-8 ps margin, routes and extracts in passes, as the third round does. In r13 it planned
-23 splits and 181 delays and inserted 350 hold buffers. Its first pass routed with no
-marker and brought the skew to 95.3, 79.6 and 73.9 ps at SS, TT and FF, but the
-latest register at SS came out at 353.2 ps and hold at FF at -13.79 ps, and the second
-pass was stopped. The round has therefore not yet produced a database, and the final
-stage takes the third round's by default (``FINAL_FROM=5_eco3``). ``make final FINAL_FROM=5_eco4`` will take the fourth's. A
-routed ECO pass needs about 35 GB at 8 threads, so it must not share the machine with
-a sign-off run.
+load from their half perimeter until they are routed, repairs hold with an 8 ps
+margin, routes and extracts once, and leaves the result with its SPEF
+(``5_eco4.spef``). In r13 it planned 23 splits and 181 delays, inserted 350 hold
+buffers and routed with no marker. The half-perimeter estimates missed the routed
+clock nets by up to about 22 ps: the skew came to 95.3, 79.6 and 73.9 ps at SS, TT and
+FF instead of the planned 73.8 ps at SS, the latest register at SS to 353.2 ps (under a
+balance buffer that the plan had put behind one of its own new clones), and hold at FF
+to -13.79 ps.
+
+The fifth round (``flow/eco_trim.tcl``, ``5_eco5.odb``) corrects that from the
+extracted wires. Each pass plans in a child session at SS (``eco_trim_plan.tcl``,
+``5_eco5_planN.txt``) from the last routed database and its SPEF, with a window of
+262 to 335 ps at SS (73 ps, inside the 80 ps limit). One register's late and early
+arrival already lie 42 to 50 ps apart at SS (median 46 ps over the 133 single-register
+leaves of r13's fourth round), so the arrivals themselves must stay within about 30 ps
+of each other. Each step sizes up by one size the driver of every leaf group whose latest register arrives after the late edge (the
+leaf's buffer or gate, or the trunk buffer above a gate whose clock pin sees more than
+60 ps of slew), takes out a balance buffer whose group stays inside the window without
+it, sizes up the driver of any register clock pin over 74 ps at SS, and gives the
+driver of every group whose earliest register arrives before the early edge the next
+slower threshold voltage (SLVT, then LVT, then RVT). The three flavours of a cell share
+one layout but for the implant, so such a swap moves no pin: the cell stays where it is
+and its nets keep their wires, and every sized cell keeps its nets' extracted wires, so
+the plan is timed on the routed parasitics. A trunk size that brings a leaf below it
+before the early edge, and an early leaf's swap that takes its group past the late
+edge, are taken back. The round applies the plan, repairs hold with a 6 ps margin,
+legalizes the cells whose layout changed, reroutes only the nets whose pins moved, and
+extracts; it repeats while the plan is not empty or setup, hold or the clock slew aim
+is missed, at most three times. A routed ECO pass needs about 35 GB at 8 threads, so
+it must not share the machine with a sign-off run.
+
+The sixth round (``flow/eco_slew.tcl``, ``5_eco6.odb``) mends pins near the 320 ps
+slew limit (the library's, which sign-off applies) by their drivers' threshold voltage
+alone. The fourth round's clones joined the enable and test-enable nets of the gates
+that they were split from, and in r14 two such nets came out over the limit at SS (14
+pins, up to 340.1 ps), which none of the clock rounds checks. The round extracts its
+input in a child session, lowers the limit by a 10 ps margin for its own session, and
+swaps the driver of each pin over that to SLVT, a net at a time; a swap that takes the
+worst hold at SS or FF below zero or below where it stood is taken back. It reports the
+pins left within the margin, those over the limit itself, and setup and hold at SS and
+FF. A swap keeps the layout and the wires, so the round needs no route (about 5 min in
+r14). A pin that a swap cannot mend is left to sign-off. The margin came after the
+first form of the round, which mended only pins over the limit: its release run passed
+with one pin 0.05 ps under it. The final stage takes this round's database (``FINAL_FROM=5_eco6``, the
+default).
 
 ``make final FINAL_FROM=5_route`` takes the routed database past the ECO, for a first
 look at a route.
@@ -460,6 +500,44 @@ power with OpenSTA on the final database and SPEF.
 The floorplan check also runs earlier on partial databases. On a database whose cells
 are not yet on rows it leaves the halo test open, and before the stitch it leaves the
 chains open, saying so in its output.
+
+Run time
+========
+
+Stage times at 8 threads on this machine (15 cores, 48 GiB), from each stage's
+``NAME.time`` in the build of run r14 (stages through the detailed route from r12, the
+ECO rounds from r12 to r14):
+
+========================  ==========  ==========================================
+Stages                    Time        Note
+========================  ==========  ==========================================
+``1_synth`` to            1,135 s     global placement 954 s of it
+``3_stitch``
+``3_placed``, ``4_cts``,  2,561 s     the tree and its repair 1,771 s
+``5_grt``
+``5_route``               3,918 s     peak 34.0 GB
+``5_eco`` to ``5_eco3``   12,111 s    four routed passes
+``5_eco4``                about 1 h   one routed pass; not timed, since its run
+                                      was stopped in a second pass that the round
+                                      no longer has
+``5_eco5``                6,765 s     two routed passes, peak 36.6 GB
+``5_eco6``                304 s       no route
+``6_final``, GDS          about 6     354 s and the GDS merge
+                          min
+Own checks, views,        about 2.3   one after another in ``make signoff``: own
+sign-off run              h           checks about 35 min, views about 40 min,
+                                      the sign-off run about 65 min
+========================  ==========  ==========================================
+
+One ``make signoff`` from a clean checkout would so take about 11 hours, more than a
+working session of 8 hours, and has not been run. Six of the seven routed ECO passes
+rerouted 6 to 161 nets (the fourth round's pass 1,126), yet each took 30 to 60
+minutes, because the detailed router goes over the whole die at least once whatever it
+has to route. A run that fits a session needs the rounds folded into one or two routed passes (clock sizing and
+trimming, slew and setup repair, then hold, from the route's own extraction), which is
+a change to the flow that needs a run of its own. The stages up to the scan stitch are
+reproducible: CI's run of ``.ci/run`` on a fresh clone of commit 432b19e wrote
+``1_synth.v`` through ``3_stitch.odb`` byte for byte equal to this build's.
 
 Continuous integration
 ======================

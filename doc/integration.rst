@@ -9,11 +9,13 @@ and the NoC port lies across the cluster to the north. The AHB-Lite fabric comes
 the lower west edge, and the clock, reset and test pins on the south edge. The ports
 and registers themselves are given in the Raycaster interface document.
 
-The block is not signed off. Every item of every check of the sign-off command passes
-on run r13, the frozen RTL rebuilt from synthesis with the new clock tree, routed and
-taken through three ECO rounds, but the core clock skew is over its limit (see Open
-items). The figures below come from r13 unless they are named as from r12, whose
-placement and route r13 keeps.
+On run r14's final database, the frozen RTL rebuilt from synthesis with the flow's own
+clock tree, routed and taken through six ECO rounds, the release run of the sign-off
+command gives SIGNOFF PASS and every one of the project's own checks passes, the core
+clock's skew and insertion delay among them. The figures below come from r14 unless
+they are named as from r12 or r13, whose placement and route r14 keeps. The database
+was built by staged ``make`` commands, not by one ``make signoff`` from a clean
+checkout (see Open items).
 
 Pins
 ====
@@ -68,35 +70,36 @@ Insertion delay
 The port budgets count from the mean clock arrival at the block's registers, so the
 SoC must deliver ``clk_core`` to the block's pin earlier than to the neighbours'
 registers by that mean arrival. The mean arrival is sign-off's figure from its whole
-run on r13's final database, the mean over the flop clock pins of each clock (15,255
+run on r14's final database, the mean over the flop clock pins of each clock (15,255
 on ``clk_core``, 1,433 on ``clk_fabric``). The earliest and latest arrivals over the
 flop and SRAM clock pins, the skew and the root gate's early arrival come from
 ``check/clock_tree.py`` on the same database and its SPEF. Every arrival counts from
 the clock pin.
 
 ========================================  =========  =========  =========
-``clk_core`` (r13, extracted)             SS         TT         FF
+``clk_core`` (r14, extracted)             SS         TT         FF
 ========================================  =========  =========  =========
-Mean register arrival                     292.7 ps   233.0 ps   201.9 ps
-Earliest arrival                          247.9 ps   194.4 ps   161.3 ps
-Latest arrival (insertion delay)          346.2 ps   282.2 ps   250.5 ps
-Skew                                      98.3 ps    87.8 ps    89.2 ps
+Mean register arrival                     294.6 ps   234.3 ps   202.9 ps
+Earliest arrival                          262.0 ps   205.0 ps   173.7 ps
+Latest arrival (insertion delay)          336.8 ps   274.8 ps   244.3 ps
+Skew                                      74.7 ps    69.8 ps    70.7 ps
 Root gate clock pin (``u_root_gate``)     68.2 ps    56.1 ps    49.8 ps
 ========================================  =========  =========  =========
 
-The insertion delay is within the specification's 350 ps at every corner. The skew is
-over its 80 ps limit at every corner. After r12's first ECO round it was 100.1, 81.0 and
-77.7 ps; the second round's larger clock buffers moved the early branch and eleven
-leaves earlier, and the third round's four larger gate clones changed no figure of
-the table by more than 0.1 ps. The tree will still change, so the SoC tree should be balanced against
-the block's Liberty model from the final hand-off rather than against this table. Note
-that the mean arrival moves by 91 ps between SS and FF, so the SoC tree must be
-balanced at each corner, not with one fixed delay.
+The insertion delay is within the specification's 350 ps and the skew within its
+80 ps at every corner. r13's tree gave 98.3, 87.8 and 89.2 ps of skew; the fourth and
+fifth ECO rounds split the latest gate clones, trimmed the leaves by size and moved
+the earliest leaves from SLVT to LVT or RVT, which raised the earliest arrival by
+about 12 ps at each corner and lowered the latest by 6 to 10 ps. The SoC tree should be
+balanced against the block's Liberty model from this hand-off. Note that the mean
+arrival moves by about 92 ps between SS and FF, so the SoC tree must be balanced at
+each corner, not with one fixed delay.
 
-``clk_fabric`` (r13, extracted)          SS         TT         FF
+=======================================  =========  =========  =========
+``clk_fabric`` (r14, extracted)          SS         TT         FF
 =======================================  =========  =========  =========
 Mean register arrival                    132.3 ps   101.2 ps   85.0 ps
-Earliest and latest arrival              110.5 ps,  85.0 ps,   71.5 ps,
+Earliest and latest arrival              110.5 ps,  85.0 ps,   71.6 ps,
                                          153.1 ps   118.0 ps   99.6 ps
 Skew                                     42.7 ps    33.1 ps    28.0 ps
 =======================================  =========  =========  =========
@@ -335,7 +338,7 @@ no chain mixes clocks. Each flop inverts the data it passes on, so a chain deliv
 data inverted when its count of inversions is odd. The stitch writes each chain's
 flops in shift order, its length and its inversion count to
 ``build/raycaster/3_stitch.chains``, and test patterns must take each chain's parity
-from there. ``check/scan_shift.py`` flushed all 17 chains of r12's and of r13's final netlists.
+from there. ``check/scan_shift.py`` flushed all 17 chains of the final netlists of r12, r13 and r14.
 
 Sign-off times two modes. In ``func`` the clocks run at speed with ``scan_en`` =
 ``scan_mode`` = 0, and in ``shift`` both clocks run at 100 MHz with ``scan_en`` =
@@ -419,7 +422,7 @@ every figure that involves an SRAM is an estimate:
   at FF into a bank's write data
 * the macros' 50 ps hold time, which the hold buffers on the macro inputs cover because
   the tree clocks the SRAMs with no lead over the registers
-* the SRAM power in the IR analysis and in the 77.8 mW at the workload (54.7 mW)
+* the SRAM power in the IR analysis and in the 77.9 mW at the workload in r14 (54.7 mW)
 
 No port connects straight to a macro, so the port budgets do not rest on the SRAM
 view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
@@ -427,25 +430,22 @@ view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
 Open items
 ==========
 
-* Not signed off. Every item of the sign-off command passes on r13 (setup and hold in
-  both modes at every corner, worst +22.0 ps setup at SS and +4.4 ps hold at FF; slew,
-  clock pin slew, routing, DRC, LVS and IR drop), but the skew below is over its limit.
-* Clock skew. ``check/clock_tree.py`` measured 98.3, 87.8 and 89.2 ps at SS, TT and FF
-  against the 80 ps limit. Most of the spread is the gate clones' own delay, which
-  grows with their load. A further ECO round splits the latest clones and delays the
-  earliest leaves. Its first routed pass in r13 gave 95.3, 79.6 and 73.9 ps, but it is
-  not complete and the hand-off database does not contain it. It would move those registers' arrivals by up to
-  about 15 ps. The mean arrival that the SoC tree balances against should move far
-  less, since they are about a tenth of the flops, but that has not been measured.
+* No ``make signoff`` from a clean checkout. The database comes from staged ``make``
+  commands in one build folder over runs r12 to r14, and a whole run would take about
+  11 hours on the build machine (Raycaster physical flow, section Run time). The
+  stages through the scan stitch reproduce byte for byte from a fresh clone.
+* The gate clones' own clock pins, which are nodes of the tree rather than leaves, see
+  up to about 96 ps of slew at SS on the trunk net ``clktree3_116``. Sign-off judges
+  register and macro clock pins only (55.8 ps at most at TT).
 * The Liberty models carry none of the block's derates and give each output only its
   longest clock-to-output delay, so timing across the boundary must be signed off with
   the netlist and SPEF. They are written without the SDC's driving cells, so the top
   adds its own. Against the flat block timed without the derates they differ by up to
   6.4 ps at the inputs and 1.9 ps at output setup at SS, and 2.5 and 1.4 ps at FF;
   against the derated block by up to 41.3 ps at SS and 26.2 ps at FF (``make views``
-  on r13).
-* DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and on
-  one more draw of 97 (``--seed 1``). The kit has no antenna rules.
+  on r14; the same figures as on r13).
+* DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size (and
+  on r13 on one more draw of 97, ``--seed 1``). The kit has no antenna rules.
 * The block's cell count, 84,292 after synthesis, is well over the specification's
   estimate of about 52,000. The Raycaster specification, section Sizes and margins,
   shows where the cells go.

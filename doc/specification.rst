@@ -904,10 +904,14 @@ buffer that drives a clock pin over 80 ps at SS, which in run r12 took the early
 branch's last delay buffer from ``BUFx2`` to ``BUFx8`` and eleven leaf buffers to
 ``BUFx24``. The third round does the same for gate clones over 74 ps at SS, which took
 four clones of 32 registers from ``ICGx4`` to ``ICGx5`` in run r13. A fourth round
-splits the latest clones and delays the earliest leaves to bring the skew inside the
-limit (see the flow description). Its plan estimated 73.8 ps at SS for r13's database.
-Its first routed pass gave 95.3, 79.6 and 73.9 ps at SS, TT and FF, with the latest
-register at SS on an already slow trunk net, and the round is not yet complete. The fabric gates are cloned the same way, and OpenROAD's tree
+splits the latest clones and puts a ``BUFx2`` behind the earliest leaves, in one routed
+pass; in run r13 that gave 95.3, 79.6 and 73.9 ps of skew at SS, TT and FF, since the
+wires of its new nets were estimated. A fifth round then trims the leaves from the
+extracted wires, by sizes and by threshold voltage: the drivers of the latest leaves
+one size up, a balance buffer that overshot taken out, and the earliest leaves moved
+from SLVT to LVT or from LVT to RVT, which keeps their layout and wires (see the flow
+description). In run r14 it left 74.7, 69.8 and 70.7 ps of skew and 336.8, 274.8 and
+244.3 ps of insertion at SS, TT and FF. The fabric gates are cloned the same way, and OpenROAD's tree
 builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
 clones' clock pins and the free-running fabric flops as its sinks. Clock
 nets route on M4 to M7, and until they are routed the flow estimates them on M5.

@@ -48,6 +48,11 @@ r13    third ECO round     +22.0     0         +4.4      --            326,535 i
 r13    fourth ECO round,   +17.7     0         -13.8     --            --          --        45be75f, r13_eco_rounds;
        first pass                                                                            second pass stopped; skew
                                                                                              95.3 / 79.6 / 73.9 ps
+r14    fifth ECO round     +25.0     0         +5.4      --            328,055 i.  56.5%     147e597, r14_clock_trim;
+                                                                                             skew 74.7 / 69.8 / 70.7 ps;
+                                                                                             sign-off FAIL (slew at SS)
+r14    sixth ECO round     +25.0     0         +5.4      --            328,055 i.  56.5%     5b7d832, r14_clock_trim;
+                                                                                             release run SIGNOFF PASS
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The
@@ -55,7 +60,7 @@ detailed route rows give the router's own violation count; the routes of r08 and
 wrote no database. r10's instances include 152,763 fill and decap cells.
 r10's slack is sign-off's, from extracted parasitics (setup at SS, hold at FF), and its
 utilization is sign-off's count. So are r12a's and r12b's slacks (the worst hold over
-the corners) and r13's, while r12's detailed route row gives the flow's own report of the routed
+the corners) and r13's and r14's, while r12's detailed route row gives the flow's own report of the routed
 database (``5_eco_before.rpt``), whose hold at FF sign-off did not confirm. The
 utilization of r12a is ``check/targets.tcl``'s final figure.
 Overflow at placement is the share of routing tiles over capacity in the placer's

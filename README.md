@@ -11,10 +11,10 @@ fabric clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The final database of run r13 (the frozen RTL, r12's route and three ECO rounds), M5 to
+The final database of run r14 (the frozen RTL, r12's route and six ECO rounds), M5 to
 M7 only, drawn by `flow/routes_image.py` from `6_final.def` and reduced to 600 pixels wide
 and 32 colours with ImageMagick: the power mesh and the horizontal M5 and vertical M6
-signal wires. The placed picture of r12, whose placement r13 keeps, is
+signal wires. The placed picture of r12, whose placement r14 keeps, is
 `doc/images/placed.png`.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`), the
@@ -23,36 +23,42 @@ port and register interface (`doc/interface.rst`), the integration notes
 
 ## Status
 
-The RTL is frozen at commit 8ee22b7 and has not changed since. `signoff run
-signoff/raycaster.toml --release` on the final database of run r13 gives **SIGNOFF
-PASS**, but the block is **not signed off**: the project's own clock tree check misses
-the specification's 80 ps core clock skew at every corner (98.3, 87.8 and 89.2 ps at
-SS, TT and FF), and that row stays in `signoff/pending`.
+The RTL is frozen at commit 8ee22b7 and has not changed since. On the final database of
+run r14, `signoff run signoff/raycaster.toml --release` gives **SIGNOFF PASS**, and
+every one of the project's own checks passes, the core clock skew among them (74.7, 69.8
+and 70.7 ps at SS, TT and FF against 80 ps). The pending list is empty. By the project's
+rule, SIGNOFF PASS with every own check passing, the block is **signed off** on this
+database; it has not yet been rebuilt by one `make signoff` from a clean checkout
+(below).
 
-Run r13 took the routed database of r12 (the fourth pass through the flow, rebuilt from
-synthesis in an empty build folder at 8 threads) through a third ECO round, which sized
-four gate clones and repaired hold in two routed and extracted passes
-(`runs/r13_eco_rounds.rst`). The whole `signoff run --record` on its final database
-passed every item of every check. Its only failures were the four pending rows of r12,
-for hold at FF and clock pin slew at TT, under which nothing failed any more, and they
-were removed. The release run on the same database with the pending list rewritten
-(commit 3581634) gave SIGNOFF PASS: 29 checks passed, among them the record check with
-21 of 21 figures, and five had nothing to judge (frozen, antenna, rebuilt, levels,
-faults).
+What is not done: the database comes from `make` commands run stage by stage in one
+build folder over three runs (r12 to r14), not from one `make signoff` on a clean
+checkout. That run would take about 11 hours on this machine (`doc/flow.rst`, section
+Run time), more than a working session, and has not been run. The stages through the
+scan stitch are shown to reproduce: a fresh clone's CI run wrote the same files byte
+for byte.
 
-A fourth ECO round, which splits the latest gate clones and delays the earliest leaves,
-estimated 73.8 ps of skew at SS and 75.1 ps at FF before routing. Its first routed
-pass gave 95.3, 79.6 and 73.9 ps at SS, TT and FF (`check/clock_tree.py` on that
-pass's database), so TT and FF came inside the limit and SS did not, and the latest
-register at SS reached 353.2 ps. Hold at FF was -13.79 ps after that pass, and its
-second pass was stopped, so the round has no final database and the release does not
-use it.
+Run r14 took r13's database through two more clock rounds and a slew round
+(`runs/r14_clock_trim.rst`). The fourth ECO round (gate clones split, early leaves
+delayed) now ends after its one routed pass, which r13 had run. The fifth round
+(`flow/eco_trim.tcl`) trims the clock from that pass's extracted wires: it sizes up
+the drivers of the latest leaves, takes out a balance buffer that overshot, and moves
+the earliest leaves to a slower threshold voltage, which keeps their layout and
+wires; two routed passes with no router marker, 6,765 s. The `--record` sign-off run
+on its database then failed only electrical: 14 pins over the 320 ps slew limit at SS
+on two enable nets that the fourth round's clones had joined. The sixth round
+(`flow/eco_slew.tcl`) swaps the drivers of pins within 10 ps of that limit to SLVT,
+with no route: three drivers in r14. Its first form, which mended only the pins over
+the limit, already gave SIGNOFF PASS, but with one pin 0.05 ps under the limit; the
+release run below is on the database of its second form.
 
-Figures below are from r13: stages through the detailed route with the flow of fac75cc
-(r12), the first two ECO rounds with that of c4eeb8d, the third round with that of
-45be75f, the final stage with the same script since c4eeb8d, and the RTL of 8ee22b7.
-"sign-off" is the whole `signoff run signoff/raycaster.toml --record` on r13's final
-database and GDS (commit 45be75f, pending list of r12).
+Figures below are from r14: stages through the detailed route with the flow of fac75cc
+(r12), the ECO rounds with that of c4eeb8d (first two), 45be75f (third and the fourth
+round's pass), 147e597 (fifth) and 5b7d832 (sixth), the final stage with the same
+script since c4eeb8d, and the RTL of 8ee22b7. "sign-off" is the release run
+`signoff run signoff/raycaster.toml --release` on r14's final database at commit
+5b7d832; its figures agree with those of the `--record` run before the sixth round
+(`runs/signoff.csv`) except for electrical.
 
 ### RTL freeze
 
@@ -70,98 +76,103 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** in the release run (29 checks passed); the record run before it failed only on four pending rows of r12 under which nothing failed, since removed | release run, sign-off |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** in the release run (29 checks passed, record 21 of 21; nothing to judge for frozen, antenna, rebuilt, levels, faults); the `--record` run before the sixth round failed electrical only | release run, sign-off |
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | sign-off (`workload` bench) |
 | Bench runs passing | all | 14 of 14 items | sign-off |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | sign-off |
 | Mutants caught, all and control | 85% and 70% | 90% and 90%; five survivors argued in `tb/README.rst` | sign-off |
 | Gate-level bench on the synthesized and the final netlist | all runs pass | 20 of 20 | sign-off |
-| Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 599 of 51,423 compare points rest on 20,000 random cycles | sign-off |
-| Setup WNS, `func` | 0 or better | +22.0 ps at SS, +140.4 ps at TT, +193.2 ps at FF | sign-off |
-| Setup WNS, `shift` | 0 or better | +697.1 / +796.1 / +850.4 ps at SS / TT / FF | sign-off |
-| Hold WNS, both modes | 0 or better | +17.4 ps at SS, +9.6 ps at TT, +4.4 ps at FF, the same in both modes | sign-off |
-| Clock pin slew at TT | 60 ps | 55.9 ps, no register or macro clock pin over | sign-off |
-| Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass | sign-off |
+| Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 599 of 16,719 registers' next states were not proved and rest on 64 random runs of 20,000 cycles with no difference | sign-off |
+| Setup WNS, `func` | 0 or better | +25.0 ps at SS, +139.0 ps at TT, +191.9 ps at FF | sign-off |
+| Setup WNS, `shift` | 0 or better | +668.6 / +778.2 / +838.0 ps at SS / TT / FF | sign-off |
+| Hold WNS, both modes | 0 or better | +14.3 ps at SS, +10.4 ps at TT, +5.4 ps at FF, the same in both modes | sign-off |
+| Clock pin slew at TT | 60 ps | 55.8 ps, no register or macro clock pin over | sign-off |
+| Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass; worst slew 312.2 ps at SS (`balance_clone_177/SE`), worst capacitance 15.6 of 23.0 fF | sign-off |
 | Routing | no violation | pass; the detailed router ended with 0 violations, and each ECO pass's reroute too | sign-off |
-| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck ran on 97 of 483 windows, and on another draw of 97 with `--only drc --seed 1`, which passed too); LVS pass, SRAMs as black boxes | sign-off |
+| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck ran on 97 of 483 windows; on r13 another draw of 97 with `--only drc --seed 1` passed too); LVS pass, SRAMs as black boxes | sign-off |
 | Static IR drop | at most 3% per rail | 1.20% on VDD (8.37 mV), 1.13% on VSS, supplies ideal at the M9 pins; SRAM power is the estimate in the limits | sign-off |
-| Power at the workload | (recorded) | 77.8 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
-| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 91,775 placed standard cells (taps, fill and decap excluded), 326,535 instances with fill | r13 |
-| SLVT share of cells | at most 25% | 17.44% (16,002 of 91,775) | `check/targets.tcl` on r13's `6_final.odb` |
+| Power at the workload | (recorded) | 77.9 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
+| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 92,365 placed standard cells (taps, fill and decap excluded), 328,055 instances with fill | r14 |
+| SLVT share of cells | at most 25% | 17.32% (16,002 of 92,365) | `check/targets.tcl` on r14's `6_final.odb` |
 | Clock-gated flops | at least 90% | 99.75% (16,647 of 16,688) | same |
 | Slice registers within 2 um of their sites | 2 um after routing | 0.000 um | same |
-| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 56.36% final | same |
-| Core clock insertion delay | 350 ps at every corner | 346.2 ps at SS, 282.2 ps at TT, 250.5 ps at FF | `check/clock_tree.py` on r13's `6_final.odb` and SPEF |
-| Core clock skew | 80 ps at every corner | **98.3 ps at SS, 87.8 ps at TT, 89.2 ps at FF** | same |
-| Idle power against full load | at most 15% at TT | 2.74% at TT, 10.58% at SS | `check/idle_power.sh` on r13's final database |
-| Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r13's `6_final.v` |
-| No unknown control output after reset | none | none | `check/reset_xprop.py` on r13's `6_final.v` |
-| Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r13 |
-| Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB; each reroute of an ECO pass 30 to 60 min at up to 37.5 GB | r12, r13 |
-| Hand-off views | built and each read back | all built and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` on r13 |
-| CI | aim: under 20 minutes | 1,415 s for a dry run of `.ci/run` in a fresh clone of 432b19e (empty `HOME`, idle machine); 1,599 s at the last landing | dry run, CI |
+| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 56.47% final | same |
+| Core clock insertion delay | 350 ps at every corner | 336.8 ps at SS, 274.8 ps at TT, 244.3 ps at FF | `check/clock_tree.py` on r14's `6_final.odb` and SPEF |
+| Core clock skew | 80 ps at every corner | **74.7 ps at SS, 69.8 ps at TT, 70.7 ps at FF** (r13: 98.3, 87.8, 89.2) | same |
+| Idle power against full load | at most 15% at TT | 2.73% at TT, 10.50% at SS | `check/idle_power.sh` on r14's final database |
+| Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r14's `6_final.v` |
+| No unknown control output after reset | none | none | `check/reset_xprop.py` on r14's `6_final.v` |
+| Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r14 |
+| Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB; each reroute of an ECO pass 30 to 60 min at up to 37.5 GB | r12 to r14 |
+| Whole `make signoff` from a clean checkout | one working session | not run; about 11 hours from the stage times (`doc/flow.rst`, section Run time) | stage times of r12 to r14 |
+| Hand-off views | built and each read back | all built and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` on r14 |
+| CI | aim: under 20 minutes | 1,415 s for a dry run of `.ci/run` in a fresh clone of 432b19e (empty `HOME`, idle machine); 1,547 s at the last landing | dry run, CI |
 
 Closed: the specification and its review tables, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
 constraints for both modes, scan flops and chains with a buffer on every scan input,
-placement, the flow's own clock tree, detailed routing with no violation, three ECO
+placement, the flow's own clock tree, detailed routing with no violation, six ECO
 rounds, GDS, DRC, LVS, IR drop, setup and hold in both modes at every corner, slew and
-clock pin slew, the hand-off views, and the project's own checks (`check/`) except the
-clock tree's, each seen to fail once on a bad input.
+clock pin slew, the core clock's skew and insertion delay at every corner, the hand-off
+views, and the project's own checks (`check/`), each seen to fail once on a bad input.
 
 Open:
-- Clock skew over 80 ps at every corner (98.3, 87.8 and 89.2 ps at SS, TT and FF;
-  insertion is within 350 ps). Three attempts have missed it: the tree builder's tree
-  (r10, 188.5 ps at SS), the flow's own tree with gate clones (r12, 100.1 ps after
-  the first ECO round), and clock driver sizing in the ECO rounds (r12 and r13), which
-  cleared the clock pin slew and left 98.3 ps at SS. The spread is the gate clones' own
-  delay, from about 22 ps with one register to 54 ps with 32 at SS. The fourth ECO round
-  (`flow/eco_balance.tcl`) reached 95.3, 79.6 and 73.9 ps after its first routed pass,
-  with 353.2 ps of insertion at SS from a clone on an already slow trunk net and hold
-  at FF at -13.79 ps. Its plan must leave that trunk's load alone, and its hold passes
-  must run to the end. It needs the machine to itself (about 37 GB).
+- No `make signoff` from a clean checkout. The database comes from staged `make`
+  commands in one build folder over runs r12 to r14, with one step by hand, written
+  down in r14's run record: r14's fourth-round database is r13's run of that round's
+  one pass, copied under the stage's name with its content stamp written by hand. A
+  whole run would take about 11 hours, since each of the seven routed ECO passes takes 30 to
+  60 minutes however few nets it reroutes. The rounds are to be folded into one or two
+  routed passes, which needs a run of its own.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
-- CI ran 1,599 s at the last landing and 1,415 s in a dry run of 432b19e, over its
-  20-minute aim. Global placement is its critical path: 954 s on an idle machine in r12.
+- CI ran 1,547 s at the last landing and 1,415 s in a dry run of 432b19e, over its
+  20-minute aim. Global placement is its critical path (954 to 1,040 s), and a faster
+  global placement would change every later stage.
 - Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
   caught three of them in a trial, but the bench must stay at the ports; assertions in
   the RTL are planned for the next RTL change.
-- DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size, and on
-  one more draw of 97 (`--seed 1`); most of the die has not been checked.
+- DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size (and
+  on one more draw of 97 with `--seed 1` on r13); most of the die has not been checked.
 - The Liberty models leave out the block's derates and give no shortest clock-to-output
   delay, so top-level hold at the outputs must come from the netlist with SPEF.
 - The ECO scripts repeat code: `flow/eco_third.tcl` keeps its own copy of the pass
   procedures that `flow/eco_passes.tcl` now holds, and `flow/eco.tcl` and
   `flow/eco_second.tcl` each keep the reroute loop. They are to be folded together when
   the rounds are next rerun, since any change to a round's script reruns it.
+- Comments of `flow/eco_trim_plan.tcl` are out of date: its window is 73 ps wide
+  (262 to 335 ps), not the 75.5 ps that its comment gives from a trial edge of 259.5 ps;
+  one register's late and early arrival lie 42 to 50 ps apart at SS (median 46 ps), not
+  "about 50"; and a trunk size is taken back only when a leaf below that trunk comes
+  before the early edge. They are left until the script is next changed, since any
+  change to it reruns the fifth round.
 - Synthesis passes `-D 1000` to ABC, which has no effect with the script used, and its
   comment calls it a 1000 ps target. It is left until synthesis is next rerun.
 - Gate clones' own clock pins, which sign-off does not count as clock pins, see up to
-  92 ps of slew at SS on four trunk nets.
+  about 96 ps of slew at SS on the trunk net `clktree3_116`.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the tagged commit `v1.0`. It hands off run r13's final database, which
-is not signed off: the core clock skew misses its limit at every corner, as listed
-above, after three attempts (the tree builder's tree, the flow's own tree with gate
-clones, and clock driver sizing in the ECO rounds). A target missed after three
-well-founded attempts stays listed with its best figure and cause, and the hand-off
-goes on from the best routed database.
+Release 1.1 is the tagged commit `v1.1`. It hands off run r14's final database, on
+which the release run gives SIGNOFF PASS and every own check passes.
 
-| Item | Release 1.0 |
+| Item | Release 1.1 |
 |---|---|
-| Design, flow and sign-off configuration | those of commit 3581634 (the tagged commit changes only documents, pictures and the wording of the pending row) |
-| Database | r13: stages through the second ECO round from r12, the third round and the final stage as in `runs/r13_eco_rounds.rst`, by staged `make` commands in one build folder at 8 threads rather than one `make signoff` from a clean checkout |
-| Release run | `signoff run signoff/raycaster.toml --release` at commit 3581634: SIGNOFF PASS, 29 checks passed, record 21 of 21 |
-| Own checks | all pass except `check/clock_tree.py` (skew 98.3 / 87.8 / 89.2 ps against 80 ps; insertion 346.2 / 282.2 / 250.5 ps within 350 ps) |
-| Views | `make views` on r13: GDS, LEF abstract, Liberty models at SS and FF, netlists with and without physical cells, SPEF, and the SDC of each mode at SS and FF, each read back once (netlist with SPEF 0.000 ps from the database) |
+| Design, flow and sign-off configuration | those of commit 5b7d832 (the tagged commit adds only documents, pictures and the run record) |
+| Database | r14: stages through the third ECO round from r12 and r13, the fourth round's pass from r13, the fifth and sixth rounds and the final stage as in `runs/r14_clock_trim.rst`, by staged `make` commands in one build folder at 8 threads rather than one `make signoff` from a clean checkout |
+| Release run | `signoff run signoff/raycaster.toml --release` at commit 5b7d832: SIGNOFF PASS, 29 checks passed, record 21 of 21; nothing to judge for frozen, antenna, rebuilt, levels, faults |
+| Own checks | all pass: clock tree (skew 74.7 / 69.8 / 70.7 ps, insertion 336.8 / 274.8 / 244.3 ps at SS / TT / FF), targets, idle power, scan shift, reset simulation, floorplan and chains |
+| Views | `make views` on r14: GDS, LEF abstract, Liberty models at SS and FF, netlists with and without physical cells, SPEF, and the SDC of each mode at SS and FF, each read back once |
 
-Known limitations of the release: the clock skew, the Liberty models' missing derates
-and output hold delays, the cell count over the estimate, the typical-only SRAM view
-behind every SRAM path figure (an estimate), DRC on two samples of 97 of 483 windows, and
-the other open items above.
+Known limitations of the release: no `make signoff` from a clean checkout, the Liberty
+models' missing derates and output hold delays, the cell count over the estimate, the
+typical-only SRAM view behind every SRAM path figure (an estimate), DRC on a sample of
+97 of 483 windows, and the other open items above.
+
+Release 1.0 (tag `v1.0`, design of commit 3581634) handed off run r13's final
+database, on which the release run also gave SIGNOFF PASS but the core clock skew
+missed its limit at every corner (98.3, 87.8 and 89.2 ps), so it was not signed off.
 
 ## Layout of the repository
 
@@ -204,7 +215,7 @@ targets:
 | `make place` | slice placement, global placement, scan stitch, detailed placement, layout picture, floorplan check |
 | `make cts` | the core clock tree from the floorplan, the fabric clock tree, slew, setup and hold repair |
 | `make route` | global route with repair, detailed route |
-| `make eco` | ECO rounds on the routed database up to `FINAL_FROM` (default `5_eco3`): timing and slew repair with a reroute of what it touched and of the router's markers, a slew and hold round from the extracted wires, and a clock gate and hold round checked by extraction after each routed pass; `FINAL_FROM=5_eco4` adds the clock balance round |
+| `make eco` | ECO rounds on the routed database up to `FINAL_FROM` (default `5_eco5`): timing and slew repair with a reroute of what it touched and of the router's markers, a slew and hold round from the extracted wires, a clock gate and hold round checked by extraction after each routed pass, a clock balance round (gate clones split, early leaves delayed) in one routed pass, and a clock trim round (sizes and threshold voltages from the extracted wires) with hold repair |
 | `make final` | fill, final database, netlist, SPEF, layout pictures and GDS from `FINAL_FROM` (`5_route` skips the ECO) |
 | `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
 | `make signoff` | everything above, the project's own checks (`check/`), the hand-off views and the whole `signoff run` |
