@@ -536,7 +536,7 @@ minutes, because the detailed router goes over the whole die at least once whate
 has to route. A run that fits a session needs the rounds folded into one or two routed passes (clock sizing and
 trimming, slew and setup repair, then hold, from the route's own extraction), which is
 a change to the flow that needs a run of its own. The stages up to the scan stitch are
-reproducible: CI's run of ``.ci/run`` on a fresh clone of commit 432b19e wrote
+reproducible: runs of ``.ci/run`` on fresh clones of commits 432b19e and 80ff163 wrote
 ``1_synth.v`` through ``3_stitch.odb`` byte for byte equal to this build's.
 
 Continuous integration

@@ -35,8 +35,8 @@ What is not done: the database comes from `make` commands run stage by stage in 
 build folder over three runs (r12 to r14), not from one `make signoff` on a clean
 checkout. That run would take about 11 hours on this machine (`doc/flow.rst`, section
 Run time), more than a working session, and has not been run. The stages through the
-scan stitch are shown to reproduce: a fresh clone's CI run wrote the same files byte
-for byte.
+scan stitch are shown to reproduce: the CI runs of fresh clones of 432b19e and 80ff163
+wrote the same files byte for byte.
 
 Run r14 took r13's database through two more clock rounds and a slew round
 (`runs/r14_clock_trim.rst`). The fourth ECO round (gate clones split, early leaves
@@ -106,7 +106,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB; each reroute of an ECO pass 30 to 60 min at up to 37.5 GB | r12 to r14 |
 | Whole `make signoff` from a clean checkout | one working session | not run; about 11 hours from the stage times (`doc/flow.rst`, section Run time) | stage times of r12 to r14 |
 | Hand-off views | built and each read back | all built and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` on r14 |
-| CI | aim: under 20 minutes | 1,415 s for a dry run of `.ci/run` in a fresh clone of 432b19e (empty `HOME`, idle machine); 1,547 s at the last landing | dry run, CI |
+| CI | aim: under 20 minutes | 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 (empty `HOME`, idle machine; 1,415 s for 432b19e); 1,547 s at the last landing | dry run, CI |
 
 Closed: the specification and its review tables, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
@@ -126,7 +126,7 @@ Open:
   routed passes, which needs a run of its own.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
-- CI ran 1,547 s at the last landing and 1,415 s in a dry run of 432b19e, over its
+- CI ran 1,547 s at the last landing and 1,416 s in a dry run of 80ff163, over its
   20-minute aim. Global placement is its critical path (954 to 1,040 s), and a faster
   global placement would change every later stage.
 - Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
