@@ -529,8 +529,12 @@ sign-off run              h           checks about 35 min, views about 40 min,
                                       the sign-off run about 65 min
 ========================  ==========  ==========================================
 
-One ``make signoff`` from a clean checkout would so take about 11 hours, more than a
-working session of 8 hours, and has not been run. Six of the seven routed ECO passes
+One ``make signoff`` from a clean checkout would so take about 11 hours on that
+machine, more than a working session of 8 hours. Run r15 (its run record) started one on a
+new machine of the same kind: there the stages through ``5_route`` took 3,733 s, the
+first three ECO rounds 1,408 s, 1,334 s and 2,204 s, and each routed ECO pass about 20 minutes,
+with the earlier runs' figures at every stage, so the whole run takes about 5.5 to 6.5
+hours there. It was stopped by the end of its working session in the fourth ECO round. Six of the seven routed ECO passes
 rerouted 6 to 161 nets (the fourth round's pass 1,126), yet each took 30 to 60
 minutes, because the detailed router goes over the whole die at least once whatever it
 has to route. A run that fits a session needs the rounds folded into one or two routed passes (clock sizing and

@@ -53,6 +53,12 @@ r14    fifth ECO round     +25.0     0         +5.4      --            328,055 i
                                                                                              sign-off FAIL (slew at SS)
 r14    sixth ECO round     +25.0     0         +5.4      --            328,055 i.  56.5%     5b7d832, r14_clock_trim;
                                                                                              release run SIGNOFF PASS
+r15    detailed route      +7.3      0         -1.5      --            98,514 i.   --        5b7d832 (at d89d15f),
+                                                                                             r15_rebuild; r12's figures,
+                                                                                             new machine, 3,733 s
+r15    third ECO round     +22.0     0         +4.4      --            --          --        5b7d832, r15_rebuild;
+                                                                                             r13's figures; run stopped
+                                                                                             in the fourth round
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

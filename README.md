@@ -31,12 +31,21 @@ rule, SIGNOFF PASS with every own check passing, the block is **signed off** on 
 database; it has not yet been rebuilt by one `make signoff` from a clean checkout
 (below).
 
-What is not done: the database comes from `make` commands run stage by stage in one
-build folder over three runs (r12 to r14), not from one `make signoff` on a clean
-checkout. That run would take about 11 hours on this machine (`doc/flow.rst`, section
-Run time), more than a working session, and has not been run. The stages through the
-scan stitch are shown to reproduce: the CI runs of fresh clones of 432b19e and 80ff163
-wrote the same files byte for byte.
+What is not done: the signed-off database comes from `make` commands run stage by stage
+in one build folder over three runs (r12 to r14), not from one `make signoff` on a
+clean checkout. Run r15 (`runs/r15_rebuild.rst`) is that run under way: on a new
+machine of the same kind, in a clean clone of d89d15f (design, flow and sign-off
+configuration of 5b7d832) with an empty build folder, `make route` and then
+`make signoff`, both at 8 threads. It reproduced r12's stages exactly, from the global
+route's timing to the detailed route's violation counts after each iteration (18,099,
+1,657, 849, 16, 0) and the routed database's timing (setup +7.3 ps at SS, hold -1.5 ps
+at FF), and the first three ECO rounds gave r12's and r13's figures too. This machine runs the
+flow about twice as fast: 3,733 s to the detailed route (r12: 7,614 s), 1,408 s and
+1,334 s for the first two ECO rounds (r12: 2,880 s and 2,897 s), 2,204 s for the third
+(r13: 6,334 s). The working session ended during the fourth round, so r15 has no final database and no verdict yet. At
+these times the whole `make signoff` takes about 5 to 6.5 hours, inside a working session
+of 8 hours but not inside its 6 hours before a landing, so the ECO rounds still need
+folding into fewer routed passes.
 
 Run r14 took r13's database through two more clock rounds and a slew round
 (`runs/r14_clock_trim.rst`). The fourth ECO round (gate clones split, early leaves
@@ -104,9 +113,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | No unknown control output after reset | none | none | `check/reset_xprop.py` on r14's `6_final.v` |
 | Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r14 |
 | Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB; each reroute of an ECO pass 30 to 60 min at up to 37.5 GB | r12 to r14 |
-| Whole `make signoff` from a clean checkout | one working session | not run; about 11 hours from the stage times (`doc/flow.rst`, section Run time) | stage times of r12 to r14 |
+| Whole `make signoff` from a clean checkout | one working session | under way in r15, not finished: through the third ECO round in about 9,000 s of running time, with the earlier runs' figures at every stage; about 5 to 6.5 hours in all from r15's stage times (`doc/flow.rst`, section Run time) | r15 |
 | Hand-off views | built and each read back | all built and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` on r14 |
-| CI | aim: under 20 minutes | 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 (empty `HOME`, idle machine; 1,415 s for 432b19e); 1,547 s at the last landing | dry run, CI |
+| CI | aim: under 20 minutes | 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 (empty `HOME`, idle machine; 1,415 s for 432b19e); 1,701 s at the last landing (d89d15f) | dry run, CI |
 
 Closed: the specification and its review tables, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
@@ -117,16 +126,19 @@ clock pin slew, the core clock's skew and insertion delay at every corner, the h
 views, and the project's own checks (`check/`), each seen to fail once on a bad input.
 
 Open:
-- No `make signoff` from a clean checkout. The database comes from staged `make`
-  commands in one build folder over runs r12 to r14, with one step by hand, written
-  down in r14's run record: r14's fourth-round database is r13's run of that round's
-  one pass, copied under the stage's name with its content stamp written by hand. A
-  whole run would take about 11 hours, since each of the seven routed ECO passes takes 30 to
-  60 minutes however few nets it reroutes. The rounds are to be folded into one or two
-  routed passes, which needs a run of its own.
+- No `make signoff` from a clean checkout has ended. The signed-off database comes from
+  staged `make` commands in one build folder over runs r12 to r14, with one step by
+  hand, written down in r14's run record: r14's fourth-round database is r13's run of
+  that round's one pass, copied under the stage's name with its content stamp written
+  by hand. Run r15, `make signoff` from an empty build folder at d89d15f, repeated the earlier
+  runs' figures through the third ECO round and was stopped by the end of the working
+  session in the fourth. On r15's machine the whole run takes about 5 to 6.5 hours, since each
+  of the seven routed ECO passes takes about 19 to 21 minutes (four so far) however few nets it reroutes;
+  the rounds are to be folded into one or two routed passes, which needs a run of its
+  own.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
-- CI ran 1,547 s at the last landing and 1,416 s in a dry run of 80ff163, over its
+- CI ran 1,701 s at the last landing (d89d15f) and 1,416 s in a dry run of 80ff163, over its
   20-minute aim. Global placement is its critical path (954 to 1,040 s), and a faster
   global placement would change every later stage.
 - Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
