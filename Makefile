@@ -247,8 +247,11 @@ check-floorplan: $(CHECK_ODB) $(BUILD_DIR)/2_scan.odb
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
 
 # Sign-off
-# The project's own checks run first and each leaves its report, then the whole sign-off
-# run. Every check runs even when an earlier one fails, and any failure fails the target.
+# The whole sign-off run starts first, in the background with its output in its own log,
+# since it reads only the final stage's files; the project's own checks and then the views
+# run beside it, one after another, each leaving its report. Every check runs even when
+# another one fails, and any failure fails the target. The sign-off run's output is printed
+# when it ends.
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/raycaster
 CHECKS_DIR := $(BUILD_DIR)/checks
 OWN_CHECKS := check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets \
@@ -284,11 +287,14 @@ check-targets: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/2_scan.odb
 signoff: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
+	signoff run signoff/raycaster.toml --out $(SIGNOFF_OUT) > $(CHECKS_DIR)/signoff_run.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) views || failed="$$failed views"; \
-	signoff run signoff/raycaster.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(CHECKS_DIR)/signoff_run.log; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Hand-off views
