@@ -420,11 +420,15 @@ the first iteration). The own checks that run OpenROAD or Verilator use 4 thread
 Sign-off
 ========
 
-``make signoff`` builds the GDS, then runs the project's own checks one after another,
-each leaving its report in ``build/raycaster/checks/``, and finally the whole
-``signoff run signoff/raycaster.toml`` into ``build/signoff/raycaster/``. Each check
-runs even when an earlier one fails, and the target fails if any of them failed,
-listing them. Note that ``signoff`` exits 0 with ``SIGNOFF OPEN``, when all that
+``make signoff`` builds the GDS, then starts the whole
+``signoff run signoff/raycaster.toml`` into ``build/signoff/raycaster/`` in the
+background, with its output in ``build/raycaster/checks/signoff_run.log``, and beside
+it runs the project's own checks one after another, each leaving its report in
+``build/raycaster/checks/``, and then ``make views``. The sign-off run reads only the
+final stage's files, which neither the checks nor the views write, so running them side
+by side changes no figure; it shortens the end of the target from the sum of the three
+to about the longest. Its output is printed when it ends. Each check runs even when
+another one fails, and the target fails if any of them failed, listing them. Note that ``signoff`` exits 0 with ``SIGNOFF OPEN``, when all that
 failed is on the pending list, and ``make signoff`` passes then. The block is signed
 off only with ``SIGNOFF PASS`` and all own checks passing.
 

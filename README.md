@@ -115,7 +115,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB; each reroute of an ECO pass 30 to 60 min at up to 37.5 GB | r12 to r14 |
 | Whole `make signoff` from a clean checkout | one working session | under way in r15, not finished: through the third ECO round in about 9,000 s of running time, with the earlier runs' figures at every stage; about 5 to 6.5 hours in all from r15's stage times (`doc/flow.rst`, section Run time) | r15 |
 | Hand-off views | built and each read back | all built and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` on r14 |
-| CI | aim: under 20 minutes | 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 (empty `HOME`, idle machine; 1,415 s for 432b19e); 1,701 s at the last landing (d89d15f) | dry run, CI |
+| CI | aim: under 20 minutes | 954 s at the landing of 8d289b2 (CI's own figure, on the machine of r15); 1,701 s at the landing before (d89d15f) and 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 on the earlier, slower machine | CI, dry run |
 
 Closed: the specification and its review tables, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
@@ -138,9 +138,10 @@ Open:
   own.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
-- CI ran 1,701 s at the last landing (d89d15f) and 1,416 s in a dry run of 80ff163, over its
-  20-minute aim. Global placement is its critical path (954 to 1,040 s), and a faster
-  global placement would change every later stage.
+- CI ran 954 s at the landing of 8d289b2, under its 20-minute aim, on a machine about
+  twice as fast as the one before, where it ran 1,701 s (d89d15f). Global placement is
+  its critical path, and a faster global placement would change every later stage, so
+  on a machine of the earlier kind CI is over its aim.
 - Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
   caught three of them in a trial, but the bench must stay at the ports; assertions in
   the RTL are planned for the next RTL change.
@@ -227,10 +228,10 @@ targets:
 | `make place` | slice placement, global placement, scan stitch, detailed placement, layout picture, floorplan check |
 | `make cts` | the core clock tree from the floorplan, the fabric clock tree, slew, setup and hold repair |
 | `make route` | global route with repair, detailed route |
-| `make eco` | ECO rounds on the routed database up to `FINAL_FROM` (default `5_eco5`): timing and slew repair with a reroute of what it touched and of the router's markers, a slew and hold round from the extracted wires, a clock gate and hold round checked by extraction after each routed pass, a clock balance round (gate clones split, early leaves delayed) in one routed pass, and a clock trim round (sizes and threshold voltages from the extracted wires) with hold repair |
+| `make eco` | ECO rounds on the routed database up to `FINAL_FROM` (default `5_eco6`): timing and slew repair with a reroute of what it touched and of the router's markers, a slew and hold round from the extracted wires, a clock gate and hold round checked by extraction after each routed pass, a clock balance round (gate clones split, early leaves delayed) in one routed pass, a clock trim round (sizes and threshold voltages from the extracted wires) with hold repair, and a slew round (drivers of pins near the slew limit to SLVT, kept only where hold holds) with no route |
 | `make final` | fill, final database, netlist, SPEF, layout pictures and GDS from `FINAL_FROM` (`5_route` skips the ECO) |
 | `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
-| `make signoff` | everything above, the project's own checks (`check/`), the hand-off views and the whole `signoff run` |
+| `make signoff` | everything above, then the whole `signoff run` in the background beside the project's own checks (`check/`) and the hand-off views |
 | `make model` | both Murphi protocol models (outside CI, about 5 minutes) |
 | `make clean` | removes `build/raycaster` |
 
