@@ -508,44 +508,47 @@ chains open, saying so in its output.
 Run time
 ========
 
-Stage times at 8 threads on this machine (15 cores, 48 GiB), from each stage's
-``NAME.time`` in the build of run r14 (stages through the detailed route from r12, the
-ECO rounds from r12 to r14):
+Stage times at 8 threads from each stage's ``NAME.time`` in run r16, one
+``make signoff NUM_THREADS=8 ROUTE_THREADS=8`` from a clean checkout of 7dbc800 on a
+machine of 15 cores and 48 GiB, against the build of r14 on the earlier machine of the
+same size, which ran the flow about half as fast (stages through the detailed route
+from r12, the ECO rounds from r12 to r14):
 
-========================  ==========  ==========================================
-Stages                    Time        Note
-========================  ==========  ==========================================
-``1_synth`` to            1,135 s     global placement 954 s of it
+========================  ==========  ==========  ======================================
+Stages                    r16         r12 to r14  Note
+========================  ==========  ==========  ======================================
+``1_synth`` to            636 s       1,135 s     global placement 537 s (r12: 954 s)
 ``3_stitch``
-``3_placed``, ``4_cts``,  2,561 s     the tree and its repair 1,771 s
+``3_placed``, ``4_cts``,  1,339 s     2,561 s     the tree and its repair 871 s in r16
 ``5_grt``
-``5_route``               3,918 s     peak 34.0 GB
-``5_eco`` to ``5_eco3``   12,111 s    four routed passes
-``5_eco4``                about 1 h   one routed pass; not timed, since its run
-                                      was stopped in a second pass that the round
-                                      no longer has
-``5_eco5``                6,765 s     two routed passes, peak 36.6 GB
-``5_eco6``                304 s       no route
-``6_final``, GDS          about 6     354 s and the GDS merge
-                          min
-Own checks, views,        about 2.3   one after another in ``make signoff``: own
-sign-off run              h           checks about 35 min, views about 40 min,
-                                      the sign-off run about 65 min
-========================  ==========  ==========================================
+``5_route``               1,825 s     3,918 s     peak 34.0 GB
+``5_eco`` to ``5_eco3``   4,640 s     12,111 s    four routed passes
+``5_eco4``                1,396 s     about 1 h   one routed pass
+``5_eco5``                3,096 s     6,765 s     two routed passes, peak 37.1 GB
+``5_eco6``                119 s       304 s       no route
+``6_final``, GDS          about 3     about 6     131 s (r14: 354 s) and the GDS merge
+                          min         min
+Sign-off run, own         about 36    about 2.3   r16: the sign-off run (about 18 min)
+checks, views             min         h           beside the own checks (18 min), then
+                                                  the views (18 min); r14: the three one
+                                                  after another
+Whole ``make signoff``    15,581 s    --          4 h 20 min; r14 was built by staged
+                                                  commands
+========================  ==========  ==========  ======================================
 
-One ``make signoff`` from a clean checkout would so take about 11 hours on that
-machine, more than a working session of 8 hours. Run r15 (its run record) started one on a
-new machine of the same kind: there the stages through ``5_route`` took 3,733 s, the
-first three ECO rounds 1,408 s, 1,334 s and 2,204 s, and each routed ECO pass about 20 minutes,
-with the earlier runs' figures at every stage, so the whole run takes about 5.5 to 6.5
-hours there. It was stopped by the end of its working session in the fourth ECO round. Six of the seven routed ECO passes
-rerouted 6 to 161 nets (the fourth round's pass 1,126), yet each took 30 to 60
-minutes, because the detailed router goes over the whole die at least once whatever it
-has to route. A run that fits a session needs the rounds folded into one or two routed passes (clock sizing and
-trimming, slew and setup repair, then hold, from the route's own extraction), which is
-a change to the flow that needs a run of its own. The stages up to the scan stitch are
-reproducible: runs of ``.ci/run`` on fresh clones of commits 432b19e and 80ff163 wrote
-``1_synth.v`` through ``3_stitch.odb`` byte for byte equal to this build's.
+The seven routed ECO passes take about 2 h 50 min of the run. Six of them reroute 6 to
+161 nets (the fourth round's pass 1,126), yet each takes 20 to 30 minutes here, because
+the detailed router goes over the whole die at least once whatever it has to route.
+Folding the rounds into one or two routed passes (clock sizing and trimming, slew and
+setup repair, then hold, from the route's own extraction) would save about an hour, but
+it changes the database and needs a run of its own; it has not been done. On the
+earlier, slower machine the whole run would take about 8 to 9 hours, more than a working
+session.
+
+The flow repeats at a fixed thread count: r15 (to the third ECO round) and r16 (to the
+end), each from an empty build folder, gave r12's to r14's figures at every stage, and runs of
+``.ci/run`` on fresh clones of commits 432b19e and 80ff163 wrote ``1_synth.v`` through
+``3_stitch.odb`` byte for byte equal to the build's of that time.
 
 Continuous integration
 ======================

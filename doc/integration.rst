@@ -13,9 +13,11 @@ On run r14's final database, the frozen RTL rebuilt from synthesis with the flow
 clock tree, routed and taken through six ECO rounds, the release run of the sign-off
 command gives SIGNOFF PASS and every one of the project's own checks passes, the core
 clock's skew and insertion delay among them. The figures below come from r14 unless
-they are named as from r12 or r13, whose placement and route r14 keeps. The database
-was built by staged ``make`` commands, not by one ``make signoff`` from a clean
-checkout (see Open items).
+they are named as from r12 or r13, whose placement and route r14 keeps. Run r16, one
+``make signoff`` from a clean checkout of commit 7dbc800, built the same database again
+from the committed files alone, with every figure of r14, and its release run gives
+SIGNOFF PASS too; the hand-off views of release 1.2 are r16's, and every r14 figure
+below is r16's as well.
 
 Pins
 ====
@@ -430,10 +432,6 @@ view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
 Open items
 ==========
 
-* No ``make signoff`` from a clean checkout. The database comes from staged ``make``
-  commands in one build folder over runs r12 to r14, and a whole run would take about
-  11 hours on the build machine (Raycaster physical flow, section Run time). The
-  stages through the scan stitch reproduce byte for byte from a fresh clone.
 * The gate clones' own clock pins, which are nodes of the tree rather than leaves, see
   up to about 96 ps of slew at SS on the trunk net ``clktree3_116``. Sign-off judges
   register and macro clock pins only (55.8 ps at most at TT).
@@ -443,9 +441,10 @@ Open items
   adds its own. Against the flat block timed without the derates they differ by up to
   6.4 ps at the inputs and 1.9 ps at output setup at SS, and 2.5 and 1.4 ps at FF;
   against the derated block by up to 41.3 ps at SS and 26.2 ps at FF (``make views``
-  on r14; the same figures as on r13).
-* DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size (and
-  on r13 on one more draw of 97, ``--seed 1``). The kit has no antenna rules.
+  on r14 and in r16's ``make signoff``; the same figures as on r13).
+* DRC runs on a draw of 97 of the die's 483 windows, as sign-off samples a die of this
+  size; on r16's GDS the default draw and six more draws (``--seed 1`` to ``--seed 6``) passed, with their overlap not
+  counted, so part of the die has not been checked. The kit has no antenna rules.
 * The block's cell count, 84,292 after synthesis, is well over the specification's
   estimate of about 52,000. The Raycaster specification, section Sizes and margins,
   shows where the cells go.

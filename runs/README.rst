@@ -59,6 +59,10 @@ r15    detailed route      +7.3      0         -1.5      --            98,514 i.
 r15    third ECO round     +22.0     0         +4.4      --            --          --        5b7d832, r15_rebuild;
                                                                                              r13's figures; run stopped
                                                                                              in the fourth round
+r16    final, whole        +25.0     0         +5.4      --            328,055 i.  56.5%     7dbc800, r16_clean_signoff;
+       ``make signoff``                                                                      clean checkout, 15,581 s;
+                                                                                             release run SIGNOFF PASS,
+                                                                                             every own check passes
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The
@@ -66,7 +70,7 @@ detailed route rows give the router's own violation count; the routes of r08 and
 wrote no database. r10's instances include 152,763 fill and decap cells.
 r10's slack is sign-off's, from extracted parasitics (setup at SS, hold at FF), and its
 utilization is sign-off's count. So are r12a's and r12b's slacks (the worst hold over
-the corners) and r13's and r14's, while r12's detailed route row gives the flow's own report of the routed
+the corners) and r13's, r14's and r16's, while r12's detailed route row gives the flow's own report of the routed
 database (``5_eco_before.rpt``), whose hold at FF sign-off did not confirm. The
 utilization of r12a is ``check/targets.tcl``'s final figure.
 Overflow at placement is the share of routing tiles over capacity in the placer's

@@ -11,10 +11,11 @@ fabric clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The final database of run r14 (the frozen RTL, r12's route and six ECO rounds), M5 to
-M7 only, drawn by `flow/routes_image.py` from `6_final.def` and reduced to 600 pixels wide
-and 32 colours with ImageMagick: the power mesh and the horizontal M5 and vertical M6
-signal wires. The placed picture of r12, whose placement r14 keeps, is
+The final database of run r16, one `make signoff` from a clean checkout of 7dbc800, M5
+to M7 only, drawn by `flow/routes_image.py` from `6_final.def` and reduced to 600 pixels
+wide and 32 colours with ImageMagick: the power mesh and the horizontal M5 and vertical
+M6 signal wires. (The picture is the same, pixel for pixel, as the one drawn from r14's
+database.) The placed picture of r12, whose placement r16 repeats, is
 `doc/images/placed.png`.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`), the
@@ -23,51 +24,26 @@ port and register interface (`doc/interface.rst`), the integration notes
 
 ## Status
 
-The RTL is frozen at commit 8ee22b7 and has not changed since. On the final database of
-run r14, `signoff run signoff/raycaster.toml --release` gives **SIGNOFF PASS**, and
-every one of the project's own checks passes, the core clock skew among them (74.7, 69.8
-and 70.7 ps at SS, TT and FF against 80 ps). The pending list is empty. By the project's
-rule, SIGNOFF PASS with every own check passing, the block is **signed off** on this
-database; it has not yet been rebuilt by one `make signoff` from a clean checkout
-(below).
+The RTL is frozen at commit 8ee22b7 and has not changed since. **The block is signed
+off.** Run r16 (`runs/r16_clean_signoff.rst`) is one `make signoff NUM_THREADS=8
+ROUTE_THREADS=8` in a clean clone of commit 7dbc800 with an empty build folder: it
+built every stage from synthesis to the GDS, ran the project's own checks, built and
+read back the hand-off views, and ran the whole sign-off, in 4 h 20 min on a machine of
+15 cores and 48 GiB, with exit status 0. Its sign-off run and the release run
+`signoff run signoff/raycaster.toml --release` on its final database at the same
+commit both give **SIGNOFF PASS** (29 checks passed, record 21 of 21), and every own
+check passes, the core clock skew among them (74.7, 69.8 and 70.7 ps at SS, TT and FF
+against 80 ps). The pending list is empty.
 
-What is not done: the signed-off database comes from `make` commands run stage by stage
-in one build folder over three runs (r12 to r14), not from one `make signoff` on a
-clean checkout. Run r15 (`runs/r15_rebuild.rst`) is that run under way: on a new
-machine of the same kind, in a clean clone of d89d15f (design, flow and sign-off
-configuration of 5b7d832) with an empty build folder, `make route` and then
-`make signoff`, both at 8 threads. It reproduced r12's stages exactly, from the global
-route's timing to the detailed route's violation counts after each iteration (18,099,
-1,657, 849, 16, 0) and the routed database's timing (setup +7.3 ps at SS, hold -1.5 ps
-at FF), and the first three ECO rounds gave r12's and r13's figures too. This machine runs the
-flow about twice as fast: 3,733 s to the detailed route (r12: 7,614 s), 1,408 s and
-1,334 s for the first two ECO rounds (r12: 2,880 s and 2,897 s), 2,204 s for the third
-(r13: 6,334 s). The working session ended during the fourth round, so r15 has no final database and no verdict yet. At
-these times the whole `make signoff` takes about 5 to 6.5 hours, inside a working session
-of 8 hours but not inside its 6 hours before a landing, so the ECO rounds still need
-folding into fewer routed passes.
+r16 repeats r14's database: every stage gave the earlier runs' figures, from the
+global route (setup -0.9 ps at SS, 98,514 instances) and the detailed route's violation
+counts after each iteration (18,099, 1,657, 849, 16, 0) to the final stage's 328,055
+instances and every sign-off figure. r14 had reached it by staged `make` commands over
+three runs with one step by hand; r16 reached it from the committed files alone.
 
-Run r14 took r13's database through two more clock rounds and a slew round
-(`runs/r14_clock_trim.rst`). The fourth ECO round (gate clones split, early leaves
-delayed) now ends after its one routed pass, which r13 had run. The fifth round
-(`flow/eco_trim.tcl`) trims the clock from that pass's extracted wires: it sizes up
-the drivers of the latest leaves, takes out a balance buffer that overshot, and moves
-the earliest leaves to a slower threshold voltage, which keeps their layout and
-wires; two routed passes with no router marker, 6,765 s. The `--record` sign-off run
-on its database then failed only electrical: 14 pins over the 320 ps slew limit at SS
-on two enable nets that the fourth round's clones had joined. The sixth round
-(`flow/eco_slew.tcl`) swaps the drivers of pins within 10 ps of that limit to SLVT,
-with no route: three drivers in r14. Its first form, which mended only the pins over
-the limit, already gave SIGNOFF PASS, but with one pin 0.05 ps under the limit; the
-release run below is on the database of its second form.
-
-Figures below are from r14: stages through the detailed route with the flow of fac75cc
-(r12), the ECO rounds with that of c4eeb8d (first two), 45be75f (third and the fourth
-round's pass), 147e597 (fifth) and 5b7d832 (sixth), the final stage with the same
-script since c4eeb8d, and the RTL of 8ee22b7. "sign-off" is the release run
-`signoff run signoff/raycaster.toml --release` on r14's final database at commit
-5b7d832; its figures agree with those of the `--record` run before the sixth round
-(`runs/signoff.csv`) except for electrical.
+Figures below are from r16 at commit 7dbc800 (design, flow and sign-off configuration
+of 5b7d832, with `make signoff` running the sign-off run beside the own checks and
+views), the RTL of 8ee22b7. "sign-off" is the release run on r16's final database.
 
 ### RTL freeze
 
@@ -85,7 +61,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** in the release run (29 checks passed, record 21 of 21; nothing to judge for frozen, antenna, rebuilt, levels, faults); the `--record` run before the sixth round failed electrical only | release run, sign-off |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** in the release run and in `make signoff`'s own sign-off run (29 checks passed, record 21 of 21; nothing to judge for frozen, antenna, rebuilt, levels, faults) | r16: release run, `make signoff` |
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | sign-off (`workload` bench) |
 | Bench runs passing | all | 14 of 14 items | sign-off |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | sign-off |
@@ -98,23 +74,23 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Clock pin slew at TT | 60 ps | 55.8 ps, no register or macro clock pin over | sign-off |
 | Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass; worst slew 312.2 ps at SS (`balance_clone_177/SE`), worst capacitance 15.6 of 23.0 fF | sign-off |
 | Routing | no violation | pass; the detailed router ended with 0 violations, and each ECO pass's reroute too | sign-off |
-| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck ran on 97 of 483 windows; on r13 another draw of 97 with `--only drc --seed 1` passed too); LVS pass, SRAMs as black boxes | sign-off |
+| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck runs on a draw of 97 of 483 windows; on r16 the default draw and six more, `--only drc --seed 1` to `--seed 6`, passed, their overlap not counted); LVS pass, SRAMs as black boxes | sign-off; `--only drc --seed N` on r16 |
 | Static IR drop | at most 3% per rail | 1.20% on VDD (8.37 mV), 1.13% on VSS, supplies ideal at the M9 pins; SRAM power is the estimate in the limits | sign-off |
 | Power at the workload | (recorded) | 77.9 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
-| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 92,365 placed standard cells (taps, fill and decap excluded), 328,055 instances with fill | r14 |
-| SLVT share of cells | at most 25% | 17.32% (16,002 of 92,365) | `check/targets.tcl` on r14's `6_final.odb` |
+| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 92,365 placed standard cells (taps, fill and decap excluded), 328,055 instances with fill | r16 |
+| SLVT share of cells | at most 25% | 17.32% (16,002 of 92,365) | `check/targets.tcl` on r16's `6_final.odb` |
 | Clock-gated flops | at least 90% | 99.75% (16,647 of 16,688) | same |
 | Slice registers within 2 um of their sites | 2 um after routing | 0.000 um | same |
 | Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 56.47% final | same |
-| Core clock insertion delay | 350 ps at every corner | 336.8 ps at SS, 274.8 ps at TT, 244.3 ps at FF | `check/clock_tree.py` on r14's `6_final.odb` and SPEF |
+| Core clock insertion delay | 350 ps at every corner | 336.8 ps at SS, 274.8 ps at TT, 244.3 ps at FF | `check/clock_tree.py` on r16's `6_final.odb` and SPEF |
 | Core clock skew | 80 ps at every corner | **74.7 ps at SS, 69.8 ps at TT, 70.7 ps at FF** (r13: 98.3, 87.8, 89.2) | same |
-| Idle power against full load | at most 15% at TT | 2.73% at TT, 10.50% at SS | `check/idle_power.sh` on r14's final database |
-| Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r14's `6_final.v` |
-| No unknown control output after reset | none | none | `check/reset_xprop.py` on r14's `6_final.v` |
-| Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r14 |
-| Detailed route | aim: about 2 h at 8 threads, no marker | 1 h 03 min, 0 violations (3,918 s for the stage), peak 34.0 GB; each reroute of an ECO pass 30 to 60 min at up to 37.5 GB | r12 to r14 |
-| Whole `make signoff` from a clean checkout | one working session | under way in r15, not finished: through the third ECO round in about 9,000 s of running time, with the earlier runs' figures at every stage; about 5 to 6.5 hours in all from r15's stage times (`doc/flow.rst`, section Run time) | r15 |
-| Hand-off views | built and each read back | all built and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` on r14 |
+| Idle power against full load | at most 15% at TT | 2.73% at TT, 10.50% at SS | `check/idle_power.sh` on r16's final database |
+| Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r16's `6_final.v` |
+| No unknown control output after reset | none | none | `check/reset_xprop.py` on r16's `6_final.v` |
+| Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r16 |
+| Detailed route | aim: about 2 h at 8 threads, no marker | 29 min in the router, 0 violations (1,825 s for the stage), peak 34.0 GB; each ECO round 20 to 52 min at up to 37.4 GB, each reroute ending with 0 violations (r12 on the earlier, slower machine: 3,918 s) | r16 |
+| Whole `make signoff` from a clean checkout | one working session | **4 h 20 min** (15,581 s) at 8 threads, exit status 0, every stage with the earlier runs' figures | r16 |
+| Hand-off views | built and each read back | all built by `make signoff` and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` in r16's `make signoff` |
 | CI | aim: under 20 minutes | 954 s at the landing of 8d289b2 (CI's own figure, on the machine of r15); 1,701 s at the landing before (d89d15f) and 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 on the earlier, slower machine | CI, dry run |
 
 Closed: the specification and its review tables, both Murphi models, the reference
@@ -123,19 +99,16 @@ constraints for both modes, scan flops and chains with a buffer on every scan in
 placement, the flow's own clock tree, detailed routing with no violation, six ECO
 rounds, GDS, DRC, LVS, IR drop, setup and hold in both modes at every corner, slew and
 clock pin slew, the core clock's skew and insertion delay at every corner, the hand-off
-views, and the project's own checks (`check/`), each seen to fail once on a bad input.
+views, the project's own checks (`check/`), each seen to fail once on a bad input, and
+one `make signoff` from a clean checkout (r16) with SIGNOFF PASS and every own check
+passing.
 
 Open:
-- No `make signoff` from a clean checkout has ended. The signed-off database comes from
-  staged `make` commands in one build folder over runs r12 to r14, with one step by
-  hand, written down in r14's run record: r14's fourth-round database is r13's run of
-  that round's one pass, copied under the stage's name with its content stamp written
-  by hand. Run r15, `make signoff` from an empty build folder at d89d15f, repeated the earlier
-  runs' figures through the third ECO round and was stopped by the end of the working
-  session in the fourth. On r15's machine the whole run takes about 5 to 6.5 hours, since each
-  of the seven routed ECO passes takes about 19 to 21 minutes (four so far) however few nets it reroutes;
-  the rounds are to be folded into one or two routed passes, which needs a run of its
-  own.
+- The six ECO rounds are not folded together. A clean `make signoff` takes 4 h 20 min
+  on r16's machine, seven routed ECO passes of 20 to 30 minutes each, however few nets
+  they reroute, about 2 h 50 min of it. That fits a working session, but on the earlier
+  machine, about half as fast, it would not. Folding the rounds would change the
+  database and needs a run of its own.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
 - CI ran 954 s at the landing of 8d289b2, under its 20-minute aim, on a machine about
@@ -145,8 +118,10 @@ Open:
 - Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
   caught three of them in a trial, but the bench must stay at the ports; assertions in
   the RTL are planned for the next RTL change.
-- DRC ran on 97 of the die's 483 windows, as sign-off samples a die of this size (and
-  on one more draw of 97 with `--seed 1` on r13); most of the die has not been checked.
+- DRC runs on a draw of 97 of the die's 483 windows, as sign-off samples a die of this
+  size. On r16's GDS the default draw and six more draws (`--seed 1` to `--seed 6`) passed; how far the draws
+  overlap was not counted, so the share of the die checked is not known, and part of it
+  has not been checked.
 - The Liberty models leave out the block's derates and give no shortest clock-to-output
   delay, so top-level hold at the outputs must come from the netlist with SPEF.
 - The ECO scripts repeat code: `flow/eco_third.tcl` keeps its own copy of the pass
@@ -165,23 +140,28 @@ Open:
   about 96 ps of slew at SS on the trunk net `clktree3_116`.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the tagged commit `v1.1`. It hands off run r14's final database, on
-which the release run gives SIGNOFF PASS and every own check passes.
+Release 1.2 is the tagged commit `v1.2`. It hands off run r16's final database: one
+`make signoff` from a clean checkout, on which the release run gives SIGNOFF PASS and
+every own check passes. The block is **signed off**.
 
-| Item | Release 1.1 |
+| Item | Release 1.2 |
 |---|---|
-| Design, flow and sign-off configuration | those of commit 5b7d832 (the tagged commit adds only documents, pictures and the run record) |
-| Database | r14: stages through the third ECO round from r12 and r13, the fourth round's pass from r13, the fifth and sixth rounds and the final stage as in `runs/r14_clock_trim.rst`, by staged `make` commands in one build folder at 8 threads rather than one `make signoff` from a clean checkout |
-| Release run | `signoff run signoff/raycaster.toml --release` at commit 5b7d832: SIGNOFF PASS, 29 checks passed, record 21 of 21; nothing to judge for frozen, antenna, rebuilt, levels, faults |
+| Design, flow and sign-off configuration | those of commit 7dbc800, on which r16 and the release run ran (the tagged commit adds only documents and the run record); the RTL of 8ee22b7 |
+| Database | r16: `make signoff NUM_THREADS=8 ROUTE_THREADS=8` in a clean clone of 7dbc800 with an empty build folder, 4 h 20 min, exit status 0 (`runs/r16_clean_signoff.rst`); the same database as r14's, figure for figure |
+| Release run | `signoff run signoff/raycaster.toml --release` at commit 7dbc800: SIGNOFF PASS, 29 checks passed, record 21 of 21; nothing to judge for frozen, antenna, rebuilt, levels, faults |
 | Own checks | all pass: clock tree (skew 74.7 / 69.8 / 70.7 ps, insertion 336.8 / 274.8 / 244.3 ps at SS / TT / FF), targets, idle power, scan shift, reset simulation, floorplan and chains |
-| Views | `make views` on r14: GDS, LEF abstract, Liberty models at SS and FF, netlists with and without physical cells, SPEF, and the SDC of each mode at SS and FF, each read back once |
+| Views | built by `make views` inside r16's `make signoff`: GDS, LEF abstract, Liberty models at SS and FF, netlists with and without physical cells, SPEF, and the SDC of each mode at SS and FF, each read back once (`doc/integration.rst`) |
 
-Known limitations of the release: no `make signoff` from a clean checkout, the Liberty
-models' missing derates and output hold delays, the cell count over the estimate, the
-typical-only SRAM view behind every SRAM path figure (an estimate), DRC on a sample of
-97 of 483 windows, and the other open items above.
+Known limitations of the release: the Liberty models' missing derates and output hold
+delays, the cell count over the estimate, the typical-only SRAM view behind every SRAM
+path figure (an estimate), DRC on samples of the die's windows, and the other open
+items above.
+
+Release 1.1 (tag `v1.1`, design of commit 5b7d832) handed off r14's database, the same
+as r16's, built by staged `make` commands over three runs with one step by hand rather
+than one `make signoff` from a clean checkout; its release run also gave SIGNOFF PASS.
 
 Release 1.0 (tag `v1.0`, design of commit 3581634) handed off run r13's final
 database, on which the release run also gave SIGNOFF PASS but the core clock skew
