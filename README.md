@@ -91,7 +91,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Detailed route | aim: about 2 h at 8 threads, no marker | 29 min in the router, 0 violations (1,825 s for the stage), peak 34.0 GB; each ECO round 20 to 52 min at up to 37.4 GB, each reroute ending with 0 violations (r12 on the earlier, slower machine: 3,918 s) | r16 |
 | Whole `make signoff` from a clean checkout | one working session | **4 h 20 min** (15,581 s) at 8 threads, exit status 0, every stage with the earlier runs' figures | r16 |
 | Hand-off views | built and each read back | all built by `make signoff` and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` in r16's `make signoff` |
-| CI | aim: under 20 minutes | 954 s at the landing of 8d289b2 (CI's own figure, on the machine of r15); 1,701 s at the landing before (d89d15f) and 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 on the earlier, slower machine | CI, dry run |
+| CI | aim: under 20 minutes | 781 s for a dry run of `.ci/run` in a fresh clone of f42962b (empty `HOME`, on r16's machine, idle), which passed and wrote `1_synth.v` and `3_stitch.odb` byte for byte equal to r16's; 954 s at the landing of 8d289b2 (CI's own figure, on the machine of r15); 1,701 s at the landing before (d89d15f) and 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 on the earlier, slower machine | CI, dry run |
 
 Closed: the specification and its review tables, both Murphi models, the reference
 model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
@@ -142,7 +142,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the tagged commit `v1.2`. It hands off run r16's final database: one
+Release 1.2 is the tagged commit `v1.2` (f42962b). Tags `v1.0` (2f4ad53) and `v1.1` (80ff163) are on the commits that their sections name; where a copy of the repository carries no tags, those commits stand for them. It hands off run r16's final database: one
 `make signoff` from a clean checkout, on which the release run gives SIGNOFF PASS and
 every own check passes. The block is **signed off**.
 
