@@ -195,6 +195,8 @@ module cmd_ctrl (
         .gated_clk  (clk_config)
     );
 
+    assert property (@(posedge clk) rst |-> u_config_gate.enable);
+
     // The configuration survives the core reset, so the reset only opens the gate.
     always_ff @(posedge clk_config) begin
         if (capture) begin
@@ -233,6 +235,8 @@ module cmd_ctrl (
             .test_enable(scan_en),
             .gated_clk  (clk_counter)
         );
+
+        assert property (@(posedge clk) rst |-> u_counter_gate.enable);
 
         always_ff @(posedge clk_counter) begin
             if (rst) begin
@@ -276,6 +280,8 @@ module cmd_ctrl (
         .test_enable(scan_en),
         .gated_clk  (clk_snapshot)
     );
+
+    assert property (@(posedge clk) rst |-> u_snapshot_gate.enable);
 
     // Like the configuration, the held snapshot is not cleared by reset, to keep it static
     // while the fabric may still be copying it.

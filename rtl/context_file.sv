@@ -71,6 +71,9 @@ module context_file #(
             .gated_clk  (dynamic_clk)
         );
 
+        assert property (@(posedge clk) rst |-> static_gate.enable);
+        assert property (@(posedge clk) rst |-> dynamic_gate.enable);
+
         always_ff @(posedge static_clk) begin
             origin_q <= write_b_ray[71:0];
             direction_q <= write_b_ray[116:72];
@@ -115,6 +118,8 @@ module context_file #(
         .test_enable(scan_en),
         .gated_clk  (origin_select_clk)
     );
+
+    assert property (@(posedge clk) rst |-> origin_select_gate.enable);
 
     always_ff @(posedge origin_select_clk) begin
         if (rst)

@@ -71,6 +71,8 @@ module fill_unit (
         .gated_clk  (clk_unit)
     );
 
+    assert property (@(posedge clk) rst |-> u_unit_gate.enable);
+
     // burst queue and request issue
     logic [1:0]  queue_kind [4];
     logic [3:0]  queue_id [4];
@@ -194,6 +196,8 @@ module fill_unit (
         .gated_clk  (clk_beat)
     );
 
+    assert property (@(posedge clk) rst |-> u_beat_gate.enable);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             beat_valid <= 1'b0;
@@ -281,6 +285,8 @@ module fill_unit (
             .gated_clk  (clk_info)
         );
 
+        assert property (@(posedge clk) rst |-> u_info_gate.enable);
+
         always_ff @(posedge clk_info) begin
             info <= word_info;
         end
@@ -298,6 +304,8 @@ module fill_unit (
                 .test_enable(scan_en),
                 .gated_clk  (clk_lane)
             );
+
+            assert property (@(posedge clk) rst |-> u_lane_gate.enable);
 
             // The gate is the load enable.
             always_ff @(posedge clk_lane) begin

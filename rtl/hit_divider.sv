@@ -82,6 +82,11 @@ module hit_divider (
             .gated_clk  (clk_stage)
         );
 
+        assert property (@(posedge clk) rst |-> u_stage_gate.enable);
+
+        // Nothing loads while no stage holds a sample and none arrives.
+        assert property (@(posedge clk) !rst && valid[STAGES-1:0] == '0 |-> !u_stage_gate.enable);
+
         always_ff @(posedge clk_stage) begin
             remainder_q <= bit_set ? difference[13:0] : trial[13:0];
             divisor_q <= divisor[s];

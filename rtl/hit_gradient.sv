@@ -83,6 +83,13 @@ module hit_gradient (
         end
     end
 
+    // gates of empty engines
+    // With no record waiting, none taken and no outer lerp to issue, no gate of the gradient
+    // or of its engines may open.
+    property closed_when_empty(gate_enable);
+        @(posedge clk) !rst && !in_valid && phase == READ && !loaded && !outer_ready |-> !gate_enable;
+    endproperty
+
     // weights
     // The outer weights are copied when the outer operands are formed, because the next
     // record can be taken in that cycle.
@@ -107,6 +114,11 @@ module hit_gradient (
         .test_enable(scan_en),
         .gated_clk  (clk_outer_weight)
     );
+
+    assert property (@(posedge clk) rst |-> u_weight_gate.enable);
+    assert property (@(posedge clk) rst |-> u_outer_weight_gate.enable);
+    assert property (closed_when_empty(u_weight_gate.enable));
+    assert property (closed_when_empty(u_outer_weight_gate.enable));
 
     always_ff @(posedge clk_weight) begin
         weight_x <= in_frac[14:0];
@@ -205,6 +217,22 @@ module hit_gradient (
         .form_outer       (form_outer),
         .result           (result[2])
     );
+
+    assert property (closed_when_empty(u_lerp_x.u_load_gate.enable));
+    assert property (closed_when_empty(u_lerp_x.u_issue_gate.enable));
+    assert property (closed_when_empty(u_lerp_x.u_operand_gate.enable));
+    assert property (closed_when_empty(u_lerp_x.u_low_gate.enable));
+    assert property (closed_when_empty(u_lerp_x.u_outer_gate.enable));
+    assert property (closed_when_empty(u_lerp_y.u_load_gate.enable));
+    assert property (closed_when_empty(u_lerp_y.u_issue_gate.enable));
+    assert property (closed_when_empty(u_lerp_y.u_operand_gate.enable));
+    assert property (closed_when_empty(u_lerp_y.u_low_gate.enable));
+    assert property (closed_when_empty(u_lerp_y.u_outer_gate.enable));
+    assert property (closed_when_empty(u_lerp_z.u_load_gate.enable));
+    assert property (closed_when_empty(u_lerp_z.u_issue_gate.enable));
+    assert property (closed_when_empty(u_lerp_z.u_operand_gate.enable));
+    assert property (closed_when_empty(u_lerp_z.u_low_gate.enable));
+    assert property (closed_when_empty(u_lerp_z.u_outer_gate.enable));
 
     assign in_take = take;
     assign out_valid = finish;

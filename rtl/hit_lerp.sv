@@ -68,6 +68,12 @@ module hit_lerp (
         .gated_clk  (clk_outer)
     );
 
+    assert property (@(posedge clk) rst |-> u_load_gate.enable);
+    assert property (@(posedge clk) rst |-> u_issue_gate.enable);
+    assert property (@(posedge clk) rst |-> u_operand_gate.enable);
+    assert property (@(posedge clk) rst |-> u_low_gate.enable);
+    assert property (@(posedge clk) rst |-> u_outer_gate.enable);
+
     // inner operands
     // Differences are held in TSDF units. The factor of 4 to the interpolation range is
     // appended where they enter the multiplier.

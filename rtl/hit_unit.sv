@@ -54,6 +54,12 @@ module hit_unit #(
         .gated_clk  (clk_in)
     );
 
+    assert property (@(posedge clk) rst |-> u_input_gate.enable);
+
+    // A unit that is not busy and gets no record holds nothing, so none of its gates may
+    // open. The gradient engines and the divider check their own gates in the same way.
+    assert property (@(posedge clk) !rst && !busy && !hit_out_valid |-> !u_input_gate.enable);
+
     // t - step_prev is the distance of the last positive sample, never negative, and
     // f_prev - f fits 14 bits because f_prev > 0 >= f.
     always_ff @(posedge clk_in) begin
@@ -171,6 +177,13 @@ module hit_unit #(
             .gated_clk  (clk_distance)
         );
 
+        assert property (@(posedge clk) rst |-> u_head_gate.enable);
+        assert property (@(posedge clk) rst |-> u_shade_gate.enable);
+        assert property (@(posedge clk) rst |-> u_distance_gate.enable);
+        assert property (@(posedge clk) !rst && !busy && !hit_out_valid |-> !u_head_gate.enable);
+        assert property (@(posedge clk) !rst && !busy && !hit_out_valid |-> !u_shade_gate.enable);
+        assert property (@(posedge clk) !rst && !busy && !hit_out_valid |-> !u_distance_gate.enable);
+
         always_ff @(posedge clk_head) begin
             head <= {hit_out_weight, hit_out_status, hit_out_pixel};
             corners_high <= hit_out_corners[95:48];
@@ -279,6 +292,9 @@ module hit_unit #(
         .test_enable(scan_en),
         .gated_clk  (clk_port)
     );
+
+    assert property (@(posedge clk) rst |-> u_port_gate.enable);
+    assert property (@(posedge clk) !rst && !busy && !hit_out_valid |-> !u_port_gate.enable);
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -99,6 +99,10 @@ module interpolator (
             .gated_clk  (level1_clk)
         );
 
+        assert property (@(posedge clk) rst |-> lane_gate.enable);
+        assert property (@(posedge clk) rst |-> level1_partial_gate.enable);
+        assert property (@(posedge clk) rst |-> level1_gate.enable);
+
         always_ff @(posedge lane_clk) begin
             lane_value_q[0] <= bank_read_data[2 * row][16 * bank_lane[2 * row] +: 16];
             lane_value_q[1] <= bank_read_data[2 * row + 1][16 * bank_lane[2 * row + 1] +: 16];
@@ -150,6 +154,10 @@ module interpolator (
             .gated_clk  (level2_clk)
         );
 
+        assert property (@(posedge clk) rst |-> weight_gate.enable);
+        assert property (@(posedge clk) rst |-> level2_partial_gate.enable);
+        assert property (@(posedge clk) rst |-> level2_gate.enable);
+
         // the y weight is loaded with level 1, one stage ahead of its use
         always_ff @(posedge weight_clk) begin
             weight_q <= weight(fraction_y, parity_y);
@@ -192,6 +200,10 @@ module interpolator (
         .test_enable(scan_en),
         .gated_clk  (level3_clk)
     );
+
+    assert property (@(posedge clk) rst |-> level3_weight_gate.enable);
+    assert property (@(posedge clk) rst |-> level3_partial_gate.enable);
+    assert property (@(posedge clk) rst |-> level3_gate.enable);
 
     always_ff @(posedge level3_weight_clk) begin
         level3_weight_q <= weight(fraction_z, parity_z);

@@ -241,6 +241,8 @@ module march_loop #(
             .gated_clk  (ray_clk)
         );
 
+        assert property (@(posedge clk) rst |-> ray_gate.enable);
+
         always_ff @(posedge ray_clk) begin
             fields_q <= ray_d[stage];
         end
@@ -363,6 +365,10 @@ module march_loop #(
             .write_data(fill_wr_data[64 * bank +: 64]),
             .read_data (bank_read_data[bank])
         );
+
+        // The first cycle of a reset still sees the pipeline as it was, so the macros must be
+        // idle from the second on.
+        assert property (@(posedge clk) rst |=> !(rst && u_bank.enable));
     end
 
     for (genvar half = 0; half < 2; half++) begin : gen_pyramid
@@ -378,6 +384,8 @@ module march_loop #(
             .write_data(pyr_wr_data),
             .read_data (pyramid_read_data[half])
         );
+
+        assert property (@(posedge clk) rst |=> !(rst && u_pyramid.enable));
     end
 
     // R: lookup results
@@ -401,6 +409,8 @@ module march_loop #(
         .test_enable(scan_en),
         .gated_clk  (r_clk)
     );
+
+    assert property (@(posedge clk) rst |-> r_gate.enable);
 
     always_ff @(posedge r_clk) begin
         r_inside_q <= corner_inside;
@@ -437,6 +447,8 @@ module march_loop #(
             .test_enable(scan_en),
             .gated_clk  (geometry_clk)
         );
+
+        assert property (@(posedge clk) rst |-> geometry_gate.enable);
 
         always_ff @(posedge geometry_clk) begin
             fields_q <= geometry_d[stage];
@@ -488,6 +500,8 @@ module march_loop #(
         .gated_clk  (l1a_clk)
     );
 
+    assert property (@(posedge clk) rst |-> l1a_gate.enable);
+
     always_ff @(posedge l1a_clk) begin
         l1a_coarse_q <= r_coarse_q;
         l1a_fine_q <= r_base_inside_q ? fine_code : 4'd0;
@@ -518,6 +532,8 @@ module march_loop #(
             .test_enable(scan_en),
             .gated_clk  (miss_clk)
         );
+
+        assert property (@(posedge clk) rst |-> miss_gate.enable);
 
         always_ff @(posedge miss_clk) begin
             brick_q <= miss_brick_d[stage];
@@ -607,6 +623,8 @@ module march_loop #(
             .test_enable(scan_en),
             .gated_clk  (sample_clk)
         );
+
+        assert property (@(posedge clk) rst |-> sample_gate.enable);
 
         always_ff @(posedge sample_clk) begin
             fields_q <= sample_chain_d[stage];
@@ -701,6 +719,8 @@ module march_loop #(
         .gated_clk  (f_clk)
     );
 
+    assert property (@(posedge clk) rst |-> f_gate.enable);
+
     always_ff @(posedge f_clk) begin
         f_status_q <= status;
         f_f_cur_q <= f_q;
@@ -726,6 +746,8 @@ module march_loop #(
         .gated_clk  (credit_clk)
     );
 
+    assert property (@(posedge clk) rst |-> credit_gate.enable);
+
     always_ff @(posedge credit_clk) begin
         if (rst)
             credits_q <= CREDIT_WIDTH'(OUT_DEPTH);
@@ -745,6 +767,8 @@ module march_loop #(
         .test_enable(scan_en),
         .gated_clk  (control_clk)
     );
+
+    assert property (@(posedge clk) rst |-> control_gate.enable);
 
     always_ff @(posedge control_clk) begin
         if (rst) begin

@@ -37,6 +37,8 @@ module position_unit (
         .gated_clk  (m1_clk)
     );
 
+    assert property (@(posedge clk) rst |-> m1_gate.enable);
+
     always_ff @(posedge m1_clk) begin
         m1_t_q <= issue_t;
         m1_direction_q <= issue_direction;
@@ -54,6 +56,8 @@ module position_unit (
         .test_enable(scan_en),
         .gated_clk  (m2_clk)
     );
+
+    assert property (@(posedge clk) rst |-> m2_gate.enable);
 
     always_ff @(posedge m2_clk) begin
         for (int axis = 0; axis < 3; axis++) begin
@@ -76,6 +80,8 @@ module position_unit (
         .test_enable(scan_en),
         .gated_clk  (p_clk)
     );
+
+    assert property (@(posedge clk) rst |-> p_gate.enable);
 
     always_comb begin
         for (int axis = 0; axis < 3; axis++)
@@ -123,6 +129,8 @@ module position_unit (
         .gated_clk  (t_clk)
     );
 
+    assert property (@(posedge clk) rst |-> t_gate.enable);
+
     always_ff @(posedge t_clk) begin
         position_q <= position_d;
         if (&voxel_inside)
@@ -140,6 +148,8 @@ module position_unit (
         .test_enable(scan_en),
         .gated_clk  (coarse_clk)
     );
+
+    assert property (@(posedge clk) rst |-> coarse_gate.enable);
 
     always_ff @(posedge coarse_clk) begin
         if (rst)

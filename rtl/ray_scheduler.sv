@@ -161,6 +161,8 @@ module ray_scheduler #(
         .gated_clk  (state_clk)
     );
 
+    assert property (@(posedge clk) rst |-> state_gate.enable);
+
     always_ff @(posedge state_clk) begin
         if (rst) begin
             ready_q <= '0;

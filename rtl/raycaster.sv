@@ -165,6 +165,8 @@ module raycaster #(
         .gated_clk  (clk_root)
     );
 
+    assert property (@(posedge clk_core) rst_core |-> u_root_gate.enable);
+
     always_ff @(posedge clk_core) begin
         clock_running <= root_enable;
     end

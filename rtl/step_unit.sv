@@ -51,6 +51,8 @@ module step_unit (
         .gated_clk  (s2_clk)
     );
 
+    assert property (@(posedge clk) rst |-> s2_gate.enable);
+
     always_ff @(posedge s2_clk) begin
         scale_low_q <= $signed({{10{level3_q[13]}}, level3_q}) * $signed({16'd0, cfg_step_scale[7:0]});
         scale_high_q <= $signed({{10{level3_q[13]}}, level3_q}) * $signed({16'd0, cfg_step_scale[15:8]});
@@ -77,6 +79,8 @@ module step_unit (
         .test_enable(scan_en),
         .gated_clk  (s3_clk)
     );
+
+    assert property (@(posedge clk) rst |-> s3_gate.enable);
 
     // A zero step would stall the ray, so zero entries and a zero minimum become 1.
     always_ff @(posedge s3_clk) begin
@@ -131,6 +135,8 @@ module step_unit (
         .test_enable(scan_en),
         .gated_clk  (w_clk)
     );
+
+    assert property (@(posedge clk) rst |-> w_gate.enable);
 
     always_ff @(posedge w_clk) begin
         step_q <= step;

@@ -148,6 +148,8 @@ module tag_array (
         .gated_clk  (tag_clk)
     );
 
+    assert property (@(posedge clk) rst |-> tag_gate.enable);
+
     always_ff @(posedge tag_clk) begin
         if (rst) begin
             valid_q <= '0;
@@ -196,6 +198,8 @@ module tag_array (
         .test_enable(scan_en),
         .gated_clk  (track_clk)
     );
+
+    assert property (@(posedge clk) rst |-> track_gate.enable);
 
     always_ff @(posedge track_clk) begin
         if (rst || cache_invalidate) begin
