@@ -115,9 +115,9 @@ Open:
   twice as fast as the one before, where it ran 1,701 s (d89d15f). Global placement is
   its critical path, and a faster global placement would change every later stage, so
   on a machine of the earlier kind CI is over its aim.
-- Five mutants survive, each argued in `tb/README.rst`. Checks bound inside the design
-  caught three of them in a trial, but the bench must stay at the ports; assertions in
-  the RTL are planned for the next RTL change.
+- Five mutants survive sign-off's mutant check, which simulates the RTL without its
+  assertions. Three of them break assertions in the RTL and fail the bench when made by
+  hand, and the other two are argued in `tb/README.rst`.
 - DRC runs on a draw of 97 of the die's 483 windows, as sign-off samples a die of this
   size. On r16's GDS the default draw and six more draws (`--seed 1` to `--seed 6`) passed; how far the draws
   overlap was not counted, so the share of the die checked is not known, and part of it
