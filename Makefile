@@ -325,8 +325,9 @@ views: $(if $(VIEWS_FROM),,$(BUILD_DIR)/6_final.gds)
 	done; done
 	@for corner in slow fast; do \
 	  export VIEWS_CORNER=$$corner; \
+	  $(call views_run,liberty_template_$$corner,$(OPENROAD) $(FLOW_DIR)/views_liberty.tcl); \
 	  $(call views_run,flat_ports_$$corner,$(OPENROAD) $(FLOW_DIR)/views_flat_ports.tcl); \
-	  $(call views_run,liberty_$$corner,$(OPENROAD) $(FLOW_DIR)/views_liberty.tcl); \
+	  $(call views_run,liberty_$$corner,$(OPENROAD) $(FLOW_DIR)/views_liberty_fit.tcl); \
 	done
 
 # Read-back of each view

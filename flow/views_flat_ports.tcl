@@ -1,7 +1,8 @@
-# Port slacks of the flat block under the hand-off constraints at one corner, functional
-# mode, with and without the derates. They are what the model and netlist checks compare
-# with. This runs in a session of its own: timing taken after write_timing_model in the
-# same session differed from the netlist's by up to 13.5 ps at outputs.
+# Port slacks and clock-to-output delays of the flat block under the hand-off constraints
+# at one corner, functional mode, with the derates. The netlist check compares with the
+# slacks, and the Liberty models take their output tables from the delays. This runs in
+# a session of its own: timing taken after write_timing_model in the same session
+# differed from the netlist's by up to 13.5 ps at outputs.
 
 set flow_corners [list $::env(VIEWS_CORNER)]
 source $::env(FLOW_DIR)/common.tcl
@@ -17,8 +18,36 @@ read_spef $source_dir/6_final.spef
 read_handoff_sdc $views_dir/raycaster_func_$corner_name.sdc
 write_port_slacks $views_dir/check/ports_flat_func_$corner_name.txt
 
-# write_timing_model leaves the derates out of every arc, so the model check compares the
-# model with the flat block timed without them as well.
-unset_timing_derate
-write_port_slacks $views_dir/check/ports_flat_underated_func_$corner_name.txt
-puts "views_flat_ports: wrote the flat port slacks at $corner_name"
+# Load points of the template's output tables
+set file [open $views_dir/check/raycaster_${corner_name}_template.lib]
+set text [read $file]
+close $file
+if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} \
+        $text -> loads]} {
+  error "views_flat_ports: the template has no load table template"
+}
+set loads [lmap load [split $loads ","] {string trim $load}]
+
+# Clock-to-output delays
+# At each load point every output carries that load alone. The arrivals count from the
+# clock pin, through the clock tree, with the late derates on the longest and the early
+# derates on the shortest path, as the top will see them at the model's pins.
+# The SPEF is read again after each set_load, because OpenSTA keeps each net's reduced
+# parasitics with the load it had at the first timing update, and a later set_load alone
+# would leave every output below 4.2 fF at the hand-off's 4 fF.
+set table [open $views_dir/check/outputs_flat_func_$corner_name.txt w]
+foreach load $loads {
+  set_load -pin_load $load [all_outputs]
+  read_spef $source_dir/6_final.spef
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    set values {}
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                      slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      lappend values [get_property $pin $property]
+    }
+    puts $table "[get_full_name $port] $load [join $values { }]"
+  }
+}
+close $table
+puts "views_flat_ports: wrote the flat port slacks and output delays at $corner_name"

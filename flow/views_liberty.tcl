@@ -1,4 +1,5 @@
-# Liberty timing model of the block at one corner, functional mode
+# Template of the Liberty models at one corner, functional mode: the pins and arcs that
+# write_timing_model finds, whose values views_liberty_fit.tcl then replaces
 
 set flow_corners [list $::env(VIEWS_CORNER)]
 source $::env(FLOW_DIR)/common.tcl
@@ -7,7 +8,6 @@ set source_dir [expr {[info exists ::env(VIEWS_FROM)] && $::env(VIEWS_FROM) ne "
 set views_dir $build_dir/views
 file mkdir $views_dir/check
 set corner_name [dict get {slow ss fast ff} $::env(VIEWS_CORNER)]
-set corner_title [dict get {ss "SS (0.63 V, 100 C)" ff "FF (0.77 V, 0 C)"} $corner_name]
 set handoff_sdc $views_dir/raycaster_func_$corner_name.sdc
 
 # Hand-off constraints without the driving cells
@@ -26,32 +26,20 @@ set file [open $undriven_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] "\n"]
 close $file
 
-# Timing model
+# Template
 read_db $source_dir/6_final.odb
 read_spef $source_dir/6_final.spef
 read_handoff_sdc $undriven_sdc
-set model $views_dir/raycaster_$corner_name.lib
-write_timing_model -library_name raycaster_$corner_name -cell_name raycaster $model
+set template $views_dir/check/raycaster_${corner_name}_template.lib
+write_timing_model -library_name raycaster_$corner_name -cell_name raycaster $template
 
-# Header and supply pins
+# Comment and supply pins
 # write_timing_model writes VDD and VSS as plain input pins. They become pg_pins, so
 # that a top netlist does not see them as signals.
 set voltage [dict get {ss 0.63 ff 0.77} $corner_name]
-set file [open $model]
+set file [open $template]
 set text [read $file]
 close $file
-set header "/* Raycaster timing model, corner $corner_title, functional mode.
-   Written by write_timing_model (flow/views_liberty.tcl) from $source_dir/6_final.odb
-   with its SPEF and raycaster_func_$corner_name.sdc less its set_driving_cell lines, so
-   the arcs start at the pins and the top adds its own drivers.
-   The SRAM macros have only a typical view, which the flow uses at every corner, so
-   every arc that passes through an SRAM is an estimate. The clock pins carry the
-   insertion delay as min and max clock tree paths. The arcs include no clock
-   uncertainty and none of the block's derates (5% on cells and wires, 10% on the
-   SRAMs), which write_timing_model leaves out, so a top must allow for them.
-   Each output has one delay table, from its longest path, so the model gives no
-   shortest clock-to-output delay for a hold check at the top. */
-"
 set replaced 0
 incr replaced [regsub {comment\s*: "";} $text \
   {comment : "Estimate where SRAM paths are involved: the SRAM macros have only a typical view";} text]
@@ -62,10 +50,10 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
     "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}" text]
 }
 if {$replaced != 4} {
-  error "views_liberty: the model's header or supply pins are not in the expected form"
+  error "views_liberty: the template's header or supply pins are not in the expected form"
 }
-set file [open $model w]
-puts -nonewline $file "$header$text"
+set file [open $template w]
+puts -nonewline $file $text
 close $file
 
 # Wrapper for the model check
@@ -107,4 +95,4 @@ puts $wrapper [join $declarations "\n"]
 puts $wrapper "  raycaster block (\n[join $connections ",\n"]\n  );"
 puts $wrapper "endmodule"
 close $wrapper
-puts "views_liberty: wrote $model"
+puts "views_liberty: wrote $template"

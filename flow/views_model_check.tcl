@@ -1,10 +1,14 @@
-# Read-back of the Liberty model with the LEF abstract, and its port timing against the flat block
+# Read-back of the late and early Liberty models with the LEF abstract, and their port
+# timing at the top against the flat block under its own constraints
 
 set views_dir $::env(BUILD_DIR)/views
 set corner_name [dict get {slow ss fast ff} $::env(VIEWS_CORNER)]
-set suffix [string toupper $corner_name]
-set platform $::env(FLOW_HOME)/platforms/asap7
 source $::env(FLOW_DIR)/views_ports.tcl
+set models [list $views_dir/raycaster_${corner_name}_max.lib $views_dir/raycaster_${corner_name}_min.lib]
+
+# Bounds on the model's slack less the flat block's (ps)
+set optimistic_limit 5.0
+set pessimistic_limit 20.0
 
 # Ports with no arc in the functional mode
 # The unread inputs and the constant outputs are those of the sign-off configuration.
@@ -15,92 +19,66 @@ set untimed {
   scan_en scan_mode
 }
 # The reset pins have a bound and no hold check.
-set setup_only {rst_core_n rst_fabric_n}
+set reset_pins {rst_core_n rst_fabric_n}
 
-# Model as an integrator reads it
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $views_dir/raycaster.lef
-read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${suffix}_nldm_220122.lib.gz
-read_liberty $views_dir/raycaster_$corner_name.lib
-read_verilog $views_dir/check/raycaster_model.v
-link_design raycaster_model
+# Ports allowed outside the bounds, as {port kind reason}
+set exceptions {}
 
-# write_timing_model leaves the derates out of the model, and the flat block is compared
-# without them too, so they are left out here as well.
-proc read_model_sdc {mode} {
-  global views_dir corner_name
-  set file [open $views_dir/raycaster_${mode}_$corner_name.sdc]
-  set lines [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^(current_design|set_timing_derate)}]
-  close $file
-  set model_sdc $views_dir/check/raycaster_${mode}_${corner_name}_model.sdc
-  set file [open $model_sdc w]
-  puts $file [join $lines "\n"]
-  close $file
-  utl::teeStringBegin
-  read_sdc $model_sdc
-  set sdc_messages [utl::teeStringEnd]
-  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
-    error "views_model_check: $mode: $message"
-  }
-}
-read_model_sdc func
+# Models as an integrator reads them
+read_model_top $corner_name [list -max [lindex $models 0] -min [lindex $models 1]]
 report_worst_slack -max
 report_worst_slack -min
 write_port_slacks $views_dir/check/ports_model_func_$corner_name.txt
 
 # The shift constraints are read once over the functional ones, only to show that they
 # name nothing but the block's ports and clocks.
-read_model_sdc shift
+read_top_sdc $corner_name shift
 
-# Arcs of the model
-set file [open $views_dir/raycaster_$corner_name.lib]
-set pin ""
+# Arcs of each model
 set arcs {}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    dict set arcs $pin {}
-  } elseif {[regexp {^\s*(bus|pg_pin)\(} $line]} {
-    set pin ""
-  } elseif {$pin ne "" && [regexp {timing_type : (\w+);} $line -> type]} {
-    dict lappend arcs $pin $type
-  }
-}
-close $file
-
-proc read_table {file_name} {
-  set table {}
-  set file [open $file_name]
-  foreach line [split [string trim [read $file]] "\n"] {
-    lassign $line name direction setup hold
-    dict set table $name [list $direction $setup $hold]
+foreach model $models {
+  set file [open $model]
+  set pin ""
+  set types {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      dict set types $pin {}
+    } elseif {[regexp {^\s*(bus|pg_pin)\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {timing_type : (\w+);} $line -> type]} {
+      dict lappend types $pin $type
+    }
   }
   close $file
-  return $table
+  lappend arcs $types
 }
-set flat [read_table $views_dir/check/ports_flat_underated_func_$corner_name.txt]
-set derated [read_table $views_dir/check/ports_flat_func_$corner_name.txt]
-set block [read_table $views_dir/check/ports_block_func_$corner_name.txt]
-set model [read_table $views_dir/check/ports_model_func_$corner_name.txt]
 
-# Port checks
+# Structure
 set failures {}
+if {[lindex $arcs 0] ne [lindex $arcs 1]} {
+  lappend failures "the late and early models differ in their pins or arcs"
+}
+set arcs [lindex $arcs 0]
 foreach clock {clk_core clk_fabric} {
   set types [expr {[dict exists $arcs $clock] ? [dict get $arcs $clock] : {}}]
   if {"min_clock_tree_path" ni $types || "max_clock_tree_path" ni $types} {
     lappend failures "$clock: no insertion delay"
   }
 }
-set differences {}
-set names [lsort -unique [concat [dict keys $flat] [dict keys $derated] [dict keys $block] [dict keys $model]]]
+
+# Port checks
+set flat [read_port_table $views_dir/check/ports_block_func_$corner_name.txt]
+set model [read_port_table $views_dir/check/ports_model_func_$corner_name.txt]
+set rows {}
+set excepted {}
+set names [lsort -dictionary -unique [concat [dict keys $flat] [dict keys $model]]]
 foreach name $names {
-  if {![dict exists $model $name] || ![dict exists $flat $name] || ![dict exists $block $name]
-      || ![dict exists $derated $name] || ![dict exists $arcs $name]} {
-    lappend failures "$name: missing from the model or a table"
+  if {![dict exists $model $name] || ![dict exists $flat $name] || ![dict exists $arcs $name]} {
+    lappend failures "$name: missing from the model or a port table"
     continue
   }
-  lassign [dict get $model $name] direction model_setup model_hold
-  lassign [dict get $flat $name] -> flat_setup flat_hold
   set types [dict get $arcs $name]
+  set direction [dict get [dict get $model $name] direction]
   if {$name in $untimed} {
     if {[llength $types]} {
       lappend failures "$name: arcs on a port that should have none"
@@ -108,10 +86,24 @@ foreach name $names {
     continue
   }
   if {$direction eq "output"} {
+    set group output
+    set checks {setup hold}
     set wanted {rising_edge}
-  } elseif {$name in $setup_only} {
+  } elseif {$name in $reset_pins} {
+    set group reset
+    set checks {setup}
     set wanted {setup_rising}
+    if {"hold_rising" in $types} {
+      lappend failures "$name: a hold arc on a reset pin"
+    }
+    foreach table [list $flat $model] {
+      if {[finite [dict get [dict get $table $name] hold]]} {
+        lappend failures "$name: a hold check on a reset pin"
+      }
+    }
   } else {
+    set group input
+    set checks {setup hold}
     set wanted {setup_rising hold_rising}
   }
   foreach type $wanted {
@@ -119,67 +111,62 @@ foreach name $names {
       lappend failures "$name: no $type arc"
     }
   }
-  lassign [dict get $block $name] -> block_setup block_hold
-  lassign [dict get $derated $name] -> derated_setup derated_hold
-  foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] model_slack [list $model_setup $model_hold] \
-          block_slack [list $block_setup $block_hold] derated_slack [list $derated_setup $derated_hold] {
-    set slacks [list $flat_slack $model_slack $block_slack $derated_slack]
-    if {"INF" in $slacks} {
-      if {[llength [lsort -unique $slacks]] != 1} {
-        lappend failures "$name: $check constrained on one side only ([join $slacks {, }])"
-      }
+  foreach check $checks {
+    set flat_slack [dict get [dict get $flat $name] $check]
+    set model_slack [dict get [dict get $model $name] $check]
+    if {![finite $flat_slack] || ![finite $model_slack]} {
+      lappend failures "$name: $check not compared (flat $flat_slack, model $model_slack)"
       continue
     }
-    set group [expr {$name in $setup_only ? "reset" : $direction}]
-    lappend differences [list $check $name $group $flat_slack $model_slack [expr {$model_slack - $flat_slack}] \
-      [expr {$model_slack - $derated_slack}] [expr {$block_slack - $derated_slack}]]
+    set difference [expr {$model_slack - $flat_slack}]
+    lappend rows [list "$group $check" $name $flat_slack $model_slack $difference]
+    if {$difference > $optimistic_limit || $difference < -$pessimistic_limit} {
+      set exception [lsearch -exact -inline -index 0 [lsearch -exact -all -inline -index 1 $exceptions "$group $check"] $name]
+      if {$exception eq ""} {
+        lappend failures [format "%s: %s %s %.2f ps outside the bounds (flat %.2f, model %.2f)" \
+          $name $group $check $difference $flat_slack $model_slack]
+      } else {
+        lappend excepted [format "%s %s %s %.2f ps: %s" $name $group $check $difference [lindex $exception 2]]
+      }
+    }
   }
 }
 
 # Report
-proc largest {rows column} {
-  set best {}
-  foreach row $rows {
-    if {$best eq "" || abs([lindex $row $column]) > abs([lindex $best $column])} {
-      set best $row
-    }
-  }
-  return $best
-}
 set report [open $views_dir/check/liberty_$corner_name.rpt w]
-puts $report "Liberty model raycaster_$corner_name.lib against the flat block, functional mode"
-puts $report "difference = model slack - flat slack, both without the derates"
-puts $report "derated = model slack - flat slack with the derates"
-puts $report "block = slack under the block constraints - flat slack with the derates (ps)\n"
-foreach direction {input output reset} {
-  foreach check {setup hold} {
-    set rows {}
-    foreach row $differences {
-      if {[lindex $row 0] eq $check && [lindex $row 2] eq $direction} {
-        lappend rows $row
-      }
-    }
-    if {![llength $rows]} {
-      continue
-    }
-    lassign [largest $rows 5] -> name -> flat_slack model_slack difference
-    puts $report [format "%-6s %-5s %3d ports, largest difference %8.2f at %-16s (flat %.2f, model %.2f)" \
-      $direction $check [llength $rows] $difference $name $flat_slack $model_slack]
-    lassign [largest $rows 6] -> name -> -> -> -> difference
-    puts $report [format "%-6s %-5s            largest derated difference %8.2f at %s" $direction $check $difference $name]
-    lassign [largest $rows 7] -> name -> -> -> -> -> difference
-    puts $report [format "%-6s %-5s            largest block difference %6.2f at %s" $direction $check $difference $name]
+puts $report "Liberty models raycaster_${corner_name}_max.lib (read_liberty -max) and raycaster_${corner_name}_min.lib (-min)
+under raycaster_func_$corner_name.sdc against the flat block under its own constraints, both derated.
+difference = model slack - flat slack (ps), positive where the model is optimistic.
+Bounds: optimistic by at most $optimistic_limit ps, pessimistic by at most $pessimistic_limit ps.\n"
+puts $report [format "%-13s %5s  %-32s  %s" kind ports "most optimistic" "most pessimistic"]
+foreach kind {"input setup" "input hold" "output setup" "output hold" "reset setup"} {
+  set kind_rows [lsort -real -index 4 [lsearch -exact -all -inline -index 0 $rows $kind]]
+  if {![llength $kind_rows]} {
+    puts $report [format "%-13s %5d" $kind 0]
+    continue
   }
+  lassign [lindex $kind_rows end] -> high_name -> -> high
+  lassign [lindex $kind_rows 0] -> low_name -> -> low
+  puts $report [format "%-13s %5d  %8.2f %-23s  %8.2f %s" $kind [llength $kind_rows] $high $high_name $low $low_name]
 }
-puts $report "\ncheck port group flat model difference derated block"
-foreach row [lsort -index 1 -dictionary $differences] {
-  puts $report [format "%s %s %s %.2f %.2f %.2f %.2f %.2f" {*}$row]
+puts $report [format "%-13s %5d  no hold check in either" "reset hold" [llength $reset_pins]]
+puts $report [format "%-13s %5d  no arc in the model, unread or constant in this mode" untimed [llength $untimed]]
+puts $report "\nexceptions: [llength $excepted]"
+foreach line $excepted {
+  puts $report "  $line"
 }
-puts $report "\nfailures: [llength $failures]"
+puts $report "failures: [llength $failures]"
 foreach failure $failures {
   puts $report "  $failure"
 }
 close $report
+
+set file [open $views_dir/check/liberty_${corner_name}_ports.txt w]
+puts $file "kind port flat model difference (ps)"
+foreach row [lsort -index 1 -dictionary $rows] {
+  puts $file [format "%s %s %.2f %.2f %.2f" {*}$row]
+}
+close $file
 
 if {[llength $failures]} {
   error "views_model_check: [llength $failures] failures, first: [lindex $failures 0]"
