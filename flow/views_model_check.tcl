@@ -111,23 +111,36 @@ foreach name $names {
       lappend failures "$name: no $type arc"
     }
   }
+
+  # Each edge of the port on its own
+  # A port's worst slack alone would hide an optimistic edge behind the other one.
   foreach check $checks {
-    set flat_slack [dict get [dict get $flat $name] $check]
-    set model_slack [dict get [dict get $model $name] $check]
-    if {![finite $flat_slack] || ![finite $model_slack]} {
-      lappend failures "$name: $check not compared (flat $flat_slack, model $model_slack)"
-      continue
-    }
-    set difference [expr {$model_slack - $flat_slack}]
-    lappend rows [list "$group $check" $name $flat_slack $model_slack $difference]
-    if {$difference > $optimistic_limit || $difference < -$pessimistic_limit} {
-      set exception [lsearch -exact -inline -index 0 [lsearch -exact -all -inline -index 1 $exceptions "$group $check"] $name]
-      if {$exception eq ""} {
-        lappend failures [format "%s: %s %s %.2f ps outside the bounds (flat %.2f, model %.2f)" \
-          $name $group $check $difference $flat_slack $model_slack]
-      } else {
-        lappend excepted [format "%s %s %s %.2f ps: %s" $name $group $check $difference [lindex $exception 2]]
+    set compared 0
+    foreach edge {rise fall} {
+      set flat_slack [dict get [dict get $flat $name] ${check}_$edge]
+      set model_slack [dict get [dict get $model $name] ${check}_$edge]
+      if {![finite $flat_slack] && ![finite $model_slack]} {
+        continue
       }
+      if {![finite $flat_slack] || ![finite $model_slack]} {
+        lappend failures "$name: $check $edge not compared (flat $flat_slack, model $model_slack)"
+        continue
+      }
+      incr compared
+      set difference [expr {$model_slack - $flat_slack}]
+      lappend rows [list "$group $check" $name $edge $flat_slack $model_slack $difference]
+      if {$difference > $optimistic_limit || $difference < -$pessimistic_limit} {
+        set exception [lsearch -exact -inline -index 0 [lsearch -exact -all -inline -index 1 $exceptions "$group $check"] $name]
+        if {$exception eq ""} {
+          lappend failures [format "%s: %s %s %s %.2f ps outside the bounds (flat %.2f, model %.2f)" \
+            $name $group $check $edge $difference $flat_slack $model_slack]
+        } else {
+          lappend excepted [format "%s %s %s %s %.2f ps: %s" $name $group $check $edge $difference [lindex $exception 2]]
+        }
+      }
+    }
+    if {!$compared} {
+      lappend failures "$name: $check not compared at either edge"
     }
   }
 }
@@ -136,18 +149,20 @@ foreach name $names {
 set report [open $views_dir/check/liberty_$corner_name.rpt w]
 puts $report "Liberty models raycaster_${corner_name}_max.lib (read_liberty -max) and raycaster_${corner_name}_min.lib (-min)
 under raycaster_func_$corner_name.sdc against the flat block under its own constraints, both derated.
-difference = model slack - flat slack (ps), positive where the model is optimistic.
+difference = model slack - flat slack (ps) at each port and edge, positive where the model is optimistic.
 Bounds: optimistic by at most $optimistic_limit ps, pessimistic by at most $pessimistic_limit ps.\n"
 puts $report [format "%-13s %5s  %-32s  %s" kind ports "most optimistic" "most pessimistic"]
 foreach kind {"input setup" "input hold" "output setup" "output hold" "reset setup"} {
-  set kind_rows [lsort -real -index 4 [lsearch -exact -all -inline -index 0 $rows $kind]]
+  set kind_rows [lsort -real -index 5 [lsearch -exact -all -inline -index 0 $rows $kind]]
+  set port_count [llength [lsort -unique [lmap row $kind_rows {lindex $row 1}]]]
   if {![llength $kind_rows]} {
     puts $report [format "%-13s %5d" $kind 0]
     continue
   }
-  lassign [lindex $kind_rows end] -> high_name -> -> high
-  lassign [lindex $kind_rows 0] -> low_name -> -> low
-  puts $report [format "%-13s %5d  %8.2f %-23s  %8.2f %s" $kind [llength $kind_rows] $high $high_name $low $low_name]
+  lassign [lindex $kind_rows end] -> high_name high_edge -> -> high
+  lassign [lindex $kind_rows 0] -> low_name low_edge -> -> low
+  puts $report [format "%-13s %5d  %8.2f %-23s  %8.2f %s" $kind $port_count \
+    $high "$high_name $high_edge" $low "$low_name $low_edge"]
 }
 puts $report [format "%-13s %5d  no hold check in either" "reset hold" [llength $reset_pins]]
 puts $report [format "%-13s %5d  no arc in the model, unread or constant in this mode" untimed [llength $untimed]]
@@ -162,9 +177,9 @@ foreach failure $failures {
 close $report
 
 set file [open $views_dir/check/liberty_${corner_name}_ports.txt w]
-puts $file "kind port flat model difference (ps)"
+puts $file "kind port edge flat model difference (ps)"
 foreach row [lsort -index 1 -dictionary $rows] {
-  puts $file [format "%s %s %.2f %.2f %.2f" {*}$row]
+  puts $file [format "%s %s %s %.2f %.2f %.2f" {*}$row]
 }
 close $file
 
