@@ -32,14 +32,12 @@ close $file
 
 # Values of the two models
 # A constraint arc moves by the template's slack at the top less the flat block's slack
-# for that port and edge. write_timing_model leaves the derates out of every arc, and
-# for the reset pins it takes the clock insertion delay off the recovery arc although
-# their bound ignores clock latency, which made those arcs 294 ps short at SS.
-# Each output table takes the flat block's arrivals and slews at the table's load points,
-# the longest for the late model and the shortest for the early one. Those arrivals
-# contain the block's own output wires, so an output pin gets no capacitance. The
-# template gives it the net's, which the top would add to the load a second time (up to
-# 14 ps at SS).
+# for that port and edge. write_timing_model leaves the derates out, and on the reset
+# pins it takes the clock insertion delay off the recovery arc although their bound
+# ignores clock latency (294 ps too little on rst_core_n at SS).
+# An output table takes the flat block's arrivals and slews at each load point, which
+# contain the block's own output wire, so the output pins get no capacitance. The
+# template gives them the net's, which the top would count a second time.
 proc table_values {port key load_count} {
   global outputs
   set values {}
