@@ -273,8 +273,10 @@ View                   File in ``views/``                    Script
 =====================  ====================================  ============================
 Layout                 ``raycaster.gds``                     copy of ``6_final.gds``
 Abstract               ``raycaster.lef``                     ``views_lef.tcl``
-Timing models          ``raycaster_ss.lib``,                 ``views_liberty.tcl``
-                       ``raycaster_ff.lib``
+Timing models          ``raycaster_ss_max.lib``,             ``views_liberty.tcl``,
+                       ``raycaster_ss_min.lib``,             ``views_flat_ports.tcl``,
+                       ``raycaster_ff_max.lib``,             ``views_liberty_fit.tcl``
+                       ``raycaster_ff_min.lib``
 Netlists               ``raycaster.v``,                      ``views_netlist.tcl``
                        ``raycaster_physical.v``
 Parasitics             ``raycaster.spef``                    copy of ``6_final.spef``
@@ -324,30 +326,42 @@ installation.
 Timing models
 -------------
 
-``write_timing_model`` runs in one session for each corner, on the flat block with the
-SPEF and the functional hand-off constraints of that corner, and the script stops if
-the session holds more than that corner's libraries. A session that loads several
-corners would give the fast model the slow delays. The tool counts a port's driving
-cell into every arc from that port, and the top then drives the model's pin again. The
-hand-off constraints already have no driver on the clock ports, and the model is
-written with the ``set_driving_cell`` lines of the data ports left out as well. The
-flat block's port slacks, with and without the derates, come from a session of their
-own (``views_flat_ports.tcl``) under the whole hand-off file, because timing taken
-after ``write_timing_model`` in the same session differed from the netlist's by up to
-13.5 ps at the outputs. The tool also leaves the derates out of every arc, so the top must add its own margin for
-them. The script then adds a header that marks the models as estimates wherever an
-SRAM is on the path (the macros have a typical view only) and turns ``VDD`` and
-``VSS`` into ``pg_pin`` groups. The models carry the insertion delay of both clocks,
-setup and hold at every timed input, setup alone at the reset pins and a
-clock-to-output delay at every timed output. The unread inputs and constant outputs
-that the sign-off configuration allows, and ``scan_en`` and ``scan_mode``, which the
-functional mode holds, have no arc.
+Each corner gets a late (max) and an early (min) model from three sessions that load
+that corner alone, because a session with several corners would give the fast model
+the slow delays.
 
-Note that the models are optimistic against the derated flat block by about 5% of the
-clock insertion delay and of the path inside, which is the derate they lack. Each
-output has one delay table, from its longest path, so an output's hold check at the
-top sees the long path. The reset pins' bound ignores clock latency in the block,
-which the model cannot express.
+1. ``views_liberty.tcl`` runs ``write_timing_model`` on the flat block with the SPEF and
+   the functional hand-off constraints, less the ``set_driving_cell`` lines of the data
+   ports, since the tool counts a port's driving cell into every arc from that port.
+   Its output serves as a template only: the pins with their input capacitance, setup
+   and hold arcs at every timed input, setup alone at the reset pins, a clock-to-output
+   arc at every timed output and the insertion delay of both clocks. ``VDD`` and
+   ``VSS`` become ``pg_pin`` groups.
+2. ``views_flat_ports.tcl`` times the flat block under the whole hand-off file, in a
+   session of its own, because timing taken after ``write_timing_model`` in the same
+   session differed from the netlist's by up to 13.5 ps at the outputs. It writes the
+   port slacks, and at each of the template's seven load points every output's longest
+   and shortest arrival and slew with the derates. OpenSTA keeps each net's reduced
+   parasitics with the load of the first timing update, so the SPEF is read again
+   after each new load.
+3. ``views_liberty_fit.tcl`` times the template around a wrapper under the hand-off
+   constraints, as a top would, and moves each setup and hold value by that slack less
+   the flat block's own slack for the port and edge (under the block's constraints, from
+   ``views_sdc_block.tcl``). The output tables take the measured arrivals and slews,
+   the longest in the late model and the shortest in the early one, and the output
+   pins lose the capacitance that the template gives them, since the arrivals contain
+   the block's own output wire. Each file gets a header that names it late or early and
+   marks the arcs through an SRAM as estimates (the macros have a typical view only).
+
+The template falls short in three ways, which the fit makes good. Its arcs carry none of
+the derates, so on the release 1.2 database (run r16) the fit raised the setup values by
+16 to 42 ps and the hold values by 8 to 24 ps at SS (8 to 28 and 5 to 16 ps at FF). Each
+output has one table, from its longest path, so an output's hold check at the top saw
+the long path. On the reset pins, whose bound ignores clock latency, it takes the
+capture clock's insertion delay off the recovery arc all the same, and the fit raised
+those arcs by 294 ps on ``rst_core_n`` and 113 ps on ``rst_fabric_n`` at SS. The unread
+inputs and constant outputs that the sign-off configuration allows, and ``scan_en`` and
+``scan_mode``, which the functional mode holds, have no arc.
 
 Read-back
 ---------
@@ -362,14 +376,19 @@ Script                         Reads and compares
                                every port with its direction and edge, ``VDD``
                                and ``VSS`` on M9, the M1 to M7 cover, the mesh
                                shapes on M8 and M9
-``views_model_check.tcl``      each model with the abstract in OpenROAD, around
-                               a wrapper with the block's ports, under the
-                               functional constraints without the derates: arcs
-                               of every port, and the worst setup and hold slack
-                               of every port against the flat block's, timed
-                               without the derates and, for the margin they
-                               take, with them. The shift constraints are read
-                               too, to show that they name only ports
+``views_model_check.tcl``      the late and early models of a corner with the
+                               abstract in OpenROAD (``read_liberty -max`` and
+                               ``-min``), around a wrapper with the block's
+                               ports, under the functional hand-off constraints
+                               with the instance kept out of the derates: the
+                               arcs of every port, and the setup and hold slack
+                               of every port at each edge against the flat
+                               block under its own derated constraints, within
+                               5 ps optimistic and 20 ps pessimistic unless the
+                               port is an exception with its reason. A port
+                               that cannot be compared fails. The shift
+                               constraints are read too, to show that they name
+                               only ports
 ``views_netlist_check.tcl``    ``raycaster.v`` with the SPEF at SS and FF, and
                                ``raycaster_physical.v`` at SS: instance counts,
                                and port slacks equal to the final database's

@@ -354,18 +354,89 @@ Hand-off views
 ``build/raycaster/views``:
 
 * the LEF abstract
-* Liberty models at SS and FF
+* a late and an early Liberty model at SS and at FF
 * the netlist with and without the physical-only cells
 * the SPEF
 * the SDC of each mode (``func`` and ``shift``)
 * the GDS
 
-The SRAM macros have no layout in the kit and stay empty cells in the GDS. The
-Liberty models carry none of the block's derates (5% on cells and wires, 10% on the
-SRAMs), because ``write_timing_model`` leaves them out, and each output has only its
-longest clock-to-output delay. The models therefore suit a first look at the top, and
-timing across the boundary is signed off with the netlist and SPEF. The figures of a
-build of the views are kept in its run record, not here.
+The SRAM macros have no layout in the kit and stay empty cells in the GDS.
+
+Timing models
+-------------
+
+The Liberty models serve top-level setup and hold timing in the functional mode. Each
+corner has a late and an early model, which a top reads together:
+
+======  ========================  ========================================================
+Corner  File                      Contents
+======  ========================  ========================================================
+SS      ``raycaster_ss_max.lib``  late, read with ``read_liberty -max``: each output's
+                                  longest clock-to-output delay with the late derates
+SS      ``raycaster_ss_min.lib``  early, read with ``read_liberty -min``: each output's
+                                  shortest clock-to-output delay with the early derates
+FF      ``raycaster_ff_max.lib``  late, as at SS
+FF      ``raycaster_ff_min.lib``  early, as at SS
+======  ========================  ========================================================
+
+The output tables run over seven loads from 1.44 to 92.16 fF. The inputs' setup and
+hold arcs are the same in both files, and they contain the derates already, late on the
+data and early on the capture clock for setup and the other way round for hold. Every
+arc counts from the block's clock pin and contains the block's own clock insertion
+delay, so the top adds no latency for the block's tree. The clock tree paths on
+``clk_core`` and ``clk_fabric`` give the insertion delay without the derates, and they
+are there only for balancing the SoC tree.
+
+In OpenSTA (OpenROAD) the pair of a corner is read with ``-max`` and ``-min``, and both
+corners fit in one session, for example with the block as ``u_raycaster``::
+
+   define_corners ss ff
+   foreach corner {ss ff} {
+     read_liberty -corner $corner -max raycaster_${corner}_max.lib
+     read_liberty -corner $corner -min raycaster_${corner}_min.lib
+   }
+   # after linking
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_raycaster]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_raycaster]
+
+The instance must be kept out of the top's own derates, because its arcs contain the
+block's. OpenSTA then takes setup arcs and the longest output delays from the late
+model, and hold arcs and the shortest output delays from the early one. The models
+assume the port electricals of the hand-off SDC (a ``BUFx4_ASAP7_75t_L`` on each input,
+4 fF on each output), and their input arcs do not follow the input slew.
+
+The reset pins carry a recovery arc that counts from the pin without the clock
+insertion delay, because their 1000 ps bound in the hand-off SDC ignores clock latency,
+as it does in the block. A top that times them as clocked paths instead sees them
+pessimistic by the insertion delay.
+
+``make views`` checks the models in a session like a top's: both models of the corner
+around one instance, under the functional hand-off SDC of that corner. Every timed port
+is compared at its rising and at its falling edge, input setup and hold, output setup
+and hold and the reset bound, with the flat block timed with its netlist, the SPEF and
+its own constraints with their derates. A model may be optimistic by at most 5 ps and
+pessimistic by at most 20 ps, and a port outside these bounds fails the check unless it
+is named as an exception with its reason. On the release 1.2 database (run r16) no
+port needed an exception, and the largest differences were:
+
+=============  ======  ====================================  ====================================
+Check          Corner  Most optimistic                       Most pessimistic
+=============  ======  ====================================  ====================================
+Output setup   SS      1.03 ps, ``ahb_hrdata[20]`` falling   0.02 ps, ``axi_rready`` falling
+Output hold    SS      0.02 ps, ``axi_rready`` falling       0.63 ps, ``ahb_hrdata[6]`` rising
+Output setup   FF      0.62 ps, ``ahb_hrdata[14]`` rising    0.01 ps, ``hit_data[40]`` falling
+Output hold    FF      0.01 ps, ``hit_data[40]`` falling     0.51 ps, ``ahb_hresp`` rising
+=============  ======  ====================================  ====================================
+
+The inputs (371 ports) and the two reset pins agree within 0.01 ps at both corners,
+because their arc values are set from the flat block's own slacks at those ports. There
+the check shows that the files read back as written. The output tables come from
+arrivals at the load points and are compared at the hand-off's 4 fF. Against the flat
+block under the hand-off SDC itself they differ by at most 0.21 ps, and the rest lies
+between the hand-off SDC and the block's own constraints, which drive the clock pins
+with a ``BUFx4_ASAP7_75t_L`` that the hand-off leaves to the SoC. The 20 ports that are
+unread or constant in the functional mode have no arc, and the reset pins have no hold
+check in either. The models cover the functional mode only.
 
 Slice placement script
 ----------------------
@@ -435,13 +506,6 @@ Open items
 * The gate clones' own clock pins, which are nodes of the tree rather than leaves, see
   up to about 96 ps of slew at SS on the trunk net ``clktree3_116``. Sign-off judges
   register and macro clock pins only (55.8 ps at most at TT).
-* The Liberty models carry none of the block's derates and give each output only its
-  longest clock-to-output delay, so timing across the boundary must be signed off with
-  the netlist and SPEF. They are written without the SDC's driving cells, so the top
-  adds its own. Against the flat block timed without the derates they differ by up to
-  6.4 ps at the inputs and 1.9 ps at output setup at SS, and 2.5 and 1.4 ps at FF;
-  against the derated block by up to 41.3 ps at SS and 26.2 ps at FF (``make views``
-  on r14 and in r16's ``make signoff``; the same figures as on r13).
 * DRC runs on a draw of 97 of the die's 483 windows, as sign-off samples a die of this
   size; on r16's GDS the default draw and six more draws (``--seed 1`` to ``--seed 6``) passed, with their overlap not
   counted, so part of the die has not been checked. The kit has no antenna rules.

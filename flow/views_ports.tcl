@@ -69,6 +69,7 @@ proc read_model_top {corner_name libraries} {
   foreach {option library} $libraries {
     read_liberty {*}$option $library
   }
+  require_one_corner $corner_name
   read_verilog $views_dir/check/raycaster_model.v
   link_design raycaster_model
   read_top_sdc $corner_name func
