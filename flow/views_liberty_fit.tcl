@@ -23,6 +23,7 @@ foreach line [split [string trim [read $file]] "\n"] {
   if {[llength $line] != 10} {
     error "views_liberty_fit: unexpected output delay line: $line"
   }
+  dict lappend outputs "[lindex $line 0] load" [lindex $line 1]
   set values [lrange $line 2 end]
   foreach key {max_rise max_fall min_rise min_fall max_rise_slew max_fall_slew min_rise_slew min_fall_slew} value $values {
     dict lappend outputs "[lindex $line 0] $key" $value
@@ -38,14 +39,16 @@ close $file
 # An output table takes the flat block's arrivals and slews at each load point, which
 # contain the block's own output wire, so the output pins get no capacitance. The
 # template gives them the net's, which the top would count a second time.
-proc table_values {port key load_count} {
+proc table_values {port key index} {
   global outputs
   set values {}
+  set loads {}
   if {[dict exists $outputs "$port $key"]} {
     set values [dict get $outputs "$port $key"]
+    set loads [dict get $outputs "$port load"]
   }
-  if {[llength $values] != $load_count} {
-    error "views_liberty_fit: $port has [llength $values] of $load_count $key delays"
+  if {[llength $loads] != [llength $index] || [lsearch -exact [lmap load $loads entry $index {expr {$load == $entry}}] 0] >= 0} {
+    error "views_liberty_fit: $port has $key delays at the loads $loads, not at the table's $index"
   }
   foreach value $values {
     if {![finite $value]} {
@@ -61,8 +64,9 @@ close $file
 set late {}
 set early {}
 set pin ""
+set direction ""
 set fits {}
-set load_count 0
+set index {}
 foreach line $lines {
   set late_line $line
   set early_line $line
@@ -75,7 +79,7 @@ foreach line $lines {
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
   } elseif {[regexp {^\s*(\w+)\((\w+)\) \{} $line -> table]} {
   } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-    set load_count [llength [split $index ","]]
+    set index [lmap load [split $index ","] {string trim $load}]
   } elseif {$pin ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head numbers tail]} {
     if {$type in {setup_rising hold_rising}} {
       set check [dict get {setup_rising setup hold_rising hold} $type]
@@ -92,8 +96,8 @@ foreach line $lines {
       set early_line $late_line
     } elseif {$type eq "rising_edge"} {
       set edge [dict get {cell_rise rise cell_fall fall rise_transition rise_slew fall_transition fall_slew} $table]
-      set late_line $head[table_values $pin max_$edge $load_count]$tail
-      set early_line $head[table_values $pin min_$edge $load_count]$tail
+      set late_line $head[table_values $pin max_$edge $index]$tail
+      set early_line $head[table_values $pin min_$edge $index]$tail
     } elseif {$type ni {min_clock_tree_path max_clock_tree_path}} {
       error "views_liberty_fit: $pin has an arc of type $type"
     }
