@@ -403,7 +403,11 @@ The instance must be kept out of the top's own derates, because its arcs contain
 block's. OpenSTA then takes setup arcs and the longest output delays from the late
 model, and hold arcs and the shortest output delays from the early one. The models
 assume the port electricals of the hand-off SDC (a ``BUFx4_ASAP7_75t_L`` on each input,
-4 fF on each output), and their input arcs do not follow the input slew.
+4 fF on each output), and their input arcs do not follow the input slew. With a
+``BUFx12f_ASAP7_75t_L`` on every input instead, in both the top-like session and the
+flat block, the models became up to 3.3 ps more optimistic at input hold
+(``axi_rvalid``) and 3.8 ps more pessimistic at input setup at SS, in one run by hand
+on the release 1.2 database (run r16) that ``make views`` does not repeat.
 
 The reset pins carry a recovery arc that counts from the pin without the clock
 insertion delay, because their 1000 ps bound in the hand-off SDC ignores clock latency,
