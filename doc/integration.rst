@@ -420,8 +420,9 @@ is compared at its rising and at its falling edge, input setup and hold, output 
 and hold and the reset bound, with the flat block timed with its netlist, the SPEF and
 its own constraints with their derates. A model may be optimistic by at most 5 ps and
 pessimistic by at most 20 ps, and a port outside these bounds fails the check unless it
-is named as an exception with its reason. On the release 1.2 database (run r16) no
-port needed an exception, and the largest differences were:
+is named as an exception with its reason. The reports are ``views/check/liberty_ss.rpt``
+and ``liberty_ff.rpt``. On the release 1.2 database (run r16) no port needed an
+exception, and the largest differences were:
 
 =============  ======  ====================================  ====================================
 Check          Corner  Most optimistic                       Most pessimistic
