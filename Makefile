@@ -112,13 +112,19 @@ $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_placed.odb FORCE
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp $(BUILD_DIR)/3_placed.odb
 	$(call run_stage,4_cts,$(OPENROAD) $(FLOW_DIR)/clock_tree.tcl)
 
-cts: $(BUILD_DIR)/4_cts.odb
+# The tree's own check from placement estimates, at SS, TT and FF: the route starts only
+# once the tree meets the specification's skew and insertion limits here.
+$(BUILD_DIR)/4_cts_clock.rpt: $(BUILD_DIR)/4_cts.odb
+	python3 check/clock_tree.py --odb $< --estimate --report $@.new --threads $(NUM_THREADS)
+	mv $@.new $@
+
+cts: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_clock.rpt
 
 # Global route
 $(BUILD_DIR)/5_grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call stamp,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report.tcl,)
 
-$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/4_cts.odb | $(BUILD_DIR)/4_cts_clock.rpt
 	$(call run_stage,5_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
 # Detailed route
@@ -141,68 +147,23 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(BUILD_DIR)/5_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 
 # ECO on the routed database
-# The routed database's timing from extracted parasitics, then timing repair against
-# the global route's estimates with a reroute of every net that the repair touched or
-# that the router left under a violation marker, then the timing of the result from
-# extracted parasitics. Each extraction has a session of its own, because the extractor
-# rewrites the stored wires of every net, and a router that reads them afterwards
-# routes the whole design again. The reroute uses the router's threads.
+# Timing repair from extracted parasitics, then a reroute of every net that the repair
+# touched or that the router left under a violation marker, then extraction again, in
+# passes while a figure is under its floor. Each extraction has a session of its own,
+# because the extractor rewrites the stored wires of every net, and a router that reads
+# them afterwards routes the whole design again. The reroute uses the router's threads.
 $(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_before.tcl $(FLOW_DIR)/eco.tcl \
-	  $(FLOW_DIR)/eco_report.tcl $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_passes.tcl \
+	  $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(BUILD_DIR)/5_route.odb
-	$(OPENROAD) $(FLOW_DIR)/eco_before.tcl 2>&1 | tee $(BUILD_DIR)/5_eco_before.log
 	$(call run_stage,5_eco,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  $(FLOW_DIR)/eco.tcl)
-	$(OPENROAD) $(FLOW_DIR)/eco_report.tcl 2>&1 | tee $(BUILD_DIR)/5_eco_report.log
 
-# Second round: slew and hold repair from the first round's extracted parasitics
-$(BUILD_DIR)/5_eco2.stamp: $(BUILD_DIR)/5_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_second.tcl,$(ROUTE_THREADS))
-
-$(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco2.stamp $(BUILD_DIR)/5_eco.odb
-	$(call run_stage,5_eco2,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	  $(FLOW_DIR)/eco_second.tcl)
-
-# The final stage takes the last ECO round's database; FINAL_FROM=5_route takes the
-# routed database without the ECO, for a first look.
-FINAL_FROM ?= 5_eco6
+# The final stage takes the ECO's database; FINAL_FROM=5_route takes the routed database
+# without the ECO, for a first look.
+FINAL_FROM ?= 5_eco
 export FINAL_FROM
-
-# Third round: clock gate sizing and hold repair, each pass routed and extracted
-$(BUILD_DIR)/5_eco3.stamp: $(BUILD_DIR)/5_eco2.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_eco2.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_third.tcl $(FLOW_DIR)/eco_extract.tcl,$(ROUTE_THREADS))
-
-$(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco3.stamp $(BUILD_DIR)/5_eco2.odb
-	$(call run_stage,5_eco3,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	  $(FLOW_DIR)/eco_third.tcl)
-
-# Fourth round: core clock balance at the leaves, then hold repair, in one routed pass
-$(BUILD_DIR)/5_eco4.stamp: $(BUILD_DIR)/5_eco3.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_eco3.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_balance.tcl \
-	  $(FLOW_DIR)/eco_balance_plan.tcl $(FLOW_DIR)/eco_passes.tcl $(FLOW_DIR)/eco_extract.tcl,$(ROUTE_THREADS))
-
-$(BUILD_DIR)/5_eco4.odb: $(BUILD_DIR)/5_eco4.stamp $(BUILD_DIR)/5_eco3.odb
-	$(call run_stage,5_eco4,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	  $(FLOW_DIR)/eco_balance.tcl)
-
-# Fifth round: clock trim from the fourth round's extraction, then hold repair
-$(BUILD_DIR)/5_eco5.stamp: $(BUILD_DIR)/5_eco4.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_eco4.odb $(BUILD_DIR)/5_eco4.spef $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_trim.tcl \
-	  $(FLOW_DIR)/eco_trim_plan.tcl $(FLOW_DIR)/eco_passes.tcl $(FLOW_DIR)/eco_extract.tcl,$(ROUTE_THREADS))
-
-$(BUILD_DIR)/5_eco5.odb: $(BUILD_DIR)/5_eco5.stamp $(BUILD_DIR)/5_eco4.odb
-	$(call run_stage,5_eco5,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	  $(FLOW_DIR)/eco_trim.tcl)
-
-# Sixth round: slew misses mended by the drivers' threshold voltage, with no route
-$(BUILD_DIR)/5_eco6.stamp: $(BUILD_DIR)/5_eco5.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_eco5.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco_slew.tcl \
-	  $(FLOW_DIR)/eco_passes.tcl $(FLOW_DIR)/eco_extract.tcl,)
-
-$(BUILD_DIR)/5_eco6.odb: $(BUILD_DIR)/5_eco6.stamp $(BUILD_DIR)/5_eco5.odb
-	$(call run_stage,5_eco6,$(OPENROAD) $(FLOW_DIR)/eco_slew.tcl)
 
 eco: $(BUILD_DIR)/$(FINAL_FROM).odb
 
@@ -217,7 +178,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
-	  $(FLOW_DIR)/layout_image.py $(FLOW_DIR)/routes_image.py,)
+	  $(FLOW_DIR)/layout_image.py $(FLOW_DIR)/routes_image.py $(FLOW_DIR)/overview_image.py,)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/$(FINAL_FROM).odb
 	$(call run_stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
@@ -225,6 +186,8 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/$(FINAL_FROM).
 	  -rd image_file=$(BUILD_DIR)/6_final.png > $(BUILD_DIR)/6_final_image.log 2>&1
 	klayout -zz -r $(FLOW_DIR)/routes_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
 	  -rd image_file=$(BUILD_DIR)/6_final_routes.png >> $(BUILD_DIR)/6_final_image.log 2>&1
+	klayout -zz -r $(FLOW_DIR)/overview_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd image_file=$(BUILD_DIR)/6_final_overview.png >> $(BUILD_DIR)/6_final_image.log 2>&1
 
 # The fakeram macros have no layout, so they stay empty cells in the GDS and sign-off
 # treats them as black boxes.

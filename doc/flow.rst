@@ -26,24 +26,17 @@ Stage          Target         Script                      Writes
 3_stitch       ``place``      ``scan_stitch.tcl``         ``3_stitch.odb``,
                                                           ``3_stitch.chains``
 3_placed       ``place``      ``detail_place.tcl``        ``3_placed.odb``, ``.def``, ``.png``
-4_cts          ``cts``        ``clock_tree.tcl``,         ``4_cts_tree.odb``, ``4_cts.odb``
-                              ``clock_build.tcl``
+4_cts          ``cts``        ``clock_tree.tcl``,         ``4_cts_tree.odb``, ``4_cts.odb``,
+                              ``clock_build.tcl``,        ``4_cts_clock.rpt``
+                              ``check/clock_tree.py``
 5_grt          ``route``      ``global_route.tcl``        ``5_grt.odb``
 5_route        ``route``      ``detail_route.tcl``        ``5_route.odb``
-5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``
-                              ``eco_report.tcl``
-5_eco2         ``eco``        ``eco_second.tcl``          ``5_eco2.odb``
-5_eco3         ``eco``        ``eco_third.tcl``,          ``5_eco3.odb``,
-                              ``eco_extract.tcl``         ``5_eco3_pass*.spef``
-5_eco4         ``eco``        ``eco_balance.tcl``,        ``5_eco4.odb``, ``5_eco4.spef``,
-                              ``eco_balance_plan.tcl``,   ``5_eco4_plan.txt``
-                              ``eco_passes.tcl``
-5_eco5         ``eco``        ``eco_trim.tcl``,           ``5_eco5.odb``,
-                              ``eco_trim_plan.tcl``,      ``5_eco5_plan*.txt``,
-                              ``eco_passes.tcl``          ``5_eco5_pass*.spef``
-5_eco6         ``eco``        ``eco_slew.tcl``            ``5_eco6.odb``
+5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``,
+                              ``eco_passes.tcl``,         ``5_eco_pass*.spef``
+                              ``eco_extract.tcl``
 6_final        ``final``      ``final.tcl``,              ``6_final.odb``, ``.def``, ``.v``,
-                              ``routes_image.py``         ``.spef``, ``.png``, ``_routes.png``
+                              ``routes_image.py``,        ``.spef``, ``.png``, ``_routes.png``,
+                              ``overview_image.py``       ``_overview.png``
 6_final.gds    ``final``      KLayout ``def2stream.py``   ``6_final.gds``
 =============  =============  ==========================  ==================================
 
@@ -120,21 +113,27 @@ Clock tree
 
 From here on the stages time the slow and the fast corner. The core clock's tree is
 the flow's own (the Raycaster specification, section Clock tree, gives its plan): the
-second-level gates are cloned per cluster of registers, a four-way trunk split at the
+second-level gates are cloned into parts of even load, a four-way trunk split at the
 median drives the clones and the stand-in buffers of the ungated registers and SRAMs,
 the root gate moves to the trunk's top, and a repeated line carries the clock from
 the pin. The fabric clock's tree comes from OpenROAD's tree builder on ``clk_fabric``
 alone. The constraints are then read again with propagated clocks, because the port
 budgets follow the mean register arrival, which exists only once the tree does. The
-trunk is balanced by size, each buffer against its siblings, and the flops ahead of the
-root gate get delay buffers up to the median. The log gives the insertion range and
-its percentiles at both corners after each step (``clock built``, ``clock balanced``,
-``clock tree``). The database is saved as ``4_cts_tree.odb`` before repair, for
+trunk is balanced by size, each buffer against its siblings, the leaves by their latest
+register, and the gate clones and stand-ins toward one aim by size and by lift buffers.
+The flops ahead of the root gate get delay buffers up to that aim. The log gives the
+insertion range and its percentiles at both corners after each step (``clock built``,
+``clock balanced``, ``clock gates``, ``clock tree``) and the gate table that the clones'
+sizes come from. The database is saved as ``4_cts_tree.odb`` before repair, for
 studying the tree without the repair buffers. Slew and capacitance are repaired, then
 setup with a 15 ps margin, then hold at the slow and fast corners with a 10 ps margin,
 which may cost setup. Both margins allow for the step from placement estimates to
 extracted wires. Hold repair covers the shift paths too, because the flow's
 constraints leave ``scan_en`` free.
+
+The tree is then judged by the project's clock check with placement estimates at SS,
+TT and FF (``4_cts_clock.rpt``), and the global route starts only once it passes. A
+failing report is left as ``4_cts_clock.rpt.new``.
 
 Global route
 ------------
@@ -158,94 +157,31 @@ technology LEF has no antenna rules.
 ECO
 ---
 
-The ECO stage repairs the routed database and routes only what the repair changed.
-It first extracts the routed wires and reports their timing (``5_eco_before.rpt``).
-The repair itself reads the global route's estimates, as the global-route stage does,
-because the resizer has no estimate of an edited net from extracted wires: slew and
-capacitance, then setup with no margin, then hold at the fast corner with a 5 ps
-margin, without giving up setup. New and resized cells are legalized with every other
-cell locked in place. The stage then removes the wires of each net whose pins changed
-or moved, and of each net that the detailed router's last report names under a
-violation marker, and routes them again, with the router's thread count. The timing
-of the result is read from extracted parasitics in a session of its own
-(``5_eco.rpt``), so that the estimates cannot mix with them.
+The ECO stage (``flow/eco.tcl``, with the procedures in ``flow/eco_passes.tcl``) repairs
+the routed database from extracted parasitics and routes only what the repair changed.
+Each pass starts from the extraction of the database before it, made in a child session
+(``eco_extract.tcl``), because a detailed route that followed ``extract_parasitics`` in
+the same session started from about 900,000 markers on M3. A pass repairs slew and
+capacitance, with the data pins held 10 ps inside the SDC's 320 ps limit, then setup
+with a 30 ps margin and hold with a 12 ps margin at SS and FF. Nets that the repair adds
+or changes are timed from the global route until they are routed, and every other net
+keeps its extracted wires. New and resized cells are legalized with every other cell
+locked. A cell swapped to another threshold voltage keeps its layout, so it stays in
+place with its wires. Every net whose pins changed or moved loses its wires and is
+routed again, as are the nets under the detailed router's violation markers in the first
+pass. The database is then extracted again. Another pass runs while setup at SS or FF is
+under 20 ps, hold under 8 ps or a data pin over the reduced slew limit, at most three
+passes. The stage writes ``5_eco.odb`` and the last pass's SPEF as ``5_eco.spef``, and
+its report ``5_eco.rpt`` comes from that SPEF with the SDC's own slew limit.
 
-A second round (``flow/eco_second.tcl``, ``5_eco2.odb``) reads that SPEF. It first sizes
-up every buffer that drives a clock pin over 80 ps at SS (about the specification's
-60 ps at TT), because the repair does not touch clock nets, and then repairs slew and
-capacitance, then hold with a 3 ps margin. The estimates of the first round
-can pass pins that extraction fails: in run r12, 16 pins over the 320 ps slew limit at
-SS (scan inputs on long chain wires among them) and four context registers at -1.5 ps
-of hold at FF in the flow's own report. This round sees them as sign-off does. Its few new buffers are legalized and routed
-like the first round's.
-
-The second round's repair timed the nets that it had touched with wire-load models
-(EST-0027), since the session had extracted parasitics and no estimate. One buffered
-slew miss there sped up a path into pyramid 0, and in run r12 13 endpoints at FF came
-out of the route up to 6.8 ps short of hold. The third round (``flow/eco_third.tcl``,
-``5_eco3.odb``) therefore checks its own result. It extracts its input, and then each
-pass sizes up the clock gates and buffers that drive a register clock pin over 74 ps at
-SS, reads the extracted wires back for those nets, repairs hold with a 5 ps margin
-and no other repair, legalizes and routes the changes, and extracts again. It repeats
-while an endpoint misses setup or hold at either corner or a clock pin stays over
-74 ps, at most three times. The 74 ps stands for the specification's 60 ps at TT,
-because on the gate clones' nets the slew at SS runs about 1.29 times that at TT (78.3
-against 60.7 ps at the worst pin of r12). Each pass's database is extracted in a child
-session (``eco_extract.tcl``): a detailed route that followed ``extract_parasitics``
-in the same session started from about 900,000 markers on M3.
-
-The fourth round (``flow/eco_balance.tcl``, ``5_eco4.odb``) balances the core clock at
-its leaves, where most of the skew comes from (specification, section Clock tree). A
-child session at SS (``eco_balance_plan.tcl``) times the registers of each leaf driver
-and, step by step, splits each gate clone of eight registers or more whose latest
-register arrives after 332 ps in two by position, and puts a ``BUFx2`` behind each
-leaf driver whose earliest register arrives before 258 ps. It writes the plan to
-``5_eco4_plan.txt``. The round applies the plan, gives the changed leaf nets a wire
-load from their half perimeter until they are routed, repairs hold with an 8 ps
-margin, routes and extracts once, and leaves the result with its SPEF
-(``5_eco4.spef``). In r13 it planned 23 splits and 181 delays, inserted 350 hold
-buffers and routed with no marker. The half-perimeter estimates missed the routed
-clock nets by up to about 22 ps: the skew came to 95.3, 79.6 and 73.9 ps at SS, TT and
-FF instead of the planned 73.8 ps at SS, the latest register at SS to 353.2 ps (under a
-balance buffer that the plan had put behind one of its own new clones), and hold at FF
-to -13.79 ps.
-
-The fifth round (``flow/eco_trim.tcl``, ``5_eco5.odb``) corrects that from the
-extracted wires. Each pass plans in a child session at SS (``eco_trim_plan.tcl``,
-``5_eco5_planN.txt``) from the last routed database and its SPEF, with a window of
-262 to 335 ps at SS (73 ps, inside the 80 ps limit). One register's late and early
-arrival already lie 42 to 50 ps apart at SS (median 46 ps over the 133 single-register
-leaves of r13's fourth round), so the arrivals themselves must stay within about 30 ps
-of each other. Each step sizes up by one size the driver of every leaf group whose latest register arrives after the late edge (the
-leaf's buffer or gate, or the trunk buffer above a gate whose clock pin sees more than
-60 ps of slew), takes out a balance buffer whose group stays inside the window without
-it, sizes up the driver of any register clock pin over 74 ps at SS, and gives the
-driver of every group whose earliest register arrives before the early edge the next
-slower threshold voltage (SLVT, then LVT, then RVT). The three flavours of a cell share
-one layout but for the implant, so such a swap moves no pin: the cell stays where it is
-and its nets keep their wires, and every sized cell keeps its nets' extracted wires, so
-the plan is timed on the routed parasitics. A trunk size that brings a leaf below it
-before the early edge, and an early leaf's swap that takes its group past the late
-edge, are taken back. The round applies the plan, repairs hold with a 6 ps margin,
-legalizes the cells whose layout changed, reroutes only the nets whose pins moved, and
-extracts; it repeats while the plan is not empty or setup, hold or the clock slew aim
-is missed, at most three times. A routed ECO pass needs about 35 GB at 8 threads, so
-it must not share the machine with a sign-off run.
-
-The sixth round (``flow/eco_slew.tcl``, ``5_eco6.odb``) mends pins near the 320 ps
-slew limit (the library's, which sign-off applies) by their drivers' threshold voltage
-alone. The fourth round's clones joined the enable and test-enable nets of the gates
-that they were split from, and in r14 two such nets came out over the limit at SS (14
-pins, up to 340.1 ps), which none of the clock rounds checks. The round extracts its
-input in a child session, lowers the limit by a 10 ps margin for its own session, and
-swaps the driver of each pin over that to SLVT, a net at a time; a swap that takes the
-worst hold at SS or FF below zero or below where it stood is taken back. It reports the
-pins left within the margin, those over the limit itself, and setup and hold at SS and
-FF. A swap keeps the layout and the wires, so the round needs no route (about 5 min in
-r14). A pin that a swap cannot mend is left to sign-off. The margin came after the
-first form of the round, which mended only pins over the limit: its release run passed
-with one pin 0.05 ps under it. The final stage takes this round's database (``FINAL_FROM=5_eco6``, the
-default).
+The margins allow for a rerun on another machine of the same kind. One such rerun of
+release 1.2 routed a little differently from the detailed route on and ended 3 ps lower
+in hold at FF (+2.4 against +5.4 ps) and 6 ps lower in setup at SS (+19.2 against
++25.0 ps), so the floors leave more than that above zero. The ECO changes no clock
+cell. Register and macro clock pins over 74 ps of slew at SS (about 57 ps at TT, under
+the specification's 60 ps) are counted in each pass's figures and left to sign-off. A
+routed ECO pass needs about 35 GB at 8 threads, so it must not share the machine with a
+sign-off run.
 
 ``make final FINAL_FROM=5_route`` takes the routed database past the ECO, for a first
 look at a route.

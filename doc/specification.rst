@@ -856,27 +856,30 @@ Clock tree
 
 The core clock's tree is built by the flow's own script (``flow/clock_tree.tcl`` with
 the procedures in ``flow/clock_build.tcl``) after detailed placement. It finds every
-sink by query and builds five parts, from the registers up.
+sink by query and builds five parts, from the registers up, and then balances them.
+Every cell of the tree is placed at the centre of its loads' bounding box, which keeps
+the farthest load as near as it can be. At the centroid, as in release 1.2, the built
+tree's latest register came 18 ps later at SS.
 
 1. **Gate clones.** Each second-level gate is split by location into copies with the
-   same enables (``ICGx4_ASAP7_75t_SL``), each driving at most 32 registers within
-   28 um, half perimeter. The gate is then the last stage before its registers, so no
-   buffer sits between a gate and its flops and the idle tree stops right at the
-   registers. The 243 gates of the frozen netlist become about 1,500 copies. Clusters
-   of at most 16 registers within 20 um gave about 2,300 copies, which needed a fifth
-   trunk level, and the built tree's latest register came out 25 ps later at SS.
+   same enables (``ICGx4_ASAP7_75t_SL``). A gate's registers are shared evenly among as
+   few copies as 32 registers a copy allow, a part wider than 28 um (half perimeter) is
+   halved again, and a part of fewer than four registers joins the nearest part of the
+   same gate if the two still fit. A gate of 40 registers thus gets two copies of 20,
+   not 32 and 8. The gate is then the last stage before its registers, so no buffer
+   sits between a gate and its flops and the idle tree stops right at the registers.
+   The 243 gates of the frozen netlist become 1,290 gates and copies.
 2. **Stand-in buffers.** The few registers on the root clock with no gate of their
-   own are clustered the same way and get one buffer per cluster, and each SRAM gets a
-   buffer beside its clock pin. These buffers stand in the place of a gate, so every
-   sink sits at the same depth.
+   own are clustered (12 within 16 um) and get one buffer per cluster, and each SRAM
+   gets a buffer beside its clock pin. These buffers stand in the place of a gate, so
+   every sink sits at the same depth.
 3. **Trunk.** From the root gate down, each buffer drives four buffers, each over a
    quarter of its parent's sinks split at the median across the longer side, down to
    leaf buffers of at most 32 gates. Every branch then holds the same number of sinks,
-   and each buffer sits at the centre of its children, so no wire runs back across its
-   parent's region. With about 1,500 gates the trunk has four levels (1, 4, 16 and 64
-   buffers, ``BUFx24`` at the top to ``BUFx12f`` at the leaves, all SLVT). The
-   quarters follow the floorplan's density, so the two bank columns, the west region,
-   the east strip and the north band each get whole branches.
+   and no wire runs back across its parent's region. The trunk has four levels (1, 4,
+   16 and 64 buffers, ``BUFx24`` at the top, ``BUFx16f`` below it and ``BUFx12f`` at the
+   leaves, all SLVT). Larger buffers below the top were slower, since their input
+   capacitance loads the long trunk nets.
 4. **Root gate and port.** The root gate (``ICGx4_ASAP7_75t_SL``) sits beside the
    trunk's top buffer, near the middle of the core, and drives only that buffer. The
    ``clk_core`` pin is on the south edge at the spine, between the two bank columns. A
@@ -885,36 +888,38 @@ sink by query and builds five parts, from the registers up.
 5. **Early branch.** The flops that take ``clk_core`` ahead of the root gate, found as
    every load of the pin's net other than the gate (``clock_running``, ``req_sync``,
    ``snap_req_sync`` and the core reset synchronizers, nine flops in the frozen
-   netlist), get a branch of their own from the pin, with ``BUFx2_ASAP7_75t_SL`` delay
-   buffers added until their mean arrival is within 10 ps of the tree's median. This is
-   the one chain of delay buffers in the tree. Without it these flops would be clocked
-   about 220 ps before the rest at SS, far outside the skew limit. The chain is SLVT
-   like the trunk: in run r11 an LVT chain balanced at SS came out about 30 ps early at
-   FF, where LVT gains more speed than SLVT.
+   netlist), get a branch of their own from the pin. They lie up to about 120 um apart,
+   so each cluster of them gets a ``BUFx4f_ASAP7_75t_SL``, and a chain of
+   ``BUFx2_ASAP7_75t_SL`` delay buffers above those brings their mean arrival within
+   5 ps of the gate clones' aim. Without it these flops would be clocked about 220 ps
+   before the rest at SS.
 
-The tree is then balanced by size alone, with no delay buffers. Level by level from the
-top, each buffer is sized (x4 to x24, SLVT or LVT) so that the mean arrival of its
-registers meets that of its siblings, which share the parent's arrival, and then the
-stand-in buffers are sized toward the tree's median. Of the leaf buffers, only those
-whose registers' mean arrival is more than 6 ps from the median are sized, once.
-The gate clones themselves are not sized. A clone's own delay grows with its load, from
-about 22 ps for one register to about 54 ps for 32 at SS, and in run r12 that was most
-of the tree's spread. After the detailed route, the second ECO round sizes up any
-buffer that drives a clock pin over 80 ps at SS, which in run r12 took the early
-branch's last delay buffer from ``BUFx2`` to ``BUFx8`` and eleven leaf buffers to
-``BUFx24``. The third round does the same for gate clones over 74 ps at SS, which took
-four clones of 32 registers from ``ICGx4`` to ``ICGx5`` in run r13. A fourth round
-splits the latest clones and puts a ``BUFx2`` behind the earliest leaves, in one routed
-pass; in run r13 that gave 95.3, 79.6 and 73.9 ps of skew at SS, TT and FF, since the
-wires of its new nets were estimated. A fifth round then trims the leaves from the
-extracted wires, by sizes and by threshold voltage: the drivers of the latest leaves
-one size up, a balance buffer that overshot taken out, and the earliest leaves moved
-from SLVT to LVT or from LVT to RVT, which keeps their layout and wires (see the flow
-description). In run r14 it left 74.7, 69.8 and 70.7 ps of skew and 336.8, 274.8 and
-244.3 ps of insertion at SS, TT and FF. The fabric gates are cloned the same way, and OpenROAD's tree
-builder then builds the fabric clock's tree on the ``clk_fabric`` net alone, with the
-clones' clock pins and the free-running fabric flops as its sinks. Clock
-nets route on M4 to M7, and until they are routed the flow estimates them on M5.
+The tree is balanced at SS from placement estimates, by size and by lift buffers, and
+only in the tree stage. Level by level from the top, each trunk buffer is sized (x4 to
+x24, SLVT or LVT) so that the mean arrival of its registers meets that of its siblings,
+and the stand-in buffers are sized toward the tree's median. Each leaf buffer is then
+sized so that the latest register below it meets the median of the leaves' latest
+arrivals. No gate size is faster than ``ICGx4`` below the same leaf, so late registers
+are brought in at the leaves and early ones are lifted at the gates. Every gate clone
+is then sized toward one aim, the arrival that 90% of the registers reach (``ICGx1`` to
+``ICGx5``, SLVT or LVT). The sizes' delays come from a table by register count,
+measured once on up to three clones of each count, and a size whose register clock
+pin slew at SS exceeded 70 ps there is never taken, because the smallest gates slow a
+clone of 16 registers mostly by slew (172 ps at SS with ``ICGx1``). A clone that no
+size can slow enough, mostly a gate of one to five registers, gets a lift buffer
+(``BUFx2_ASAP7_75t_SL``, about 21 ps at SS) between its leaf and its clock pin, and so
+does a stand-in buffer more than 12 ps early. A lift drives one pin and tracks the
+trunk's buffers from corner to corner better than a smaller gate, which adds only 0.3
+to 0.5 of its SS delay at FF. The stand-ins and the early branch are then brought to the
+same aim. After the detailed route the ECO changes no clock cell.
+
+The tree stage's own estimate is judged before the route: ``check/clock_tree.py``
+runs on the stage's database with placement estimates at SS, TT and FF
+(``4_cts_clock.rpt``), and the global route does not start unless it passes. The
+fabric gates are cloned the same way, and OpenROAD's tree builder then builds the
+fabric clock's tree on the ``clk_fabric`` net alone, with the clones' clock pins and
+the free-running fabric flops as its sinks. Clock nets route on M4 to M7, and until
+they are routed the flow estimates them on M5.
 
 The tree has two limits on ``clk_core``, at the slow, fast and typical corners:
 
@@ -923,9 +928,11 @@ The tree has two limits on ``clk_core``, at the slow, fast and typical corners:
   the same pins
 
 A clock gate's clock pin counts as a node of the tree, not as a leaf. The timing
-derates of 5% either way count in the skew, so a perfectly balanced tree with 300 ps of
-insertion still shows about 30 ps of skew at SS. The arrivals of the registers
-themselves must therefore stay within about 50 ps of each other.
+derates of 5% either way count in the skew, and with the slew that each derated stage
+passes on, the check's late arrivals at SS run about 8% above the flow's own arrivals
+and its early ones about 8% below. A perfectly balanced tree with 320 ps of insertion
+therefore still shows about 50 ps of skew at SS, the flow's own arrivals must stay
+within about 28 ps of each other, and its latest arrival under about 324 ps.
 
 The SRAM clock pins hang from the trunk like the gates, through their stand-in
 buffers, and are balanced with a lead that the script sets (``sram_lead``). A lead

@@ -39,8 +39,13 @@ proc centroid {items} {
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
+# A cell goes to the centre of its loads' bounding box, which keeps the farthest load
+# nearest. At the centroid, the built tree's latest register came 18 ps later at SS.
 proc place_at {inst items} {
-  lassign [centroid $items] x y
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -71,9 +76,70 @@ proc drive_cluster {cluster master prefix source_net} {
   return [$buffer findITerm A]
 }
 
-# Split the registers of a gate into clusters and give every cluster after the first a
-# copy of the gate, with the same enables. Returns the number of copies.
-proc clone_gate {gate master max_count max_span} {
+# Split items by count into the given number of parts, each cut at the share of the
+# longer side that leaves every part the same number of items, within one.
+proc split_parts {items parts} {
+  if {$parts <= 1 || [llength $items] < 2} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set left [expr {$parts / 2}]
+  set cut [expr {int(round([llength $sorted] * $left / double($parts)))}]
+  return [concat [split_parts [lrange $sorted 0 $cut-1] $left] \
+    [split_parts [lrange $sorted $cut end] [expr {$parts - $left}]]]
+}
+
+proc span_of {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Clusters of even load
+# A gate's registers are split into as few parts of equal count as max_count allows, and a
+# part wider than max_span is halved again. A part of fewer than min_count registers then
+# joins the nearest part of the same gate if the two stay within max_count and max_span.
+proc even_clusters {items max_count max_span min_count} {
+  set parts [expr {([llength $items] + $max_count - 1) / $max_count}]
+  set clusters {}
+  foreach part [split_parts $items $parts] {
+    lappend clusters {*}[bisect $part $max_count $max_span]
+  }
+  return [merge_small $clusters $max_count $max_span $min_count]
+}
+
+proc merge_small {clusters max_count max_span min_count} {
+  if {[llength $clusters] < 2} { return $clusters }
+  set clusters [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $clusters]
+  set small [lindex $clusters 0]
+  if {[llength $small] >= $min_count} { return $clusters }
+  lassign [centroid $small] x y
+  set best -1
+  set best_distance 0
+  for {set index 1} {$index < [llength $clusters]} {incr index} {
+    set other [lindex $clusters $index]
+    set joined [concat $small $other]
+    if {[llength $joined] > $max_count || [span_of $joined] > $max_span} { continue }
+    lassign [centroid $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    return [concat [list $small] [merge_small [lrange $clusters 1 end] $max_count $max_span $min_count]]
+  }
+  set clusters [lreplace $clusters $best $best [concat $small [lindex $clusters $best]]]
+  return [merge_small [lrange $clusters 1 end] $max_count $max_span $min_count]
+}
+
+# Give every cluster of a gate's registers after the first a copy of the gate, with the
+# same enables. Returns the number of copies.
+proc clone_gate {gate master max_count max_span min_count} {
   set block [ord::get_db_block]
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} { return 0 }
@@ -82,7 +148,7 @@ proc clone_gate {gate master max_count max_span} {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   if {[llength $loads] == 0} { return 0 }
-  set clusters [bisect [pin_items $loads] $max_count $max_span]
+  set clusters [even_clusters [pin_items $loads] $max_count $max_span $min_count]
   $gate swapMaster $master
   $output setSigType CLOCK
   place_at $gate [lindex $clusters 0]
@@ -231,6 +297,12 @@ proc sink_arrivals {sinks corner} {
   return $arrivals
 }
 
+# The value the given share of the way through the sorted values
+proc share_of {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -363,11 +435,25 @@ proc balance_siblings {parents corner {tolerance 3} {rounds 3}} {
 
 # The buffers in place of gates, for registers without one and for the SRAMs, are sized
 # toward the median of the whole tree.
-proc balance_stand_ins {insts corner {tolerance 3} {rounds 2}} {
+proc balance_stand_ins {insts corner {tolerance 3} {rounds 2} {aim ""} {lift_below ""}} {
   global core_sinks
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [sink_arrivals $core_sinks $corner]
-    set target [median [dict values $arrivals]]
+    set target [expr {$aim eq "" ? [median [dict values $arrivals]] : $aim}]
+    # A stand-in more than lift_below ps early gets a lift buffer ahead of it first,
+    # since no size slows it that far.
+    if {$lift_below ne "" && $round == 0} {
+      set lifts 0
+      foreach inst $insts {
+        set value [subtree_mean $inst $arrivals]
+        if {$value ne "" && $value < $target - $lift_below && ![dict exists $::gate_lifts $inst]} {
+          add_lift $inst
+          incr lifts
+        }
+      }
+      puts "clock: $lifts stand-in buffers lifted"
+      set arrivals [sink_arrivals $core_sinks $corner]
+    }
     set moved 0
     foreach inst $insts {
       set value [subtree_mean $inst $arrivals]
@@ -380,10 +466,232 @@ proc balance_stand_ins {insts corner {tolerance 3} {rounds 2}} {
   }
 }
 
-# Delay buffers ahead of the registers that a net feeds directly, until their mean
-# arrival is within 10 ps of the median of the tree. The first batch assumes 35 ps a
-# buffer, and each later one uses the delay measured in the batch before.
-proc delay_branch {net corner} {
+# Latest arrival of the sinks below an instance
+proc subtree_latest {inst arrivals} {
+  set latest ""
+  foreach sink [subtree_sinks $inst] {
+    if {![dict exists $arrivals $sink]} { continue }
+    set value [dict get $arrivals $sink]
+    if {$latest eq "" || $value > $latest} { set latest $value }
+  }
+  return $latest
+}
+
+# Leaf buffers are sized so that the latest register below each meets the median of
+# those latest arrivals. The gate clones can then only be slowed toward that edge, and
+# no clone is left late for want of a faster gate.
+proc balance_leaves {leaves corner {tolerance 3} {rounds 2}} {
+  global core_sinks
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [sink_arrivals $core_sinks $corner]
+    set latest [dict create]
+    foreach leaf $leaves {
+      set value [subtree_latest $leaf $arrivals]
+      if {$value ne ""} { dict set latest $leaf $value }
+    }
+    set target [median [dict values $latest]]
+    set moved 0
+    dict for {leaf value} $latest {
+      if {abs($value - $target) > $tolerance} {
+        incr moved [shift_size $leaf [expr {$target - $value}] $corner]
+      }
+    }
+    puts [format "clock: %d of %d leaf buffers resized toward a latest arrival of %.1f ps" \
+      $moved [llength $leaves] $target]
+    if {$moved == 0} { break }
+  }
+}
+
+# Clock gate sizes in the order of strength, each tried in SLVT and in LVT
+set ::gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+# Registers on a gate clone's output and the first of them, by name
+proc gate_loads {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+# A buffer ahead of the clock pin of a gate clone or a stand-in lifts one that no size
+# can slow enough. It sits between the leaf and the cell, so it drives one pin and tracks
+# the trunk's buffers from corner to corner.
+set ::gate_lifts [dict create]
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc add_lift {gate} {
+  set block [ord::get_db_block]
+  set clock_pin [clock_input $gate]
+  set net [$clock_pin getNet]
+  set name "[$gate getName]_lift[lift_count $gate]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+  set lift_net [clock_net "${name}_clk"]
+  $clock_pin disconnect
+  $clock_pin connect $lift_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $lift_net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach lifted [list $net $lift_net] {
+    est::estimate_parasitic_net [get_nets [$lifted getName]]
+  }
+  dict lappend ::gate_lifts $gate $buffer
+}
+
+proc lift_count {gate} {
+  return [expr {[dict exists $::gate_lifts $gate] ? [llength [dict get $::gate_lifts $gate]] : 0}]
+}
+
+proc remove_lift {gate} {
+  set buffer [lindex [dict get $::gate_lifts $gate] end]
+  set net [[$buffer findITerm A] getNet]
+  set lift_net [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  set clock_pin [clock_input $gate]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $lift_net
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  set rest [lrange [dict get $::gate_lifts $gate] 0 end-1]
+  if {[llength $rest]} {
+    dict set ::gate_lifts $gate $rest
+  } else {
+    dict unset ::gate_lifts $gate
+  }
+}
+
+# Clock gate delays by size and load
+# Each size is tried on up to three clones of every register count, and its delay to the
+# first register against that of ICGx4 in SLVT is kept with the slew it gives there, both
+# at SS. So is the delay of a lift buffer, over all the samples. Trying every size on
+# every clone would take half a minute a clone, since each try brings arrivals up to date.
+proc gate_delay_table {gates} {
+  set reference [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  set candidates [concat [lmap size $::gate_ladder {string cat $size _ASAP7_75t_SL}] \
+                    [lmap size $::gate_ladder {string cat $size _ASAP7_75t_L}]]
+  set by_count [dict create]
+  foreach gate $gates {
+    dict lappend by_count [llength [gate_loads $gate]] $gate
+  }
+  set table [dict create]
+  set lift_sum 0.0
+  set lift_samples 0
+  foreach count [lsort -integer [dict keys $by_count]] {
+    if {$count == 0} { continue }
+    set sums [dict create]
+    set samples [lrange [dict get $by_count $count] 0 2]
+    foreach gate $samples {
+      set master [$gate getMaster]
+      set probe [get_pins [lindex [gate_loads $gate] 0]]
+      swap_size $gate $reference
+      set base [get_property $probe arrival_max_rise]
+      foreach candidate $candidates {
+        swap_size $gate [[ord::get_db] findMaster $candidate]
+        set delay [expr {[get_property $probe arrival_max_rise] - $base}]
+        set slew [get_property $probe slew_max]
+        if {[dict exists $sums $candidate]} {
+          lassign [dict get $sums $candidate] delay_sum slew_max
+          set delay [expr {$delay + $delay_sum}]
+          set slew [expr {max($slew, $slew_max)}]
+        }
+        dict set sums $candidate [list $delay $slew]
+      }
+      swap_size $gate $reference
+      add_lift $gate
+      set lift_sum [expr {$lift_sum + [get_property $probe arrival_max_rise] - $base}]
+      incr lift_samples
+      remove_lift $gate
+      swap_size $gate $master
+    }
+    dict for {candidate entry} $sums {
+      lassign $entry delay slew
+      dict set table $count $candidate [list [expr {$delay / [llength $samples]}] $slew]
+    }
+  }
+  dict set table lift [expr {$lift_sum / $lift_samples}]
+  return $table
+}
+
+# Every gate clone is sized, and lifted where a size is not enough, toward one arrival:
+# the given share of the way through the tree's sorted arrivals when the first round
+# starts. A size whose register clock pin slew at SS exceeded slew_limit in the table
+# is never taken, since the smallest gates slow a clone of 16 registers mostly by slew.
+# Returns the aim.
+proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2}} {
+  global core_sinks
+  set lift [dict get $table lift]
+  set counts [lsort -integer [lsearch -all -inline -not [dict keys $table] lift]]
+  set target ""
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [sink_arrivals $core_sinks $corner]
+    if {$target eq ""} {
+      set target [share_of [dict values $arrivals] $share]
+    }
+    set moved 0
+    set worst 0
+    foreach gate $gates {
+      set value [subtree_mean $gate $arrivals]
+      if {$value eq ""} { continue }
+      set offset [expr {$value - $target}]
+      set worst [expr {max($worst, abs($offset))}]
+      if {abs($offset) <= $tolerance} { continue }
+      set loads [llength [gate_loads $gate]]
+      set count [lindex $counts end]
+      foreach known $counts {
+        if {$known >= $loads} { set count $known; break }
+      }
+      set sizes [dict get $table $count]
+      set master [[$gate getMaster] getName]
+      if {![dict exists $sizes $master]} { continue }
+      set lifted [lift_count $gate]
+      set now [expr {[lindex [dict get $sizes $master] 0] + $lifted * $lift}]
+      # An LVT gate that adds delay at SS adds less at FF, and a lift costs a cell, so
+      # each is taken only where it comes nearer by more than the gain.
+      set best [list $master $lifted]
+      set best_error [expr {abs($offset)}]
+      foreach {lifts flavour gain} {0 SL 0.5 0 L 1.5 1 SL 2.0 1 L 3.0 2 SL 4.0 2 L 5.0} {
+        dict for {candidate entry} $sizes {
+          lassign $entry delay slew
+          if {![string match *_ASAP7_75t_$flavour $candidate] || $slew > $slew_limit} { continue }
+          set error [expr {abs($delay + $lifts * $lift - $now + $offset)}]
+          if {$error < $best_error - $gain} {
+            set best [list $candidate $lifts]
+            set best_error $error
+          }
+        }
+      }
+      lassign $best choice lifts
+      if {$choice ne $master} {
+        swap_size $gate [[ord::get_db] findMaster $choice]
+      }
+      while {[lift_count $gate] < $lifts} { add_lift $gate }
+      while {[lift_count $gate] > $lifts} { remove_lift $gate }
+      if {$choice ne $master || $lifts != $lifted} {
+        incr moved
+      }
+    }
+    set lifts 0
+    dict for {gate buffers} $::gate_lifts { incr lifts [llength $buffers] }
+    puts [format "clock: gate clones up to %.1f ps off %.1f ps, %d of %d changed, %d lift buffers" \
+      $worst $target $moved [llength $gates] $lifts]
+    if {$moved == 0} { break }
+  }
+  return $target
+}
+
+# Delay buffers ahead of the registers that a net feeds directly, until their latest
+# arrival is within 5 ps of the aim, by default the median of the tree.
+# The first batch assumes 35 ps a buffer, and each later one uses the delay measured in
+# the batch before.
+proc delay_branch {net corner {aim ""}} {
   global core_sinks
   # SLVT, like the trunk, so that the branch keeps its place in the tree at every corner
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
@@ -395,12 +703,22 @@ proc delay_branch {net corner} {
   }
   if {[llength $registers] == 0} { return }
   set names [lmap iterm $registers {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-  set target [median [dict values [sink_arrivals $core_sinks $corner]]]
-  set now [mean [dict values [sink_arrivals $names $corner]]]
-  puts [format "clock: early branch at %.1f ps, median %.1f ps" $now $target]
+
+  # The registers lie up to about 120 um apart, and one BUFx2 driving them all gave
+  # 107 ps of clock pin slew at TT. Each cluster gets a buffer of its own below the chain.
+  set cluster_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+  set inputs {}
+  foreach cluster [bisect [pin_items $registers] 12 [ord::microns_to_dbu 30]] {
+    lappend inputs [drive_cluster $cluster $cluster_master clkbranch $net]
+  }
+  set registers $inputs
+  estimate_parasitics -placement
+  set target [expr {$aim eq "" ? [median [dict values [sink_arrivals $core_sinks $corner]]] : $aim}]
+  set now [tcl::mathfunc::max {*}[dict values [sink_arrivals $names $corner]]]
+  puts [format "clock: early branch latest at %.1f ps, aim %.1f ps" $now $target]
   set step_delay 35.0
   set added 0
-  while {$now < $target - 10 && $added < 30} {
+  while {$now < $target - 5 && $added < 30} {
     set count [expr {max(1, int(($target - $now) / $step_delay))}]
     for {set index 0} {$index < $count} {incr index} {
       # Each buffer goes in below the last one.
@@ -409,10 +727,14 @@ proc delay_branch {net corner} {
     incr added $count
     estimate_parasitics -placement
     set before $now
-    set now [mean [dict values [sink_arrivals $names $corner]]]
+    set now [tcl::mathfunc::max {*}[dict values [sink_arrivals $names $corner]]]
     set step_delay [expr {max(5.0, ($now - $before) / $count)}]
   }
-  puts [format "clock: %d delay buffers ahead of %d registers, %.1f ps" $added [llength $names] $now]
+  puts [format "clock: %d delay buffers ahead of %d registers, latest at %.1f ps" $added [llength $names] $now]
+
+  # The chain stops with its latest register near the aim, and each cluster's buffer is
+  # then sized toward the aim.
+  balance_stand_ins [lmap input $inputs {$input getInst}] $corner 3 2 $target
 }
 
 # Insertion and spread of the core clock's registers and SRAMs at both corners

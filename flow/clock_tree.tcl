@@ -25,9 +25,10 @@ set root_net [[$root_gate findITerm GCLK] getNet]
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 
 # Gate clones
-# A gate drives at most 32 registers within 28 um (half perimeter), so the gate is the
-# last stage before its registers and no tree is needed below it. Clusters of 16 within
-# 20 um gave 2,334 copies, one trunk level more and a later tail.
+# A gate's registers are shared evenly among as few clones as 32 registers a clone allow,
+# within 28 um (half perimeter), and parts of fewer than 4 join a neighbour of the same
+# gate where they fit. Clones of 1 to 32 registers differed by 32 ps at SS below the same
+# leaf, which the clones' sizes and lift buffers take up further on.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set gates {}
 foreach net [list $root_net $fabric_net] {
@@ -40,7 +41,7 @@ foreach net [list $root_net $fabric_net] {
 }
 set clones 0
 foreach gate $gates {
-  incr clones [clone_gate $gate $gate_master 32 [ord::microns_to_dbu 28]]
+  incr clones [clone_gate $gate $gate_master 32 [ord::microns_to_dbu 28] 4]
 }
 puts "clock: [llength $gates] gates cloned into [expr {[llength $gates] + $clones}]"
 
@@ -70,6 +71,7 @@ foreach cluster [bisect [pin_items $ungated] 12 [ord::microns_to_dbu 16]] {
 foreach iterm $srams {
   lappend stand_in_pins [drive_cluster [pin_items [list $iterm]] $stand_in_master "clksram" $root_net]
 }
+set core_gates [lmap iterm $leaf_pins {$iterm getInst}]
 lappend leaf_pins {*}$stand_in_pins
 set stand_ins [lmap iterm $stand_in_pins {$iterm getInst}]
 set sram_lead 0
@@ -180,25 +182,36 @@ if {[info exists ::env(CLOCK_STOP)]} {
 
 # Balance
 # Sizes are set level by level from the top, each buffer against its siblings, then the
-# stand-in buffers against the whole tree. The leaf buffers are left as built: their
-# branches are small and alike, and sizing 256 of them one try at a time takes too long.
+# stand-in buffers against the whole tree.
 for {set level 1} {$level < $depth} {incr level} {
   balance_siblings [dict get $::tree_levels [expr {$level - 1}]] slow
 }
 balance_stand_ins $stand_ins slow
 
-# Leaves far from the median
-# Only leaves more than 6 ps off are sized, once, which trims the ends of the spread
-# without trying every size on all of them.
-balance_stand_ins [dict get $::tree_levels $depth] slow 6 1
+# Leaves by their latest register
+balance_leaves [dict get $::tree_levels $depth] slow
 detailed_placement
 estimate_parasitics -placement
 tree_report "balanced"
 
+# Gate clones and stand-ins
+# The clones are slowed toward the arrival that 90% of the registers reach, by size up to
+# 70 ps of clock pin slew at SS and by a lift buffer, and the stand-ins are sized toward
+# the same arrival.
+set gate_delays [gate_delay_table $core_gates]
+dict for {count delays} $gate_delays {
+  puts "clock: gate table at $count: $delays"
+}
+set aim [balance_gates $core_gates slow $gate_delays 0.9 70 2 3]
+balance_stand_ins $stand_ins slow 3 2 $aim 12
+detailed_placement
+estimate_parasitics -placement
+tree_report "gates"
+
 # Registers ahead of the root gate
 # The clock_running register and the reset synchronizers take clk_core before the gate,
-# so their branch gets delay to the median arrival.
-delay_branch $early_net slow
+# so their branch gets delay to the clones' arrival.
+delay_branch $early_net slow $aim
 detailed_placement
 estimate_parasitics -placement
 tree_report "tree"

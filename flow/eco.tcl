@@ -1,149 +1,89 @@
-# ECO on the routed database: timing repair against the global route's estimates, and
-# reroute of every net that the repair touched or that the router left with a violation.
+# ECO on the routed database: repair from extracted parasitics, reroute and extract, in
+# passes until setup, hold and the slew limits hold their floors
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/eco_passes.tcl
 set ::clock_tree_built 1
 read_stage $build_dir/5_route.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# What each net connects, and where: a net whose signature changes is rerouted.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins "port [$bterm getName]"
-  }
-  return [lsort $pins]
-}
-proc signatures {block} {
-  set result [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    dict set result [$net getName] [net_signature $net]
-  }
-  return $result
-}
-proc masters {block} {
-  set result [dict create]
-  foreach inst [$block getInsts] {
-    dict set result [$inst getName] [[$inst getMaster] getName]
-  }
-  return $result
-}
-set before_nets [signatures $block]
-set before_masters [masters $block]
+# Margins
+# A rerun of the flow on another machine of the same kind routed a little differently and
+# ended 3 ps lower in hold at FF and 6 ps lower in setup at SS. The repair aims well above
+# that, and a pass runs again only while a figure is under its floor.
+set setup_margin 30
+set hold_margin 12
+set setup_floor 20
+set hold_floor 8
 
-# Repair
-# The repair reads the global route's estimates, as in the global-route stage: the
-# resizer has no estimate for an edited net from extracted wires. Those estimates read
-# setup worse than extraction, so the margins add no more. Slew and capacitance, then
-# setup, then hold at the fast corner, without giving up setup.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# Register clock pin slew aim at SS, reported only
+# The specification allows 60 ps at TT on a register's clock pin. On the gate clones'
+# nets the slew at SS runs about 1.29 times that at TT, so 60 ps at TT is about 77 ps at
+# SS; 74 ps leaves 3 ps. The tree stage sizes the clock drivers, and this stage changes
+# no clock cell, so a pin over the aim is left to sign-off's clock check.
+set clock_slew_aim 74.0
 
-# Only new and resized cells move: every other cell is locked while they are legalized.
-# They keep a site from their neighbours, as in every earlier legalization, since a new
-# cell that abuts a pin can take its only access point (DRT-1231 in the first ECO try).
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_masters $name]
-      && [dict get $before_masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+# Data pins are repaired 10 ps inside the SDC's 320 ps slew limit, for this stage only.
+set slew_limit 320.0
+set slew_margin 10.0
+set max_passes 3
 
-# Nets to reroute: those whose pins changed or moved, and those under the router's
-# violation markers.
-set reroute [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
-    dict set reroute $name repair
+proc needs_pass {figures} {
+  global setup_floor hold_floor
+  if {[dict get $figures setup_slow] < $setup_floor || [dict get $figures setup_fast] < $setup_floor} {
+    return 1
   }
-}
-set repaired [dict size $reroute]
-set drc_nets 0
-if {[file exists $build_dir/5_route_drc.rpt]} {
-  set handle [open $build_dir/5_route_drc.rpt]
-  foreach line [split [read $handle] \n] {
-    # Marker sources: "  srcs: net:NAME net:NAME inst:NAME ..."
-    # The database keeps the escapes in a name, as the router writes it.
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[$block findNet $name] eq "NULL"} {
-        error "eco: violation marker names net '$name', which the database does not hold"
-      }
-      if {![dict exists $reroute $name]} {
-        dict set reroute $name drc
-        incr drc_nets
-      }
-    }
+  if {[dict get $figures hold_slow] < $hold_floor || [dict get $figures hold_fast] < $hold_floor} {
+    return 1
   }
-  close $handle
-}
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { continue }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  return [expr {[dict get $figures slew_pins] > 0}]
 }
 
-# A net whose stored wire was reordered by an extraction is rerouted whole by the
-# router, so none may be left.
-foreach net [$block getNets] {
-  if {[$net isWireOrdered]} {
-    error "eco: the wire of [$net getName] was reordered by an extraction"
-  }
-}
-puts "eco: [dict size $reroute] nets to reroute ($repaired changed by the repair, $drc_nets under violation markers)"
+extract_pass $build_dir/5_route.odb 5_eco_pass0
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+set figures [pass_figures "eco: pass 0" $clock_slew_aim]
 
-global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
-# The router can stop on a pin of an untouched cell that lost its access point beside
-# a new cell (DRT-1231). That pin's net loses its wire too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} { break }
-  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "eco: detailed route failed: $message"
+# Nets that the router left under a violation marker are rerouted in the first pass.
+set markers [marker_nets $block $build_dir/5_route_drc.rpt]
+puts "eco: [llength $markers] nets under violation markers"
+
+for {set pass 1} {$pass <= $max_passes && [needs_pass $figures]} {incr pass} {
+  set masters_before [instance_masters $block]
+  set signatures_before [net_signatures $block 1]
+
+  # Repair
+  # Nets that the repair adds or changes are timed from the global route until they are
+  # routed. Every other net keeps its extracted parasitics.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/5_eco_pass[expr {$pass - 1}].spef
   }
-  set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: $pin has no access point, rerouting [$net getName] as well"
+  repair_design -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Only new and resized cells move. A swap of threshold voltage keeps the layout, and
+  # its cell stays in place with its wires.
+  set changed [legalize_changed $block $masters_before 1]
+  puts "eco: pass $pass, $changed cells placed anew"
+  reroute_changed $block $signatures_before "eco: pass $pass" $build_dir/5_eco_drc.rpt \
+    $build_dir/5_eco_congestion.rpt 1 [expr {$pass == 1 ? $markers : {}}]
+  write_db $build_dir/5_eco_pass$pass.odb
+  extract_pass $build_dir/5_eco_pass$pass.odb 5_eco_pass$pass
+  set figures [pass_figures "eco: pass $pass" $clock_slew_aim]
+}
+set last [expr {$pass - 1}]
+if {[needs_pass $figures]} {
+  puts "eco: figures under their floors after $last passes: $figures"
 }
 check_antennas -report_file $build_dir/5_eco_antenna.rpt
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
 
+# Report from the last extraction, with the SDC's slew limit
+set_max_transition $slew_limit [current_design]
+file copy -force $build_dir/5_eco_pass$last.spef $build_dir/5_eco.spef
+stage_report 5_eco
 write_db $build_dir/5_eco.odb
-
-# Timing after the reroute, from a fresh session: the estimates above must not mix
-# with the extracted parasitics.

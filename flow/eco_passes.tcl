@@ -18,12 +18,12 @@ proc extract_pass {odb name} {
 # Register and macro clock pins over the aim at SS, by driver
 proc slow_clock_drivers {aim} {
   set drivers [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} { continue }
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $aim} { continue }
-    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+    set net [[[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { continue }
     set inst [$driver getInst]
@@ -35,6 +35,39 @@ proc slow_clock_drivers {aim} {
   return $drivers
 }
 
+# Pins over their slew limit, as OpenSTA reports them
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]
+        && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Nets under the detailed router's violation markers. The database keeps the escapes in a
+# name, as the router writes it.
+proc marker_nets {block report} {
+  set names {}
+  if {![file exists $report]} { return $names }
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[$block findNet $name] eq "NULL"} {
+        error "eco: violation marker names net '$name', which the database does not hold"
+      }
+      if {$name ni $names} { lappend names $name }
+    }
+  }
+  close $handle
+  return $names
+}
+
 proc pass_figures {label aim} {
   set figures [dict create]
   foreach corner {slow fast} {
@@ -43,16 +76,11 @@ proc pass_figures {label aim} {
     }
   }
   dict set figures slow_clock_drivers [dict size [slow_clock_drivers $aim]]
+  dict set figures slew_pins [llength [slew_violators]]
   puts "$label figures $figures"
   return $figures
 }
 
-proc needs_pass {figures} {
-  foreach corner {slow fast} {
-    if {[dict get $figures setup_$corner] < 0 || [dict get $figures hold_$corner] < 0} { return 1 }
-  }
-  return [expr {[dict get $figures slow_clock_drivers] > 0}]
-}
 
 # What each net connects, and where: a net whose signature changes is rerouted. With
 # layout set, a cell's master counts only by its layout, so that a swap to another
@@ -120,10 +148,11 @@ proc legalize_changed {block masters_before {layout 0}} {
 # Every net whose connections or pin positions changed loses its wires and is routed
 # again. A pin that loses its access point beside a new cell gets its net rerouted too
 # (DRT-1231).
-proc reroute_changed {block signatures_before label drc_report congestion_report {layout 0}} {
+proc reroute_changed {block signatures_before label drc_report congestion_report {layout 0} {extra {}}} {
   set reroute 0
   dict for {name signature} [net_signatures $block $layout] {
-    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $signature} {
+    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $signature
+        && $name ni $extra} {
       continue
     }
     set net [$block findNet $name]
@@ -155,120 +184,4 @@ proc reroute_changed {block signatures_before label drc_report congestion_report
   if {![design_is_routed]} {
     error "$label: nets are left unrouted"
   }
-}
-
-# Late and early arrival at SS of the core clock's registers and macros, by leaf driver.
-# Read it from a session with one corner loaded.
-proc leaf_groups {} {
-  set groups [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} { continue }
-    if {[get_full_name [get_property $pin clocks]] ne "clk_core"} { continue }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} { continue }
-    set driver [[[[sta::sta_to_db_inst $cell] findITerm CLK] getNet] getFirstOutput]
-    set name [[$driver getInst] getName]
-    if {![dict exists $groups $name]} {
-      dict set groups $name [list 0.0 1e9 0]
-    }
-    lassign [dict get $groups $name] group_late group_early sinks
-    dict set groups $name [list [expr {max($group_late, $late)}] [expr {min($group_early, $early)}] \
-      [incr sinks]]
-  }
-  return $groups
-}
-
-# Latest and earliest arrival over every group
-proc skew_figures {groups} {
-  set late 0.0
-  set early 1e9
-  dict for {name group} $groups {
-    set late [expr {max($late, [lindex $group 0])}]
-    set early [expr {min($early, [lindex $group 1])}]
-  }
-  return [list $late $early]
-}
-
-proc skew_line {groups} {
-  lassign [skew_figures $groups] late early
-  return [format "latest %.1f ps, earliest %.1f ps, skew %.1f ps" $late $early [expr {$late - $early}]]
-}
-
-# Clock balance edits
-# A changed leaf net has no extracted wires until it is routed, so it gets a wire load
-# from its half perimeter (about 0.3 fF/um on the clock layers).
-proc estimate_load {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-  set_load [expr {0.3 * $length}] [get_nets [$net getName]]
-}
-
-# A second gate clone, on the same clock, enable and test enable, takes the named
-# registers and stands at their centroid.
-proc balance_clone {block inst registers index} {
-  set net [[$inst findITerm GCLK] getNet]
-  set clone_net [odb::dbNet_create $block balance_clone_net_$index]
-  $clone_net setSigType CLOCK
-  set clone [odb::dbInst_create $block [$inst getMaster] balance_clone_$index]
-  foreach pin {CLK ENA SE} {
-    [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-  }
-  [$clone findITerm GCLK] connect $clone_net
-  set x 0
-  set y 0
-  foreach register $registers {
-    set iterm [[$block findInst $register] findITerm CLK]
-    if {[$iterm getNet] ne $net} { error "balance_clone: $register is not on [$inst getName]" }
-    $iterm disconnect
-    $iterm connect $clone_net
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-  }
-  $clone setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
-  $clone setPlacementStatus PLACED
-  estimate_load $clone_net
-  estimate_load $net
-}
-
-# A buffer behind a leaf driver, in the driver's threshold voltage, delays its registers.
-proc balance_delay {block inst index} {
-  set master [[$inst getMaster] getName]
-  regexp {_ASAP7_75t_(\w+)$} $master -> flavour
-  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-  set net [$output getNet]
-  set delay_net [odb::dbNet_create $block balance_delay_net_$index]
-  $delay_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour] \
-    balance_delay_$index]
-  $output disconnect
-  $output connect $delay_net
-  [$buffer findITerm A] connect $delay_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  set_load 0.5 [get_nets balance_delay_net_$index]
-}
-
-# A balance buffer is taken out again: its driver drives the registers once more.
-proc remove_delay {block inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set net [[$inst findITerm Y] getNet]
-  set driver [$input_net getFirstOutput]
-  [$inst findITerm A] disconnect
-  [$inst findITerm Y] disconnect
-  $driver disconnect
-  $driver connect $net
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $input_net
-  estimate_load $net
 }

@@ -79,9 +79,9 @@ opt
 setundef -zero
 
 # Logic mapping
-# ABC maps against all three Vt flavours with the dch and map script at 1000 ps. On the
-# unplaced netlist it met the clock where the platform's speed script and the Yosys default
-# did not.
+# ABC maps against all three Vt flavours with the dch and map script. On the unplaced
+# netlist it met the clock where the platform's speed script and the Yosys default did not.
+# The script has no step that reads a delay target, so -D 1000 sets nothing here.
 set constraints $work_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx4_ASAP7_75t_L"
