@@ -311,3 +311,85 @@ findings against it stand for its return in the tree stage.
      - minor
      - Open. One more measurement and pass for the clones still off.
      - Tree stage log
+
+Release 1.3 tree review
+=======================
+
+The tree of release 1.3 (gate clones of even load, every tree cell at the centre of
+its loads' bounding box, leaves sized by their latest register, gate clones sized
+toward one aim) was reviewed before its routed run, from its plan, its scripts and
+the tree-stage databases of the experiments, by a reviewer who had no part in it. The
+reviewer measured the gate sizes' delays and slews on those databases and worked the
+size choice through by hand. The findings and what was done about each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Gates of one to five registers stay early even at the slowest size: the
+       earliest clone needed 24 ps more at SS, and the most any size adds at one
+       register is 8.6 ps.
+     - serious
+     - Lift buffers (``BUFx2_ASAP7_75t_SL``, one or two) between the leaf and the
+       clone's clock pin, and for stand-in buffers more than 12 ps early.
+     - Tree stage log (``lift buffers``), ``4_cts_clock.rpt``
+   * - 2
+     - The size step had no slew guard. ``ICGx1`` on 16 registers gives 172 ps of clock
+       pin slew at SS (119 ps at TT), and the size choice took it for about 330
+       clones.
+     - serious
+     - The gate table keeps each size's clock pin slew, and a size over 70 ps at SS is
+       never taken.
+     - Sign-off ``clocks`` (slew at TT)
+   * - 3
+     - The ECO's clock driver sizing (any driver over 74 ps at SS to ``ICGx5`` or
+       ``BUFx24``) would undo the gate sizes and the early branch after the route and
+       reroute hundreds of clock nets.
+     - serious
+     - The ECO changes no clock cell. It counts the pins over the aim and leaves them to
+       sign-off.
+     - ECO log (``slow_clock_drivers``), sign-off ``clocks``
+   * - 4
+     - One ``BUFx2`` drove all nine early-branch flops over about 119 um, with 107 ps
+       of clock pin slew at TT, and the branch drifted by about 31 ps between SS and FF.
+     - serious
+     - A ``BUFx4f`` per cluster below the chain, sized toward the aim. The drift at FF
+       is open: the branch holds the earliest arrivals at FF in the tree stage.
+     - ``4_cts_clock.rpt`` at FF
+   * - 5
+     - A gate size adds 0.3 to 0.5 of its SS delay at FF, against about 0.7 for the
+       trunk, so lifted clones end early at FF and TT.
+     - moderate
+     - Lifts are buffers, which track the trunk better, and LVT sizes are taken only
+       where they gain more than SLVT ones. A table at FF as well is open.
+     - ``4_cts_clock.rpt`` at TT and FF
+   * - 6
+     - The bounding-box placement was only in an experiment's copy, and two comments
+       in the tree script were out of date.
+     - moderate
+     - Placement and comments in the scripts.
+     - Tree stage log (``clock built``)
+   * - 7
+     - No insertion margin: the latest register sat at 348.3 ps at SS in the check's
+       terms, and no step lowers it after the tree.
+     - moderate
+     - Open. Splitting the latest clones and an all-``BUFx24`` trunk were tried and
+       came out later (larger inputs load the long trunk nets).
+     - ``4_cts_clock.rpt``, routed ``check/clock_tree.py``
+   * - 8
+     - The ECO's clock pin count left out the SRAM ``clk`` pins and would have run
+       every pass for drivers that cannot be sized further.
+     - minor
+     - SRAM pins counted, and the count no longer starts a pass.
+     - ECO log
+
+Two questions stay for the routed run: how far skew and insertion move from the
+placement estimate to extraction with no clock change after the route, and whether
+the tree stage's repair and the route keep TT and FF inside 80 ps.
+

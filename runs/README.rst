@@ -63,6 +63,13 @@ r16    final, whole        +25.0     0         +5.4      --            328,055 i
        ``make signoff``                                                                      clean checkout, 15,581 s;
                                                                                              release run SIGNOFF PASS,
                                                                                              every own check passes
+r17    clock tree (tree    --        --        --        --            --          --        eb2a7da, r17_tree_stage;
+       only, g9)                                                                             estimate skew 77.5 / 68.8 /
+                                                                                             74.8 ps, insertion 348.1 ps
+                                                                                             at SS, on r16's placement
+r17    ECO (one stage,     +35.4     0         +8.9      --            --          --        eb2a7da, r17_tree_stage;
+       r16's route)                                                                          one pass, 3,009 s; trial of
+                                                                                             the script only
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The
