@@ -88,8 +88,10 @@ def place(gds_path, grid, margin):
 
     The cut keeps every shape that touches the square grown by the margin, whole. Each via
     must therefore touch the grown square, which pins it down to one square wherever vias
-    reach the edges of the cut. The square holding the most via centres must be that same
-    square; this second test is kept as a cross-check.
+    reach the edges of the cut. The square holding the most via centres is returned too.
+    It is not used to place the window, because it fails over the SRAM macros: a window
+    mostly over a macro can hold fewer vias than the neighbour's dense edge inside the
+    margin.
     """
     layout = db.Layout()
     layout.read(str(gds_path))
@@ -123,14 +125,11 @@ def place(gds_path, grid, margin):
                if grid.xs[column] - slack <= least_right and grid.xs[column + 1] + slack >= most_left]
     rows = [row for row in range(grid.rows)
             if grid.ys[row] - slack <= least_top and grid.ys[row + 1] + slack >= most_bottom]
-    ranked = sorted(counts.items(), key=lambda item: -item[1])
     if len(columns) != 1 or len(rows) != 1:
         raise DrawError(f"{gds_path}: vias touch the cut of {len(columns)} x {len(rows)} squares, not one")
     square = (columns[0], rows[0])
-    if ranked[0][0] != square:
-        raise DrawError(f"{gds_path}: cut fits square {square} but most vias lie in {ranked[0][0]}")
-    runner_up = ranked[1][1] if len(ranked) > 1 else 0
-    return square, ranked[0][1], runner_up
+    fullest = max(counts, key=counts.get)
+    return square, counts.get(square, 0), fullest
 
 
 def sha256(path):
@@ -171,8 +170,8 @@ def count_draw(label, folder, args):
 
     windows = []
     for number in range(ran):
-        square, vias, runner_up = place(files[number], grid, args.margin_um)
-        windows.append({"window": number, "square": list(square), "vias": vias, "runner_up": runner_up})
+        square, vias, fullest = place(files[number], grid, args.margin_um)
+        windows.append({"window": number, "square": list(square), "vias": vias, "fullest": list(fullest)})
     squares = {tuple(window["square"]) for window in windows}
     if len(squares) != ran:
         raise DrawError(f"{folder}: {ran} windows but {len(squares)} different squares")
@@ -310,15 +309,15 @@ def main():
           f"{len(grid)} windows of {grid.xs[1] - grid.xs[0]:.3f} x {grid.ys[1] - grid.ys[0]:.3f} um")
     print(f"GDS {', '.join(f'{name} {digest[:12]}' for name, digest in draws[0]['gds'].items())}")
     print()
-    # The last column is the least ratio, over the draw's windows, of the vias in the placed
-    # square to those in the next fullest square of the same file.
-    print(f"{'draw':<16} {'windows':>7} {'new':>5} {'union':>6}  {'fewest vias':>11}  {'least ratio':>11}")
+    # The last column counts the windows whose square is not the one holding most of
+    # their file's vias.
+    print(f"{'draw':<16} {'windows':>7} {'new':>5} {'union':>6}  {'fewest vias':>11}  {'via majority elsewhere':>22}")
     before = 0
     for draw, after in zip(draws, growth):
         fewest = min(window["vias"] for window in draw["windows"])
-        ratio = min(window["vias"] / max(1, window["runner_up"]) for window in draw["windows"])
+        elsewhere = sum(1 for window in draw["windows"] if window["fullest"] != window["square"])
         print(f"{draw['label']:<16} {len(draw['windows']):>7} {after - before:>5} {after:>6}  "
-              f"{fewest:>11}  {ratio:>11.2f}")
+              f"{fewest:>11}  {elsewhere:>22}")
         before = after
     print()
     print(f"union: {len(union)} of {len(grid)} windows ({100.0 * len(union) / len(grid):.1f} %) "
