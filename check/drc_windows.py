@@ -194,8 +194,9 @@ def earlier_draws(json_path):
 
 
 def wire_content(def_path, grid):
-    """Routed length (um) and vias of the regular nets in each grid square."""
+    """Routed length (um), wire pieces and vias of the regular nets in each grid square."""
     length = {square: 0.0 for square in grid.squares()}
+    pieces = {square: 0 for square in grid.squares()}
     vias = {square: 0 for square in grid.squares()}
     units = None
     inside = routing = False
@@ -227,7 +228,7 @@ def wire_content(def_path, grid):
                     x = point[0] if words[start] == "*" else float(words[start]) / units
                     y = point[1] if words[start + 1] == "*" else float(words[start + 1]) / units
                     if point is not None and word == "(":
-                        add_segment(point, (x, y), grid, length)
+                        add_segment(point, (x, y), grid, length, pieces)
                     point = (x, y)
                     index = words.index(")", start) + 1
                 elif word == "RECT":
@@ -239,22 +240,24 @@ def wire_content(def_path, grid):
                     index += 1
     if units is None:
         raise DrawError(f"{def_path}: no UNITS")
-    return length, vias
+    return length, pieces, vias
 
 
-def add_segment(start, end, grid, length):
+def add_segment(start, end, grid, length, pieces):
     if start[1] == end[1]:
         low, high = sorted((start[0], end[0]))
         row = grid.row(start[1])
         for column in range(grid.column(low), grid.column(high) + 1):
             overlap = min(high, grid.xs[column + 1]) - max(low, grid.xs[column])
             length[(column, row)] += max(0.0, overlap)
+            pieces[(column, row)] += 1
     else:
         low, high = sorted((start[1], end[1]))
         column = grid.column(start[0])
         for row in range(grid.row(low), grid.row(high) + 1):
             overlap = min(high, grid.ys[row + 1]) - max(low, grid.ys[row])
             length[(column, row)] += max(0.0, overlap)
+            pieces[(column, row)] += 1
 
 
 def main():
@@ -325,16 +328,17 @@ def main():
 
     content = None
     if args.wires:
-        length, vias = wire_content(Path(draws[0]["folder"]) / "layout" / "final.def", grid)
-        content = {square: (length[square], vias[square]) for square in grid.squares()}
-        drawn = sorted(content[square][0] for square in union)
-        if drawn:
-            print(f"signal wire in drawn squares: {drawn[0]:.0f} to {drawn[-1]:.0f} um, "
-                  f"median {drawn[len(drawn) // 2]:.0f} um")
+        length, pieces, vias = wire_content(Path(draws[0]["folder"]) / "layout" / "final.def", grid)
+        content = {square: (length[square], pieces[square], vias[square]) for square in grid.squares()}
+        for name, column, unit in (("signal wire", 0, "um"), ("wire pieces", 1, ""), ("signal vias", 2, "")):
+            drawn = sorted(content[square][column] for square in union)
+            print(f"{name} in drawn squares: {drawn[0]:.0f} to {drawn[-1]:.0f} {unit}, "
+                  f"median {drawn[len(drawn) // 2]:.0f} {unit}".replace(" ,", ",").rstrip())
     print(f"never drawn: {len(never)}")
     for square in never:
         box = " ".join(f"{value:8.3f}" for value in grid.box(square))
-        wires = f"  {content[square][0]:8.0f} um {content[square][1]:6d} vias" if content else ""
+        wires = (f"  {content[square][0]:6.0f} um {content[square][1]:6d} pieces {content[square][2]:6d} vias"
+                 if content else "")
         print(f"  {square[0]:2d},{square[1]:2d}  {box}{wires}")
 
     if args.json:
@@ -345,11 +349,13 @@ def main():
                       for square, labels in sorted(union.items())],
             "never": [{"square": list(square), "box": grid.box(square),
                        "wire_um": content[square][0] if content else None,
-                       "vias": content[square][1] if content else None} for square in never],
+                       "pieces": content[square][1] if content else None,
+                       "vias": content[square][2] if content else None} for square in never],
         }
         if content:
             record["wires"] = [{"square": list(square), "wire_um": content[square][0],
-                                "vias": content[square][1]} for square in grid.squares()]
+                                "pieces": content[square][1], "vias": content[square][2]}
+                               for square in grid.squares()]
         args.json.write_text(json.dumps(record, indent=1) + "\n")
     return 0
 

@@ -505,6 +505,34 @@ The floorplan check also runs earlier on partial databases. On a database whose 
 are not yet on rows it leaves the halo test open, and before the stitch it leaves the
 chains open, saying so in its output.
 
+DRC windows
+-----------
+
+Sign-off's DRC does not check the whole die. It splits the die into windows of about
+10 um (23 columns by 21 rows of 9.633 by 9.926 um, 483 windows) and runs the deck on
+97 of them, drawn again with each ``--seed`` and weighted towards windows with more
+signal wire. ``check/drc_windows.py`` counts which windows a set of draws has checked.
+It is run by hand on the draws' output folders, each given with a label (its seed):
+
+.. code-block:: sh
+
+    python3 check/drc_windows.py default=DIR0 1=DIR1 2=DIR2 --wires --json union.json
+
+Each draw leaves one ``drc/windowK.gds`` for every window it took. The file holds every
+shape that touches the window grown by 0.6 um, whole, so long wires and cells stick out
+of it. The script places a file from its vias (V1 to V9), because these belong to no
+cell: each via must touch the grown window, and exactly one square of the grid may
+satisfy that. Taking the square that holds most of the file's vias instead misplaces
+windows that lie mostly over an SRAM macro, since the dense edge of the neighbouring
+square inside the margin can hold more vias. The script prints the new squares of each
+draw, the union and the squares never drawn with their boxes, and with ``--wires`` the
+routed signal wire of each from the draw's ``final.def``. It fails on a missing
+``report.json``, ``final.def``, window file or marker database, on a window that fits
+no single square, on a draw whose drc status is not pass, and on a count of windows
+that differs from the note in ``report.json`` or repeats a square. Once a draw has been
+counted its window files can be deleted: ``--earlier union.json`` then takes the draw
+from that JSON, as long as its ``report.json`` is unchanged.
+
 Run time
 ========
 
