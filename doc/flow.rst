@@ -519,6 +519,12 @@ Whole ``make signoff``    15,581 s    --          4 h 20 min; r14 was built by s
                                                   commands
 ========================  ==========  ==========  ======================================
 
+These are release 1.2's stages. At main, the tree stage with its estimate check took
+1,566 s and 300 s and the detailed route 2,029 s in run r18, and the one ECO stage took
+3,009 s in one pass on r16's routed database (run r17), in place of the 11,251 s of
+``5_eco`` to ``5_eco6``. The views now take about 17 minutes (1,039 s on r16's
+database), since the early models re-read the SPEF at each load point.
+
 The seven routed ECO passes take about 2 h 50 min of the run. Six of them reroute 6 to
 161 nets (the fourth round's pass 1,126), yet each takes 20 to 30 minutes here, because
 the detailed router goes over the whole die at least once whatever it has to route.

@@ -9,13 +9,15 @@ share one 16-stage march loop that takes one sample per cycle on cache hits, a
 a 128-bit AXI4 read master for fills and a 32-bit AHB-Lite register port on a separate
 fabric clock.
 
-![Routed layout](doc/images/routed.png)
+![Layout overview](doc/images/overview.png)
 
-The final database of run r16, one `make signoff` from a clean checkout of 7dbc800, M5
-to M7 only, drawn by `flow/routes_image.py` from `6_final.def` and reduced to 600 pixels
-wide and 32 colours with ImageMagick: the power mesh and the horizontal M5 and vertical
-M6 signal wires. (The picture is the same, pixel for pixel, as the one drawn from r14's
-database.) The placed picture of r12, whose placement r16 repeats, is
+The final database of run r16 (release 1.2), drawn by `flow/overview_image.py` from
+`6_final.def` and reduced to 600 pixels wide and 64 colours with ImageMagick: the SRAM
+macros dark (the two bank columns and the pyramid pair between them, by their M4
+obstruction), the standard-cell area grey, and the signal and clock wires of M4 and M5
+(green) and M6 and M7 (orange) as outlines, with the power grid left out. The M5 to M7
+picture of the same database is `doc/images/routed.png` (drawn by
+`flow/routes_image.py`), and the placed picture of r12, whose placement r16 repeats, is
 `doc/images/placed.png`.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`), the
@@ -23,6 +25,34 @@ port and register interface (`doc/interface.rst`), the integration notes
 (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 
 ## Status
+
+**Release 1.2 (tag `v1.2`) is the signed-off hand-off.** Main carries the work toward
+release 1.3, which is not signed off yet and has had no clean-checkout run. What main
+holds beyond release 1.2:
+
+- A tree stage that balances the core clock by itself (even gate clones, cells at their
+  loads' bounding box centre, leaves by their latest register, gate clones and stand-ins
+  sized or lifted toward one aim), with the project's clock check on its own database
+  gating the route, and one ECO stage in place of six rounds (specification, section
+  Clock tree; flow description, section ECO). On release 1.2's placement the tree
+  stage's estimate reads 77.9, 68.6 and 75.1 ps of skew and 347.7, 282.1 and 249.4 ps
+  of insertion at SS, TT and FF (run r18). **After the route, with no clock change, it
+  reads 92.9, 78.0 and 85.2 ps of skew: the first routed attempt misses the limit at SS
+  and FF** (`runs/r18_routed_tree.rst`). The cells that the balance slowed with LVT
+  sizes and lift buffers came out up to 14 ps earlier from the extracted wires.
+  `make signoff` at main therefore builds a database that misses the skew limit until
+  the tree is corrected; release 1.2's flow stays buildable at its tag.
+- The ECO stage ended in one pass on release 1.2's routed database (3,009 s, setup
+  +35.4 ps at SS, hold +8.9 ps at FF; run r17), against 11,251 s for the six rounds.
+- Liberty models in a late and an early form per corner with the block's derates,
+  checked at every port against the derated flat block: within +1.03 / -0.63 ps at SS
+  and +0.62 / -0.51 ps at FF on release 1.2's database (`doc/integration.rst`).
+- Assertions in the RTL for the three mutants that a bench bound inside the design
+  caught; the synthesized netlist is byte-identical to release 1.2's (`tb/README.rst`).
+- A count of the DRC windows checked: 21 passing draws on release 1.2's GDS cover 381
+  of the 483 windows (`runs/drc_windows.rst`).
+
+The rest of this section describes release 1.2.
 
 The RTL is frozen at commit 8ee22b7 and has not changed since. **The block is signed
 off.** Run r16 (`runs/r16_clean_signoff.rst`) is one `make signoff NUM_THREADS=8
@@ -65,7 +95,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | sign-off (`workload` bench) |
 | Bench runs passing | all | 14 of 14 items | sign-off |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 90% and 90%; five survivors argued in `tb/README.rst` | sign-off |
+| Mutants caught, all and control | 85% and 70% | 90% and 90%; of the five survivors, three break RTL assertions and fail the bench when made by hand (sign-off's mutant check simulates the RTL without assertions), and two are argued in `tb/README.rst` | sign-off; bench runs by hand at main |
 | Gate-level bench on the synthesized and the final netlist | all runs pass | 20 of 20 | sign-off |
 | Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 599 of 16,719 registers' next states were not proved and rest on 64 random runs of 20,000 cycles with no difference | sign-off |
 | Setup WNS, `func` | 0 or better | +25.0 ps at SS, +139.0 ps at TT, +191.9 ps at FF | sign-off |
@@ -74,7 +104,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Clock pin slew at TT | 60 ps | 55.8 ps, no register or macro clock pin over | sign-off |
 | Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass; worst slew 312.2 ps at SS (`balance_clone_177/SE`), worst capacitance 15.6 of 23.0 fF | sign-off |
 | Routing | no violation | pass; the detailed router ended with 0 violations, and each ECO pass's reroute too | sign-off |
-| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck runs on a draw of 97 of 483 windows; on r16 the default draw and six more, `--only drc --seed 1` to `--seed 6`, passed, their overlap not counted); LVS pass, SRAMs as black boxes | sign-off; `--only drc --seed N` on r16 |
+| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck runs on a draw of 97 of 483 windows; on r16's GDS 21 draws, the default and `--seed 1` to `--seed 20`, passed and together checked 381 of the 483 windows, 78.9%; 80 of the 102 never drawn lie over the SRAM macros); LVS pass, SRAMs as black boxes | sign-off; `--only drc --seed N` on r16, counted by `check/drc_windows.py` |
 | Static IR drop | at most 3% per rail | 1.20% on VDD (8.37 mV), 1.13% on VSS, supplies ideal at the M9 pins; SRAM power is the estimate in the limits | sign-off |
 | Power at the workload | (recorded) | 77.9 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
 | Cells | about 52,000 placed (estimate) | 84,292 synthesized, 92,365 placed standard cells (taps, fill and decap excluded), 328,055 instances with fill | r16 |
@@ -90,7 +120,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` on r16 |
 | Detailed route | aim: about 2 h at 8 threads, no marker | 29 min in the router, 0 violations (1,825 s for the stage), peak 34.0 GB; each ECO round 20 to 52 min at up to 37.4 GB, each reroute ending with 0 violations (r12 on the earlier, slower machine: 3,918 s) | r16 |
 | Whole `make signoff` from a clean checkout | one working session | **4 h 20 min** (15,581 s) at 8 threads, exit status 0, every stage with the earlier runs' figures | r16 |
-| Hand-off views | built and each read back | all built by `make signoff` and read back; Liberty models, written without the SDC's driving cells, within 6.4 ps (SS) and 2.5 ps (FF) of the flat block timed without derates at inputs and output setup, and up to 41.3 ps (SS) and 26.2 ps (FF) from the derated block, whose derates they leave out; no output hold delay; netlist with SPEF 0.000 ps from the database | `make views` in r16's `make signoff` |
+| Hand-off views | built and each read back | all built by `make signoff` and read back. At main the Liberty models come in a late and an early form per corner with the block's derates, and on r16's database they lie within +1.03 / -0.63 ps (SS) and +0.62 / -0.51 ps (FF) of the derated flat block at every timed port (release 1.2's own models: up to 41.3 ps from it, no output hold); netlist with SPEF 0.000 ps from the database | `make views` in r16's `make signoff`; `make views VIEWS_FROM=` r16's build at main |
 | CI | aim: under 20 minutes | 781 s for a dry run of `.ci/run` in a fresh clone of f42962b (empty `HOME`, on r16's machine, idle), which passed and wrote `1_synth.v` and `3_stitch.odb` byte for byte equal to r16's; 954 s at the landing of 8d289b2 (CI's own figure, on the machine of r15); 1,701 s at the landing before (d89d15f) and 1,416 s for a dry run of `.ci/run` in a fresh clone of 80ff163 on the earlier, slower machine | CI, dry run |
 
 Closed: the specification and its review tables, both Murphi models, the reference
@@ -104,11 +134,14 @@ one `make signoff` from a clean checkout (r16) with SIGNOFF PASS and every own c
 passing.
 
 Open:
-- The six ECO rounds are not folded together. A clean `make signoff` takes 4 h 20 min
-  on r16's machine, seven routed ECO passes of 20 to 30 minutes each, however few nets
-  they reroute, about 2 h 50 min of it. That fits a working session, but on the earlier
-  machine, about half as fast, it would not. Folding the rounds would change the
-  database and needs a run of its own.
+- Release 1.3's tree misses the skew limit after the route (92.9 / 78.0 / 85.2 ps at SS
+  / TT / FF in r18, first routed attempt). The tree stage's estimate itself has little
+  margin (77.9 ps and 347.7 ps of insertion at SS), the gate clones' sizing still
+  changes about 400 clones in its last round, and the early branch holds the earliest
+  arrivals at FF. Until it is corrected, release 1.2's six ECO rounds (at tag `v1.2`)
+  are the flow that meets the limit. A clean `make signoff` of release 1.2 takes 4 h 20
+  min on r16's machine, about 2 h 50 min of it in the rounds; the one ECO stage took
+  50 min on the same routed database.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
 - CI ran 954 s at the landing of 8d289b2, under its 20-minute aim, on a machine about
@@ -119,25 +152,22 @@ Open:
   assertions. Three of them break assertions in the RTL and fail the bench when made by
   hand, and the other two are argued in `tb/README.rst`.
 - DRC runs on a draw of 97 of the die's 483 windows, as sign-off samples a die of this
-  size. On r16's GDS the default draw and six more draws (`--seed 1` to `--seed 6`) passed; how far the draws
-  overlap was not counted, so the share of the die checked is not known, and part of it
-  has not been checked.
-- The Liberty models leave out the block's derates and give no shortest clock-to-output
-  delay, so top-level hold at the outputs must come from the netlist with SPEF.
-- The ECO scripts repeat code: `flow/eco_third.tcl` keeps its own copy of the pass
-  procedures that `flow/eco_passes.tcl` now holds, and `flow/eco.tcl` and
-  `flow/eco_second.tcl` each keep the reroute loop. They are to be folded together when
-  the rounds are next rerun, since any change to a round's script reruns it.
-- Comments of `flow/eco_trim_plan.tcl` are out of date: its window is 73 ps wide
-  (262 to 335 ps), not the 75.5 ps that its comment gives from a trial edge of 259.5 ps;
-  one register's late and early arrival lie 42 to 50 ps apart at SS (median 46 ps), not
-  "about 50"; and a trunk size is taken back only when a leaf below that trunk comes
-  before the early edge. They are left until the script is next changed, since any
-  change to it reruns the fifth round.
-- Synthesis passes `-D 1000` to ABC, which has no effect with the script used, and its
-  comment calls it a 1000 ps target. It is left until synthesis is next rerun.
+  size, and the draw favours windows with more signal wire. On r16's GDS 21 passing
+  draws checked 381 windows, and the 102 never drawn (80 of them over the SRAM macros)
+  have not been checked. Each new draw adds only a few (3 or fewer from the 14th on), so
+  the whole die is out of reach of the draws.
+- The Liberty models' input arcs are fitted to the flat block's own port slacks, so at
+  the inputs the model check confirms the files rather than an independent model. The
+  input arcs do not follow the input slew (3.8 ps more pessimistic in setup and 3.3 ps
+  more optimistic in hold at SS with a `BUFx12f` driver), and the models cover the
+  functional mode only.
+- A rerun of release 1.2 on another machine of the same kind repeated the figures
+  through the global route and differed from the detailed route on (hold +2.4 ps at
+  FF and setup +19.2 ps at SS, against r16's +5.4 and +25.0 ps). Stages repeat
+  figure for figure on one machine at a fixed thread count, not in general. The new ECO
+  stage's margins (setup 30 ps, hold 12 ps, floors 20 and 8 ps) allow for that.
 - Gate clones' own clock pins, which sign-off does not count as clock pins, see up to
-  about 96 ps of slew at SS on the trunk net `clktree3_116`.
+  about 96 ps of slew at SS on the trunk net `clktree3_116` of release 1.2.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Release 1.2
@@ -208,7 +238,7 @@ targets:
 | `make place` | slice placement, global placement, scan stitch, detailed placement, layout picture, floorplan check |
 | `make cts` | the core clock tree from the floorplan, the fabric clock tree, slew, setup and hold repair |
 | `make route` | global route with repair, detailed route |
-| `make eco` | ECO rounds on the routed database up to `FINAL_FROM` (default `5_eco6`): timing and slew repair with a reroute of what it touched and of the router's markers, a slew and hold round from the extracted wires, a clock gate and hold round checked by extraction after each routed pass, a clock balance round (gate clones split, early leaves delayed) in one routed pass, a clock trim round (sizes and threshold voltages from the extracted wires) with hold repair, and a slew round (drivers of pins near the slew limit to SLVT, kept only where hold holds) with no route |
+| `make eco` | the ECO stage on the routed database (`FINAL_FROM`, default `5_eco`): repair from extracted parasitics, reroute of what it touched and of the router's markers, extraction again, in passes while setup, hold or a data slew misses its floor (release 1.2 ran six rounds here, `5_eco` to `5_eco6`) |
 | `make final` | fill, final database, netlist, SPEF, layout pictures and GDS from `FINAL_FROM` (`5_route` skips the ECO) |
 | `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
 | `make signoff` | everything above, then the whole `signoff run` in the background beside the project's own checks (`check/`) and the hand-off views |
