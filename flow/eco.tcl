@@ -55,9 +55,11 @@ for {set pass 1} {$pass <= $max_passes && [needs_pass $figures]} {incr pass} {
   set signatures_before [net_signatures $block 1]
 
   # Repair
-  # Nets that the repair adds or changes are timed from the global route until they are
-  # routed. Every other net keeps its extracted parasitics.
-  estimate_parasitics -global_routing
+  # Nets that the repair adds or changes are timed from placement estimates until they
+  # are routed. Every other net keeps its extracted parasitics. Estimates from the global
+  # route stopped the second pass of run r18 (RSZ-0074), since the first pass's reroute
+  # had left some nets without a tree in the global router's data.
+  estimate_parasitics -placement
   global_route -start_incremental
   foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/5_eco_pass[expr {$pass - 1}].spef

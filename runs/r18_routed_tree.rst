@@ -56,6 +56,31 @@ add delay mostly through their load and slew, which the estimated clock wires
 overstate. The tree misses the skew limit at SS and FF with no clock change after the
 route, so this is the first routed attempt at finding 2's tree, and it missed.
 
+Every register's early arrival at SS was also read from the tree stage's database with
+placement estimates and from the routed database with its extraction (one corner a
+session). On average the routed clock came 9 ps earlier than the estimate, and the
+drift from register to register ran from -21.8 to +9.1 ps:
+
+========================================  =========  ===================
+Registers, by the cell that clocks them   Registers  Early drift at SS
+========================================  =========  ===================
+gate clones in SLVT, no lift              3,251      -11.9 ps
+gate clones in SLVT, lifted               5,212      -8.7 ps
+gate clones in LVT, no lift               5,419      -8.1 ps
+gate clones in LVT, lifted                1,249      -8.8 ps
+stand-in buffers, lifted                  105        -13.6 ps
+stand-in buffers, no lift                 10         -4.5 ps
+early branch                              9          -18.5 ps
+========================================  =========  ===================
+
+The latest registers did not drift, so the spread of the drift went straight into the
+skew. The estimate's clock wires are all M5 (19.3 ohm/um, 0.172 fF/um), while the
+router spreads the clock nets over M4 to M7, and the balance at SS was done against the
+estimate alone. Ways to take the drift out, for the next attempt: balance the leaves,
+gates and stand-ins again after the global route from its layer-aware estimates, before
+the detailed route; give the trunk and leaf nets a non-default rule, which lowers their
+resistance and coupling; or estimate the clock wires from a mix of the clock layers.
+
 ECO
 ---
 
@@ -63,5 +88,16 @@ The extraction of the routed database read setup +13.84 ps at SS, hold -5.64 ps 
 SS and -9.79 ps at FF, 49 data pins within 10 ps of the slew limit and 28 clock drivers
 over 74 ps at SS. The first pass repaired 6 slew nets, 41 setup endpoints (6 resizes,
 1 buffer) and 1,230 hold endpoints below the 12 ps margin (747 hold buffers), placed
-1,075 cells anew and rerouted 2,142 nets. The stage's result is in the section below
-where it was reached before the session ended.
+1,075 cells anew and rerouted 2,142 nets, the router twice, since one pin lost its
+access point (DRT-1231) and its net was rerouted as well. After the pass's extraction::
+
+    eco: pass 1 figures setup_slow 30.49 hold_slow 23.18 setup_fast 199.81 hold_fast 2.76 slow_clock_drivers 29 slew_pins 5
+
+Hold at FF (+2.76 ps) and five data pins within 10 ps of the slew limit were under
+their floors, so a second pass started, and it stopped at once with ``RSZ-0074``
+(failed to build a tree from the global routes for a net). The pass's repair had
+estimated the new nets from the global router's data, which the first pass's reroute
+had left without a tree for some nets, so the stage failed and ``make signoff`` ended
+there. The second and later passes now estimate the new nets from placement
+(commit after c96de76). That form was tried by starting the second pass from the first
+pass's database and SPEF, as below.
