@@ -164,8 +164,10 @@ Each pass starts from the extraction of the database before it, made in a child 
 the same session started from about 900,000 markers on M3. A pass repairs slew and
 capacitance, with the data pins held 10 ps inside the SDC's 320 ps limit, then setup
 with a 30 ps margin and hold with a 12 ps margin at SS and FF. Nets that the repair adds
-or changes are timed from the global route until they are routed, and every other net
-keeps its extracted wires. New and resized cells are legalized with every other cell
+or changes are timed from placement estimates until they are routed, and every other
+net keeps its extracted wires. Estimates from the global router stopped a second pass
+in run r18 (RSZ-0074), because the first pass's reroute had left some nets without a
+tree in the router's data. New and resized cells are legalized with every other cell
 locked. A cell swapped to another threshold voltage keeps its layout, so it stays in
 place with its wires. Every net whose pins changed or moved loses its wires and is
 routed again, as are the nets under the detailed router's violation markers in the first

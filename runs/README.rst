@@ -70,6 +70,12 @@ r17    clock tree (tree    --        --        --        --            --       
 r17    ECO (one stage,     +35.4     0         +8.9      --            --          --        eb2a7da, r17_tree_stage;
        r16's route)                                                                          one pass, 3,009 s; trial of
                                                                                              the script only
+r18    detailed route      --        --        --        0             98,603 i.   --        eb2a7da, r18_routed_tree;
+                                                                                             routed skew 92.9 / 78.0 /
+                                                                                             85.2 ps (misses SS, FF)
+r18    ECO, two passes     +30.5     0         +8.6      --            --          --        dba2029, r18_routed_tree;
+                                                                                             second pass restarted from
+                                                                                             the first pass's database
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

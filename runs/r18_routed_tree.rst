@@ -98,6 +98,18 @@ their floors, so a second pass started, and it stopped at once with ``RSZ-0074``
 (failed to build a tree from the global routes for a net). The pass's repair had
 estimated the new nets from the global router's data, which the first pass's reroute
 had left without a tree for some nets, so the stage failed and ``make signoff`` ended
-there. The second and later passes now estimate the new nets from placement
-(commit after c96de76). That form was tried by starting the second pass from the first
-pass's database and SPEF, as below.
+there. Every pass now estimates the new nets from placement (commit dba2029). That form was
+tried by starting the second pass from the first pass's database and SPEF in a folder
+of its own, with the stage's script changed only in its first lines. The pass repaired
+hold and the five slew pins with 28 new or resized cells and 54 rerouted nets (the
+router twice again, for one more pin without an access point), and ended in 1,534 s::
+
+    eco: pass 2 figures setup_slow 30.50 hold_slow 23.14 setup_fast 199.76 hold_fast 8.60 slow_clock_drivers 29 slew_pins 0
+
+Every floor was met, so the stage would end there. From the routed database, the two
+passes came to about 70 minutes. The 29 clock drivers over 74 ps at SS are this tree's
+and were left as they were. The final stage, the own checks and sign-off did not run
+on this database, whose tree misses the skew limit.
+
+Not done in r18: the final stage, sign-off and the own checks on its database, the
+views, the DRC draws, and the slew of the gate clones' own clock pins.

@@ -43,7 +43,10 @@ holds beyond release 1.2:
   `make signoff` at main therefore builds a database that misses the skew limit until
   the tree is corrected; release 1.2's flow stays buildable at its tag.
 - The ECO stage ended in one pass on release 1.2's routed database (3,009 s, setup
-  +35.4 ps at SS, hold +8.9 ps at FF; run r17), against 11,251 s for the six rounds.
+  +35.4 ps at SS, hold +8.9 ps at FF; run r17), against 11,251 s for the six rounds. On
+  r18's route it took two passes, about 70 minutes, to setup +30.5 ps at SS and hold
+  +8.6 ps at FF; its second pass first stopped on estimates from the global router and
+  ran once that was mended (dba2029), restarted from the first pass's database.
 - Liberty models in a late and an early form per corner with the block's derates,
   checked at every port against the derated flat block: within +1.03 / -0.63 ps at SS
   and +0.62 / -0.51 ps at FF on release 1.2's database (`doc/integration.rst`).
