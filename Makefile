@@ -120,11 +120,20 @@ $(BUILD_DIR)/4_cts_clock.rpt: $(BUILD_DIR)/4_cts.odb
 
 cts: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_clock.rpt
 
-# Global route
-$(BUILD_DIR)/5_grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report.tcl,)
+# Clock balance on a first global route
+$(BUILD_DIR)/5_balance.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/clock_balance.tcl \
+	  $(FLOW_DIR)/clock_build.tcl $(FLOW_DIR)/report.tcl,)
 
-$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/4_cts.odb | $(BUILD_DIR)/4_cts_clock.rpt
+$(BUILD_DIR)/5_balance.odb: $(BUILD_DIR)/5_balance.stamp $(BUILD_DIR)/4_cts.odb | $(BUILD_DIR)/4_cts_clock.rpt
+	$(call run_stage,5_balance,$(OPENROAD) $(FLOW_DIR)/clock_balance.tcl)
+
+# Global route
+$(BUILD_DIR)/5_grt.stamp: $(BUILD_DIR)/5_balance.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_balance.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/global_route.tcl \
+	  $(FLOW_DIR)/clock_build.tcl $(FLOW_DIR)/report.tcl,)
+
+$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.stamp $(BUILD_DIR)/5_balance.odb
 	$(call run_stage,5_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
 # Detailed route

@@ -139,9 +139,24 @@ Global route
 ------------
 
 The router works with reductions of 60% on M2, 50% on M3, 30% on M4, 20% on M5 and
-15% on M6 and M7, which moves long wires up and leaves the lower tracks for pin access. After the first route the design is repaired
-again against the routed wire estimates (setup margin 5 ps, hold margin 10 ps), and
-each change is rerouted incrementally. The overflow is read from the last ``Total``
+15% on M6 and M7, which moves long wires up and leaves the lower tracks for pin access.
+
+The first route serves the core clock's balance. On the first routed tree (run r18) the
+registers below each leaf came out between 21 ps earlier and 3 ps later than the
+placement estimates had them, through the trunk's long wires, whose layers the
+placement estimate cannot know, and the skew at SS rose from 77.9 to 92.9 ps. The
+global route's estimates know the layers and follow that drift in part. So each
+register's difference between the two estimates is added to its placement-estimated
+arrival, and the leaves, gate clones, stand-ins and the early branch's cluster buffers
+are balanced again as at the tree stage, with the same procedures, sizes and lift
+buffers. The sizes are tried against placement estimates, since a resize leaves them
+valid, where the global route's would need a new route. The log gives the insertion
+range at both corners from placement estimates, from the first route, with the
+offsets and from the second route (``clock balanced on the global route``).
+
+The whole route then runs again, since it takes under a minute, and the design is
+repaired against its wire estimates (setup margin 5 ps, hold margin 10 ps), each
+change rerouted incrementally. The overflow is read from the last ``Total``
 line of the router's congestion table, and a congestion report from the incremental
 route counts as overflow too. Any overflow stops the stage, since the detailed router
 would not converge.

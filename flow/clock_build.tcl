@@ -286,13 +286,21 @@ proc arrival_ps {pin_name corner} {
 }
 
 # The size tries update arrivals only part of the way, so every delay is found again
-# before a measurement.
+# before a measurement. A sink's entry in ::arrival_offsets for the corner is added to
+# its arrival, so that the balance can aim at the arrivals that another estimate gives.
+set ::arrival_offsets [dict create]
+
 proc sink_arrivals {sinks corner} {
   sta::delays_invalid
   sta::worst_slack_cmd max
+  set offsets [expr {[dict exists $::arrival_offsets $corner] ? [dict get $::arrival_offsets $corner] : {}}]
   set arrivals [dict create]
   foreach sink $sinks {
-    dict set arrivals $sink [arrival_ps $sink $corner]
+    set value [arrival_ps $sink $corner]
+    if {[dict exists $offsets $sink]} {
+      set value [expr {$value + [dict get $offsets $sink]}]
+    }
+    dict set arrivals $sink $value
   }
   return $arrivals
 }
@@ -441,12 +449,14 @@ proc balance_stand_ins {insts corner {tolerance 3} {rounds 2} {aim ""} {lift_bel
     set arrivals [sink_arrivals $core_sinks $corner]
     set target [expr {$aim eq "" ? [median [dict values $arrivals]] : $aim}]
     # A stand-in more than lift_below ps early gets a lift buffer ahead of it first,
-    # since no size slows it that far.
-    if {$lift_below ne "" && $round == 0} {
+    # since no size slows it that far, and a second one in a later round if it is still
+    # that early. With one, four stand-ins stayed 7 ps below the tree's first percentile
+    # at SS and set its skew.
+    if {$lift_below ne ""} {
       set lifts 0
       foreach inst $insts {
         set value [subtree_mean $inst $arrivals]
-        if {$value ne "" && $value < $target - $lift_below && ![dict exists $::gate_lifts $inst]} {
+        if {$value ne "" && $value < $target - $lift_below && [lift_count $inst] < 2} {
           add_lift $inst
           incr lifts
         }
@@ -688,7 +698,9 @@ proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2}
 }
 
 # Delay buffers ahead of the registers that a net feeds directly, until their latest
-# arrival is within 5 ps of the aim, by default the median of the tree.
+# arrival is within half a buffer's delay of the aim, by default the median of the tree.
+# One buffer more would put it that much past the aim, where it came to set the latest
+# arrival of the tree.
 # The first batch assumes 35 ps a buffer, and each later one uses the delay measured in
 # the batch before.
 proc delay_branch {net corner {aim ""}} {
@@ -718,7 +730,7 @@ proc delay_branch {net corner {aim ""}} {
   puts [format "clock: early branch latest at %.1f ps, aim %.1f ps" $now $target]
   set step_delay 35.0
   set added 0
-  while {$now < $target - 5 && $added < 30} {
+  while {$now < $target - max(5.0, $step_delay / 2) && $added < 30} {
     set count [expr {max(1, int(($target - $now) / $step_delay))}]
     for {set index 0} {$index < $count} {incr index} {
       # Each buffer goes in below the last one.
@@ -770,4 +782,64 @@ proc tree_extremes {corner {count 5}} {
     }
     puts [format "clock extreme: %s %.1f ps %s, driven by %s" $corner $value $sink $driver_name]
   }
+}
+
+# Parts of the core tree in a database written by the tree stage, found by name: the
+# levels of the trunk, the gate clones below it, the stand-ins, the early branch's
+# cluster buffers and the lift buffers of each clone or stand-in
+proc recover_tree {} {
+  global core_sinks
+  set block [ord::get_db_block]
+  set levels [dict create]
+  set stand_ins {}
+  set branch {}
+  set lifts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(.*)_lift([0-9]+)$} $name -> owner index]} {
+      lappend lifts [list $owner $index $inst]
+    } elseif {[regexp {^clktree([0-9]+)_[0-9]+$} $name -> level]} {
+      dict lappend levels $level $inst
+    } elseif {[regexp {^clk(reg|sram)_[0-9]+$} $name]} {
+      lappend stand_ins $inst
+    } elseif {[regexp {^clkbranch_[0-9]+$} $name]} {
+      lappend branch $inst
+    }
+  }
+  if {[dict size $levels] == 0} { error "clock: no trunk buffers in the database" }
+
+  set ::gate_lifts [dict create]
+  foreach entry [lsort -integer -index 1 $lifts] {
+    lassign $entry owner index buffer
+    set owner_inst [$block findInst $owner]
+    if {$owner_inst eq "NULL"} { error "clock: lift buffer [$buffer getName] has no owner" }
+    dict lappend ::gate_lifts $owner_inst $buffer
+  }
+
+  # Clones are the gates below the trunk's root, through leaves and lift buffers.
+  set root [lindex [dict get $levels 0] 0]
+  set gates {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set output [[$current findITerm Y] getNet]
+    if {$output eq "NULL"} { continue }
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $load
+      } elseif {[string match BUF* $master]} {
+        lappend pending $load
+      }
+    }
+  }
+
+  set port_buffer [$block findInst clkport_0]
+  set early [$block findInst clkearly]
+  if {$port_buffer eq "NULL" || $early eq "NULL"} { error "clock: no port line or early branch" }
+  set core_sinks [concat [subtree_sinks $port_buffer] [subtree_sinks $early]]
+  set depth [tcl::mathfunc::max {*}[dict keys $levels]]
+  return [dict create levels $levels depth $depth gates $gates stand_ins $stand_ins branch $branch]
 }

@@ -99,14 +99,15 @@ $root_gate setPlacementStatus PLACED
 
 # Port to root gate
 # The clk_core pin is on the south edge, about 100 um from the root gate. A strong buffer
-# beside the pin and repeaters every 65 um or so carry the edge to the gate.
+# beside the pin carries the edge to the gate, with a repeater every 130 um. With one
+# every 65 um, the repeater made the tree 13.7 ps later at SS (6.8 ps at FF).
 set port_net [$block findNet clk_core]
 set loads [lmap iterm [$port_net getITerms] {set iterm}]
 lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
 set core [$block getCoreArea]
 set start_y [$core yMin]
 set length [expr {abs($root_x - $pin_x) + abs($root_y - $start_y)}]
-set segments [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 65]))))}]
+set segments [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 130]))))}]
 set repeater_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set source $port_net
 set port_buffer ""
@@ -203,15 +204,19 @@ dict for {count delays} $gate_delays {
   puts "clock: gate table at $count: $delays"
 }
 set aim [balance_gates $core_gates slow $gate_delays 0.9 70 2 3]
-balance_stand_ins $stand_ins slow 3 2 $aim 12
+balance_stand_ins $stand_ins slow 3 3 $aim 12
 detailed_placement
 estimate_parasitics -placement
 tree_report "gates"
 
 # Registers ahead of the root gate
 # The clock_running register and the reset synchronizers take clk_core before the gate,
-# so their branch gets delay to the clones' arrival.
-delay_branch $early_net slow $aim
+# so their branch gets delay to the clones' arrival. The branch's delay is all cells,
+# which lose more of it at FF than the tree's wires do, so it aims at the 95th
+# percentile at SS. Aimed at the 90th, it came 12 ps below the tree's first percentile
+# at FF.
+set branch_aim [share_of [dict values [sink_arrivals $core_sinks slow]] 0.95]
+delay_branch $early_net slow $branch_aim
 detailed_placement
 estimate_parasitics -placement
 tree_report "tree"

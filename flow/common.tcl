@@ -77,3 +77,15 @@ proc read_stage {odb} {
   # Clock wires are estimated on M5, where the tree is planned.
   set_wire_rc -clock -layer M5
 }
+
+# Global routing resources
+# With 25% off every layer, the global route of the second pass put 32% and 38% of the
+# M2 and M3 tracks to use and 4 to 14% of those above, and the detailed router's first
+# iteration left 24,642 markers, two thirds of them on M2 and M3 beside cell pins.
+# Larger reductions on M2 and M3 move long wires up and leave the lower tracks to pin
+# access.
+proc route_resources {} {
+  foreach {layer adjustment} {M2 0.6 M3 0.5 M4 0.3 M5 0.2 M6 0.15 M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

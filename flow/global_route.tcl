@@ -3,21 +3,11 @@ set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
-read_stage $build_dir/4_cts.odb
+read_stage $build_dir/5_balance.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-
-# Routing resources
-# With 25% off every layer, the global route of the second pass put 32% and 38% of the
-# M2 and M3 tracks to use and 4 to 14% of those above, and the detailed router's first
-# iteration left 24,642 markers, two thirds of them on M2 and M3 beside cell pins.
-# Larger reductions on M2 and M3 move long wires up and leave the lower tracks to pin
-# access.
-foreach {layer adjustment} {M2 0.6 M3 0.5 M4 0.3 M5 0.2 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+route_resources
 
 file delete -force $build_dir/5_grt_congestion.rpt $build_dir/5_grt_congestion_repaired.rpt
 pin_access
@@ -28,6 +18,11 @@ set route_messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+source $::env(FLOW_DIR)/clock_build.tcl
+recover_tree
+tree_report "global route"
+tree_extremes slow
+tree_extremes fast
 
 # Repair
 # Slew and capacitance first, then setup and hold. Each edit is rerouted incrementally.
