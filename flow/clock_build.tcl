@@ -634,12 +634,12 @@ proc gate_delay_table {gates} {
 # the given share of the way through the tree's sorted arrivals when the first round
 # starts. A size whose register clock pin slew at SS exceeded slew_limit in the table
 # is never taken, since the smallest gates slow a clone of 16 registers mostly by slew.
-# Returns the aim.
-proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2}} {
+# A given aim replaces the share. Returns the aim.
+proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2} {aim ""}} {
   global core_sinks
   set lift [dict get $table lift]
   set counts [lsort -integer [lsearch -all -inline -not [dict keys $table] lift]]
-  set target ""
+  set target $aim
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [sink_arrivals $core_sinks $corner]
     if {$target eq ""} {
@@ -671,6 +671,7 @@ proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2}
         dict for {candidate entry} $sizes {
           lassign $entry delay slew
           if {![string match *_ASAP7_75t_$flavour $candidate] || $slew > $slew_limit} { continue }
+          if {[gate_strength $candidate] < [gate_floor $gate]} { continue }
           set error [expr {abs($delay + $lifts * $lift - $now + $offset)}]
           if {$error < $best_error - $gain} {
             set best [list $candidate $lifts]
@@ -695,6 +696,59 @@ proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2}
     if {$moved == 0} { break }
   }
   return $target
+}
+
+# Gate sizes from weakest to strongest, LVT below SLVT at each size
+proc gate_strength {master} {
+  regexp {^ICGx([0-9])_ASAP7_75t_(SL|L)$} $master -> size flavour
+  return [expr {2 * $size + ($flavour eq "SL" ? 1 : 0)}]
+}
+
+# The weakest size that a clone may take, once its own registers' slew ruled out a weaker
+set ::gate_floors [dict create]
+
+proc gate_floor {gate} {
+  return [expr {[dict exists $::gate_floors $gate] ? [dict get $::gate_floors $gate] : 0}]
+}
+
+# Largest clock pin slew at SS over a clone's registers
+proc gate_slew {gate} {
+  set worst 0
+  foreach name [gate_loads $gate] {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# The size table's slew is measured at one register of a few clones, and clones of the
+# same count that spread wider came out far above it: in run r19, ICGx1 clones of two to
+# seven registers and ICGx2 LVT clones of twelve reached 61 to 70 ps at TT (sign-off's
+# limit is 60 ps, about 88 ps at SS). Every clone whose registers exceed limit ps at SS is
+# stepped up a size until they do not, and that size becomes its floor for later rounds.
+proc fix_gate_slews {gates limit} {
+  sta::delays_invalid
+  sta::worst_slack_cmd max
+  set sizes [lsort -command {apply {{a b} {expr {[gate_strength $a] - [gate_strength $b]}}}} \
+    [concat [lmap size $::gate_ladder {string cat $size _ASAP7_75t_SL}] \
+       [lmap size $::gate_ladder {string cat $size _ASAP7_75t_L}]]]
+  set fixed 0
+  foreach gate $gates {
+    if {[llength [gate_loads $gate]] == 0} { continue }
+    while {[gate_slew $gate] > $limit} {
+      set now [gate_strength [[$gate getMaster] getName]]
+      set next ""
+      foreach size $sizes {
+        if {[gate_strength $size] > $now} { set next $size; break }
+      }
+      if {$next eq ""} { break }
+      swap_size $gate [[ord::get_db] findMaster $next]
+      dict set ::gate_floors $gate [gate_strength $next]
+      incr fixed
+    }
+  }
+  puts "clock: $fixed gate clone size steps for clock pin slew over $limit ps at SS"
+  return $fixed
 }
 
 # Delay buffers ahead of the registers that a net feeds directly, until their latest
