@@ -29,6 +29,8 @@ Stage          Target         Script                      Writes
 4_cts          ``cts``        ``clock_tree.tcl``,         ``4_cts_tree.odb``, ``4_cts.odb``,
                               ``clock_build.tcl``,        ``4_cts_clock.rpt``
                               ``check/clock_tree.py``
+5_balance      ``route``      ``clock_balance.tcl``,      ``5_balance.odb``
+                              ``clock_build.tcl``
 5_grt          ``route``      ``global_route.tcl``        ``5_grt.odb``
 5_route        ``route``      ``detail_route.tcl``        ``5_route.odb``
 5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``,
@@ -115,13 +117,20 @@ From here on the stages time the slow and the fast corner. The core clock's tree
 the flow's own (the Raycaster specification, section Clock tree, gives its plan): the
 second-level gates are cloned into parts of even load, a four-way trunk split at the
 median drives the clones and the stand-in buffers of the ungated registers and SRAMs,
-the root gate moves to the trunk's top, and a repeated line carries the clock from
-the pin. The fabric clock's tree comes from OpenROAD's tree builder on ``clk_fabric``
+the root gate moves to the trunk's top, and one BUFx24 beside the pin drives the
+100 um line to the root gate (a repeater would come every 130 um). The fabric clock's tree comes from OpenROAD's tree builder on ``clk_fabric``
 alone. The constraints are then read again with propagated clocks, because the port
 budgets follow the mean register arrival, which exists only once the tree does. The
 trunk is balanced by size, each buffer against its siblings, the leaves by their latest
-register, and the gate clones and stand-ins toward one aim by size and by lift buffers.
-The flops ahead of the root gate get delay buffers up to that aim. The log gives the
+register, and the gate clones and stand-ins toward one aim (the 90th percentile at SS)
+by size and by lift buffers, up to two of them for a clone or a stand-in. The size
+table's slew comes from one register of a few clones, so every clone's own registers
+are then measured, a clone whose clock pin slew at SS is over 75 ps is stepped up a
+size, which becomes its floor, and the clones are balanced again. The same steps
+follow the balance on the global route. The flops
+ahead of the root gate get delay buffers up to the 95th percentile at SS, short of it by
+at most half a buffer, because their delay is all cells and falls faster toward FF than
+the tree's. The log gives the
 insertion range and its percentiles at both corners after each step (``clock built``,
 ``clock balanced``, ``clock gates``, ``clock tree``) and the gate table that the clones'
 sizes come from. The database is saved as ``4_cts_tree.odb`` before repair, for
@@ -132,34 +141,37 @@ extracted wires. Hold repair covers the shift paths too, because the flow's
 constraints leave ``scan_en`` free.
 
 The tree is then judged by the project's clock check with placement estimates at SS,
-TT and FF (``4_cts_clock.rpt``), and the global route starts only once it passes. A
+TT and FF (``4_cts_clock.rpt``), and the first global route starts only once it passes. A
 failing report is left as ``4_cts_clock.rpt.new``.
 
 Global route
 ------------
 
-The router works with reductions of 60% on M2, 50% on M3, 30% on M4, 20% on M5 and
-15% on M6 and M7, which moves long wires up and leaves the lower tracks for pin access.
+Every global route works with reductions of 60% on M2, 50% on M3, 30% on M4, 20% on
+M5 and 15% on M6 and M7, which moves long wires up and leaves the lower tracks for pin
+access.
 
-The first route serves the core clock's balance. On the first routed tree (run r18) the
-registers below each leaf came out between 21 ps earlier and 3 ps later than the
-placement estimates had them, through the trunk's long wires, whose layers the
-placement estimate cannot know, and the skew at SS rose from 77.9 to 92.9 ps. The
-global route's estimates know the layers and follow that drift in part. So each
-register's difference between the two estimates is added to its placement-estimated
-arrival, and the leaves, gate clones, stand-ins and the early branch's cluster buffers
-are balanced again as at the tree stage, with the same procedures, sizes and lift
-buffers. The sizes are tried against placement estimates, since a resize leaves them
-valid, where the global route's would need a new route. The log gives the insertion
-range at both corners from placement estimates, from the first route, with the
-offsets and from the second route (``clock balanced on the global route``).
+A first route serves only the core clock's balance (stage 5_balance). On the first
+routed tree (run r18) the registers below each leaf came out between 21 ps earlier and
+3 ps later than the placement estimates had them, through the trunk's long wires, whose
+layers the placement estimate cannot know, and the skew at SS rose from 77.9 to
+92.9 ps. The global route's estimates know the layers and follow that drift in part.
+So each register's difference between the two estimates is added to its
+placement-estimated arrival, and the leaves, gate clones, stand-ins and the early
+branch's cluster buffers are balanced again as at the tree stage, with the same
+procedures, sizes and lift buffers. The sizes are tried against placement estimates,
+which a resize leaves valid, where the global route's would need a new route each
+time. The log gives the insertion range at both corners from placement estimates, from
+the first route and with the offsets. The resizes estimate single nets, after which
+repair in the same session stops with EST-0104, so the stage ends there.
 
-The whole route then runs again, since it takes under a minute, and the design is
-repaired against its wire estimates (setup margin 5 ps, hold margin 10 ps), each
-change rerouted incrementally. The overflow is read from the last ``Total``
-line of the router's congestion table, and a congestion report from the incremental
-route counts as overflow too. Any overflow stops the stage, since the detailed router
-would not converge.
+Stage 5_grt routes the balanced database again, gives the tree's insertion range from
+that route (``clock global route``), and repairs the design against its wire
+estimates (setup margin 5 ps, hold margin 10 ps), with each change rerouted
+incrementally. The overflow is read from the last ``Total`` line of the router's
+congestion table, and a congestion report from the incremental route counts as
+overflow too. Any overflow stops the stage, since the detailed router would not
+converge.
 
 Detailed route
 --------------
@@ -508,53 +520,38 @@ from that JSON, as long as its ``report.json`` is unchanged.
 Run time
 ========
 
-Stage times at 8 threads from each stage's ``NAME.time`` in run r16, one
-``make signoff NUM_THREADS=8 ROUTE_THREADS=8`` from a clean checkout of 7dbc800 on a
-machine of 15 cores and 48 GiB, against the build of r14 on the earlier machine of the
-same size, which ran the flow about half as fast (stages through the detailed route
-from r12, the ECO rounds from r12 to r14):
+Stage times at 8 threads from each stage's ``NAME.time`` in runs r19 and r16, each one
+``make signoff NUM_THREADS=8 ROUTE_THREADS=8`` from a clean checkout (79db119 and
+7dbc800) on a machine of 15 cores and 48 GiB:
 
 ========================  ==========  ==========  ======================================
-Stages                    r16         r12 to r14  Note
+Stages                    r19         r16         Note
 ========================  ==========  ==========  ======================================
-``1_synth`` to            636 s       1,135 s     global placement 537 s (r12: 954 s)
+``1_synth`` to            814 s       636 s       global placement 698 s (r16: 537 s)
 ``3_stitch``
-``3_placed``, ``4_cts``,  1,339 s     2,561 s     the tree and its repair 871 s in r16
-``5_grt``
-``5_route``               1,825 s     3,918 s     peak 34.0 GB
-``5_eco`` to ``5_eco3``   4,640 s     12,111 s    four routed passes
-``5_eco4``                1,396 s     about 1 h   one routed pass
-``5_eco5``                3,096 s     6,765 s     two routed passes, peak 37.1 GB
-``5_eco6``                119 s       304 s       no route
-``6_final``, GDS          about 3     about 6     131 s (r14: 354 s) and the GDS merge
+``3_placed``, ``4_cts``   1,500 s     1,339 s     r16's row includes ``5_grt``
+``5_balance``, ``5_grt``  908 s       --          the balance on the global route
+``5_route``               1,682 s     1,825 s     peak about 34 GB
+ECO                       1,381 s     9,251 s     r19: one stage, one routed pass; r16:
+                                                  six rounds, seven routed passes
+``6_final``, GDS          about 2     about 3     100 s (r16: 131 s) and the GDS merge
                           min         min
-Sign-off run, own         about 36    about 2.3   r16: the sign-off run (about 18 min)
-checks, views             min         h           beside the own checks (18 min), then
-                                                  the views (18 min); r14: the three one
-                                                  after another
-Whole ``make signoff``    15,581 s    --          4 h 20 min; r14 was built by staged
-                                                  commands
+Sign-off run, own         about 30    about 36    the sign-off run beside the own
+checks, views             min         min         checks, then the views (17 min)
+Whole ``make signoff``    8,130 s     15,581 s    2 h 15 min against 4 h 20 min
 ========================  ==========  ==========  ======================================
 
-These are release 1.2's stages. At main, the tree stage with its estimate check took
-1,566 s and 300 s and the detailed route 2,029 s in run r18, and the one ECO stage took
-3,009 s in one pass on r16's routed database (run r17), in place of the 11,251 s of
-``5_eco`` to ``5_eco6``. The views now take about 17 minutes (1,039 s on r16's
-database), since the early models re-read the SPEF at each load point.
+The routed ECO pass takes about 23 minutes whatever it has to reroute, because the
+detailed router goes over the whole die at least once. On an earlier machine of the
+same size that ran the flow about half as fast, the whole run would take about 4 to 5
+hours.
 
-The seven routed ECO passes take about 2 h 50 min of the run. Six of them reroute 6 to
-161 nets (the fourth round's pass 1,126), yet each takes 20 to 30 minutes here, because
-the detailed router goes over the whole die at least once whatever it has to route.
-Folding the rounds into one or two routed passes (clock sizing and trimming, slew and
-setup repair, then hold, from the route's own extraction) would save about an hour, but
-it changes the database and needs a run of its own; it has not been done. On the
-earlier, slower machine the whole run would take about 8 to 9 hours, more than a working
-session.
-
-The flow repeats at a fixed thread count: r15 (to the third ECO round) and r16 (to the
-end), each from an empty build folder, gave r12's to r14's figures at every stage, and runs of
-``.ci/run`` on fresh clones of commits 432b19e and 80ff163 wrote ``1_synth.v`` through
-``3_stitch.odb`` byte for byte equal to the build's of that time.
+The flow repeats at a fixed thread count on one machine: the trials of r19 at four
+threads repeated r19's tree stage and balance figures exactly, r15 and r16 gave r12's to
+r14's figures, and runs of ``.ci/run`` on fresh clones of commits 432b19e and 80ff163
+wrote ``1_synth.v`` through ``3_stitch.odb`` byte for byte equal to the build's of that
+time. A rerun on another machine can differ from the detailed route on (section
+ECO).
 
 Continuous integration
 ======================

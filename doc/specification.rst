@@ -883,19 +883,22 @@ tree's latest register came 18 ps later at SS.
 4. **Root gate and port.** The root gate (``ICGx4_ASAP7_75t_SL``) sits beside the
    trunk's top buffer, near the middle of the core, and drives only that buffer. The
    ``clk_core`` pin is on the south edge at the spine, between the two bank columns. A
-   ``BUFx24_ASAP7_75t_SL`` beside the pin and a repeater about every 65 um carry the
-   edge up the spine to the gate.
+   ``BUFx24_ASAP7_75t_SL`` beside the pin drives the 100 um of the spine up to the gate
+   (a repeater would come every 130 um). A repeater at 65 um made the whole tree
+   13.7 ps later at SS.
 5. **Early branch.** The flops that take ``clk_core`` ahead of the root gate, found as
    every load of the pin's net other than the gate (``clock_running``, ``req_sync``,
    ``snap_req_sync`` and the core reset synchronizers, nine flops in the frozen
    netlist), get a branch of their own from the pin. They lie up to about 120 um apart,
    so each cluster of them gets a ``BUFx4f_ASAP7_75t_SL``, and a chain of
-   ``BUFx2_ASAP7_75t_SL`` delay buffers above those brings their mean arrival within
-   5 ps of the gate clones' aim. Without it these flops would be clocked about 220 ps
-   before the rest at SS.
+   ``BUFx2_ASAP7_75t_SL`` delay buffers above those brings their latest arrival to
+   within half a buffer's delay below the 95th percentile of the tree at SS. Without it
+   these flops would be clocked about 220 ps before the rest at SS. The chain's delay is
+   all cells, which lose more of it toward FF than the tree's wires do, so at FF these
+   flops stay among the earliest.
 
-The tree is balanced at SS from placement estimates, by size and by lift buffers, and
-only in the tree stage. Level by level from the top, each trunk buffer is sized (x4 to
+The tree is balanced at SS from placement estimates, by size and by lift buffers, in
+the tree stage and again on a first global route, before any wire is routed in detail. Level by level from the top, each trunk buffer is sized (x4 to
 x24, SLVT or LVT) so that the mean arrival of its registers meets that of its siblings,
 and the stand-in buffers are sized toward the tree's median. Each leaf buffer is then
 sized so that the latest register below it meets the median of the leaves' latest
@@ -908,10 +911,17 @@ pin slew at SS exceeded 70 ps there is never taken, because the smallest gates s
 clone of 16 registers mostly by slew (172 ps at SS with ``ICGx1``). A clone that no
 size can slow enough, mostly a gate of one to five registers, gets a lift buffer
 (``BUFx2_ASAP7_75t_SL``, about 21 ps at SS) between its leaf and its clock pin, and so
-does a stand-in buffer more than 12 ps early. A lift drives one pin and tracks the
+does a stand-in buffer more than 12 ps early. Either may take a second lift. A lift drives one pin and tracks the
 trunk's buffers from corner to corner better than a smaller gate, which adds only 0.3
-to 0.5 of its SS delay at FF. The stand-ins and the early branch are then brought to the
-same aim. After the detailed route the ECO changes no clock cell.
+to 0.5 of its SS delay at FF. The stand-ins are then brought to the same aim.
+
+The routed tree drifts from the placement estimates by the layers that the router
+picks for the trunk's long wires, which the estimate cannot know. The global route does
+know them, so its estimate of each register's arrival less the placement estimate is
+kept as an offset, and the leaves, clones, stand-ins and the early branch's cluster
+buffers are balanced a second time with those offsets added (stage 5_balance). The
+resizes are still tried against placement estimates. After the detailed route the ECO
+changes no clock cell.
 
 The tree stage's own estimate is judged before the route: ``check/clock_tree.py``
 runs on the stage's database with placement estimates at SS, TT and FF

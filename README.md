@@ -27,21 +27,22 @@ port and register interface (`doc/interface.rst`), the integration notes
 ## Status
 
 **Release 1.2 (tag `v1.2`) is the signed-off hand-off.** Main carries the work toward
-release 1.3, which is not signed off yet and has had no clean-checkout run. What main
-holds beyond release 1.2:
+release 1.3, which is not signed off yet. What main holds beyond release 1.2:
 
-- A tree stage that balances the core clock by itself (even gate clones, cells at their
-  loads' bounding box centre, leaves by their latest register, gate clones and stand-ins
-  sized or lifted toward one aim), with the project's clock check on its own database
-  gating the route, and one ECO stage in place of six rounds (specification, section
-  Clock tree; flow description, section ECO). On release 1.2's placement the tree
-  stage's estimate reads 77.9, 68.6 and 75.1 ps of skew and 347.7, 282.1 and 249.4 ps
-  of insertion at SS, TT and FF (run r18). **After the route, with no clock change, it
-  reads 92.9, 78.0 and 85.2 ps of skew: the first routed attempt misses the limit at SS
-  and FF** (`runs/r18_routed_tree.rst`). The cells that the balance slowed with LVT
-  sizes and lift buffers came out up to 14 ps earlier from the extracted wires.
-  `make signoff` at main therefore builds a database that misses the skew limit until
-  the tree is corrected; release 1.2's flow stays buildable at its tag.
+- A tree stage that balances the core clock by itself, and a second balance on a first
+  global route (stage 5_balance), which adds each register's offset between the global
+  route's and the placement estimates (specification, section Clock tree; flow
+  description, section Global route). **Run r19, one clean-checkout `make signoff` at
+  79db119 (8,130 s), met skew and insertion after the route with no clock change: 79.0,
+  70.8 and 77.1 ps of skew and 327.7, 261.5 and 231.8 ps of insertion at SS, TT and FF**
+  (r18's first routed attempt: 92.9, 78.0 and 85.2 ps). Every own check passed, but its
+  sign-off run gave **SIGNOFF FAIL** on clock pin slew at TT (69.8 ps against 60 ps, 63
+  pins behind nine small gate clones; `runs/r19_clean_signoff.rst`). Commit c150b7f
+  steps such clones up a size at 75 ps at SS; its clean run r20 was still running at
+  this landing, and its balance stage already read a wider spread (39.7 ps at SS on the
+  global route against r19's 27.6 ps), because 75 ps at SS is stricter than the 60 ps
+  at TT needs and the stepped clones could not be slowed back. Skew at SS has 1.0 ps of
+  margin in r19. No figure of r20 is claimed here.
 - The ECO stage ended in one pass on release 1.2's routed database (3,009 s, setup
   +35.4 ps at SS, hold +8.9 ps at FF; run r17), against 11,251 s for the six rounds. On
   r18's route it took two passes, about 70 minutes, to setup +30.5 ps at SS and hold
@@ -137,14 +138,12 @@ one `make signoff` from a clean checkout (r16) with SIGNOFF PASS and every own c
 passing.
 
 Open:
-- Release 1.3's tree misses the skew limit after the route (92.9 / 78.0 / 85.2 ps at SS
-  / TT / FF in r18, first routed attempt). The tree stage's estimate itself has little
-  margin (77.9 ps and 347.7 ps of insertion at SS), the gate clones' sizing still
-  changes about 400 clones in its last round, and the early branch holds the earliest
-  arrivals at FF. Until it is corrected, release 1.2's six ECO rounds (at tag `v1.2`)
-  are the flow that meets the limit. A clean `make signoff` of release 1.2 takes 4 h 20
-  min on r16's machine, about 2 h 50 min of it in the rounds; the one ECO stage took
-  50 min on the same routed database.
+- Release 1.3 is not signed off. r19 (79db119) met the clock tree limits after the route
+  but failed sign-off's clock pin slew at TT; the fix of c150b7f is too strict and
+  widens the tree's spread (r20, unfinished). The skew at SS has 1.0 ps of margin, and
+  the early branch holds the earliest arrivals at FF. The release run, DRC draws on a
+  release 1.3 GDS, the integration notes' figures and tag `v1.3` wait for a passing
+  run. Release 1.2's six ECO rounds (at tag `v1.2`) remain the flow that is signed off.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
 - CI ran 954 s at the landing of 8d289b2, under its 20-minute aim, on a machine about
