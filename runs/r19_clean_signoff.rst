@@ -161,5 +161,13 @@ threads each, while r19 ran.
   the rule, which repeated r19's tree and balance figures exactly at four threads). It
   was not routed and not taken.
 
+Run r20, the same command at c150b7f, stepped 30 clones at the tree stage and 116 at
+the balance stage, whose spread at SS on the global route then read 39.7 ps (r19:
+27.6 ps), with ``ICGx5`` LVT clones of the context file earliest. Its routed tree
+(ECO's first extraction) read 88.7, 72.5 and 70.7 ps of skew at SS, TT and FF, a miss
+at SS. The 75 ps at SS is stricter than sign-off's 60 ps at TT needs (about 86 to
+89 ps at SS by the measured ratio), and two lift buffers cannot slow a stepped clone
+back. r20 was stopped with the session before its ECO ended.
+
 Not done in this run: the release run, DRC draws on the new GDS, and the integration
 notes' figures, all of which wait for a run that passes.

@@ -42,7 +42,8 @@ release 1.3, which is not signed off yet. What main holds beyond release 1.2:
   this landing, and its balance stage already read a wider spread (39.7 ps at SS on the
   global route against r19's 27.6 ps), because 75 ps at SS is stricter than the 60 ps
   at TT needs and the stepped clones could not be slowed back. Skew at SS has 1.0 ps of
-  margin in r19. No figure of r20 is claimed here.
+  margin in r19. r20's routed tree (ECO's first extraction) misses at SS: 88.7, 72.5 and
+  70.7 ps of skew at SS, TT and FF; the rest of r20 did not end before this landing.
 - The ECO stage ended in one pass on release 1.2's routed database (3,009 s, setup
   +35.4 ps at SS, hold +8.9 ps at FF; run r17), against 11,251 s for the six rounds. On
   r18's route it took two passes, about 70 minutes, to setup +30.5 ps at SS and hold
@@ -140,7 +141,7 @@ passing.
 Open:
 - Release 1.3 is not signed off. r19 (79db119) met the clock tree limits after the route
   but failed sign-off's clock pin slew at TT; the fix of c150b7f is too strict and
-  widens the tree's spread (r20, unfinished). The skew at SS has 1.0 ps of margin, and
+  widens the tree's spread (r20: routed skew 88.7 ps at SS). The skew at SS has 1.0 ps of margin, and
   the early branch holds the earliest arrivals at FF. The release run, DRC draws on a
   release 1.3 GDS, the integration notes' figures and tag `v1.3` wait for a passing
   run. Release 1.2's six ECO rounds (at tag `v1.2`) remain the flow that is signed off.
