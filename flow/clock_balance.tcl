@@ -28,9 +28,11 @@ set tree [recover_tree]
 set sram_lead 0
 estimate_parasitics -placement
 set placement_arrivals [sink_arrivals $core_sinks slow]
+set placement_slews [load_slews [dict get $tree gates]]
 tree_report "placement estimate"
 estimate_parasitics -global_routing
 set route_arrivals [sink_arrivals $core_sinks slow]
+set route_slews [load_slews [dict get $tree gates]]
 tree_report "global route"
 set offsets [dict create]
 dict for {sink value} $route_arrivals {
@@ -39,20 +41,30 @@ dict for {sink value} $route_arrivals {
 dict set ::arrival_offsets slow $offsets
 puts [format "clock: global route moves the registers by %.1f to %.1f ps at SS" \
   [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]]]
+# The clock pin slews of the clones' registers are held to the limit likewise, with
+# each register's difference between the two estimates added.
+dict for {name value} $route_slews {
+  if {[dict exists $placement_slews $name]} {
+    dict set ::slew_offsets $name [expr {$value - [dict get $placement_slews $name]}]
+  }
+}
+puts [format "clock: global route moves the clones' register clock pin slews by %.1f to %.1f ps at SS" \
+  [tcl::mathfunc::min {*}[dict values $::slew_offsets]] [tcl::mathfunc::max {*}[dict values $::slew_offsets]]]
 
 estimate_parasitics -placement
 set gate_delays [gate_delay_table [dict get $tree gates]]
 balance_leaves [dict get $tree levels [dict get $tree depth]] slow
 set aim [balance_gates [dict get $tree gates] slow $gate_delays 0.9 70 2 3]
-if {[fix_gate_slews [dict get $tree gates] 75]} {
+if {[fix_gate_slews [dict get $tree gates] $::gate_slew_limit]} {
   balance_gates [dict get $tree gates] slow $gate_delays 0.9 70 2 2 $aim
-  fix_gate_slews [dict get $tree gates] 75
+  fix_gate_slews [dict get $tree gates] $::gate_slew_limit
 }
 balance_stand_ins [dict get $tree stand_ins] slow 3 3 $aim 12
 set branch_aim [share_of [dict values [sink_arrivals $core_sinks slow]] 0.95]
 balance_stand_ins [dict get $tree branch] slow 3 2 $branch_aim
 tree_report "balanced, with the global route's offsets at SS"
 dict set ::arrival_offsets slow {}
+set ::slew_offsets [dict create]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -667,7 +667,7 @@ proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2}
       # each is taken only where it comes nearer by more than the gain.
       set best [list $master $lifted]
       set best_error [expr {abs($offset)}]
-      foreach {lifts flavour gain} {0 SL 0.5 0 L 1.5 1 SL 2.0 1 L 3.0 2 SL 4.0 2 L 5.0} {
+      foreach {lifts flavour gain} {0 SL 0.5 0 L 1.5 1 SL 2.0 1 L 3.0 2 SL 4.0 2 L 5.0 3 SL 6.0 3 L 7.0} {
         dict for {candidate entry} $sizes {
           lassign $entry delay slew
           if {![string match *_ASAP7_75t_$flavour $candidate] || $slew > $slew_limit} { continue }
@@ -711,21 +711,50 @@ proc gate_floor {gate} {
   return [expr {[dict exists $::gate_floors $gate] ? [dict get $::gate_floors $gate] : 0}]
 }
 
-# Largest clock pin slew at SS over a clone's registers
+# Largest clock pin slew at SS over a clone's registers. A register's entry in
+# ::slew_offsets is added to its slew, so that the limit can be held against the slews
+# that another estimate gives.
+set ::slew_offsets [dict create]
+
 proc gate_slew {gate} {
   set worst 0
   foreach name [gate_loads $gate] {
     set slew [get_property [get_pins $name] slew_max]
-    if {$slew ne "" && $slew > $worst} { set worst $slew }
+    if {$slew eq ""} { continue }
+    if {[dict exists $::slew_offsets $name]} {
+      set slew [expr {$slew + [dict get $::slew_offsets $name]}]
+    }
+    if {$slew > $worst} { set worst $slew }
   }
   return $worst
+}
+
+# Clock pin slew of every register of the clones under the present parasitics
+proc load_slews {gates} {
+  sta::delays_invalid
+  sta::worst_slack_cmd max
+  set slews [dict create]
+  foreach gate $gates {
+    foreach name [gate_loads $gate] {
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew ne ""} { dict set slews $name $slew }
+    }
+  }
+  return $slews
 }
 
 # The size table's slew is measured at one register of a few clones, and clones of the
 # same count that spread wider came out far above it: in run r19, ICGx1 clones of two to
 # seven registers and ICGx2 LVT clones of twelve reached 61 to 70 ps at TT (sign-off's
-# limit is 60 ps, about 88 ps at SS). Every clone whose registers exceed limit ps at SS is
-# stepped up a size until they do not, and that size becomes its floor for later rounds.
+# limit is 60 ps). Every clone whose registers exceed limit ps at SS is stepped up a size
+# until they do not, and that size becomes its floor for later rounds. On r19's
+# registers behind clones, the routed and extracted slew at TT was at most 0.834 times
+# the global route's estimate at SS, and at most 0.964 times the placement estimate's:
+# 72 ps at SS on the global route's estimate is the limit that keeps 60 ps at TT, and the
+# tree stage, on placement estimates alone, steps the clearest cases at the same value
+# ahead of the balance stage.
+set ::gate_slew_limit 72
+
 proc fix_gate_slews {gates limit} {
   sta::delays_invalid
   sta::worst_slack_cmd max
