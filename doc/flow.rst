@@ -123,11 +123,14 @@ alone. The constraints are then read again with propagated clocks, because the p
 budgets follow the mean register arrival, which exists only once the tree does. The
 trunk is balanced by size, each buffer against its siblings, the leaves by their latest
 register, and the gate clones and stand-ins toward one aim (the 90th percentile at SS)
-by size and by lift buffers, up to two of them for a clone or a stand-in. The size
-table's slew comes from one register of a few clones, so every clone's own registers
-are then measured, a clone whose clock pin slew at SS is over 75 ps is stepped up a
-size, which becomes its floor, and the clones are balanced again. The same steps
-follow the balance on the global route. The flops
+by size and by lift buffers, up to three of them for a clone and two for a stand-in.
+The size table's slew comes from one register of a few clones, so every clone's own
+registers are then measured, a clone whose clock pin slew at SS is over 72 ps is
+stepped up a size, which becomes its floor, and the clones are balanced again. The
+same steps follow the balance on the global route, where each register's slew carries
+its difference between the global route's and the placement estimate. The limit comes
+from run r19, where the routed and extracted slew at TT was at most 0.834 times the
+global route's estimate at SS (0.834 x 72 = 60 ps, sign-off's limit at TT). The flops
 ahead of the root gate get delay buffers up to the 95th percentile at SS, short of it by
 at most half a buffer, because their delay is all cells and falls faster toward FF than
 the tree's. The log gives the
@@ -157,7 +160,7 @@ routed tree (run r18) the registers below each leaf came out between 21 ps earli
 layers the placement estimate cannot know, and the skew at SS rose from 77.9 to
 92.9 ps. The global route's estimates know the layers and follow that drift in part.
 So each register's difference between the two estimates is added to its
-placement-estimated arrival, and the leaves, gate clones, stand-ins and the early
+placement-estimated arrival and to its clock pin slew, and the leaves, gate clones, stand-ins and the early
 branch's cluster buffers are balanced again as at the tree stage, with the same
 procedures, sizes and lift buffers. The sizes are tried against placement estimates,
 which a resize leaves valid, where the global route's would need a new route each

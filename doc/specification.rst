@@ -911,7 +911,11 @@ pin slew at SS exceeded 70 ps there is never taken, because the smallest gates s
 clone of 16 registers mostly by slew (172 ps at SS with ``ICGx1``). A clone that no
 size can slow enough, mostly a gate of one to five registers, gets a lift buffer
 (``BUFx2_ASAP7_75t_SL``, about 21 ps at SS) between its leaf and its clock pin, and so
-does a stand-in buffer more than 12 ps early. Either may take a second lift. A lift drives one pin and tracks the
+does a stand-in buffer more than 12 ps early. A clone may take up to three lifts and
+a stand-in two. A clone whose own registers see more than 72 ps of clock pin slew at
+SS is stepped up a size, which it then keeps as its smallest, because the table's slew
+comes from a few clones of each count, and clones that spread wider came out up to
+70 ps at TT after the route (run r19) against sign-off's 60 ps. A lift drives one pin and tracks the
 trunk's buffers from corner to corner better than a smaller gate, which adds only 0.3
 to 0.5 of its SS delay at FF. The stand-ins are then brought to the same aim.
 
@@ -920,6 +924,8 @@ picks for the trunk's long wires, which the estimate cannot know. The global rou
 know them, so its estimate of each register's arrival less the placement estimate is
 kept as an offset, and the leaves, clones, stand-ins and the early branch's cluster
 buffers are balanced a second time with those offsets added (stage 5_balance). The
+clones' slew limit is held there in the same way, against each register's slew with
+its offset between the two estimates. The
 resizes are still tried against placement estimates. After the detailed route the ECO
 changes no clock cell.
 

@@ -76,6 +76,15 @@ r18    detailed route      --        --        --        0             98,603 i.
 r18    ECO, two passes     +30.5     0         +8.6      --            --          --        dba2029, r18_routed_tree;
                                                                                              second pass restarted from
                                                                                              the first pass's database
+r19    final, whole        +22.2     0         +10.5     0 (global     331,027 i.  56.5%     79db119, r19_clean_signoff;
+       ``make signoff``                                  route)                              clean checkout, 8,130 s;
+                                                                                             skew 79.0 / 70.8 / 77.1 ps,
+                                                                                             one ECO pass; sign-off FAIL
+                                                                                             (clock pin slew at TT)
+r20    detailed route      --        --        --        --            --          --        c150b7f, r19_clean_signoff;
+                                                                                             routed skew 88.7 / 72.5 /
+                                                                                             70.7 ps (misses SS); cut
+                                                                                             off in the ECO
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The
