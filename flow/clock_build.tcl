@@ -682,6 +682,15 @@ proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2}
       lassign $best choice lifts
       if {$choice ne $master} {
         swap_size $gate [[ord::get_db] findMaster $choice]
+        # A weaker size that breaks the slew limit on this clone's own registers is
+        # undone, and the present size becomes the clone's floor.
+        if {[gate_strength $choice] < [gate_strength $master]
+            && [gate_slew $gate] > $::gate_slew_limit} {
+          swap_size $gate [[ord::get_db] findMaster $master]
+          dict set ::gate_floors $gate [gate_strength $master]
+          set choice $master
+          set lifts $lifted
+        }
       }
       while {[lift_count $gate] < $lifts} { add_lift $gate }
       while {[lift_count $gate] > $lifts} { remove_lift $gate }

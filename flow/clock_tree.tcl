@@ -204,9 +204,8 @@ dict for {count delays} $gate_delays {
   puts "clock: gate table at $count: $delays"
 }
 set aim [balance_gates $core_gates slow $gate_delays 0.9 70 2 3]
-if {[fix_gate_slews $core_gates $::gate_slew_limit]} {
+for {set pass 0} {$pass < 3 && [fix_gate_slews $core_gates $::gate_slew_limit]} {incr pass} {
   balance_gates $core_gates slow $gate_delays 0.9 70 2 2 $aim
-  fix_gate_slews $core_gates $::gate_slew_limit
 }
 balance_stand_ins $stand_ins slow 3 3 $aim 12
 detailed_placement
