@@ -22,7 +22,7 @@ export NUM_THREADS CORE_WIDTH FLOW_HOME BUILD_DIR FLOW_DIR FLOW_SDC NETLIST
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 COMMON := $(FLOW_DIR)/common.tcl
 
-.PHONY: all synth floorplan place cts route eco final signoff check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets check-idle-power views ci ci-function ci-early ci-flow check-floorplan model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-floorplan-final check-scan-shift check-reset-xprop check-clock-tree check-targets check-idle-power views integration-figures ci ci-function ci-early ci-flow check-floorplan model clean FORCE
 all: place
 
 # Content stamps
@@ -312,6 +312,19 @@ views: $(if $(VIEWS_FROM),,$(BUILD_DIR)/6_final.gds)
 	@$(call views_run,netlist_physical_check,VIEWS_CORNER=slow VIEWS_NETLIST=raycaster_physical.v \
 	  $(OPENROAD) $(FLOW_DIR)/views_netlist_check.tcl)
 	@$(call views_run,gds_check,$(KLAYOUT_PYTHON) $(FLOW_DIR)/views_gds.py $(VIEWS_DIR) $(VIEWS_SOURCE)/6_final.def)
+
+# Figures of the integration notes
+# They come from one run's build folder (which holds raycaster/) and its sign-off output
+# folder, and are written to doc/integration_figures.rst. RELEASE names the release whose
+# release run that is. The target is not part of CI, since it needs a routed database.
+RUN ?=
+RUN_BUILD ?= build
+RELEASE ?=
+
+integration-figures:
+	@if [ -z "$(RUN)" ]; then echo "integration-figures: give the run's name, e.g. RUN=r21"; exit 1; fi
+	python3 doc/integration_figures.py --run $(RUN) --build $(patsubst $(CURDIR)/%,%,$(RUN_BUILD)) \
+	  --signoff $(patsubst $(CURDIR)/%,%,$(SIGNOFF_OUT)) $(if $(RELEASE),--release $(RELEASE))
 
 # CI: through global placement, then the floorplan check on that database
 ci-flow: $(BUILD_DIR)/3_stitch.odb
