@@ -2,22 +2,25 @@
 Raycaster integration notes
 =============================
 
+.. include:: integration_figures.rst
+   :end-before: .. end substitutions
+
 The raycaster is one flat ASAP7 hard macro, ``raycaster``, with two asynchronous
-clocks. The die is 221.562 x 208.440 um and the core sits 2.16 um inside it on every
+clocks. The die is |die|, and the core (|core|) sits |core_inset| inside it on every
 side. The ray producer is its neighbour to the west, the vertex-map writer to the east,
 and the NoC port lies across the cluster to the north. The AHB-Lite fabric comes in on
 the lower west edge, and the clock, reset and test pins on the south edge. The ports
 and registers themselves are given in the Raycaster interface document.
 
-On run r14's final database, the frozen RTL rebuilt from synthesis with the flow's own
-clock tree, routed and taken through six ECO rounds, the release run of the sign-off
-command gives SIGNOFF PASS and every one of the project's own checks passes, the core
-clock's skew and insertion delay among them. The figures below come from r14 unless
-they are named as from r12 or r13, whose placement and route r14 keeps. Run r16, one
-``make signoff`` from a clean checkout of commit 7dbc800, built the same database again
-from the committed files alone, with every figure of r14, and its release run gives
-SIGNOFF PASS too; the hand-off views of release 1.2 are r16's, and every r14 figure
-below is r16's as well.
+Every figure in these notes comes from one run, |figures_run|. The tables and the
+figures in the text are generated from that run's build folder and sign-off output
+folder by ``make integration-figures``, which also times the final database with
+OpenSTA where a figure needs it. On this run the sign-off command and the project's own
+checks give:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin checks
+   :end-before: .. end checks
 
 Pins
 ====
@@ -25,21 +28,11 @@ Pins
 Every signal pin is a 0.2 um deep, 0.024 um wide rectangle on the die edge, centred on
 a routing track of its layer. The west and east pins are on M4 and the north and south
 pins on M5. Positions are pin centres in um along the edge, from the die's south-west
-corner, as placed in the final DEF of r12 after the first ECO round. They have not
-moved since r10, and the ECO rounds leave them in place.
+corner, as placed in the run's final DEF. The supply pins are given in section Power.
 
-================================  =====  =====  =====  ================  ==========  ============================
-Signals                           Edge   Layer  Pins   From, to (um)     Pitch (um)  Faces
-================================  =====  =====  =====  ================  ==========  ============================
-``clk_fabric``, ``rst_fabric_n``  west   M4     2      6.012, 7.068                  SoC clock and reset
-``ahb_*``                         west   M4     86     8.124, 97.884     1.056       AHB-Lite fabric
-``ray_*``                         west   M4     174    108.252, 199.596  0.528       Ray producer, adjacent
-``hit_*``                         east   M4     98     72.252, 132.780   0.624       Vertex-map writer, adjacent
-``axi_*``                         north  M5     183    6.012, 206.940    1.104       NoC port, across the cluster
-``scan_*``                        south  M5     36     6.012, 44.652     1.104       Tester
-``clk_core``, ``rst_core_n``      south  M5     2      84.540, 85.500                SoC clock tree and reset
-``VDD``, ``VSS``                  top    M9     20                                   SoC power grid
-================================  =====  =====  =====  ================  ==========  ============================
+.. include:: integration_figures.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 Within each group the pins run from the low end of the span in the order of the
 patterns in ``flow/pins.tcl``, each pattern's ports in dictionary order. For example
@@ -71,40 +64,26 @@ Insertion delay
 
 The port budgets count from the mean clock arrival at the block's registers, so the
 SoC must deliver ``clk_core`` to the block's pin earlier than to the neighbours'
-registers by that mean arrival. The mean arrival is sign-off's figure from its whole
-run on r14's final database, the mean over the flop clock pins of each clock (15,255
-on ``clk_core``, 1,433 on ``clk_fabric``). The earliest and latest arrivals over the
-flop and SRAM clock pins, the skew and the root gate's early arrival come from
-``check/clock_tree.py`` on the same database and its SPEF. Every arrival counts from
-the clock pin.
+registers by that mean arrival. The mean arrival is sign-off's figure, the mean over
+the flop clock pins of each clock (|core_flops| on ``clk_core``, |fabric_flops| on
+``clk_fabric``) with sign-off's own extraction. The earliest and latest arrivals over
+the flop and SRAM clock pins, the skew and the root gate's early arrival come from the
+project's clock tree check on the same database with the flow's SPEF. Every arrival
+counts from the clock pin.
 
-========================================  =========  =========  =========
-``clk_core`` (r14, extracted)             SS         TT         FF
-========================================  =========  =========  =========
-Mean register arrival                     294.6 ps   234.3 ps   202.9 ps
-Earliest arrival                          262.0 ps   205.0 ps   173.7 ps
-Latest arrival (insertion delay)          336.8 ps   274.8 ps   244.3 ps
-Skew                                      74.7 ps    69.8 ps    70.7 ps
-Root gate clock pin (``u_root_gate``)     68.2 ps    56.1 ps    49.8 ps
-========================================  =========  =========  =========
+.. include:: integration_figures.rst
+   :start-after: .. begin clock_core
+   :end-before: .. end clock_core
 
-The insertion delay is within the specification's 350 ps and the skew within its
-80 ps at every corner. r13's tree gave 98.3, 87.8 and 89.2 ps of skew; the fourth and
-fifth ECO rounds split the latest gate clones, trimmed the leaves by size and moved
-the earliest leaves from SLVT to LVT or RVT, which raised the earliest arrival by
-about 12 ps at each corner and lowered the latest by 6 to 10 ps. The SoC tree should be
-balanced against the block's Liberty model from this hand-off. Note that the mean
-arrival moves by about 92 ps between SS and FF, so the SoC tree must be balanced at
-each corner, not with one fixed delay.
+The specification limits the insertion delay to 350 ps and the skew to 80 ps at every
+corner, and the clock tree check judges both. The SoC tree should be balanced against
+the block's Liberty model from this hand-off. Note that the mean arrival moves by
+|core_mean_swing| between SS and FF, so the SoC tree must be balanced at each corner,
+not with one fixed delay.
 
-=======================================  =========  =========  =========
-``clk_fabric`` (r14, extracted)          SS         TT         FF
-=======================================  =========  =========  =========
-Mean register arrival                    132.3 ps   101.2 ps   85.0 ps
-Earliest and latest arrival              110.5 ps,  85.0 ps,   71.6 ps,
-                                         153.1 ps   118.0 ps   99.6 ps
-Skew                                     42.7 ps    33.1 ps    28.0 ps
-=======================================  =========  =========  =========
+.. include:: integration_figures.rst
+   :start-after: .. begin clock_fabric
+   :end-before: .. end clock_fabric
 
 The fabric clock has no insertion or skew limit of its own, and the check reports it
 for information.
@@ -112,20 +91,21 @@ for information.
 Root gate
 ---------
 
-From its pin, ``clk_core`` runs up the spine through a port line of two
-``BUFx24_ASAP7_75t_SL`` repeaters, one beside the pin and one at 84.564, 66.420 um.
-The line ends at the root clock gate ``u_root_gate``, an ``ICGx4_ASAP7_75t_SL`` behind
-the ``clock_gate`` wrapper. It is placed at 88.344, 125.280 um beside the trunk's top
-buffer, about 30 um north-west of the core's centre, and drives only that buffer. Below
-it a trunk of four buffer levels feeds the gate clones, copies of the second-level gates
-that each drive at most 32 registers, and the stand-in buffers of the ten SRAM clock
-pins. The final database of r12 has 1,382 clock gates on ``clk_core``, the root gate
-among them.
+From its pin, ``clk_core`` runs up the spine through a port line of repeaters, the
+first beside the pin. The line ends at the root clock gate ``u_root_gate``, behind the
+``clock_gate`` wrapper, which is placed beside the trunk's top buffer and drives only
+that buffer. Below it a trunk of buffer levels feeds the gate clones, copies of the
+second-level gates that each drive at most 32 registers, and the stand-in buffers of
+the SRAM clock pins. Places are cell origins in um.
 
-Every core register is behind the root gate except nine flops (``clock_running``, the
-command and snapshot request synchronizers and the core reset synchronizer). These take
-``clk_core`` through an early branch of their own, a ``BUFx24_ASAP7_75t_SL`` beside the
-pin followed by 13 ``BUFx2_ASAP7_75t_SL`` delay buffers that bring them close to the
+.. include:: integration_figures.rst
+   :start-after: .. begin clock_tree
+   :end-before: .. end clock_tree
+
+Every core register is behind the root gate except the flops of the early branch
+(``clock_running``, the command and snapshot request synchronizers and the core reset
+synchronizer). These take ``clk_core`` through an early branch of their own, a buffer
+beside the pin followed by cluster and delay buffers that bring them close to the
 tree's median. The gate's enable is a plain OR of flop outputs and the ``ray_valid``
 port:
 
@@ -134,11 +114,16 @@ port:
 * rays in flight, the march loop not idle and the fill unit not idle
 * ``ray_valid``
 
-Because the gate's clock pin sees each edge about 225 ps (at SS) before the mean
+Because the gate's clock pin sees each edge |root_gate_lead| (at SS) before the mean
 register arrival, the ``ray_valid`` path into the gate's enable has less of the cycle
-than the other ray inputs. It met the 400 ps budget in r12 with 58.6 ps of setup slack
-at SS. The Raycaster specification, section Clocking and clock gating, gives the
-reasons for the enable's form.
+than the other ray inputs. Its setup slack against the 400 ps budget is:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin root_gate_enable
+   :end-before: .. end root_gate_enable
+
+The Raycaster specification, section Clocking and clock gating, gives the reasons for
+the enable's form.
 
 Crossings
 =========
@@ -147,8 +132,7 @@ Every crossing between the clocks is a ``sync_bit`` two-flop synchronizer, or da
 still under a synchronized handshake. Eight synchronizers and the two reset
 synchronizers make 24 flops. The constraints bound each crossing path, and each reset
 pin to its synchronizer, to one core period (1000 ps, clock latency ignored) and take
-no hold check across the clocks. Sign-off's crossing check passed on r12 after the
-first ECO round.
+no hold check across the clocks. Sign-off's crossing check |crossings_check|.
 
 =====================================================  ==============  ======================================
 Signal                                                 Direction       Scheme
@@ -224,55 +208,75 @@ example 1000 - 550 - 30 = 420 ps for AXI4. The scan ports get a fifth of the 10 
 shift period outside the block. The reset pins carry only the 1000 ps bound to their
 synchronizers, and ``scan_mode`` is static.
 
-In r12 after the first ECO round the ports met their setup and hold budgets at every
-corner. The tightest input paths were ``ray_valid`` into a clock gate enable of the
-context file, with 33.9 ps of setup slack at SS, and ``ray_data[116]``, with 2.3 ps of
-hold slack at FF. Sign-off found the clock arrival of each of the 4,027 core port
-registers within 14.9 ps of the mean at SS (12.0 ps at TT, 14.5 ps at FF), against its
-50 ps limit, and that of each of the 819 fabric port registers within 10.7 ps.
+The ports' worst slacks against these budgets in the functional mode, timed by OpenSTA
+on the final database with sign-off's SPEF of each corner, one corner per session, are:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin port_slack
+   :end-before: .. end port_slack
+
+The tightest input paths of the run are:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin port_tightest
+   :end-before: .. end port_tightest
+
+Because the budgets count from the mean arrival, sign-off also holds the clock arrival
+at every port register close to that mean. The largest differences from the mean are:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin port_registers
+   :end-before: .. end port_registers
 
 Power
 =====
 
-The supply pins are ten ``VDD`` and ten ``VSS`` stripes on M9, each 1.6 um wide and
-running the core's height (y from 2.151 to 206.289 um). The stripes repeat every
-21.6 um, ``VDD`` centred at x = 8.76 um and every 21.6 um up to 203.16 um, and each
-``VSS`` stripe 2.6 um west of its ``VDD`` stripe. Below them the mesh runs on M8 at the
-same width and pitch, straps on M5 to M7 and follow-pin rails on M1 and M2. Every
-SRAM macro is fed through the M5 straps that land on its M4 supply rails.
+The supply pins are ``VDD`` and ``VSS`` stripes on M9 that run the core's height, as
+placed in the run's final DEF:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin supply_pins
+   :end-before: .. end supply_pins
+
+Below them the mesh runs on M8 at the same width and pitch, straps on M5 to M7 and
+follow-pin rails on M1 and M2. Every SRAM macro is fed through the M5 straps that land
+on its M4 supply rails.
 
 Sign-off's IR analysis held each M9 stripe at the ideal supply over its whole length,
-0.70 V on ``VDD`` and 0 V on ``VSS``, with 77.8 mW drawn at the ``workload`` bench
-run's activity (54.7 mW of it the SRAMs' estimate). The worst static drop in r12 after
-the first ECO round was:
+|supply| on ``VDD`` and 0 V on ``VSS``, with |ir_power| drawn at the ``workload``
+bench run's activity at TT (|macro_power| of it the SRAMs' estimate). The worst static
+drop, taken from the analysis's node voltages, is:
 
-=====  ===============  =====================
-Rail   Worst drop       Share of the 3% limit
-=====  ===============  =====================
-VDD    8.80 mV (1.26%)  42%
-VSS    7.88 mV (1.13%)  38%
-=====  ===============  =====================
+.. include:: integration_figures.rst
+   :start-after: .. begin ir_drop
+   :end-before: .. end ir_drop
 
 The specification limits the static drop to 3% per rail, and drops in a hierarchy add.
-The block's own grid takes about two fifths of that 3%. If the SoC budgets 3% for the
-whole path from its supply to the cells, 1.74% (12.2 mV at 0.70 V) is left for its
-grid down to the M9 stripes. Because the analysis fed each stripe along its whole
-length, the SoC grid should strap every M9 stripe along its length. Feeding them only
-at their ends would add a drop along the stripes that r12's figure does not contain.
+If the SoC budgets 3% for the whole path from its supply to the cells, |soc_drop| is
+left for its grid down to the M9 stripes. Because the analysis fed each stripe along
+its whole length, the SoC grid should strap every M9 stripe along its length. Feeding
+them only at their ends would add a drop along the stripes that the figure above does
+not contain.
 
-The standard cells drew 30.6 mW busy and 0.834 mW idle at TT in r12's idle power check.
+The project's idle power check computes the standard cells' power in the busy and the
+idle window of the gate-level ``workload`` run:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin idle_power
+   :end-before: .. end idle_power
+
 The SRAM power is an estimate, because the macros are fakeram models with a typical
 view only. The specification counts 2.5 mW for each ``fakeram_256x64`` and 6 mW for
-each ``fakeram7_256x256`` (32 mW in all) for IR analysis, and the r12 analysis ran with
-sign-off's larger figure of 54.7 mW at the workload.
+each ``fakeram7_256x256`` (32 mW in all) for IR analysis, and the analysis above ran
+with sign-off's larger figure of |macro_power| at the workload.
 
 Keep-outs and halos
 -------------------
 
 Inside the block each of the ten macros has a 2 um halo with a hard placement blockage
 (``flow/macros.tcl``), and the power grid's macro halo is 2 um as well
-(``flow/pdn.tcl``). Between the die edge and the core is a 2.16 um ring without rows or
-cells, in which the pins sit. The block asks for no halo outside its die.
+(``flow/pdn.tcl``). Between the die edge and the core is a ring of |core_inset|
+without rows or cells, in which the pins sit. The block asks for no halo outside its die.
 
 Idle behaviour and software
 ===========================
@@ -286,8 +290,8 @@ synchronizers and ``clock_running`` keep running, as does the fabric side on
 ``CTRL`` or ``SNAPSHOT``, and ``ray_ready`` follows a few cycles after ``ray_valid``.
 Reads of ``STATUS`` and of the other registers do not wake the core.
 
-In r12's idle power check the idle window (5,000 core cycles after a frame) drew 2.72%
-of the busy standard-cell power at TT (0.834 of 30.603 mW) and 10.57% at SS, against the
+The idle window of the idle power check (|idle_cycles| core cycles after a frame) draws
+the share of the busy standard-cell power given in section Power, against the
 specification's 15% at TT. ``PERF_BUSY`` counts the core cycles with the root gate
 open, so software can read how long the block was awake in a frame.
 
@@ -335,12 +339,16 @@ Port             Width  Use
                         inactive. 0 in functional use
 ===============  =====  =============================================
 
-The 16 core chains hold 953 or 954 flops each and the fabric chain 1,429 in r12, and
-no chain mixes clocks. Each flop inverts the data it passes on, so a chain delivers its
-data inverted when its count of inversions is odd. The stitch writes each chain's
-flops in shift order, its length and its inversion count to
-``build/raycaster/3_stitch.chains``, and test patterns must take each chain's parity
-from there. ``check/scan_shift.py`` flushed all 17 chains of the final netlists of r12, r13 and r14.
+The stitch of the run gave these chains, and no chain mixes clocks:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin scan_chains
+   :end-before: .. end scan_chains
+
+Each flop inverts the data it passes on, so a chain delivers its data inverted when its
+count of inversions is odd. The stitch writes each chain's flops in shift order, its
+length and its inversion count to ``build/raycaster/3_stitch.chains``, and test
+patterns must take each chain's parity from there. The scan shift check flushes all 17 chains of the final netlist.
 
 Sign-off times two modes. In ``func`` the clocks run at speed with ``scan_en`` =
 ``scan_mode`` = 0, and in ``shift`` both clocks run at 100 MHz with ``scan_en`` =
@@ -379,7 +387,7 @@ FF      ``raycaster_ff_max.lib``  late, as at SS
 FF      ``raycaster_ff_min.lib``  early, as at SS
 ======  ========================  ========================================================
 
-The output tables run over seven loads from 1.44 to 92.16 fF. The inputs' setup and
+The output tables run over |liberty_loads|. The inputs' setup and
 hold arcs are the same in both files, and they contain the derates already, late on the
 data and early on the capture clock for setup and the other way round for hold. Every
 arc counts from the block's clock pin and contains the block's own clock insertion
@@ -403,11 +411,9 @@ The instance must be kept out of the top's own derates, because its arcs contain
 block's. OpenSTA then takes setup arcs and the longest output delays from the late
 model, and hold arcs and the shortest output delays from the early one. The models
 assume the port electricals of the hand-off SDC (a ``BUFx4_ASAP7_75t_L`` on each input,
-4 fF on each output), and their input arcs do not follow the input slew. With a
-``BUFx12f_ASAP7_75t_L`` on every input instead, in both the top-like session and the
-flat block, the models became up to 3.3 ps more optimistic at input hold
-(``axi_rvalid``) and 3.8 ps more pessimistic at input setup at SS, in one run by hand
-on the release 1.2 database (run r16) that ``make views`` does not repeat.
+4 fF on each output), and their input arcs do not follow the input slew. A top that
+drives the inputs more strongly than a ``BUFx4_ASAP7_75t_L`` therefore sees the input
+arcs differ from the flat block's, and ``make views`` does not measure by how much.
 
 The reset pins carry a recovery arc that counts from the pin without the clock
 insertion delay, because their 1000 ps bound in the hand-off SDC ignores clock latency,
@@ -421,27 +427,26 @@ and hold and the reset bound, with the flat block timed with its netlist, the SP
 its own constraints with their derates. A model may be optimistic by at most 5 ps and
 pessimistic by at most 20 ps, and a port outside these bounds fails the check unless it
 is named as an exception with its reason. The reports are ``views/check/liberty_ss.rpt``
-and ``liberty_ff.rpt``. On the release 1.2 database (run r16) no port needed an
-exception, and the largest differences were:
+and ``liberty_ff.rpt``. In the run |liberty_exceptions| ports were named as exceptions,
+and the largest differences at the outputs were:
 
-=============  ======  ====================================  ====================================
-Check          Corner  Most optimistic                       Most pessimistic
-=============  ======  ====================================  ====================================
-Output setup   SS      1.03 ps, ``ahb_hrdata[20]`` falling   0.02 ps, ``axi_rready`` falling
-Output hold    SS      0.02 ps, ``axi_rready`` falling       0.63 ps, ``ahb_hrdata[6]`` rising
-Output setup   FF      0.62 ps, ``ahb_hrdata[14]`` rising    0.01 ps, ``hit_data[40]`` falling
-Output hold    FF      0.01 ps, ``hit_data[40]`` falling     0.51 ps, ``ahb_hresp`` rising
-=============  ======  ====================================  ====================================
+.. include:: integration_figures.rst
+   :start-after: .. begin liberty_outputs
+   :end-before: .. end liberty_outputs
 
-The inputs (371 ports) and the two reset pins agree within 0.01 ps at both corners,
-because their arc values are set from the flat block's own slacks at those ports. There
-the check shows that the files read back as written. The output tables come from
-arrivals at the load points and are compared at the hand-off's 4 fF. Against the flat
-block under the hand-off SDC itself they differ by at most 0.21 ps, and the rest lies
-between the hand-off SDC and the block's own constraints, which drive the clock pins
-with a ``BUFx4_ASAP7_75t_L`` that the hand-off leaves to the SoC. The 20 ports that are
-unread or constant in the functional mode have no arc, and the reset pins have no hold
-check in either. The models cover the functional mode only.
+The output tables come from arrivals at the load points and are compared at the
+hand-off's 4 fF. What remains lies between the hand-off SDC and the block's own
+constraints, which drive the clock pins with a ``BUFx4_ASAP7_75t_L`` that the hand-off
+leaves to the SoC. The inputs and the reset pins agree more closely, because their arc
+values are set from the flat block's own slacks at those ports, so there the check
+shows that the files read back as written:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin liberty_inputs
+   :end-before: .. end liberty_inputs
+
+The |liberty_untimed| ports that are unread or constant in the functional mode have no
+arc, and the reset pins have no hold check in either. The models cover the functional mode only.
 
 Slice placement script
 ----------------------
@@ -449,24 +454,30 @@ Slice placement script
 ``flow/slices.tcl`` is part of the hand-off. It places the registers of the march loop
 that carry bank data as ordered bit slices beside the bank data pins, and fixes them
 before global placement, so that the placer builds the rest of the logic around them.
-In r12 it fixed 290 flops:
+The registers are placed as follows:
 
-=================================  =====  ===========================================
-Register                           Flops  Site
-=================================  =====  ===========================================
-Lane values (``lane_value``)       128    One column beside each bank on the spine
-                                          side, each bit level with the middle of the
-                                          four data pins that feed it
-Level 1 (``level1_q``)             56     In the spine, 2 um west of its middle, one
-                                          bit per row of sites upward from the
-                                          ``rd_out[24]`` pin of the row's even bank
-Level 2 (``level2_q``)             28     In the spine where the two bank rows of each
-                                          half meet, centred on the gap between them
-Level 3 (``level3_q``)             14     Centre channel, west of the spine's middle
-Step (``step_q``)                  16     Centre channel, east of the spine's middle
-Position (``position_q``)          48     Three columns west of the spine, one per
-                                          axis, the bits kept by synthesis in order
-=================================  =====  ===========================================
+=================================  ===========================================
+Register                           Site
+=================================  ===========================================
+Lane values (``lane_value``)       One column beside each bank on the spine
+                                   side, each bit level with the middle of the
+                                   four data pins that feed it
+Level 1 (``level1_q``)             In the spine, 2 um west of its middle, one
+                                   bit per row of sites upward from the
+                                   ``rd_out[24]`` pin of the row's even bank
+Level 2 (``level2_q``)             In the spine where the two bank rows of each
+                                   half meet, centred on the gap between them
+Level 3 (``level3_q``)             Centre channel, west of the spine's middle
+Step (``step_q``)                  Centre channel, east of the spine's middle
+Position (``position_q``)          Three columns west of the spine, one per
+                                   axis, the bits kept by synthesis in order
+=================================  ===========================================
+
+In the run the script fixed these flops, as listed in ``3_slices.rpt``:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin slices
+   :end-before: .. end slices
 
 The script finds everything by query. It takes the banks from the database by master
 (``fakeram_256x64``), in bank order, reads each data pin's position from the macro's
@@ -485,8 +496,8 @@ synthesis gives the flops, so a renamed register in the RTL stops the script.
 
 After routing, ``make check-targets`` runs ``check/targets.tcl`` on the final database.
 It reads ``3_slices.rpt`` and fails if any listed flop is missing, unplaced or more than
-2 um from its scripted site. In r12 all 290 flops were at their sites (largest distance
-0.000 um).
+2 um from its scripted site. In the run the largest distance of a flop from its site was
+|slice_distance|.
 
 Estimates
 =========
@@ -495,12 +506,17 @@ The SRAM macros have only a typical timing view. Sign-off times them at every co
 from that view with a 10% derate each way instead of the 5% on standard cells, so
 every figure that involves an SRAM is an estimate:
 
-* the setup and hold slack of paths into and out of the macros. In r12 the tightest
-  were 69.9 ps of setup slack at SS into a bank's chip enable and 3.8 ps of hold slack
-  at FF into a bank's write data
+* the setup and hold slack of paths into and out of the macros (table below)
 * the macros' 50 ps hold time, which the hold buffers on the macro inputs cover because
   the tree clocks the SRAMs with no lead over the registers
-* the SRAM power in the IR analysis and in the 77.9 mW at the workload in r14 (54.7 mW)
+* the SRAM power in the IR analysis and in the |ir_power| at the workload
+  (|macro_power|)
+
+The tightest macro paths of the run, timed with the port paths above, are:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin macro_paths
+   :end-before: .. end macro_paths
 
 No port connects straight to a macro, so the port budgets do not rest on the SRAM
 view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
@@ -509,11 +525,11 @@ Open items
 ==========
 
 * The gate clones' own clock pins, which are nodes of the tree rather than leaves, see
-  up to about 96 ps of slew at SS on the trunk net ``clktree3_116``. Sign-off judges
-  register and macro clock pins only (55.8 ps at most at TT).
-* DRC runs on a draw of 97 of the die's 483 windows, as sign-off samples a die of this
-  size; on r16's GDS the default draw and six more draws (``--seed 1`` to ``--seed 6``) passed, with their overlap not
-  counted, so part of the die has not been checked. The kit has no antenna rules.
-* The block's cell count, 84,292 after synthesis, is well over the specification's
-  estimate of about 52,000. The Raycaster specification, section Sizes and margins,
+  up to |gate_clock_slew| of slew at SS, on the net |gate_clock_net|. Sign-off's limit
+  of 60 ps at TT covers register and macro clock pins only, where the run has
+  |register_clock_slew| at most and |register_slew_over| pins over the limit.
+* DRC runs on a draw of |drc_windows| windows, as sign-off samples a die of this size,
+  so part of the die has not been checked. The kit has no antenna rules.
+* The block's cell count, |synth_cells| after synthesis, is well over the
+  specification's estimate of about 52,000. The Raycaster specification, section Sizes and margins,
   shows where the cells go.
