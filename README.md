@@ -51,7 +51,7 @@ release 1.3, which is not signed off yet. What main holds beyond release 1.2:
   ran once that was mended (dba2029), restarted from the first pass's database.
 - Liberty models in a late and an early form per corner with the block's derates,
   checked at every port against the derated flat block: within +1.03 / -0.63 ps at SS
-  and +0.62 / -0.51 ps at FF on release 1.2's database (`doc/integration.rst`).
+  and +0.62 / -0.51 ps at FF on release 1.2's database (integration notes at tag `v1.2`).
 - Assertions in the RTL for the three mutants that a bench bound inside the design
   caught; the synthesized netlist is byte-identical to release 1.2's (`tb/README.rst`).
 - A count of the DRC windows checked: 21 passing draws on release 1.2's GDS cover 381
@@ -143,8 +143,8 @@ Open:
   but failed sign-off's clock pin slew at TT; the fix of c150b7f is too strict and
   widens the tree's spread (r20: routed skew 88.7 ps at SS). The skew at SS has 1.0 ps of margin, and
   the early branch holds the earliest arrivals at FF. The release run, DRC draws on a
-  release 1.3 GDS, the integration notes' figures and tag `v1.3` wait for a passing
-  run. Release 1.2's six ECO rounds (at tag `v1.2`) remain the flow that is signed off.
+  release 1.3 GDS, the integration notes' figures (generated from r19 for now, by
+  `make integration-figures`) and tag `v1.3` wait for a passing run. Release 1.2's six ECO rounds (at tag `v1.2`) remain the flow that is signed off.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
 - CI ran 954 s at the landing of 8d289b2, under its 20-minute aim, on a machine about
