@@ -51,7 +51,7 @@ release 1.3, which is not signed off yet. What main holds beyond release 1.2:
   ran once that was mended (dba2029), restarted from the first pass's database.
 - Liberty models in a late and an early form per corner with the block's derates,
   checked at every port against the derated flat block: within +1.03 / -0.63 ps at SS
-  and +0.62 / -0.51 ps at FF on release 1.2's database (`doc/integration.rst`).
+  and +0.62 / -0.51 ps at FF on release 1.2's database (integration notes at tag `v1.2`).
 - Assertions in the RTL for the three mutants that a bench bound inside the design
   caught; the synthesized netlist is byte-identical to release 1.2's (`tb/README.rst`).
 - A count of the DRC windows checked: 21 passing draws on release 1.2's GDS cover 381
@@ -143,8 +143,8 @@ Open:
   but failed sign-off's clock pin slew at TT; the fix of c150b7f is too strict and
   widens the tree's spread (r20: routed skew 88.7 ps at SS). The skew at SS has 1.0 ps of margin, and
   the early branch holds the earliest arrivals at FF. The release run, DRC draws on a
-  release 1.3 GDS, the integration notes' figures and tag `v1.3` wait for a passing
-  run. Release 1.2's six ECO rounds (at tag `v1.2`) remain the flow that is signed off.
+  release 1.3 GDS, the integration notes' figures (generated from r19 for now, by
+  `make integration-figures`) and tag `v1.3` wait for a passing run. Release 1.2's six ECO rounds (at tag `v1.2`) remain the flow that is signed off.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
 - CI ran 954 s at the landing of 8d289b2, under its 20-minute aim, on a machine about
@@ -213,7 +213,7 @@ missed its limit at every corner (98.3, 87.8 and 89.2 ps), so it was not signed 
 | `check/` | the project's own sign-off scripts: scan shift, four-state reset, clock tree, physical targets, idle power |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of flow runs and a record of each run that decided something |
-| `doc/` | specification, interface, integration notes, design review, physical flow |
+| `doc/` | specification, interface, integration notes with their generated figures and the generator (`doc/integration_figures.py`), design review, physical flow |
 
 ## Building and testing
 
@@ -245,6 +245,7 @@ targets:
 | `make final` | fill, final database, netlist, SPEF, layout pictures and GDS from `FINAL_FROM` (`5_route` skips the ECO) |
 | `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
 | `make signoff` | everything above, then the whole `signoff run` in the background beside the project's own checks (`check/`) and the hand-off views |
+| `make integration-figures RUN=NAME` | the figures of the integration notes (`doc/integration_figures.rst`) from one run's build folder (`RUN_BUILD`, default `build`) and sign-off output folder (`SIGNOFF_OUT`), with `RELEASE=1.3` for a release run (outside CI, about 4 minutes) |
 | `make model` | both Murphi protocol models (outside CI, about 5 minutes) |
 | `make clean` | removes `build/raycaster` |
 
