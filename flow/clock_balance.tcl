@@ -56,7 +56,7 @@ set gate_delays [gate_delay_table [dict get $tree gates]]
 balance_leaves [dict get $tree levels [dict get $tree depth]] slow
 set aim [balance_gates [dict get $tree gates] slow $gate_delays 0.9 70 2 3]
 for {set pass 0} {$pass < 3 && [fix_gate_slews [dict get $tree gates] $::gate_slew_limit]} {incr pass} {
-  balance_gates [dict get $tree gates] slow $gate_delays 0.9 70 2 3 $aim
+  balance_gates [dict get $tree gates] slow $gate_delays 0.9 70 2 2 $aim
 }
 balance_stand_ins [dict get $tree stand_ins] slow 3 3 $aim 12
 set branch_aim [share_of [dict values [sink_arrivals $core_sinks slow]] 0.95]

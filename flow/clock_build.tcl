@@ -690,11 +690,6 @@ proc balance_gates {gates corner table share slew_limit {tolerance 2} {rounds 2}
           dict set ::gate_floors $gate [gate_strength $master]
           set choice $master
           set lifts $lifted
-          foreach count {0 1 2 3} {
-            if {abs(($count - $lifted) * $lift + $offset) < abs(($lifts - $lifted) * $lift + $offset)} {
-              set lifts $count
-            }
-          }
         }
       }
       while {[lift_count $gate] < $lifts} { add_lift $gate }

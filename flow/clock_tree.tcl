@@ -205,7 +205,7 @@ dict for {count delays} $gate_delays {
 }
 set aim [balance_gates $core_gates slow $gate_delays 0.9 70 2 3]
 for {set pass 0} {$pass < 3 && [fix_gate_slews $core_gates $::gate_slew_limit]} {incr pass} {
-  balance_gates $core_gates slow $gate_delays 0.9 70 2 3 $aim
+  balance_gates $core_gates slow $gate_delays 0.9 70 2 2 $aim
 }
 balance_stand_ins $stand_ins slow 3 3 $aim 12
 detailed_placement
