@@ -393,3 +393,14 @@ Two questions stay for the routed run: how far skew and insertion move from the
 placement estimate to extraction with no clock change after the route, and whether
 the tree stage's repair and the route keep TT and FF inside 80 ps.
 
+
+The routed runs answered both. With the tree stage alone (run r18) the routed skew
+rose from 77.9 to 92.9 ps at SS, through the trunk's long wires, which the placement
+estimate cannot place on their layers, so a second balance on a first global route was
+added. With it, run r19's routed tree met every corner with no clock change after the
+route (79.0 / 70.8 / 77.1 ps at SS / TT / FF) but failed sign-off's clock pin slew at TT
+on nine small clones, which finding 2's table limit did not catch. A limit on each
+clone's own registers, held against the global route's estimate, and a balance that
+undoes any size breaking it, gave run r22, the release 1.3 run: 76.0 / 66.6 / 71.7 ps of
+skew and 56.3 ps of clock pin slew at TT. These later changes were not reviewed again
+by a reviewer outside the work; the runs named are their test.

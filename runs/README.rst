@@ -85,6 +85,17 @@ r20    detailed route      --        --        --        --            --       
                                                                                              routed skew 88.7 / 72.5 /
                                                                                              70.7 ps (misses SS); cut
                                                                                              off in the ECO
+r21    clock balance       --        --        --        --            --          --        4fa7b9f, r21_balance_slew;
+                                                                                             balanced spread 39.0 ps at
+                                                                                             SS, stopped
+r22    final, whole        +43.3     0         +5.4      0 (global     330,818 i.  56.5%     0784947, r22_release_signoff;
+       ``make signoff``                                  route)                              clean checkout, 10,714 s;
+                                                                                             skew 76.0 / 66.6 / 71.7 ps,
+                                                                                             one ECO pass; release run
+                                                                                             SIGNOFF PASS (release 1.3)
+r23    clock balance       --        --        --        --            --          --        ecbfada, r21_balance_slew;
+                                                                                             balanced spread 27.7 ps at
+                                                                                             SS, stopped
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

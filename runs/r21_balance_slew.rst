@@ -79,7 +79,11 @@ stepped, so the balance stage now holds the slew limit without widening a tree l
 r19's. r21's tree stage had stepped 48 clones on placement estimates, with no check of
 the slew after a weaker size, and left a tree that no balance brought back to r19's
 spread. Run r22 (clean checkout at 0784947) stepped no clone at its tree stage, and its
-balance stage, 20 steps, gave 22.4 ps (record r22).
+balance stage, 20 steps, gave 22.4 ps (record r22). Run r23, a clean checkout at ecbfada
+started as a second chance beside r22, balanced its own tree to 288.6 to 316.3 ps
+(27.7 ps) with 17 steps and was stopped there once r22's routed tree had passed. The
+change of ecbfada therefore did not help on a tree of its own tree stage, and it was
+reverted, so that main's flow is r22's.
 
 What went unchecked
 -------------------
