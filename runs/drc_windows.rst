@@ -1,5 +1,39 @@
-DRC windows of release 1.2
-==========================
+DRC windows
+===========
+
+Sign-off's DRC runs the kit's deck on 97 of the die's 483 windows in each run. The
+windows are the die split evenly into 23 columns by 21 rows of 9.633 by 9.926 um, and
+the draw favours windows with more signal wire, so the squares over the SRAM macros
+are drawn rarely. Each ``--seed`` gives another draw, and ``check/drc_windows.py``
+(the flow document, section DRC windows) places each draw's window files on the
+squares and counts the union.
+
+Release 1.3
+-----------
+
+On run r22's ``6_final.gds`` (SHA-256 ``fe733715...cb1243425``) the release run's
+default draw and DRAWS_NEW further draws, each run from r22's checkout at 0784947 with
+its own output folder, two cores each, all passed:
+
+.. code-block:: sh
+
+    signoff run signoff/raycaster.toml --only drc --seed N -j 2 --out DIR/seedN   # N = SEEDS
+
+A draw took 1,764 to 1,827 s. ``make signoff``'s own sign-off run drew the same 97
+windows as the release run. Together the draws have checked **UNION_COUNT of the 483
+windows (UNION_SHARE)**, and the other NEVER_COUNT have not been checked:
+
+UNION_TABLE
+
+The script's output, with the box and the signal wire of every square never drawn, is
+in ``runs/drc_windows_r22.txt``. As on release 1.2, each draw adds fewer new squares
+than the one before, so the whole die stays out of reach of the draws, and the squares
+never drawn are mostly those with little signal wire (over the SRAM macros and at the
+die's edge). Whether those squares are clean is not known.
+
+Release 1.2
+-----------
+
 
 Sign-off's DRC runs the kit's deck on 97 of the die's 483 windows in each run. The
 windows are the die split evenly into 23 columns by 21 rows of 9.633 by 9.926 um, and
@@ -10,7 +44,7 @@ more draws on the same database. Every one of the 21 draws passed, and together 
 have checked **381 of the 483 windows (78.9%)**. The other 102 have never been checked.
 
 Method
-------
+~~~~~~
 
 All draws read the same ``6_final.gds`` (SHA-256 ``8ba586b4...cdd2855c5``) and
 ``6_final.odb`` of build 7. The 14 new draws ran from a scratch copy of the repository
@@ -34,7 +68,7 @@ all 21 draws, with the box and the signal wire of every square never drawn, is i
 ``runs/drc_windows.txt``.
 
 Union
------
+~~~~~
 
 Seeds 1 to 6 and the default draw of the release run are r16's, the rest are new:
 
@@ -70,7 +104,7 @@ signal wire at all. At one to three new squares a draw, covering the whole die b
 further draws would take hundreds of them.
 
 What this count does not show
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Whether the 102 squares never drawn are clean. The die has not been checked whole.
 - How the draw weighs the windows. Only which squares the draws took was read.

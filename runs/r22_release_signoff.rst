@@ -29,15 +29,15 @@ Clock tree
 
 ``check/clock_tree.py``, in ps (SS / TT / FF):
 
-=============================================  ====================  ====================
-Database                                       Skew                  Insertion
-=============================================  ====================  ====================
-Tree stage, placement estimates (r19)          76.3 / 67.6 / 69.9    336.1 / 272.8 / 242.8
-Tree stage, placement estimates                77.0 / 68.6 / 69.9    336.1 / 272.8 / 242.8
-Routed, ECO's first extraction (r19)           79.2 / 70.9 / 77.2    327.8 / 261.4 / 231.8
-Routed, ECO's first extraction                 76.1 / 66.5 / 71.8    316.7 / 258.7 / 229.7
+=============================================  ======================  ====================
+Database                                       Skew                    Insertion
+=============================================  ======================  ====================
+Tree stage, placement estimates (r19)          76.3 / 67.6 / 69.9      336.1 / 272.8 / 242.8
+Tree stage, placement estimates                77.0 / 68.6 / 69.9      336.1 / 272.8 / 242.8
+Routed, ECO's first extraction (r19)           79.2 / 70.9 / 77.2      327.8 / 261.4 / 231.8
+Routed, ECO's first extraction                 76.1 / 66.5 / 71.8      316.7 / 258.7 / 229.7
 Final (``6_final.odb`` and SPEF)               **76.0 / 66.6 / 71.7**  316.7 / 258.9 / 229.7
-=============================================  ====================  ====================
+=============================================  ======================  ====================
 
 The tree stage stepped no clone for slew, and the balance stage stepped 20 and then
 none. The flow's own arrivals at SS::
