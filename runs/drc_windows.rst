@@ -12,18 +12,26 @@ Release 1.3
 -----------
 
 On run r22's ``6_final.gds`` (SHA-256 ``fe733715...cb1243425``) the release run's
-default draw and DRAWS_NEW further draws, each run from r22's checkout at 0784947 with
+default draw and 12 further draws, each run from r22's checkout at 0784947 with
 its own output folder, two cores each, all passed:
 
 .. code-block:: sh
 
-    signoff run signoff/raycaster.toml --only drc --seed N -j 2 --out DIR/seedN   # N = SEEDS
+    signoff run signoff/raycaster.toml --only drc --seed N -j 2 --out DIR/seedN   # N = 1 to 12
 
-A draw took 1,764 to 1,827 s. ``make signoff``'s own sign-off run drew the same 97
-windows as the release run. Together the draws have checked **UNION_COUNT of the 483
-windows (UNION_SHARE)**, and the other NEVER_COUNT have not been checked:
+A draw took 1,714 to 1,843 s, up to seven side by side. ``make signoff``'s own sign-off run drew the same 97
+windows as the release run. Together the draws have checked **362 of the 483
+windows (74.9%)**, and the other 121 have not been checked:
 
-UNION_TABLE
+=======  ===  =====     =======  ===  =====     =======  ===  =====
+Seed     New  Union     Seed     New  Union     Seed     New  Union
+=======  ===  =====     =======  ===  =====     =======  ===  =====
+default  97   97        4        29   278       9        5    346
+1        68   165       5        20   298       10       8    354
+2        53   218       6        19   317       11       5    359
+3        31   249       7        11   328       12       3    362
+--       --   --        8        13   341       --       --   --
+=======  ===  =====     =======  ===  =====     =======  ===  =====
 
 The script's output, with the box and the signal wire of every square never drawn, is
 in ``runs/drc_windows_r22.txt``. As on release 1.2, each draw adds fewer new squares
