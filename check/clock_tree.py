@@ -12,7 +12,8 @@ CHECK_DIR = Path(__file__).resolve().parent
 CORNERS = ("slow", "fast", "typical")
 FIGURES = ("clock_nets", "unannotated_nets", "sinks", "flop_sinks", "gate_sinks", "macro_sinks",
            "untimed_sinks", "other_loads", "all_max", "all_min", "all_late_min", "leaf_max", "leaf_min",
-           "sta_setup_skew", "sta_hold_skew", "sta_latency_min", "sta_latency_max")
+           "sta_setup_skew", "sta_hold_skew", "sta_latency_min", "sta_latency_max", "leaf_slew", "tree_slew",
+           "slew_over")
 
 
 def run_corner(corner, args, log_path):
@@ -23,6 +24,7 @@ def run_corner(corner, args, log_path):
         CHECK_SPEF="" if args.estimate else str(args.spef),
         CHECK_SDC=str(args.sdc),
         NUM_THREADS=str(args.threads),
+        CHECK_SLEW_LIMIT=str(args.slew_limit),
     )
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads),
@@ -42,6 +44,10 @@ def run_corner(corner, args, log_path):
         if len(words) >= 4 and words[0] == "figure":
             figures.setdefault(words[1], {}).setdefault(words[2], []).append(words[3:])
     return status, seconds, figures
+
+
+def slew_note_of(corner):
+    return ", limit at typical" if corner == "typical" else " (information)"
 
 
 def judge_clock(corner, clock, found, args):
@@ -76,6 +82,9 @@ def judge_clock(corner, clock, found, args):
         f"{prefix} arrivals over every sink, clock gates included, {earliest:.1f} ps at {earliest_pin} "
         f"to {latest:.1f} ps at {latest_pin} (information)",
         f"{prefix} skew of late arrivals alone {latest - value('all_late_min'):.1f} ps (information)",
+        f"{prefix} clock pin slew {value('leaf_slew'):.1f} ps at {found['leaf_slew'][0][1]} over flops and SRAM macros, "
+        f"{value('tree_slew'):.1f} ps at {found['tree_slew'][0][1]} over the tree's own cells, "
+        f"{value('slew_over'):.0f} pins over {args.slew_limit:g} ps{slew_note_of(corner)}",
         f"{prefix} report_clock_skew setup {value('sta_setup_skew'):.1f} ps, hold {value('sta_hold_skew'):.1f} ps "
         f"(worst related pair, with uncertainty and CRPR, information)",
     ]
@@ -98,6 +107,10 @@ def judge_clock(corner, clock, found, args):
         misses.append(f"{prefix}: insertion {leaf_latest:.1f} ps over {args.insertion_limit:g} ps")
     if judged and skew > args.skew_limit:
         misses.append(f"{prefix}: skew {skew:.1f} ps over {args.skew_limit:g} ps")
+    # The slew limit holds at the typical corner, for both clocks.
+    if corner == "typical" and value("slew_over") > 0:
+        misses.append(f"{prefix}: {value('slew_over'):.0f} clock pins over {args.slew_limit:g} ps of slew, "
+                      f"worst {max(value('leaf_slew'), value('tree_slew')):.1f} ps")
     return lines, misses
 
 
@@ -113,6 +126,8 @@ def main():
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--skew-limit", type=float, default=80.0, help="ps")
     parser.add_argument("--insertion-limit", type=float, default=350.0, help="ps")
+    parser.add_argument("--slew-limit", type=float, default=60.0,
+                        help="ps, on every clock pin at the typical corner, those of the tree's own cells included")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per corner")
     parser.add_argument("--report", type=Path, default=build_dir / "checks" / "clock_tree.rpt")
@@ -124,7 +139,8 @@ def main():
         "# Clock tree of raycaster, written by check/clock_tree.py",
         f"database {args.odb}",
         f"parasitics {'estimated from placement' if args.estimate else args.spef}",
-        f"limits insertion {args.insertion_limit:g} ps and skew {args.skew_limit:g} ps on clk_core at every corner",
+        f"limits insertion {args.insertion_limit:g} ps and skew {args.skew_limit:g} ps on clk_core at every corner, "
+        f"clock pin slew {args.slew_limit:g} ps at typical on every clock pin of both clocks",
         "skew is judged as the latest late arrival minus the earliest early arrival over the flops and SRAM macros",
     ]
     misses = []

@@ -45,6 +45,7 @@ if {$::env(CHECK_SPEF) ne ""} {
 # report, as are the drivers of the clock nets for the parasitics check.
 proc clock_sinks {port} {
   set sinks {}
+  set nodes {}
   set others {}
   set drivers [list $port]
   set nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
@@ -55,6 +56,7 @@ proc clock_sinks {port} {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        lappend nodes $pin
         set outputs [get_pins -of_objects $cell -filter "direction==output"]
       } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"} {
         lappend sinks gate $pin
@@ -80,7 +82,7 @@ proc clock_sinks {port} {
       }
     }
   }
-  return [list $sinks $others $drivers]
+  return [list $sinks $others $drivers $nodes]
 }
 
 # Drivers that the SPEF leaves without parasitics, in the spelling of get_full_name
@@ -120,7 +122,7 @@ proc widen {range_name late early pin} {
 # A sink takes the rising edge, or the falling one on a negative-edge flop (DFFL).
 # The leaf range leaves out the clock gates, which sit part way down the tree.
 foreach clock {clk_core clk_fabric} {
-  lassign [clock_sinks $clock] sinks others drivers
+  lassign [clock_sinks $clock] sinks others drivers nodes
   set bare 0
   foreach driver $drivers {
     if {[dict exists $unannotated $driver]} {
@@ -147,6 +149,32 @@ foreach clock {clk_core clk_fabric} {
       widen leaf_range $late $early [get_full_name $pin]
     }
   }
+
+  # Clock pin slew of the registers and SRAMs, and of the tree's own cells: the clock
+  # gates' CLK pins and the inputs of buffers and inverters
+  set slews {leaf {0.0 none} tree {0.0 none}}
+  foreach {kind pin} $sinks {
+    set group [expr {$kind eq "gate" ? "tree" : "leaf"}]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > [lindex [dict get $slews $group] 0]} {
+      dict set slews $group [list $slew [get_full_name $pin]]
+    }
+  }
+  foreach pin $nodes {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > [lindex [dict get $slews tree] 0]} {
+      dict set slews tree [list $slew [get_full_name $pin]]
+    }
+  }
+  set over 0
+  foreach pin [concat [lmap {kind pin} $sinks {set pin}] $nodes] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(CHECK_SLEW_LIMIT)} { incr over }
+  }
+  dict for {group entry} $slews {
+    puts [format "figure %s %s_slew %.2f %s" $clock $group {*}$entry]
+  }
+  puts "figure $clock slew_over $over"
 
   puts "figure $clock sinks [expr {[llength $sinks] / 2}]"
   dict for {kind count} $counts {

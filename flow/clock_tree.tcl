@@ -25,10 +25,13 @@ set root_net [[$root_gate findITerm GCLK] getNet]
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 
 # Gate clones
-# A gate's registers are shared evenly among as few clones as 32 registers a clone allow,
-# within 28 um (half perimeter), and parts of fewer than 4 join a neighbour of the same
-# gate where they fit. Clones of 1 to 32 registers differed by 32 ps at SS below the same
-# leaf, which the clones' sizes and lift buffers take up further on.
+# A gate's registers are shared evenly among as few clones as 64 registers a clone allow,
+# within 56 um (half perimeter), and parts of fewer than 4 join a neighbour of the same
+# gate where they fit. A clone's clock pin and the leaf wire up to it switch every cycle,
+# whether its registers load or not. On run r24's placement, clones of at most 32
+# registers within 28 um gave 1,290 gates and 23.6 mW of standard-cell power at the
+# workload at the tree stage, and these limits 660 gates and 21.1 mW. The clones' sizes
+# and lift buffers take up their differences in delay further on.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set gates {}
 foreach net [list $root_net $fabric_net] {
@@ -41,7 +44,7 @@ foreach net [list $root_net $fabric_net] {
 }
 set clones 0
 foreach gate $gates {
-  incr clones [clone_gate $gate $gate_master 32 [ord::microns_to_dbu 28] 4]
+  incr clones [clone_gate $gate $gate_master 64 [ord::microns_to_dbu 56] 4]
 }
 puts "clock: [llength $gates] gates cloned into [expr {[llength $gates] + $clones}]"
 
@@ -207,6 +210,7 @@ set aim [balance_gates $core_gates slow $gate_delays 0.9 70 2 3]
 for {set pass 0} {$pass < 3 && [fix_gate_slews $core_gates $::gate_slew_limit]} {incr pass} {
   balance_gates $core_gates slow $gate_delays 0.9 70 2 2 $aim
 }
+balance_shared $core_gates $gate_delays $aim
 balance_stand_ins $stand_ins slow 3 3 $aim 12
 detailed_placement
 estimate_parasitics -placement
@@ -231,9 +235,16 @@ write_db $build_dir/4_cts_tree.odb
 # Setup, then hold
 # Hold is repaired at the fast corner with scan_en free, so shift paths are covered. Both
 # margins allow for the step from placement estimates to extracted wires.
+read_constraints
 repair_design -verbose
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+
+# Threshold voltage recovery
+# Flops with slack left go to RVT, and SLVT logic with a great deal of it to LVT, each the
+# same layout. Setup is then repaired again for any path that lost too much.
+recover_threshold 40 150
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 global_connect
 
 detailed_placement

@@ -23,7 +23,7 @@ source $platform/liberty_suppressions.tcl
 if {![info exists flow_corners]} {
   set flow_corners slow
 }
-set corner_suffix {slow SS fast FF}
+set corner_suffix {slow SS typical TT fast FF}
 if {[llength $flow_corners] > 1} {
   define_corners {*}$flow_corners
 }
@@ -65,14 +65,23 @@ proc macros_of {block master_name} {
 
 # A constraint that matches nothing only warns in OpenSTA, so every warning raised
 # while the SDC is read stops the stage.
-proc read_stage {odb} {
-  read_db $odb
+proc read_constraints {} {
   utl::teeStringBegin
   read_sdc $::env(FLOW_SDC)
   set sdc_messages [utl::teeStringEnd]
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
     error "sdc: $message"
   }
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC
+# picks when it is read. Sign-off reads the SDC after the parasitics, so a stage reads it
+# again once its parasitics are in place. Read before them, as the stages read it up to
+# release 1.3, it gave 2.8 ps of hold at FF on run r24's tree stage where sign-off's view
+# gave 4.8 ps, and 5.0 ps against 9.9 ps on a scan input.
+proc read_stage {odb} {
+  read_db $odb
+  read_constraints
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   # Clock wires are estimated on M5, where the tree is planned.
   set_wire_rc -clock -layer M5

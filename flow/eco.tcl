@@ -1,6 +1,7 @@
 # ECO on the routed database: repair from extracted parasitics, reroute and extract, in
 # passes until setup, hold and the slew limits hold their floors
-set flow_corners {slow fast}
+# Sign-off times the typical corner as well, where release 1.3 had its least hold.
+set flow_corners {slow typical fast}
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/eco_passes.tcl
@@ -32,12 +33,11 @@ set slew_margin 10.0
 set max_passes 3
 
 proc needs_pass {figures} {
-  global setup_floor hold_floor
-  if {[dict get $figures setup_slow] < $setup_floor || [dict get $figures setup_fast] < $setup_floor} {
-    return 1
-  }
-  if {[dict get $figures hold_slow] < $hold_floor || [dict get $figures hold_fast] < $hold_floor} {
-    return 1
+  global setup_floor hold_floor flow_corners
+  foreach corner $flow_corners {
+    if {[dict get $figures setup_$corner] < $setup_floor || [dict get $figures hold_$corner] < $hold_floor} {
+      return 1
+    }
   }
   return [expr {[dict get $figures slew_pins] > 0}]
 }
@@ -64,6 +64,7 @@ for {set pass 1} {$pass <= $max_passes && [needs_pass $figures]} {incr pass} {
   foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/5_eco_pass[expr {$pass - 1}].spef
   }
+  read_constraints
   repair_design -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose

@@ -13,6 +13,7 @@ proc extract_pass {odb name} {
   foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/$name.spef
   }
+  read_constraints
 }
 
 # Register and macro clock pins over the aim at SS, by driver
@@ -69,8 +70,9 @@ proc marker_nets {block report} {
 }
 
 proc pass_figures {label aim} {
+  global flow_corners
   set figures [dict create]
-  foreach corner {slow fast} {
+  foreach corner $flow_corners {
     foreach {kind flag} {setup -max hold -min} {
       dict set figures ${kind}_$corner [format %.2f [sta::worst_slack $flag -corner $corner]]
     }

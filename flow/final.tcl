@@ -1,5 +1,5 @@
 # Fill, final database, netlist and parasitics
-set flow_corners {slow fast}
+set flow_corners {slow typical fast}
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
@@ -35,6 +35,7 @@ write_spef $build_dir/6_final.spef
 foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+read_constraints
 
 # Reports
 stage_report 6_final

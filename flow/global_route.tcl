@@ -16,6 +16,7 @@ global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $build_dir/5_grt_congestion.rpt -verbose
 set route_messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 source $::env(FLOW_DIR)/clock_build.tcl
@@ -26,15 +27,22 @@ tree_extremes fast
 
 # Repair
 # Slew and capacitance first, then setup and hold. Each edit is rerouted incrementally.
+# The routed database lost hold against this stage's estimate and gained data pins over
+# the slew limit (run r22: hold -0.6 ps at FF here, -3.8 ps after the route, and 43 pins
+# over 310 ps), which cost the ECO a routed pass of about 23 minutes. So data pins are
+# held 20 ps inside the libraries' 320 ps limit here, and hold gets a margin of 20 ps.
 global_route -start_incremental
+set_max_transition 300 [current_design]
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 20 -allow_setup_violations -verbose
+set_max_transition 320 [current_design]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
+read_constraints
 
 # Overflow
 # allow_congestion only lets the reports and database be written. Any overflow left

@@ -13,8 +13,8 @@ fabric clock.
 
 The final database of run r22 (release 1.3), drawn by `flow/overview_image.py` from
 `6_final.def` and reduced to 600 pixels wide and 64 colours with ImageMagick: the SRAM
-macros dark (the two bank columns and the pyramid pair between them, by their M4
-obstruction), the standard-cell area grey, and the signal and clock wires of M4 and M5
+macros dark (the two bank columns either side of the centre channel and the pyramid
+pair east of them, one above the other, by their M4 obstruction), the standard-cell area grey, and the signal and clock wires of M4 and M5
 (green) and M6 and M7 (orange) as outlines, with the power grid left out. The M5 to M7
 picture of the same database is `doc/images/routed.png` (drawn by
 `flow/routes_image.py`), and the placed picture of r12, whose placement r22 repeats
