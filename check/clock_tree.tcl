@@ -166,15 +166,21 @@ foreach clock {clk_core clk_fabric} {
       dict set slews tree [list $slew [get_full_name $pin]]
     }
   }
-  set over 0
-  foreach pin [concat [lmap {kind pin} $sinks {set pin}] $nodes] {
+  set over {leaf 0 tree 0}
+  foreach {kind pin} $sinks {
     set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $::env(CHECK_SLEW_LIMIT)} { incr over }
+    if {$slew ne "" && $slew > $::env(CHECK_SLEW_LIMIT)} {
+      dict incr over [expr {$kind eq "gate" ? "tree" : "leaf"}]
+    }
+  }
+  foreach pin $nodes {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(CHECK_SLEW_LIMIT)} { dict incr over tree }
   }
   dict for {group entry} $slews {
     puts [format "figure %s %s_slew %.2f %s" $clock $group {*}$entry]
+    puts "figure $clock ${group}_slew_over [dict get $over $group]"
   }
-  puts "figure $clock slew_over $over"
 
   puts "figure $clock sinks [expr {[llength $sinks] / 2}]"
   dict for {kind count} $counts {

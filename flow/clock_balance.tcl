@@ -58,7 +58,6 @@ set aim [balance_gates [dict get $tree gates] slow $gate_delays 0.9 70 2 3]
 for {set pass 0} {$pass < 3 && [fix_gate_slews [dict get $tree gates] $::gate_slew_limit]} {incr pass} {
   balance_gates [dict get $tree gates] slow $gate_delays 0.9 70 2 2 $aim
 }
-balance_shared [dict get $tree gates] $gate_delays $aim
 balance_stand_ins [dict get $tree stand_ins] slow 3 3 $aim 12
 set branch_aim [share_of [dict values [sink_arrivals $core_sinks slow]] 0.95]
 balance_stand_ins [dict get $tree branch] slow 3 2 $branch_aim

@@ -503,7 +503,7 @@ proc balance_stand_ins {insts corner {tolerance 3} {rounds 2} {aim ""} {lift_bel
     foreach inst $insts {
       set value [subtree_mean $inst $arrivals]
       if {$value ne "" && abs($value - $target) > $tolerance} {
-        incr moved [shift_size $inst [expr {$target - $value}] $corner $::gate_slew_limit]
+        incr moved [shift_size $inst [expr {$target - $value}] $corner]
       }
     }
     puts [format "clock: %d of %d stand-in buffers resized toward %.1f ps" $moved [llength $insts] $target]
@@ -866,85 +866,6 @@ proc recover_threshold {flop_margin logic_margin} {
   estimate_parasitics -placement
 }
 
-# Shared lifts
-# Most lifted clones take one lift, and a lift buffer costs about as much power at the
-# workload as the clone itself, since it switches every cycle. So the lifted clones of
-# each trunk leaf move onto one buffer of their own below the leaf, which takes their
-# lifts' place, and the clones and that buffer are then balanced again. A clone that is
-# still early below it gets a lift of its own.
-set ::shared_lifts {}
-
-proc shared_buffer_on {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clkshare_* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc share_lifts {gates} {
-  set block [ord::get_db_block]
-  set groups [dict create]
-  foreach gate $gates {
-    if {[lift_count $gate] == 0} { continue }
-    set net [[[lindex [dict get $::gate_lifts $gate] 0] findITerm A] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match clktree* [$driver getName]]} { continue }
-    dict lappend groups [$net getName] $gate
-  }
-  set created 0
-  set removed 0
-  dict for {net_name members} $groups {
-    set net [$block findNet $net_name]
-    set buffer [shared_buffer_on $net]
-    if {$buffer eq "" && [llength $members] < 2} { continue }
-    if {$buffer eq ""} {
-      set index [llength $::shared_lifts]
-      while {[$block findInst "clkshare_$index"] ne "NULL"} { incr index }
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "clkshare_$index"]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect [clock_net "clkshare_${index}_out"]
-      lappend ::shared_lifts $buffer
-      incr created
-    }
-    set shared_net [[$buffer findITerm Y] getNet]
-    foreach gate $members {
-      while {[lift_count $gate] > 0} {
-        remove_lift $gate
-        incr removed
-      }
-      set clock_pin [clock_input $gate]
-      $clock_pin disconnect
-      $clock_pin connect $shared_net
-    }
-    set loads {}
-    foreach iterm [$shared_net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    place_at $buffer [pin_items $loads]
-    foreach touched [list $net $shared_net] {
-      est::estimate_parasitic_net [get_nets [$touched getName]]
-    }
-  }
-  puts "clock: $removed lift buffers shared, $created shared buffers added,\
-    [llength $::shared_lifts] in the tree"
-  return $removed
-}
-
-# The lifted clones move onto shared buffers, which are sized toward the aim, and the
-# clones are balanced below them, slew steps alternating with the balance as before.
-proc balance_shared {gates table aim} {
-  for {set round 0} {$round < 2} {incr round} {
-    if {[share_lifts $gates] == 0} { break }
-    balance_stand_ins $::shared_lifts slow 3 2 $aim
-    balance_gates $gates slow $table 0.9 70 2 2 $aim
-    for {set pass 0} {$pass < 3 && [fix_gate_slews $gates $::gate_slew_limit]} {incr pass} {
-      balance_gates $gates slow $table 0.9 70 2 2 $aim
-    }
-  }
-}
-
 # Delay buffers ahead of the registers that a net feeds directly, until their latest
 # arrival is within half a buffer's delay of the aim, by default the median of the tree.
 # One buffer more would put it that much past the aim, where it came to set the latest
@@ -1042,7 +963,6 @@ proc recover_tree {} {
   set stand_ins {}
   set branch {}
   set lifts {}
-  set ::shared_lifts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^(.*)_lift([0-9]+)$} $name -> owner index]} {
@@ -1053,9 +973,6 @@ proc recover_tree {} {
       lappend stand_ins $inst
     } elseif {[regexp {^clkbranch_[0-9]+$} $name]} {
       lappend branch $inst
-    }
-    if {[regexp {^clkshare_[0-9]+$} $name]} {
-      lappend ::shared_lifts $inst
     }
   }
   if {[dict size $levels] == 0} { error "clock: no trunk buffers in the database" }

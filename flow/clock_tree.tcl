@@ -30,7 +30,7 @@ set fabric_net [[$block findBTerm clk_fabric] getNet]
 # gate where they fit. A clone's clock pin and the leaf wire up to it switch every cycle,
 # whether its registers load or not. On run r24's placement, clones of at most 32
 # registers within 28 um gave 1,290 gates and 23.6 mW of standard-cell power at the
-# workload at the tree stage, and these limits 660 gates and 21.1 mW. The clones' sizes
+# workload at the tree stage, and these limits 660 gates and 22.3 mW. The clones' sizes
 # and lift buffers take up their differences in delay further on.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set gates {}
@@ -210,7 +210,6 @@ set aim [balance_gates $core_gates slow $gate_delays 0.9 70 2 3]
 for {set pass 0} {$pass < 3 && [fix_gate_slews $core_gates $::gate_slew_limit]} {incr pass} {
   balance_gates $core_gates slow $gate_delays 0.9 70 2 2 $aim
 }
-balance_shared $core_gates $gate_delays $aim
 balance_stand_ins $stand_ins slow 3 3 $aim 12
 detailed_placement
 estimate_parasitics -placement

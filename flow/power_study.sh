@@ -16,10 +16,13 @@ mkdir -p "$out"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_SDC=${FLOW_SDC:-$PWD/flow/constraints/raycaster.sdc}
 
+# Clocks are propagated from the clock tree stage on (a database named 4_, 5_ or 6_),
+# unless POWER_CLOCK_TREE says otherwise.
 clock_tree=0
-if [[ $(basename "$odb") =~ ^([4-6]_) ]]; then
+if [[ $(basename "$odb") =~ (^|_)[4-6]_ ]]; then
     clock_tree=1
 fi
+clock_tree=${POWER_CLOCK_TREE:-$clock_tree}
 
 # Activity of the whole run
 # A first run finds the end of the idle tail, unless POWER_END_NS gives it, and the busy
