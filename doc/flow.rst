@@ -115,7 +115,8 @@ Clock tree
 
 From here on the stages time the slow and the fast corner. The core clock's tree is
 the flow's own (the Raycaster specification, section Clock tree, gives its plan): the
-second-level gates are cloned into parts of even load, a four-way trunk split at the
+second-level gates are cloned into parts of even load (at most 64 registers within
+56 um), a four-way trunk split at the
 median drives the clones and the stand-in buffers of the ungated registers and SRAMs,
 the root gate moves to the trunk's top, and one BUFx24 beside the pin drives the
 100 um line to the root gate (a repeater would come every 130 um). The fabric clock's tree comes from OpenROAD's tree builder on ``clk_fabric``
@@ -124,7 +125,9 @@ budgets follow the mean register arrival, which exists only once the tree does. 
 trunk is balanced by size, each buffer against its siblings, the leaves by their latest
 register, and the gate clones and stand-ins toward one aim (the 90th percentile at SS)
 by size and by lift buffers, up to three of them for a clone and two for a stand-in.
-The size table's slew comes from one register of a few clones, so every clone's own
+Leaves take no size that puts more than 72 ps of slew at SS on their own clock input
+or on the gate clock pins that they drive. The size
+table's slew comes from one register of a few clones, so every clone's own
 registers are then measured, a clone whose clock pin slew at SS is over 72 ps is
 stepped up a size, which becomes its floor, and the clones are balanced again. The
 same steps follow the balance on the global route, where each register's slew carries
@@ -137,14 +140,26 @@ the tree's. The log gives the
 insertion range and its percentiles at both corners after each step (``clock built``,
 ``clock balanced``, ``clock gates``, ``clock tree``) and the gate table that the clones'
 sizes come from. The database is saved as ``4_cts_tree.odb`` before repair, for
-studying the tree without the repair buffers. Slew and capacitance are repaired, then
-setup with a 15 ps margin, then hold at the slow and fast corners with a 10 ps margin,
-which may cost setup. Both margins allow for the step from placement estimates to
-extracted wires. Hold repair covers the shift paths too, because the flow's
-constraints leave ``scan_en`` free.
+studying the tree without the repair buffers. The constraints are read once more, now
+with the parasitics in place, as sign-off reads them (see below). Slew and capacitance
+are repaired, then setup with a 15 ps margin, then hold at the slow and fast corners
+with a 10 ps margin, which may cost setup. Both margins allow for the step from
+placement estimates to extracted wires. Hold repair covers the shift paths too,
+because the flow's constraints leave ``scan_en`` free. Flops with 40 ps of setup slack
+at SS on every path in and out then move to RVT and SLVT logic with 150 ps to LVT, in
+place, and setup is repaired again.
+
+The port budgets count from the register whose clock arrival lies nearest the mean,
+which the constraints pick when they are read. Sign-off reads them after the
+parasitics, so every stage from the clock tree on reads them again once its
+parasitics are in place (``read_constraints`` in ``flow/common.tcl``). Read before
+them, as up to release 1.3, the budgets counted from another register: on the tree
+stage of run r24 the flow's view gave 2.8 ps of hold at FF where a session set up as
+sign-off's gave 4.8 ps, and 5.0 against 9.9 ps on a scan input.
 
 The tree is then judged by the project's clock check with placement estimates at SS,
-TT and FF (``4_cts_clock.rpt``), and the first global route starts only once it passes. A
+TT and FF (``4_cts_clock.rpt``), register clock pin slew at TT included, and the
+first global route starts only once it passes. A
 failing report is left as ``4_cts_clock.rpt.new``.
 
 Global route
@@ -170,8 +185,10 @@ repair in the same session stops with EST-0104, so the stage ends there.
 
 Stage 5_grt routes the balanced database again, gives the tree's insertion range from
 that route (``clock global route``), and repairs the design against its wire
-estimates (setup margin 5 ps, hold margin 10 ps), with each change rerouted
-incrementally. The overflow is read from the last ``Total`` line of the router's
+estimates (setup margin 5 ps, hold margin 20 ps, data pins held to 300 ps of slew),
+with each change rerouted incrementally. With a hold margin of 10 ps and the
+libraries' 320 ps, run r22's routed database came out at -3.8 ps of hold at FF with 43
+data pins over the ECO's 310 ps, which cost the ECO a routed pass. The overflow is read from the last ``Total`` line of the router's
 congestion table, and a congestion report from the incremental route counts as
 overflow too. Any overflow stops the stage, since the detailed router would not
 converge.
@@ -189,11 +206,14 @@ ECO
 
 The ECO stage (``flow/eco.tcl``, with the procedures in ``flow/eco_passes.tcl``) repairs
 the routed database from extracted parasitics and routes only what the repair changed.
+It times the slow, typical and fast corners, as sign-off does, and reads the
+constraints again after each extraction, so that the port budgets count from the
+register that sign-off's view picks.
 Each pass starts from the extraction of the database before it, made in a child session
 (``eco_extract.tcl``), because a detailed route that followed ``extract_parasitics`` in
 the same session started from about 900,000 markers on M3. A pass repairs slew and
 capacitance, with the data pins held 10 ps inside the SDC's 320 ps limit, then setup
-with a 30 ps margin and hold with a 12 ps margin at SS and FF. Nets that the repair adds
+with a 30 ps margin and hold with a 12 ps margin at every corner. Nets that the repair adds
 or changes are timed from placement estimates until they are routed, and every other
 net keeps its extracted wires. Estimates from the global router stopped a second pass
 in run r18 (RSZ-0074), because the first pass's reroute had left some nets without a
@@ -201,7 +221,7 @@ tree in the router's data. New and resized cells are legalized with every other 
 locked. A cell swapped to another threshold voltage keeps its layout, so it stays in
 place with its wires. Every net whose pins changed or moved loses its wires and is
 routed again, as are the nets under the detailed router's violation markers in the first
-pass. The database is then extracted again. Another pass runs while setup at SS or FF is
+pass. The database is then extracted again. Another pass runs while setup at any corner is
 under 20 ps, hold under 8 ps or a data pin over the reduced slew limit, at most three
 passes. The stage writes ``5_eco.odb`` and the last pass's SPEF as ``5_eco.spef``, and
 its report ``5_eco.rpt`` comes from that SPEF with the SDC's own slew limit.
@@ -469,8 +489,10 @@ section, an unparsed line, a crash or a time-out.
    * - Clock tree
      - ``check-clock-tree``, ``check/clock_tree.py``
      - Arrival at each clock sink in ``func`` mode with ``6_final.spef``, at the slow,
-       fast and typical corners
-     - Insertion 350 ps and skew 80 ps on ``clk_core`` at every corner
+       fast and typical corners, and the slew at every clock pin of both trees
+     - Insertion 350 ps and skew 80 ps on ``clk_core`` at every corner, 60 ps of slew
+       at TT on every register and SRAM clock pin (the tree's own clock pins are
+       reported)
      - A clock net without parasitics, a sink without an arrival, a clock load that is
        neither sink, buffer nor gate
    * - Targets

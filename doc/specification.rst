@@ -863,12 +863,17 @@ tree's latest register came 18 ps later at SS.
 
 1. **Gate clones.** Each second-level gate is split by location into copies with the
    same enables (``ICGx4_ASAP7_75t_SL``). A gate's registers are shared evenly among as
-   few copies as 32 registers a copy allow, a part wider than 28 um (half perimeter) is
+   few copies as 64 registers a copy allow, a part wider than 56 um (half perimeter) is
    halved again, and a part of fewer than four registers joins the nearest part of the
-   same gate if the two still fit. A gate of 40 registers thus gets two copies of 20,
-   not 32 and 8. The gate is then the last stage before its registers, so no buffer
+   same gate if the two still fit. A gate of 80 registers thus gets two copies of 40,
+   not 64 and 16. The gate is then the last stage before its registers, so no buffer
    sits between a gate and its flops and the idle tree stops right at the registers.
-   The 243 gates of the frozen netlist become 1,290 gates and copies.
+   The 243 gates of the frozen netlist become 660 gates and copies. Every copy's clock
+   pin and the leaf wire up to it switch at every edge, whether its registers load or
+   not, so the count matters for power. Up to release 1.3 the limits were 32 registers
+   and 28 um, which gave 1,290 gates and copies and, at the tree stage of run r24,
+   23.6 mW of standard-cell power at the workload, against 22.3 mW with the present
+   limits (section Power).
 2. **Stand-in buffers.** The few registers on the root clock with no gate of their
    own are clustered (12 within 16 um) and get one buffer per cluster, and each SRAM
    gets a buffer beside its clock pin. These buffers stand in the place of a gate, so
@@ -900,7 +905,10 @@ tree's latest register came 18 ps later at SS.
 The tree is balanced at SS from placement estimates, by size and by lift buffers, in
 the tree stage and again on a first global route, before any wire is routed in detail. Level by level from the top, each trunk buffer is sized (x4 to
 x24, SLVT or LVT) so that the mean arrival of its registers meets that of its siblings,
-and the stand-in buffers are sized toward the tree's median. Each leaf buffer is then
+and the stand-in buffers are sized toward the tree's median. A leaf buffer takes no
+size that puts more than 72 ps of slew at SS on its own clock input or on the clock
+pins of the gates that it drives, because a leaf sized down for delay left up to
+122 ps at TT on its gates' clock pins (run r24's tree stage). Each leaf buffer is then
 sized so that the latest register below it meets the median of the leaves' latest
 arrivals. No gate size is faster than ``ICGx4`` below the same leaf, so late registers
 are brought in at the leaves and early ones are lifted at the gates. Every gate clone
@@ -1111,9 +1119,13 @@ global-route database of run r09, with placement parasitics, the standard cells 
 37.3 mW busy and 1.1 mW idle at the typical corner (3.1%), and 34.4 and 4.4 mW at the
 slow corner (12.7%), where leakage is most of the idle figure.
 
-Flops and the gates of the netlist are LVT. The clock tree's buffers and gate clones
-are SLVT, and they count toward the SLVT share like any other cell. Otherwise SLVT is kept
-for paths that need it, and the share stays at or below 25% of cells. The first
+Synthesis maps the flops to LVT. The clock tree's trunk buffers and gate clones are SLVT
+or LVT, and they count toward the SLVT share like any other cell. Otherwise SLVT is kept
+for paths that need it, and the share stays at or below 25% of cells. Once the tree is
+built and timing repaired, every flop whose paths in and out keep 40 ps of setup slack
+at SS moves to RVT, which spends about 7% less internal energy at each clock edge, and
+every SLVT logic cell with 150 ps of slack moves to LVT, after which setup is repaired
+again. The swap keeps each cell's layout. The first
 synthesis (``flow/synth.tcl``) has 12,064 SLVT cells of 77,052, or 15.7%, before any
 timing repair.
 
