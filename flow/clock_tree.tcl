@@ -25,13 +25,13 @@ set root_net [[$root_gate findITerm GCLK] getNet]
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 
 # Gate clones
-# A gate's registers are shared evenly among as few clones as 64 registers a clone allow,
-# within 56 um (half perimeter), and parts of fewer than 4 join a neighbour of the same
-# gate where they fit. A clone's clock pin and the leaf wire up to it switch every cycle,
-# whether its registers load or not. On run r24's placement, clones of at most 32
-# registers within 28 um gave 1,290 gates and 23.6 mW of standard-cell power at the
-# workload at the tree stage, and these limits 660 gates and 22.3 mW. The clones' sizes
-# and lift buffers take up their differences in delay further on.
+# A gate's registers are shared evenly among as few clones as 32 registers a clone allow,
+# within 28 um (half perimeter), and parts of fewer than 4 join a neighbour of the same
+# gate where they fit. Clones of 1 to 32 registers differed by 32 ps at SS below the same
+# leaf, which the clones' sizes and lift buffers take up further on. Clones of up to 64
+# registers within 56 um saved 1.3 mW at the workload (run r24's tree stage) but left
+# 90 ps of clock pin slew at TT on registers behind ICGx5 (run r26), and the fabric
+# clones, which no balance sizes, 94 ps.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set gates {}
 foreach net [list $root_net $fabric_net] {
@@ -44,7 +44,7 @@ foreach net [list $root_net $fabric_net] {
 }
 set clones 0
 foreach gate $gates {
-  incr clones [clone_gate $gate $gate_master 64 [ord::microns_to_dbu 56] 4]
+  incr clones [clone_gate $gate $gate_master 32 [ord::microns_to_dbu 28] 4]
 }
 puts "clock: [llength $gates] gates cloned into [expr {[llength $gates] + $clones}]"
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Split an instance power table by group, cell kind, threshold voltage and unit.
 
-Reads the table that flow/power_instances.tcl writes, or sign-off's power/instances.tsv
-when its columns are recognised. Powers are in mW.
+Reads the table that flow/power_instances.tcl writes, or sign-off's power/instances.tsv.
+Powers are printed in mW.
 """
 import argparse
 import collections
@@ -74,23 +74,40 @@ def kind_of(name, master, clock):
     return "logic"
 
 
+CLOCK_NAME = re.compile(r"^(clk|clkbuf_|clkload)|_lift\d+$")
+
+
 def read_table(path):
+    """Rows of (instance, master, net, clock, internal, switching, leakage, total) in mW.
+
+    Sign-off's table (instance, cell and powers in W) has no group, so there a cell
+    counts as clock when it is a clock gate or carries a clock tree cell's name.
+    """
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle, delimiter="\t")
         fields = reader.fieldnames or []
         rows = list(reader)
     if not rows:
         fail(f"no rows in {path}")
-    need = {"instance", "master", "net", "clock", "internal_mw", "switching_mw", "leakage_mw", "total_mw"}
-    if not need <= set(fields):
-        fail(f"{path} has columns {fields}, expected {sorted(need)}")
+    own = {"instance", "master", "net", "clock", "internal_mw", "switching_mw", "leakage_mw", "total_mw"}
+    signoff = {"instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"}
     table = []
-    for row in rows:
-        try:
-            table.append((row["instance"], row["master"], row["net"], int(row["clock"]), float(row["internal_mw"]),
-                          float(row["switching_mw"]), float(row["leakage_mw"]), float(row["total_mw"])))
-        except ValueError as error:
-            fail(f"unparsed row {row}: {error}")
+    try:
+        if own <= set(fields):
+            for row in rows:
+                table.append((row["instance"], row["master"], row["net"], int(row["clock"]),
+                              float(row["internal_mw"]), float(row["switching_mw"]), float(row["leakage_mw"]),
+                              float(row["total_mw"])))
+        elif signoff <= set(fields):
+            for row in rows:
+                name, master = row["instance"], row["cell"]
+                clock = int(master.startswith("ICG") or bool(CLOCK_NAME.search(name)))
+                table.append((name, master, "-", clock) + tuple(
+                    1e3 * float(row[key]) for key in ("internal_w", "switching_w", "leakage_w", "total_w")))
+        else:
+            fail(f"{path} has columns {fields}, neither the own table's nor sign-off's")
+    except ValueError as error:
+        fail(f"unparsed row in {path}: {error}")
     return table
 
 

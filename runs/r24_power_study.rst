@@ -108,8 +108,24 @@ constraints read again after parasitics     4.80         9.01
 one corner, mode set, as sign-off           4.80         9.91
 ==========================================  ===========  ===================
 
-The flow therefore reads the constraints again once the parasitics are in place, and
-the ECO times SS, TT and FF as sign-off does.
+On r24's final database with the flow's SPEF, the same three views against sign-off's
+report of r24:
+
+==========================================  ========  ========  ========  ========
+View                                        Hold SS   Hold TT   Hold FF   Setup SS
+                                            (ps)      (ps)      (ps)      (ps)
+==========================================  ========  ========  ========  ========
+the ECO's (constraints read first)          16.23     --        10.53     30.94
+constraints read again after the SPEF       4.93      --        6.66      42.69
+one corner, mode set, as sign-off           5.53      5.02      5.43      43.29
+sign-off's report (its own extraction)      5.53      5.02      5.43      43.29
+==========================================  ========  ========  ========  ========
+
+So the ECO's last pass, which read +16.2 ps at SS and +10.5 ps at FF, held its 12 ps
+hold margin on a view 10.7 ps too kind at SS, and its setup view was 12.4 ps too harsh.
+Read after the parasitics, the flow comes within 1.2 ps of sign-off. The flow therefore
+reads the constraints again once the parasitics are in place, and the ECO times SS, TT
+and FF as sign-off does.
 
 Clock pin slew of the tree
 --------------------------
@@ -121,8 +137,32 @@ TT, the gates' and buffers' own included. On r24's tree stage it fails: 65 pins 
 cluster buffers behind the ``BUFx2`` delay chain. Register and SRAM pins stayed at
 50.9 ps.
 
-Not done
---------
+r24's end
+---------
 
-r24's final stages were still running when these figures were written; the study
-used its stage databases only.
+The ECO took one routed pass (pass 0 at +31.71 / -3.77 ps, pass 1 at +30.94 ps setup at
+SS and +10.53 ps hold at FF, 762 cells placed anew, 1,511 nets rerouted) in 1,738 s,
+and ``6_final`` 147 s. Its sign-off run gave SIGNOFF PASS (29 passed, record 21 of 21)
+with r22's figures: 78.563 mW at the workload, setup +43.29 ps and hold +5.53 / +5.02 /
++5.43 ps at SS / TT / FF in both modes. ``make`` itself was stopped during the own
+checks, so r24 has no own-check reports. Sign-off's ``power/instances.tsv`` split by
+``flow/power_split.py`` (clock cells by name, since that table has no group):
+
+==============================  ======  =======
+Kind                            Cells   Total
+                                        (mW)
+==============================  ======  =======
+Flops                           16,688  7.047
+Logic                           49,926  6.871
+Clock lift buffers              1,316   2.433
+Clock gates and clones          1,291   2.143
+Repair buffers                  4,322   1.786
+Clock trunk buffers             85      1.473
+Inverters                       13,142  0.995
+Clock stand-in buffers          51      0.541
+Other clock cells               51      0.379
+Hold buffers                    5,562   0.181
+Standard cells                          23.882
+==============================  ======  =======
+
+At the end the lift buffers are the largest clock item, 2.43 mW for 1,316 cells.
