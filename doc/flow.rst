@@ -115,8 +115,8 @@ Clock tree
 
 From here on the stages time the slow and the fast corner. The core clock's tree is
 the flow's own (the Raycaster specification, section Clock tree, gives its plan): the
-second-level gates are cloned into parts of even load (at most 64 registers within
-56 um), a four-way trunk split at the
+second-level gates are cloned into parts of even load (at most 32 registers within
+28 um), a four-way trunk split at the
 median drives the clones and the stand-in buffers of the ungated registers and SRAMs,
 the root gate moves to the trunk's top, and one BUFx24 beside the pin drives the
 100 um line to the root gate (a repeater would come every 130 um). The fabric clock's tree comes from OpenROAD's tree builder on ``clk_fabric``

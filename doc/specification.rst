@@ -863,17 +863,17 @@ tree's latest register came 18 ps later at SS.
 
 1. **Gate clones.** Each second-level gate is split by location into copies with the
    same enables (``ICGx4_ASAP7_75t_SL``). A gate's registers are shared evenly among as
-   few copies as 64 registers a copy allow, a part wider than 56 um (half perimeter) is
+   few copies as 32 registers a copy allow, a part wider than 28 um (half perimeter) is
    halved again, and a part of fewer than four registers joins the nearest part of the
-   same gate if the two still fit. A gate of 80 registers thus gets two copies of 40,
-   not 64 and 16. The gate is then the last stage before its registers, so no buffer
+   same gate if the two still fit. A gate of 40 registers thus gets two copies of 20,
+   not 32 and 8. The gate is then the last stage before its registers, so no buffer
    sits between a gate and its flops and the idle tree stops right at the registers.
-   The 243 gates of the frozen netlist become 660 gates and copies. Every copy's clock
-   pin and the leaf wire up to it switch at every edge, whether its registers load or
-   not, so the count matters for power. Up to release 1.3 the limits were 32 registers
-   and 28 um, which gave 1,290 gates and copies and, at the tree stage of run r24,
-   23.6 mW of standard-cell power at the workload, against 22.3 mW with the present
-   limits (section Power).
+   The 243 gates of the frozen netlist become 1,290 gates and copies. Every copy's
+   clock pin and the leaf wire up to it switch at every edge, whether its registers
+   load or not, so the count matters for power. Copies of up to 64 registers within
+   56 um gave 660 gates and copies and saved 1.3 mW at the workload on run r24's tree
+   stage, but the largest gate (``ICGx5``) left up to 90 ps of clock pin slew at TT on
+   their registers (run r26), so the limits stay.
 2. **Stand-in buffers.** The few registers on the root clock with no gate of their
    own are clustered (12 within 16 um) and get one buffer per cluster, and each SRAM
    gets a buffer beside its clock pin. These buffers stand in the place of a gate, so

@@ -369,7 +369,7 @@ proc child_buffers {inst} {
 
 # Size an instance so that the arrival at one of its loads moves by shift ps, as near as
 # the sizes allow. Returns 1 if the size changed.
-proc shift_size {inst shift corner {slew_limit ""}} {
+proc shift_size {inst shift corner} {
   set master [[$inst getMaster] getName]
   if {![regexp {^BUF\S+_ASAP7_75t_(SL|L)$} $master]} { return 0 }
   set probe ""
@@ -390,52 +390,17 @@ proc shift_size {inst shift corner {slew_limit ""}} {
   set base [get_property $probe arrival_max_rise]
   set best $master
   set best_error [expr {abs($shift)}]
-  # With a slew limit, a size that breaks it on the cell's own clock input or on the clock
-  # pins that it drives is not taken, and one that breaks it now gives way to any that
-  # does not, or else to the one that comes nearest.
-  if {$slew_limit eq ""} {
-    set slew_limit 1e9
-  }
-  set best_slew [expr {$slew_limit < 1e9 ? [cell_clock_slew $inst] : 0.0}]
-  if {$best_slew > $slew_limit} {
-    set best_error 1e9
-  }
   foreach candidate [concat [lmap size $::clock_ladder {string cat $size _ASAP7_75t_SL}] \
                         [lmap size $::clock_ladder {string cat $size _ASAP7_75t_L}]] {
     swap_size $inst [[ord::get_db] findMaster $candidate]
     set error [expr {abs([get_property $probe arrival_max_rise] - $base - $shift)}]
-    set slew [expr {$slew_limit < 1e9 ? [cell_clock_slew $inst] : 0.0}]
-    if {$slew > $slew_limit && !($best_error == 1e9 && $slew < $best_slew)} { continue }
-    if {$slew > $slew_limit} {
-      set best $candidate
-      set best_slew $slew
-      continue
-    }
     if {$error < $best_error - 0.5} {
       set best $candidate
       set best_error $error
-      set best_slew $slew
     }
   }
   swap_size $inst [[ord::get_db] findMaster $best]
   return [expr {$best ne $master}]
-}
-
-# Largest clock slew at SS on a tree cell's own clock input and on the clock inputs of
-# the tree cells that it drives
-proc cell_clock_slew {inst} {
-  set worst 0.0
-  set pins [list [clock_input $inst]]
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend pins $iterm
-    }
-  }
-  foreach iterm $pins {
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-    if {$slew ne "" && $slew > $worst} { set worst $slew }
-  }
-  return $worst
 }
 
 # Siblings under each parent are sized so that their subtrees' mean arrivals meet, at the
@@ -538,7 +503,7 @@ proc balance_leaves {leaves corner {tolerance 3} {rounds 2}} {
     set moved 0
     dict for {leaf value} $latest {
       if {abs($value - $target) > $tolerance} {
-        incr moved [shift_size $leaf [expr {$target - $value}] $corner $::gate_slew_limit]
+        incr moved [shift_size $leaf [expr {$target - $value}] $corner]
       }
     }
     puts [format "clock: %d of %d leaf buffers resized toward a latest arrival of %.1f ps" \
@@ -822,48 +787,6 @@ proc fix_gate_slews {gates limit} {
   }
   puts "clock: $fixed gate clone size steps for clock pin slew over $limit ps at SS"
   return $fixed
-}
-
-# An RVT flop spends about 7% less internal energy on its clock pin than an LVT one, and
-# an LVT gate about 15% less than an SLVT one. A flop moves to RVT when every path into
-# and out of it has flop_margin ps of setup slack at SS, and an SLVT cell to LVT when its
-# paths have logic_margin ps. The slacks are read once, before any swap, so paths with
-# several swaps can lose more, and setup repair follows. On run r24's tree stage, 40 and
-# 150 ps swapped 20,477 cells (16,642 of them flops), setup at SS fell from -2.8 to
-# -26.0 ps, and the repair brought it to +15.8 ps.
-proc recover_threshold {flop_margin logic_margin} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set swaps {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDFH|DFFHQN)x[0-9]+_ASAP7_75t_L$} $master]} {
-      set margin $flop_margin
-      set target [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]
-    } elseif {[regexp {_ASAP7_75t_SL$} $master] && ![regexp {^(ICG|TAP|FILL|DECAP)} $master]} {
-      set margin $logic_margin
-      set target [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
-    } else {
-      continue
-    }
-    if {[$db findMaster $target] eq "NULL"} { continue }
-    set worst 1e9
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} { continue }
-      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
-      if {$slack ne "" && $slack < $worst} { set worst $slack }
-    }
-    if {$worst >= $margin && $worst < 1e9} {
-      lappend swaps $inst $target
-    }
-  }
-  set flops 0
-  foreach {inst target} $swaps {
-    $inst swapMaster [$db findMaster $target]
-    if {[string match *_R $target]} { incr flops }
-  }
-  puts "threshold: [expr {[llength $swaps] / 2}] cells swapped, $flops flops to RVT"
-  estimate_parasitics -placement
 }
 
 # Delay buffers ahead of the registers that a net feeds directly, until their latest

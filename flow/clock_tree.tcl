@@ -238,12 +238,6 @@ read_constraints
 repair_design -verbose
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
-
-# Threshold voltage recovery
-# Flops with slack left go to RVT, and SLVT logic with a great deal of it to LVT, each the
-# same layout. Setup is then repaired again for any path that lost too much.
-recover_threshold 40 150
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 global_connect
 
 detailed_placement

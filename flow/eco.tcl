@@ -46,6 +46,11 @@ extract_pass $build_dir/5_route.odb 5_eco_pass0
 set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
 set figures [pass_figures "eco: pass 0" $clock_slew_aim]
 
+# Threshold voltage recovery, with margins that leave the setup floor in place, so that
+# the swaps alone call for no routed pass
+recover_threshold 60 250
+set figures [pass_figures "eco: pass 0 with threshold recovery" $clock_slew_aim]
+
 # Nets that the router left under a violation marker are rerouted in the first pass.
 set markers [marker_nets $block $build_dir/5_route_drc.rpt]
 puts "eco: [llength $markers] nets under violation markers"

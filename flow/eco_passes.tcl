@@ -187,3 +187,46 @@ proc reroute_changed {block signatures_before label drc_report congestion_report
     error "$label: nets are left unrouted"
   }
 }
+
+# Threshold voltage recovery
+# An RVT flop spends about 7% less internal energy on its clock pin than an LVT one, and
+# an LVT gate about 15% less than an SLVT one. A flop moves to RVT when every path into
+# and out of it has flop_margin ps of setup slack at every corner, and an SLVT cell to
+# LVT when its paths have logic_margin ps. The slacks are read once, before any swap, so
+# paths with several swaps can lose more. A swap keeps the cell's layout and wires, so
+# it needs no reroute. Done at the tree stage, where the setup repair that followed it
+# moved cells around the tree, it raised the skew at SS from 75.2 to 80.6 ps (run r27).
+proc recover_threshold {flop_margin logic_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFFHQN)x[0-9]+_ASAP7_75t_L$} $master]} {
+      set margin $flop_margin
+      set target [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]
+    } elseif {[regexp {_ASAP7_75t_SL$} $master] && ![regexp {^(ICG|TAP|FILL|DECAP)} $master]} {
+      set margin $logic_margin
+      set target [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+    } else {
+      continue
+    }
+    if {[$db findMaster $target] eq "NULL"} { continue }
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} { continue }
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    if {$worst >= $margin && $worst < 1e9} {
+      lappend swaps $inst $target
+    }
+  }
+  set flops 0
+  foreach {inst target} $swaps {
+    $inst swapMaster [$db findMaster $target]
+    if {[string match *_R $target]} { incr flops }
+  }
+  puts "threshold: [expr {[llength $swaps] / 2}] cells swapped, $flops flops to RVT"
+  return [expr {[llength $swaps] / 2}]
+}

@@ -1,0 +1,53 @@
+r25 to r27: larger gate clones, shared lifts and the first power run
+===================================================================
+
+Runs r25 to r27 share one build folder under ``/var/cache/r25``. r25 is a clean clone of
+124b1bd with `make signoff NUM_THREADS=8 ROUTE_THREADS=8`. Its placement came out byte
+for byte equal to r24's (``3_stitch.odb``), and r26 (657aecd) and r27 (70347a9) were the
+same folder pulled to a later commit, so that `make` started again at the clock tree.
+
+r25: clones of 64 registers, shared lifts, slew limit on every sized clock cell
+-------------------------------------------------------------------------------
+
+Commit 124b1bd cloned each gate into parts of up to 64 registers within 56 um, moved
+the lifted clones of each trunk leaf onto one shared buffer, and let no leaf, stand-in,
+shared buffer or early-branch buffer take a size that put more than 72 ps of slew at SS
+on its own clock input or on the clock pins that it drives. The tree stage shared 624
+lift buffers into 59 buffers, and left 35 lifts of their own, but the tree spread 71.6 ps
+at SS (273.6 to 345.2 ps):
+
+* The early branch's cluster buffers sit behind a chain of ``BUFx2`` delay buffers whose
+  last one drives all five across about 120 um. No size of theirs keeps their own input
+  under the limit, so each took the size with the least slew, and their flops came
+  345 ps late.
+* Clones that had needed one lift ended up to 34 ps off the aim below the shared buffers,
+  whose delay differs from a lift's.
+
+The run was stopped in its tree stage's repair. The shared buffers and the limit on
+stand-ins were taken out (657aecd), and the leaves kept the limit.
+
+r26: clones of 64 registers
+---------------------------
+
+At 657aecd the tree stage built 660 gates and copies and balanced them to the same
+spread as the trial on r24's placement (36.4 ps at SS, 278.8 to 315.2 ps), and the
+threshold voltage recovery swapped 20,311 cells (16,610 flops). The clock check on the
+stage's database then failed and stopped the run:
+
+======================  ==========  ==========  ==========
+Figure                  SS          TT          FF
+======================  ==========  ==========  ==========
+core skew (ps)          82.7        68.4        65.5
+core insertion (ps)     339.2       273.0       239.8
+worst register clock    121.0       90.4        81.4
+pin slew (ps)
+core register pins      --          3,539       --
+over 60 ps
+fabric register pins    --          797         --
+over 60 ps
+======================  ==========  ==========  ==========
+
+The 247 size steps for slew had reached ``ICGx5``, the largest gate of the ladder, on
+clones whose registers still saw more, and the fabric clones, which the balance never
+sizes, stayed at the first ``ICGx4``. Commit 70347a9 returned to 32 registers within
+28 um.
