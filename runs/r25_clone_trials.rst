@@ -51,3 +51,32 @@ The 247 size steps for slew had reached ``ICGx5``, the largest gate of the ladde
 clones whose registers still saw more, and the fabric clones, which the balance never
 sizes, stayed at the first ``ICGx4``. Commit 70347a9 returned to 32 registers within
 28 um.
+
+r27: release 1.3's clones with the leaves' slew limit and the recovery at the tree stage
+-----------------------------------------------------------------------------------------
+
+At 70347a9 the tree stage went back to clones of 32 registers within 28 um and kept the
+leaves' slew limit and the threshold voltage recovery (flops with 40 ps of setup slack
+at SS to RVT, SLVT logic with 150 ps to LVT, then setup repair). The clock check on the
+stage's database failed again and stopped the run. Read on the database before repair
+(``4_cts_tree.odb``) and after it (``4_cts.odb``), with r24's for comparison:
+
+===============================  ===========  ===========  ===========  ===========
+Figure (ps)                      r27 before   r27 after    r24 before   r24 after
+                                 repair       repair       repair       repair
+===============================  ===========  ===========  ===========  ===========
+core skew at SS                  75.2         80.6         78.1         77.0
+core skew at FF                  73.7         80.1         68.6         69.9
+core insertion at SS             335.6        340.3        338.2        336.1
+worst tree cell clock pin slew   --           121.2        --           122.5
+at TT
+===============================  ===========  ===========  ===========  ===========
+
+The leaves' limit took 3 ps off the skew at SS and added 5 ps at FF, and left the
+worst gate clock pin (``u_march_loop.l1a_gate.gate_3``) at 121 ps, since a leaf within
+the balance's tolerance is never resized. The recovery swapped 20,422 cells (16,626
+flops) and no clock cell, but the setup repair after it resized and legalized cells
+around the tree, and the latest register (``hit_out_step[13]``) came 4.7 ps later at SS
+and 5.8 ps later at FF. Commit 3066b02 took the leaves' limit out and moved the
+recovery to the ECO's first extraction, where the cells keep their places and a swap
+needs no reroute.
