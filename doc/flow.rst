@@ -125,8 +125,7 @@ budgets follow the mean register arrival, which exists only once the tree does. 
 trunk is balanced by size, each buffer against its siblings, the leaves by their latest
 register, and the gate clones and stand-ins toward one aim (the 90th percentile at SS)
 by size and by lift buffers, up to three of them for a clone and two for a stand-in.
-Leaves take no size that puts more than 72 ps of slew at SS on their own clock input
-or on the gate clock pins that they drive. The size
+The size
 table's slew comes from one register of a few clones, so every clone's own
 registers are then measured, a clone whose clock pin slew at SS is over 72 ps is
 stepped up a size, which becomes its floor, and the clones are balanced again. The
@@ -145,9 +144,7 @@ with the parasitics in place, as sign-off reads them (see below). Slew and capac
 are repaired, then setup with a 15 ps margin, then hold at the slow and fast corners
 with a 10 ps margin, which may cost setup. Both margins allow for the step from
 placement estimates to extracted wires. Hold repair covers the shift paths too,
-because the flow's constraints leave ``scan_en`` free. Flops with 40 ps of setup slack
-at SS on every path in and out then move to RVT and SLVT logic with 150 ps to LVT, in
-place, and setup is repaired again.
+because the flow's constraints leave ``scan_en`` free.
 
 The port budgets count from the register whose clock arrival lies nearest the mean,
 which the constraints pick when they are read. Sign-off reads them after the
@@ -159,7 +156,10 @@ sign-off's gave 4.8 ps, and 5.0 against 9.9 ps on a scan input.
 
 The tree is then judged by the project's clock check with placement estimates at SS,
 TT and FF (``4_cts_clock.rpt``), register clock pin slew at TT included, and the
-first global route starts only once it passes. A
+first global route starts only once it passes. The gates' and buffers' own clock pins
+are reported there too. On the release 1.3 tree they reach 122 ps at TT (run r24),
+behind leaves that the balance sized down for delay and behind the early branch's
+delay chain, so they are not yet judged. A
 failing report is left as ``4_cts_clock.rpt.new``.
 
 Global route
@@ -208,7 +208,12 @@ The ECO stage (``flow/eco.tcl``, with the procedures in ``flow/eco_passes.tcl``)
 the routed database from extracted parasitics and routes only what the repair changed.
 It times the slow, typical and fast corners, as sign-off does, and reads the
 constraints again after each extraction, so that the port budgets count from the
-register that sign-off's view picks.
+register that sign-off's view picks. On the first extraction, before any repair, every
+flop whose paths in and out keep 60 ps of setup slack at every corner moves to RVT and
+every SLVT logic cell with 250 ps to LVT. A swap keeps the cell's layout and wires. The
+slacks are read once, so paths with several swaps lose more: on run r24's final
+database these margins took setup at SS from +42.7 to +4.8 ps and left 59 data pins
+over 310 ps, which the first pass's repair then mends.
 Each pass starts from the extraction of the database before it, made in a child session
 (``eco_extract.tcl``), because a detailed route that followed ``extract_parasitics`` in
 the same session started from about 900,000 markers on M3. A pass repairs slew and

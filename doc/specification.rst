@@ -905,10 +905,10 @@ tree's latest register came 18 ps later at SS.
 The tree is balanced at SS from placement estimates, by size and by lift buffers, in
 the tree stage and again on a first global route, before any wire is routed in detail. Level by level from the top, each trunk buffer is sized (x4 to
 x24, SLVT or LVT) so that the mean arrival of its registers meets that of its siblings,
-and the stand-in buffers are sized toward the tree's median. A leaf buffer takes no
-size that puts more than 72 ps of slew at SS on its own clock input or on the clock
-pins of the gates that it drives, because a leaf sized down for delay left up to
-122 ps at TT on its gates' clock pins (run r24's tree stage). Each leaf buffer is then
+and the stand-in buffers are sized toward the tree's median. A leaf sized down for delay
+leaves up to 122 ps of slew at TT on its gates' clock pins (run r24's tree stage), and
+so does the early branch's delay chain on its cluster buffers. The registers' own
+clock pins stay within 60 ps. Each leaf buffer is then
 sized so that the latest register below it meets the median of the leaves' latest
 arrivals. No gate size is faster than ``ICGx4`` below the same leaf, so late registers
 are brought in at the leaves and early ones are lifted at the gates. Every gate clone
@@ -1121,11 +1121,11 @@ slow corner (12.7%), where leakage is most of the idle figure.
 
 Synthesis maps the flops to LVT. The clock tree's trunk buffers and gate clones are SLVT
 or LVT, and they count toward the SLVT share like any other cell. Otherwise SLVT is kept
-for paths that need it, and the share stays at or below 25% of cells. Once the tree is
-built and timing repaired, every flop whose paths in and out keep 40 ps of setup slack
-at SS moves to RVT, which spends about 7% less internal energy at each clock edge, and
-every SLVT logic cell with 150 ps of slack moves to LVT, after which setup is repaired
-again. The swap keeps each cell's layout. The first
+for paths that need it, and the share stays at or below 25% of cells. On the routed
+and extracted database, every flop whose paths in and out keep 60 ps of setup slack
+moves to RVT, which spends about 7% less internal energy at each clock edge, and every
+SLVT logic cell with 250 ps of slack moves to LVT, after which the ECO repairs what
+fell short. The swap keeps each cell's layout. The first
 synthesis (``flow/synth.tcl``) has 12,064 SLVT cells of 77,052, or 15.7%, before any
 timing repair.
 
