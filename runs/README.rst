@@ -96,6 +96,17 @@ r22    final, whole        +43.3     0         +5.4      0 (global     330,818 i
 r23    clock balance       --        --        --        --            --          --        ecbfada, r21_balance_slew;
                                                                                              balanced spread 27.7 ps at
                                                                                              SS, stopped
+r24    final, whole        +43.3     0         +5.4      0 (global     330,808 i.  --        884fb6e, r24_power_study;
+       ``make signoff``                                  route)                              release 1.3 again, r22's
+                                                                                             figures; 23.88 mW of standard
+                                                                                             cells; stopped in own checks
+r25    clock tree          --        --        --        --            --          --        124b1bd, r25_clone_trials;
+                                                                                             spread 71.6 ps at SS, stopped
+r26    clock tree          +12.4     0         +7.8      --            97,071 i.   --        657aecd, r25_clone_trials;
+                                                                                             clock check failed (82.7 ps,
+                                                                                             90 ps register pin slew)
+r27    clock tree          +15.0     0         +4.4      --            98,165 i.   --        70347a9, r25_clone_trials;
+                                                                                             clock check failed (80.6 ps)
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

@@ -36,6 +36,73 @@ sign-off run and the release run `signoff run signoff/raycaster.toml --release` 
 final database at the same commit both give **SIGNOFF PASS** (29 checks passed, record
 21 of 21, the lock compared), and every own check passes. The pending list is empty.
 
+### Toward release 1.4
+
+Main is ahead of release 1.3 by the flow changes and studies below. They are not yet a
+release: the flow on main (commit 3066b02) has not yet run from synthesis to sign-off,
+and release 1.3 stays the signed-off hand-off. Release 1.4's aim is standard-cell power
+at the workload at least 10% below release 1.3's, with every release 1.3 target held.
+
+Where release 1.3's power goes. Run r24, a clean `make signoff` of release 1.3 on this
+machine (synthesis 63 s, against r22's 71 s), repeated r22 figure for figure and gave
+SIGNOFF PASS at 78.56 mW at the workload, of which 54.68 mW is the SRAMs' estimate.
+Split by `flow/power_split.py` from sign-off's instance table
+(`runs/r24_power_study.rst`):
+
+| Group | Release 1.3 (r24, sign-off, typical corner) |
+|---|---|
+| Clock network | 6.99 mW: lift buffers 2.43 (1,316 cells), gates and clones 2.14 (1,291), trunk 1.47, stand-ins 0.54, others 0.38 |
+| Sequential | 7.05 mW (16,688 LVT scan flops) |
+| Combinational | 9.85 mW: logic 6.87, repair buffers 1.79, inverters 1.00, hold buffers 0.18 |
+| Standard cells | **23.88 mW**, of which leakage 0.25 mW |
+
+What main changes, and what each change showed:
+
+- **Hold view.** The stages read the constraints before any parasitics, so the port
+  budgets counted from another register than sign-off's. On r24's final database the
+  ECO's view read +16.2 / +10.5 ps of hold at SS / FF where sign-off read +5.5 / +5.4,
+  and read again after the parasitics it reads +4.9 / +6.7. Every stage from the clock
+  tree on now reads the constraints again once its parasitics are in place, and the
+  ECO times SS, TT and FF.
+- **Threshold voltage recovery** on the ECO's first extraction: flops with 60 ps of
+  setup slack to RVT and SLVT logic with 250 ps to LVT, in place (on r24's final
+  database 17,631 cells, 16,612 of them flops; at the tree stage the same kind of swap
+  saved 0.58 mW). The swaps took setup at SS from +42.7 to +4.8 ps, which the ECO's
+  repair has to mend in a routed pass.
+- **Global route repair** with 20 ps of hold margin and data pins held to 300 ps, since
+  r22's route came out at -3.8 ps of hold at FF and 43 pins over the ECO's 310 ps,
+  which cost a routed ECO pass.
+- **Clock check** (`check/clock_tree.py`): register and SRAM clock pin slew at TT is
+  judged (60 ps), and the gates' and buffers' own clock pins are reported.
+- Power study scripts: `flow/power_study.sh` (instance power of any stage's database
+  at the whole workload), `flow/power_split.py`, `flow/power_enables.py`.
+
+Tried and taken out again (`runs/r25_clone_trials.rst`): gate clones of up to 64
+registers within 56 um (660 gates in place of 1,290, 1.3 mW less at the tree stage, but
+90 ps of register clock pin slew at TT behind the largest gate, run r26), lifted clones
+sharing one buffer per leaf (624 lifts into 59 buffers, but the tree spread 71.6 ps at
+SS, run r25), a slew limit on the sized clock cells (r25, r27), and the threshold
+voltage recovery at the tree stage, where the repair after it raised the skew at SS to
+80.6 ps (r27).
+
+Still open for release 1.4:
+
+- Power: no change on main has yet been shown at sign-off. The threshold voltage
+  recovery is worth about 0.6 mW and the global route's margins cost some hold buffers,
+  so main alone is not expected to reach the 10% aim (21.5 mW). The clock network's
+  lift buffers and clones (4.6 mW at the end of r24) are where the rest must come
+  from, and the trials so far broke the skew or the clock pin slew.
+- Hold of at least 8 ps at sign-off in both modes at every corner: the flow now repairs
+  in sign-off's view, but no run has shown the figure yet.
+- Skew aim of 74 ps at SS after the route (release 1.3: 76.0 ps), the tree's own clock
+  pins (up to 122.5 ps at TT on gate clock pins and on the early branch's cluster
+  buffers, r24's tree stage), and the DRC window count on the release 1.4 GDS.
+- Run time: r24's stages on this machine were ``4_cts`` 1,248 s, ``5_balance`` 682 s,
+  ``5_grt`` 487 s, ``5_route`` 2,336 s (beside trials), ECO 1,738 s (one routed pass);
+  a clean `make signoff` of 884fb6e on a slower machine of the same kind, where
+  synthesis took 149 s, ran 4 h 55 min (17,670 s; ``4_cts`` 3,160 s, ``5_route``
+  3,455 s, ECO 2,987 s). The aim of 4 hours on that machine is not yet met.
+
 What release 1.3 changed from release 1.2, each shown by r22:
 
 - The core clock tree meets skew and insertion at its own stage and after the route
