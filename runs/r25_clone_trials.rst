@@ -80,3 +80,26 @@ around the tree, and the latest register (``hit_out_step[13]``) came 4.7 ps late
 and 5.8 ps later at FF. Commit 3066b02 took the leaves' limit out and moved the
 recovery to the ECO's first extraction, where the cells keep their places and a swap
 needs no reroute.
+
+Shared lifts on release 1.3's clones (trial)
+--------------------------------------------
+
+A trial on r24's placement with release 1.3's clones, lifted clones moved onto one
+``BUFx12f`` per leaf, and late clones moved back to their leaves (the 3066b02 flow with
+the procedures of 124b1bd and that change) shared 762 lifts into 54 buffers and ended
+its tree stage with 189 lifts of its own, a spread of 32.6 ps at SS and 49.0 ps at FF
+(r24: 34.5 and 38.1 ps). ``flow/power_study.sh`` on its ``4_cts_tree.odb``:
+
+====================  ==========  ==========
+Kind (mW)             r24         trial
+====================  ==========  ==========
+clock lift buffers    1.577       0.503
+clock gates           2.274       2.447
+shared buffers and    0.276       1.404
+fabric tree
+standard cells        23.626      23.504
+====================  ==========  ==========
+
+A lift costs little of its own. Most of its power is the clone's clock pin that it
+drives, which switches just as often behind a shared buffer, and the shared buffers'
+own internal power took up what the lifts saved. Sharing is not pursued further.
