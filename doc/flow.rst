@@ -185,10 +185,11 @@ repair in the same session stops with EST-0104, so the stage ends there.
 
 Stage 5_grt routes the balanced database again, gives the tree's insertion range from
 that route (``clock global route``), and repairs the design against its wire
-estimates (setup margin 5 ps, hold margin 20 ps, data pins held to 300 ps of slew),
-with each change rerouted incrementally. With a hold margin of 10 ps and the
-libraries' 320 ps, run r22's routed database came out at -3.8 ps of hold at FF with 43
-data pins over the ECO's 310 ps, which cost the ECO a routed pass. The overflow is read from the last ``Total`` line of the router's
+estimates (setup margin 5 ps, hold margin 10 ps, data pins held to 300 ps of slew),
+with each change rerouted incrementally. With the libraries' 320 ps, run r22's routed
+database came out with 43 data pins over the ECO's 310 ps, which alone cost the ECO a
+routed pass. A hold margin of 20 ps was tried in run r28 and stopped: it found 14,496
+endpoints under the margin and had added 4,145 buffers when it was stopped. The overflow is read from the last ``Total`` line of the router's
 congestion table, and a congestion report from the incremental route counts as
 overflow too. Any overflow stops the stage, since the detailed router would not
 converge.

@@ -27,15 +27,16 @@ tree_extremes fast
 
 # Repair
 # Slew and capacitance first, then setup and hold. Each edit is rerouted incrementally.
-# The routed database lost hold against this stage's estimate and gained data pins over
-# the slew limit (run r22: hold -0.6 ps at FF here, -3.8 ps after the route, and 43 pins
-# over 310 ps), which cost the ECO a routed pass of about 23 minutes. So data pins are
-# held 20 ps inside the libraries' 320 ps limit here, and hold gets a margin of 20 ps.
+# The routed database gained data pins over the slew limit (run r22: 43 pins over the
+# ECO's 310 ps), which cost the ECO a routed pass of about 23 minutes, so data pins are
+# held 20 ps inside the libraries' 320 ps limit here. A hold margin of 20 ps in place of
+# 10 found 14,496 endpoints under it and had added 4,145 buffers (+1.2% of cell area)
+# when run r28 was stopped, so hold keeps 10 ps and the ECO mends the rest.
 global_route -start_incremental
 set_max_transition 300 [current_design]
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 20 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 set_max_transition 320 [current_design]
 set_placement_padding -global -left 1 -right 1
 detailed_placement

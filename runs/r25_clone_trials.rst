@@ -103,3 +103,20 @@ standard cells        23.626      23.504
 A lift costs little of its own. Most of its power is the clone's clock pin that it
 drives, which switches just as often behind a shared buffer, and the shared buffers'
 own internal power took up what the lifts saved. Sharing is not pursued further.
+
+r28: release 1.3's tree with the new view, stopped in the global route's hold repair
+-------------------------------------------------------------------------------------
+
+At 3066b02 (release 1.3's tree, constraints read after the parasitics, the global
+route's repair with 20 ps of hold margin and 300 ps of data slew, the ECO at three
+corners with the threshold voltage recovery) the tree stage repeated r22's tree and
+passed its clock check with r22's figures (77.0 / 68.6 / 69.9 ps of skew at SS / TT /
+FF), with setup at -0.9 ps at SS and hold at +4.8 ps at FF after repair (r24: -0.1 and
++4.8 ps). The balance on the first global route reached r22's spread at SS (22.4 ps,
+289.5 to 311.8 ps) and 47.2 ps at FF (r22: 44.3 ps), and the second global route read
+23.0 ps at SS and 37.1 ps at FF. Its repair then met 17 slew violations under 300 ps
+(34 buffers) and 78 setup endpoints, and its hold repair found 14,496 endpoints under
+the 20 ps margin. After 4,145 buffers (+1.2% of cell area), with the worst endpoint
+(``u_fill_unit.entry_data[852]/SI``) still at 11.3 ps, the run was stopped, and the
+margin went back to 10 ps. Stage times, beside the trials: ``4_cts`` 1,709 s,
+``5_balance`` 913 s.

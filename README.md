@@ -69,9 +69,10 @@ What main changes, and what each change showed:
   database 17,631 cells, 16,612 of them flops; at the tree stage the same kind of swap
   saved 0.58 mW). The swaps took setup at SS from +42.7 to +4.8 ps, which the ECO's
   repair has to mend in a routed pass.
-- **Global route repair** with 20 ps of hold margin and data pins held to 300 ps, since
-  r22's route came out at -3.8 ps of hold at FF and 43 pins over the ECO's 310 ps,
-  which cost a routed ECO pass.
+- **Global route repair** with data pins held to 300 ps, since r22's route came out with
+  43 pins over the ECO's 310 ps, which cost a routed ECO pass. A hold margin of 20 ps
+  there in place of 10 (run r28) found 14,496 endpoints under it and had added 4,145
+  buffers when the run was stopped, so it stays at 10 ps.
 - **Clock check** (`check/clock_tree.py`): register and SRAM clock pin slew at TT is
   judged (60 ps), and the gates' and buffers' own clock pins are reported.
 - Power study scripts: `flow/power_study.sh` (instance power of any stage's database
