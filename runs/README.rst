@@ -107,9 +107,9 @@ r26    clock tree          +12.4     0         +7.8      --            97,071 i.
                                                                                              90 ps register pin slew)
 r27    clock tree          +15.0     0         +4.4      --            98,165 i.   --        70347a9, r25_clone_trials;
                                                                                              clock check failed (80.6 ps)
-r28    global route        -0.9      --        +4.8      --            98,168 i.   --        3066b02, r25_clone_trials;
-                                                                                             figures of the tree stage;
-                                                                                             stopped in hold repair
+r28    clock tree          -0.9      --        +4.8      --            98,168 i.   --        3066b02, r25_clone_trials;
+                                                                                             stopped in the global route's
+                                                                                             hold repair
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

@@ -39,8 +39,11 @@ final database at the same commit both give **SIGNOFF PASS** (29 checks passed, 
 ### Toward release 1.4
 
 Main is ahead of release 1.3 by the flow changes and studies below. They are not yet a
-release: the flow on main (commit 3066b02) has not yet run from synthesis to sign-off,
-and release 1.3 stays the signed-off hand-off. Release 1.4's aim is standard-cell power
+release: the flow on main (the `flow/` of commit 5b81122) has not yet run from
+synthesis to sign-off, and release 1.3 stays the signed-off hand-off. Its tree stage
+and first global route gave release 1.3's figures in run r28 (skew 77.0 / 68.6 /
+69.9 ps at the tree stage, balanced spread 22.4 ps at SS), which was stopped in the
+second global route's repair with a hold margin that has since been taken back. Release 1.4's aim is standard-cell power
 at the workload at least 10% below release 1.3's, with every release 1.3 target held.
 
 Where release 1.3's power goes. Run r24, a clean `make signoff` of release 1.3 on this
