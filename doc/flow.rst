@@ -578,6 +578,14 @@ checks, views             min         min         checks, then the views (17 min
 Whole ``make signoff``    8,130 s     15,581 s    2 h 15 min against 4 h 20 min
 ========================  ==========  ==========  ======================================
 
+Machines of the same kind differ in speed, and synthesis's wall time is the gauge.
+Run r24 (884fb6e, release 1.3's flow) took 63 s for synthesis, 1,248 s for the tree
+stage, 682 s for the balance, 487 s for the global route, 2,336 s for the detailed route
+beside trial runs and 1,738 s for the ECO's one routed pass. A clean run of the same
+commit on a slower machine of the kind, where synthesis took 149 s, took 4 h 55 min
+(17,670 s), with 3,160 s for the tree stage, 3,455 s for the detailed route and
+2,987 s for the ECO, so a whole run there leaves little of a working session.
+
 The routed ECO pass takes about 23 minutes whatever it has to reroute, because the
 detailed router goes over the whole die at least once. On an earlier machine of the
 same size that ran the flow about half as fast, the whole run would take about 4 to 5
