@@ -43,8 +43,9 @@ release: the flow on main (the `flow/` of commit 5b81122) has not yet run from
 synthesis to sign-off, and release 1.3 stays the signed-off hand-off. Its tree stage
 and first global route gave release 1.3's figures in run r28 (skew 77.0 / 68.6 /
 69.9 ps at the tree stage, balanced spread 22.4 ps at SS), which was stopped in the
-second global route's repair with a hold margin that has since been taken back. Release 1.4's aim is standard-cell power
-at the workload at least 10% below release 1.3's, with every release 1.3 target held.
+second global route's repair with a hold margin that has since been taken back.
+Release 1.4's aim is standard-cell power at the workload at least 10% below release
+1.3's, with every release 1.3 target held.
 
 Where release 1.3's power goes. Run r24, a clean `make signoff` of release 1.3 on this
 machine (synthesis 63 s, against r22's 71 s), repeated r22 figure for figure and gave
@@ -92,8 +93,8 @@ voltage recovery at the tree stage, where the repair after it raised the skew at
 Still open for release 1.4:
 
 - Power: no change on main has yet been shown at sign-off. The threshold voltage
-  recovery is worth about 0.6 mW and the global route's margins cost some hold buffers,
-  so main alone is not expected to reach the 10% aim (21.5 mW). The clock network's
+  recovery is worth about 0.6 mW, so main alone is not expected to reach the 10% aim
+  (21.5 mW). The clock network's
   lift buffers and clones (4.6 mW at the end of r24) are where the rest must come
   from, and the trials so far broke the skew or the clock pin slew.
 - Hold of at least 8 ps at sign-off in both modes at every corner: the flow now repairs
@@ -101,10 +102,10 @@ Still open for release 1.4:
 - Skew aim of 74 ps at SS after the route (release 1.3: 76.0 ps), the tree's own clock
   pins (up to 122.5 ps at TT on gate clock pins and on the early branch's cluster
   buffers, r24's tree stage), and the DRC window count on the release 1.4 GDS.
-- Run time: r24's stages on this machine were ``4_cts`` 1,248 s, ``5_balance`` 682 s,
-  ``5_grt`` 487 s, ``5_route`` 2,336 s (beside trials), ECO 1,738 s (one routed pass);
+- Run time: r24's stages on this machine were `4_cts` 1,248 s, `5_balance` 682 s,
+  `5_grt` 487 s, `5_route` 2,336 s (beside trials), ECO 1,738 s (one routed pass);
   a clean `make signoff` of 884fb6e on a slower machine of the same kind, where
-  synthesis took 149 s, ran 4 h 55 min (17,670 s; ``4_cts`` 3,160 s, ``5_route``
+  synthesis took 149 s, ran 4 h 55 min (17,670 s; `4_cts` 3,160 s, `5_route`
   3,455 s, ECO 2,987 s). The aim of 4 hours on that machine is not yet met.
 
 What release 1.3 changed from release 1.2, each shown by r22:
