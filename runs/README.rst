@@ -110,6 +110,9 @@ r27    clock tree          +15.0     0         +4.4      --            98,165 i.
 r28    clock tree          -0.9      --        +4.8      --            98,168 i.   --        3066b02, r25_clone_trials;
                                                                                              stopped in the global route's
                                                                                              hold repair
+r29    global route        -0.7      -0.0015   +7.8      0             99,167 i.   --        1c947d0, r25_clone_trials;
+                                                                                             r28's folder from the second
+                                                                                             global route
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

@@ -120,3 +120,12 @@ the 20 ps margin. After 4,145 buffers (+1.2% of cell area), with the worst endpo
 (``u_fill_unit.entry_data[852]/SI``) still at 11.3 ps, the run was stopped, and the
 margin went back to 10 ps. Stage times, beside the trials: ``4_cts`` 1,709 s,
 ``5_balance`` 913 s.
+
+r29: the landed flow from the second global route
+-------------------------------------------------
+
+The same folder pulled to 1c947d0 (hold margin back to 10 ps) started again at the
+second global route (449 s): 17 slew violations under 300 ps (34 buffers), 447 hold
+buffers for 422 endpoints, no overflow, and setup -0.7 ps at SS, hold +7.8 ps at FF
+against the global route's estimates (r22 and r24: -7.1 and -0.6 ps). The detailed
+route was running when these lines were written.
