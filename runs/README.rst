@@ -112,7 +112,9 @@ r28    clock tree          -0.9      --        +4.8      --            98,168 i.
                                                                                              hold repair
 r29    global route        -0.7      -0.0015   +7.8      0             99,167 i.   --        1c947d0, r25_clone_trials;
                                                                                              r28's folder from the second
-                                                                                             global route
+                                                                                             global route; detailed route
+                                                                                             0 violations; cut off in the
+                                                                                             ECO
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

@@ -128,4 +128,6 @@ The same folder pulled to 1c947d0 (hold margin back to 10 ps) started again at t
 second global route (449 s): 17 slew violations under 300 ps (34 buffers), 447 hold
 buffers for 422 endpoints, no overflow, and setup -0.7 ps at SS, hold +7.8 ps at FF
 against the global route's estimates (r22 and r24: -7.1 and -0.6 ps). The detailed
-route was running when these lines were written.
+route ended with no violation in 2,057 s (17,328 / 1,763 / 756 / 18 / 6 / 6 / 0 after
+each iteration). The ECO stage was running when the session ended, so r29 has no
+final database and no sign-off figures.

@@ -43,7 +43,10 @@ release: the flow on main (the `flow/` of commit 5b81122) has not yet run from
 synthesis to sign-off, and release 1.3 stays the signed-off hand-off. Its tree stage
 and first global route gave release 1.3's figures in run r28 (skew 77.0 / 68.6 /
 69.9 ps at the tree stage, balanced spread 22.4 ps at SS), which was stopped in the
-second global route's repair with a hold margin that has since been taken back.
+second global route's repair with a hold margin that has since been taken back. Run
+r29 took the same folder on from there with the landed flow: the global route at
+-0.7 ps of setup at SS and +7.8 ps of hold at FF, and a detailed route with no
+violation; it was cut off in the ECO by the end of the working session.
 Release 1.4's aim is standard-cell power at the workload at least 10% below release
 1.3's, with every release 1.3 target held.
 
