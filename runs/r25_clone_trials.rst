@@ -129,5 +129,20 @@ second global route (449 s): 17 slew violations under 300 ps (34 buffers), 447 h
 buffers for 422 endpoints, no overflow, and setup -0.7 ps at SS, hold +7.8 ps at FF
 against the global route's estimates (r22 and r24: -7.1 and -0.6 ps). The detailed
 route ended with no violation in 2,057 s (17,328 / 1,763 / 756 / 18 / 6 / 6 / 0 after
-each iteration). The ECO stage was running when the session ended, so r29 has no
-final database and no sign-off figures.
+each iteration). The ECO's first extraction, timed at three corners with the
+constraints read after the SPEF:
+
+=================================  =========  =========  =========  ==========
+Figure (ps)                        SS         TT         FF         Slew pins
+=================================  =========  =========  =========  ==========
+setup, pass 0                      +35.79     +136.69    +183.29    6
+hold, pass 0                       +13.08     +9.23      +1.39
+setup after the threshold          +4.57      +136.35    +183.13    48
+voltage recovery
+hold after the recovery            +16.88     +11.03     +5.50
+=================================  =========  =========  =========  ==========
+
+The 300 ps limit at the global route left 6 data pins over 310 ps where r22 had 43.
+The first routed pass placed 125 cells anew and rerouted 237 nets. The stage was
+still running when the session ended, so r29 has no final database and no sign-off
+figures.
