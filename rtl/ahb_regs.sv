@@ -69,7 +69,9 @@ module ahb_regs (
             phase_write <= 1'b0;
             phase_size_ok <= 1'b0;
             phase_addr <= '0;
-            error_second <= 1'b0;
+            // An ERROR response begun at the edge that enters reset still gets its second
+            // cycle: the reset drops the transfer, not the response.
+            error_second <= error_first;
         end else begin
             if (ahb_hready) begin
                 phase_valid <= ahb_hsel & ahb_htrans[1];

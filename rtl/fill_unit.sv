@@ -1,9 +1,9 @@
-// AXI4 read master for brick fills and the per-frame pyramid load.
-// Requests go out in order with up to four bursts outstanding, and their kinds wait in a
-// small queue because reads return in order. Beats are registered at the port and then
-// written into the lanes of a four-entry word buffer: four beats make one word for all eight
-// banks, two beats one pyramid word. R is back-pressured once three entries hold finished
-// words.
+// AXI4 read master for brick fills and the per-frame pyramid load. Every request waits in
+// a four-entry burst queue, which the address channel reads in order and the returning
+// beats retire from its head, so a request is refused only with four bursts outstanding.
+// Beats are registered at the port and gathered into a four-entry word buffer, four beats
+// to one word for all eight banks and two to one pyramid word. R is back-pressured once
+// three entries hold finished words.
 module fill_unit (
     input  logic         clk,
     input  logic         rst,
@@ -76,10 +76,14 @@ module fill_unit (
     // burst queue and request issue
     logic [1:0]  queue_kind [4];
     logic [3:0]  queue_id [4];
+    logic [14:0] queue_index [4];
     logic [1:0]  queue_head;
     logic [1:0]  queue_tail;
     logic [2:0]  queue_count;
+    logic [1:0]  issue_ptr;
+    logic [2:0]  issue_count;
     logic        issue_valid;
+    logic        issue_load;
     logic        issue_pyramid;
     logic        issue_coarse;
     logic [14:0] issue_index;
@@ -93,7 +97,9 @@ module fill_unit (
     logic [3:0]  push_id;
     logic        request_free;
 
-    assign request_free = ~issue_valid & ~axi_arvalid & (queue_count != 3'd4);
+    // A request is refused only with the queue full, never while an address waits, because
+    // the token holder's reserved fill place must always be accepted.
+    assign request_free = (queue_count != 3'd4);
     assign fill_req_ready = request_free & ~pyr_active & ~rst;
     assign accept_brick = fill_req_valid & fill_req_ready;
     assign accept_pyramid = request_free & pyr_active & (pyr_next <= 5'd16) & ~rst;
@@ -125,15 +131,25 @@ module fill_unit (
         if (push) begin
             queue_kind[queue_tail] <= push_kind;
             queue_id[queue_tail] <= push_id;
+            queue_index[queue_tail] <= accept_brick ? fill_req_brick : {10'd0, pyr_next};
         end
     end
+
+    // The entries from issue_ptr on have not been presented on AR yet. The oldest of them
+    // loads the address register once it is empty, so axi_arready only clears axi_arvalid.
+    assign issue_valid = (issue_count != 3'd0);
+    assign issue_load = issue_valid & ~axi_arvalid;
+    assign issue_pyramid = (queue_kind[issue_ptr] != BRICK);
+    assign issue_coarse = (queue_kind[issue_ptr] == COARSE);
+    assign issue_index = queue_index[issue_ptr];
 
     always_ff @(posedge clk_unit) begin
         if (rst) begin
             queue_head <= '0;
             queue_tail <= '0;
             queue_count <= '0;
-            issue_valid <= 1'b0;
+            issue_ptr <= '0;
+            issue_count <= '0;
             pyr_active <= 1'b0;
             pyr_next <= '0;
             requests_idle <= 1'b1;
@@ -148,12 +164,10 @@ module fill_unit (
             pyr_active <= pyr_active_next;
             requests_idle <= (queue_count_next == 3'd0) & ~pyr_active_next;
 
-            issue_valid <= push;
-            if (push) begin
-                issue_pyramid <= accept_pyramid;
-                issue_coarse <= accept_pyramid & pyr_next[4];
-                issue_index <= accept_brick ? fill_req_brick : {10'd0, pyr_next};
+            if (issue_load) begin
+                issue_ptr <= issue_ptr + 2'd1;
             end
+            issue_count <= issue_count + {2'd0, push} - {2'd0, issue_load};
 
             if (pyr_load_start) begin
                 pyr_next <= '0;
@@ -164,8 +178,8 @@ module fill_unit (
     end
 
     // read address
-    // The base add sits one cycle after the request so that the allocator's brick index
-    // does not run straight into a 30-bit adder.
+    // The base add starts from the queue entry, a cycle after the request, so that the
+    // allocator's brick index does not run straight into a 30-bit adder.
     logic [39:10] issue_base;
 
     assign issue_base = issue_pyramid ? cfg_pyramid_base[39:10] : cfg_volume_base[39:10];
@@ -173,7 +187,7 @@ module fill_unit (
     always_ff @(posedge clk_unit) begin
         if (rst) begin
             axi_arvalid <= 1'b0;
-        end else if (issue_valid) begin
+        end else if (issue_load) begin
             axi_arvalid <= 1'b1;
             axi_araddr <= {issue_base + {15'd0, issue_index}, 10'd0};
             axi_arlen <= issue_coarse ? 8'd1 : 8'd63;

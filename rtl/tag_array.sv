@@ -124,7 +124,9 @@ module tag_array (
     assign found_filling = |(alloc_match & filling_q);
     // The last of the four fill places is kept for the token holder. Without it the other
     // rays, woken by the same completion, take every free place first and the holder can
-    // wait for ever.
+    // wait for ever. The fill unit refuses a request only with four bursts outstanding, and
+    // a burst is outstanding only while its slot is filling, so a free place is always an
+    // accepted request.
     logic [4:0] filling_count;
     logic       fill_place_free;
 
