@@ -55,9 +55,10 @@ Clock             Frequency  Serves
 ``clk_fabric``    500 MHz    AHB-Lite and the software registers
 ================  =========  =====================================================
 
-The two clocks are asynchronous, so the SoC may take them from any sources. In scan
-shift mode both run at 100 MHz. The setup uncertainty is 30 ps on ``clk_core`` and
-60 ps on ``clk_fabric``, and the hold uncertainty is 8 ps on both.
+The two clocks are asynchronous, so the SoC may take them from any sources. Each clock
+may run at any frequency up to its rated one, and no ratio between them is required.
+In scan shift mode both run at 100 MHz. The setup uncertainty is 30 ps on ``clk_core``
+and 60 ps on ``clk_fabric``, and the hold uncertainty is 8 ps on both.
 
 Insertion delay
 ---------------
@@ -154,27 +155,31 @@ asynchronously to their clocks. Each is released inside the block through its ow
 ``reset_sync``. The logic enters reset on the second clock edge after the pin falls and
 leaves it on the fourth edge after the pin rises, one edge later when the rise lands
 near an edge. A pulse must last at least 8 cycles of its own clock (8 ns for the core,
-16 ns for the fabric), and the clock must run during it. No port accepts a transfer
-while the logic behind it is in reset.
+16 ns for the fabric), and the clock must run during it. ``ray_ready`` is low from the
+second edge after ``rst_core_n`` falls, and ``hit_valid``, ``axi_arvalid`` and
+``axi_rready`` from the third, so a record, an address or a beat can still complete
+at the third edge.
 
 The two resets are independent and may be released in either order. At power-up we
 assert both, release both, and then let software program the registers and start a
-frame. The NoC port must be reset together with the core, or have no read outstanding
-when ``rst_core_n`` is asserted, because the core reset makes the block forget its
-outstanding reads, and a beat that arrived afterwards would be taken as part of a later
-burst.
+frame. The NoC port must be reset together with the core, or hold ``axi_arready`` low
+with no read outstanding from before ``rst_core_n`` falls until it rises, because the
+core reset makes the block forget its outstanding reads and the address it presents,
+and a beat that arrived afterwards would be taken as part of a later burst.
 
 =======================  ==========================================================
 Reset alone              What the other side sees
 =======================  ==========================================================
 Core reset               ``ray_ready``, ``hit_valid``, ``axi_arvalid`` and
-                         ``axi_rready`` low. Rays in flight are dropped without a
-                         record. The fabric side keeps running, ``STATUS`` shows
+                         ``axi_rready`` low, from the edges given above. Rays in
+                         flight are dropped without a record. The fabric side
+                         keeps running, ``STATUS`` shows
                          core in reset while it lasts and frame valid clear
                          afterwards, and ``ray_ready`` stays low until software
                          completes a new frame start
-Fabric reset             The registers return to their reset values,
-                         ``ahb_hreadyout`` stays high, and transfers during the
+Fabric reset             The registers return to their reset values. A response
+                         to a transfer taken before the reset completes, and
+                         ``ahb_hreadyout`` then stays high. Transfers during the
                          reset have no effect and read 0. The core and its streams
                          keep running, and a running frame finishes with its
                          captured configuration. Software must program the
@@ -310,7 +315,7 @@ A frame runs as follows.
    clipped to the volume, in small screen tiles, because the 16 cached bricks serve
    only rays that are close together.
 5. Collect one record for each ray, matched by pixel ID, since records leave in any
-   order. ``STATUS`` bit 2 clears when no ray is in flight.
+   order.
 6. Check ``STATUS`` bit 3. A fill error gives records with status 2 for the affected
    rays, and the next frame start clears it.
 

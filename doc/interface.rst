@@ -104,15 +104,16 @@ Ray and record streams
 
 Both streams use valid and ready. A transfer happens in a cycle where both are high.
 The producer holds ``ray_data`` stable while ``ray_valid`` is high and ``ray_ready``
-low, and the block does the same for ``hit_data``. The block never withdraws
-``hit_valid`` before the transfer. ``hit_valid`` and ``hit_data`` come straight from
-flops, and a record reaches them one cycle after it is finished.
+low, and the block does the same for ``hit_data``. The producer may drop ``ray_valid``
+before the transfer. The block never withdraws ``hit_valid`` before the transfer.
+``hit_valid`` and ``hit_data`` come straight from flops, and a record reaches them one
+cycle after it is finished.
 
 ``ray_ready`` is high only while all of these hold: a ray slot is free, the frame is
 valid, no command is pending, the core clock runs behind its root gate and the core
-is out of reset. When the block is idle, a rising ``ray_valid`` opens the root gate
-and ``ray_ready`` follows a few cycles later. The ready of either stream may fall in
-any cycle.
+is out of reset. When the block is idle, a rising ``ray_valid`` opens the root gate,
+``ray_ready`` rises at the first core edge after it, and the first ray transfers at
+the second edge. The ready of either stream may fall in any cycle.
 
 Every accepted ray gives exactly one record, except rays dropped by a core reset.
 Records leave in any order, so the consumer matches them by pixel ID. ``hit_ready``
@@ -139,15 +140,18 @@ each. The block counts beats and ignores ``axi_rlast``. ``axi_araddr`` and
 ``axi_arlen`` are stable while ``axi_arvalid`` is high, and ``axi_arvalid`` stays high
 until ``axi_arready``. ``axi_rready`` may fall in any cycle. It is high while at least
 two of the four word buffer entries are free of finished words, because every beat is
-registered at the port and reaches the buffer one cycle after its transfer. Beats are
-still accepted every cycle as long as the words are written on.
+registered at the port and reaches the buffer one cycle after its transfer. Brick
+words are written into the banks one per bubble, and a bubble is inserted only once
+the previous one has reached T, so a brick burst moves one bank word of four beats
+every five cycles. ``axi_rready`` is therefore low for about one beat cycle in five
+during brick bursts, and never during pyramid loads.
 
 ``axi_rresp`` OKAY (0) and EXOKAY (1) are good beats. SLVERR (2) and DECERR (3) are
 errors. A brick burst with an error beat still takes all 64 beats, and every ray that
-samples that brick until the next invalidate or frame start ends with a fill-error
-record. A pyramid beat with an error is written as code 0 for all 32 codes it covers,
-which only makes rays sample more. Either sets the sticky fill-error bit in
-``STATUS``.
+samples that brick while the brick stays in the cache ends with a fill-error record.
+A brick that is replaced is fetched again when a ray next needs it. A pyramid beat
+with an error is written as code 0 for all 32 codes it covers, which only makes rays
+sample more. Either sets the sticky fill-error bit in ``STATUS``.
 
 AHB-Lite slave
 ==============
@@ -171,6 +175,7 @@ Offset        Name                 Access  Reset   Fields
 ============  ===================  ======  ======  ==============================================
 0x000         CTRL                 W       0       Bit 0 issues frame start, bit 1 issues cache
                                                    invalidate. Frame start wins if both are set.
+                                                   A write with neither bit has no effect.
                                                    Ignored while a command is pending. Reads 0
 0x004         STATUS               R               See below
 0x008         VOLUME_BASE_LO       RW      0       Bits 31:10 of ``volume_base``, bits 9:0 read 0
@@ -188,7 +193,9 @@ Offset        Name                 Access  Reset   Fields
 0x104         PERF_MISSES          R       0       Samples that missed the cache
 0x108         PERF_FILLS           R       0       Brick fills started
 0x10C         PERF_RAYS            R       0       Rays accepted
-0x110         PERF_RECORDS         R       0       Records sent
+0x110         PERF_RECORDS         R       0       Records moved to the hit port
+                                                   register, one more than those
+                                                   transferred while one waits there
 0x114         PERF_BUSY            R       0       Core cycles with the root clock gate open
 ============  ===================  ======  ======  ==============================================
 
@@ -245,7 +252,9 @@ A fabric reset in the middle of a command handshake
    Either the command is dropped before the core captures it, or the core captures the
    values offered at the ``CTRL`` write and runs the command to its end. Which of the
    two happens depends on the phase, and both are allowed. The captured values are
-   never the reset defaults or a mixture. Software that cannot tell which happened
+   never the reset defaults or a mixture. ``STATUS`` bit 0 reads 0 at once after the
+   fabric reset, even while a command that the core captured is still running, and a
+   command issued then runs after it. Software that cannot tell which happened
    waits for ``STATUS`` bit 0 to clear and issues the command again, which is
    harmless for both commands.
 
@@ -267,22 +276,26 @@ Resets at the ports
 The logic behind each clock enters reset on the second clock edge after its reset
 pin falls and leaves it on the fourth edge after the pin rises (one edge later if the
 rise lands near an edge). A reset pulse must last at least 8 cycles of its own clock.
-No port accepts a transfer while the logic behind it is in reset. Transfers completed
-before the logic enters reset are then dropped by the reset.
+Each port closes at the edge that the table gives, and transfers completed before
+then are dropped by the reset.
 
 ======================  ================================================================
 Reset                   Seen at the ports
 ======================  ================================================================
-``rst_core_n`` alone    ``ray_ready``, ``hit_valid``, ``axi_arvalid`` and ``axi_rready``
-                        low. Every ray in flight is dropped without a record. After the
-                        reset, ``ray_ready`` stays low until a frame start completes.
-                        AHB-Lite keeps working, and ``STATUS`` shows core in reset, then
-                        frame valid clear
-``rst_fabric_n`` alone  Every register returns to its reset value, ``ahb_hreadyout``
-                        stays high, and transfers during the reset have no effect and
-                        read 0. The core and its streams keep running with the
-                        configuration they captured
+``rst_core_n`` alone    ``ray_ready`` is low from the second edge after the pin falls,
+                        ``hit_valid``, ``axi_arvalid`` and ``axi_rready`` from the
+                        third. Every ray in flight is dropped without a record. After
+                        the reset, ``ray_ready`` stays low until a frame start
+                        completes. AHB-Lite keeps working, and ``STATUS`` shows core
+                        in reset, then frame valid clear
+``rst_fabric_n`` alone  Every register returns to its reset value. A response to a
+                        transfer taken before the reset completes, and
+                        ``ahb_hreadyout`` then stays high. Transfers during the reset
+                        have no effect and read 0. The core and its streams keep
+                        running with the configuration they captured
 ======================  ================================================================
 
-The NoC port must be reset with the core, or have no read outstanding when the core
-reset is asserted, because the block forgets its outstanding reads.
+The NoC port must be reset with the core, or hold ``axi_arready`` low with no read
+outstanding from before ``rst_core_n`` falls until it rises, because the block forgets
+its outstanding reads and can present an address until the third edge after the pin
+falls.

@@ -493,6 +493,13 @@ completion wakes all waiting rays, the others reach W first and take every free
 place, and the holder can miss for ever (the ``axi_errors`` and ``reset_core`` bench
 runs showed this with eight rays waiting and six slots locked).
 
+A fill place is the only resource that an allocation takes from the fill unit. Every
+request waits in the fill unit's four-entry burst queue until its last beat, and the
+address channel reads the queue in order, so a request is refused only while four
+bursts are outstanding, never while an address waits for ``axi_arready`` or in the
+cycle after another request. A burst is outstanding only while its slot is filling,
+so whenever a fill place is free for a ray at W, its request is taken in that cycle.
+
 The holder needs at most eight slots, one for each corner's brick, so eight slots
 remain unlocked. With at most four of them filling, at least four can be replaced,
 and each fill that the holder requests stays resident until it is used. The holder
@@ -508,7 +515,8 @@ Fills and bank writes
 ---------------------
 
 The fill unit keeps up to four brick fills outstanding, each one 64-beat burst
-(``axi_arlen`` = 63), and gathers four beats into one 64-bit word for each bank. Bank
+(``axi_arlen`` = 63), presents their addresses in order from the burst queue, and
+gathers four beats into one 64-bit word for each bank. Bank
 writes use issue slots that the scheduler leaves empty. When the fill unit has a word
 ready, I inserts one bubble instead of a ray, and when the bubble reaches T the eight
 banks take the word at ``16 * slot + word``. No second bubble is inserted for a word
@@ -676,7 +684,9 @@ pipeline with no back-pressure: the 11-stage restoring divider, the refinement, 
 gradient, and an output FIFO of ``OUT_DEPTH`` = 8 records in front of ``hit_valid``.
 
 The loop holds ``OUT_DEPTH`` credits. It takes one at W for every record (hit, miss
-or fill error) and gets one back for every record transferred at the hit port. A ray
+or fill error) and gets one back when a record moves from the FIFO into the hit port's
+output register, so up to nine records can wait behind the port, eight in the FIFO
+and one in the port register. A ray
 that ends with no credit left is written back unchanged and stays ready, so it
 repeats the same sample later. The records in the hit unit and the FIFO can never
 outnumber the credits taken, so a FIFO of ``OUT_DEPTH`` entries never overflows, even
@@ -700,8 +710,9 @@ snapshot, which is not a command.
 Command sequence
 ----------------
 
-1. A ``CTRL`` write with no command pending copies every configuration register and
-   the command code into the shadow copy and raises ``req``. A ``CTRL`` write while a
+1. A ``CTRL`` write that sets bit 0 or bit 1 with no command pending copies every
+   configuration register and the command code into the shadow copy and raises
+   ``req``. A ``CTRL`` write while a
    command is pending is ignored.
 2. The core sees ``req`` through a two-flop synchronizer. From then on ``ray_ready``
    is low.
@@ -730,8 +741,8 @@ The frame sequence from software is:
 2. Write ``CTRL`` = 1 (frame start).
 3. Wait until ``STATUS`` shows no command pending and frame valid.
 4. Send rays. ``ray_ready`` is high while the frame is valid and a slot is free.
-5. Collect one record for each ray, or wait for ``STATUS`` bit 2 (rays in flight) to
-   clear.
+5. Collect one record for each ray. ``STATUS`` bit 2 (rays in flight) can clear
+   before the last records have left the hit port.
 
 Software may issue the next frame start while rays are still in flight. It takes
 effect once they have drained.
@@ -805,18 +816,21 @@ Core reset alone
 
 The core reset drops every ray without a record, invalidates the cache, clears the
 locks, the token, ``frame_valid``, the counters, the sticky fill-error bit and the fill
-unit, and holds ``ray_ready``, ``axi_arvalid``, ``axi_rready`` and ``hit_valid`` low.
+unit, and holds ``ray_ready`` low from the second edge after the pin falls and
+``axi_arvalid``, ``axi_rready`` and ``hit_valid`` from the third.
 The captured configuration registers keep their values. If ``req`` is still high when
 the reset ends, the core runs the command again. Because the fill unit forgets its
-reads, the NoC port must be reset with the core or have no read outstanding.
+reads and the address it presents, the NoC port must be reset with the core or hold
+``axi_arready`` low with no read outstanding from before the pin falls until it rises.
 The fabric side keeps running, and sees the reset only as ``STATUS`` bit 4 and
 ``frame_valid`` clear.
 
 Fabric reset alone
 ------------------
 
-The fabric reset returns the software-visible registers to their defaults, clears
-``req``, and keeps ``ahb_hreadyout`` high. Transfers during the reset are not
+The fabric reset returns the software-visible registers to their defaults and clears
+``req``. A response to a transfer taken before the reset completes, the second cycle
+of an ERROR response included, and ``ahb_hreadyout`` then stays high. Transfers during the reset are not
 accepted: they have no effect and read 0. The shadow copy and the core are left
 alone, and a command that the core has captured runs to its end with the captured
 values, as does a running frame. The fabric's ``ack`` synchronizer is not cleared by
@@ -1218,12 +1232,13 @@ Macro                          x (um)         y (um)                          Or
 =============================  =============  ==============================  ======  ===============
 Banks 0, 2, 4, 6 (x parity 0)  52 to 68.72    see rows                        MY      east, the spine
 Banks 1, 3, 5, 7 (x parity 1)  97 to 113.72   see rows                        R0      west, the spine
-Pyramid 0 and 1                127.75 to 161  104.016 to 188.016 and 0 to 84  R0      west
+Pyramid 0 and 1                127.75 to 161  104.976 to 188.976 and 0 to 84  R0      west
 =============================  =============  ==============================  ======  ===============
 
-The bank rows from the north follow the (z, y) parity: banks 0 and 1 at y 146.016 to
-188.016, banks 2 and 3 at 104.016 to 146.016, banks 4 and 5 at 42 to 84, and banks 6
-and 7 at 0 to 42. The macros sit flush with the core's south edge, so no short row
+The bank rows from the north follow the (z, y) parity: banks 0 and 1 at y 147.936 to
+189.936, banks 2 and 3 at 104.976 to 146.976, banks 4 and 5 at 42.96 to 84.96, and
+banks 6 and 7 at 0 to 42. The two banks of each stack stand 0.96 um (20 M4 tracks)
+apart, because a bank's lowest data pin on M4 had no room beside an abutted macro. The macros sit flush with the core's south edge, so no short row
 forms beneath them.
 
 Regions
@@ -1238,11 +1253,11 @@ West region          x 0 to 52                              Intake and context f
 Spine                x 68.72 to 97                          Bank addresses, lane selects, voxel registers,
                                                             L1 beside each bank row, L2 between rows, fill
                                                             write data
-Center channel       y 84 to 104.016, full width            Tag array, L3 and the step unit at the spine,
+Center channel       y 84.96 to 104.976, full width         Tag array, L3 and the step unit at the spine,
                                                             scheduler and context file towards the west, the
                                                             root clock gate
 Code select channel  x 113.72 to 127.75                     Pyramid code selects
-North band           y 188.016 to the north edge            Fill unit below the AXI4 pins
+North band           y 189.936 to the north edge            Fill unit below the AXI4 pins
 East strip           x 161 to the east edge                 Hit unit, output FIFO and the hit port
 ===================  =====================================  ================================================
 
@@ -1273,9 +1288,9 @@ Sizes and margins
 The macro area is 8 x 16.72 x 42 = 5,617.92 um2 for the banks plus
 2 x 33.25 x 84 = 5,586 um2 for the pyramid, 11,204 um2 in total.
 
-The core height is set by the macro stack. Two bank rows of 42 um, the center
-channel and two more bank rows give 188.016 um, and the north band above holds the
-fill unit. We use 756 rows of 0.27 um, 204.12 um. At 54% starting utilization, with
+The core height is set by the macro stack. Two bank rows of 42 um 0.96 um apart, the
+center channel and two more such rows give 189.936 um, and the north band above holds
+the fill unit. We use 756 rows of 0.27 um, 204.12 um. At 54% starting utilization, with
 utilization counted as standard cells plus macros over the core area, the core area
 is (cell area + 11,204) / 0.54, and the width is that area over 204.12 um.
 
@@ -1343,9 +1358,9 @@ multiple of 0.048 um. The bank height of 42 um (875 tracks) and the pyramid heig
 84 um (1,750 tracks) keep the rows aligned, but the channel between the lower and the
 upper stacks must also be a whole number of tracks. About 20 um is needed for the
 tag array, L3, the step unit and the scheduler, and the next multiple of 0.048 um is
-20.016 um (417 tracks). The upper macros therefore start at 104.016 um
-(2,167 tracks) and 146.016 um (3,042 tracks). The pyramid slot is the macro's full
-width, 33.25 um.
+20.016 um (417 tracks). With the 0.96 um gap (20 tracks) in each stack, the upper
+macros therefore start at 104.976 um (2,187 tracks) and 147.936 um (3,082 tracks).
+The pyramid slot is the macro's full width, 33.25 um.
 
 The port budgets count from the mean clock arrival at the registers, and every port
 also has a minimum delay of 0 from that arrival, so hold is checked at every port
