@@ -72,7 +72,9 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=lostwake",
-      "+test=faces_skips"
+      "+test=faces_skips",
+      "+test=holder_port",
+      "+test=reset_error"
     ]
   },
   "spec": "doc/specification.rst",

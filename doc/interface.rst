@@ -288,11 +288,12 @@ Reset                   Seen at the ports
                         the reset, ``ray_ready`` stays low until a frame start
                         completes. AHB-Lite keeps working, and ``STATUS`` shows core
                         in reset, then frame valid clear
-``rst_fabric_n`` alone  Every register returns to its reset value. A response to a
-                        transfer taken before the reset completes, and
-                        ``ahb_hreadyout`` then stays high. Transfers during the reset
-                        have no effect and read 0. The core and its streams keep
-                        running with the configuration they captured
+``rst_fabric_n`` alone  Every register returns to its reset value. A transfer whose
+                        address phase is taken up to the second edge after the pin
+                        falls gets its whole response. From the third edge
+                        ``ahb_hreadyout`` stays high, and transfers have no effect
+                        and read 0. The core and its streams keep running with the
+                        configuration they captured
 ======================  ================================================================
 
 The NoC port must be reset with the core, or hold ``axi_arready`` low with no read

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import raycaster_model as model  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES = ["workload", "sphere", "thrash", "faces", "skips", "errors", "frame2", "lostwake", "stall", "codes", "codes_inverse", "replace"]
+CASES = ["workload", "sphere", "thrash", "faces", "skips", "errors", "frame2", "lostwake", "stall", "codes", "codes_inverse", "replace", "holder"]
 failures = []
 
 

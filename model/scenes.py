@@ -752,6 +752,43 @@ def replace():
     assert all(touched[i] == {bricks[i // 2]} for i in range(len(touched))), "replace rays leave their brick"
 
 
+def holder():
+    rng = np.random.default_rng(1201)
+    rays = RayList(0x680000)
+
+    # Origins in 9.15, four rays along brick corner lines and one across them
+    for origin, direction, exit_ in (
+            ((5272471, 507904, 245760), (16383, 7, 5), 1792),
+            ((3060099, 6537216, 5750784), (16383, 7, 5), 4224),
+            ((2985541, 7472246, 3036979), (16241, 2103, -508), 5120),
+            ((3879889, 1818624, 3653632), (16383, 7, 5), 3328),
+            ((1634328, 4702208, 4702208), (16383, 7, 5), 2432)):
+        rays.add(tuple(c / 32768 for c in origin), direction, t_entry=0, t_exit=exit_)
+
+    # Every code 0 and STEP_SCALE 0, so every sample is read at the minimum step whatever
+    # the volume holds. Voxels of the bricks read get positive TSDF, which never ends a ray.
+    pyramid = ([0] * model.BRICKS, [0] * 64)
+    config = model.Config(min_step=0x40, step_scale=0)
+    tsdf = rng.integers(200, 1800, size=(model.SIDE,) * 3, dtype=np.int32)
+    weight = rng.integers(1, 16, size=tsdf.shape, dtype=np.int32)
+    full = ((tsdf << 4) | weight).astype(np.uint16)
+    touched = touched_bricks(model.Frame(full, *pyramid, config), rays.rays)
+    read = set().union(*touched)
+    mask = np.zeros((32, 32, 32), dtype=bool)
+    for brick in read:
+        mask[brick >> 10, (brick >> 5) & 31, brick & 31] = True
+    volume = np.where(mask.repeat(8, 0).repeat(8, 1).repeat(8, 2), full, 0).astype(np.uint16)
+
+    frame, records, _, _ = write_case("holder", volume, config, rays.rays, pyramid=pyramid)
+    for ray in rays.rays:
+        samples = []
+        model.trace(frame, ray, samples)
+        assert all(sample.kind == "positive" for sample in samples), "holder ray samples an empty voxel"
+    assert all(model.unpack_record(r)["status"] == model.STATUS_MISS for r in records)
+    assert [len(bricks) for bricks in touched] == [8, 20, 8, 20, 12], "holder rays read other bricks"
+    print(f"          bricks read {len(read)}, per ray {[len(bricks) for bricks in touched]}")
+
+
 def main():
     workload()
     volume, (sphere_frame, _, _, sphere_beats) = sphere()
@@ -764,6 +801,7 @@ def main():
     stall()
     codes()
     replace()
+    holder()
 
 
 if __name__ == "__main__":

@@ -55,12 +55,16 @@ module ahb_master (
     int          served;
     logic [31:0] result_data;
     bit          result_error;
+    int          result_waits;
+    realtime     result_address_time;
 
     initial begin
         issued = 0;
         served = 0;
         result_data = '0;
         result_error = 1'b0;
+        result_waits = 0;
+        result_address_time = 0;
     end
 
     // Inputs change 0.1 ns after a rising edge and outputs are sampled at the falling edge
@@ -75,7 +79,9 @@ module ahb_master (
             logic        ready;
             logic [31:0] rdata;
             bit          error;
+            bit          first_error;
             int          waits;
+            realtime     address_time;
 
             wait (issued > served);
             write = queued_write.pop_front();
@@ -96,6 +102,7 @@ module ahb_master (
             if (judge && !hreadyout)
                 fail($sformatf("address phase of %h not taken, HREADYOUT low", addr));
             @(posedge clk);
+            address_time = $realtime;
             #0.1;
             hsel = 1'b0;
             htrans = IDLE;
@@ -108,6 +115,8 @@ module ahb_master (
                 rdata = hrdata;
                 error = hresp;
                 @(posedge clk);
+                if (waits == 0)
+                    first_error = error;
                 if (ready)
                     break;
                 if (!error && judge)
@@ -120,6 +129,8 @@ module ahb_master (
             end
             if (error && waits != 1 && judge)
                 fail($sformatf("ERROR response on %h took %0d cycles, not two", addr, waits + 1));
+            if (first_error && !error && judge)
+                fail($sformatf("ERROR response on %h ends with OKAY in its second cycle", addr));
 
             // HWDATA is inverted once the data phase is over, while HWRITE and HADDR hold.
             // A register that also loads in the idle cycles after a write then reads back wrong.
@@ -127,6 +138,8 @@ module ahb_master (
             hwdata = ~hwdata;
             result_data = rdata;
             result_error = error;
+            result_waits = waits;
+            result_address_time = address_time;
             transfers++;
             busy = 1'b0;
             served++;
@@ -145,6 +158,15 @@ module ahb_master (
         wait (served > ticket);
         rdata = result_data;
         error = result_error;
+    endtask
+
+    // A transfer with its response cycles and the time of its address phase edge
+    task automatic probe(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                         input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                         output int waits, output realtime address_time);
+        transfer(write, addr, size, wdata, rdata, error);
+        waits = result_waits;
+        address_time = result_address_time;
     endtask
 
     task automatic write(input logic [11:0] addr, input logic [31:0] data);

@@ -36,6 +36,7 @@ module axi_read_slave #(
     int          latency_min;
     int          latency_max;
     int          last_delay;
+    bit          one_burst;
     logic [39:0] volume_base;
     logic [39:0] pyramid_base;
 
@@ -84,6 +85,7 @@ module axi_read_slave #(
         latency_min = 4;
         latency_max = 4;
         last_delay = 0;
+        one_burst = 1'b0;
         volume_base = '0;
         pyramid_base = 40'h00_0200_0000;
         failures = 0;
@@ -274,7 +276,9 @@ module axi_read_slave #(
                 end
             end
 
-            arready <= #0.1 (queue.size() < 6) && ($urandom_range(99) >= ar_gap_percent);
+            // With one_burst set, an address waits at ARVALID until the last beat of the
+            // burst before it has been taken, as a NoC port without read buffers does
+            arready <= #0.1 (queue.size() < (one_burst ? 1 : 6)) && ($urandom_range(99) >= ar_gap_percent);
 
             // Next beat, held while the master stalls. The last beat of a brick fill waits
             // another last_delay cycles once it is due.

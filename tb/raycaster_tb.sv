@@ -45,10 +45,12 @@ module raycaster_tb;
     end
 
     // The fabric clock keeps an odd phase against the core clock, so no edges meet
+    localparam realtime FABRIC_PERIOD = 2.0;
+
     initial begin
         clk_fabric = 1'b0;
         #0.37;
-        forever #1.0 clk_fabric = ~clk_fabric;
+        forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
     end
 
     // Ports
@@ -1404,6 +1406,112 @@ module raycaster_tb;
         end
     endtask
 
+    // Four of the five rays run along brick corner lines and need four bricks for each
+    // sample, eight where x crosses a brick. The port takes an address only with no burst
+    // outstanding, so an address waits at ARVALID for most of every fill, and a design
+    // whose token holder must find the request handshake free starves the holder.
+    task automatic run_holder_port();
+        int     fills;
+        longint start;
+
+        load_case(0, "holder", 1'b0);
+        traffic(0, 0, 0, 0, 0, 0, 0);
+        u_axi.one_burst = 1'b1;
+        configure(0);
+        frame_start(0);
+        fills = u_axi.brick_requests;
+        start = core_cycle;
+        send_rays(0, ray_count[0]);
+        wait_records(30000, "rays behind a port that takes one burst at a time");
+        $display("holder port: %0d records in %0d cycles, %0d fills", ray_count[0], core_cycle - start,
+                 u_axi.brick_requests - fills);
+        if (u_axi.brick_peak > 1)
+            fail($sformatf("%0d brick fills outstanding at a port that takes one burst at a time",
+                           u_axi.brick_peak));
+        u_axi.one_burst = 1'b0;
+    endtask
+
+    // Fabric reset against one non-word transfer. The pin falls between edges 0 and 1 and
+    // the logic acts on the reset from edge 3, so an address phase at edge 2 or earlier
+    // must get both ERROR cycles and one at edge 3 or later OKAY at once. From edge 3 to
+    // the end of the reset the slave shows HREADYOUT high and HRESP low, except in the
+    // second ERROR cycle of an address phase at edge 2.
+    task automatic reset_against_transfer(input bit write, input logic [2:0] size, input int address_edge,
+                                          input realtime offset);
+        string       what;
+        string       kind;
+        realtime     sync_time;
+        realtime     address_time;
+        realtime     planned_time;
+        logic [31:0] data;
+        bit          error;
+        int          waits;
+
+        kind = "halfword";
+        if (size == 3'd0)
+            kind = "byte";
+        if (write)
+            kind = {kind, " write"};
+        else
+            kind = {kind, " read"};
+        what = $sformatf("%s with the address phase at edge %0d", kind, address_edge);
+        @(posedge clk_fabric);
+        sync_time = $realtime;
+        fork
+            begin
+                fabric_wait(address_edge + 2);
+                #0.5;
+                u_ahb.probe(write, FINE_SKIP + 12'h4, size, 32'hFFFF_FFFF, data, error, waits, address_time);
+            end
+            begin
+                fabric_wait(4);
+                #(offset);
+                rst_fabric_n = 1'b0;
+                fabric_wait(3);
+                for (int edge_number = 3; edge_number < 15; edge_number++) begin
+                    bit second_error;
+                    if (edge_number == 10) begin
+                        #0.6;
+                        rst_fabric_n = 1'b1;
+                    end
+                    second_error = (address_edge == 2 && edge_number == 3);
+                    @(negedge clk_fabric);
+                    if (!ahb_hreadyout || ahb_hresp != second_error)
+                        fail($sformatf("%s: HREADYOUT %b HRESP %b after edge %0d, in the reset", what,
+                                       ahb_hreadyout, ahb_hresp, edge_number));
+                    @(posedge clk_fabric);
+                end
+            end
+        join
+
+        planned_time = sync_time + (address_edge + 4) * FABRIC_PERIOD;
+        if (address_time < planned_time - 0.01 || address_time > planned_time + 0.01)
+            fail($sformatf("%s: address phase at %0t, the bench meant %0t", what, address_time, planned_time));
+        if (address_edge <= 2 && (!error || waits != 1))
+            fail($sformatf("%s: HRESP %b after %0d wait states, expected the two-cycle ERROR", what, error, waits));
+        if (address_edge > 2 && (error || waits != 0))
+            fail($sformatf("%s: HRESP %b after %0d wait states, expected OKAY at once", what, error, waits));
+        if (address_edge > 2 && !write && data != 32'h0)
+            fail($sformatf("%s: read %h during the reset", what, data));
+        fabric_wait(2);
+    endtask
+
+    task automatic run_reset_error();
+        realtime offset [2];
+
+        offset = '{0.3, 1.5};
+        for (int write = 0; write < 2; write++)
+            for (int size = 0; size < 2; size++)
+                for (int address_edge = -2; address_edge <= 4; address_edge++)
+                    foreach (offset[i])
+                        reset_against_transfer(write[0], 3'(size), address_edge, offset[i]);
+
+        u_ahb.read_expect(FINE_SKIP + 12'h4, 32'hFFFF_FFFF, 32'h0, "FINE_SKIP[1] after the resets");
+        u_ahb.write(FINE_SKIP + 12'h4, 32'h0400);
+        u_ahb.read_expect(FINE_SKIP + 12'h4, 32'hFFFF_FFFF, 32'h0400, "word write after the resets");
+        u_ahb.expect_error(1'b1, FINE_SKIP + 12'h4, 3'd1);
+    endtask
+
     // Sequence
     task automatic finish_run();
         failures += u_rays.failures + u_records.failures + u_axi.failures + u_ahb.failures;
@@ -1426,6 +1534,8 @@ module raycaster_tb;
             "misses", "backpressure": return 60;
             "ahb": return 90;
             "reset_fabric": return 200;
+            "holder_port": return 50;
+            "reset_error": return 8;
             default: return 150;
         endcase
     endfunction
@@ -1468,6 +1578,8 @@ module raycaster_tb;
             "reset_fabric": run_reset_fabric();
             "lostwake": run_lostwake();
             "faces_skips": run_faces_skips();
+            "holder_port": run_holder_port();
+            "reset_error": run_reset_error();
             default: fail($sformatf("unknown run '%s'", test));
         endcase
         if (u_rays.remaining() != 0 || u_records.outstanding != 0)
