@@ -60,7 +60,7 @@ for {set pass 0} {$pass < 3 && [fix_gate_slews [dict get $tree gates] $::gate_sl
 }
 balance_stand_ins [dict get $tree stand_ins] slow 3 3 $aim 12
 set branch_aim [share_of [dict values [sink_arrivals $core_sinks slow]] 0.95]
-balance_stand_ins [dict get $tree branch] slow 3 2 $branch_aim
+balance_branch [dict get $tree branch] slow $branch_aim
 tree_report "balanced, with the global route's offsets at SS"
 dict set ::arrival_offsets slow {}
 set ::slew_offsets [dict create]

@@ -838,7 +838,32 @@ proc delay_branch {net corner {aim ""}} {
 
   # The chain stops with its latest register near the aim, and each cluster's buffer is
   # then sized toward the aim.
-  balance_stand_ins [lmap input $inputs {$input getInst}] $corner 3 2 $target
+  balance_branch [lmap input $inputs {$input getInst}] $corner $target
+}
+
+# The branch's cluster buffers all hang on the last buffer of the delay chain, so each
+# larger size also slows its siblings, and sized in one round they can all overshoot
+# (19 ps past the aim at SS with five clusters on the placement of commit 54976bf). Sizes
+# that leave the branch more than 5 ps late are taken back.
+proc balance_branch {insts corner aim} {
+  global core_sinks
+  set masters [lmap inst $insts {$inst getMaster}]
+  balance_stand_ins $insts $corner 3 2 $aim
+  set sinks [concat {*}[lmap inst $insts {subtree_sinks $inst}]]
+  set latest [branch_latest $sinks $corner]
+  if {$latest > $aim + 5.0} {
+    foreach inst $insts master $masters {
+      swap_size $inst $master
+    }
+    set undone $latest
+    set latest [branch_latest $sinks $corner]
+    puts [format "clock: early branch sizes taken back, latest %.1f ps, then %.1f ps" $undone $latest]
+  }
+}
+
+proc branch_latest {sinks corner} {
+  set arrivals [sink_arrivals $sinks $corner]
+  return [tcl::mathfunc::max {*}[dict values $arrivals]]
 }
 
 # Insertion and spread of the core clock's registers and SRAMs at both corners
