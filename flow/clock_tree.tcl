@@ -101,16 +101,18 @@ $root_gate setLocation [expr {$root_x - [[$root_gate getMaster] getWidth]}] $roo
 $root_gate setPlacementStatus PLACED
 
 # Port to root gate
-# The clk_core pin is on the south edge, about 100 um from the root gate. A strong buffer
-# beside the pin carries the edge to the gate, with a repeater every 130 um. With one
-# every 65 um, the repeater made the tree 13.7 ps later at SS (6.8 ps at FF).
+# The clk_core pin is on the south edge, 120 to 135 um along the line from the root gate.
+# A strong buffer beside the pin carries the edge to the gate, with a repeater every
+# 160 um. One every 65 um made the tree 13.7 ps later at SS (6.8 ps at FF), and one
+# every 130 um added a repeater to the 134 um line of run r30 and 27 ps to its tree,
+# while one buffer drove the 121 um line of run r22.
 set port_net [$block findNet clk_core]
 set loads [lmap iterm [$port_net getITerms] {set iterm}]
 lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
 set core [$block getCoreArea]
 set start_y [$core yMin]
 set length [expr {abs($root_x - $pin_x) + abs($root_y - $start_y)}]
-set segments [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 130]))))}]
+set segments [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 160]))))}]
 set repeater_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set source $port_net
 set port_buffer ""
