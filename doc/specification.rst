@@ -544,7 +544,9 @@ Murphi with rumur before its RTL is trusted. ``make model`` runs both models, ou
 CI, and fails on an error, a deadlock, a time-out or a missing result. They are sized
 at the smallest point where requests collide: 2 rays, 2 fills outstanding and 2 words
 per brick, with 2 slots and 3 bricks. The cycle model also runs a second time at 3
-slots and 4 bricks, without the liveness pass.
+slots and 5 bricks, without the liveness pass. With five bricks the other ray can keep
+missing bricks that the holder does not need, so it competes with the holder for the
+fill unit's request port.
 
 ``model/murphi/fill_protocol.m`` models the messages between the loop, the tags with
 the allocator, and the fill unit. Each ray passes T and W as separate steps, so any
@@ -559,9 +561,14 @@ holds every table the loop keeps (ray states, the bricks each sample needs, the
 ``missed`` flags, tags with state, brick, lock and recency, the bank words, the fill
 queue, the fill count, the token, the round-robin pointer, the credits and the
 registered ``loop_idle``), and only the stalls and bypasses stated above. Fill words
-enter as bubbles at I. An AXI4 beat, a credit return, the arrival of a command,
-``ray_valid`` and whether a completing sample ends its ray are free inputs in every
-cycle.
+enter as bubbles at I. ``axi_arready``, an AXI4 beat, a credit return, the arrival of
+a command, ``ray_valid`` and whether a completing sample ends its ray are free inputs
+in every cycle. The request port follows the RTL at the model's size. A ray other than
+the holder allocates only while no fill is outstanding, so the second fill place is
+kept for the holder. Every accepted request waits in a burst queue of two entries, the
+address register loads the oldest request not yet sent once it is empty, and the beats
+of a fill start only after its address has been taken. A burst leaves the queue with
+its last beat, and a request is refused only with the queue full.
 
 Both models check the following.
 
@@ -576,20 +583,26 @@ Both models check the following.
   ray can still reach a completed sample. That pass runs on one thread and does not
   finish at 3 slots, so the wider run of the cycle model checks instead that a waiting
   ray always has a fill outstanding to wake it and that the token holder misses at
-  most six times before it completes. The cycle model also checks that an issued ray
-  has exactly one sample in the loop, and that every locked slot holds a brick that
-  the holder's present sample needs.
+  most three times before it completes. The cycle model also checks that an issued ray
+  has exactly one sample in the loop, that every locked slot holds a brick that the
+  holder's present sample needs, and that addresses go out in the order of the
+  outstanding fills.
 
 The run of ``make -C model/murphi clean all`` with rumur 2025.02.02 and 4 threads
-(4 min 55 s in all) gives:
+(5 min 14 s in all) gives:
 
-=========================  =====  ==========  ===========  =============  ========
-Model                      Slots  States      Rules fired  Verifier time  Result
-=========================  =====  ==========  ===========  =============  ========
-``fill_protocol``          2      1,473,143   5,943,282    64 s           no error
-``loop_pipeline``          2      724,608     2,512,696    74 s           no error
-``loop_pipeline``, wide    3      5,805,272   20,821,344   136 s          no error
-=========================  =====  ==========  ===========  =============  ========
+=============================  =====  ==========  ===========  =============  ==============
+Model                          Slots  States      Rules fired  Verifier time  Result
+=============================  =====  ==========  ===========  =============  ==============
+``fill_protocol``              2      1,473,143   5,943,282    47 s           no error
+``loop_pipeline``              2      715,864     2,644,972    91 s           no error
+``loop_pipeline``, wide        3      6,945,408   27,901,348   143 s          no error
+Wide, old request handshake    3      1,307,690   4,607,352    22 s           fourth holder
+                                                                              miss, expected
+=============================  =====  ==========  ===========  =============  ==============
+
+The copy with the old request handshake stops at its first error, so its counts change
+from run to run with the way the threads share the search.
 
 The cycle model found three faults in the protocol as first decided. All three are
 fixed in the rules above, and the results are for the fixed protocol.
@@ -613,12 +626,16 @@ fixed in the rules above, and the results are for the fixed protocol.
    passes (339,944 states at 2 slots). W's victim choice therefore excludes every slot
    that the holder's sample hits at T in the same cycle.
 
-The models missed one fault that the bench found: a token holder starved of fill
-places by the other rays (section Token and locks). rumur's liveness check asks only
-that a completion stays reachable from every state, and some order of the free inputs
-always lets the holder win the race for a fill place, so a schedule in which it always
-loses is not a counterexample there. The cycle model also lets the fill unit take any
-request while it has room, which the RTL's fixed order of W does not.
+The fourth fault, a token holder starved of the fill unit's request port, was found by
+the bench (``holder_port`` run). The port was busy in the cycle after every accepted
+request and while an address waited on AR, and the other rays, woken by the same
+completion, reached W before the holder and took it. With the request port in the cycle
+model, the old handshake costs the holder a fourth miss at 3 slots and 5 bricks and
+nothing at 2 slots and 3 bricks, where the other ray runs out of bricks to miss. The
+lasting starvation that the bench showed needs a second other ray to take the port in
+turn, and a third ray makes the cycle model too large to check. rumur's liveness check
+catches neither form, because some order of the free inputs always lets the holder
+complete.
 
 Each of the first two has a bench test that sweeps its timing cycle by cycle. The
 ``lostwake`` run holds the last beat of a fill for 0 to 31 cycles while two more rays
@@ -629,7 +646,10 @@ bench as a livelock of the ``axi_errors`` and ``reset_core`` runs. Copies of the
 model with a fix removed fail as expected: without the count check or with the count
 as first stated (5,126 states), without the issued state (22 states, one ray chosen at
 I in two successive cycles), with the present-state ``loop_idle`` (22 states) and with
-the victim chosen from the locks at the start of the cycle (339,944 states).
+the victim chosen from the locks at the start of the cycle (339,944 states). The wide
+run with the old request handshake fails the holder's bound after 45 cycles, in which
+the other ray reaches W one cycle before the holder twice in a row and takes the port
+each time. ``make model`` runs that copy and passes only on that error.
 
 The models settle these points, which are part of this specification:
 
@@ -653,8 +673,9 @@ look like none, which can only make a ray wait on a fill that is still outstandi
 The message model has no loop timing, no output credits and no fill error flag. With
 two slots its token holder can lock every slot. The cycle model has three stages
 after I instead of fifteen, one output credit, and a fill unit that offers a word at
-most every third cycle and never in the cycle of the request. Both use two rays, so
-the token always passes to the other ray. The bench runs carry the full sizes.
+most every third cycle and never before the fill's address has been taken. Its burst
+queue has as many entries as there are fill places. Both use two rays, so the token
+always passes to the other ray. The bench runs carry the full sizes.
 
 Pyramid and skips
 =================

@@ -5,10 +5,14 @@ const
   SLOTS: 2;
   BRICKS: 3;
   MAX_FILLS: 2;
+  BURST_QUEUE: 2;
   WORDS: 2;
   OUT_DEPTH: 1;
   COUNT_MODULUS: 2;
-  HOLDER_MISS_LIMIT: 6;
+
+  -- Three is the most that either run reaches. A request port that is busy in the cycle
+  -- after each request lets the other ray's requests push the holder to four.
+  HOLDER_MISS_LIMIT: 3;
 
   -- rumur's liveness pass is single-threaded, so the wider run sets this false
   CHECK_LIVENESS: true;
@@ -69,6 +73,8 @@ type
     pipe: array [Stage] of Entry;
     fills: array [0..MAX_FILLS-1] of Fill;
     fills_outstanding: 0..MAX_FILLS;
+    addresses_taken: 0..MAX_FILLS;
+    address_valid: boolean;
     word: WordState;
     fill_count: FillCount;
     completed: array [Ray] of boolean;
@@ -158,6 +164,30 @@ begin
 end;
 end;
 
+-- fill places and the request handshake
+
+-- the last fill place is kept for the token holder
+function fill_place_free(l: Loop; holder: boolean): boolean;
+begin
+  if holder then return l.fills_outstanding < MAX_FILLS; end;
+  return l.fills_outstanding < MAX_FILLS - 1;
+end;
+
+-- A burst leaves the queue with its last beat, before its fill completes at T, so the
+-- queue never holds more bursts than there are filling slots.
+function bursts_queued(l: Loop): 0..MAX_FILLS;
+begin
+  if l.fills_outstanding > 0 & l.word != NO_WORD & l.fills[0].next_word = WORDS-1 then
+    return l.fills_outstanding - 1;
+  end;
+  return l.fills_outstanding;
+end;
+
+function request_free(l: Loop): boolean;
+begin
+  return bursts_queued(l) < BURST_QUEUE;
+end;
+
 -- guards on the free inputs, so that every rule instance is one distinct cycle
 
 function word_completes(l: Loop): boolean;
@@ -178,14 +208,15 @@ end;
 -- one clock cycle; every stage reads s and writes n
 
 ruleset
-  beat: boolean; credit_return: boolean;
+  address_ready: boolean; beat: boolean; credit_return: boolean;
   command: boolean; ray_valid: boolean; ray_ends: boolean
 do
 rule "clock"
   (forall x: Ray do !s.rays[x].choosing end)
   & (ray_ends -> w_completes(s))
   & (ray_valid -> intake_possible(s))
-  & (beat -> s.word = NO_WORD & s.fills_outstanding > 0)
+  & (address_ready -> s.address_valid)
+  & (beat -> s.word = NO_WORD & s.addresses_taken > 0)
   & (credit_return -> s.credits < OUT_DEPTH)
   & (command -> !s.command_pending)
 ==>
@@ -238,6 +269,10 @@ begin
     if s.fills[0].next_word = WORDS-1 then
       completion := true;
       n.tags[k].state := VALID;
+
+      -- The completed slot becomes the most recent, so that the rays it wakes find it
+      -- still there.
+      touch(n.tags, k);
       n.fill_count := (s.fill_count + 1) % COUNT_MODULUS;
       for x: Ray do
         if s.rays[x].state = WAITING then n.rays[x].state := READY; end;
@@ -245,6 +280,7 @@ begin
       for j := 0 to MAX_FILLS-2 do n.fills[j] := s.fills[j+1]; end;
       undefine n.fills[MAX_FILLS-1];
       n.fills_outstanding := s.fills_outstanding - 1;
+      n.addresses_taken := s.addresses_taken - 1;
     else
       n.fills[0].next_word := s.fills[0].next_word + 1;
     end;
@@ -283,7 +319,7 @@ begin
           n.rays[r].state := WAITING;
         end;
       else
-        if s.fills_outstanding < MAX_FILLS then k := victim(s.tags, n.tags); end;
+        if fill_place_free(s, n.holder = r) & request_free(s) then k := victim(s.tags, n.tags); end;
         if k < SLOTS then
           assert !n.tags[k].lock & s.tags[k].state != FILLING "slot replaced while locked or filling";
           n.tags[k].state := FILLING;
@@ -367,6 +403,14 @@ begin
     end;
   end;
 
+  -- address register loads the oldest request not yet sent once it is empty
+  if s.address_valid & address_ready then
+    n.addresses_taken := n.addresses_taken + 1;
+    n.address_valid := false;
+  elsif !s.address_valid & s.addresses_taken < s.fills_outstanding then
+    n.address_valid := true;
+  end;
+
   -- fill unit offers the head fill's next word
   if beat then n.word := WORD_READY; end;
 
@@ -445,6 +489,8 @@ begin
   for j: Stage do clear_entry(s.pipe[j]); end;
   undefine s.fills;
   s.fills_outstanding := 0;
+  s.addresses_taken := 0;
+  s.address_valid := false;
   s.word := NO_WORD;
   s.fill_count := 0;
   for x: Ray do s.completed[x] := false; end;
@@ -507,6 +553,9 @@ invariant "locks only on bricks the holder's sample needs"
 
 invariant "token holder has missed"
   s.token_held -> s.rays[s.holder].missed;
+
+invariant "addresses go out in order of the outstanding fills"
+  s.addresses_taken + (s.address_valid ? 1 : 0) <= s.fills_outstanding;
 
 invariant "waiting only with a fill outstanding"
   (exists x: Ray do s.rays[x].state = WAITING end) -> s.fills_outstanding > 0;
