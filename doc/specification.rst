@@ -923,16 +923,19 @@ tree's latest register came 18 ps later at SS.
 4. **Root gate and port.** The root gate (``ICGx4_ASAP7_75t_SL``) sits beside the
    trunk's top buffer, near the middle of the core, and drives only that buffer. The
    ``clk_core`` pin is on the south edge at the spine, between the two bank columns. A
-   ``BUFx24_ASAP7_75t_SL`` beside the pin drives the 100 um of the spine up to the gate
-   (a repeater would come every 130 um). A repeater at 65 um made the whole tree
-   13.7 ps later at SS.
+   ``BUFx24_ASAP7_75t_SL`` beside the pin drives the 120 to 135 um of the spine up to
+   the gate (a repeater would come every 160 um). Each repeater makes the whole tree
+   later, 13.7 ps at SS at 65 um and 27 ps at SS at 67 um on a 134 um line.
 5. **Early branch.** The flops that take ``clk_core`` ahead of the root gate, found as
    every load of the pin's net other than the gate (``clock_running``, ``req_sync``,
    ``snap_req_sync`` and the core reset synchronizers, nine flops in the frozen
    netlist), get a branch of their own from the pin. They lie up to about 120 um apart,
    so each cluster of them gets a ``BUFx4f_ASAP7_75t_SL``, and a chain of
    ``BUFx2_ASAP7_75t_SL`` delay buffers above those brings their latest arrival to
-   within half a buffer's delay below the 95th percentile of the tree at SS. Without it
+   within half a buffer's delay below the 95th percentile of the tree at SS. The
+   cluster buffers are then sized toward that aim, and the sizes are taken back if
+   they leave the branch more than 5 ps late, because every cluster buffer loads the
+   chain's last ``BUFx2`` and slows its siblings. Without it
    these flops would be clocked about 220 ps before the rest at SS. The chain's delay is
    all cells, which lose more of it toward FF than the tree's wires do, so at FF these
    flops stay among the earliest.
