@@ -112,14 +112,10 @@ $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_placed.odb FORCE
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp $(BUILD_DIR)/3_placed.odb
 	$(call run_stage,4_cts,$(OPENROAD) $(FLOW_DIR)/clock_tree.tcl)
 
-# The tree's own check from placement estimates, at SS, TT and FF. A limit missed here
-# is kept in the report and the flow goes on, since the routed tree is what the final
-# check judges. The early branch's chain of cells spreads more between the corners than
-# the tree's wires: on the placement of the mended RTL it read 352.4 ps of insertion at
-# SS and 84.1 ps of skew at FF here (run r32). A check that did not run still stops.
+# The tree's own check from placement estimates, at SS, TT and FF: the route starts only
+# once the tree meets the specification's skew and insertion limits here.
 $(BUILD_DIR)/4_cts_clock.rpt: $(BUILD_DIR)/4_cts.odb
-	python3 check/clock_tree.py --odb $< --estimate --report $@.new --threads $(NUM_THREADS) || \
-	  { grep -qx FAIL $@.new && ! grep -q '^miss .*\(openroad ended\|missing input\)' $@.new; }
+	python3 check/clock_tree.py --odb $< --estimate --report $@.new --threads $(NUM_THREADS)
 	mv $@.new $@
 
 cts: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_clock.rpt
