@@ -155,13 +155,9 @@ stage of run r24 the flow's view gave 2.8 ps of hold at FF where a session set u
 sign-off's gave 4.8 ps, and 5.0 against 9.9 ps on a scan input.
 
 The tree is then judged by the project's clock check with placement estimates at SS,
-TT and FF (``4_cts_clock.rpt``), register clock pin slew at TT included. A limit missed
-there is listed in the report and the flow goes on, because the final check judges the
-routed tree against the same limits. A check that did not run stops the flow. The
-early branch's delay chain is all cells, which spread more between SS and FF than the
-tree's wires, and on the mended RTL's placement it read 352.4 ps of insertion at SS and
-84.1 ps of skew at FF there (run r32). The gates' and buffers' own clock pins
-are reported there too. On the release 1.3 tree they reach 122 ps at TT (run r24),
+TT and FF (``4_cts_clock.rpt``), register clock pin slew at TT included, and the
+first global route starts only once it passes. A failing report is left as
+``4_cts_clock.rpt.new``. The gates' and buffers' own clock pins are reported there too. On the release 1.3 tree they reach 122 ps at TT (run r24),
 behind leaves that the balance sized down for delay and behind the early branch's
 delay chain, so they are not yet judged.
 
