@@ -115,6 +115,17 @@ r29    global route        -0.7      -0.0015   +7.8      0             99,167 i.
                                                                                              global route; detailed route
                                                                                              0 violations; cut off in the
                                                                                              ECO
+r30    clock tree          +18.1     0         +5.8      --            98,986 i.   --        54976bf, r30_mended_rtl;
+                                                                                             mended RTL; clock check
+                                                                                             failed (371.4 ps insertion,
+                                                                                             85.3 ps skew at SS)
+r31    clock tree          --        --        --        --            --          --        ca2c3dd, r30_mended_rtl;
+                                                                                             release 1.3's flow, r30's
+                                                                                             tree exactly, stopped
+r32    final, whole        +30.3     0         +12.1     0 (global     331,254 i.  --        a29108c, r30_mended_rtl;
+       ``make signoff``                                  route)                              flow's ECO view; routed skew
+                                                                                             96.3 / 88.7 / 92.0 ps, clock
+                                                                                             check failed
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

@@ -26,8 +26,10 @@ port and register interface (`doc/interface.rst`), the integration notes
 
 ## Status
 
-**Release 1.3 (tag `v1.3`) is the signed-off hand-off.** The RTL is frozen at commit
-8ee22b7 and has not changed since. Run r22 (`runs/r22_release_signoff.rst`) is one
+**Release 1.3 (tag `v1.3`) is the last signed-off hand-off, and its RTL (commit
+8ee22b7) has two faults that main mends.** Main's RTL is verified in simulation but has
+no signed-off layout yet (section Mended RTL below), so no layout on main matches its
+RTL. Release 1.3's figures follow. Run r22 (`runs/r22_release_signoff.rst`) is one
 `make signoff NUM_THREADS=8 ROUTE_THREADS=8` in a clean clone of commit 0784947 with an
 empty build folder: it built every stage from synthesis to the GDS, ran the project's
 own checks, built and read back the hand-off views, and ran the whole sign-off, in
@@ -36,11 +38,55 @@ sign-off run and the release run `signoff run signoff/raycaster.toml --release` 
 final database at the same commit both give **SIGNOFF PASS** (29 checks passed, record
 21 of 21, the lock compared), and every own check passes. The pending list is empty.
 
+### Mended RTL
+
+Two faults were found in release 1.3's RTL and mended in commit 54976bf:
+
+- **A token holder starved of the fill request port.** Behind a NoC port that accepts an
+  address only with no burst outstanding, four of five rays never finished: the holder
+  found the fill unit's request handshake busy (in the cycle after every request and
+  while an address waited at `axi_arvalid`) each time it reached W, and the other rays
+  took it first. The fill unit now queues every request and refuses one only with four
+  bursts outstanding, so a free fill place is always an accepted request
+  (specification, section Token and locks).
+- **A fabric reset cut an AHB-Lite ERROR response** taken at the edge that enters reset
+  after its first cycle. The reset now keeps the second cycle.
+
+What shows it (the bench, coverage and mutants at commit e0226fc, the cycle model at
+9c2f756, both on the RTL of 54976bf):
+
+| Check | Result |
+|---|---|
+| Bench, twelve runs | all pass (`signoff run --only lock,design,bench,coverage,mutants`), 279,112 cycles; the new `holder_port` and `reset_error` runs fail on the RTL of d2d266b (four records missing after 30,000 cycles; ERROR ending with OKAY at edge 2) |
+| Coverage, mutants | pass; mutants 27 of 30 and 18 of 20, the same survivors as release 1.3 |
+| Throughput | 1000 samples per 1,000 cycles on cache hits (`workload`) |
+| Cycle model | `make -C model/murphi clean all`: no error in the three models (5 min 14 s); the copy with the old request handshake fails the holder's bound as expected |
+| Layout | **not signed off**: run r32's routed tree misses the clock check (below) |
+
+Run r32 (`runs/r30_mended_rtl.rst`) laid the mended RTL out from synthesis with main's
+flow at commit a29108c. It routed with no violation and the ECO ended with setup
++30.3 ps at SS and hold +12.1 ps at FF in the flow's view, but the project's clock
+check on its final database reads **96.3 / 88.7 / 92.0 ps of skew at SS / TT / FF**
+against 80 ps, 349.0 ps of insertion at SS, and 24 register clock pins over 60 ps of
+slew at TT. Its tree stage had already missed by 2.4 ps of insertion at SS and 4.1 ps
+of skew at FF through the early branch, and the run went on past that check under a
+rule since taken back. Runs r30 and r31 stopped at the tree stage, and their two causes
+(a second port line repeater and the early branch's cluster sizes) are mended in the
+flow (a29108c, eb495e1).
+
+Open for the mended RTL: an early branch whose delay follows the tree from corner to
+corner, the routed tree's drift in the command control's region, then one clean
+`make signoff` with SIGNOFF PASS and every own check passing, the release run, DRC
+window draws and the integration figures on that database.
+
 ### Toward release 1.4
 
+Release 1.4's power work waits for the mended RTL's layout.
+
 Main is ahead of release 1.3 by the flow changes and studies below. They are not yet a
-release: the flow on main (the `flow/` of commit 5b81122) has not yet run from
-synthesis to sign-off, and release 1.3 stays the signed-off hand-off. Its tree stage
+release: the flow on main ran from synthesis to the end only on the mended RTL (run
+r32, whose tree missed the clock limits), and release 1.3 stays the last signed-off
+hand-off. Its tree stage
 and first global route gave release 1.3's figures in run r28 (skew 77.0 / 68.6 /
 69.9 ps at the tree stage, balanced spread 22.4 ps at SS), which was stopped in the
 second global route's repair with a hold margin that has since been taken back. Run
@@ -184,7 +230,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | CI | aim: under 20 minutes | 818 s at the landing of 0dc99d1 (CI's own figure) | CI |
 
 Closed: the specification and its review tables, both Murphi models, the reference
-model and its cases, the RTL (frozen), the bench with mutants and coverage in CI, the
+model and its cases, release 1.3's RTL (frozen at 8ee22b7, with the two faults that
+main mends), the bench with mutants and coverage in CI, the
 constraints for both modes, scan flops and chains with a buffer on every scan input,
 placement, the flow's own clock tree meeting skew and insertion at its own stage and
 after the route, one ECO stage, detailed routing with no violation, GDS, DRC on the
@@ -195,6 +242,8 @@ one `make signoff` from a clean checkout (r22) with SIGNOFF PASS and every own c
 passing.
 
 Open:
+- The mended RTL of main has no signed-off layout (section Mended RTL): run r32's routed
+  tree misses the skew limit at every corner.
 - Hold has 5.0 ps of margin at TT (5.5 at SS, 5.4 at FF) on scan inputs into scan flops,
   and the skew at SS 4.0 ps. A rerun of release 1.2 on another machine of the same kind
   repeated the figures through the global route and differed from the detailed route
