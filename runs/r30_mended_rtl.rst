@@ -99,7 +99,12 @@ What is open
   example a branch taken off the trunk's own levels ahead of the root gate, in place of
   a chain of ``BUFx2``.
 * The routed drift in the command control's region is not explained yet. The balance
-  stage's offsets from the first global route did not foresee it.
+  stage's offsets from the first global route did not foresee it. At SS the earliest
+  register sits below ``u_cmd_ctrl.u_config_gate.gate_18`` (``ICGx5``, 32 registers, no
+  lift) on leaf ``clktree3_49``, which its clock reaches at 203.4 ps (early derate,
+  final SPEF). The path to the latest register has not been compared yet. The worst clock
+  pin slew is behind ``u_cmd_ctrl.g_counter[4].u_counter_gate.gate`` (``ICGx5``, 32
+  registers), with 14.8 ps of wire from the clone to ``count[135]``.
 * r32's sign-off run and own checks ran to the end of ``make signoff`` at its
   commit; their figures are not part of any release. No release run, DRC window draws
   or integration figures were made on r32.
