@@ -57,7 +57,7 @@ What shows it (the bench, coverage and mutants at commit e0226fc, the cycle mode
 
 | Check | Result |
 |---|---|
-| Bench, twelve runs | all pass (`signoff run --only lock,design,bench,coverage,mutants`), 279,112 cycles; the new `holder_port` and `reset_error` runs fail on the RTL of d2d266b (four records missing after 30,000 cycles; ERROR ending with OKAY at edge 2) |
+| Bench, twelve runs | all pass (`signoff run --only lock,design,bench,coverage,mutants`), 279,112 cycles in `--only design,bench`; the new `holder_port` and `reset_error` runs fail on the RTL of d2d266b (four records missing after 30,000 cycles; ERROR ending with OKAY at edge 2) |
 | Coverage, mutants | pass; mutants 27 of 30 and 18 of 20, the same survivors as release 1.3 |
 | Throughput | 1000 samples per 1,000 cycles on cache hits (`workload`) |
 | Cycle model | `make -C model/murphi clean all`: no error in the three models (5 min 14 s); the copy with the old request handshake fails the holder's bound as expected |
