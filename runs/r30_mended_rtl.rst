@@ -92,6 +92,26 @@ branch, the routed tree drifted away from the balance's estimates in the command
 control's region by far more than in r22 (skew 76.0 / 66.6 / 71.7 ps there), and the
 ``count`` registers there see up to 79.9 ps of clock pin slew at SS.
 
+Sign-off and own checks
+-----------------------
+
+``make signoff`` in r32 ended with exit status 2 after 2 h 18 min from its restart at
+the tree check (``failed: check-clock-tree views signoff``). Its sign-off run gave
+**SIGNOFF FAIL** (27 passed, failed: clocks, record)::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 69.703 ps (at most 60), u_cmd_ctrl.count[135]$_SDFF_PP0_/CLK; 24 of 16737 pins over
+    FAIL  record       20 of 21 items passed
+            fail wire_length_um: 6.8871e+05, recorded as 6.5657e+05 (within 1.31e+04)
+    figures: ... synth_cells=84860 ... power_mw=78.907 ... setup_slack_ns=0.03031 hold_slack_ns=0.01212
+
+Every other check passed, slack, gate-level bench, DRC on its draw, LVS, IR drop and
+equivalence included. The own checks: floorplan, scan shift, reset and idle power
+(2.30% at TT, 8.68% at SS) passed, the clock check failed as above, and the views
+stopped in the Liberty fit (``axi_rready has max_rise delays at the loads 1.44000 ...,
+not at the table's 11.52000 ...``), which release 1.3's netlist never raised and which
+has not been looked into.
+
 What is open
 ------------
 
@@ -105,6 +125,6 @@ What is open
   final SPEF). The path to the latest register has not been compared yet. The worst clock
   pin slew is behind ``u_cmd_ctrl.g_counter[4].u_counter_gate.gate`` (``ICGx5``, 32
   registers), with 14.8 ps of wire from the clone to ``count[135]``.
-* r32's sign-off run and own checks ran to the end of ``make signoff`` at its
-  commit; their figures are not part of any release. No release run, DRC window draws
-  or integration figures were made on r32.
+* The views' Liberty fit on the mended netlist (``axi_rready``'s load indices).
+* The recorded wire length (656,570 um) moves with the new layout, 4.9% longer here.
+* No release run, DRC window draws or integration figures were made on r32.

@@ -68,14 +68,18 @@ flow at commit a29108c. It routed with no violation and the ECO ended with setup
 +30.3 ps at SS and hold +12.1 ps at FF in the flow's view, but the project's clock
 check on its final database reads **96.3 / 88.7 / 92.0 ps of skew at SS / TT / FF**
 against 80 ps, 349.0 ps of insertion at SS, and 24 register clock pins over 60 ps of
-slew at TT. Its tree stage had already missed by 2.4 ps of insertion at SS and 4.1 ps
+slew at TT. Its sign-off run gives SIGNOFF FAIL on that clock pin slew and on the
+recorded wire length (688,710 um against 656,570 um), with setup +30.3 ps and hold
++12.1 ps and every other check passing, and the views stopped in the Liberty fit of
+`axi_rready`. Its tree stage had already missed by 2.4 ps of insertion at SS and 4.1 ps
 of skew at FF through the early branch, and the run went on past that check under a
 rule since taken back. Runs r30 and r31 stopped at the tree stage, and their two causes
 (a second port line repeater and the early branch's cluster sizes) are mended in the
 flow (a29108c, eb495e1).
 
 Open for the mended RTL: an early branch whose delay follows the tree from corner to
-corner, the routed tree's drift in the command control's region, then one clean
+corner, the routed tree's drift in the command control's region, the views' Liberty
+fit on the mended netlist, then one clean
 `make signoff` with SIGNOFF PASS and every own check passing, the release run, DRC
 window draws and the integration figures on that database.
 
