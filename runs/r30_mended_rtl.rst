@@ -95,7 +95,7 @@ control's region by far more than in r22 (skew 76.0 / 66.6 / 71.7 ps there), and
 Sign-off and own checks
 -----------------------
 
-``make signoff`` in r32 ended with exit status 2 after 2 h 18 min from its restart at
+``make signoff`` in r32 ended with exit status 2 after 2 h 28 min (8,870 s) from its restart at
 the tree check (``failed: check-clock-tree views signoff``). Its sign-off run gave
 **SIGNOFF FAIL** (27 passed, failed: clocks, record)::
 
