@@ -355,6 +355,16 @@ proc subtree_mean {inst arrivals} {
   return [mean $values]
 }
 
+# Arrival that the given share of the sinks below an instance reach
+proc subtree_share {inst arrivals share} {
+  set values {}
+  foreach sink [subtree_sinks $inst] {
+    if {[dict exists $arrivals $sink]} { lappend values [dict get $arrivals $sink] }
+  }
+  if {[llength $values] == 0} { return "" }
+  return [share_of $values $share]
+}
+
 # Buffers driven by an instance's output
 proc child_buffers {inst} {
   set children {}
@@ -403,11 +413,15 @@ proc shift_size {inst shift corner} {
   return [expr {$best ne $master}]
 }
 
-# Siblings under each parent are sized so that their subtrees' mean arrivals meet, at the
-# mean of the siblings or at the latest one if that is already at the largest size.
-# Siblings share their parent's arrival, so each comparison sees only the difference
-# below the parent.
-proc balance_siblings {parents corner {tolerance 3} {rounds 3}} {
+# Siblings under each parent are sized so that the arrivals that the given share of their
+# subtrees' registers reach (the 99th percentile) meet, at the mean of the siblings or at
+# the latest one if that is already at the largest size. Siblings share their parent's
+# arrival, so each comparison sees only the difference below the parent. Balanced by
+# their mean arrivals, subtrees with a late tail were sized down with the rest, and that
+# tail set the tree's insertion: on the placement of commit 54976bf the 99th
+# percentile's balance left the tree stage at 322.7 ps at SS against 325.5 ps, and at
+# 240.7 ps at FF against 246.1 ps. The gates and lifts below take up the mean offsets.
+proc balance_siblings {parents corner {share 0.99} {tolerance 3} {rounds 3}} {
   global core_sinks
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [sink_arrivals $core_sinks $corner]
@@ -417,7 +431,7 @@ proc balance_siblings {parents corner {tolerance 3} {rounds 3}} {
       set children {}
       set means {}
       foreach child [child_buffers $parent] {
-        set value [subtree_mean $child $arrivals]
+        set value [subtree_share $child $arrivals $share]
         if {$value eq ""} { continue }
         lappend children $child
         lappend means $value

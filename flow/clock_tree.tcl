@@ -136,13 +136,17 @@ for {set index 0} {$index < $segments} {incr index} {
   if {$port_buffer eq ""} { set port_buffer $repeater }
   set source $net
 }
-# The registers clocked ahead of the gate get a branch of their own from the pin, so that
-# their wires do not load the line to the root gate.
+# The registers clocked ahead of the gate get a branch of their own from the end of the
+# port line, beside the root gate, so that the branch shares the line's wire with the
+# tree and runs a long wire of its own back to its registers. Taken from the pin, its
+# delay was nearly all cells, which lose more of it from SS to FF than the tree does: in
+# run r32 it came last of the tree at SS and 14 ps ahead of the tree's first percentile
+# at FF, and no chain length met both.
 set early_buffer [odb::dbInst_create $block $repeater_master clkearly]
 set early_net [clock_net clkearly_out]
-[$early_buffer findITerm A] connect $port_net
+[$early_buffer findITerm A] connect $source
 [$early_buffer findITerm Y] connect $early_net
-$early_buffer setLocation $pin_x [expr {$start_y + [[$early_buffer getMaster] getHeight]}]
+$early_buffer setLocation [expr {$root_x - [[$root_gate getMaster] getWidth] - [[$early_buffer getMaster] getWidth]}] $root_y
 $early_buffer setPlacementStatus PLACED
 foreach iterm $loads {
   $iterm disconnect
