@@ -124,7 +124,7 @@ def main():
     parser.add_argument("--odb", type=Path, default=build_dir / "6_final.odb")
     parser.add_argument("--spef", type=Path, default=build_dir / "6_final.spef")
     parser.add_argument("--estimate", action="store_true",
-                        help="estimate parasitics from placement instead of reading a SPEF")
+                        help="estimate parasitics from placement (clock wires on M6) instead of reading a SPEF")
     parser.add_argument("--sdc", type=Path, default=sdc)
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--skew-limit", type=float, default=80.0, help="ps")
@@ -141,7 +141,7 @@ def main():
     lines = [
         "# Clock tree of raycaster, written by check/clock_tree.py",
         f"database {args.odb}",
-        f"parasitics {'estimated from placement' if args.estimate else args.spef}",
+        f"parasitics {'estimated from placement, clock wires on M6' if args.estimate else args.spef}",
         f"limits insertion {args.insertion_limit:g} ps and skew {args.skew_limit:g} ps on clk_core at every corner, "
         f"clock pin slew {args.slew_limit:g} ps at typical on the register and SRAM clock pins of both clocks "
         f"(the tree's own clock pins reported)",

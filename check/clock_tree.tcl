@@ -34,8 +34,12 @@ read_sdc $::env(CHECK_SDC)
 if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
 } else {
+  # Clock wires are estimated on M6. On run r32's routed tree the extracted arrivals at
+  # SS lay on average 0.9 ps from an estimate on M6 (per leaf -11 to +13 ps) and 19.7 ps
+  # below one on M5, the flow's planning layer (per leaf -31 to -13 ps), over its 15,295
+  # registers, since the router takes the trunk's long wires to M6 and M7.
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
 }
 
