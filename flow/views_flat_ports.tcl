@@ -19,14 +19,24 @@ read_handoff_sdc $views_dir/raycaster_func_$corner_name.sdc
 write_port_slacks $views_dir/check/ports_flat_func_$corner_name.txt
 
 # Load points of the template's output tables
+# Each output's table takes the load points of its driver's Liberty table, so outputs
+# behind a large driver have a template of their own (11.52 to 737.28 fF where the
+# others have 1.44 to 92.16 fF). Every output is timed at every point of every template.
 set file [open $views_dir/check/raycaster_${corner_name}_template.lib]
 set text [read $file]
 close $file
-if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} \
-        $text -> loads]} {
+set loads {}
+foreach {match points} [regexp -all -inline \
+    {lu_table_template\(\w+\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} $text] {
+  foreach load [split $points ","] {
+    set load [string trim $load]
+    if {[lsearch -exact -real $loads $load] < 0} { lappend loads $load }
+  }
+}
+if {[llength $loads] == 0} {
   error "views_flat_ports: the template has no load table template"
 }
-set loads [lmap load [split $loads ","] {string trim $load}]
+set loads [lsort -real $loads]
 
 # Clock-to-output delays
 # At each load point every output carries that load alone. The arrivals count from the

@@ -41,14 +41,21 @@ close $file
 # template gives them the net's, which the top would count a second time.
 proc table_values {port key index} {
   global outputs
-  set values {}
+  set found {}
   set loads {}
   if {[dict exists $outputs "$port $key"]} {
-    set values [dict get $outputs "$port $key"]
+    set found [dict get $outputs "$port $key"]
     set loads [dict get $outputs "$port load"]
   }
-  if {[llength $loads] != [llength $index] || [lsearch -exact [lmap load $loads entry $index {expr {$load == $entry}}] 0] >= 0} {
-    error "views_liberty_fit: $port has $key delays at the loads $loads, not at the table's $index"
+  # The flat block is timed at the points of every template, and the table takes those
+  # of its own.
+  set values {}
+  foreach entry $index {
+    set position [lsearch -real -exact $loads $entry]
+    if {$position < 0} {
+      error "views_liberty_fit: $port has $key delays at the loads $loads, not at the table's $index"
+    }
+    lappend values [lindex $found $position]
   }
   foreach value $values {
     if {![finite $value]} {
