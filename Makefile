@@ -162,7 +162,7 @@ route: $(BUILD_DIR)/5_route.odb
 # because the extractor rewrites the stored wires of every net, and a router that reads
 # them afterwards routes the whole design again. The reroute uses the router's threads.
 $(BUILD_DIR)/5_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_passes.tcl \
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_passes.tcl $(FLOW_DIR)/clock_build.tcl \
 	  $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(BUILD_DIR)/5_route.odb

@@ -122,7 +122,8 @@ the root gate moves to the trunk's top, and one BUFx24 beside the pin drives the
 120 to 135 um line to the root gate (a repeater would come every 160 um). The fabric
 clock's tree comes from OpenROAD's tree builder on ``clk_fabric`` alone. The constraints are then read again with propagated clocks, because the port
 budgets follow the mean register arrival, which exists only once the tree does. The
-trunk is balanced by size, each buffer against its siblings, the leaves by their latest
+trunk is balanced by size, each buffer against its siblings by the arrival that 99% of
+its registers reach, the leaves by their latest
 register, and the gate clones and stand-ins toward one aim (the 90th percentile at SS)
 by size and by lift buffers, up to three of them for a clone and two for a stand-in.
 The size
@@ -133,9 +134,9 @@ same steps follow the balance on the global route, where each register's slew ca
 its difference between the global route's and the placement estimate. The limit comes
 from run r19, where the routed and extracted slew at TT was at most 0.834 times the
 global route's estimate at SS (0.834 x 72 = 60 ps, sign-off's limit at TT). The flops
-ahead of the root gate get delay buffers up to the 95th percentile at SS, short of it by
-at most half a buffer, because their delay is all cells and falls faster toward FF than
-the tree's. The log gives the
+ahead of the root gate hang on a buffer beside the root gate, at the end of the port
+line, and get delay buffers up to the 95th percentile at SS, short of it by at most half
+a buffer. The log gives the
 insertion range and its percentiles at both corners after each step (``clock built``,
 ``clock balanced``, ``clock gates``, ``clock tree``) and the gate table that the clones'
 sizes come from. The database is saved as ``4_cts_tree.odb`` before repair, for
@@ -155,7 +156,9 @@ stage of run r24 the flow's view gave 2.8 ps of hold at FF where a session set u
 sign-off's gave 4.8 ps, and 5.0 against 9.9 ps on a scan input.
 
 The tree is then judged by the project's clock check with placement estimates at SS,
-TT and FF (``4_cts_clock.rpt``), register clock pin slew at TT included, and the
+TT and FF (``4_cts_clock.rpt``), clock wires estimated on M6, where run r32's routed
+tree came out 0.9 ps from the estimate on average and 19.7 ps below the flow's own M5
+estimate, register clock pin slew at TT included, and the
 first global route starts only once it passes. A failing report is left as
 ``4_cts_clock.rpt.new``. The gates' and buffers' own clock pins are reported there too. On the release 1.3 tree they reach 122 ps at TT (run r24),
 behind leaves that the balance sized down for delay and behind the early branch's
@@ -208,7 +211,26 @@ The ECO stage (``flow/eco.tcl``, with the procedures in ``flow/eco_passes.tcl``)
 the routed database from extracted parasitics and routes only what the repair changed.
 It times the slow, typical and fast corners, as sign-off does, and reads the
 constraints again after each extraction, so that the port budgets count from the
-register that sign-off's view picks. On the first extraction, before any repair, every
+register that sign-off's view picks.
+
+Its first pass is the clock's. The routed tree drifts from the placement estimates by
+leaf (on run r32, 8 to 35 ps earlier at SS), which the global route's offsets foresaw
+only in part, so on the first extraction each register's difference between the
+extracted and the placement-estimated arrival and slew at SS is kept as an offset, as
+the balance stage does with the global route's. A gate clone whose registers stay over
+66 ps of clock pin slew at SS at the largest gate is split in two across its registers'
+box, the copy on the same clock, enable and test enable nets with lift buffers of its
+own; the limit is below the tree stage's 72 ps because wire-dominated slew falls only
+about 13% from SS to TT (79.9 to 69.7 ps on r32's worst register). Then every clone
+more than 8 ps from the median arrival is sized or lifted toward it, as are the
+stand-ins, and the early branch's cluster buffers toward the 95th percentile. Only
+clones far from the median move, because the check judges the extremes: aimed at the
+90th percentile within 2 ps on r32's routed tree, the pass placed 1,023 cells anew and
+rerouted 1,894 nets. The trunk and leaf buffers keep their sizes and wires. The
+changed cells are legalized and their nets rerouted as in the timing passes below, and
+the database is extracted again (``5_eco_pass0``).
+
+On the extraction after the clock pass, before any timing repair, every
 flop whose paths in and out keep 60 ps of setup slack at every corner moves to RVT and
 every SLVT logic cell with 250 ps to LVT. A swap keeps the cell's layout and wires. The
 slacks are read once, so paths with several swaps lose more: on run r24's final
@@ -234,9 +256,9 @@ its report ``5_eco.rpt`` comes from that SPEF with the SDC's own slew limit.
 The margins allow for a rerun on another machine of the same kind. One such rerun of
 release 1.2 routed a little differently from the detailed route on and ended 3 ps lower
 in hold at FF (+2.4 against +5.4 ps) and 6 ps lower in setup at SS (+19.2 against
-+25.0 ps), so the floors leave more than that above zero. The ECO changes no clock
-cell. Register and macro clock pins over 74 ps of slew at SS (about 57 ps at TT, under
-the specification's 60 ps) are counted in each pass's figures and left to sign-off. A
++25.0 ps), so the floors leave more than that above zero. The timing passes change
+no clock cell. Register and macro clock pins over 74 ps of slew at SS are counted in
+each pass's figures and left to sign-off. A
 routed ECO pass needs about 35 GB at 8 threads, so it must not share the machine with a
 sign-off run.
 

@@ -105,9 +105,9 @@ the SRAM clock pins. Places are cell origins in um.
 
 Every core register is behind the root gate except the flops of the early branch
 (``clock_running``, the command and snapshot request synchronizers and the core reset
-synchronizer). These take ``clk_core`` through an early branch of their own, a buffer
-beside the pin followed by cluster and delay buffers that bring them close to the
-tree's median. The gate's enable is a plain OR of flop outputs and the ``ray_valid``
+synchronizer). These take ``clk_core`` through an early branch of their own from the
+end of the port line, a buffer beside the root gate followed by delay and cluster
+buffers that bring them to the tree's 95th percentile at SS. The gate's enable is a plain OR of flop outputs and the ``ray_valid``
 port:
 
 * the core reset, the synchronized command and snapshot requests

@@ -929,21 +929,23 @@ tree's latest register came 18 ps later at SS.
 5. **Early branch.** The flops that take ``clk_core`` ahead of the root gate, found as
    every load of the pin's net other than the gate (``clock_running``, ``req_sync``,
    ``snap_req_sync`` and the core reset synchronizers, nine flops in the frozen
-   netlist), get a branch of their own from the pin. They lie up to about 120 um apart,
-   so each cluster of them gets a ``BUFx4f_ASAP7_75t_SL``, and a chain of
-   ``BUFx2_ASAP7_75t_SL`` delay buffers above those brings their latest arrival to
-   within half a buffer's delay below the 95th percentile of the tree at SS. The
-   cluster buffers are then sized toward that aim, and the sizes are taken back if
+   netlist), get a branch of their own from the end of the port line: a
+   ``BUFx24_ASAP7_75t_SL`` beside the root gate drives a long wire back to them. They
+   lie up to about 120 um apart, so each cluster of them gets a ``BUFx4f_ASAP7_75t_SL``,
+   and a chain of ``BUFx2_ASAP7_75t_SL`` delay buffers above those brings their latest
+   arrival to within half a buffer's delay below the 95th percentile of the tree at SS.
+   The cluster buffers are then sized toward that aim, and the sizes are taken back if
    they leave the branch more than 5 ps late, because every cluster buffer loads the
-   chain's last ``BUFx2`` and slows its siblings. Without it
-   these flops would be clocked about 220 ps before the rest at SS. The chain's delay is
-   all cells, which lose more of it toward FF than the tree's wires do, so at FF these
-   flops stay among the earliest.
+   chain's last ``BUFx2`` and slows its siblings. Without it these flops would be
+   clocked about 220 ps before the rest at SS. Sharing the port line and running a wire
+   of its own, the branch has about as much of its delay in wires as the tree, so it
+   keeps its place in the tree from SS to FF. A branch from the pin, all cells, came
+   last of the tree at SS and 14 ps ahead of its first percentile at FF (run r32).
 
 The tree is balanced at SS from placement estimates, by size and by lift buffers, in
 the tree stage and again on a first global route, before any wire is routed in detail. Level by level from the top, each trunk buffer is sized (x4 to
-x24, SLVT or LVT) so that the mean arrival of its registers meets that of its siblings,
-and the stand-in buffers are sized toward the tree's median. A leaf sized down for delay
+x24, SLVT or LVT) so that the arrival that 99% of its registers reach meets that of its
+siblings, so that no subtree with a late tail is sized down, and the stand-in buffers are sized toward the tree's median. A leaf sized down for delay
 leaves up to 122 ps of slew at TT on its gates' clock pins (run r24's tree stage), and
 so does the early branch's delay chain on its cluster buffers. The registers' own
 clock pins stay within 60 ps. Each leaf buffer is then
@@ -973,11 +975,15 @@ buffers are balanced a second time with those offsets added (stage 5_balance). T
 clones' slew limit is held there in the same way, against each register's slew with
 its offset between the two estimates. The
 resizes are still tried against placement estimates. After the detailed route the ECO
-changes no clock cell.
+balances the clones, stand-ins and the early branch once more in the same way, with the
+offsets between the extraction and the placement estimates; it moves only clones more
+than 8 ps from the median and splits a clone whose registers the largest gate leaves
+over 66 ps of clock pin slew at SS. The trunk and leaves keep their sizes and wires.
 
 The tree stage's own estimate is judged before the route: ``check/clock_tree.py``
-runs on the stage's database with placement estimates at SS, TT and FF
-(``4_cts_clock.rpt``), and the global route does not start unless it passes. The
+runs on the stage's database with placement estimates at SS, TT and FF, clock wires on
+M6, which came within 0.9 ps of run r32's routed tree on average where M5 came 19.7 ps
+above it (``4_cts_clock.rpt``), and the global route does not start unless it passes. The
 fabric gates are cloned the same way, and OpenROAD's tree builder then builds the
 fabric clock's tree on the ``clk_fabric`` net alone, with the clones' clock pins and
 the free-running fabric flops as its sinks. Clock nets route on M4 to M7, and until

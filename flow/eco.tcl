@@ -20,11 +20,11 @@ set hold_margin 12
 set setup_floor 20
 set hold_floor 8
 
-# Register clock pin slew aim at SS, reported only
+# Register clock pin slew aim at SS, reported
 # The specification allows 60 ps at TT on a register's clock pin. On the gate clones'
 # nets the slew at SS runs about 1.29 times that at TT, so 60 ps at TT is about 77 ps at
-# SS; 74 ps leaves 3 ps. The tree stage sizes the clock drivers, and this stage changes
-# no clock cell, so a pin over the aim is left to sign-off's clock check.
+# SS; 74 ps leaves 3 ps. The clock pass below holds the clones to the tree stage's
+# limit on extracted slews, and the timing passes change no clock cell.
 set clock_slew_aim 74.0
 
 # Data pins are repaired 10 ps inside the SDC's 320 ps slew limit, for this stage only.
@@ -42,8 +42,85 @@ proc needs_pass {figures} {
   return [expr {[dict get $figures slew_pins] > 0}]
 }
 
-extract_pass $build_dir/5_route.odb 5_eco_pass0
+extract_pass $build_dir/5_route.odb 5_eco_route
 set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+set figures [pass_figures "eco: routed" $clock_slew_aim]
+
+# Clock pass on extracted wires
+# In run r32 the routed and extracted tree's registers came 8 to 35 ps earlier at SS than
+# the placement estimates on M5 had them, by leaf, since the router took the long trunk
+# wires to M6 and M7. The balance stage's offsets from the global route (-13 to +16 ps)
+# did not foresee that pattern, and the routed skew came to 96.3 ps at SS, with up to
+# 69.7 ps of clock pin slew at TT on the registers of one ICGx5 clone. So the gate
+# clones, stand-ins and early branch are balanced once more as at the balance stage,
+# with each register's difference between the extraction and the placement estimate
+# added to its arrival and slew. The trunk and leaf buffers keep their sizes and wires.
+# The check judges the extremes, so only clones more than 8 ps from the median move: on
+# r32's routed tree, aimed at the 90th percentile within 2 ps, the pass placed 1,023
+# cells anew and rerouted 1,894 nets (skew 79.1 ps at SS in the project's check).
+# Wire-dominated clock pin slew falls little from SS to TT (79.9 to 69.7 ps on r32's
+# worst register), so the clones are held to 66 ps at SS here, and a clone that the
+# largest gate leaves over it is split in two.
+set clock_tolerance 8.0
+source $::env(FLOW_DIR)/clock_build.tcl
+set ::gate_slew_limit 66
+set tree [recover_tree]
+set sram_lead 0
+set clock_gates [dict get $tree gates]
+set extracted_arrivals [sink_arrivals $core_sinks slow]
+set extracted_slews [load_slews $clock_gates]
+tree_report "extracted"
+set masters_before [instance_masters $block]
+set signatures_before [net_signatures $block 1]
+estimate_parasitics -placement
+global_route -start_incremental
+set placement_arrivals [sink_arrivals $core_sinks slow]
+set placement_slews [load_slews $clock_gates]
+set offsets [dict create]
+dict for {sink value} $extracted_arrivals {
+  dict set offsets $sink [expr {$value - [dict get $placement_arrivals $sink]}]
+}
+dict set ::arrival_offsets slow $offsets
+puts [format "eco: extraction moves the registers by %.1f to %.1f ps at SS" \
+  [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]]]
+dict for {name value} $extracted_slews {
+  if {[dict exists $placement_slews $name]} {
+    dict set ::slew_offsets $name [expr {$value - [dict get $placement_slews $name]}]
+  }
+}
+fix_gate_slews $clock_gates $::gate_slew_limit
+set copies {}
+foreach gate $clock_gates {
+  if {[gate_slew $gate] <= $::gate_slew_limit} { continue }
+  set loads [gate_loads $gate]
+  set copy [split_clone $gate]
+  if {$copy eq ""} { continue }
+  lappend copies $copy
+  foreach name $loads {
+    dict unset ::slew_offsets $name
+  }
+}
+puts "eco: [llength $copies] clones split for clock pin slew over $::gate_slew_limit ps at SS"
+lappend clock_gates {*}$copies
+set gate_delays [gate_delay_table $clock_gates]
+set aim [balance_gates $clock_gates slow $gate_delays 0.5 $::gate_slew_limit $clock_tolerance 3]
+for {set round 0} {$round < 3 && [fix_gate_slews $clock_gates $::gate_slew_limit]} {incr round} {
+  balance_gates $clock_gates slow $gate_delays 0.5 $::gate_slew_limit $clock_tolerance 2 $aim
+}
+balance_stand_ins [dict get $tree stand_ins] slow $clock_tolerance 3 $aim 12
+set branch_aim [share_of [dict values [sink_arrivals $core_sinks slow]] 0.95]
+balance_branch [dict get $tree branch] slow $branch_aim
+tree_report "balanced, with the extraction's offsets at SS"
+dict set ::arrival_offsets slow {}
+set ::slew_offsets [dict create]
+set changed [legalize_changed $block $masters_before 1]
+puts "eco: clock pass, $changed cells placed anew"
+reroute_changed $block $signatures_before "eco: clock pass" $build_dir/5_eco_drc.rpt \
+  $build_dir/5_eco_congestion.rpt 1
+write_db $build_dir/5_eco_pass0.odb
+extract_pass $build_dir/5_eco_pass0.odb 5_eco_pass0
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+tree_report "extracted after the clock pass"
 set figures [pass_figures "eco: pass 0" $clock_slew_aim]
 
 # Threshold voltage recovery, with margins that leave the setup floor in place, so that
