@@ -230,3 +230,51 @@ proc recover_threshold {flop_margin logic_margin} {
   puts "threshold: [expr {[llength $swaps] / 2}] cells swapped, $flops flops to RVT"
   return [expr {[llength $swaps] / 2}]
 }
+
+# Clock pass: a clone whose registers no gate size holds to the slew limit is split in
+# two across the longer side of its registers' box. The copy takes the same clock,
+# enable and test enable nets and size, and as many lift buffers of its own as the clone
+# has, so that each lift keeps driving one pin. Returns the copy. It uses the tree's
+# procedures of flow/clock_build.tcl.
+proc split_clone {gate} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] < 2} { return "" }
+  lassign [halves [pin_items $loads]] first second
+  set index 0
+  while {[$block findInst "[$gate getName]_split$index"] ne "NULL"} { incr index }
+  set name "[$gate getName]_split$index"
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  set clock_net [[$gate findITerm CLK] getNet]
+  if {[lift_count $gate] > 0} {
+    set clock_net [[[lindex [dict get $::gate_lifts $gate] 0] findITerm A] getNet]
+  }
+  [$copy findITerm CLK] connect $clock_net
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [clock_net "${name}_gclk"]
+  [$copy findITerm GCLK] connect $net
+  foreach item $second {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at $gate $first
+  place_at $copy $second
+  for {set lift 0} {$lift < [lift_count $gate]} {incr lift} {
+    add_lift $copy
+  }
+  foreach touched [list $output $net $clock_net] {
+    est::estimate_parasitic_net [get_nets [$touched getName]]
+  }
+  foreach pin {ENA SE} {
+    est::estimate_parasitic_net [get_nets [[[$gate findITerm $pin] getNet] getName]]
+  }
+  return $copy
+}
+
