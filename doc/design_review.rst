@@ -352,15 +352,19 @@ size choice through by hand. The findings and what was done about each:
        ``BUFx24``) would undo the gate sizes and the early branch after the route and
        reroute hundreds of clock nets.
      - serious
-     - The ECO changes no clock cell. It counts the pins over the aim and leaves them to
-       sign-off.
-     - ECO log (``slow_clock_drivers``), sign-off ``clocks``
+     - The ECO's timing passes change no clock cell. Its clock pass on the first
+       extraction leaves the trunk and leaf buffers, moves only clones and stand-ins
+       more than 8 ps from the median, and splits a clone that the largest gate leaves
+       over 66 ps of clock pin slew at SS.
+     - ECO log (``slow_clock_drivers``, ``clock pass``), sign-off ``clocks``
    * - 4
      - One ``BUFx2`` drove all nine early-branch flops over about 119 um, with 107 ps
        of clock pin slew at TT, and the branch drifted by about 31 ps between SS and FF.
      - serious
-     - A ``BUFx4f`` per cluster below the chain, sized toward the aim. The drift at FF
-       is open: the branch holds the earliest arrivals at FF in the tree stage.
+     - A ``BUFx4f`` per cluster below the chain, sized toward the aim. The branch
+       starts at the end of the port line beside the root gate, so that it shares the
+       line's wire and runs a wire of its own back to its flops, and follows the tree
+       from SS to FF.
      - ``4_cts_clock.rpt`` at FF
    * - 5
      - A gate size adds 0.3 to 0.5 of its SS delay at FF, against about 0.7 for the
