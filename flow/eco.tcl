@@ -107,6 +107,22 @@ set aim [balance_gates $clock_gates slow $gate_delays 0.5 $::gate_slew_limit $cl
 for {set round 0} {$round < 3 && [fix_gate_slews $clock_gates $::gate_slew_limit]} {incr round} {
   balance_gates $clock_gates slow $gate_delays 0.5 $::gate_slew_limit $clock_tolerance 2 $aim
 }
+# A stand-in's lift buffers can only be added by the balance, and on run r33's routed tree
+# a lifted SRAM stand-in came 35 ps past the median, beyond what any size takes back
+# (bank 3: lift 21.7 ps, BUFx8 34.6 ps into the SRAM's clock pin). A stand-in more than
+# half a lift's delay past the aim loses a lift first.
+set removed 0
+for {set round 0} {$round < 2} {incr round} {
+  set arrivals [sink_arrivals $core_sinks slow]
+  foreach inst [dict get $tree stand_ins] {
+    set value [subtree_mean $inst $arrivals]
+    if {$value ne "" && $value > $aim + [dict get $gate_delays lift] / 2.0 && [lift_count $inst] > 0} {
+      remove_lift $inst
+      incr removed
+    }
+  }
+}
+puts "eco: $removed lift buffers taken off stand-ins more than half a lift past the aim"
 balance_stand_ins [dict get $tree stand_ins] slow $clock_tolerance 3 $aim 12
 set branch_aim [share_of [dict values [sink_arrivals $core_sinks slow]] 0.95]
 balance_branch [dict get $tree branch] slow $branch_aim
