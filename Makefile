@@ -169,9 +169,20 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.stamp $(BUILD_DIR)/5_route.odb
 	$(call run_stage,5_eco,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  $(FLOW_DIR)/eco.tcl)
 
-# The final stage takes the ECO's database; FINAL_FROM=5_route takes the routed database
-# without the ECO, for a first look.
-FINAL_FROM ?= 5_eco
+# Clock trim on the ECO's database: clones and stand-ins with registers outside a window
+# around the median arrival at SS are moved toward it, rerouted and extracted, and the
+# ECO's timing passes follow while a figure is under its floor.
+$(BUILD_DIR)/5_trim.stamp: $(BUILD_DIR)/5_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_eco.odb $(COMMON) $(FLOW_SDC) $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/eco_passes.tcl \
+	  $(FLOW_DIR)/clock_build.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/report.tcl,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/5_trim.odb: $(BUILD_DIR)/5_trim.stamp $(BUILD_DIR)/5_eco.odb
+	$(call run_stage,5_trim,NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  $(FLOW_DIR)/clock_trim.tcl)
+
+# The final stage takes the clock trim's database; FINAL_FROM=5_eco takes the ECO's
+# database and FINAL_FROM=5_route the routed database without the ECO, for a first look.
+FINAL_FROM ?= 5_trim
 export FINAL_FROM
 
 eco: $(BUILD_DIR)/$(FINAL_FROM).odb
