@@ -262,8 +262,25 @@ each pass's figures and left to sign-off. A
 routed ECO pass needs about 35 GB at 8 threads, so it must not share the machine with a
 sign-off run.
 
-``make final FINAL_FROM=5_route`` takes the routed database past the ECO, for a first
-look at a route.
+Clock trim
+----------
+
+The project's clock check reads the latest late arrival against the earliest early
+one, so a few registers at either end decide the skew, while the ECO's clock pass
+judges each clone by its mean arrival. The stage ``5_trim`` (``flow/clock_trim.tcl``)
+reads the ECO's database and last SPEF, takes the median register arrival at SS, and
+moves toward it every gate clone and stand-in that has a register more than 10 ps
+below or 15 ps above it, by size and lift buffers with the extraction's offsets as in
+the ECO's clock pass; a stand-in more than half a lift past the median loses a lift
+first. The window is about 25 ps wide, which the check reads as about 75 ps at SS with
+the derates. On run r33 the ECO left 287.9 to 321.3 ps around a median of 303.6 ps,
+83.0 ps of skew at SS and 80.5 ps at FF in the check. The changed cells are legalized,
+their nets rerouted and the database extracted (``5_trim_pass0``), and the ECO's timing
+passes follow while a figure is under its floor. The stage writes ``5_trim.odb`` and
+``5_trim.spef``, which the final stage takes.
+
+``make final FINAL_FROM=5_eco`` takes the ECO's database past the trim, and
+``FINAL_FROM=5_route`` the routed database past the ECO, for a first look.
 
 Final
 -----

@@ -979,6 +979,9 @@ balances the clones, stand-ins and the early branch once more in the same way, w
 offsets between the extraction and the placement estimates; it moves only clones more
 than 8 ps from the median and splits a clone whose registers the largest gate leaves
 over 66 ps of clock pin slew at SS. The trunk and leaves keep their sizes and wires.
+A clock trim on the ECO's database then moves toward the median every clone and
+stand-in with a register more than 10 ps below or 15 ps above it at SS, since the
+check's skew is set by the earliest and latest registers, not the clones' means.
 
 The tree stage's own estimate is judged before the route: ``check/clock_tree.py``
 runs on the stage's database with placement estimates at SS, TT and FF, clock wires on

@@ -367,8 +367,8 @@ targets:
 | `make place` | slice placement, global placement, scan stitch, detailed placement, layout picture, floorplan check |
 | `make cts` | the core clock tree from the floorplan, the fabric clock tree, slew, setup and hold repair |
 | `make route` | global route with repair, detailed route |
-| `make eco` | the ECO stage on the routed database (`FINAL_FROM`, default `5_eco`): repair from extracted parasitics, reroute of what it touched and of the router's markers, extraction again, in passes while setup, hold or a data slew misses its floor (release 1.2 ran six rounds here, `5_eco` to `5_eco6`) |
-| `make final` | fill, final database, netlist, SPEF, layout pictures and GDS from `FINAL_FROM` (`5_route` skips the ECO) |
+| `make eco` | the ECO stage on the routed database: a clock pass on the first extraction (clones, stand-ins and the early branch balanced again with the extraction's offsets, clones split for clock pin slew), then repair from extracted parasitics, reroute of what it touched and of the router's markers, extraction again, in passes while setup, hold or a data slew misses its floor; then the clock trim (`5_trim`), up to `FINAL_FROM` |
+| `make final` | fill, final database, netlist, SPEF, layout pictures and GDS from `FINAL_FROM` (default `5_trim`, the clock trim on the ECO's database; `5_eco` skips the trim, `5_route` the ECO) |
 | `make views` | GDS, LEF abstract, Liberty models at SS and FF, netlists, SPEF and SDC for integration, each read back (`VIEWS_FROM=DIR` builds them from another run's final files) |
 | `make signoff` | everything above, then the whole `signoff run` in the background beside the project's own checks (`check/`) and the hand-off views |
 | `make integration-figures RUN=NAME` | the figures of the integration notes (`doc/integration_figures.rst`) from one run's build folder (`RUN_BUILD`, default `build`) and sign-off output folder (`SIGNOFF_OUT`), with `RELEASE=1.3` for a release run (outside CI, about 4 minutes) |
