@@ -17,4 +17,4 @@ raycaster,power_mw,77.8942
 raycaster,setup_slack_ns,0.024967
 raycaster,synth_cells,84292
 raycaster,timed_endpoints,72356
-raycaster,wire_length_um,656567
+raycaster,wire_length_um,688334
