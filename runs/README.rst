@@ -126,6 +126,9 @@ r32    final, whole        +30.3     0         +12.1     0 (global     331,254 i
        ``make signoff``                                  route)                              flow's ECO view; routed skew
                                                                                              96.3 / 88.7 / 92.0 ps, clock
                                                                                              check failed
+r33    final,              +31.1     0         +11.2     0 (global     330,450 i.  56.7%     54976bf, r33_mended_rtl_signoff;
+       ``make signoff``                                  route)                              sign-off; skew 79.3 / 74.5 /
+                                                                                             79.3 ps; SIGNOFF PASS
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

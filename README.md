@@ -11,14 +11,14 @@ fabric clock.
 
 ![Layout overview](doc/images/overview.png)
 
-The final database of run r22 (release 1.3), drawn by `flow/overview_image.py` from
+The final database of run r33 (the mended RTL), drawn by `flow/overview_image.py` from
 `6_final.def` and reduced to 600 pixels wide and 64 colours with ImageMagick: the SRAM
 macros dark (the two bank columns either side of the centre channel and the pyramid
 pair east of them, one above the other, by their M4 obstruction), the standard-cell area grey, and the signal and clock wires of M4 and M5
 (green) and M6 and M7 (orange) as outlines, with the power grid left out. The M5 to M7
 picture of the same database is `doc/images/routed.png` (drawn by
-`flow/routes_image.py`), and the placed picture of r12, whose placement r22 repeats
-(the placement stages have not changed since), is `doc/images/placed.png`.
+`flow/routes_image.py`), and r33's placed picture (`3_placed.png`, drawn by
+`flow/layout_image.py`) is `doc/images/placed.png`.
 
 The design is described in `doc/`: the specification (`doc/specification.rst`), the
 port and register interface (`doc/interface.rst`), the integration notes
@@ -26,17 +26,23 @@ port and register interface (`doc/interface.rst`), the integration notes
 
 ## Status
 
-**Release 1.3 (tag `v1.3`) is the last signed-off hand-off, and its RTL (commit
-8ee22b7) has two faults that main mends.** Main's RTL is verified in simulation but has
-no signed-off layout yet (section Mended RTL below), so no layout on main matches its
-RTL. Release 1.3's figures follow. Run r22 (`runs/r22_release_signoff.rst`) is one
-`make signoff NUM_THREADS=8 ROUTE_THREADS=8` in a clean clone of commit 0784947 with an
-empty build folder: it built every stage from synthesis to the GDS, ran the project's
-own checks, built and read back the hand-off views, and ran the whole sign-off, in
-**2 h 59 min (10,714 s)** on a machine of 15 cores and 48 GiB, with exit status 0. Its
-sign-off run and the release run `signoff run signoff/raycaster.toml --release` on its
-final database at the same commit both give **SIGNOFF PASS** (29 checks passed, record
-21 of 21, the lock compared), and every own check passes. The pending list is empty.
+**Main's layout of the mended RTL is signed off: run r33 (`runs/r33_mended_rtl_signoff.rst`)
+gives SIGNOFF PASS** (29 checks passed, record 21 of 21, the lock compared; nothing to
+judge for frozen, antenna, rebuilt, levels, faults) and every own check passes, at the
+frozen outline, with every release 1.3 target held. The figures in this README are r33's
+at commit 2023fee (`make signoff NUM_THREADS=8 ROUTE_THREADS=8` in a clean clone of
+2023fee whose build folder held r33's stages; the RTL of 54976bf). Release 1.3 (tag
+`v1.3`, 884fb6e) is the last tagged release, and its RTL (8ee22b7) has the two faults
+mended below; no tag has been set on r33.
+
+r33 was not one command from an empty folder at one commit: the flow's ECO clock pass
+and clock trim were written while its first stages ran, so the build folder was taken
+forward by `make route` (0e6eb37), `make signoff` (a6dba92, stopped after the ECO),
+`make final` (38e527b), the record run and `make signoff` (2023fee). The stamps found
+every earlier stage's inputs unchanged at each step, so `make signoff` at 2023fee from
+an empty folder should build the same stages, but that has not been run. No release run
+(`--release`), DRC window draws or integration figures were made on r33: the
+integration notes' figures are still release 1.3's run r22.
 
 ### Mended RTL
 
@@ -53,50 +59,42 @@ Two faults were found in release 1.3's RTL and mended in commit 54976bf:
   after its first cycle. The reset now keeps the second cycle.
 
 What shows it (the bench, coverage and mutants at commit e0226fc, the cycle model at
-9c2f756, both on the RTL of 54976bf):
+9c2f756, both on the RTL of 54976bf; and r33's sign-off):
 
 | Check | Result |
 |---|---|
-| Bench, twelve runs | all pass (`signoff run --only lock,design,bench,coverage,mutants`), 279,112 cycles in `--only design,bench`; the new `holder_port` and `reset_error` runs fail on the RTL of d2d266b (four records missing after 30,000 cycles; ERROR ending with OKAY at edge 2) |
+| Bench, twelve runs | all pass (`signoff run --only lock,design,bench,coverage,mutants`), 279,112 cycles in `--only design,bench`; the new `holder_port` and `reset_error` runs fail on the RTL of d2d266b (four records missing after 30,000 cycles; ERROR ending with OKAY at edge 2); in r33's sign-off 16 of 16 bench items and 24 of 24 gate-level items pass |
 | Coverage, mutants | pass; mutants 27 of 30 and 18 of 20, the same survivors as release 1.3 |
 | Throughput | 1000 samples per 1,000 cycles on cache hits (`workload`) |
 | Cycle model | `make -C model/murphi clean all`: no error in the three models (5 min 14 s); the copy with the old request handshake fails the holder's bound as expected |
-| Layout | **not signed off**: run r32's routed tree misses the clock check (below) |
+| Layout | r33: SIGNOFF PASS, every own check passes (Targets below) |
 
-Run r32 (`runs/r30_mended_rtl.rst`) laid the mended RTL out from synthesis with main's
-flow at commit a29108c. It routed with no violation and the ECO ended with setup
-+30.3 ps at SS and hold +12.1 ps at FF in the flow's view, but the project's clock
-check on its final database reads **96.3 / 88.7 / 92.0 ps of skew at SS / TT / FF**
-against 80 ps, 349.0 ps of insertion at SS, and 24 register clock pins over 60 ps of
-slew at TT. Its sign-off run gives SIGNOFF FAIL on that clock pin slew and on the
-recorded wire length (688,710 um against 656,570 um), with setup +30.3 ps and hold
-+12.1 ps and every other check passing, and the views stopped in the Liberty fit of
-`axi_rready`. Its tree stage had already missed by 2.4 ps of insertion at SS and 4.1 ps
-of skew at FF through the early branch, and the run went on past that check under a
-rule since taken back. Runs r30 and r31 stopped at the tree stage, and their two causes
-(a second port line repeater and the early branch's cluster sizes) are mended in the
-flow (a29108c, eb495e1).
-
-Open for the mended RTL: an early branch whose delay follows the tree from corner to
-corner, the routed tree's drift in the command control's region, the views' Liberty
-fit on the mended netlist, then one clean
-`make signoff` with SIGNOFF PASS and every own check passing, the release run, DRC
-window draws and the integration figures on that database.
+The layout needed four flow changes, each shown on the runs of the mended RTL
+(`runs/r30_mended_rtl.rst` for r30 to r32, `runs/r33_mended_rtl_signoff.rst`): the
+early branch starts at the end of the port line beside the root gate, so that it
+follows the tree from SS to FF (r32's branch from the pin was the tree's last register
+at SS and 14 ps ahead of its first percentile at FF); trunk siblings are balanced by
+their 99th percentile, not their mean; the tree stage's clock check estimates clock
+wires on M6, where r32's routed tree came 0.9 ps from the estimate on average, against
+19.7 ps on M5; and after the route the ECO runs a clock pass on the first extraction
+(clones, stand-ins and the early branch balanced again with the extraction's offsets,
+two clones split for clock pin slew), and a clock trim stage moves the clones whose
+registers lie outside a window around the median. The views' Liberty fit now takes each
+output table's own load points (`axi_rready` has a template of its own on the mended
+netlist).
 
 ### Toward release 1.4
 
-Release 1.4's power work waits for the mended RTL's layout.
+Release 1.4's power work was deferred until the mended RTL had a signed-off layout,
+which r33 now gives; it has not started again.
 
-Main is ahead of release 1.3 by the flow changes and studies below. They are not yet a
-release: the flow on main ran from synthesis to the end only on the mended RTL (run
-r32, whose tree missed the clock limits), and release 1.3 stays the last signed-off
-hand-off. Its tree stage
-and first global route gave release 1.3's figures in run r28 (skew 77.0 / 68.6 /
-69.9 ps at the tree stage, balanced spread 22.4 ps at SS), which was stopped in the
-second global route's repair with a hold margin that has since been taken back. Run
-r29 took the same folder on from there with the landed flow: the global route at
--0.7 ps of setup at SS and +7.8 ps of hold at FF, and a detailed route with no
-violation; it was cut off in the ECO by the end of the working session.
+The flow changes and studies below were made on release 1.3's RTL before the mend. The
+flow on main ran from synthesis to the end on the mended RTL only (r32, whose tree
+missed the clock limits, and r33, signed off). Run r28 (release 1.3's RTL) gave release
+1.3's tree figures at its tree stage and first global route (skew 77.0 / 68.6 / 69.9 ps
+at the tree stage, balanced spread 22.4 ps at SS) and was stopped in the second global
+route's repair with a hold margin that has since been taken back; run r29 took the same
+folder on to a detailed route with no violation and was cut off in the ECO.
 Release 1.4's aim is standard-cell power at the workload at least 10% below release
 1.3's, with every release 1.3 target held.
 
@@ -180,10 +178,9 @@ What release 1.3 changed from release 1.2, each shown by r22:
   `make integration-figures`.
 - A count of the DRC windows checked by 13 passing draws on the release GDS: 362 of 483 (`runs/drc_windows.rst`).
 
-Figures below are from r22 at commit 0784947 (the tag adds documents, the run records,
-the generated figures and the `integration-figures` target; `flow/`, `check/`,
-`signoff/`, `rtl/` and `tb/` are those of 0784947), the RTL of 8ee22b7. "sign-off" is
-the release run on r22's final database.
+Figures below are from r33 at commit 2023fee, the RTL of 54976bf, unless a row names
+release 1.3's run r22. "sign-off" is `make signoff`'s own sign-off run on r33's final
+database (`signoff run signoff/raycaster.toml`, not a release run).
 
 ### RTL freeze
 
@@ -195,91 +192,93 @@ the release run on r22's final database.
 | Core outline at 54% starting utilization | 217.242 x 204.120 um, aspect ratio 1.064:1 (54.07%) |
 | Die outline | 221.562 x 208.440 um, the core 2.16 um inside on every side |
 
-Later RTL changes need a reason from a report, a review or a failing test.
+The mended RTL of 54976bf synthesizes to 84,860 standard cells (16,737 registers) in
+r33. Later RTL changes need a reason from a report, a review or a failing test.
 
 ### Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** in the release run and in `make signoff`'s own sign-off run (29 checks passed, record 21 of 21; nothing to judge for frozen, antenna, rebuilt, levels, faults) | r22: release run, `make signoff` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** in `make signoff`'s own sign-off run (29 checks passed, record 21 of 21 against the wire length recorded from r33's final database; nothing to judge for frozen, antenna, rebuilt, levels, faults); no release run on r33 | r33: `make signoff` |
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | sign-off (`workload` bench) |
-| Bench runs passing | all | 14 of 14 items | sign-off |
+| Bench runs passing | all | 16 of 16 items (twelve runs) | sign-off |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | sign-off |
 | Mutants caught, all and control | 85% and 70% | 90% and 90%; of the five survivors, three break RTL assertions and fail the bench when made by hand (sign-off's mutant check simulates the RTL without assertions), and two are argued in `tb/README.rst` | sign-off; bench runs by hand |
-| Gate-level bench on the synthesized and the final netlist | all runs pass | 20 of 20 | sign-off |
-| Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 599 of 16,719 registers' next states were not proved and rest on 64 random runs of 20,000 cycles with no difference | sign-off |
-| Setup WNS, `func` | 0 or better | +43.3 ps at SS, +146.1 ps at TT, +194.0 ps at FF | sign-off |
-| Setup WNS, `shift` | 0 or better | +695.3 / +796.3 / +851.1 ps at SS / TT / FF | sign-off |
-| Hold WNS, both modes | 0 or better | +5.5 ps at SS, +5.0 ps at TT, +5.4 ps at FF, the same in both modes (scan inputs into scan flops) | sign-off |
-| Clock pin slew at TT | 60 ps | 56.3 ps, no register or macro clock pin over | sign-off |
-| Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass; worst slew 303.8 ps at SS, worst capacitance 18.1 of 23.0 fF | sign-off |
-| Routing | no violation | pass; the detailed router ended with 0 violations, and the ECO pass's reroute too | sign-off |
-| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck runs on a draw of 97 of 483 windows; 13 passing draws on r22's GDS, the default and `--seed 1` to `--seed 12`, checked 362 of the 483 windows, 74.9%; the other 121 have not been checked (`runs/drc_windows.rst`)); LVS pass, SRAMs as black boxes | sign-off; `--only drc --seed N` on r22 |
-| Static IR drop | at most 3% per rail | 1.03% on VDD (7.18 mV), 0.74% on VSS, supplies ideal at the M9 pins; SRAM power is the estimate in the limits | sign-off |
-| Power at the workload | (recorded) | 78.6 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
-| Cells | about 52,000 placed (estimate) | 84,292 synthesized, 93,170 placed standard cells (taps, fill and decap excluded), 330,818 instances with fill | r22 |
-| SLVT share of cells | at most 25% | 17.80% (16,581 of 93,170) | `check/targets.tcl` on r22's `6_final.odb` |
-| Clock-gated flops | at least 90% | 99.75% (16,647 of 16,688) | same |
+| Gate-level bench on the synthesized and the final netlist | all runs pass | 24 of 24 | sign-off |
+| Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 606 of 16,770 registers' next states were not proved and rest on 64 random runs of 20,000 cycles with no difference | sign-off |
+| Setup WNS, `func` | 0 or better | +31.1 ps at SS, +142.1 ps at TT, +188.9 ps at FF | sign-off |
+| Setup WNS, `shift` | 0 or better | +621.8 / +737.2 / +799.7 ps at SS / TT / FF | sign-off |
+| Hold WNS, both modes | 0 or better | +15.0 ps at SS, +16.0 ps at TT, +11.2 ps at FF, the same in both modes | sign-off |
+| Clock pin slew at TT | 60 ps | 54.9 ps, no register or macro clock pin over | sign-off |
+| Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass; worst slew 299.4 ps at SS | sign-off |
+| Routing | no violation | pass; the detailed router ended with 0 violations, and each reroute of the ECO and the trim too | sign-off |
+| DRC, LVS | no marker beyond stock blocks', clean | pass (the deck runs on a draw of 97 of 483 windows; no further draw on r33's GDS; release 1.3's 13 draws on r22's GDS checked 362 of 483, `runs/drc_windows.rst`); LVS pass, SRAMs as black boxes | sign-off |
+| Static IR drop | at most 3% per rail | 0.90% on VDD, 1.00% on VSS (7.01 mV), supplies ideal at the M9 pins; SRAM power is the estimate in the limits | sign-off |
+| Power at the workload | (recorded) | 78.4 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
+| Cells | about 52,000 placed (estimate) | 84,860 synthesized, 93,246 placed standard cells (taps, fill and decap excluded), 330,450 instances with fill | r33 |
+| SLVT share of cells | at most 25% | 17.53% (16,347 of 93,246) | `check/targets.tcl` on r33's `6_final.odb` |
+| Clock-gated flops | at least 90% | 99.76% (16,696 of 16,737) | same |
 | Slice registers within 2 um of their sites | 2 um after routing | 0.000 um | same |
-| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.07% at the start, 56.45% final | same |
-| Core clock insertion delay | 350 ps at every corner | 316.7 ps at SS, 258.9 ps at TT, 229.7 ps at FF (tree stage: 336.1, 272.8, 242.8 ps) | `check/clock_tree.py` on r22's `6_final.odb` and SPEF; tree stage `4_cts_clock.rpt` |
-| Core clock skew | 80 ps at every corner | **76.0 ps at SS, 66.6 ps at TT, 71.7 ps at FF** (tree stage: 77.0, 68.6, 69.9 ps), no clock change after the route | same |
-| Idle power against full load | at most 15% at TT | 2.55% at TT, 9.92% at SS | `check/idle_power.sh` on r22's final database |
-| Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r22's `6_final.v` |
-| No unknown control output after reset | none | none | `check/reset_xprop.py` on r22's `6_final.v` |
-| Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` in r22 |
-| Detailed route | aim: about 2 h at 8 threads, no marker | 2,183 s for the stage, 0 violations; the ECO's one routed pass 1,808 s for the stage, 0 violations | r22 |
-| Whole `make signoff` from a clean checkout | aim: within 3 hours at 8 threads | **2 h 59 min** (10,714 s), exit status 0, on a machine shared with trial runs for most of it (r19, alone: 2 h 15 min) | r22 |
-| Hand-off views | built and each read back | all built by `make signoff` and read back; Liberty models within +1.12 / -0.68 ps (SS) and +0.68 / -0.55 ps (FF) of the derated flat block at every timed port, no exception | `make views` in r22's `make signoff` |
-| CI | aim: under 20 minutes | 818 s at the landing of 0dc99d1 (CI's own figure) | CI |
+| Core outline | rectangle, at most 1.5:1, 54% start | 217.242 x 204.12 um, 1.064:1, 54.33% at the start, 56.69% final | same |
+| Core clock insertion delay | 350 ps at every corner | 346.4 ps at SS, 287.0 ps at TT, 259.9 ps at FF (tree stage, M6 estimate: 324.9 ps at SS) | `check/clock_tree.py` on r33's `6_final.odb` and SPEF; tree stage `4_cts_clock.rpt` |
+| Core clock skew | 80 ps at every corner | **79.3 ps at SS, 74.5 ps at TT, 79.3 ps at FF** (tree stage: 70.7, 56.7, 57.7 ps), after the ECO's clock pass and the clock trim | same |
+| Idle power against full load | at most 15% at TT | 2.41% at TT, 8.80% at SS | `check/idle_power.sh` on r33's final database |
+| Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on r33's `6_final.v` |
+| No unknown control output after reset | none | none | `check/reset_xprop.py` on r33's `6_final.v` |
+| Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` in r33 |
+| Detailed route | aim: about 2 h at 8 threads, no marker | 1,923 s for the stage, 0 violations | r33 |
+| Whole `make signoff` from a clean checkout | aim: within 3 hours at 8 threads | not measured on r33, which was built by several commands; its fourteen stages took 4 h 2 min (14,520 s) together, the tree check and the GDS merge not counted, on a machine shared with trial runs up to the route: `3_global` 1,043 s, `4_cts` 1,547 s, `5_route` 1,923 s, `5_eco` 6,399 s, `5_trim` 1,900 s | r33 |
+| Hand-off views | built and each read back | all built by `make signoff` and read back; Liberty models within +1.19 / -0.88 ps (SS) and +0.70 / -0.75 ps (FF) of the derated flat block at every timed port, no exception | `make views` in r33's `make signoff` |
+| CI | aim: under 20 minutes | 1,102 s at the last landing (CI's own figure) | CI |
 
 Closed: the specification and its review tables, both Murphi models, the reference
-model and its cases, release 1.3's RTL (frozen at 8ee22b7, with the two faults that
-main mends), the bench with mutants and coverage in CI, the
-constraints for both modes, scan flops and chains with a buffer on every scan input,
-placement, the flow's own clock tree meeting skew and insertion at its own stage and
-after the route, one ECO stage, detailed routing with no violation, GDS, DRC on the
-windows drawn, LVS, IR drop, setup and hold in both modes at every corner, slew and
-clock pin slew, the hand-off views with Liberty models fit for top-level setup and
-hold, the project's own checks (`check/`), each seen to fail once on a bad input, and
-one `make signoff` from a clean checkout (r22) with SIGNOFF PASS and every own check
-passing.
+model and its cases, the mended RTL of 54976bf (both faults of release 1.3's RTL, each
+with a bench run that fails before the mend), the bench with mutants and coverage in
+CI, the constraints for both modes, scan flops and chains with a buffer on every scan
+input, placement, the core clock tree within its skew and insertion limits at its own
+stage and after the route, the ECO with its clock pass and the clock trim, detailed
+routing with no violation, GDS, DRC on the windows drawn, LVS, IR drop, setup and hold
+in both modes at every corner, slew and clock pin slew, the hand-off views with Liberty
+models fit for top-level setup and hold, the project's own checks (`check/`), each seen
+to fail once on a bad input, and r33's `make signoff` with SIGNOFF PASS and every own
+check passing.
 
 Open:
-- The mended RTL of main has no signed-off layout (section Mended RTL): run r32's routed
-  tree misses the skew limit at every corner.
-- Hold has 5.0 ps of margin at TT (5.5 at SS, 5.4 at FF) on scan inputs into scan flops,
-  and the skew at SS 4.0 ps. A rerun of release 1.2 on another machine of the same kind
-  repeated the figures through the global route and differed from the detailed route
-  on (hold +2.4 ps at FF and setup +19.2 ps at SS, against r16's +5.4 and +25.0 ps).
-  Stages repeat figure for figure on one machine at a fixed thread count, not in
-  general, so a rerun elsewhere can come closer to these limits. The ECO's margins
-  (setup 30 ps, hold 12 ps, floors 20 and 8 ps) are held on the flow's own view, which
-  leaves the scan ports without the tester's budgets.
-- The whole run took 2 h 59 min on a shared machine, at its 3-hour aim; alone, r19 took
-  2 h 15 min.
-- The clock tree's balance is sensitive to the tree stage's result: r21 (4fa7b9f) and
-  r23 (ecbfada) balanced to 39.0 and 27.7 ps of spread at SS where r22 reached 22.4 ps
-  (`runs/r21_balance_slew.rst`). The gate clones' own clock pins, which sign-off does not
-  count as clock pins, see up to 129.1 ps of slew at SS on the trunk net
-  `clktree3_99_out`.
+- r33 was built by several commands in one build folder while the ECO's clock pass and
+  the trim were written (section Status); one `make signoff` from an empty folder at one
+  commit has not been run on the mended RTL, and its run time is not known.
+- No release run, no tag, no DRC window draws beyond sign-off's own and no integration
+  figures on r33: `doc/integration_figures.rst` and the integration notes' figures are
+  still release 1.3's run r22.
+- The clock limits hold by little: 0.7 ps of skew to spare at SS and FF, 3.6 ps of
+  insertion at SS. The latest registers are the fill unit's lane gates (`ICGx4`, 10 to
+  16 registers under leaves `clktree3_113` and `clktree3_114`), which no gate size
+  takes earlier; the trim does not resize leaf buffers. A rerun elsewhere, where the
+  route comes out a little differently, can miss.
+- The routed tree still drifts from every estimate before the route: the ECO's first
+  extraction spread r33's tree over 278.7 to 330.9 ps at SS, about 98 ps of skew in the
+  check, and the clock pass and trim, with three reroutes, brought it back. The ECO took
+  6,399 s, the trim 1,900 s.
+- Hold has 11.2 ps of margin at FF (15.0 at SS, 16.0 at TT), on the fill unit's scan
+  path and the ray port's inputs. Stages repeat figure for figure on one machine at a
+  fixed thread count, not in general. The ECO's margins are held on the flow's own view,
+  which leaves the scan ports without the tester's budgets.
+- The clock tree's balance is sensitive to the tree stage's result (`runs/r21_balance_slew.rst`).
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
-- CI ran 818 s at the landing of 0dc99d1 (CI's own figure), under its 20-minute aim. On
-  a machine of the earlier, slower kind it ran 1,701 s (d89d15f), over the aim; global
-  placement is its critical path.
 - Five mutants survive sign-off's mutant check, which simulates the RTL without its
   assertions. Three of them break assertions in the RTL and fail the bench when made by
   hand, and the other two are argued in `tb/README.rst`.
 - DRC runs on a draw of 97 of the die's 483 windows, and the draw favours windows with
-  more signal wire, so the windows over the SRAM macros are rarely drawn. 13 passing
-  draws on r22's GDS checked 362 of the 483 windows, and the 121 never drawn have not
-  been checked; the twelfth draw added only 3 (`runs/drc_windows.rst`).
+  more signal wire, so the windows over the SRAM macros are rarely drawn; no further
+  draw was made on r33's GDS.
 - The Liberty models' input arcs are fitted to the flat block's own port slacks, so at
   the inputs the model check confirms the files rather than an independent model. The
   input arcs do not follow the input slew, and the models cover the functional mode
   only.
 - Flat timing across a hierarchy does not apply: the block is flat.
+- Release 1.4's power work (10% less standard-cell power at the workload) has not
+  started again.
 
 ## Release 1.3
 
