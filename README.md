@@ -143,14 +143,15 @@ voltage recovery at the tree stage, where the repair after it raised the skew at
 
 Still open for release 1.4:
 
-- Power: no change on main has yet been shown at sign-off. The threshold voltage
-  recovery is worth about 0.6 mW, so main alone is not expected to reach the 10% aim
-  (21.5 mW). The clock network's
+- Power: r33's sign-off reads 78.45 mW at the workload (release 1.3's r22: 78.6 mW) on
+  the mended RTL, with the threshold voltage recovery in its ECO; the standard-cell share
+  has not been split for r33. The recovery is worth about 0.6 mW, so main alone is not
+  expected to reach the 10% aim (21.5 mW). The clock network's
   lift buffers and clones (4.6 mW at the end of r24) are where the rest must come
   from, and the trials so far broke the skew or the clock pin slew.
-- Hold of at least 8 ps at sign-off in both modes at every corner: the flow now repairs
-  in sign-off's view, but no run has shown the figure yet.
-- Skew aim of 74 ps at SS after the route (release 1.3: 76.0 ps), the tree's own clock
+- Hold of at least 8 ps at sign-off in both modes at every corner: shown by r33
+  (+15.0 / +16.0 / +11.2 ps at SS / TT / FF).
+- Skew aim of 74 ps at SS after the route (release 1.3: 76.0 ps; r33: 79.3 ps), the tree's own clock
   pins (up to 122.5 ps at TT on gate clock pins and on the early branch's cluster
   buffers, r24's tree stage), and the DRC window count on the release 1.4 GDS.
 - Run time: r24's stages on this machine were `4_cts` 1,248 s, `5_balance` 682 s,
