@@ -129,6 +129,10 @@ r32    final, whole        +30.3     0         +12.1     0 (global     331,254 i
 r33    final,              +31.1     0         +11.2     0 (global     330,450 i.  56.7%     54976bf, r33_mended_rtl_signoff;
        ``make signoff``                                  route)                              sign-off; skew 79.3 / 74.5 /
                                                                                              79.3 ps; SIGNOFF PASS
+r34    final,              +31.1     0         +11.2     0 (global     330,450 i.  56.7%     54976bf, r34_clean_signoff;
+       ``make signoff``                                  route)                              one run from a clean checkout
+                                                                                             of 293b083, r33's figures;
+                                                                                             SIGNOFF PASS
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The
