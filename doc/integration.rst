@@ -529,8 +529,9 @@ view. LVS treats the macros as black boxes, and DRC sees empty macro cells.
 Open items
 ==========
 
-* The gate clones' own clock pins, which are nodes of the tree rather than leaves, see
-  up to |gate_clock_slew| of slew at SS, on the net |gate_clock_net|. Sign-off's limit
+* The clock gates' own clock pins (the root gate's and the clones'), which are nodes
+  of the tree rather than leaves, see up to |gate_clock_slew| of slew at SS, on the net
+  |gate_clock_net|. Sign-off's limit
   of 60 ps at TT covers register and macro clock pins only, where the run has
   |register_clock_slew| at most and |register_slew_over| pins over the limit.
 * DRC runs on a draw of |drc_windows| windows, as sign-off samples a die of this size,
