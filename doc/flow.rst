@@ -36,6 +36,9 @@ Stage          Target         Script                      Writes
 5_eco          ``eco``        ``eco.tcl``,                ``5_eco.odb``, ``5_eco.spef``,
                               ``eco_passes.tcl``,         ``5_eco_pass*.spef``
                               ``eco_extract.tcl``
+5_trim         ``eco``        ``clock_trim.tcl``,         ``5_trim.odb``, ``5_trim.spef``
+                              ``eco_passes.tcl``,
+                              ``eco_extract.tcl``
 6_final        ``final``      ``final.tcl``,              ``6_final.odb``, ``.def``, ``.v``,
                               ``routes_image.py``,        ``.spef``, ``.png``, ``_routes.png``,
                               ``overview_image.py``       ``_overview.png``
@@ -151,8 +154,8 @@ The port budgets count from the register whose clock arrival lies nearest the me
 which the constraints pick when they are read. Sign-off reads them after the
 parasitics, so every stage from the clock tree on reads them again once its
 parasitics are in place (``read_constraints`` in ``flow/common.tcl``). Read before
-them, as up to release 1.3, the budgets counted from another register: on the tree
-stage of run r24 the flow's view gave 2.8 ps of hold at FF where a session set up as
+them, the budgets count from another register: on the tree stage of run r24 a view
+read before the parasitics gave 2.8 ps of hold at FF where a session set up as
 sign-off's gave 4.8 ps, and 5.0 against 9.9 ps on a scan input.
 
 The tree is then judged by the project's clock check with placement estimates at SS,
@@ -160,9 +163,10 @@ TT and FF (``4_cts_clock.rpt``), clock wires estimated on M6, where run r32's ro
 tree came out 0.9 ps from the estimate on average and 19.7 ps below the flow's own M5
 estimate, register clock pin slew at TT included, and the
 first global route starts only once it passes. A failing report is left as
-``4_cts_clock.rpt.new``. The gates' and buffers' own clock pins are reported there too. On the release 1.3 tree they reach 122 ps at TT (run r24),
-behind leaves that the balance sized down for delay and behind the early branch's
-delay chain, so they are not yet judged.
+``4_cts_clock.rpt.new``. The gates' and buffers' own clock pins are reported there
+too, for information only: behind leaves that the balance sized down for delay and
+behind the early branch's delay chain they reach 92.4 ps at TT, 38 of them over 60 ps,
+on run r34's tree stage.
 
 Global route
 ------------
@@ -190,8 +194,8 @@ that route (``clock global route``), and repairs the design against its wire
 estimates (setup margin 5 ps, hold margin 10 ps, data pins held to 300 ps of slew),
 with each change rerouted incrementally. With the libraries' 320 ps, run r22's routed
 database came out with 43 data pins over the ECO's 310 ps, which alone cost the ECO a
-routed pass. A hold margin of 20 ps was tried in run r28 and stopped: it found 14,496
-endpoints under the margin and had added 4,145 buffers when it was stopped. The overflow is read from the last ``Total`` line of the router's
+routed pass. The hold margin stays at 10 ps, since a margin of 20 ps (run r28) found
+14,496 endpoints under it and had added 4,145 buffers before that run was stopped. The overflow is read from the last ``Total`` line of the router's
 congestion table, and a congestion report from the incremental route counts as
 overflow too. Any overflow stops the stage, since the detailed router would not
 converge.
@@ -259,7 +263,7 @@ in hold at FF (+2.4 against +5.4 ps) and 6 ps lower in setup at SS (+19.2 agains
 +25.0 ps), so the floors leave more than that above zero. The timing passes change
 no clock cell. Register and macro clock pins over 74 ps of slew at SS are counted in
 each pass's figures and left to sign-off. A
-routed ECO pass needs about 35 GB at 8 threads, so it must not share the machine with a
+routed ECO pass needs up to about 40 GB at 8 threads (40.3 GB peak in run r34), so it must not share the machine with a
 sign-off run.
 
 Clock trim
@@ -455,7 +459,7 @@ Threads
 
 ``NUM_THREADS`` (8 unless set) goes to each OpenROAD stage, and ``ROUTE_THREADS``
 (``NUM_THREADS`` unless set) to the detailed route and the ECO rounds, which need the
-most time and about 33 to 37.5 GB at 8 threads. ``ROUTE_THREADS`` defaults to
+most time and about 34 to 40 GB at 8 threads. ``ROUTE_THREADS`` defaults to
 ``NUM_THREADS``, so a ``make`` of a later target in a build that was routed at 8
 threads must pass ``ROUTE_THREADS=8`` even when it sets ``NUM_THREADS`` lower, or the
 route reruns. Placement and routing results can change with the thread count. A
@@ -595,46 +599,40 @@ from that JSON, as long as its ``report.json`` is unchanged.
 Run time
 ========
 
-Stage times at 8 threads from each stage's ``NAME.time`` in runs r19 and r16, each one
-``make signoff NUM_THREADS=8 ROUTE_THREADS=8`` from a clean checkout (79db119 and
-7dbc800) on a machine of 15 cores and 48 GiB:
+Stage times at 8 threads from each stage's ``NAME.time`` in run r34, one ``make
+signoff NUM_THREADS=8 ROUTE_THREADS=8`` from a clean checkout of 293b083 on a machine
+of 15 cores and 48 GiB with no other run beside it:
 
-========================  ==========  ==========  ======================================
-Stages                    r19         r16         Note
-========================  ==========  ==========  ======================================
-``1_synth`` to            814 s       636 s       global placement 698 s (r16: 537 s)
-``3_stitch``
-``3_placed``, ``4_cts``   1,500 s     1,339 s     r16's row includes ``5_grt``
-``5_balance``, ``5_grt``  908 s       --          the balance on the global route
-``5_route``               1,682 s     1,825 s     peak about 34 GB
-ECO                       1,381 s     9,251 s     r19: one stage, one routed pass; r16:
-                                                  six rounds, seven routed passes
-``6_final``, GDS          about 2     about 3     100 s (r16: 131 s) and the GDS merge
-                          min         min
-Sign-off run, own         about 30    about 36    the sign-off run beside the own
-checks, views             min         min         checks, then the views (17 min)
-Whole ``make signoff``    8,130 s     15,581 s    2 h 15 min against 4 h 20 min
-========================  ==========  ==========  ======================================
+========================  ==========  ==============================================
+Stages                    r34         Note
+========================  ==========  ==============================================
+``1_synth`` to            902 s       global placement 625 s, synthesis 55 s
+``3_placed``
+``4_cts``                 1,283 s     the tree and its repair
+``5_balance``, ``5_grt``  1,092 s     the balance on a first global route, then the
+                                      global route with repair
+``5_route``               2,516 s     peak about 34 GB
+``5_eco``                 5,459 s     the clock pass and two timing passes, each
+                                      with a detailed reroute (peak about 40 GB)
+``5_trim``                1,534 s     one reroute
+``6_final``, GDS          2 min       the final stage 128 s, then the GDS merge
+Sign-off run, own         1,641 s     the sign-off run beside the own checks, then
+checks, views                         the views
+Whole ``make signoff``    14,664 s    4 h 4 min, exit status 0
+========================  ==========  ==============================================
 
-Machines of the same kind differ in speed, and synthesis's wall time is the gauge.
-Run r24 (884fb6e, release 1.3's flow) took 63 s for synthesis, 1,248 s for the tree
-stage, 682 s for the balance, 487 s for the global route, 2,336 s for the detailed route
-beside trial runs and 1,738 s for the ECO's one routed pass. A clean run of the same
-commit on a slower machine of the kind, where synthesis took 149 s, took 4 h 55 min
-(17,670 s), with 3,160 s for the tree stage, 3,455 s for the detailed route and
-2,987 s for the ECO, so a whole run there leaves little of a working session.
+The ECO and the trim are more than half of the run, since each reroute goes over the
+whole die at least once, however few nets it has to route. Machines of the same kind
+differ in speed, and synthesis's wall time is the gauge: a clean run of release 1.3's
+flow on a slower machine of the kind, where synthesis took 149 s, took 4 h 55 min.
 
-The routed ECO pass takes about 23 minutes whatever it has to reroute, because the
-detailed router goes over the whole die at least once. On an earlier machine of the
-same size that ran the flow about half as fast, the whole run would take about 4 to 5
-hours.
-
-The flow repeats at a fixed thread count on one machine: the trials of r19 at four
-threads repeated r19's tree stage and balance figures exactly, r15 and r16 gave r12's to
-r14's figures, and runs of ``.ci/run`` on fresh clones of commits 432b19e and 80ff163
-wrote ``1_synth.v`` through ``3_stitch.odb`` byte for byte equal to the build's of that
-time. A rerun on another machine can differ from the detailed route on (section
-ECO).
+The flow repeats at a fixed thread count on one machine. r34 built from an empty
+folder what run r33 had built in one folder by several commands at earlier commits,
+and came out the same: ``1_synth.v`` to ``3_placed.odb`` byte for byte, every stage
+report (``NAME.rpt``, session times and paths aside) and the clock lines of the
+balance, ECO and trim logs, and ``6_final.v`` and ``6_final.def`` byte for byte (run
+record "r34: the mended RTL from a clean checkout"). A rerun on another machine can
+differ from the detailed route on (section ECO).
 
 Continuous integration
 ======================

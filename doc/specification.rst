@@ -893,8 +893,9 @@ The core clock's tree is built by the flow's own script (``flow/clock_tree.tcl``
 the procedures in ``flow/clock_build.tcl``) after detailed placement. It finds every
 sink by query and builds five parts, from the registers up, and then balances them.
 Every cell of the tree is placed at the centre of its loads' bounding box, which keeps
-the farthest load as near as it can be. At the centroid, as in release 1.2, the built
-tree's latest register came 18 ps later at SS.
+the farthest load as near as it can be. With every cell at its loads' centroid
+instead, the built tree's latest register came 18 ps later at SS (release 1.2's placed
+database).
 
 1. **Gate clones.** Each second-level gate is split by location into copies with the
    same enables (``ICGx4_ASAP7_75t_SL``). A gate's registers are shared evenly among as
@@ -946,8 +947,9 @@ The tree is balanced at SS from placement estimates, by size and by lift buffers
 the tree stage and again on a first global route, before any wire is routed in detail. Level by level from the top, each trunk buffer is sized (x4 to
 x24, SLVT or LVT) so that the arrival that 99% of its registers reach meets that of its
 siblings, so that no subtree with a late tail is sized down, and the stand-in buffers are sized toward the tree's median. A leaf sized down for delay
-leaves up to 122 ps of slew at TT on its gates' clock pins (run r24's tree stage), and
-so does the early branch's delay chain on its cluster buffers. The registers' own
+leaves more than 60 ps of slew at TT on its gates' clock pins, and so does the early
+branch's delay chain on its cluster buffers (up to 92.4 ps, 38 pins over 60 ps, on run
+r34's tree stage). The registers' own
 clock pins stay within 60 ps. Each leaf buffer is then
 sized so that the latest register below it meets the median of the leaves' latest
 arrivals. No gate size is faster than ``ICGx4`` below the same leaf, so late registers
@@ -1013,10 +1015,10 @@ same amount, at the cost of setup on the paths into them. Since the skew limit c
 the SRAM pins, any lead comes out of the 80 ps. The present tree uses no lead, and the
 hold buffers on the macro inputs are left to timing repair.
 
-The first tree (run r07) and the second pass (runs r09 and r10) came from OpenROAD's
-tree builder over the whole clock, with 10 to 17 stages from the port to a register.
-Run r10 measured 455.7, 355.1 and 311.7 ps of insertion and 188.5, 142.3 and 128.7 ps
-of skew at SS, TT and FF from extracted wires, which missed both limits.
+The tree is the project's own because OpenROAD's tree builder over the whole clock
+misses both limits: it gave 10 to 17 stages from the port to a register, and 455.7,
+355.1 and 311.7 ps of insertion and 188.5, 142.3 and 128.7 ps of skew at SS, TT and FF
+from extracted wires (run r10).
 
 Root gate enable
 ----------------
