@@ -1434,7 +1434,8 @@ Bench run         Covers
                   unmapped offsets, a ``CTRL`` write while pending, the snapshot,
                   invalidate and ``CTRL`` = 3
 ``axi_errors``    Error responses on brick and pyramid reads, fill-error
-                  records, the sticky bit
+                  records, the sticky bit, cleared by a frame start and by a
+                  core reset
 ``frame_change``  A second frame with a new volume, pyramid and configuration
 ``reset_core``    Core reset alone during rays, fills and a pyramid load,
                   ``ray_ready`` low until a new frame start completes, a ray

@@ -1072,9 +1072,11 @@ module raycaster_tb;
         wait_records(50000, "rays behind a holder without credit");
     endtask
 
-    // Error beats on the pyramid and on bricks, then a clean frame clears the sticky bit
+    // Error beats on the pyramid and on bricks, then a clean frame clears the sticky bit,
+    // and so does a core reset after another pyramid error
     task automatic run_axi_errors();
         int pyramid_error_rays [9];
+        int error_beats;
 
         // The fine pyramid beat in error loads as code 0, which changes these rays' records
         pyramid_error_rays = '{51, 52, 53, 63, 64, 65, 75, 76, 77};
@@ -1102,6 +1104,33 @@ module raycaster_tb;
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after a clean frame start");
         run_batches(1, 4, 4, "clean frame");
         u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID, "STATUS after a clean frame");
+
+        // Sticky bit through a core reset
+        error_beats = u_axi.error_beats;
+        configure(0);
+        frame_start(0);
+        if (u_axi.error_beats == error_beats)
+            fail("no error beat in the second pyramid load");
+        u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, FRAME_VALID | FILL_ERROR, "STATUS before the core reset");
+
+        // The read samples STATUS about 16 core cycles into the 24-cycle pulse, after the
+        // reset has reached the status flops and passed the fabric synchronizers
+        fork
+            core_reset_pulse(24);
+            begin
+                core_wait(4);
+                fabric_wait(4);
+                u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, CORE_IN_RESET,
+                                  "STATUS during a core reset after a fill error");
+            end
+        join
+        fabric_wait(8);
+        u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a core reset after a fill error");
+
+        // The root clock gate closes once the idle core leaves reset, so the status flops
+        // keep their reset values. A snapshot opens the gate and lets them load again.
+        expect_counters("after a core reset after a fill error", 0, 0, 0);
+        u_ahb.read_expect(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a snapshot behind the core reset");
     endtask
 
     // A second frame with its own volume, pyramid and configuration, issued behind running rays
