@@ -133,6 +133,10 @@ r34    final,              +31.1     0         +11.2     0 (global     330,450 i
        ``make signoff``                                  route)                              one run from a clean checkout
                                                                                              of 293b083, r33's figures;
                                                                                              SIGNOFF PASS
+r35    final,              +31.1     0         +11.2     0 (global     330,450 i.  56.7%     54976bf, r35_bench_signoff;
+       ``make final``,                                   route)                              layout of c9c7861, sign-off
+       ``make signoff``                                                                      with the bench of 9e5f4d6,
+                                                                                             r34's figures; SIGNOFF PASS
 =====  ==================  ========  ========  ========  ============  ==========  ========  ==============================
 
 "i." marks a count of placed instances where the synthesized count was not kept. The

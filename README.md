@@ -26,15 +26,22 @@ and register interface (`doc/interface.rst`), the integration notes
 
 ## Status
 
-**The layout on main is signed off by run r34** (`runs/r34_clean_signoff.rst`): one
-`make signoff NUM_THREADS=8 ROUTE_THREADS=8` in a clean clone of commit 293b083 with an
-empty build folder, which ran for 4 h 4 min (14,664 s) with exit status 0. Its sign-off
-run gives **SIGNOFF PASS** (29 checks passed, record 21 of 21, the lock compared;
-nothing to judge for frozen, antenna, rebuilt, levels, faults) in both modes at every
-corner, every own check passes, and every release 1.3 target holds at the frozen
-outline. The figures in this README and in the integration notes are r34's, at commit
-293b083 (the RTL of 54976bf); later commits change only documents, the run record and
-the kept ECO scripts of release 1.2, none of which the build reads.
+**The layout on main is signed off by run r35** (`runs/r35_bench_signoff.rst`), with
+the bench of commit 9e5f4d6. In a clean clone with an empty build folder, `make final
+NUM_THREADS=8 ROUTE_THREADS=8` built every stage at commit c9c7861, and `make signoff
+NUM_THREADS=8 ROUTE_THREADS=8` then ran at 9e5f4d6, which changes only the bench and
+documents, so no stage ran again. Its sign-off run gives **SIGNOFF PASS** (28 checks
+passed, record 21 of 21; nothing to judge for frozen, antenna, rebuilt, levels, faults,
+nor for the lock, which had no folder beside the clone and passed in `signoff run
+signoff/raycaster.toml --only lock` in the same clone) in both modes at every corner,
+every own check passes, and every release 1.3 target holds at the frozen outline. The
+figures in this README are r35's, at commit 9e5f4d6 (the RTL of 54976bf), where not
+named as r34's. Later commits change only documents and the run record.
+
+r35's stages came out as those of run r34 (`runs/r34_clean_signoff.rst`), one `make
+signoff` in a clean clone of 293b083 that ran for 4 h 4 min (14,664 s) with exit
+status 0: the same tree, route and ECO figures, and layout pictures equal in every
+pixel. The integration notes' figures are r34's.
 
 The RTL of 54976bf mends two faults of release 1.3's RTL, each with a bench run that
 fails before the mend: a token holder starved of the fill request port behind a NoC port
@@ -42,8 +49,12 @@ that takes one burst at a time (bench run `holder_port`; specification, section 
 and locks), and a fabric reset that cut an AHB-Lite ERROR response taken at its entry
 edge (bench run `reset_error`; interface, section Resets at the ports).
 
-Release 1.3 (tag `v1.3`, 884fb6e) is the last tagged release. r34 has no release run
-(`signoff run --release`) and no tag.
+The bench of 9e5f4d6 also checks, in the `axi_errors` run, that a core reset clears the
+sticky fill-error bit: `STATUS` is read during the reset, after it and after a snapshot
+has run the core clock again. The RTL did not change for it.
+
+Release 1.3 (tag `v1.3`, 884fb6e) is the last tagged release. Neither r34 nor r35 has
+a release run (`signoff run --release`) or a tag.
 
 ECO scripts that the present layout no longer needs stay in the tree, outside the build
 and CI: release 1.2's six ECO rounds, in `eco/release-1.2/`, run at commit 7dbc800,
@@ -54,28 +65,28 @@ ECO on a frozen database exists.
 
 ### Targets
 
-"Sign-off" below is `make signoff`'s own sign-off run on r34's final database (`signoff
+"Sign-off" below is `make signoff`'s own sign-off run on r35's final database (`signoff
 run signoff/raycaster.toml`).
 
-| Target | Specification | Measured (r34) | Check |
+| Target | Specification | Measured (r35) | Check |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks passed, record 21 of 21 (the wire length recorded in `runs/signoff.csv`), the lock compared; nothing to judge for frozen, antenna, rebuilt, levels, faults | sign-off |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks passed, record 21 of 21 (the wire length recorded in `runs/signoff.csv`); nothing to judge for frozen, antenna, rebuilt, levels, faults; the lock compared in a run of its own (PASS) | sign-off |
 | Samples per 1,000 cycles on cache hits | 1000 | 1000 | sign-off (`workload` bench) |
 | Bench runs passing | all | 16 of 16 items (twelve runs, `holder_port` and `reset_error` included) | sign-off |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | sign-off |
 | Mutants caught, all and control | 85% and 70% | 90% and 90% (27 of 30, 18 of 20); of the five survivors, three break RTL assertions and fail the bench when made by hand (sign-off's mutant check simulates the RTL without assertions), and two are argued in `tb/README.rst` | sign-off; bench runs by hand |
 | Gate-level bench on the synthesized and the final netlist | all runs pass | 24 of 24 | sign-off |
 | Equivalence, structure, crossings, RTL against layout | pass | pass; `rtl` is not a full proof: 606 of 16,770 registers' next states were not proved and rest on 64 random runs of 20,000 cycles with no difference | sign-off |
-| Setup WNS, `func` | 0 or better | +31.1 ps at SS, +142.1 ps at TT, +188.9 ps at FF | sign-off |
+| Setup WNS, `func` | 0 or better | +31.1 ps at SS, +142.0 ps at TT, +188.9 ps at FF | sign-off |
 | Setup WNS, `shift` | 0 or better | +621.8 / +737.2 / +799.7 ps at SS / TT / FF | sign-off |
 | Hold WNS, both modes | 0 or better | +15.0 ps at SS, +16.0 ps at TT, +11.2 ps at FF, the same in both modes | sign-off |
 | Clock pin slew at TT | 60 ps | 54.9 ps, no register or macro clock pin over | `check/clock_tree.py` |
 | Slew, capacitance, port buffers | SDC's 320 ps, a buffer at each port | pass; worst slew 299.4 ps at SS | sign-off |
 | Routing | no violation | pass; 0 violations at the end of the detailed route, of each reroute in the ECO and of the clock trim | sign-off |
-| DRC, LVS | no marker beyond stock blocks', clean | pass on the deck's draw of 97 of the die's 483 windows (no further draw on r34's GDS); LVS pass, SRAMs as black boxes | sign-off |
+| DRC, LVS | no marker beyond stock blocks', clean | pass on the deck's draw of 97 of the die's 483 windows (no further draw on r34's or r35's GDS); LVS pass, SRAMs as black boxes | sign-off |
 | Static IR drop | at most 3% per rail | 0.90% on VDD, 1.00% (7.01 mV) on VSS, supplies ideal at the M9 pins; SRAM power is the estimate in the limits | sign-off |
 | Power at the workload | (recorded) | 78.4 mW, 54.7 mW of it the SRAMs' estimate | sign-off |
-| Cells | about 52,000 placed (estimate) | 84,860 synthesized, 93,246 placed standard cells (taps, fill and decap excluded), 330,450 instances with fill | r34 |
+| Cells | about 52,000 placed (estimate) | 84,860 synthesized, 93,246 placed standard cells (taps, fill and decap excluded), 330,450 instances with fill | r35 |
 | SLVT share of cells | at most 25% | 17.53% (16,347 of 93,246) | `check/targets.tcl` |
 | Clock-gated flops | at least 90% | 99.76% (16,696 of 16,737) | `check/targets.tcl` |
 | Slice registers within 2 um of their sites | 2 um after routing | 0.000 um | `check/targets.tcl` |
@@ -86,10 +97,10 @@ run signoff/raycaster.toml`).
 | Scan chains flushed | all chains | 17 of 17 | `check/scan_shift.py` on `6_final.v` |
 | No unknown control output after reset | none | none | `check/reset_xprop.py` on `6_final.v` |
 | Floorplan and chain check on the final database | pass | pass, 0 failures | `make check-floorplan-final` |
-| Detailed route | aim: about 2 h at 8 threads, no marker | 2,516 s for the stage, 0 violations | r34 |
-| Whole `make signoff` from a clean checkout | aim: within 3 hours at 8 threads | 14,664 s (4 h 4 min), exit status 0, with no other run on the machine; the aim is missed, mostly by the ECO (5,459 s) and the trim (1,534 s) | r34 |
-| Hand-off views | built and each read back | all built by `make signoff` and read back; Liberty models within +1.19 / -0.88 ps (SS) and +0.70 / -0.75 ps (FF) of the derated flat block at every timed port, no exception | `make views` in r34's `make signoff` |
-| CI | aim: under 20 minutes | 955 s at the last landing (CI's own figure) | CI |
+| Detailed route | aim: about 2 h at 8 threads, no marker | 2,516 s for the stage, 0 violations (r35: 2,087 s) | r34 |
+| Whole `make signoff` from a clean checkout | aim: within 3 hours at 8 threads | 14,664 s (4 h 4 min), exit status 0, with no other run on the machine; the aim is missed, mostly by the ECO (5,459 s) and the trim (1,534 s); r35's ECO took 7,499 s and its trim 2,049 s for the same passes | r34 |
+| Hand-off views | built and each read back | all built by `make signoff` and read back; Liberty models within +1.19 / -0.88 ps (SS) and +0.70 / -0.75 ps (FF) of the derated flat block at every timed port, no exception | `make views` in r35's `make signoff` |
+| CI | aim: under 20 minutes | 738 s at the last landing (CI's own figure); 946 s for `.ci/run` on a clean clone of 9e5f4d6 with an empty HOME, beside r35's tree stage | CI |
 
 The frozen RTL (synthesis of 8ee22b7) had 84,292 standard cells (16,688 flops, 244 clock
 gates), 12,772.4 um2 with scan flops and tie cells, and 11,203.9 um2 of macros (eight
@@ -108,8 +119,9 @@ after the route, the ECO with its clock pass and the clock trim, detailed routin
 no violation, GDS, DRC on the windows drawn, LVS, IR drop, setup and hold in both modes
 at every corner, slew and clock pin slew, the hand-off views with Liberty models fit for
 top-level setup and hold, the integration notes' figures (generated from r34), the
-project's own checks (`check/`), each seen to fail once on a bad input, and one `make
-signoff` from a clean checkout (r34) with SIGNOFF PASS and every own check passing.
+project's own checks (`check/`), each seen to fail once on a bad input, one `make
+signoff` from a clean checkout (r34) with SIGNOFF PASS and every own check passing, and
+the sign-off of the same layout with the bench of 9e5f4d6 (r35).
 
 ### Open
 
@@ -131,6 +143,10 @@ signoff` from a clean checkout (r34) with SIGNOFF PASS and every own check passi
   view, which leaves the scan ports without the tester's budgets.
 - The cell count is well over the specification's estimate of about 52,000
   (specification, section Sizes and margins, gives each unit's share).
+- `STATUS` bit 2 (rays in flight) is not read during a core reset that drops rays, nor
+  before a later command runs the core clock. A `status_rays` flop without its reset
+  passed all twelve bench runs when made by hand in a copy of the RTL
+  (`tb/README.rst`, section Not seen at the ports).
 - Five mutants survive sign-off's mutant check, which simulates the RTL without its
   assertions. Three of them break assertions in the RTL and fail the bench when made by
   hand, and the other two are argued in `tb/README.rst`.
@@ -144,7 +160,7 @@ signoff` from a clean checkout (r34) with SIGNOFF PASS and every own check passi
   input arcs do not follow the input slew, and the models cover the functional mode
   only.
 - Flat timing across a hierarchy does not apply: the block is flat.
-- No release run and no tag on r34.
+- No release run and no tag on r34 or r35.
 - Release 1.4's power work is deferred: standard-cell power at the workload at least 10%
   below release 1.3's (23.88 mW in run r24's split, `runs/r24_power_study.rst`), with
   every release 1.3 target held. r34's standard-cell share has not been split.
